@@ -1,0 +1,79 @@
+.. ============================================================================
+.. design.rst
+.. Specification section 1, the design
+.. ============================================================================
+
+1 Design
+========
+
+Plecotus-IDU decodes one fetch bundle of eight AArch64 instructions per
+core cycle into at most eight 112-bit micro-ops per cycle for rename. It
+fuses compare-and-branch and address-forming pairs into one micro-op and
+cracks load/store-pair and writeback forms into up to three micro-ops. One
+decoder serves one core, and the 128-core server processor carries one in
+every core.
+
+1.1 Levels
+----------
+
+The design is built in ASAP7 as two hardened levels with no memory macros.
+The decode tile `idu_tile` decodes one slot and is placed eight times. The
+top `idu_top` holds the bundle input register, the fusion resolver, the flow
+control, the compaction network, the rename output register, and the APB
+block with its crossing.
+
+The planned sizes are listed below. The counts of each synthesis run are
+kept in the run records.
+
+============================ =============== ===================================
+Part                         Planned cells   Contents
+============================ =============== ===================================
+Decode tile, each of eight   24,000          classifier, operands, immediates,
+                                             pair detector, crack sequencer,
+                                             micro-op queue
+Top, own logic               18,000          bundle register, predecode, fusion
+                                             resolver, flow control, compaction,
+                                             rename register, APB block
+Whole design                 210,000
+============================ =============== ===================================
+
+1.2 Operating point
+-------------------
+
+The design is timed at the corners and clocks below. Hold is also checked
+at the fast corner.
+
+=========================== =============================================
+Item                        Value
+=========================== =============================================
+Slow corner                 SS, 0.63 V, 100 C, 5% on-chip variation
+Fast corner                 FF, 5% on-chip variation
+Core clock `clk`            1.176 ns (850.3 MHz)
+APB clock `pclk`            10 ns, asynchronous to `clk`
+Scan shift clock            10 ns on `clk`
+Setup and hold uncertainty  35 ps and 8 ps
+Modes                       `func` and `shift`
+=========================== =============================================
+
+1.3 Operation
+-------------
+
+A bundle is accepted when `fetch_valid` and `fetch_ready` are both high at a
+rising edge of `clk`, and is captured in the bundle input register. Its
+instructions are broadcast to the tiles, decoded, fused and cracked in a
+pipeline whose stages advance in lockstep in every tile, and written into
+per-slot micro-op queues. Each cycle the top takes the longest prefix in
+program order, of at most eight micro-ops, from the queues' oldest entries
+into the rename output register. Program order holds across slots, a fused
+pair becomes one micro-op, and the micro-ops of a cracked instruction reach
+rename contiguous and in order.
+
+Throughput is eight micro-ops out per cycle, sustained, and eight
+instructions in per cycle when none cracks. Latency is at most 8 cycles from
+the bundle input register to the rename output register while rename is
+ready, wherever Specification, section 3 states that the bound applies.
+Rows with several writeback pair forms are limited by the compaction's two
+candidates per slot, and Specification, section 3 gives their figures.
+
+The APB3 slave on `pclk` holds the per-pattern fusion enables, the crack
+mode bits and the fused-pair and crack counters (Interface, section 3).

@@ -1,0 +1,18 @@
+.. ============================================================================
+.. specification.rst
+.. Plecotus-IDU specification
+.. ============================================================================
+
+#############################
+Plecotus-IDU specification
+#############################
+
+.. include:: spec/design.rst
+.. include:: spec/pipeline.rst
+.. include:: spec/flow_control.rst
+.. include:: spec/decode.rst
+.. include:: spec/control.rst
+.. include:: spec/budgets.rst
+.. include:: spec/tile_physical.rst
+.. include:: spec/top_physical.rst
+.. include:: spec/verification.rst
