@@ -1,0 +1,55 @@
+# ============================================================================
+# sim.mk
+# Simulator targets: four-state reset run and unit tests
+# ============================================================================
+
+POPPY          ?= poppy
+POPPY_THREADS  ?= 1
+SIM_BUILD      ?= build/config
+
+# RTL as design.json lists it, so the runs follow the sign-off file set.
+SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The kit has no Verilog model of its LVT clock gate.
+SIM_CELLS      := tests/xprop/ICGx1_ASAP7_75t_L.sv
+
+POPPY_SIM      := $(POPPY) sim --threads $(POPPY_THREADS) --timescale 1ps/1ps
+
+.PHONY: xprop unit-config
+
+# ============================================================================
+# Four-state reset simulation of idu_top
+# ============================================================================
+
+xprop:
+	@mkdir -p $(SIM_BUILD)
+	$(POPPY_SIM) --top idu_xprop_tb $(SIM_RTL) $(SIM_CELLS) tests/xprop/idu_xprop_tb.sv > $(SIM_BUILD)/xprop.log 2>&1 \
+	  || { tail -n 30 $(SIM_BUILD)/xprop.log; echo "xprop: FAIL"; exit 1; }
+	@grep -q '^XPROP PASS' $(SIM_BUILD)/xprop.log \
+	  || { tail -n 30 $(SIM_BUILD)/xprop.log; echo "xprop: FAIL, no pass line"; exit 1; }
+	@echo "xprop: PASS"
+
+# ============================================================================
+# Unit test of the configuration block
+# ============================================================================
+
+# clk and pclk periods in ps, and a seed; the first is the specified pair
+UNIT_CONFIG_RUNS := 1176:10000:1 1176:10000:2 1176:9990:3 500:10000:4 3300:10000:5 \
+                    1000:7300:6 9100:10000:7 13000:10000:8 25000:10000:9
+
+UNIT_CONFIG_FILES := rtl/idu_sync.sv rtl/idu_reset_sync.sv rtl/idu_clock_mux.sv rtl/idu_clock_reset.sv \
+                     rtl/idu_clock_gate.sv rtl/idu_config_counter.sv rtl/idu_config_core.sv \
+                     rtl/idu_apb_slave.sv rtl/idu_config.sv $(SIM_CELLS) tests/unit/config/idu_config_tb.sv
+
+unit-config:
+	@mkdir -p $(SIM_BUILD)
+	@for run in $(UNIT_CONFIG_RUNS); do \
+	  clk=$${run%%:*}; rest=$${run#*:}; pclk=$${rest%%:*}; seed=$${rest#*:}; \
+	  log=$(SIM_BUILD)/unit_$${clk}_$${pclk}_$${seed}.log; \
+	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $(UNIT_CONFIG_FILES) \
+	    +clk_ps=$$clk +pclk_ps=$$pclk +seed=$$seed > $$log 2>&1 \
+	    && grep -q '^UNIT PASS' $$log \
+	    || { tail -n 20 $$log; echo "unit-config: FAIL at clk $$clk ps, pclk $$pclk ps"; exit 1; }; \
+	  echo "unit-config: clk $$clk ps, pclk $$pclk ps: $$(grep 'longest wait' $$log)"; \
+	done
+	@echo "unit-config: PASS"
