@@ -1,0 +1,62 @@
+# ============================================================================
+# idu_tile_ports.sdc
+# Decode tile boundary budgets on clk
+# ============================================================================
+
+# Each delay is the share of the 1141 ps setup window (1176 ps less 35 ps of
+# uncertainty) that the top takes on the far side of the pin. Specification,
+# section 6, derives every figure from the top's paths.
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# F1 broadcast into the tile input register
+# ----------------------------------------------------------------------------
+
+set broadcast [get_ports {rst_n slot_index[*] row_valid instr[*] instr_valid
+                          next_instr[*] next_valid bundle_pc[*] fuse_en[*]
+                          crack_mode[*]}]
+set_input_delay  {*}$outside -max 700 $broadcast
+set_input_delay  {*}$outside -min 0   $broadcast
+
+# ----------------------------------------------------------------------------
+# Top registers into D3 and the clock gates
+# ----------------------------------------------------------------------------
+
+set resolved [get_ports {decode_hold fuse_first fuse_second row_tag[*]}]
+set_input_delay  {*}$outside -max 400 $resolved
+set_input_delay  {*}$outside -min 0   $resolved
+
+# ----------------------------------------------------------------------------
+# D1 results to the resolver
+# ----------------------------------------------------------------------------
+
+set d1_results [get_ports {pair_cand uop_count[*] crack}]
+set_output_delay {*}$outside -max 941 $d1_results
+set_output_delay {*}$outside -min 0   $d1_results
+
+# ----------------------------------------------------------------------------
+# Candidates to the compaction network
+# ----------------------------------------------------------------------------
+
+set cand_control [get_ports {cand0_valid cand0_tag[*] cand0_last
+                             cand1_valid cand1_tag[*] cand1_last}]
+set_output_delay {*}$outside -max 891 $cand_control
+set_output_delay {*}$outside -min 0   $cand_control
+
+set cand_uop [get_ports {cand0_uop[*] cand1_uop[*]}]
+set_output_delay {*}$outside -max 791 $cand_uop
+set_output_delay {*}$outside -min 0   $cand_uop
+
+# ----------------------------------------------------------------------------
+# Queue head advance (single-cycle loop)
+# ----------------------------------------------------------------------------
+
+# take_count comes from the prefix over all sixteen candidates. take_load is
+# rename_ready (530 ps outside the top) repeated up the spine (380 ps), and
+# leaves the tile 120 ps to its head and occupancy flops plus their setup.
+set_input_delay  {*}$outside -max 850 [get_ports take_count[*]]
+set_input_delay  {*}$outside -min 0   [get_ports take_count[*]]
+set_input_delay  {*}$outside -max 990 [get_ports take_load]
+set_input_delay  {*}$outside -min 0   [get_ports take_load]
