@@ -1,0 +1,128 @@
+# ============================================================================
+# floorplan.tcl
+# Top die, tile array, keep-outs, pins and taps
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_views
+read_verilog [require_file $::env(TOP_NETLIST) "top netlist"]
+link_design idu_top
+read_constraints
+
+# ----------------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------------
+set tiles [tile_instances]
+if {[llength $tiles] != 2 * $tile_rows} {
+  error "expected [expr {2 * $tile_rows}] instances of $tile_cell, found [llength $tiles]"
+}
+set tile_master [[lindex $tiles 0] getMaster]
+set dbu         [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_width  [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+
+proc on_step {value step} {
+  expr {abs($value / $step - round($value / $step)) < 1e-6}
+}
+foreach {name value step} [list tile_width $tile_width $site_width tile_height $tile_height $row_height \
+                               tile_row_pitch $tile_row_pitch $track_step south_band $south_band $track_step \
+                               spine_width $spine_width $site_width edge_gap $edge_gap $site_width \
+                               core_margin $core_margin $row_height] {
+  if {![on_step $value $step]} {
+    error "$name $value is not a whole number of $step um steps"
+  }
+}
+set channel [expr {$tile_row_pitch - $tile_height}]
+if {$channel < 0 || $channel > $channel_max} {
+  error "channel of $channel um between tile rows is outside 0 to $channel_max um"
+}
+
+set die_width  [expr {2 * $edge_gap + 2 * $tile_width + $spine_width}]
+set array_top  [expr {$south_band + ($tile_rows - 1) * $tile_row_pitch + $tile_height}]
+set die_height [expr {ceil(($array_top + $north_band_min) / $row_height - 1e-6) * $row_height}]
+if {$edge_gap < $core_margin} {
+  error "tiles must lie inside the core: edge gap $edge_gap um under the core margin $core_margin um"
+}
+puts [format "die %.3f x %.3f um, channel %.3f um, north band %.3f um" \
+        $die_width $die_height $channel [expr {$die_height - $array_top}]]
+
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Tile array
+# ----------------------------------------------------------------------------
+# Row k from the north holds slot 2k in the west column, mirrored so that its
+# pins face the spine, and slot 2k+1 in the east column as drawn.
+set west_x [expr {$edge_gap}]
+set east_x [expr {$edge_gap + $tile_width + $spine_width}]
+foreach inst $tiles {
+  set name [$inst getName]
+  if {![regexp {u_tile([0-9]+)$} $name -> slot] || $slot >= 2 * $tile_rows} {
+    error "tile instance $name has no slot number"
+  }
+  set row [expr {$slot / 2}]
+  set y   [expr {$south_band + ($tile_rows - 1 - $row) * $tile_row_pitch}]
+  if {$slot % 2 == 0} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs and taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance \
+  -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $keepout_x -halo_width_y $keepout_y
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_names {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  return $names
+}
+
+proc on_track {layer_name x} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set origin [lindex [$grid getGridX] 0]
+  set pitch  [expr {[lindex [$grid getGridX] 1] - $origin}]
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x_dbu  [expr {round($x * $dbu)}]
+  return [expr {($origin + round(double($x_dbu - $origin) / $pitch) * $pitch) / double($dbu)}]
+}
+
+# The clock enters over the spine, where the root buffer and trunk stand.
+set spine_centre [expr {$die_width / 2.0}]
+place_pin -pin_name clk -layer $clock_pin_layer \
+  -location [list [on_track $clock_pin_layer $spine_centre] $die_height] -force_to_die_boundary
+
+set north_low  [expr {$pin_corner_gap}]
+set north_high [expr {$die_width - $pin_corner_gap}]
+set west_low   [expr {$array_top + $keepout_y}]
+set west_high  [expr {$die_height - $pin_corner_gap}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $north_ports] clk] \
+  -region top:$north_low-$north_high
+set_io_pin_constraint -pin_names [port_names $south_ports] \
+  -region bottom:$north_low-$north_high
+set_io_pin_constraint -pin_names [port_names $west_ports] \
+  -region left:$west_low-$west_high
+
+place_pins -hor_layers $pin_layers_we -ver_layers $pin_layers_ns \
+  -corner_avoidance $pin_corner_gap
+
+source [file join $flow_dir pdn.tcl]
+
+write_stage floorplan

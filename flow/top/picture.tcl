@@ -1,0 +1,54 @@
+# ============================================================================
+# picture.tcl
+# Layout and congestion pictures of the top
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(TILE_LEF)
+read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz] 0]
+read_def $::env(PICTURE_DEF)
+source $platform/setRC.tcl
+
+set die   [[ord::get_db_block] getDieArea]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set area  [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set scale [expr {[lindex $area 3] / $::env(PICTURE_HEIGHT)}]
+
+set image [file join $::env(TOP_BUILD) $::env(PICTURE_NAME).png]
+gui::fit
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+if {$::env(PICTURE_KIND) eq "layout"} {
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -area $area -resolution $scale $image
+}
+
+# ----------------------------------------------------------------------------
+# Congestion
+# ----------------------------------------------------------------------------
+# The heat map needs routing data in this session, so the placed design is
+# routed again here, with the settings of the flow's global route.
+if {$::env(PICTURE_KIND) eq "congestion"} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  gui::set_heatmap Routing ShowLegend 1
+  save_image -area $area -resolution $scale $image
+}
+
+exit

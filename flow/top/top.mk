@@ -1,0 +1,66 @@
+# ============================================================================
+# top.mk
+# Top floorplan, placement and global route targets
+# ============================================================================
+
+ifndef TOP_ROUTER_RUN
+include tools/top.mk
+endif
+
+TOP_BUILD    ?= build/top
+TOP_NETLIST  ?= $(TOP_BUILD)/synth.v
+TILE_LEF     ?= build/tile/idu_tile.lef
+TILE_LIB     ?= build/tile/idu_tile_slow.lib
+TOP_SDC      ?= constraints/idu_top_func.sdc
+TOP_THREADS  ?= 4
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export TOP_BUILD TOP_NETLIST TILE_LEF TILE_LIB TOP_SDC TOP_THREADS PLATFORM_DIR
+
+TOP_SCRIPTS  := flow/top/load.tcl flow/top/settings.tcl
+
+# A stage log is kept whole, and its last lines are shown when the stage fails.
+define top_stage
+	mkdir -p $(TOP_BUILD)
+	$(TOP_ROUTER_RUN) flow/top/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/$(1).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+.PHONY: top-floorplan top-place top-groute top-pictures top-check-floorplan
+
+top-floorplan: $(TOP_BUILD)/floorplan.def
+top-place:     $(TOP_BUILD)/placed.def
+top-groute:    $(TOP_BUILD)/groute.def
+
+$(TOP_BUILD)/floorplan.def: flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TILE_LEF)
+	$(call top_stage,floorplan)
+
+$(TOP_BUILD)/placed.def: flow/top/place.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorplan.def
+	$(call top_stage,place)
+
+$(TOP_BUILD)/groute.def: flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
+	$(call top_stage,groute)
+
+# ----------------------------------------------------------------------------
+# Pictures and checks
+# ----------------------------------------------------------------------------
+# The layout tool draws no pictures, so OpenROAD's GUI draws them offscreen.
+# A script error leaves the GUI waiting, hence the time limit.
+define top_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_NAME=$(3) PICTURE_KIND=$(1) PICTURE_HEIGHT=$(4) \
+	  timeout 900 openroad -no_init -threads $(TOP_THREADS) -gui flow/top/picture.tcl \
+	  > $(TOP_BUILD)/$(3).log 2>&1 || { tail -n 30 $(TOP_BUILD)/$(3).log; exit 1; }
+	test -s $(TOP_BUILD)/$(3).png
+endef
+
+top-pictures: $(TOP_BUILD)/groute.def
+	$(call top_picture,layout,$(TOP_BUILD)/placed.def,top_layout,600)
+	$(call top_picture,congestion,$(TOP_BUILD)/placed.def,top_congestion,900)
+
+top-check-floorplan: $(TOP_BUILD)/placed.def
+	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def \
+	  --settings flow/top/settings.tcl --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(TILE_LEF)
