@@ -12,6 +12,7 @@ module idu_reset_sync (
 
   logic release_first;
   logic release_second;
+  logic test_mode_n;
 
   // asynchronous clear stage
   always_ff @(posedge clk or negedge reset_n_async) begin
@@ -27,7 +28,22 @@ module idu_reset_sync (
   end
 
   // The first stage also gates the output, so assertion needs no clock edge
-  // and only that stage takes the pin on an asynchronous clear.
-  assign reset_n = test_mode ? reset_n_async : (release_first & release_second);
+  // and only that stage takes the pin on an asynchronous clear. The bypass
+  // is built from kit cells because synthesis otherwise adds the consensus
+  // term reset_n_async & release_first & release_second, which puts the raw
+  // pin on every synchronous reset whatever test_mode.
+  INVx1_ASAP7_75t_L u_test_mode_inverter (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO32x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode_n),
+    .A2 (release_first),
+    .A3 (release_second),
+    .B1 (test_mode),
+    .B2 (reset_n_async),
+    .Y  (reset_n)
+  );
 
 endmodule
