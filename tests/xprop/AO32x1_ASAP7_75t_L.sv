@@ -1,0 +1,19 @@
+// ============================================================================
+// AO32x1_ASAP7_75t_L.sv
+// Simulation model of a kit LVT cell
+// ============================================================================
+
+// The kit ships Verilog models for its RVT cells only.
+
+module AO32x1_ASAP7_75t_L (
+  input  logic A1,
+  input  logic A2,
+  input  logic A3,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2 & A3) | (B1 & B2);
+
+endmodule
