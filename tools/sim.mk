@@ -10,8 +10,8 @@ SIM_BUILD      ?= build/config
 # RTL as design.json lists it, so the runs follow the sign-off file set.
 SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The kit has no Verilog model of its LVT clock gate.
-SIM_CELLS      := tests/xprop/ICGx1_ASAP7_75t_L.sv
+# The kit has no Verilog models of the LVT cells that the RTL instantiates.
+SIM_CELLS      := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 
 POPPY_SIM      := $(POPPY) sim --threads $(POPPY_THREADS) --timescale 1ps/1ps
 
