@@ -13,9 +13,20 @@ module idu_config_counter #(
   output logic [31:0]                count
 );
 
-  logic [31:0] increment_wide;
+  logic [INCREMENT_WIDTH-1:0] increment_registered;
+  logic [31:0]                increment_wide;
 
-  assign increment_wide = {{(32 - INCREMENT_WIDTH){1'b0}}, increment};
+  // The increment is registered first, so that the adder is the only logic
+  // in front of the count and the control logic's path ends at a flop.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      increment_registered <= '0;
+    end else begin
+      increment_registered <= increment;
+    end
+  end
+
+  assign increment_wide = {{(32 - INCREMENT_WIDTH){1'b0}}, increment_registered};
 
   // A clear keeps the increment of its own cycle, so no event is lost.
   always_ff @(posedge clk) begin
