@@ -166,13 +166,21 @@ module idu_config_tb;
     end
   end
 
+  // The counters take each cycle's increments one cycle later.
+  logic [2:0] fused_delayed;
+  logic [3:0] cracked_delayed;
+
   always @(posedge clk) begin
     if (!core_reset_n) begin
-      fused_total   <= 0;
-      cracked_total <= 0;
+      fused_delayed   <= '0;
+      cracked_delayed <= '0;
+      fused_total     <= 0;
+      cracked_total   <= 0;
     end else begin
-      fused_total   <= clear_fused ? 64'(fused_increment) : fused_total + 64'(fused_increment);
-      cracked_total <= clear_cracked ? 64'(cracked_increment) : cracked_total + 64'(cracked_increment);
+      fused_delayed   <= fused_increment;
+      cracked_delayed <= cracked_increment;
+      fused_total     <= clear_fused ? 64'(fused_delayed) : fused_total + 64'(fused_delayed);
+      cracked_total   <= clear_cracked ? 64'(cracked_delayed) : cracked_total + 64'(cracked_delayed);
     end
   end
 
