@@ -56,8 +56,10 @@ domains out of reset.
 Case                                               Outcome
 ================================================== ================================================================
 Read while the counter increments                  returns the count at the start of the `clk` cycle in which the
-                                                   read acts; that cycle's increment is counted after it
-Clear in a cycle that increments the counter       the counter takes that cycle's increment, so no event is lost
+                                                   read acts, which holds the events of every cycle up to two
+                                                   before it; later events are counted after it
+Clear in a cycle that increments the counter       the counter takes the registered increment of that cycle (the
+                                                   events of the cycle before), so no event is lost
 Read in the cycle that a clear lands               cannot occur; a read after a clear in bus order returns the
                                                    events counted since the clear acted
 Clear of one counter and events of the other       the other counter is not affected

@@ -133,8 +133,10 @@ STATUS reads 0.
 Each counter is 32 bits wide, counts modulo 2\ :sup:`32` and is cleared by
 the core reset. FUSED_PAIRS adds the number of fused pairs and CRACKED the
 number of cracked instructions written into the queues in each `clk`
-cycle, as the control logic reports them. A read returns the count at the
-start of the `clk` cycle in which the core executes it.
+cycle, as the control logic reports them. The events of one cycle are
+added two cycles later, because the increment is registered first. A read
+returns the count at the start of the `clk` cycle in which the core
+executes it.
 
 ====== ========== ====== ==============================================================
 Bits   Field      Reset  Meaning

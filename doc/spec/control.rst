@@ -111,8 +111,10 @@ reloaded then.
 A counter access (read or clear) raises `count_request` with the operation
 and the counter number as held data, and holds `apb_pready` low. The core
 side captures the command in the cycle after it sees the request and
-executes it in the next one. A clear loads the counter with that cycle's
-increment. A read loads the holding register `count_snapshot` with the
+executes it in the next one. Each counter registers its increment input
+and adds it one cycle later, so that only the adder stands in front of the
+count. A clear loads the counter with the registered increment, so no event
+is lost. A read loads the holding register `count_snapshot` with the
 counter value at the start of that cycle. The acknowledge rises with the
 execution. The APB side ends the access when it sees the acknowledge with
 its request high, returns the holding register for a read and 0 for a
@@ -264,9 +266,12 @@ An APB reset alone does not lower `fetch_ready`.
 clocks the APB-domain flops from `clk`, so one clock shifts every chain at
 10 ns, and both reset synchronizers pass their pins straight to their
 outputs, so scan capture can apply either reset from its pin. The kit has
-no clock mux cell, and the mux is plain logic, which is safe because its
-select never changes while the clocks run. Every clock gate takes
-`scan_en` on its test enable, which opens it during shift.
+no clock mux cell. The clock mux and the reset bypass are each an inverter
+and an AND-OR cell of the kit, instantiated so that synthesis adds no
+consensus term through which the unselected input would reach the output.
+The AND-OR is glitch-free because its select never changes while the
+clocks run. Every clock gate takes `scan_en` on its test enable, which
+opens it during shift.
 
 During capture (`scan_en` low, `test_mode` high) both domains capture on
 `clk`. The crossings then become ordinary single-clock paths, a
