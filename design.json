@@ -1,6 +1,6 @@
 {
   "top": "idu_top",
-  "files": ["rtl/idu_clock_gate.sv", "rtl/idu_tile.sv", "rtl/idu_top.sv"],
+  "files": ["rtl/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
@@ -8,7 +8,9 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "idu_tb", "files": ["tb/idu_tb.sv"], "inc": [], "data": [], "seconds": 40,
+  "bench": {"top": "idu_tb",
+            "files": ["model/idu_model.sv", "tb/idu_asm.sv", "tb/idu_stim.sv", "tb/idu_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload"]},
   "spec": "doc/specification.rst",
   "model": "model/idu_model.sv",
