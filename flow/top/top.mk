@@ -61,6 +61,10 @@ top-pictures: $(TOP_BUILD)/groute.def
 	$(call top_picture,layout,$(TOP_BUILD)/placed.def,top_layout,600)
 	$(call top_picture,congestion,$(TOP_BUILD)/placed.def,top_congestion,900)
 
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TILE_LEF)
+
 top-check-floorplan: $(TOP_BUILD)/placed.def
-	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def \
-	  --settings flow/top/settings.tcl --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef $(TILE_LEF)
+	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def $(addprefix --lef ,$(TOP_LEFS)) \
+	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32
