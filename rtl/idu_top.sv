@@ -40,4 +40,515 @@ module idu_top (
   output logic [31:0]  scan_out
 );
 
+  localparam int QUEUE_DEPTH = 6;
+
+  // ==========================================================================
+  // Clocks, resets and configuration
+  // ==========================================================================
+
+  logic       apb_clk;
+  logic       core_reset_n;
+  logic       apb_reset_n;
+  logic [3:0] fuse_en;
+  logic [1:0] crack_mode;
+  logic       config_loaded;
+  logic [2:0] fused_increment;
+  logic [3:0] cracked_increment;
+
+  idu_clock_reset u_clock_reset (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .apb_clk      (apb_clk),
+    .core_reset_n (core_reset_n),
+    .apb_reset_n  (apb_reset_n)
+  );
+
+  idu_config u_config (
+    .clk               (clk),
+    .core_reset_n      (core_reset_n),
+    .apb_clk           (apb_clk),
+    .apb_reset_n       (apb_reset_n),
+    .scan_en           (scan_en),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .fuse_en           (fuse_en),
+    .crack_mode        (crack_mode),
+    .config_loaded     (config_loaded),
+    .fused_increment   (fused_increment),
+    .cracked_increment (cracked_increment)
+  );
+
+  // ==========================================================================
+  // F0: predecode and bundle input register
+  // ==========================================================================
+
+  logic [6:0]  pin_charge;
+  logic        capture;
+  logic        decode_hold;
+  logic        row_valid;
+  logic [31:0] instr [8];
+  logic [7:0]  instr_valid;
+  logic [31:0] next_instr [8];
+  logic [7:0]  next_valid;
+  logic [47:0] bundle_pc;
+  logic [3:0]  row_fuse_en;
+  logic [1:0]  row_crack_mode;
+
+  idu_top_predecode u_predecode (
+    .fetch_instr      (fetch_instr),
+    .fetch_slot_valid (fetch_slot_valid),
+    .crack_mode       (crack_mode),
+    .charge           (pin_charge)
+  );
+
+  idu_top_bundle u_bundle (
+    .clk              (clk),
+    .reset_n          (core_reset_n),
+    .scan_en          (scan_en),
+    .decode_hold      (decode_hold),
+    .capture          (capture),
+    .fetch_instr      (fetch_instr),
+    .fetch_pc         (fetch_pc),
+    .fetch_slot_valid (fetch_slot_valid),
+    .fuse_en          (fuse_en),
+    .crack_mode       (crack_mode),
+    .row_valid        (row_valid),
+    .instr            (instr),
+    .instr_valid      (instr_valid),
+    .next_instr       (next_instr),
+    .next_valid       (next_valid),
+    .bundle_pc        (bundle_pc),
+    .row_fuse_en      (row_fuse_en),
+    .row_crack_mode   (row_crack_mode)
+  );
+
+  // ==========================================================================
+  // Decode tiles
+  // ==========================================================================
+
+  // scan chains are stitched by the flow
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] tile_scan_out;
+  logic [31:0] scan_unused;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign scan_unused = scan_in;
+
+  logic [7:0]   pair_cand;
+  logic [1:0]   uop_count [8];
+  logic [7:0]   crack;
+  logic [7:0]   fuse_first;
+  logic [7:0]   fuse_second;
+  logic [3:0]   write_tag;
+  logic [1:0]   take_count [8];
+  logic         take_load;
+  logic         cand0_valid [8];
+  logic [3:0]   cand0_tag [8];
+  logic         cand0_last [8];
+  logic [111:0] cand0_uop [8];
+  logic         cand1_valid [8];
+  logic [3:0]   cand1_tag [8];
+  logic         cand1_last [8];
+  logic [111:0] cand1_uop [8];
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile0 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd0),
+    .row_valid   (row_valid),
+    .instr       (instr[0]),
+    .instr_valid (instr_valid[0]),
+    .next_instr  (next_instr[0]),
+    .next_valid  (next_valid[0]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[0]),
+    .uop_count   (uop_count[0]),
+    .crack       (crack[0]),
+    .fuse_first  (fuse_first[0]),
+    .fuse_second (fuse_second[0]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[0]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[0]),
+    .cand0_tag   (cand0_tag[0]),
+    .cand0_last  (cand0_last[0]),
+    .cand0_uop   (cand0_uop[0]),
+    .cand1_valid (cand1_valid[0]),
+    .cand1_tag   (cand1_tag[0]),
+    .cand1_last  (cand1_last[0]),
+    .cand1_uop   (cand1_uop[0]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[3:0])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile1 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd1),
+    .row_valid   (row_valid),
+    .instr       (instr[1]),
+    .instr_valid (instr_valid[1]),
+    .next_instr  (next_instr[1]),
+    .next_valid  (next_valid[1]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[1]),
+    .uop_count   (uop_count[1]),
+    .crack       (crack[1]),
+    .fuse_first  (fuse_first[1]),
+    .fuse_second (fuse_second[1]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[1]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[1]),
+    .cand0_tag   (cand0_tag[1]),
+    .cand0_last  (cand0_last[1]),
+    .cand0_uop   (cand0_uop[1]),
+    .cand1_valid (cand1_valid[1]),
+    .cand1_tag   (cand1_tag[1]),
+    .cand1_last  (cand1_last[1]),
+    .cand1_uop   (cand1_uop[1]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[7:4])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile2 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd2),
+    .row_valid   (row_valid),
+    .instr       (instr[2]),
+    .instr_valid (instr_valid[2]),
+    .next_instr  (next_instr[2]),
+    .next_valid  (next_valid[2]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[2]),
+    .uop_count   (uop_count[2]),
+    .crack       (crack[2]),
+    .fuse_first  (fuse_first[2]),
+    .fuse_second (fuse_second[2]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[2]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[2]),
+    .cand0_tag   (cand0_tag[2]),
+    .cand0_last  (cand0_last[2]),
+    .cand0_uop   (cand0_uop[2]),
+    .cand1_valid (cand1_valid[2]),
+    .cand1_tag   (cand1_tag[2]),
+    .cand1_last  (cand1_last[2]),
+    .cand1_uop   (cand1_uop[2]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[11:8])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile3 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd3),
+    .row_valid   (row_valid),
+    .instr       (instr[3]),
+    .instr_valid (instr_valid[3]),
+    .next_instr  (next_instr[3]),
+    .next_valid  (next_valid[3]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[3]),
+    .uop_count   (uop_count[3]),
+    .crack       (crack[3]),
+    .fuse_first  (fuse_first[3]),
+    .fuse_second (fuse_second[3]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[3]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[3]),
+    .cand0_tag   (cand0_tag[3]),
+    .cand0_last  (cand0_last[3]),
+    .cand0_uop   (cand0_uop[3]),
+    .cand1_valid (cand1_valid[3]),
+    .cand1_tag   (cand1_tag[3]),
+    .cand1_last  (cand1_last[3]),
+    .cand1_uop   (cand1_uop[3]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[15:12])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile4 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd4),
+    .row_valid   (row_valid),
+    .instr       (instr[4]),
+    .instr_valid (instr_valid[4]),
+    .next_instr  (next_instr[4]),
+    .next_valid  (next_valid[4]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[4]),
+    .uop_count   (uop_count[4]),
+    .crack       (crack[4]),
+    .fuse_first  (fuse_first[4]),
+    .fuse_second (fuse_second[4]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[4]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[4]),
+    .cand0_tag   (cand0_tag[4]),
+    .cand0_last  (cand0_last[4]),
+    .cand0_uop   (cand0_uop[4]),
+    .cand1_valid (cand1_valid[4]),
+    .cand1_tag   (cand1_tag[4]),
+    .cand1_last  (cand1_last[4]),
+    .cand1_uop   (cand1_uop[4]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[19:16])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile5 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd5),
+    .row_valid   (row_valid),
+    .instr       (instr[5]),
+    .instr_valid (instr_valid[5]),
+    .next_instr  (next_instr[5]),
+    .next_valid  (next_valid[5]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[5]),
+    .uop_count   (uop_count[5]),
+    .crack       (crack[5]),
+    .fuse_first  (fuse_first[5]),
+    .fuse_second (fuse_second[5]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[5]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[5]),
+    .cand0_tag   (cand0_tag[5]),
+    .cand0_last  (cand0_last[5]),
+    .cand0_uop   (cand0_uop[5]),
+    .cand1_valid (cand1_valid[5]),
+    .cand1_tag   (cand1_tag[5]),
+    .cand1_last  (cand1_last[5]),
+    .cand1_uop   (cand1_uop[5]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[23:20])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile6 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd6),
+    .row_valid   (row_valid),
+    .instr       (instr[6]),
+    .instr_valid (instr_valid[6]),
+    .next_instr  (next_instr[6]),
+    .next_valid  (next_valid[6]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[6]),
+    .uop_count   (uop_count[6]),
+    .crack       (crack[6]),
+    .fuse_first  (fuse_first[6]),
+    .fuse_second (fuse_second[6]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[6]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[6]),
+    .cand0_tag   (cand0_tag[6]),
+    .cand0_last  (cand0_last[6]),
+    .cand0_uop   (cand0_uop[6]),
+    .cand1_valid (cand1_valid[6]),
+    .cand1_tag   (cand1_tag[6]),
+    .cand1_last  (cand1_last[6]),
+    .cand1_uop   (cand1_uop[6]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[27:24])
+  );
+
+  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile7 (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .slot_index  (3'd7),
+    .row_valid   (row_valid),
+    .instr       (instr[7]),
+    .instr_valid (instr_valid[7]),
+    .next_instr  (next_instr[7]),
+    .next_valid  (next_valid[7]),
+    .bundle_pc   (bundle_pc),
+    .fuse_en     (row_fuse_en),
+    .crack_mode  (row_crack_mode),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand[7]),
+    .uop_count   (uop_count[7]),
+    .crack       (crack[7]),
+    .fuse_first  (fuse_first[7]),
+    .fuse_second (fuse_second[7]),
+    .row_tag     (write_tag),
+    .take_count  (take_count[7]),
+    .take_load   (take_load),
+    .cand0_valid (cand0_valid[7]),
+    .cand0_tag   (cand0_tag[7]),
+    .cand0_last  (cand0_last[7]),
+    .cand0_uop   (cand0_uop[7]),
+    .cand1_valid (cand1_valid[7]),
+    .cand1_tag   (cand1_tag[7]),
+    .cand1_last  (cand1_last[7]),
+    .cand1_uop   (cand1_uop[7]),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (4'h0),
+    .scan_out    (tile_scan_out[31:28])
+  );
+
+  // ==========================================================================
+  // Fusion resolver and R register
+  // ==========================================================================
+
+  logic [1:0] d1_count [8];
+  logic [1:0] r_count [8];
+  logic [7:0] r_crack;
+  logic [6:0] r_charge;
+
+  idu_top_resolver u_resolver (
+    .clk         (clk),
+    .reset_n     (core_reset_n),
+    .decode_hold (decode_hold),
+    .pair_cand   (pair_cand),
+    .uop_count   (uop_count),
+    .crack       (crack),
+    .d1_count    (d1_count),
+    .fuse_first  (fuse_first),
+    .fuse_second (fuse_second),
+    .r_count     (r_count),
+    .r_crack     (r_crack),
+    .r_charge    (r_charge)
+  );
+
+  // ==========================================================================
+  // Compaction
+  // ==========================================================================
+
+  logic [3:0]   oldest_tag;
+  logic         oldest_present;
+  logic         second_present;
+  logic [7:0]   beyond_window;
+  logic [3:0]   oldest_taken;
+  logic [3:0]   second_taken;
+  logic         oldest_complete;
+  logic         second_complete;
+  logic [7:0]   slot_valid;
+  logic [111:0] slot_uop [8];
+
+  idu_top_compaction u_compaction (
+    .cand0_valid     (cand0_valid),
+    .cand0_tag       (cand0_tag),
+    .cand0_last      (cand0_last),
+    .cand0_uop       (cand0_uop),
+    .cand1_valid     (cand1_valid),
+    .cand1_tag       (cand1_tag),
+    .cand1_last      (cand1_last),
+    .cand1_uop       (cand1_uop),
+    .oldest_tag      (oldest_tag),
+    .oldest_present  (oldest_present),
+    .second_present  (second_present),
+    .beyond_window   (beyond_window),
+    .take_count      (take_count),
+    .oldest_taken    (oldest_taken),
+    .second_taken    (second_taken),
+    .oldest_complete (oldest_complete),
+    .second_complete (second_complete),
+    .slot_valid      (slot_valid),
+    .slot_uop        (slot_uop)
+  );
+
+  // ==========================================================================
+  // Single-cycle loop: rename_ready is the last input
+  // ==========================================================================
+
+  assign take_load = ~rename_valid | rename_ready;
+
+  idu_top_flow #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_flow (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .config_loaded     (config_loaded),
+    .fetch_valid       (fetch_valid),
+    .pin_charge        (pin_charge),
+    .fetch_ready       (fetch_ready),
+    .capture           (capture),
+    .r_count           (r_count),
+    .r_charge          (r_charge),
+    .fuse_first        (fuse_first),
+    .r_crack           (r_crack),
+    .d1_count          (d1_count),
+    .take_load         (take_load),
+    .take_count        (take_count),
+    .oldest_taken      (oldest_taken),
+    .second_taken      (second_taken),
+    .oldest_complete   (oldest_complete),
+    .second_complete   (second_complete),
+    .decode_hold       (decode_hold),
+    .write_tag         (write_tag),
+    .oldest_tag        (oldest_tag),
+    .oldest_present    (oldest_present),
+    .second_present    (second_present),
+    .beyond_window     (beyond_window),
+    .fused_increment   (fused_increment),
+    .cracked_increment (cracked_increment)
+  );
+
+  idu_top_rename u_rename (
+    .clk               (clk),
+    .reset_n           (core_reset_n),
+    .scan_en           (scan_en),
+    .take_load         (take_load),
+    .slot_valid        (slot_valid),
+    .slot_uop          (slot_uop),
+    .rename_valid      (rename_valid),
+    .rename_slot_valid (rename_slot_valid),
+    .rename_uop        (rename_uop)
+  );
+
+  assign scan_out = 32'h0;
+
 endmodule

@@ -1,0 +1,278 @@
+// ============================================================================
+// idu_top_flow.sv
+// Admission, decode hold, occupancy mirror and row tags
+// ============================================================================
+
+module idu_top_flow #(
+  parameter int QUEUE_DEPTH = 6
+) (
+  input  logic       clk,
+  input  logic       reset_n,
+  input  logic       config_loaded,
+
+  // fetch side
+  input  logic       fetch_valid,
+  input  logic [6:0] pin_charge,
+  output logic       fetch_ready,
+  output logic       capture,
+
+  // R register and the resolved D1 row
+  input  logic [1:0] r_count [8],
+  input  logic [6:0] r_charge,
+  input  logic [7:0] fuse_first,
+  input  logic [7:0] r_crack,
+  input  logic [1:0] d1_count [8],
+
+  // take of this cycle, take_load last
+  input  logic       take_load,
+  input  logic [1:0] take_count [8],
+  input  logic [3:0] oldest_taken,
+  input  logic [3:0] second_taken,
+  input  logic       oldest_complete,
+  input  logic       second_complete,
+
+  // state seen by the tiles and the compaction
+  output logic       decode_hold,
+  output logic [3:0] write_tag,
+  output logic [3:0] oldest_tag,
+  output logic       oldest_present,
+  output logic       second_present,
+  output logic [7:0] beyond_window,
+
+  // counter increments for the row written this cycle
+  output logic [2:0] fused_increment,
+  output logic [3:0] cracked_increment
+);
+
+  localparam logic [3:0] DEPTH = 4'(QUEUE_DEPTH);
+
+  logic write_row;
+
+  assign capture   = fetch_valid & fetch_ready;
+  assign write_row = ~decode_hold & (r_charge != 7'd0);
+
+  // ==========================================================================
+  // Occupancy mirror and decode hold
+  // ==========================================================================
+
+  logic [3:0] occupancy [8];
+  logic [7:0] pending;
+  logic [3:0] occupancy_next [8];
+  logic [7:0] pending_next;
+  logic [7:0] fit_kept;
+  logic [7:0] fit_taken;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic [1:0] pair_write;
+    logic [1:0] entering;
+    logic [3:0] written;
+    logic [4:0] need;
+    logic [4:0] room_taken;
+
+    assign pair_write      = decode_hold ? 2'd0 : ((r_count[s] == 2'd3) ? 2'd2 : r_count[s]);
+    assign pending_next[s] = ~decode_hold & (r_count[s] == 2'd3);
+    assign written         = occupancy[s] + {2'b00, pair_write} + {3'b000, pending[s]};
+
+    // the row in D3 next cycle needs room for all its micro-ops in this slot
+    assign entering   = decode_hold ? r_count[s] : d1_count[s];
+    assign need       = {1'b0, written} + {4'b0000, pending_next[s]} + {3'b000, entering};
+    assign room_taken = {1'b0, DEPTH} + {3'b000, take_count[s]};
+
+    assign fit_kept[s]  = (need <= {1'b0, DEPTH});
+    assign fit_taken[s] = (need <= room_taken);
+
+    assign occupancy_next[s] = take_load ? (written - {2'b00, take_count[s]}) : written;
+
+    assign beyond_window[s] = (occupancy[s] > 4'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending <= '0;
+      for (int s = 0; s < 8; s++) begin
+        occupancy[s] <= '0;
+      end
+    end else begin
+      pending <= pending_next;
+      for (int s = 0; s < 8; s++) begin
+        occupancy[s] <= occupancy_next[s];
+      end
+    end
+  end
+
+  logic hold_kept;
+  logic hold_taken;
+  logic hold_next;
+
+  assign hold_kept  = ~&fit_kept;
+  assign hold_taken = ~&fit_taken;
+  assign hold_next  = take_load ? hold_taken : hold_kept;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decode_hold <= 1'b0;
+    end else begin
+      decode_hold <= hold_next;
+    end
+  end
+
+  // ==========================================================================
+  // Row tags
+  // ==========================================================================
+
+  assign oldest_present = (oldest_tag != write_tag);
+  assign second_present = oldest_present & ((oldest_tag + 4'd1) != write_tag);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_tag  <= '0;
+      oldest_tag <= '0;
+    end else begin
+      write_tag <= write_tag + {3'b000, write_row};
+      if (take_load) begin
+        oldest_tag <= oldest_tag + {3'b000, oldest_complete} + {3'b000, second_complete};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Charges of the rows in the queues
+  // ==========================================================================
+
+  // The table keeps each row's charge as written; oldest_used counts the
+  // micro-ops already taken from the oldest row, so a completing row returns
+  // the rest of its charge at once.
+  logic [6:0] row_charge [16];
+  logic [4:0] oldest_used;
+  logic [7:0] backlog;
+
+  always_ff @(posedge clk) begin
+    if (write_row) begin
+      row_charge[write_tag] <= r_charge;
+    end
+  end
+
+  logic [6:0] oldest_charge;
+  logic [6:0] second_charge;
+  logic [6:0] oldest_release;
+  logic [6:0] second_release;
+  logic [7:0] released;
+
+  assign oldest_charge  = row_charge[oldest_tag];
+  assign second_charge  = row_charge[oldest_tag + 4'd1];
+  assign oldest_release = oldest_complete ? (oldest_charge - {2'b00, oldest_used}) : {3'b000, oldest_taken};
+  assign second_release = second_complete ? second_charge : {3'b000, second_taken};
+  assign released       = {1'b0, oldest_release} + {1'b0, second_release};
+
+  logic [4:0] used_taken;
+  logic [7:0] backlog_written;
+
+  always_comb begin
+    if (!oldest_complete) begin
+      used_taken = oldest_used + {1'b0, oldest_taken};
+    end else if (!second_complete) begin
+      used_taken = {1'b0, second_taken};
+    end else begin
+      used_taken = 5'd0;
+    end
+  end
+
+  assign backlog_written = backlog + (write_row ? {1'b0, r_charge} : 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      oldest_used <= '0;
+      backlog     <= '0;
+    end else begin
+      oldest_used <= take_load ? used_taken : oldest_used;
+      backlog     <= take_load ? (backlog_written - released) : backlog_written;
+    end
+  end
+
+  // ==========================================================================
+  // Charges of the rows in F0, F1 and D1
+  // ==========================================================================
+
+  logic [6:0] f0_charge;
+  logic [6:0] f1_charge;
+  logic [6:0] d1_charge;
+  logic [6:0] captured_charge;
+
+  assign captured_charge = capture ? pin_charge : 7'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      f0_charge <= '0;
+      f1_charge <= '0;
+      d1_charge <= '0;
+    end else if (!decode_hold) begin
+      f0_charge <= captured_charge;
+      f1_charge <= f0_charge;
+      d1_charge <= f1_charge;
+    end
+  end
+
+  // ==========================================================================
+  // Admission
+  // ==========================================================================
+
+  // Fluid drain of eight per edge through the rows ahead of the next bundle.
+  // Each bound is one term of the drained backlog, so only the newest charge
+  // (the bundle on the pins) meets an adder late in the cycle.
+  logic [8:0] in_flight;
+  logic [8:0] newest;
+  logic [8:0] near_two;
+  logic [8:0] near_three;
+  logic       window_ok;
+  logic       total_kept_ok;
+  logic       total_taken_ok;
+
+  assign in_flight = {1'b0, backlog} + {2'b00, r_charge} + {2'b00, d1_charge} + {2'b00, f1_charge} + {2'b00, f0_charge};
+
+  always_comb begin
+    if (decode_hold) begin
+      newest     = {2'b00, f0_charge};
+      near_two   = {2'b00, f1_charge} + {2'b00, f0_charge};
+      near_three = {2'b00, d1_charge} + {2'b00, f1_charge} + {2'b00, f0_charge};
+    end else begin
+      newest     = {2'b00, captured_charge};
+      near_two   = {2'b00, f0_charge} + {2'b00, captured_charge};
+      near_three = {2'b00, f1_charge} + {2'b00, f0_charge} + {2'b00, captured_charge};
+    end
+  end
+
+  logic [9:0] total;
+
+  assign total          = {1'b0, in_flight} + {3'b000, captured_charge};
+  assign window_ok      = (newest <= 9'd24) & (near_two <= 9'd32) & (near_three <= 9'd40);
+  assign total_kept_ok  = (total <= 10'd56);
+  assign total_taken_ok = (total <= (10'd56 + {2'b00, released}));
+
+  logic ready_kept;
+  logic ready_taken;
+
+  assign ready_kept  = config_loaded & window_ok & total_kept_ok & ~hold_kept;
+  assign ready_taken = config_loaded & window_ok & total_taken_ok & ~hold_taken;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_ready <= 1'b0;
+    end else begin
+      fetch_ready <= take_load ? ready_taken : ready_kept;
+    end
+  end
+
+  // ==========================================================================
+  // Counter increments
+  // ==========================================================================
+
+  always_comb begin
+    fused_increment   = '0;
+    cracked_increment = '0;
+    for (int s = 0; s < 8; s++) begin
+      fused_increment   = fused_increment + {2'b00, fuse_first[s] & ~decode_hold};
+      cracked_increment = cracked_increment + {3'b000, r_crack[s] & ~decode_hold};
+    end
+  end
+
+endmodule
