@@ -156,10 +156,16 @@ module idu_xprop_tb;
     if ($isunknown(apb_prdata)) begin
       report($sformatf("apb_prdata of %h", address), $sformatf("%h", apb_prdata));
     end
+    $display("read %h: %h, pslverr %b, %0d wait states", address, apb_prdata, apb_pslverr, waits);
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
   endtask
+
+  initial begin
+    wait (fetch_ready === 1'b1);
+    $display("fetch_ready high at %0d ps, %0d ps after the resets end", $time, $time - RESET_PS);
+  end
 
   // ==========================================================================
   // Sequence
@@ -200,7 +206,20 @@ module idu_xprop_tb;
     join_any
     disable fork;
 
-    repeat (50) @(posedge clk);
+    // The bundle must come out, so that the outputs were seen moving.
+    fork
+      begin
+        wait (rename_valid === 1'b1);
+        $display("rename_valid high at %0d ps, slots %b", $time, rename_slot_valid);
+      end
+      begin
+        repeat (50) @(posedge clk);
+        $display("XPROP: no rename_valid within 50 cycles of the bundle");
+        errors++;
+      end
+    join_any
+    disable fork;
+    repeat (20) @(posedge clk);
     apb_read(FUSED_PAIRS);
 
     if (errors == 0) begin
