@@ -8,7 +8,7 @@ POPPY_THREADS  ?= 1
 SIM_BUILD      ?= build/config
 
 # RTL as design.json lists it, so the runs follow the sign-off file set.
-SIM_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIM_RTL        := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # The kit has no Verilog models of the LVT cells that the RTL instantiates.
 SIM_CELLS      := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
