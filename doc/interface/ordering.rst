@@ -87,9 +87,9 @@ starts                                             returning the value captured 
                                                    Specification, section 5.2.4
 Counter access that starts just before the core    the same as a transfer in flight; the request is dropped
 reset is seen                                      before the core leaves reset, so it never acts after the reset
-Counter access in the first cycle after `rst_n`    ends with an error until the core is seen running, at most
-rises                                              3Tc + 3Tp after `rst_n` rises; from then on ends normally and
-                                                   reads 0 plus the events counted since
+Counter access in the first cycle after `rst_n`    ends with no wait state and an error until the core is seen
+rises                                              running, at most 3Tc + 3Tp after `rst_n` rises; from then on
+                                                   ends normally and reads the events counted since the reset
 Configuration write during the core reset          completes with no wait state and updates the register; the
                                                    copies receive it with the reload
 Configuration transfer in flight at reset entry    abandoned once the reset is seen; the copies take the reset
@@ -128,9 +128,9 @@ Counter clear in progress at reset entry           may or may not act in the cor
 Configuration transfer in progress at reset entry  may or may not load the copies; the core acknowledge falls
                                                    after the request, and the copies are then reloaded with the
                                                    reset values
-Transfer whose setup phase is the first cycle      answered normally after one more wait state than usual; a
-after the reset                                    STATUS read then returns PENDING 1 until the reload of the
-                                                   reset values has landed
+Transfer whose setup phase ends on the first,      answered normally after 3, 2 or 1 more wait states than usual
+second or third `pclk` edge after `presetn` rises  (Interface, section 3.1); a STATUS read then returns PENDING 1
+                                                   until the reload of the reset values has landed
 Decode during and after the APB reset              not interrupted; `config_loaded` and `fetch_ready` stay high,
                                                    and the copies change to 0xF and 0x3 at a row boundary when the
                                                    reload lands

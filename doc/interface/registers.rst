@@ -33,8 +33,14 @@ Transfer                                         Wait states          Note
 ID, FUSE_EN, CRACK_MODE, STATUS, unmapped offset 0
 FUSED_PAIRS or CRACKED, core running             3 or 4, at most 6    4 right after a counter access
 FUSED_PAIRS or CRACKED, core in reset            0 to 6               error response
-Any, setup in the first cycle after APB reset    one more than above
 ================================================ ==================== =============================
+
+The APB reset ends on the second rising edge of `pclk` after `presetn`
+rises, and the slave takes its first transfer on the fourth. A transfer
+whose setup phase ends on the first, second or third edge after `presetn`
+rises therefore gets 3, 2 or 1 wait states more than the table gives. If
+`presetn` rises within the setup time of the first edge, each of these
+edges may come one later.
 
 The slave answers with `apb_pslverr` high at any offset that is not in
 the map below, including offsets that are not multiples of four, and for a

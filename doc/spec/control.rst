@@ -150,9 +150,11 @@ Write lands in the copies, channel idle             3Tc after the completing edg
 Write lands in the copies, transfer in flight       5Tp + 3Tc after the completing edge    53.5 ns
 =================================================== ====================================== ==========
 
-A transfer whose setup phase falls in the first `pclk` cycle after the APB
-reset ends gets one more wait state, because the APB state machine spends
-that cycle letting its synchronizers fill.
+The APB reset synchronizer releases on the second `pclk` edge after
+`presetn` rises. The APB state machine then spends one cycle letting its
+synchronizers fill and takes its first transfer on the fourth edge, so a
+transfer whose setup phase ends on an earlier edge waits for it
+(Interface, section 3.1).
 
 5.3 Resets
 ----------
