@@ -611,6 +611,27 @@ module idu_config_tb;
       wait_config_landed();
     end
 
+    // Setup phase ending on the kth pclk edge after presetn rises: the first
+    // transfer is taken on the fourth edge.
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      logic [31:0] read_data;
+      logic        error;
+      int          waits;
+      bit          aborted;
+      @(posedge pclk);
+      #(pclk_ps / 4);
+      presetn = 1'b0;
+      #(reset_ps);
+      presetn = 1'b1;
+      repeat (edge_number - 1) @(posedge pclk);
+      apb_access(1'b0, ID, '0, read_data, error, waits, aborted);
+      if (read_data !== ID_VALUE || waits != ((edge_number < 4) ? 4 - edge_number : 0)) begin
+        fail($sformatf("read with setup on edge %0d after presetn: %h after %0d wait states",
+                       edge_number, read_data, waits));
+      end
+      wait_config_landed();
+    end
+
     // core reset: a counter access as soon as STATUS shows the core running
     expect_write(FUSE_EN, 32'h2, 1'b0);
     wait_config_landed();
