@@ -41,6 +41,10 @@ UNIT_CONFIG_FILES := rtl/idu_sync.sv rtl/idu_reset_sync.sv rtl/idu_clock_mux.sv 
                      rtl/idu_clock_gate.sv rtl/idu_config_counter.sv rtl/idu_config_core.sv \
                      rtl/idu_apb_slave.sv rtl/idu_config.sv $(SIM_CELLS) tests/unit/config/idu_config_tb.sv
 
+# random two-state start of the block, at the specified clocks
+UNIT_CONFIG_RANDOM_SEEDS := 11 12 13
+UNIT_CONFIG_RANDOM       = --two-state=random:$$seed --two-state-module idu_config --two-state-module idu_clock_reset
+
 unit-config:
 	@mkdir -p $(SIM_BUILD)
 	@for run in $(UNIT_CONFIG_RUNS); do \
@@ -51,5 +55,12 @@ unit-config:
 	    && grep -q '^UNIT PASS' $$log \
 	    || { tail -n 20 $$log; echo "unit-config: FAIL at clk $$clk ps, pclk $$pclk ps"; exit 1; }; \
 	  echo "unit-config: clk $$clk ps, pclk $$pclk ps: $$(grep 'longest wait' $$log)"; \
+	done
+	@for seed in $(UNIT_CONFIG_RANDOM_SEEDS); do \
+	  log=$(SIM_BUILD)/unit_random_$$seed.log; \
+	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $(UNIT_CONFIG_RANDOM) $(UNIT_CONFIG_FILES) +seed=$$seed > $$log 2>&1 \
+	    && grep -q '^UNIT PASS' $$log \
+	    || { tail -n 20 $$log; echo "unit-config: FAIL from random start $$seed"; exit 1; }; \
+	  echo "unit-config: random start $$seed: $$(grep 'longest wait' $$log)"; \
 	done
 	@echo "unit-config: PASS"
