@@ -324,13 +324,16 @@ length at every phase of a transfer, alone and together, accesses in the
 first cycle after each reset ends, and cases DR-6 and DR-7 of the design
 review. It runs at the specified clocks and at eight other clock
 pairs, from a core clock twice as fast as specified to one 2.5 times slower
-than `pclk`, and checks the wait bounds of section 5.2.4 at each. It starts
-from defined test inputs in the simulator's four-state mode and does not
-model metastability.
+than `pclk`, and checks the wait bounds of section 5.2.4 at each. These
+runs start from unknown state in the simulator's four-state mode, and three
+more at the specified clocks start the block from random two-state values.
+No run models metastability, so the late resolutions allowed for in
+sections 5.2.4 and 5.3.5 are derived, not simulated.
 
 The four-state reset simulation (tests/xprop, run by ``make xprop``) starts
 `idu_top` from unknown state with both clocks running, holds both resets
 for their minimum length, and fails if `fetch_ready`, `rename_valid`,
 `rename_slot_valid`, `apb_pready`, `apb_pslverr` or `scan_out` is unknown
 on any clock edge after the resets end, or `apb_prdata` is unknown at the
-end of a read.
+end of a read. It also sends one bundle once `fetch_ready` is high and
+fails if no rename output follows.
