@@ -57,4 +57,450 @@ module idu_tile #(
   output logic [3:0]   scan_out
 );
 
+
+  // scan is stitched by the flow
+  // verilator lint_off UNUSEDSIGNAL
+  logic [4:0] test_unused;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign test_unused = {test_mode, scan_in};
+  assign scan_out    = 4'h0;
+
+  // ==========================================================================
+  // Reset and clock gates
+  // ==========================================================================
+
+  logic reset_n_q;
+  logic reset_active;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  assign reset_active = ~reset_n_q;
+
+  // The gates are forced open in reset so that a row frozen by the hold is
+  // still cleared.
+  logic stage_enable;
+  logic f1_clk;
+  logic d1_clk;
+  logic d2_clk;
+
+  assign stage_enable = ~decode_hold | reset_active;
+
+  idu_clock_gate u_gate_f1 (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (f1_clk)
+  );
+
+  idu_clock_gate u_gate_d1 (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (d1_clk)
+  );
+
+  idu_clock_gate u_gate_d2 (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gated_clk   (d2_clk)
+  );
+
+  // ==========================================================================
+  // F1: tile input register
+  // ==========================================================================
+
+  logic        f1_row_valid;
+  logic        f1_instr_valid;
+  logic        f1_next_valid;
+  logic [31:0] f1_instr;
+  logic [31:0] f1_next_instr;
+  logic [47:0] f1_bundle_pc;
+  logic [3:0]  f1_fuse_en;
+  logic [1:0]  f1_crack_mode;
+
+  always_ff @(posedge f1_clk) begin
+    if (reset_active) begin
+      f1_row_valid   <= 1'b0;
+      f1_instr_valid <= 1'b0;
+      f1_next_valid  <= 1'b0;
+    end else begin
+      f1_row_valid   <= row_valid;
+      f1_instr_valid <= instr_valid;
+      f1_next_valid  <= next_valid;
+    end
+  end
+
+  always_ff @(posedge f1_clk) begin
+    f1_instr      <= instr;
+    f1_next_instr <= next_instr;
+    f1_bundle_pc  <= bundle_pc;
+    f1_fuse_en    <= fuse_en;
+    f1_crack_mode <= crack_mode;
+  end
+
+  // ==========================================================================
+  // D1: classify, count, pair candidate
+  // ==========================================================================
+
+  logic        slot_valid;
+  logic        pair_valid;
+  logic [47:0] slot_pc;
+
+  assign slot_valid = f1_row_valid & f1_instr_valid;
+  assign pair_valid = slot_valid & f1_next_valid;
+  assign slot_pc    = f1_bundle_pc + {43'h0, slot_index, 2'b00};
+
+  logic       undefined;
+  logic [3:0] uop_class;
+  logic [5:0] opcode;
+  logic [5:0] rd;
+  logic [5:0] rn;
+  logic [5:0] rm;
+  logic [5:0] ra;
+  logic [3:0] cond;
+  logic [2:0] size;
+  logic       flag_s;
+  logic       flag_p;
+  logic       flag_w;
+  logic       post_index;
+  logic [19:0] imm_select;
+
+  idu_dec_classify u_classify (
+    .instr        (f1_instr),
+    .undefined    (undefined),
+    .uop_class    (uop_class),
+    .opcode       (opcode),
+    .rd           (rd),
+    .rn           (rn),
+    .rm           (rm),
+    .ra           (ra),
+    .cond         (cond),
+    .size         (size),
+    .flag_s       (flag_s),
+    .flag_p       (flag_p),
+    .flag_w       (flag_w),
+    .imm_addsub   (imm_select[0]),
+    .imm_logical  (imm_select[1]),
+    .imm_shift    (imm_select[2]),
+    .imm_ccmp     (imm_select[3]),
+    .imm_bitfield (imm_select[4]),
+    .imm_extract  (imm_select[5]),
+    .imm_movw     (imm_select[6]),
+    .imm_movk     (imm_select[7]),
+    .imm_adr      (imm_select[8]),
+    .imm_adrp     (imm_select[9]),
+    .imm_branch26 (imm_select[10]),
+    .imm_branch19 (imm_select[11]),
+    .imm_branch14 (imm_select[12]),
+    .imm_literal  (imm_select[13]),
+    .imm_unsigned (imm_select[14]),
+    .imm_signed9  (imm_select[15]),
+    .imm_pair     (imm_select[16]),
+    .imm_register (imm_select[17]),
+    .imm_raw      (imm_select[18]),
+    .imm_system   (imm_select[19]),
+    .post_index   (post_index)
+  );
+
+  // crack classes and count
+  logic       pair_form;
+  logic       writeback_form;
+  logic       pair_split;
+  logic       writeback_split;
+  logic [1:0] count;
+  logic       swap;
+
+  idu_crack_class u_crack_class (
+    .instr          (f1_instr),
+    .pair_form      (pair_form),
+    .writeback_form (writeback_form)
+  );
+
+  assign pair_split      = pair_form & f1_crack_mode[0];
+  assign writeback_split = writeback_form & f1_crack_mode[1];
+  assign count           = 2'd1 + {1'b0, pair_split} + {1'b0, writeback_split};
+
+  // a load pair whose Rt is its base issues the Rt2 access first
+  assign swap = pair_split & (uop_class == 4'h3) & (rd[4:0] == rn[4:0]) & (rn[4:0] != 5'b11111);
+
+  // fusion candidate
+  logic       pair_detected;
+  logic       fuse_compare;
+  logic [3:0] fused_class;
+  logic [5:0] fused_opcode;
+
+  idu_dec_pair u_pair (
+    .instr           (f1_instr),
+    .next_instr      (f1_next_instr),
+    .instr_undefined (undefined),
+    .pair_valid      (pair_valid),
+    .fuse_en         (f1_fuse_en),
+    .pair_cand       (pair_detected),
+    .fuse_compare    (fuse_compare),
+    .fused_class     (fused_class),
+    .fused_opcode    (fused_opcode)
+  );
+
+  // ==========================================================================
+  // D1 register
+  // ==========================================================================
+
+  logic        d1_valid;
+  logic [31:0] d1_instr;
+  logic [18:0] d1_next_fields;
+  logic [3:0]  d1_next_cond;
+  logic [47:0] d1_pc;
+  logic [3:0]  d1_class;
+  logic [5:0]  d1_opcode;
+  logic [5:0]  d1_rd;
+  logic [5:0]  d1_rn;
+  logic [5:0]  d1_rm;
+  logic [5:0]  d1_ra;
+  logic [3:0]  d1_cond;
+  logic [2:0]  d1_size;
+  logic        d1_flag_s;
+  logic        d1_flag_p;
+  logic        d1_flag_w;
+  logic        d1_post_index;
+  logic [19:0] d1_imm_select;
+  logic [1:0]  d1_count;
+  logic        d1_pair_split;
+  logic        d1_writeback_split;
+  logic        d1_writeback_form;
+  logic        d1_swap;
+  logic        d1_fuse_compare;
+  logic [3:0]  d1_fused_class;
+  logic [5:0]  d1_fused_opcode;
+
+  always_ff @(posedge d1_clk) begin
+    if (reset_active) begin
+      d1_valid  <= 1'b0;
+      pair_cand <= 1'b0;
+      uop_count <= 2'd0;
+      crack     <= 1'b0;
+    end else begin
+      d1_valid  <= slot_valid;
+      pair_cand <= pair_detected;
+      uop_count <= slot_valid ? count : 2'd0;
+      crack     <= slot_valid & (pair_split | writeback_split);
+    end
+  end
+
+  always_ff @(posedge d1_clk) begin
+    d1_instr           <= f1_instr;
+    d1_next_fields     <= f1_next_instr[23:5];
+    d1_next_cond       <= f1_next_instr[3:0];
+    d1_pc              <= slot_pc;
+    d1_class           <= uop_class;
+    d1_opcode          <= opcode;
+    d1_rd              <= rd;
+    d1_rn              <= rn;
+    d1_rm              <= rm;
+    d1_ra              <= ra;
+    d1_cond            <= cond;
+    d1_size            <= size;
+    d1_flag_s          <= flag_s;
+    d1_flag_p          <= flag_p;
+    d1_flag_w          <= flag_w;
+    d1_post_index      <= post_index;
+    d1_imm_select      <= imm_select;
+    d1_count           <= count;
+    d1_pair_split      <= pair_split;
+    d1_writeback_split <= writeback_split;
+    d1_writeback_form  <= writeback_form;
+    d1_swap            <= swap;
+    d1_fuse_compare    <= fuse_compare;
+    d1_fused_class     <= fused_class;
+    d1_fused_opcode    <= fused_opcode;
+  end
+
+  // ==========================================================================
+  // D2: immediates and micro-ops
+  // ==========================================================================
+
+  logic [63:0] plain_imm;
+  logic [63:0] fused_imm;
+  logic [31:0] access_offset;
+  logic [31:0] second_offset;
+  logic [31:0] increment;
+
+  idu_dec_immediate u_immediate (
+    .instr         (d1_instr),
+    .next_fields   (d1_next_fields),
+    .pc            (d1_pc),
+    .size          (d1_size),
+    .flag_w        (d1_flag_w),
+    .post_index    (d1_post_index),
+    .fuse_compare  (d1_fuse_compare),
+    .fuse_add      (d1_fused_class == 4'h0),
+    .imm_addsub    (d1_imm_select[0]),
+    .imm_logical   (d1_imm_select[1]),
+    .imm_shift     (d1_imm_select[2]),
+    .imm_ccmp      (d1_imm_select[3]),
+    .imm_bitfield  (d1_imm_select[4]),
+    .imm_extract   (d1_imm_select[5]),
+    .imm_movw      (d1_imm_select[6]),
+    .imm_movk      (d1_imm_select[7]),
+    .imm_adr       (d1_imm_select[8]),
+    .imm_adrp      (d1_imm_select[9]),
+    .imm_branch26  (d1_imm_select[10]),
+    .imm_branch19  (d1_imm_select[11]),
+    .imm_branch14  (d1_imm_select[12]),
+    .imm_literal   (d1_imm_select[13]),
+    .imm_unsigned  (d1_imm_select[14]),
+    .imm_signed9   (d1_imm_select[15]),
+    .imm_pair      (d1_imm_select[16]),
+    .imm_register  (d1_imm_select[17]),
+    .imm_raw       (d1_imm_select[18]),
+    .imm_system    (d1_imm_select[19]),
+    .plain_imm     (plain_imm),
+    .fused_imm     (fused_imm),
+    .access_offset (access_offset),
+    .second_offset (second_offset),
+    .increment     (increment)
+  );
+
+  logic [111:0] uop_a;
+  logic [111:0] uop_b;
+
+  idu_dec_form u_form (
+    .uop_class       (d1_class),
+    .opcode          (d1_opcode),
+    .rd              (d1_rd),
+    .rn              (d1_rn),
+    .rm              (d1_rm),
+    .ra              (d1_ra),
+    .cond            (d1_cond),
+    .size            (d1_size),
+    .flag_s          (d1_flag_s),
+    .flag_p          (d1_flag_p),
+    .flag_w          (d1_flag_w),
+    .plain_imm       (plain_imm),
+    .fuse_compare    (d1_fuse_compare),
+    .fused_class     (d1_fused_class),
+    .fused_opcode    (d1_fused_opcode),
+    .next_cond       (d1_next_cond),
+    .fused_imm       (fused_imm),
+    .count           (d1_count),
+    .pair_split      (d1_pair_split),
+    .writeback_split (d1_writeback_split),
+    .writeback_form  (d1_writeback_form),
+    .swap            (d1_swap),
+    .access_offset   (access_offset),
+    .second_offset   (second_offset),
+    .increment       (increment),
+    .uop_a           (uop_a),
+    .uop_b           (uop_b)
+  );
+
+  // ==========================================================================
+  // D2 register
+  // ==========================================================================
+
+  logic         d2_valid;
+  logic [111:0] d2_uop_a;
+  logic [111:0] d2_uop_b;
+  logic [1:0]   d2_count;
+  logic [4:0]   d2_base;
+  logic [11:0]  d2_increment;
+
+  always_ff @(posedge d2_clk) begin
+    if (reset_active) begin
+      d2_valid <= 1'b0;
+    end else begin
+      d2_valid <= d1_valid;
+    end
+  end
+
+  always_ff @(posedge d2_clk) begin
+    d2_uop_a     <= uop_a;
+    d2_uop_b     <= uop_b;
+    d2_count     <= d1_count;
+    d2_base      <= d1_rn[4:0];
+    d2_increment <= increment[11:0];
+  end
+
+  // ==========================================================================
+  // D3: queue write
+  // ==========================================================================
+
+  logic         write0_valid;
+  logic         write0_last;
+  logic [111:0] write0_uop;
+  logic         write1_valid;
+  logic         write1_last;
+
+  assign write0_valid = d2_valid & ~decode_hold & ~fuse_second;
+  assign write0_last  = fuse_first | (d2_count == 2'd1);
+  assign write0_uop   = fuse_first ? d2_uop_b : d2_uop_a;
+  assign write1_valid = write0_valid & ~fuse_first & (d2_count != 2'd1);
+  assign write1_last  = (d2_count == 2'd2);
+
+  // third micro-op, written in the next cycle whatever the hold
+  logic        third_valid;
+  logic [3:0]  third_tag;
+  logic [4:0]  third_base;
+  logic [11:0] third_increment;
+  logic        third_load;
+
+  assign third_load = write0_valid & (d2_count == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (reset_active) begin
+      third_valid <= 1'b0;
+    end else begin
+      third_valid <= third_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (third_load) begin
+      third_tag       <= row_tag;
+      third_base      <= d2_base;
+      third_increment <= d2_increment;
+    end
+  end
+
+  logic [111:0] third_uop;
+
+  idu_dec_update u_third (
+    .base      (third_base),
+    .increment (third_increment),
+    .index     (2'd2),
+    .count     (2'd3),
+    .uop       (third_uop)
+  );
+
+  idu_uop_queue #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_queue (
+    .clk          (clk),
+    .reset_n      (reset_n_q),
+    .scan_en      (scan_en),
+    .write0_valid (write0_valid),
+    .write0_last  (write0_last),
+    .write0_uop   (write0_uop),
+    .write1_valid (write1_valid),
+    .write1_last  (write1_last),
+    .write1_uop   (d2_uop_b),
+    .write_tag    (row_tag),
+    .write2_valid (third_valid),
+    .write2_uop   (third_uop),
+    .write2_tag   (third_tag),
+    .take_count   (take_count),
+    .take_load    (take_load),
+    .cand0_valid  (cand0_valid),
+    .cand0_tag    (cand0_tag),
+    .cand0_last   (cand0_last),
+    .cand0_uop    (cand0_uop),
+    .cand1_valid  (cand1_valid),
+    .cand1_tag    (cand1_tag),
+    .cand1_last   (cand1_last),
+    .cand1_uop    (cand1_uop)
+  );
+
 endmodule
