@@ -1,0 +1,33 @@
+# ============================================================================
+# synth.mk
+# Synthesis of the tile and the top
+# ============================================================================
+
+SYNTH_TOOL    ?= gatesyn
+SYNTH_THREADS ?= 8
+SYNTH_DIR     ?= build/synth
+RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+
+TILE_SDC_FILES := constraints/idu_tile_func.sdc constraints/idu_tile_ports.sdc constraints/idu_common.sdc
+TOP_SDC_FILES  := constraints/idu_top_func.sdc constraints/idu_common.sdc
+
+# The top reads the tile's slow view once it exists, else the tile is a box
+# with guessed timing.
+TILE_VIEW_SLOW ?= build/tile/idu_tile_slow.lib
+
+# $(1) top module, $(2) constraints, $(3) black boxes, $(4) their views
+define synthesize
+	mkdir -p $(SYNTH_DIR)/$(1)
+	rm -rf $(SYNTH_DIR)/$(1)/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_BLACKBOX="$(3)" SYNTH_BLACKBOX_LIBS="$(4)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/$(1)/cells.txt
+endef
+
+$(SYNTH_DIR)/idu_tile/synth.v: $(RTL_FILES) $(TILE_SDC_FILES) tools/synth.tcl
+	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,)
+
+$(SYNTH_DIR)/idu_top/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(wildcard $(TILE_VIEW_SLOW))
+	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(wildcard $(TILE_VIEW_SLOW)))
