@@ -1,0 +1,33 @@
+# ============================================================================
+# pnr.mk
+# Router runs of the tile layout stages
+# ============================================================================
+
+PNR_TOOL    ?= laypnr
+PNR_RUN     ?= $(PNR_TOOL) -exit
+TILE_BUILD  ?= build/tile
+FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
+
+TILE_SDC_FILES ?= constraints/idu_tile_func.sdc constraints/idu_tile_ports.sdc constraints/idu_common.sdc
+TILE_COMMON    := flow/tile/settings.tcl flow/common/setup.tcl $(TILE_SDC_FILES)
+
+# A stage fails on a script error, and on any name in the constraints that
+# matches nothing, which the timer reports only as a warning.
+define tile_stage
+	mkdir -p $(TILE_BUILD)
+	$(PNR_RUN) flow/tile/$(1).tcl > $(TILE_BUILD)/$(2).log 2>&1 \
+	  || { tail -n 40 $(TILE_BUILD)/$(2).log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TILE_BUILD)/$(2).log \
+	  || { echo "$(2): a constraint matches nothing"; exit 1; }
+	grep -E '^(outline|utilization|scan|checks|worst slack|tns|Design area)' $(TILE_BUILD)/$(2).log || true
+endef
+
+$(TILE_BUILD)/1_floorplan.odb: build/synth/idu_tile/synth.v flow/tile/floorplan.tcl flow/tile/pins.tcl \
+                               flow/tile/pdn.tcl flow/common/scan_swap.tcl $(TILE_COMMON)
+	$(call tile_stage,floorplan,1_floorplan)
+	cp $(TILE_BUILD)/idu_tile_floorplan.lef $(TILE_BUILD)/idu_tile.lef
+
+$(TILE_BUILD)/2_place.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/place.tcl flow/common/scan_stitch.tcl \
+                           flow/common/checks.tcl $(TILE_COMMON)
+	$(call tile_stage,place,2_place)
