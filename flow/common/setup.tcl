@@ -1,0 +1,63 @@
+# ============================================================================
+# setup.tcl
+# Kit views, wire models and flow settings
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+if {![info exists ::flow_corner]} {
+    set ::flow_corner slow
+}
+set corner_tag [dict get {slow SS fast FF typical TT} $::flow_corner]
+
+set flow_threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+    set flow_threads $::env(FLOW_THREADS)
+}
+set_thread_count $flow_threads
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+
+# A stage that starts from a saved database already holds the LEF views.
+set vt_tags   {L R SL}
+set cell_lefs [lmap vt $vt_tags { string cat $platform_dir/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set tech_lef  $platform_dir/lef/asap7_tech_1x_201209.lef
+
+if {[[ord::get_db] getTech] eq "NULL"} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+}
+
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*]] {
+            read_liberty $lib
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Cells kept out of repair
+# ----------------------------------------------------------------------------
+
+# The smallest drives crowd pin access, scan flops come only from the swap and
+# clock gates only from the RTL. Flops without a scan twin are barred as in
+# synthesis.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHL* DLL* DFFASRHQN*}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers M2-M6
+set clock_layers  M4-M6
+
+source $platform_dir/setRC.tcl
+
+# The kit's clock wire figure is an average that overstates the tree's
+# resistance. The tree is routed on M4 to M6, so its estimate follows M5.
+set_wire_rc -clock -layer M5

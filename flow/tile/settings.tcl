@@ -1,0 +1,51 @@
+# ============================================================================
+# settings.tcl
+# Decode tile outline, utilization and grid settings
+# ============================================================================
+
+set tile_top     idu_tile
+set build_dir    build/tile
+set synth_dir    build/synth/idu_tile
+set netlist      $synth_dir/synth.v
+if {[info exists ::env(TILE_NETLIST)]} {
+    set netlist $::env(TILE_NETLIST)
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# With tile_sites and tile_rows at 0 the outline is derived from the netlist.
+# They hold the frozen outline once the RTL is frozen.
+set tile_sites          0
+set tile_rows           0
+set target_utilization  0.62
+set aspect_ratio        1.5
+set buffer_allowance    0.10
+set site_width          0.054
+set row_height          0.27
+set margin_sites        10
+set margin_rows         2
+set scan_flop           SDFHx1_ASAP7_75t_R
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap_width      0.120
+set m5_strap_pitch      10.8
+set m5_strap_offset     2.7
+set m6_strap_width      0.288
+set m6_strap_pitch      10.8
+set m6_strap_offset     2.7
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set place_density       0.70
+set max_fanout          24
+set scan_chains         4
