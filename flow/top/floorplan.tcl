@@ -25,8 +25,9 @@ set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
 proc on_step {value step} {
   expr {abs($value / $step - round($value / $step)) < 1e-6}
 }
+set tile_row_pitch [expr {round(($tile_height + $channel_width) / $track_step) * $track_step}]
 foreach {name value step} [list tile_width $tile_width $site_width tile_height $tile_height $row_height \
-                               tile_row_pitch $tile_row_pitch $track_step south_band $south_band $track_step \
+                               south_band $south_band $track_step \
                                spine_width $spine_width $site_width edge_gap $edge_gap $site_width \
                                core_margin $core_margin $row_height] {
   if {![on_step $value $step]} {
@@ -34,8 +35,8 @@ foreach {name value step} [list tile_width $tile_width $site_width tile_height $
   }
 }
 set channel [expr {$tile_row_pitch - $tile_height}]
-if {$channel < 0 || $channel > $channel_max} {
-  error "channel of $channel um between tile rows is outside 0 to $channel_max um"
+if {$channel < 0 || $channel > $channel_max || 2 * $keepout_y < $channel} {
+  error "channel of $channel um between tile rows is outside 0 to $channel_max um or wider than the keep-outs"
 }
 
 set die_width  [expr {2 * $edge_gap + 2 * $tile_width + $spine_width}]
@@ -44,8 +45,8 @@ set die_height [expr {ceil(($array_top + $north_band_min) / $row_height - 1e-6) 
 if {$edge_gap < $core_margin} {
   error "tiles must lie inside the core: edge gap $edge_gap um under the core margin $core_margin um"
 }
-puts [format "die %.3f x %.3f um, channel %.3f um, north band %.3f um" \
-        $die_width $die_height $channel [expr {$die_height - $array_top}]]
+puts [format "die %.3f x %.3f um, tile %.3f x %.3f um, row pitch %.3f um, channel %.3f um, north band %.3f um" \
+        $die_width $die_height $tile_width $tile_height $tile_row_pitch $channel [expr {$die_height - $array_top}]]
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -4,8 +4,8 @@
 # ============================================================================
 
 set flow_dir   [file dirname [file normalize [info script]]]
+set common_dir [file normalize [file join $flow_dir .. common]]
 set build_dir  [file normalize $::env(TOP_BUILD)]
-source [file join $flow_dir settings.tcl]
 
 set_thread_count $::env(TOP_THREADS)
 
@@ -19,31 +19,22 @@ proc require_file {path what} {
 # ----------------------------------------------------------------------------
 # Kit and tile views
 # ----------------------------------------------------------------------------
+# The common setup reads the LEF views only into an empty database, so a stage
+# that starts from a saved one keeps its own. The top's settings come after
+# it, because they widen the routing layers to M7.
 proc read_views {} {
-  set platform $::env(PLATFORM_DIR)
-  read_lef [require_file $platform/lef/asap7_tech_1x_201209.lef "technology LEF"]
-  foreach vt {R L SL} {
-    read_lef [require_file $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef "cell LEF"]
-  }
-  read_lef [require_file $::env(TILE_LEF) "tile abstract"]
-
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      foreach lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] {
-        read_liberty $lib
-      }
-    }
-    read_liberty [require_file [lindex [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib] 0] "sequential Liberty"]
+  set fresh [expr {[[ord::get_db] getTech] eq "NULL"}]
+  uplevel #0 [list source [require_file [file join $::common_dir setup.tcl] "kit setup"]]
+  if {$fresh} {
+    read_lef [require_file $::env(TILE_LEF) "tile abstract"]
   }
   if {$::env(TILE_LIB) ne ""} {
     read_liberty [require_file $::env(TILE_LIB) "tile Liberty"]
   }
-  source [require_file $platform/setRC.tcl "wire values"]
+  uplevel #0 [list source [file join $::flow_dir settings.tcl]]
+  set_dont_use $::dont_use_cells
 }
 
-# ----------------------------------------------------------------------------
-# Constraints and wire values
-# ----------------------------------------------------------------------------
 proc read_constraints {} {
   if {$::env(TOP_SDC) eq ""} {
     puts "NOTE: no constraints given, so the design is placed without timing"
@@ -53,9 +44,12 @@ proc read_constraints {} {
   return 1
 }
 
+# ----------------------------------------------------------------------------
+# Stage databases
+# ----------------------------------------------------------------------------
 proc read_stage {name} {
-  read_views
   read_db [require_file [file join $::build_dir $name.odb] "stage database"]
+  read_views
 }
 
 proc write_stage {name} {

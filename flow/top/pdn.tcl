@@ -17,9 +17,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top_grid -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-foreach {layer width pitch offset} $grid_straps {
-  add_pdn_stripe -grid top_grid -layer $layer -width $width -pitch $pitch \
-    -offset [expr {$offset - $core_margin}]
+set die_centre [expr {[[[ord::get_db_block] getDieArea] xMax] / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach {layer width spacing pitch offset} $grid_straps {
+  if {$offset eq "centre"} {
+    set offset [expr {fmod($die_centre - ($width + $spacing) / 2.0, $pitch)}]
+  }
+  set options [list -width $width -pitch $pitch -offset [expr {$offset - $core_margin}]]
+  if {$spacing > 0} {
+    lappend options -spacing $spacing
+  }
+  add_pdn_stripe -grid top_grid -layer $layer {*}$options
 }
 
 add_pdn_connect -grid top_grid -layers {M1 M2}

@@ -16,11 +16,12 @@ set tap_distance       25.0
 # Die and tile array
 # ----------------------------------------------------------------------------
 # Tile origins sit on a 0.192 um step, the common pitch of M4 and M6, so the
-# pins of every copy land on the top's tracks.
+# pins of every copy land on the top's tracks. The row pitch is the step
+# multiple nearest the tile height plus the channel width.
 set tile_cell          idu_tile
 set tile_rows          4
 set track_step         0.192
-set tile_row_pitch     90.048
+set channel_width      5.000
 set south_band         16.320
 set north_band_min     16.400
 set spine_width        50.004
@@ -58,14 +59,16 @@ set supply_layers      {M8 M9}
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# Offsets are strap centres from the die's south-west corner.
-#                      layer  width  pitch   offset
+# Offsets are centres of the first strap from the die's south-west corner. A
+# spacing of 0 spreads the two nets evenly over the pitch. The M5 pairs are
+# centred on the spine, so both spine edges have a pair within 2.3 um.
+#                      layer  width  spacing  pitch   offset
 set grid_straps {
-                       M5     0.120  10.800  2.700
-                       M6     0.288  10.800  2.700
-                       M7     0.544  10.752  2.688
-                       M8     1.600  10.000  2.500
-                       M9     1.600  10.000  2.500
+                       M5     0.120  0.072    5.400   centre
+                       M6     0.288  0.096    5.400   1.350
+                       M7     0.544  0        10.752  2.688
+                       M8     2.000  0        6.250   4.688
+                       M9     2.000  0        6.250   4.688
 }
 set via_cut_pitch      {M6 0.078 M8 0.114}
 
@@ -76,6 +79,20 @@ set bump_pitch         50.0
 set bump_first         25.0
 set bump_pad           16.0
 set bump_point_step    2.5
+
+# ----------------------------------------------------------------------------
+# Grid drop estimate
+# ----------------------------------------------------------------------------
+#                      layer  ohms
+set grid_resistance {
+                       M1     1.268   M2  0.832   M3  0.654   M4  0.487
+                       M5     0.463   M6  0.380   M7  0.401   M8  0.401   M9  0.401
+                       V1    17.2     V2 17.2     V3 17.2     V4 11.8
+                       V5    11.8     V6  8.2     V7  8.2     V8  6.3
+}
+set estimate_tile_mw   15.0
+set estimate_top_mw    25.0
+set estimate_volts     0.70
 
 # ----------------------------------------------------------------------------
 # Placement and global route

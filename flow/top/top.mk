@@ -3,28 +3,25 @@
 # Top floorplan, placement and global route targets
 # ============================================================================
 
-ifndef TOP_ROUTER_RUN
-include tools/top.mk
-endif
-
 TOP_BUILD    ?= build/top
-TOP_NETLIST  ?= $(TOP_BUILD)/synth.v
+TOP_NETLIST  ?= build/synth/idu_top/synth.v
 TILE_LEF     ?= build/tile/idu_tile.lef
 TILE_LIB     ?= build/tile/idu_tile_slow.lib
 TOP_SDC      ?= constraints/idu_top_func.sdc
 TOP_THREADS  ?= 4
-FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-export TOP_BUILD TOP_NETLIST TILE_LEF TILE_LIB TOP_SDC TOP_THREADS PLATFORM_DIR
+export TOP_BUILD TOP_NETLIST TILE_LEF TILE_LIB TOP_SDC TOP_THREADS PLATFORM_DIR FLOW_HOME
 
 TOP_SCRIPTS  := flow/top/load.tcl flow/top/settings.tcl
 
 # A stage log is kept whole, and its last lines are shown when the stage fails.
 define top_stage
 	mkdir -p $(TOP_BUILD)
-	$(TOP_ROUTER_RUN) flow/top/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
+	$(PNR_RUN) flow/top/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/$(1).log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/$(1).log \
+	  || { echo "$(1): a constraint matches nothing"; exit 1; }
 endef
 
 # ----------------------------------------------------------------------------
