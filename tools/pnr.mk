@@ -31,3 +31,17 @@ $(TILE_BUILD)/1_floorplan.odb: build/synth/idu_tile/synth.v flow/tile/floorplan.
 $(TILE_BUILD)/2_place.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/place.tcl flow/common/scan_stitch.tcl \
                            flow/common/checks.tcl $(TILE_COMMON)
 	$(call tile_stage,place,2_place)
+
+$(TILE_BUILD)/3_cts.odb: $(TILE_BUILD)/2_place.odb flow/tile/cts.tcl $(TILE_COMMON)
+	$(call tile_stage,cts,3_cts)
+
+$(TILE_BUILD)/4_route.odb: $(TILE_BUILD)/3_cts.odb flow/tile/route.tcl $(TILE_COMMON)
+	$(call tile_stage,route,4_route)
+
+$(TILE_BUILD)/idu_tile.odb: $(TILE_BUILD)/4_route.odb flow/tile/finish.tcl flow/common/checks.tcl $(TILE_COMMON)
+	$(call tile_stage,finish,5_finish)
+
+# one session per corner
+$(TILE_BUILD)/idu_tile_%.lib: $(TILE_BUILD)/idu_tile.odb flow/tile/views.tcl $(TILE_COMMON)
+	VIEW_CORNER=$* $(PNR_RUN) flow/tile/views.tcl > $(TILE_BUILD)/6_views_$*.log 2>&1 \
+	  || { tail -n 40 $(TILE_BUILD)/6_views_$*.log; exit 1; }
