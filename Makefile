@@ -29,3 +29,20 @@ tile-place:     build/tile/2_place.odb
 
 tile-early: build/tile/2_place.odb
 	signoff run signoff/idu_tile.toml --early build/tile/2_place.def --out build/signoff-early/idu_tile
+
+# ----------------------------------------------------------------------------
+# Tile hand-off: GDS, abstract, timing views, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+.PHONY: tile
+
+KIT_DIR   := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS  := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS   := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/tile/idu_tile.gds: build/tile/idu_tile.odb flow/common/def2gds.py
+	klayout -zz -rd def_file=build/tile/idu_tile.def -rd gds=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -r flow/common/def2gds.py > build/tile/7_gds.log 2>&1 \
+	  || { cat build/tile/7_gds.log; exit 1; }
+
+tile: build/tile/idu_tile.gds build/tile/idu_tile_slow.lib build/tile/idu_tile_typical.lib build/tile/idu_tile_fast.lib

@@ -5,10 +5,11 @@
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
-if {![info exists ::flow_corner]} {
-    set ::flow_corner slow
+# Layout stages time the slow and fast corners together, so that hold is
+# repaired at both. A view is written in a session of one corner.
+if {![info exists ::flow_corners]} {
+    set ::flow_corners {slow fast}
 }
-set corner_tag [dict get {slow SS fast FF typical TT} $::flow_corner]
 
 set flow_threads 8
 if {[info exists ::env(FLOW_THREADS)]} {
@@ -32,10 +33,14 @@ if {[[ord::get_db] getTech] eq "NULL"} {
     }
 }
 
-foreach vt {LVT RVT SLVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        foreach lib [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*]] {
-            read_liberty $lib
+define_corners {*}$::flow_corners
+foreach corner $::flow_corners {
+    set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {SEQ INVBUF SIMPLE AO OA} {
+            foreach lib [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*]] {
+                read_liberty -corner $corner $lib
+            }
         }
     }
 }

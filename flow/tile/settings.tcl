@@ -47,5 +47,23 @@ set m6_strap_offset     2.7
 # ----------------------------------------------------------------------------
 
 set place_density       0.70
+set setup_margin        0
+set hold_margin         10
+
+# Fill comes in every threshold, so that each gap matches its neighbours' implant.
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${size}_ASAP7_75t_$vt
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer   BUFx12f_ASAP7_75t_R
+set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
 set max_fanout          24
 set scan_chains         4
