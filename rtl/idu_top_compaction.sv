@@ -153,22 +153,23 @@ module idu_top_compaction (
   // Select network
   // ==========================================================================
 
-  // One contribution per tile row, ORed down the spine from north to south.
+  // One contribution per tile row, ORed down the spine to the south band.
   for (genvar j = 0; j < 8; j++) begin : g_rename
-    always_comb begin
-      slot_uop[j] = '0;
-      for (int k = 0; k < 4; k++) begin
-        logic [111:0] contribution;
+    logic [111:0] contribution [4];
 
-        contribution = '0;
-        for (int s = 2*k; s < 2*k + 2; s++) begin
-          contribution = contribution | ({112{c0_taken[s] & (c0_rank[s] == j)}} & cand0_uop[s]);
-          contribution = contribution | ({112{c1_taken[s] & (c1_rank[s] == j)}} & cand1_uop[s]);
-        end
-        slot_uop[j] = slot_uop[j] | contribution;
-      end
+    for (genvar k = 0; k < 4; k++) begin : g_tile_row
+      logic [111:0] west;
+      logic [111:0] east;
+
+      assign west = ({112{c0_taken[2*k] & (c0_rank[2*k] == j)}} & cand0_uop[2*k])
+                  | ({112{c1_taken[2*k] & (c1_rank[2*k] == j)}} & cand1_uop[2*k]);
+      assign east = ({112{c0_taken[2*k+1] & (c0_rank[2*k+1] == j)}} & cand0_uop[2*k+1])
+                  | ({112{c1_taken[2*k+1] & (c1_rank[2*k+1] == j)}} & cand1_uop[2*k+1]);
+
+      assign contribution[k] = west | east;
     end
 
+    assign slot_uop[j]   = (contribution[0] | contribution[1]) | (contribution[2] | contribution[3]);
     assign slot_valid[j] = (total_taken > j);
   end
 

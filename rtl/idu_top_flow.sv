@@ -217,42 +217,44 @@ module idu_top_flow #(
   // ==========================================================================
 
   // Fluid drain of eight per edge through the rows ahead of the next bundle.
-  // Each bound is one term of the drained backlog, so only the newest charge
-  // (the bundle on the pins) meets an adder late in the cycle.
-  logic [8:0] in_flight;
-  logic [8:0] newest;
-  logic [8:0] near_two;
-  logic [8:0] near_three;
-  logic       window_ok;
-  logic       total_kept_ok;
-  logic       total_taken_ok;
+  // Each bound is one term of the drained backlog. The bounds are turned into
+  // limits on the newest charge from registers, so the bundle on the pins
+  // meets only a compare late in the cycle.
+  logic signed [10:0] in_flight;
+  logic signed [10:0] window_limit;
+  logic signed [10:0] kept_limit;
+  logic signed [10:0] taken_limit;
 
-  assign in_flight = {1'b0, backlog} + {2'b00, r_charge} + {2'b00, d1_charge} + {2'b00, f1_charge} + {2'b00, f0_charge};
+  assign in_flight = 11'(backlog) + 11'(r_charge) + 11'(d1_charge) + 11'(f1_charge) + 11'(f0_charge);
 
   always_comb begin
+    logic signed [10:0] two_limit;
+    logic signed [10:0] three_limit;
+
     if (decode_hold) begin
-      newest     = {2'b00, f0_charge};
-      near_two   = {2'b00, f1_charge} + {2'b00, f0_charge};
-      near_three = {2'b00, d1_charge} + {2'b00, f1_charge} + {2'b00, f0_charge};
+      two_limit    = 11'sd32 - 11'(f1_charge);
+      three_limit  = 11'sd40 - 11'(d1_charge) - 11'(f1_charge);
+      window_limit = 11'sd24 - 11'(f0_charge);
+      window_limit = (two_limit - 11'(f0_charge) < window_limit) ? (two_limit - 11'(f0_charge)) : window_limit;
+      window_limit = (three_limit - 11'(f0_charge) < window_limit) ? (three_limit - 11'(f0_charge)) : window_limit;
     end else begin
-      newest     = {2'b00, captured_charge};
-      near_two   = {2'b00, f0_charge} + {2'b00, captured_charge};
-      near_three = {2'b00, f1_charge} + {2'b00, f0_charge} + {2'b00, captured_charge};
+      two_limit    = 11'sd32 - 11'(f0_charge);
+      three_limit  = 11'sd40 - 11'(f1_charge) - 11'(f0_charge);
+      window_limit = 11'sd24;
+      window_limit = (two_limit < window_limit) ? two_limit : window_limit;
+      window_limit = (three_limit < window_limit) ? three_limit : window_limit;
     end
   end
 
-  logic [9:0] total;
+  assign kept_limit  = ((11'sd56 - in_flight) < window_limit) ? (11'sd56 - in_flight) : window_limit;
+  assign taken_limit = ((11'sd56 - in_flight + 11'(released)) < window_limit) ? (11'sd56 - in_flight + 11'(released)) : window_limit;
 
-  assign total          = {1'b0, in_flight} + {3'b000, captured_charge};
-  assign window_ok      = (newest <= 9'd24) & (near_two <= 9'd32) & (near_three <= 9'd40);
-  assign total_kept_ok  = (total <= 10'd56);
-  assign total_taken_ok = (total <= (10'd56 + {2'b00, released}));
-
+  // A limit below zero refuses even an empty cycle on the pins.
   logic ready_kept;
   logic ready_taken;
 
-  assign ready_kept  = config_loaded & window_ok & total_kept_ok & ~hold_kept;
-  assign ready_taken = config_loaded & window_ok & total_taken_ok & ~hold_taken;
+  assign ready_kept  = config_loaded & ~hold_kept & (11'(captured_charge) <= kept_limit);
+  assign ready_taken = config_loaded & ~hold_taken & (11'(captured_charge) <= taken_limit);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
