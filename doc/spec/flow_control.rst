@@ -1,0 +1,208 @@
+.. ============================================================================
+.. flow_control.rst
+.. Specification section 3, flow control and latency
+.. ============================================================================
+
+3 Flow control and latency
+==========================
+
+Input is paced at the fetch port, so that excess bundles wait in fetch and
+not inside the pipeline. The top charges every row with a number of
+micro-op positions, predicts from those charges the backlog that the next
+bundle will find when it could first leave, and raises `fetch_ready` only
+when that backlog allows the bundle to meet the latency bound. A decode
+hold stops the pipeline when a queue lacks room, which only happens under
+rename back-pressure or for the row mixes of section 3.7.
+
+Latency is counted for every micro-op, from the edge at which its bundle is
+captured in the bundle input register to the edge at which the micro-op is
+captured in the rename output register. A row that finds the queues empty
+has latency 5, or 6 when a slot holds a three-micro-op crack.
+
+3.1 Row charge
+--------------
+
+A row of n micro-ops with k three-micro-op cracks is charged
+
+.. code-block:: text
+
+   charge = max(8, n) + 8 k        (0 for a row without a valid slot)
+
+A row is charged at least one rename cycle because the compaction sees only
+the two oldest entries of each slot. Rows with one micro-op in slot 0 then
+leave one per cycle, whatever their micro-op count. A three-micro-op crack
+stops the prefix until its third micro-op is at the head, which can cost
+its row one more rename cycle, hence 8 k.
+
+In F0 the charge is formed from the fetch pins by the count-only predecode,
+which uses the same crack classes as the tile (Specification, section 4.3)
+and the row's CRACK_MODE, and ignores fusion. In F1 and D1 the row keeps
+that charge. When the row enters the R register its charge is formed again
+from the counts after fusion, so it can only fall. The largest charge is
+88 (24 micro-ops and eight three-micro-op cracks).
+
+Once written, a row's charge stays in a 16-entry table indexed by its tag.
+The charged backlog is the sum of the remaining charges of the rows in the
+queues. A take lowers it by the micro-ops taken, and when a row completes
+the rest of its charge is removed at once, so a row stays charged with at
+least its remaining micro-ops, and with its full floor of eight until its
+last micro-op is taken.
+
+3.2 Decode hold
+---------------
+
+The top mirrors each slot's queue occupancy from the R counts, the pending
+third writes and the takes. `decode_hold` is a flop. It is high in a cycle
+when the row that would be in D3 in that cycle does not fit, that is when
+some slot s fails
+
+.. code-block:: text
+
+   occupancy[s] + pending_third[s] + count[s] <= QUEUE_DEPTH
+
+where occupancy and pending third writes are the values after the edge that
+loads the hold, this edge's take included, and count is the slot's count
+after fusion of the row that will be in D3 (the R row while the hold
+stays, otherwise the D1 row). While the hold is high, F0 to D2 and the R
+register keep their rows and the row in D3 writes nothing. A third write
+of the previous row is always made, and always has room, because the check
+reserved it.
+
+3.3 Admission
+-------------
+
+`fetch_ready` is a flop, low in core reset and until `config_loaded` is
+high. For cycle t + 1 it is computed in cycle t from the state after edge
+t + 1, so the take of that edge is included. A bundle accepted at edge
+t + 2 can first leave at edge t + 7. Until then the rows ahead of it are
+drained at eight charged positions per edge, each row only from the edge at
+which it could first leave:
+
+.. code-block:: text
+
+   y = Q                      charged backlog in the queues after edge t+1
+   y = max(y - 8, 0) + A      A: row in D2 after edge t+1 (written at t+2)
+   y = max(y - 8, 0) + B      B: row in D1 after edge t+1
+   y = max(y - 8, 0) + C      C: row in F1 after edge t+1
+   y = max(y - 8, 0) + D      D: row in F0 after edge t+1
+   backlog = max(y - 8, 0)    found by the new bundle at edge t+7
+
+Without a hold at edge t + 1, A to D are the charges of the rows now in
+D1, F1 and F0 and of the bundle accepted at edge t + 1 (0 when none is).
+During a hold they are the charges of the rows now in R, D1, F1 and F0.
+`fetch_ready` is high in cycle t + 1 exactly when all of the following
+hold:
+
+* core reset is inactive and `config_loaded` is high,
+* `decode_hold` will be low in cycle t + 1,
+* backlog <= 16, which is the same as the four bounds below.
+
+.. code-block:: text
+
+   Q + A + B + C + D <= 56
+   B + C + D         <= 40
+   C + D             <= 32
+   D                 <= 24
+
+The bundle charge on the pins enters only as D and only through compares,
+so the fetch path is the predecode, its sum, and a compare against limits
+formed from registers.
+
+3.4 Derivation
+--------------
+
+A bundle accepted at edge e can first leave at edge e + 5 and must have
+left by edge e + 8, four rename edges in all. When at most 16 charged
+positions are ahead of it at edge e + 5, they leave at edges e + 5 and
+e + 6, and a bundle charged at most 16 leaves at edges e + 7 and e + 8.
+The backlog threshold of 16 follows, with the next bundle assumed to be
+charged at most 16 (16 micro-ops without a three-micro-op crack).
+
+A limit on the total number of micro-ops in flight cannot do this, for
+three reasons, each shown by a case.
+
+1. Accepted bundle lost. With a limit of 56 in flight, `QUEUE_DEPTH` 6,
+   `rename_ready` low and bundles of one micro-op in slot 0, six rows fill
+   slot 0's queue and four more stand in F0 to D2. The hold rises with 10
+   in flight, 10 + 16 stays within 56, and the next accepted bundle would be
+   lost because the bundle input register is stopped. `fetch_ready` is
+   therefore low in every cycle in which the hold is high.
+2. No single limit fits. With a limit of 57 or more, bundles of 16, 16, 9
+   and 16 micro-ops accepted at edges 0 to 3 (41 + 16 = 57 in flight) need
+   eight rename cycles, edges 5 to 12, so the last has latency 9. With a
+   limit of 56, rows of nine micro-ops (seven ADD and an LDP) are held to
+   81 micro-ops in 11 cycles. Counting the backlog at the leaving edge
+   solves both, because the pipeline stages ahead are drained before the
+   bundle is compared.
+3. Sparse rows. A row of eight LDPs (16 micro-ops) and rows holding only an
+   LDP in slot 0 (two micro-ops, one rename cycle each) accepted as A A S S
+   S S A A at edges 0 to 7 give the last A a latency of 9 under a count of
+   micro-ops. The floor of eight in the charge counts S as one rename
+   cycle.
+
+3.5 Throughput
+--------------
+
+Rows of eight plain instructions are charged 8, so every backlog term
+stays at or below its bound with one row accepted per cycle, and eight
+instructions enter per cycle. In the peak workload (CMP, B.cond, LDP, LDP,
+CMP, B.cond, LDP, LDP) every row has ten micro-ops after fusion, and eight
+leave per cycle at a `QUEUE_DEPTH` of 6 or more. At depth 4 or 5 slot 7
+holds too few rows and the workload drops to 6.25 micro-ops per cycle.
+
+Rows with writeback pair forms under CRACK_MODE 0x3 are limited by the
+two candidates per slot, since each hidden third micro-op ends the prefix
+at its slot. Their figures are in section 3.7.
+
+3.6 Row tags and depth
+----------------------
+
+When a bundle is accepted, the in-flight charge ahead of it is at most 56.
+Only the oldest row can be partly taken, every other row is charged at
+least 8, so at most 1 + 6 rows are in flight, and 8 with the new one. Tags
+are taken at D3, so at most eight tags are in use at once and the 4-bit tag
+is never reused by a present row. The queues also bound the in-flight
+charge: accepting a bundle needs 56 or less in flight, and the largest
+bundle adds 88, so the backlog never exceeds 144, which the 8-bit counter
+holds.
+
+3.7 Where the bound applies
+---------------------------
+
+The latency bound of 8 cycles holds for every row whose charge after fusion
+is at most 16, while rename is ready from its capture to its last micro-op,
+in the workloads of the table below, and it is checked there by the
+testbench. Rows charged more than 16 (a row of more than 16 micro-ops, or
+any three-micro-op crack in a row of nine or more) are outside the bound,
+and the rows behind them keep it.
+
+The figures below are those of a cycle model of this section and of
+section 2, at `QUEUE_DEPTH` 6 with rename always ready, in the steady
+state of a repeated pattern. Random rows of four mixes (integer with
+compare-branch pairs, LDP-heavy, sparse with 60% invalid slots, and mixed
+with single-register writeback forms) gave a worst latency of 8 for every
+row charged at most 16.
+
+=================================== ============ ============== ===============
+Pattern, repeated                   Micro-ops    Instructions   Worst latency
+                                    per cycle    per cycle      (charge <= 16)
+=================================== ============ ============== ===============
+eight ALU                           8.00         8.00           5
+peak (CMP B.cond LDP LDP, twice)    8.00         6.40           7
+eight LDP                           8.00         4.00           8
+seven ADD and an LDP                8.00         7.11           7
+16, 16, 9, 16 micro-ops             8.00         4.49           8
+A A S S S S A A                     6.00         3.00           8
+slot 0 only, one LDP                2.00         1.00           5
+one writeback pair, seven ALU       5.00         4.00           outside (7)
+four writeback pairs, four ALU      3.20         1.60           outside (9)
+eight writeback pairs               1.71         0.57           outside (13)
+=================================== ============ ============== ===============
+
+Two rows that alternate so that the first's last micro-ops sit in a slot
+where the second's first micro-ops wait behind them lose up to six rename
+positions per pair, which the charge does not cover. Examples are five
+LDPs in slots 0 to 4 followed by four LDPs in slots 4 to 7, and five LDPs
+in slots 3 to 7 followed by four LDPs in slots 0 to 3. Both drain at 6
+micro-ops per cycle with a worst latency of 10, and the bound does not
+apply to such alternating patterns.
