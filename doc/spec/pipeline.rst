@@ -96,7 +96,7 @@ Port        Contents                                     Order
 write2      third micro-op of the previous row's crack,  oldest, written first
             always last
 write0      first micro-op of the row in D3              after write2
-write1      second micro-op of the row in D3            after write0
+write1      second micro-op of the row in D3             after write0
 =========== ============================================ ============================
 
 The queue shows its two oldest entries as `cand0` and `cand1`, each with a
