@@ -40,6 +40,8 @@ module idu_top (
   output logic [31:0]  scan_out
 );
 
+  // Must equal the tile's own QUEUE_DEPTH: the tile is a hardened block and
+  // is instantiated without a parameter override.
   localparam int QUEUE_DEPTH = 6;
 
   // ==========================================================================
@@ -161,7 +163,7 @@ module idu_top (
   logic         cand1_last [8];
   logic [111:0] cand1_uop [8];
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile0 (
+  idu_tile u_tile0 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd0),
@@ -196,7 +198,7 @@ module idu_top (
     .scan_out    (tile_scan_out[3:0])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile1 (
+  idu_tile u_tile1 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd1),
@@ -231,7 +233,7 @@ module idu_top (
     .scan_out    (tile_scan_out[7:4])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile2 (
+  idu_tile u_tile2 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd2),
@@ -266,7 +268,7 @@ module idu_top (
     .scan_out    (tile_scan_out[11:8])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile3 (
+  idu_tile u_tile3 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd3),
@@ -301,7 +303,7 @@ module idu_top (
     .scan_out    (tile_scan_out[15:12])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile4 (
+  idu_tile u_tile4 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd4),
@@ -336,7 +338,7 @@ module idu_top (
     .scan_out    (tile_scan_out[19:16])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile5 (
+  idu_tile u_tile5 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd5),
@@ -371,7 +373,7 @@ module idu_top (
     .scan_out    (tile_scan_out[23:20])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile6 (
+  idu_tile u_tile6 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd6),
@@ -406,7 +408,7 @@ module idu_top (
     .scan_out    (tile_scan_out[27:24])
   );
 
-  idu_tile #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_tile7 (
+  idu_tile u_tile7 (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd7),
