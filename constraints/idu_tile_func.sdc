@@ -19,11 +19,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins
 # ----------------------------------------------------------------------------
 
+# test_mode is low in functional operation
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en is held low for sign-off. The layout flow sets idu_scan_free so that
-# the shift paths of the inserted chains also get hold repair.
+# The layout flow sets idu_scan_free so that the shift paths of the inserted
+# chains also get hold repair.
 if {![info exists ::idu_scan_free] || !$::idu_scan_free} {
+    # scan_en is held low for sign-off in this mode
     set_case_analysis 0 [get_ports scan_en]
 }
 

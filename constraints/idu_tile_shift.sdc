@@ -19,6 +19,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test pins
 # ----------------------------------------------------------------------------
 
+# test_mode is high throughout scan shift and capture
 set_case_analysis 1 [get_ports test_mode]
 
 # scan_en is left free on purpose, so that the shift paths and the capture

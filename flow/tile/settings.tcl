@@ -36,7 +36,7 @@ set tap_distance        25
 
 set rail_width          0.018
 set m5_strap_width      0.120
-set m5_strap_pitch      10.8
+set m5_strap_pitch      3.6
 set m5_strap_offset     2.7
 set m6_strap_width      0.288
 set m6_strap_pitch      10.8
