@@ -37,10 +37,10 @@ define_corners {*}$::flow_corners
 foreach corner $::flow_corners {
     set corner_tag [dict get {slow SS fast FF typical TT} $corner]
     foreach vt {LVT RVT SLVT} {
-        foreach group {SEQ INVBUF SIMPLE AO OA} {
-            foreach lib [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*]] {
-                read_liberty -corner $corner $lib
-            }
+        # The kit also ships a later RVT FF view of SIMPLE, which would
+        # load those cells twice; each group is taken at its own release.
+        foreach {group release} {SEQ 220123 INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$release.lib*]
         }
     }
 }
