@@ -16,7 +16,7 @@
   "model": "model/idu_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/idu_top_func.sdc"]},
+  "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/idu_top_func.sdc"]},
   "goal": {"figure": "bench_uops_per_kilocycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

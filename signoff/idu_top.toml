@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/idu_top.limits.toml"
+include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml"]
 design  = "design.json"
 
 [files]
@@ -18,3 +18,17 @@ sdc  = ["constraints/idu_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/idu_top_shift.sdc"]
+
+# hardened decode tile
+[[macro]]
+name = "idu_tile"
+lef  = "build/tile/idu_tile.lef"
+gds  = "build/tile/idu_tile.gds"
+lib  = { slow = "build/tile/idu_tile_slow.lib", typical = "build/tile/idu_tile_typical.lib", fast = "build/tile/idu_tile_fast.lib" }
+
+# scan insertion
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,23 @@
+{
+  "top": "idu_tile",
+  "files": ["rtl/idu_clock_gate.sv", "rtl/idu_crack_class.sv", "rtl/idu_dec_*.sv", "rtl/idu_uop_queue.sv", "rtl/idu_tile.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "idu_tb",
+            "files": ["rtl/idu_top*.sv", "rtl/idu_config*.sv", "rtl/idu_apb*.sv", "rtl/idu_clock_reset.sv",
+                      "rtl/idu_reset_sync.sv", "rtl/idu_sync.sv", "rtl/idu_clock_mux.sv",
+                      "model/idu_model.sv", "tb/idu_asm.sv", "tb/idu_stim.sv", "tb/idu_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
+            "instance": "dut.u_tile7",
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "model/idu_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/settings.tcl", "sdc": ["constraints/idu_tile_func.sdc"]},
+  "goal": {"figure": "power_mw", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

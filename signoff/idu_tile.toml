@@ -1,0 +1,27 @@
+# ============================================================================
+# idu_tile.toml
+# Sign-off configuration of the decode tile
+# ============================================================================
+
+include = ["signoff/idu_tile.limits.toml", "signoff/idu_tile_ports.toml"]
+design  = "designs/idu_tile.json"
+
+[files]
+synth = "build/synth/idu_tile/synth.v"
+def   = "build/tile/idu_tile.def"
+gds   = "build/tile/idu_tile.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/idu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/idu_tile_shift.sdc"]
+
+# scan insertion
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
