@@ -46,3 +46,35 @@ build/tile/idu_tile.gds: build/tile/idu_tile.odb flow/common/def2gds.py
 	  || { cat build/tile/7_gds.log; exit 1; }
 
 tile: build/tile/idu_tile.gds build/tile/idu_tile_slow.lib build/tile/idu_tile_typical.lib build/tile/idu_tile_fast.lib
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# The bench and the lock through the sign-off command, the tile through global
+# placement with the flow's own checks, the placed netlist against the RTL,
+# early sign-off of both levels, and the floorplan check on the placed tile.
+
+CI_DIR       ?= build/ci
+CI_FUNCTION  ?= lock,design,bench
+
+.PHONY: ci ci-function ci-top-early ci-floorplan
+
+ci-function:
+	signoff run signoff/idu_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
+
+ci-top-early: build/synth/idu_top/synth.v
+	signoff run signoff/idu_top.toml --early build/synth/idu_top/synth.v --out $(CI_DIR)/top-early
+
+ci-floorplan: build/tile/2_place.odb
+	scripts/check_floorplan tile build/tile/2_place.def
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in ci-function tile-place tile-equiv tile-early ci-top-early ci-floorplan; do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "ci: failed steps:$${missed:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

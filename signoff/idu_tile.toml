@@ -25,3 +25,9 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# test port
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile holds no reset synchronizer or test clock mux, so test_mode has no load in it; the port keeps the tile's test interface the same as the top's"

@@ -32,6 +32,9 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 # a buffer tree for scan_en, which reaches every flop and clock gate.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+
+# Every port gets its own buffer, so the top sees one known driver or load.
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 optimize_mirroring
