@@ -113,7 +113,11 @@ module idu_dec_immediate (
 
   assign increment     = indexed_offset;
   assign access_offset = post_index ? 32'h0000_0000 : indexed_offset;
-  assign second_offset = access_offset + (32'd1 << size);
+  // only pairs use the second offset, which stays within 13 signed bits
+  logic [12:0] second_sum;
+
+  assign second_sum    = access_offset[12:0] + (13'd1 << size);
+  assign second_offset = {{19{second_sum[12]}}, second_sum};
 
   logic [31:0] stored_increment;
 

@@ -121,6 +121,7 @@ module idu_tile #(
   logic [47:0] f1_bundle_pc;
   logic [3:0]  f1_fuse_en;
   logic [1:0]  f1_crack_mode;
+  logic [2:0]  f1_slot_index;
 
   always_ff @(posedge f1_clk) begin
     if (reset_active) begin
@@ -140,6 +141,7 @@ module idu_tile #(
     f1_bundle_pc  <= bundle_pc;
     f1_fuse_en    <= fuse_en;
     f1_crack_mode <= crack_mode;
+    f1_slot_index <= slot_index;
   end
 
   // ==========================================================================
@@ -152,7 +154,7 @@ module idu_tile #(
 
   assign slot_valid = f1_row_valid & f1_instr_valid;
   assign pair_valid = slot_valid & f1_next_valid;
-  assign slot_pc    = f1_bundle_pc + {43'h0, slot_index, 2'b00};
+  assign slot_pc    = f1_bundle_pc + {43'h0, f1_slot_index, 2'b00};
 
   logic       undefined;
   logic [3:0] uop_class;
@@ -404,7 +406,8 @@ module idu_tile #(
   logic         d2_valid;
   logic [111:0] d2_uop_a;
   logic [111:0] d2_uop_b;
-  logic [1:0]   d2_count;
+  logic         d2_single;
+  logic         d2_triple;
   logic [4:0]   d2_base;
   logic [11:0]  d2_increment;
 
@@ -419,7 +422,8 @@ module idu_tile #(
   always_ff @(posedge d2_clk) begin
     d2_uop_a     <= uop_a;
     d2_uop_b     <= uop_b;
-    d2_count     <= d1_count;
+    d2_single    <= (d1_count == 2'd1);
+    d2_triple    <= (d1_count == 2'd3);
     d2_base      <= d1_rn[4:0];
     d2_increment <= increment[11:0];
   end
@@ -428,6 +432,8 @@ module idu_tile #(
   // D3: queue write
   // ==========================================================================
 
+  // A fused first slot and a fused second slot both have one micro-op, so
+  // fuse_first steers only the data and the write valids skip it.
   logic         write0_valid;
   logic         write0_last;
   logic [111:0] write0_uop;
@@ -435,10 +441,10 @@ module idu_tile #(
   logic         write1_last;
 
   assign write0_valid = d2_valid & ~decode_hold & ~fuse_second;
-  assign write0_last  = fuse_first | (d2_count == 2'd1);
+  assign write0_last  = d2_single;
   assign write0_uop   = fuse_first ? d2_uop_b : d2_uop_a;
-  assign write1_valid = write0_valid & ~fuse_first & (d2_count != 2'd1);
-  assign write1_last  = (d2_count == 2'd2);
+  assign write1_valid = write0_valid & ~d2_single;
+  assign write1_last  = ~d2_triple;
 
   // third micro-op, written in the next cycle whatever the hold
   logic        third_valid;
@@ -447,7 +453,7 @@ module idu_tile #(
   logic [11:0] third_increment;
   logic        third_load;
 
-  assign third_load = write0_valid & (d2_count == 2'd3);
+  assign third_load = write0_valid & d2_triple;
 
   always_ff @(posedge clk) begin
     if (reset_active) begin
