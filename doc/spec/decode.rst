@@ -406,7 +406,7 @@ for that row alone.
 Stage  Work
 ====== ==================================================================================
 F1     tile input register: row valid, instruction, next instruction, both valid bits,
-       bundle PC, FUSE_EN and CRACK_MODE
+       bundle PC, FUSE_EN, CRACK_MODE and the slot number
 D1     slot PC (bundle PC + 4 x slot), classifier, register fields, crack classes and
        count, swap, pair candidate; `pair_cand`, `uop_count` and `crack` leave from the
        D1 register
@@ -415,6 +415,12 @@ D2     immediates, addresses and targets, fused micro-op, cracked offsets; the t
 D3     selects plain, fused or cracked micro-ops from the D2 register and writes up to
        two into the queue with the row tag; a third is written in the next cycle
 ====== ==================================================================================
+
+The D2 register holds two complete micro-ops. The first is the plain
+micro-op or the first micro-op of a crack, and the second is the fused
+micro-op or the second micro-op of a crack. D3 only selects between them, so
+`fuse_first`, `fuse_second` and `decode_hold`, which arrive late from the top,
+drive no more than the write selects and valids.
 
 `uop_count` is 0 for an invalid slot and the count of section 4.3.1
 otherwise, before fusion. `crack` is high when that count is above 1. A
