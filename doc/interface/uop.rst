@@ -33,7 +33,9 @@ Bits      Field   Content
 13:10     cond    condition code, 0 where the operation has none
 9:7       size    operand, access or element size as log2 of its bytes
 6         W       writeback flag: rn is also written
-5         P       pair flag: the access transfers rd and ra
+5         P       pair flag: an uncracked pair form (Specification,
+                  section 4.3.1) that transfers rd and ra; clear for
+                  the exclusive pairs (LDXP, LDAXP, STXP, STLXP)
 4         S       flag-setting: the micro-op writes NZCV
 3:2       index   position of the micro-op within its instruction (0 to 2)
 1:0       count   number of micro-ops of its instruction (1 to 3)
