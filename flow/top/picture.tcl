@@ -43,7 +43,7 @@ if {$::env(PICTURE_KIND) eq "congestion"} {
   foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -allow_congestion
+  global_route -allow_congestion -congestion_iterations 5 -verbose
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true

@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-floorplan top-place top-groute top-pictures top-check-floorplan
+.PHONY: top-floorplan top-place top-groute top-pictures top-check-floorplan top-ir-map
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -65,3 +65,8 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 top-check-floorplan: $(TOP_BUILD)/placed.def
 	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def $(addprefix --lef ,$(TOP_LEFS)) \
 	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32
+
+# The map reads both levels' sign-off results, so it runs after their runs.
+top-ir-map:
+	scripts/ir_map --top build/signoff/idu_top --tile build/signoff/idu_tile \
+	  --scale 1.25 --limit 3.0 --out $(TOP_BUILD)/ir_map.tsv
