@@ -1,0 +1,83 @@
+# ============================================================================
+# checks.mk
+# The project's own checks run after sign-off
+# ============================================================================
+
+CHECKS_DIR         ?= build/checks
+SIGNOFF_OUT        ?= build/signoff
+TILE_FINAL_NETLIST ?= build/tile/idu_tile.v
+TILE_FINAL_DEF     ?= build/tile/idu_tile.def
+TOP_FINAL_NETLIST  ?= build/top/final.v
+TOP_FINAL_DEF      ?= build/top/final.def
+CHECKS_KIT         ?= $(FLOW_HOME)/platforms/asap7
+
+.PHONY: scan-sim scan-sim-tile scan-sim-top flat-timing flat-timing-tile flat-timing-top check-targets
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+scan-sim: scan-sim-tile scan-sim-top
+
+scan-sim-tile:
+	scripts/scan_sim prepare --netlist $(TILE_FINAL_NETLIST) --top idu_tile --chains 4 \
+	  --kit-models $(CHECKS_KIT)/verilog/stdcell --out $(CHECKS_DIR)/scan/tile
+	$(call scan_simulate,$(CHECKS_DIR)/scan/tile)
+	scripts/scan_sim check --level tile --out $(CHECKS_DIR)/scan/tile
+
+scan-sim-top:
+	scripts/scan_sim prepare --netlist $(TOP_FINAL_NETLIST) --top idu_top --chains 32 \
+	  --block $(TILE_FINAL_NETLIST) --block-top idu_tile --block-chains 4 \
+	  --kit-models $(CHECKS_KIT)/verilog/stdcell --out $(CHECKS_DIR)/scan/top
+	$(call scan_simulate,$(CHECKS_DIR)/scan/top)
+	scripts/scan_sim check --level top --out $(CHECKS_DIR)/scan/top
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Parasitics are the sign-off run's own, one file a corner: slow with the
+# maximum RC (SS) and fast with the minimum (FF). Each run is a session of its
+# own, so that no two corners mix.
+FLAT_RUNS := func:slow func:fast shift:slow shift:fast
+
+# The tile alone, as a test of the script before the top is routed
+flat-timing-tile:
+	@mkdir -p $(CHECKS_DIR)/flat/tile
+	rm -f $(CHECKS_DIR)/flat/tile/*.tsv
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; rc=$$(test $$corner = slow && echo SS || echo FF); \
+	  stem=$(CHECKS_DIR)/flat/tile/$${mode}_$$corner; \
+	  FLAT_TOP=idu_tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(TILE_FINAL_NETLIST)" \
+	  FLAT_SDC=constraints/idu_tile_$$mode.sdc FLAT_TOP_SPEF=$(SIGNOFF_OUT)/idu_tile/parasitics/$$rc.spef \
+	  FLAT_OUT=$$stem.tsv $(call flat_time,$$stem); \
+	done
+	scripts/flat_timing_report --level tile --dir $(CHECKS_DIR)/flat/tile
+
+flat-timing-top:
+	@mkdir -p $(CHECKS_DIR)/flat/top
+	rm -f $(CHECKS_DIR)/flat/top/*.tsv
+	@test -f $(TOP_FINAL_NETLIST) \
+	  || { echo "flat_timing: FAIL, the top is not routed yet ($(TOP_FINAL_NETLIST) is missing)"; exit 1; }
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; rc=$$(test $$corner = slow && echo SS || echo FF); \
+	  stem=$(CHECKS_DIR)/flat/top/$${mode}_$$corner; \
+	  FLAT_TOP=idu_top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
+	  FLAT_SDC=constraints/idu_top_$$mode.sdc FLAT_BLOCK=idu_tile \
+	  FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/idu_tile/parasitics/$$rc.spef \
+	  FLAT_TOP_SPEF=$(SIGNOFF_OUT)/idu_top/parasitics/$$rc.spef \
+	  FLAT_OUT=$$stem.tsv $(call flat_time,$$stem); \
+	done
+	scripts/flat_timing_report --level top --dir $(CHECKS_DIR)/flat/top --instances 8
+
+flat-timing: flat-timing-top
+
+# ----------------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+check-targets:
+	scripts/check_targets --tile-netlist $(TILE_FINAL_NETLIST) --tile-def $(TILE_FINAL_DEF) \
+	  --tile-limits signoff/idu_tile.limits.toml --top-netlist $(TOP_FINAL_NETLIST) --top-def $(TOP_FINAL_DEF) \
+	  --top-limits signoff/idu_top.limits.toml --top-config signoff/idu_top.toml \
+	  --tech-lef $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef --constraints constraints
