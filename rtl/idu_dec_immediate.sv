@@ -7,6 +7,7 @@ module idu_dec_immediate (
   input  logic [31:0] instr,
   input  logic [18:0] next_fields,
   input  logic [47:0] pc,
+  input  logic [33:0] pcrel_offset,
   input  logic [2:0]  size,
   input  logic        flag_w,
   input  logic        post_index,
@@ -46,20 +47,13 @@ module idu_dec_immediate (
   // ==========================================================================
 
   logic [20:0] adr_offset;
-  logic [63:0] pcrel_offset;
   logic [47:0] pcrel_base;
   logic [63:0] pcrel_value;
 
   assign adr_offset = {instr[23:5], instr[30:29]};
 
-  assign pcrel_offset = ({64{imm_adr}}                      & {{43{adr_offset[20]}}, adr_offset})
-                      | ({64{imm_adrp}}                     & {{31{adr_offset[20]}}, adr_offset, 12'h000})
-                      | ({64{imm_branch26}}                 & {{36{instr[25]}}, instr[25:0], 2'b00})
-                      | ({64{imm_branch19 | imm_literal}}   & {{43{instr[23]}}, instr[23:5], 2'b00})
-                      | ({64{imm_branch14}}                 & {{48{instr[18]}}, instr[18:5], 2'b00});
-
   assign pcrel_base  = imm_adrp ? {pc[47:12], 12'h000} : pc;
-  assign pcrel_value = {16'h0000, pcrel_base} + pcrel_offset;
+  assign pcrel_value = {16'h0000, pcrel_base} + {{30{pcrel_offset[33]}}, pcrel_offset};
 
   logic        branch_target;
   logic [15:0] branch_aux;

@@ -226,8 +226,16 @@ module idu_tile #(
   assign writeback_split = writeback_form & f1_crack_mode[1];
   assign count           = 2'd1 + {1'b0, pair_split} + {1'b0, writeback_split};
 
-  // a load pair whose Rt is its base issues the Rt2 access first
-  assign swap = pair_split & (uop_class == 4'h3) & (rd[4:0] == rn[4:0]) & (rn[4:0] != 5'b11111);
+  // a general-register load pair whose Rt is its base issues the Rt2 access first
+  assign swap = pair_split & f1_instr[22] & ~f1_instr[26] & (f1_instr[4:0] == f1_instr[9:5]) & (f1_instr[9:5] != 5'b11111);
+
+  // PC-relative offset, chosen early to shorten the D2 sum
+  logic [33:0] pcrel_offset;
+
+  idu_dec_offset u_offset (
+    .instr  (f1_instr),
+    .offset (pcrel_offset)
+  );
 
   // fusion candidate
   logic       pair_detected;
@@ -256,6 +264,7 @@ module idu_tile #(
   logic [18:0] d1_next_fields;
   logic [3:0]  d1_next_cond;
   logic [47:0] d1_pc;
+  logic [33:0] d1_pcrel_offset;
   logic [3:0]  d1_class;
   logic [5:0]  d1_opcode;
   logic [5:0]  d1_rd;
@@ -297,6 +306,7 @@ module idu_tile #(
     d1_next_fields     <= f1_next_instr[23:5];
     d1_next_cond       <= f1_next_instr[3:0];
     d1_pc              <= slot_pc;
+    d1_pcrel_offset    <= pcrel_offset;
     d1_class           <= uop_class;
     d1_opcode          <= opcode;
     d1_rd              <= rd;
@@ -334,6 +344,7 @@ module idu_tile #(
     .instr         (d1_instr),
     .next_fields   (d1_next_fields),
     .pc            (d1_pc),
+    .pcrel_offset  (d1_pcrel_offset),
     .size          (d1_size),
     .flag_w        (d1_flag_w),
     .post_index    (d1_post_index),
