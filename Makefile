@@ -8,6 +8,8 @@ SHELL := /bin/bash
 -include tools/*.mk
 -include flow/top/top.mk
 -include tb/bench.mk
+-include scripts/checks.mk
+-include tests/unit/drain/drain.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -78,3 +80,30 @@ ci:
 	echo "ci: failed steps:$${missed:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels and the project's own checks
+# ----------------------------------------------------------------------------
+# The tile's run must pass before the top's, which reads its report. Each own
+# check runs even when an earlier one fails, and the target fails if any did.
+
+SIGNOFF_CHECKS ?= scan-sim flat-timing check-targets top-check-floorplan top-ir-map
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+
+signoff-tile: tile
+	signoff run signoff/idu_tile.toml
+
+signoff-top: top signoff-tile
+	signoff run signoff/idu_top.toml
+
+signoff-checks:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff: signoff-top
+	$(MAKE) --no-print-directory signoff-checks
