@@ -4,7 +4,7 @@
 // ============================================================================
 
 module idu_tile #(
-  parameter int QUEUE_DEPTH = 6
+  parameter int QUEUE_DEPTH = 8
 ) (
   // clock, synchronous reset from the top
   input  logic         clk,

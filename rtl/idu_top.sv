@@ -42,7 +42,7 @@ module idu_top (
 
   // Must equal the tile's own QUEUE_DEPTH: the tile is a hardened block and
   // is instantiated without a parameter override.
-  localparam int QUEUE_DEPTH = 6;
+  localparam int QUEUE_DEPTH = 8;
 
   // ==========================================================================
   // Clocks, resets and configuration
