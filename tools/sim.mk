@@ -15,7 +15,7 @@ SIM_CELLS      := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 
 POPPY_SIM      := $(POPPY) sim --threads $(POPPY_THREADS) --timescale 1ps/1ps
 
-.PHONY: xprop unit-config
+.PHONY: xprop unit-config unit-tile
 
 # ============================================================================
 # Four-state reset simulation of idu_top
@@ -64,3 +64,22 @@ unit-config:
 	  echo "unit-config: random start $$seed: $$(grep 'longest wait' $$log)"; \
 	done
 	@echo "unit-config: PASS"
+
+# ============================================================================
+# Unit test of the decode tile against the reference model
+# ============================================================================
+
+UNIT_TILE_SEEDS := 1 2 3
+UNIT_TILE_ROWS  ?= 3000
+UNIT_TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/idu_tile.json"))["files"]))')
+
+unit-tile:
+	@mkdir -p build/unit
+	@for seed in $(UNIT_TILE_SEEDS); do \
+	  log=build/unit/tile_$$seed.log; \
+	  $(POPPY_SIM) --top idu_tile_unit_tb --seed $$seed model/idu_model.sv tests/unit/decode/idu_tile_unit_tb.sv \
+	    $(wildcard $(UNIT_TILE_RTL)) $(SIM_CELLS) +seed=$$seed +rows=$(UNIT_TILE_ROWS) > $$log 2>&1 \
+	    && grep -q '^UNIT PASS' $$log \
+	    || { tail -n 20 $$log; echo "unit-tile: FAIL at seed $$seed"; exit 1; }; \
+	done
+	@echo "unit-tile: PASS"
