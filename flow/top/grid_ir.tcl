@@ -72,7 +72,7 @@ foreach net {VDD VSS} {
   while {[gets $csv line] >= 0} {
     lassign [split $line ,] inst - - - - voltage
     set drop [expr {abs($voltage - $volts)}]
-    set key [expr {[string match u_tile* $inst] ? $inst : "cells"}]
+    set key [expr {[regexp {^u_tile[0-9]+$} $inst] ? $inst : "cells"}]
     if {![dict exists $worst $key] || [dict get $worst $key] < $drop} {
       dict set worst $key $drop
     }

@@ -30,6 +30,7 @@ if {$::env(PICTURE_KIND) eq "layout"} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -area $area -resolution $scale $image
 }
 

@@ -24,7 +24,7 @@ set track_step         0.192
 set channel_width      5.000
 set south_band         16.320
 set north_band_min     16.400
-set spine_width        50.004
+set spine_width        64.962
 set edge_gap           0.540
 set core_margin        0.540
 set channel_max        10.0
@@ -90,8 +90,8 @@ set grid_resistance {
                        V1    17.2     V2 17.2     V3 17.2     V4 11.8
                        V5    11.8     V6  8.2     V7  8.2     V8  6.3
 }
-set estimate_tile_mw   15.0
-set estimate_top_mw    25.0
+set estimate_tile_mw   6.0
+set estimate_top_mw    20.0
 set estimate_volts     0.70
 
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-floorplan top-place top-groute top-pictures top-check-floorplan top-ir-map
+.PHONY: top-floorplan top-place top-groute top-grid-ir top-pictures top-check-floorplan top-ir-map
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -41,6 +41,10 @@ $(TOP_BUILD)/placed.def: flow/top/place.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorpla
 
 $(TOP_BUILD)/groute.def: flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
 	$(call top_stage,groute)
+
+# The drop estimate sizes the grid before the workload's power is known.
+top-grid-ir: $(TOP_BUILD)/placed.def
+	$(call top_stage,grid_ir)
 
 # ----------------------------------------------------------------------------
 # Pictures and checks
