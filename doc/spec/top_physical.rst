@@ -1,0 +1,267 @@
+.. ============================================================================
+.. top_physical.rst
+.. Top floorplan, power grid, bumps and clock plan
+.. ============================================================================
+
+8 Top floorplan, power and clock
+================================
+
+The top ``idu_top`` places the eight decode tiles in two columns of four
+either side of a north-south spine. The fetch bundle enters at the north edge,
+runs down the spine to the tiles, and the candidates of every tile come back
+into the spine, where the compaction network carries them south to the rename
+output register and the rename pins. The bundle input register and the APB
+block sit in a band along the north edge, the last compaction stage and the
+rename output register in a band along the south edge. The top routes on M2
+to M7, and M8 and M9 carry power only.
+
+The layout stages are ``flow/top/floorplan.tcl`` (with ``pdn.tcl``),
+``place.tcl`` and ``groute.tcl``, with their settings in
+``flow/top/settings.tcl``. Every size below is derived there from the tile
+abstract, so the top follows the tile outline until it is frozen.
+
+8.1 Die and tile array
+----------------------
+
+Row k of the array, counted from the north, holds the tile of slot 2k in the
+west column and that of slot 2k+1 in the east column. Instance ``u_tileN``
+decodes slot N. The east column uses the tile as drawn (R0). The west column
+mirrors it about the vertical axis (MY), so that the pins of every instance
+face the spine. The tiles are placed by name and fixed before any other cell
+is placed.
+
+The tile pins lie on M4 and M6 tracks of the tile. The top's M4 tracks have a
+pitch of 0.048 um and its M6 tracks 0.064 um, both counted from the die's
+corner, so a tile origin on a multiple of 0.192 um (their least common
+multiple) puts the pins of every instance on the top's tracks. The south band
+height and the row pitch are therefore multiples of 0.192 um. The row pitch
+is the multiple nearest the tile height plus a 5 um channel. The die is
+derived as follows, with tile width w and height h.
+
+=====================  ==================================================  ====================
+Size                   Rule                                                Current value
+=====================  ==================================================  ====================
+Tile                   from the tile abstract                              35.100 by 52.650 um
+Row pitch p            0.192 um x round((h + 5) / 0.192)                   57.600 um
+Channel                p - h, at most 10 um                                4.950 um
+Spine S                from the wires that cross it (section 8.2)          64.962 um
+Edge gap               die edge to the outer tile edge                     0.540 um
+Die width              2 x 0.540 + 2w + S                                  136.242 um
+South band             tile row 3 origin, multiple of 0.192 um             16.320 um
+North band             at least 16.4 um, die height in whole rows          16.620 um
+Die height             south band + 3p + h + north band                    258.390 um
+Core                   die less 0.540 um on every side                     135.162 by 257.310 um
+=====================  ==================================================  ====================
+
+The plan's first tile estimate of 56.7 by 85.05 um gives a row pitch of
+90.048 um, channels of 4.998 um and a die of 179.442 by 387.990 um with the
+same spine.
+
+Standard-cell rows are kept 1.08 um from the spine-facing tile edges, which
+leaves room for the tile pins' escape, and 2.5 um from the north and south
+tile edges. The north and south keep-out is half a channel or more, so the
+channels between tile rows carry no rows, taps or cells, and hold only the
+grid and wires. The outer tile edges lie at the core edge. Taps are placed
+every 25 um in every remaining row.
+
+8.2 Spine and bands
+-------------------
+
+About 1,220 wires cross the spine below tile row 0: 896 partial sums of the
+compaction network, 246 fetch broadcast wires and about 80 control wires.
+They run vertically on M5 and M7. The usable vertical tracks per micrometre
+of spine width are derived in the following table.
+
+========  ==============  ====================  ======================  =================
+Layer     Tracks per um   Taken by straps       Global route reserve    Usable per um
+========  ==============  ====================  ======================  =================
+M5        20.8            6.7% (pairs, 5.4 um)  20%                     15.6
+M7        15.6            11.3% (10.752 um)     20%                     11.1
+Together                                                                26.7
+========  ==============  ====================  ======================  =================
+
+The wires alone need 1,220 / 26.7 = 46 um. The spine also holds the
+compaction network and the resolver, whose local wiring uses M2 to M5. The
+plan therefore set about 50 um, to be confirmed by the first global route of
+the synthesized top.
+
+That route was run on the synthesized top (13,375 cells) with the tile's
+current abstract and with the plan's outline. The results are given in the
+following table. All the overflow lay in the spine between tile rows 2 and 3,
+where the compaction network is placed. A keep-out of 3 um at the tile pin
+edges instead of 1.08 um did not lower it (12 overflowing edges at 60 um).
+The spine is therefore set to 64.962 um (1,203 sites).
+
+===============  ============  ======================  =================================
+Tile outline     Spine (um)    Overflowing gcell       Die area above routing capacity
+                               edges
+===============  ============  ======================  =================================
+35.1 x 52.65     50.004        936                     3.8%
+35.1 x 52.65     60.048        5                       0.7%
+35.1 x 52.65     64.962        1                       0.2%
+35.1 x 52.65     70.038        0                       0.2%
+56.7 x 85.05     50.004        306                     1.5%
+56.7 x 85.05     60.048        35                      0.5%
+===============  ============  ======================  =================================
+
+M7 over the tiles is open to the top's long buses. It was 18% used at 64.962
+um, so there is room to move long spine wires up if the netlist grows.
+
+The north band holds the bundle input register (313 flops), the crack
+predecode, the flow control and, at its west end, the APB block with the
+configuration crossing and the core and APB reset synchronizers. The south
+band holds the last stage of the compaction network and the rename output
+register (905 flops). The bands are 16.3 and 16.6 um tall, which leaves
+about 13.3 and 13.6 um of rows after the core margin and the keep-outs. They
+are sized by their pins and by the spreading of the rename bus from the spine
+to its pins, not by cell area.
+
+8.3 Pins
+--------
+
+Every port lies on the top's tracks, on vertical layers (M5, M7) at the north
+and south edges and on horizontal layers (M4, M6) at the west edge. Pins keep
+2 um from the die corners and at least two tracks from each other. The east
+edge has no pins, because the tiles and channels fill it. The sides are given
+in the following table.
+
+==============  ========================================  =========  ==========================================
+Edge            Ports                                     Layers     Reason
+==============  ========================================  =========  ==========================================
+North           ``clk``                                   M7         root of the core clock over the spine
+                                                                     centre, fixed
+North           ``fetch_*``                               M5, M7     bundle input register in the north band
+North           ``rst_n``                                 M5, M7     core reset synchronizer in the north band,
+                                                                     beside the clock root
+North           ``scan_in[31:0]``, ``scan_en``,           M5, M7     every chain starts with a tile chain, fed
+                ``test_mode``                                        down the spine like the broadcast;
+                                                                     ``test_mode`` selects the APB clock in the
+                                                                     north-west corner
+South           ``rename_*``                              M5, M7     rename output register in the south band
+South           ``scan_out[31:0]``                        M5, M7     every chain ends in the top's own flops,
+                                                                     mostly the rename output register
+West            ``pclk``, ``presetn``, ``apb_*``          M4, M6     APB block at the west end of the north
+                                                                     band, pins within that band
+==============  ========================================  =========  ==========================================
+
+8.4 Power grid
+--------------
+
+The grid joins the bumps on M9 down to the cell rails and to the tiles' M6
+straps. M5 and M6 are laid only where there are cell rows, so the spine and
+the bands, and M7 to M9 cover the whole core. The tiles' M6 supply straps are
+joined by vias from the top's M7 straps that cross them. The straps are given
+in the following table. Offsets are strap centres from the die's south-west
+corner.
+
+=======  ============  ===================  ===========  ==============================================
+Layer    Width (um)    Arrangement          Pitch (um)   Offset
+=======  ============  ===================  ===========  ==============================================
+M1, M2   0.018         rails on the rows
+M5       0.120         VDD and VSS pairs,   5.400        a pair centred on the spine, so each spine
+                       0.072 um apart                    edge has a pair within 2.3 um
+M6       0.288         pairs, 0.096 apart   5.400        1.350
+M7       0.544         alternate            10.752       2.688
+M8       2.000         alternate            6.250        4.688
+M9       2.000         alternate            6.250        4.688
+=======  ============  ===================  ===========  ==============================================
+
+The vias between M6 and M7 are cut at a 0.078 um pitch and those between M8
+and M9 at 0.114 um, because the default arrays break the kit's via spacing
+rules there. M9 also forms the supply pins of the top.
+
+8.5 Bumps and drop budget
+-------------------------
+
+The bumps lie on a 50 um checkerboard over the die. Bump (i, j) is at
+(25 + 50i, 25 + 50j) um from the south-west corner, VDD where i + j is even
+and VSS otherwise. The current die holds 15 bumps (three columns of five),
+eight for VDD and seven for VSS. A pad is taken as 16 um square. The M9 pitch
+of 6.25 um divides the bump pitch, so each pad covers three M9 straps of its
+own net at every bump. Each bump feeds those straps at points 2.5 um apart
+under the pad, 21 points a bump. The floorplan stage writes these points as
+the sign-off power sources (layer, x and y in micrometres) and a table of the
+bumps.
+
+The drop limit is 3% of the supply per rail at 1.25 times the peak workload
+power. Static drop is linear in current, so the drop at the workload power
+must stay within 2.4%. It is shared out as 0.8% in the tile and 1.6% at the
+top. The per-instance map adds the tile's own drop to the top's drop at the
+pins of each of the eight instances and scales the sum by 1.25, because one
+tile abstract sits at eight offsets to the bump array.
+
+Before the workload's power is known, the grid was sized by an estimate on
+the placed top with the bump feed points and the sheet and cut resistances
+of the sign-off analysis (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square).
+It takes 6 mW for each tile, 20 mW for the top's own cells shared by area,
+and 0.70 V. These powers are planning figures, not results. The estimate on
+the current outline is given in the following table, with the grid as first
+drawn for comparison.
+
+==================================================  ==================  ==================
+Grid                                                Worst top cell      Worst tile pins
+==================================================  ==================  ==================
+M5 and M6 at 10.8 um alternate, M8 and M9 1.6 um    3.6%                1.8%
+at 10 um
+As in the table above                               1.2%                1.1%
+==================================================  ==================  ==================
+
+The east column lies farther from the bumps (the last bump column is at
+x = 125 um), so its tiles read more drop than the west column's on VDD.
+
+8.6 Clock plan
+--------------
+
+The ``clk`` root is at the north edge over the centre of the spine. A trunk
+runs down the spine centre on the upper layers, and at each tile row it
+feeds the two tiles' ``clk`` pins, which sit near the middle of their
+spine-facing edges, and the top's own flops nearby. The bands are fed from
+the ends of the trunk. The tiles' flops are reached through each tile's own
+tree, whose insertion delay is taken from the tile's timing views (written
+from constraints without a clock driving cell, one corner per view). The
+top's tree delivers the clock to each tile's ``clk`` pin earlier than to the
+top's own flops by that insertion delay, so that the flops of both levels are
+clocked together. The balance is to be confirmed by flat timing of both
+levels' netlists and parasitics at both corners.
+
+``pclk`` has a small tree of its own in the north-west corner, where the APB
+block is placed. In the ``shift`` mode ``test_mode`` selects ``clk`` for the
+APB flops through the test clock mux, which is placed in the same corner.
+
+8.7 Checks of the floorplan
+---------------------------
+
+The project's floorplan check reads the placed layout, the LEF views, the
+flow settings and the locked limits. It fails on any input that it cannot
+read. It checks the items in the following table. The tile is checked by the
+same script against its own settings.
+
+=====================  ========================================================
+Item                   Rule
+=====================  ========================================================
+Rows                   whole sites and rows, inside the die
+Tile array             eight instances, slot N in row N / 2, even slots MY in
+                       the west column and odd slots R0 in the east, each
+                       origin on the 0.192 um step, rows level and in order
+Tile pins              every signal pin of every instance on a top track and
+                       on the spine-facing edge
+Channels               between tile rows, at most 10 um
+Keep-outs              no cell within 1.08 um (x) and 2.5 um (y) of a tile
+Ports                  each on its edge, layer and track as in section 8.3
+Layers                 signal and clock routing up to M7, no signal wire or
+                       port above M7, no supply wire above M9
+Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
+                       chain and a share of the top's flops, the shares
+                       within one flop of each other
+=====================  ========================================================
+
+8.8 What has run
+----------------
+
+The floorplan, placement and global route have run on the first synthesized
+top netlist, with the tile's floorplan abstract and without a tile timing
+view, so paths into and out of the tiles were not timed. The worst setup
+slack at placement was -237 ps (ideal clocks), on the flow-control path from
+the bundle charge count into ``fetch_ready``. The floorplan check passed with the scan item skipped,
+because the top had no scan flops yet. The clock tree, detailed routing and
+the sign-off drop of the top have not run.
