@@ -8,7 +8,28 @@ source [file join [file dirname [info script]] load.tcl]
 read_views
 read_verilog [require_file $::env(TOP_NETLIST) "top netlist"]
 link_design idu_top
+set ::idu_scan_free 1
 read_constraints
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The shared swap stops at the first flop that it leaves, which at the top
+# may be a reset synchronizer's clear stage. Those stay outside the chains,
+# so every other flop is checked here once the swap has run.
+if {[catch {source [file join $common_dir scan_swap.tcl]} message]} {
+  if {![string match "scan swap: * has no scan twin" $message]} {
+    error $message
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* $name] && ![string match ICG* $name]
+      && ![string match $scan_kept $name]} {
+    error "scan swap: [$inst getName] ($name) has no scan twin"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Die

@@ -28,8 +28,10 @@ proc read_views {} {
   if {$fresh} {
     read_lef [require_file $::env(TILE_LEF) "tile abstract"]
   }
-  if {$::env(TILE_LIB) ne ""} {
-    read_liberty [require_file $::env(TILE_LIB) "tile Liberty"]
+  if {$::env(TILE_VIEWS) ne ""} {
+    foreach corner $::flow_corners {
+      read_liberty -corner $corner [require_file $::env(TILE_VIEWS)_$corner.lib "tile timing view"]
+    }
   }
   uplevel #0 [list source [file join $::flow_dir settings.tcl]]
   set_dont_use $::dont_use_cells

@@ -32,10 +32,10 @@ set channel_max        10.0
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The north and south keep-out equals half a channel, so no rows are left in
+# The north and south keep-out is at least half a channel, so no rows are left in
 # the channels between tile rows.
 set keepout_x          1.080
-set keepout_y          2.500
+set keepout_y          2.700
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -95,7 +95,12 @@ set estimate_top_mw    20.0
 set estimate_volts     0.70
 
 # ----------------------------------------------------------------------------
-# Placement and global route
+# Placement, scan and global route
 # ----------------------------------------------------------------------------
 set place_density      0.60
+set max_fanout         24
+set tile_scan_chains   4
+set scan_strip         3.0
+set scan_buffer        BUFx2_ASAP7_75t_R
+set scan_kept          {DFFASRHQN*}
 set layer_adjustment   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}

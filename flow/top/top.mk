@@ -6,12 +6,12 @@
 TOP_BUILD    ?= build/top
 TOP_NETLIST  ?= build/synth/idu_top/synth.v
 TILE_LEF     ?= build/tile/idu_tile.lef
-TILE_LIB     ?= build/tile/idu_tile_slow.lib
+TILE_VIEWS   ?= build/tile/idu_tile
 TOP_SDC      ?= constraints/idu_top_func.sdc
 TOP_THREADS  ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-export TOP_BUILD TOP_NETLIST TILE_LEF TILE_LIB TOP_SDC TOP_THREADS PLATFORM_DIR FLOW_HOME
+export TOP_BUILD TOP_NETLIST TILE_LEF TILE_VIEWS TOP_SDC TOP_THREADS PLATFORM_DIR FLOW_HOME
 
 TOP_SCRIPTS  := flow/top/load.tcl flow/top/settings.tcl
 
