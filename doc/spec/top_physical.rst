@@ -41,24 +41,24 @@ derived as follows, with tile width w and height h.
 =====================  ==================================================  ====================
 Size                   Rule                                                Current value
 =====================  ==================================================  ====================
-Tile                   from the tile abstract                              35.100 by 52.650 um
-Row pitch p            0.192 um x round((h + 5) / 0.192)                   57.600 um
-Channel                p - h, at most 10 um                                4.950 um
-Spine S                from the wires that cross it (section 8.2)          64.962 um
+Tile                   from the tile abstract                              37.962 by 56.970 um
+Row pitch p            0.192 um x round((h + 5) / 0.192)                   62.016 um
+Channel                p - h, at most 10 um                                5.046 um
+Spine S                from the wires that cross it (section 8.2)          60.048 um
 Edge gap               die edge to the outer tile edge                     0.540 um
-Die width              2 x 0.540 + 2w + S                                  136.242 um
+Die width              2 x 0.540 + 2w + S                                  137.052 um
 South band             tile row 3 origin, multiple of 0.192 um             16.320 um
-North band             at least 16.4 um, die height in whole rows          16.620 um
-Die height             south band + 3p + h + north band                    258.390 um
-Core                   die less 0.540 um on every side                     135.162 by 257.310 um
+North band             at least 16.4 um, die height in whole rows          16.602 um
+Die height             south band + 3p + h + north band                    275.940 um
+Core                   die less 0.540 um on every side                     135.972 by 274.860 um
 =====================  ==================================================  ====================
 
 The plan's first tile estimate of 56.7 by 85.05 um gives a row pitch of
-90.048 um, channels of 4.998 um and a die of 179.442 by 387.990 um with the
+90.048 um, channels of 4.998 um and a die of 174.528 by 387.990 um with the
 same spine.
 
 Standard-cell rows are kept 1.08 um from the spine-facing tile edges, which
-leaves room for the tile pins' escape, and 2.5 um from the north and south
+leaves room for the tile pins' escape, and 2.7 um from the north and south
 tile edges. The north and south keep-out is half a channel or more, so the
 channels between tile rows carry no rows, taps or cells, and hold only the
 grid and wires. The outer tile edges lie at the core edge. Taps are placed
@@ -85,34 +85,42 @@ compaction network and the resolver, whose local wiring uses M2 to M5. The
 plan therefore set about 50 um, to be confirmed by the first global route of
 the synthesized top.
 
-That route was run on the synthesized top (13,375 cells) with the tile's
-current abstract and with the plan's outline. The results are given in the
-following table. All the overflow lay in the spine between tile rows 2 and 3,
-where the compaction network is placed. A keep-out of 3 um at the tile pin
-edges instead of 1.08 um did not lower it (12 overflowing edges at 60 um).
-The spine is therefore set to 64.962 um (1,203 sites).
+That route was run on the synthesized top (13,375 cells) with three tile
+outlines: an early floorplan abstract of the tile, the routed tile's abstract
+with its slow and fast timing views, and the plan's outline. The results are
+given in the following table. The overflow lay in the spine between tile rows
+2 and 3, where the compaction network is placed. A keep-out of 3 um at the
+tile pin edges instead of 1.08 um did not lower it (12 overflowing edges at
+60 um on the floorplan abstract). The spine is set to 60.048 um (1,112
+sites), the narrowest width without overflow on the routed tile. Its most
+crowded gcell is at 97% of what detailed routing can fill, the same as at
+65 um.
 
-===============  ============  ======================  =================================
-Tile outline     Spine (um)    Overflowing gcell       Die area above routing capacity
-                               edges
-===============  ============  ======================  =================================
-35.1 x 52.65     50.004        936                     3.8%
-35.1 x 52.65     60.048        5                       0.7%
-35.1 x 52.65     64.962        1                       0.2%
-35.1 x 52.65     70.038        0                       0.2%
-56.7 x 85.05     50.004        306                     1.5%
-56.7 x 85.05     60.048        35                      0.5%
-===============  ============  ======================  =================================
+=======================  ============  ======================  =================================
+Tile outline             Spine (um)    Overflowing gcell       Die area above routing capacity
+                                       edges
+=======================  ============  ======================  =================================
+35.1 x 52.65, floorplan  50.004        936                     3.8%
+35.1 x 52.65, floorplan  60.048        5                       0.7%
+35.1 x 52.65, floorplan  64.962        1                       0.2%
+35.1 x 52.65, floorplan  70.038        0                       0.2%
+37.962 x 56.97, routed   50.004        27                      0.2%
+37.962 x 56.97, routed   60.048        0                       0.0%
+37.962 x 56.97, routed   64.962        0                       0.0%
+56.7 x 85.05, plan       50.004        306                     1.5%
+56.7 x 85.05, plan       60.048        35                      0.5%
+=======================  ============  ======================  =================================
 
-M7 over the tiles is open to the top's long buses. It was 18% used at 64.962
-um, so there is room to move long spine wires up if the netlist grows.
+M7 over the tiles is open to the top's long buses. It was 16% used with the
+routed tile at 64.962 um, so there is room to move long spine wires up if the
+netlist grows.
 
 The north band holds the bundle input register (313 flops), the crack
 predecode, the flow control and, at its west end, the APB block with the
 configuration crossing and the core and APB reset synchronizers. The south
 band holds the last stage of the compaction network and the rename output
 register (905 flops). The bands are 16.3 and 16.6 um tall, which leaves
-about 13.3 and 13.6 um of rows after the core margin and the keep-outs. They
+about 13.1 and 13.4 um of rows after the core margin and the keep-outs. They
 are sized by their pins and by the spreading of the rename bus from the spine
 to its pins, not by cell area.
 
@@ -175,11 +183,12 @@ rules there. M9 also forms the supply pins of the top.
 
 The bumps lie on a 50 um checkerboard over the die. Bump (i, j) is at
 (25 + 50i, 25 + 50j) um from the south-west corner, VDD where i + j is even
-and VSS otherwise. The current die holds 15 bumps (three columns of five),
-eight for VDD and seven for VSS. A pad is taken as 16 um square. The M9 pitch
+and VSS otherwise. The current die holds 18 bumps (three columns of six),
+nine for each net. The top row of bumps, at 275 um, lies on the north edge,
+so only the half of its pads over the die feeds the grid. A pad is taken as 16 um square. The M9 pitch
 of 6.25 um divides the bump pitch, so each pad covers three M9 straps of its
 own net at every bump. Each bump feeds those straps at points 2.5 um apart
-under the pad, 21 points a bump. The floorplan stage writes these points as
+under the pad, 21 points a bump and 12 at the top row. The floorplan stage writes these points as
 the sign-off power sources (layer, x and y in micrometres) and a table of the
 bumps.
 
@@ -194,16 +203,16 @@ Before the workload's power is known, the grid was sized by an estimate on
 the placed top with the bump feed points and the sheet and cut resistances
 of the sign-off analysis (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square).
 It takes 6 mW for each tile, 20 mW for the top's own cells shared by area,
-and 0.70 V. These powers are planning figures, not results. The estimate on
-the current outline is given in the following table, with the grid as first
-drawn for comparison.
+and 0.70 V. These powers are planning figures, not results. The estimate is
+given in the following table, with the grid as first drawn for comparison.
 
 ==================================================  ==================  ==================
-Grid                                                Worst top cell      Worst tile pins
+Grid and tile outline                               Worst top cell      Worst tile pins
 ==================================================  ==================  ==================
 M5 and M6 at 10.8 um alternate, M8 and M9 1.6 um    3.6%                1.8%
-at 10 um
-As in the table above                               1.2%                1.1%
+at 10 um, floorplan abstract 35.1 x 52.65
+As in the table above, same abstract                1.2%                1.1%
+As in the table above, routed tile 37.962 x 56.97   0.9%                1.0%
 ==================================================  ==================  ==================
 
 The east column lies farther from the bumps (the last bump column is at
@@ -246,7 +255,7 @@ Tile array             eight instances, slot N in row N / 2, even slots MY in
 Tile pins              every signal pin of every instance on a top track and
                        on the spine-facing edge
 Channels               between tile rows, at most 10 um
-Keep-outs              no cell within 1.08 um (x) and 2.5 um (y) of a tile
+Keep-outs              no cell within 1.08 um (x) and 2.7 um (y) of a tile
 Ports                  each on its edge, layer and track as in section 8.3
 Layers                 signal and clock routing up to M7, no signal wire or
                        port above M7, no supply wire above M9
@@ -258,10 +267,14 @@ Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
 8.8 What has run
 ----------------
 
-The floorplan, placement and global route have run on the first synthesized
-top netlist, with the tile's floorplan abstract and without a tile timing
-view, so paths into and out of the tiles were not timed. The worst setup
-slack at placement was -237 ps (ideal clocks), on the flow-control path from
-the bundle charge count into ``fetch_ready``. The floorplan check passed with the scan item skipped,
-because the top had no scan flops yet. The clock tree, detailed routing and
-the sign-off drop of the top have not run.
+The floorplan, placement with scan stitching, and global route have run on
+the first synthesized top netlist with the routed tile's abstract and its
+slow and fast timing views. The 32 chains were stitched with 51 or 52 top
+flops each, and the floorplan check passed on the stitched layout. The worst
+setup slack at placement was -541 ps with ideal clocks, on paths from the
+tiles' candidate outputs (375 ps after the clock in the tile's slow view)
+through the take count into ``fetch_ready`` and through the compaction
+network into the rename output register. The constraint check of the stage
+fails, because ``rst_n`` and ``presetn`` carry a maximum delay but no input
+delay. The clock tree, detailed routing and the sign-off drop of the top
+have not run.

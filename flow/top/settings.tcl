@@ -24,7 +24,7 @@ set track_step         0.192
 set channel_width      5.000
 set south_band         16.320
 set north_band_min     16.400
-set spine_width        64.962
+set spine_width        60.048
 set edge_gap           0.540
 set core_margin        0.540
 set channel_max        10.0
