@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-floorplan top-place top-groute top-grid-ir top-pictures top-check-floorplan top-ir-map
+.PHONY: top-floorplan top-place top-groute top-grid-ir top-pictures top-check-floorplan top-ir-map tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -74,3 +74,11 @@ top-check-floorplan: $(TOP_BUILD)/placed.def
 top-ir-map:
 	scripts/ir_map --top build/signoff/idu_top --tile build/signoff/idu_tile \
 	  --scale 1.25 --limit 3.0 --out $(TOP_BUILD)/ir_map.tsv
+
+# The tile is held to the same check, against its own settings and limits.
+TILE_CHECK_DEF ?= build/tile/2_place.def
+
+tile-check-floorplan: $(TILE_CHECK_DEF)
+	scripts/check_floorplan --level tile --def $(TILE_CHECK_DEF) $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_LEFS))) \
+	  --settings flow/common/setup.tcl --settings flow/tile/settings.tcl \
+	  --limits signoff/idu_tile.limits.toml --chains 4
