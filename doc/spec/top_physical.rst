@@ -115,14 +115,25 @@ M7 over the tiles is open to the top's long buses. It was 16% used with the
 routed tile at 64.962 um, so there is room to move long spine wires up if the
 netlist grows.
 
-The north band holds the bundle input register (313 flops), the crack
-predecode, the flow control and, at its west end, the APB block with the
-configuration crossing and the core and APB reset synchronizers. The south
-band holds the last stage of the compaction network and the rename output
-register (905 flops). The bands are 16.3 and 16.6 um tall, which leaves
-about 13.1 and 13.4 um of rows after the core margin and the keep-outs. They
-are sized by their pins and by the spreading of the rename bus from the spine
-to its pins, not by cell area.
+The plan puts the bundle input register (313 flops), the crack predecode and
+the flow control in the north band, with the APB block, the configuration
+crossing and the reset synchronizers at its west end, and the last stage of
+the compaction network and the rename output register (905 flops) in the
+south band. The bands are 16.3 and 16.6 um tall, which leaves about 13.1 and
+13.4 um of rows after the core margin and the keep-outs. They are sized by
+their pins and by the spreading of the rename bus from the spine to its pins.
+
+The timing-driven placer does not follow that split. With the routed tile's
+views it placed all 905 rename register flops and 297 of the 318 bundle
+register flops in the spine, next to the compaction network between tile
+rows 2 and 3 and along the broadcast, because the paths from the tile
+candidates through the compaction network are the longest in the top. Only
+the APB block (171 flops) and the reset synchronizers stay in the north band.
+From there the outputs keep 196 ps of slack at placement (``fetch_ready``
+and the rename outputs) and ``rename_ready`` 66 ps into the tiles'
+``take_load``, while the fetch inputs miss by 289 ps through the crack
+predecode into ``fetch_ready`` (section 8.8). No region holds the registers
+in the bands, because that would lengthen the failing paths.
 
 8.3 Pins
 --------
@@ -274,7 +285,8 @@ flops each, and the floorplan check passed on the stitched layout. The worst
 setup slack at placement was -541 ps with ideal clocks, on paths from the
 tiles' candidate outputs (375 ps after the clock in the tile's slow view)
 through the take count into ``fetch_ready`` and through the compaction
-network into the rename output register. The constraint check of the stage
-fails, because ``rst_n`` and ``presetn`` carry a maximum delay but no input
-delay. The clock tree, detailed routing and the sign-off drop of the top
-have not run.
+network into the rename output register. The fetch inputs miss by 289 ps
+through the crack predecode into ``fetch_ready``. The constraint check of
+the stage fails, because ``rst_n`` and ``presetn`` carry a maximum delay but
+no input delay. The clock tree, detailed routing and the sign-off drop of
+the top have not run.
