@@ -9,7 +9,7 @@ BENCH_PERIOD  ?= 1.176
 BENCH_ARGS    ?= +test=workload
 BENCH_MODELS  ?=
 
-BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RTL     := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # ----------------------------------------------------------------------------
@@ -18,7 +18,8 @@ BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 $(BENCH_DIR)/obj/Vidu_tb: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-	  -Wno-style --top-module idu_tb --Mdir $(BENCH_DIR)/obj \
+	  -Wno-style --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module idu_tb --Mdir $(BENCH_DIR)/obj \
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1
 
 .PHONY: bench-build bench-run

@@ -12,19 +12,41 @@ module idu_tb;
   import idu_stim_pkg::*;
 
   // ==========================================================================
-  // Limits taken from the specification
+  // Figures of the specification
   // ==========================================================================
 
-  localparam int LATENCY_BOUND = 8;
+  localparam int  LATENCY_BOUND     = 8;
+  localparam int  UOPS_PER_CYCLE    = 8;
+  localparam real RESET_MIN_NS      = 40.0;
+  localparam real TC_NS             = 1.176;
+  localparam real TP_NS             = 10.0;
+  localparam int  COUNTER_WAITS     = 6;
+  localparam int  REGISTER_WAITS    = 0;
+  localparam logic [31:0] ID_VALUE  = 32'h49445501;
 
   // ==========================================================================
   // Bench limits
   // ==========================================================================
 
-  localparam int  APB_WAIT_LIMIT   = 40;
-  localparam int  STALL_LIMIT      = 400;
-  localparam int  MAX_ERRORS       = 5;
-  localparam int  SCENARIOS        = 16;
+  localparam int  STALL_LIMIT       = 400;
+  localparam int  MAX_ERRORS        = 5;
+  localparam int  SCENARIOS         = 16;
+
+  // latency scenarios
+  localparam int  SC_OTHER   = 0;
+  localparam int  SC_PEAK    = 1;
+  localparam int  SC_LDP8    = 2;
+  localparam int  SC_NINE    = 3;
+  localparam int  SC_MIX16   = 4;
+  localparam int  SC_AS      = 5;
+  localparam int  SC_PLAIN   = 6;
+  localparam int  SC_SINGLE  = 7;
+  localparam int  SC_RANDOM  = 8;
+  localparam int  SC_FUSED   = 9;
+  localparam int  SC_COPY4   = 10;
+  localparam int  SC_COPY8   = 11;
+  localparam int  SC_WB1     = 12;
+  localparam int  SC_UNCRACK = 13;
 
   // ==========================================================================
   // Ports
@@ -85,18 +107,16 @@ module idu_tb;
   );
 
   // ==========================================================================
-  // Run settings
+  // Clocks
   // ==========================================================================
 
   string    test_name;
   int       seed;
   real      clk_period_ns;
-  real      pclk_period_ns;
   real      pclk_phase_ns;
-  longint   cycle_limit;
 
   initial begin
-    clk_period_ns = 1.176;
+    clk_period_ns = TC_NS;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     clk = 1'b0;
     forever begin
@@ -105,15 +125,15 @@ module idu_tb;
     end
   end
 
+  // pclk starts at a phase that the seed sets, so runs see different alignments
   initial begin
-    pclk_period_ns = 10.0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    pclk_phase_ns = real'((seed * 1237) % 10000) / 1000.0;
+    pclk_phase_ns = real'((seed * 3137) % 10000) / 1000.0;
     pclk = 1'b0;
     #(pclk_phase_ns);
     forever begin
-      #(pclk_period_ns / 2.0);
+      #(TP_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -124,10 +144,12 @@ module idu_tb;
 
   int unsigned errors;
   longint      cycle;
+  longint      cycle_limit;
 
   function automatic void fail(input string message);
+    if (errors >= MAX_ERRORS) return;
     errors++;
-    $display("ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    $display("ERROR %0t ps, cycle %0d: %s", $time, cycle, message);
     if (errors >= MAX_ERRORS) begin
       $display("BENCH FAIL after %0d errors", errors);
       $finish;
@@ -135,19 +157,14 @@ module idu_tb;
   endfunction
 
   task automatic end_run();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL with %0d errors", errors);
-    end
+    $display("run %s: %0d core cycles, %0d bundles, %0d errors", test_name, cycle,
+             accepted_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
     $finish;
   endtask
 
-  // ==========================================================================
-  // Waits
-  // ==========================================================================
-
-  // tests act on the falling edge, the monitor samples on the rising edge
+  // tests act on falling edges, the monitors sample on rising edges
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
@@ -157,13 +174,16 @@ module idu_tb;
   endtask
 
   // ==========================================================================
-  // Configuration as seen from the APB side
+  // Configuration as the APB side holds it
   // ==========================================================================
 
   logic [3:0] reg_fuse_en;
   logic [1:0] reg_crack_mode;
+  bit         cfg_write_active;
+  idu_cfg_t   cfg_write_value;
+  realtime    last_cfg_write_ns;
 
-  // configurations that rows may use, oldest first; rows move forward only
+  // configurations that rows may use, oldest first; a row never goes back to an older one
   idu_cfg_t   cfg_hist [$];
   longint     cfg_due [$];
   int         cfg_cur;
@@ -175,16 +195,23 @@ module idu_tb;
     return cfg;
   endfunction
 
-  function automatic void cfg_push();
-    cfg_hist.push_back(reg_cfg());
-    cfg_due.push_back(-1);
+  function automatic void cfg_push(input idu_cfg_t cfg, input longint due);
+    cfg_hist.push_back(cfg);
+    cfg_due.push_back(due);
   endfunction
 
+  // after a core reset the copies are reloaded from the registers before fetch opens
   function automatic void cfg_restart();
     cfg_hist.delete();
     cfg_due.delete();
-    cfg_push();
+    cfg_push(reg_cfg(), -1);
+    if (cfg_write_active) cfg_push(cfg_write_value, -1);
     cfg_cur = 0;
+  endfunction
+
+  // every row captured after this cycle uses the newest configuration
+  function automatic void cfg_settled();
+    cfg_due[cfg_due.size() - 1] = cycle;
   endfunction
 
   // ==========================================================================
@@ -214,7 +241,7 @@ module idu_tb;
   bit        fetch_taken;
 
   function automatic void send(input idu_bundle_t bundle, input int gap = 0, input bit bound = 1,
-                               input int scenario = 0);
+                               input int scenario = SC_OTHER);
     stim_item item;
     item = new();
     item.bundle = bundle;
@@ -251,6 +278,7 @@ module idu_tb;
     fetch_valid = offering;
     if (!offering) begin
       fetch_instr = {8{$urandom}};
+      fetch_pc = {$urandom, $urandom};
       fetch_slot_valid = 8'($urandom);
     end
   end
@@ -273,13 +301,12 @@ module idu_tb;
   end
 
   // ==========================================================================
-  // Scoreboard state
+  // Scoreboard
   // ==========================================================================
 
   typedef struct {
     logic [111:0] uop;
     longint       load_edge;
-    int           rank;
   } out_item_t;
 
   idu_model     model;
@@ -296,7 +323,7 @@ module idu_tb;
   logic [895:0] out_uop;
   longint       out_load_edge;
 
-  // counts of the model since the last counter clear
+  // counts of the model since the last counter clear, over retired bundles
   longint unsigned model_fused;
   longint unsigned model_cracked;
 
@@ -308,11 +335,10 @@ module idu_tb;
   longint       window_cycles;
   longint       window_uops;
   longint       window_instructions;
+  realtime      window_start_ns;
+  realtime      window_end_ns;
   longint       slot_uops [8];
-
-  // core reset as last sampled
-  bit           core_reset_seen;
-  longint       core_reset_edges;
+  longint       last_stall_cycle;
 
   function automatic void init_scoreboard();
     model = new();
@@ -337,9 +363,12 @@ module idu_tb;
     window_cycles = 0;
     window_uops = 0;
     window_instructions = 0;
+    window_start_ns = 0;
+    window_end_ns = 0;
     for (int i = 0; i < 8; i++) slot_uops[i] = 0;
-    core_reset_seen = 1'b0;
-    core_reset_edges = 0;
+    last_stall_cycle = 0;
+    history.delete();
+    history_shown = 1'b0;
   endfunction
 
   function automatic string bundle_text(input idu_bundle_t bundle);
@@ -358,7 +387,7 @@ module idu_tb;
     return ((expected.uop ^ actual) & expected.care) == '0;
   endfunction
 
-  // number of leading micro-ops of the output that agree with a row
+  // leading micro-ops of the output that agree with a row
   function automatic int agreed(input idu_row row);
     int count;
     count = 0;
@@ -369,38 +398,75 @@ module idu_tb;
     return count;
   endfunction
 
+  function automatic string uop_text(input logic [111:0] uop);
+    return $sformatf("imm %016h class %h op %h rd %h rn %h rm %h ra %h cond %h size %0d W%0d P%0d S%0d %0d/%0d",
+                     uop[111:48], uop[47:44], uop[43:38], uop[37:32], uop[31:26], uop[25:20],
+                     uop[19:14], uop[13:10], uop[9:7], uop[6], uop[5], uop[4], uop[3:2], uop[1:0]);
+  endfunction
+
   function automatic void report_mismatch(input accepted_item item);
     idu_row row;
     row = row_of(item, cfg_cur);
     $display("MISMATCH bundle %0d captured at cycle %0d: %s", item.number, item.capture,
              bundle_text(item.bundle));
     for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
-      $display("  configuration %0d: FUSE_EN %h CRACK_MODE %h", c, cfg_hist[c].fuse_en,
-               cfg_hist[c].crack_mode);
+      $display("  configuration %0d: FUSE_EN %h CRACK_MODE %h, due at %0d", c,
+               cfg_hist[c].fuse_en, cfg_hist[c].crack_mode, cfg_due[c]);
     end
     for (int i = 0; i < row.uops.size() || i < out_q.size(); i++) begin
-      if (i > 24) break;
-      $display("  %2d expected %s  actual %s", i,
-               (i < row.uops.size()) ? $sformatf("slot %0d.%0d %028h/%028h", row.uops[i].slot,
-                                                 row.uops[i].index, row.uops[i].uop,
-                                                 row.uops[i].care) : "none",
-               (i < out_q.size()) ? $sformatf("%028h", out_q[i].uop) : "none");
+      if (i >= 20) break;
+      if (i < row.uops.size())
+        $display("  %2d expected slot %0d: %s", i, row.uops[i].slot, uop_text(row.uops[i].uop));
+      if (i < out_q.size())
+        $display("  %2d actual         %s", i, uop_text(out_q[i].uop));
     end
+  endfunction
+
+  // rows charged more than 16 are outside the bound
+  function automatic int charge(input idu_row row);
+    int threes;
+    int total;
+    threes = 0;
+    foreach (row.uops[i]) if (row.uops[i].index == 2) threes++;
+    total = (row.uops.size() > 8) ? row.uops.size() : 8;
+    return (row.uops.size() == 0) ? 0 : total + 8 * threes;
+  endfunction
+
+  // recent bundles, printed with the first latency miss
+  string  history [$];
+  bit     history_shown;
+
+  function automatic void show_history();
+    if (history_shown) return;
+    history_shown = 1'b1;
+    $display("recent bundles (number, capture, charge, micro-ops, leave edges):");
+    foreach (history[i]) $display("  %s", history[i]);
   endfunction
 
   function automatic void retire(input accepted_item item, input idu_row row);
     int latency;
+    bit bound;
+    string edges;
+    bound = item.bound && charge(row) <= 16 && last_stall_cycle < item.capture;
+    edges = "";
+    for (int i = 0; i < row.uops.size() && i < out_q.size(); i++)
+      if (i == 0 || out_q[i].load_edge != out_q[i - 1].load_edge)
+        edges = {edges, $sformatf(" %0d", out_q[i].load_edge)};
+    history.push_back($sformatf("%0d at %0d, charge %0d, %0d micro-ops, left at%s, %s", item.number,
+                                item.capture, charge(row), row.uops.size(), edges,
+                                bundle_text(item.bundle)));
+    if (history.size() > 8) void'(history.pop_front());
     for (int i = 0; i < row.uops.size(); i++) begin
       latency = int'(out_q[0].load_edge - item.capture);
       if (latency > worst_latency[item.scenario]) worst_latency[item.scenario] = latency;
       uops_by_scenario[item.scenario]++;
-      if (item.bound) begin
+      if (bound) begin
         if (latency > worst_bound_latency) worst_bound_latency = latency;
-        if (latency > LATENCY_BOUND) begin
+        if (latency > LATENCY_BOUND) show_history();
+        if (latency > LATENCY_BOUND)
           fail($sformatf("latency %0d over %0d: bundle %0d micro-op %0d (slot %0d), %s", latency,
                          LATENCY_BOUND, item.number, i, row.uops[i].slot,
                          bundle_text(item.bundle)));
-        end
       end
       void'(out_q.pop_front());
     end
@@ -408,8 +474,8 @@ module idu_tb;
     model_cracked += row.cracked;
   endfunction
 
-  // match the oldest bundles against the output, trying newer configurations only when older
-  // ones can no longer match
+  // match the oldest bundles against the output; a newer configuration is tried only when the
+  // older ones can no longer match
   function automatic void scoreboard_step();
     while (acc_q.size() > 0) begin
       accepted_item item;
@@ -419,6 +485,9 @@ module idu_tb;
       item = acc_q[0];
       matched = -1;
       waiting = 1'b0;
+      for (int later = cfg_cur + 1; later < cfg_hist.size(); later++) begin
+        if (cfg_due[later] >= 0 && item.capture > cfg_due[later]) cfg_cur = later;
+      end
       for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
         int count;
         row = row_of(item, c);
@@ -441,25 +510,65 @@ module idu_tb;
         end
         return;
       end
-      for (int later = matched + 1; later < cfg_hist.size(); later++) begin
-        if (cfg_due[later] >= 0 && item.capture > cfg_due[later]) begin
-          fail($sformatf("bundle %0d captured at cycle %0d used configuration %0d, not %0d due at %0d",
-                         item.number, item.capture, matched, later, cfg_due[later]));
-        end
-      end
       cfg_cur = matched;
       retire(item, row_of(item, matched));
       void'(acc_q.pop_front());
     end
     if (out_q.size() > 0) begin
-      fail($sformatf("%0d micro-ops out with no bundle left to match: first %028h", out_q.size(),
-                     out_q[0].uop));
+      fail($sformatf("%0d micro-ops out with no bundle to match, first %s", out_q.size(),
+                     uop_text(out_q[0].uop)));
       out_q.delete();
     end
   endfunction
 
+  // fused pairs and cracked instructions that the open bundles can still add
+  function automatic void open_counts(output longint fused, output longint cracked);
+    fused = 0;
+    cracked = 0;
+    foreach (acc_q[i]) begin
+      longint most_fused;
+      longint most_cracked;
+      most_fused = 0;
+      most_cracked = 0;
+      for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
+        idu_row row;
+        row = row_of(acc_q[i], c);
+        if (row.fused > most_fused) most_fused = row.fused;
+        if (row.cracked > most_cracked) most_cracked = row.cracked;
+      end
+      fused += most_fused;
+      cracked += most_cracked;
+    end
+  endfunction
+
   // ==========================================================================
-  // Monitor
+  // Reset state as sampled
+  // ==========================================================================
+
+  bit      core_reset_seen;
+  int      core_reset_edges;
+  realtime core_reset_fall_ns;
+  realtime core_reset_rise_ns;
+  bit      fetch_open_pending;
+  realtime fetch_open_low_ns;
+  realtime fetch_open_high_ns;
+  realtime apb_reset_fall_ns;
+  realtime apb_reset_rise_ns;
+
+  function automatic void init_resets();
+    core_reset_seen = 1'b0;
+    core_reset_edges = 0;
+    core_reset_fall_ns = 0;
+    core_reset_rise_ns = 0;
+    fetch_open_pending = 1'b0;
+    fetch_open_low_ns = 0;
+    fetch_open_high_ns = 0;
+    apb_reset_fall_ns = 0;
+    apb_reset_rise_ns = -1000;
+  endfunction
+
+  // ==========================================================================
+  // Core-side monitor
   // ==========================================================================
 
   always @(posedge clk) begin
@@ -468,11 +577,12 @@ module idu_tb;
       sample_core_reset();
       sample_fetch();
       sample_rename();
+      if (!rename_ready || !rst_n) last_stall_cycle = cycle;
       scoreboard_step();
       if (window_on) window_cycles++;
-      if (acc_q.size() == 0 || rename_valid) last_progress = cycle;
+      if (acc_q.size() == 0 || rename_valid || !rst_n) last_progress = cycle;
       if (cycle - last_progress > STALL_LIMIT && rename_ready) begin
-        fail($sformatf("no output for %0d cycles with %0d bundles waiting", STALL_LIMIT,
+        fail($sformatf("no output for %0d cycles with %0d bundles open", STALL_LIMIT,
                        acc_q.size()));
         last_progress = cycle;
       end
@@ -485,20 +595,33 @@ module idu_tb;
 
   function automatic void sample_core_reset();
     if (!rst_n) begin
-      core_reset_edges++;
-      if (fetch_ready) fail("fetch_ready high during core reset");
-    end
-    if (!rst_n && !core_reset_seen) begin
       core_reset_seen = 1'b1;
+      core_reset_edges++;
+      if (core_reset_edges > 1 && rename_valid)
+        fail("rename_valid high with the core reset acting");
+      return;
     end
-    if (rst_n && core_reset_seen) begin
-      core_reset_release();
+    if (core_reset_seen) core_reset_release();
+    if (fetch_open_pending && fetch_ready) begin
+      realtime opened;
+      opened = $realtime - core_reset_rise_ns;
+      fetch_open_pending = 1'b0;
+      if (opened < fetch_open_low_ns || opened > fetch_open_high_ns)
+        fail($sformatf("fetch_ready rose %.1f ns after reset release, outside %.1f to %.1f ns",
+                       opened, fetch_open_low_ns, fetch_open_high_ns));
+      else
+        $display("fetch_ready rose %.1f ns after reset release", opened);
     end
   endfunction
 
   function automatic void sample_fetch();
     if (fetch_valid && fetch_ready) begin
       accepted_item item;
+      fetch_taken = 1'b1;
+      if (!rst_n) begin
+        fail("bundle accepted at a clock edge in core reset");
+        return;
+      end
       item = new();
       item.bundle = offer.bundle;
       item.capture = cycle;
@@ -506,20 +629,19 @@ module idu_tb;
       item.scenario = offer.scenario;
       item.number = accepted_count++;
       acc_q.push_back(item);
-      fetch_taken = 1'b1;
       if (window_on) window_instructions += $countones(offer.bundle.slot_valid);
     end
   endfunction
 
   function automatic void sample_rename();
-    if (!rst_n || core_reset_seen) begin
+    if (!rst_n) begin
       out_pending = 1'b0;
       return;
     end
     if (out_pending) begin
-      if (!rename_valid) fail("rename_valid fell while rename was not ready");
+      if (!rename_valid) fail("rename_valid fell before rename took the slots");
       else if (rename_slot_valid != out_slot_valid || rename_uop != out_uop)
-        fail("rename slots changed while rename was not ready");
+        fail("rename slots changed before rename took them");
     end
     if (rename_valid) begin
       if (!out_pending) begin
@@ -537,7 +659,6 @@ module idu_tb;
             out_item_t item;
             item.uop = rename_uop[112 * i +: 112];
             item.load_edge = out_load_edge;
-            item.rank = i;
             out_q.push_back(item);
             slot_uops[i]++;
             if (window_on) window_uops++;
@@ -547,9 +668,10 @@ module idu_tb;
     end
   endfunction
 
-  // in-flight bundles are lost in a core reset; what was already out must still be right
+  // bundles still inside are lost in a core reset; what left before must still be right
   function automatic void core_reset_release();
     core_reset_seen = 1'b0;
+    core_reset_edges = 0;
     if (acc_q.size() > 0 && out_q.size() > 0) begin
       bit partial_ok;
       partial_ok = 1'b0;
@@ -558,7 +680,7 @@ module idu_tb;
       end
       if (!partial_ok) begin
         report_mismatch(acc_q[0]);
-        fail("micro-ops out before core reset differ from the model");
+        fail("micro-ops out before the core reset differ from the model");
       end
     end
     acc_q.delete();
@@ -579,117 +701,245 @@ module idu_tb;
   localparam logic [11:0] REG_FUSED_PAIRS = 12'h010;
   localparam logic [11:0] REG_CRACKED     = 12'h014;
 
+  typedef struct {
+    logic [31:0] rdata;
+    bit          slverr;
+    int          waits;
+    bit          aborted;
+  } apb_result_t;
+
   bit apb_busy;
   bit apb_active;
+  bit apb_in_access;
 
   always @(negedge pclk) begin
     if (!apb_active) begin
+      apb_in_access = 1'b0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
+      apb_pwrite = $urandom;
+      apb_paddr = $urandom;
+      apb_pwdata = $urandom;
     end
   end
 
   always @(posedge pclk) begin
-    if (!presetn && apb_pready) fail("apb_pready high during APB reset");
+    if (monitor_on) begin
+      if (!presetn && apb_pready) fail("apb_pready high at a pclk edge in APB reset");
+      if (presetn && apb_pready && !apb_in_access) fail("apb_pready high outside an access phase");
+      if (presetn && (!apb_in_access || !apb_pready) && apb_prdata != 32'h0)
+        fail($sformatf("apb_prdata %08h outside the last cycle of an access", apb_prdata));
+    end
   end
 
-  // one transfer; wait_limit bounds the access phase in pclk cycles
+  // pclk edges since the APB reset ended
+  int apb_edges_after_reset;
+
+  always @(posedge pclk) begin
+    if (!presetn) apb_edges_after_reset = 0;
+    else if (apb_edges_after_reset < 100) apb_edges_after_reset++;
+  end
+
+  // a setup phase that ends on edge 1, 2 or 3 after release waits 3, 2 or 1 cycles more
+  function automatic int after_apb_reset_waits();
+    int edge_number;
+    edge_number = apb_edges_after_reset + 1;
+    return (edge_number <= 3) ? 4 - edge_number : 0;
+  endfunction
+
+  function automatic bit is_counter(input logic [11:0] addr);
+    return addr == REG_FUSED_PAIRS || addr == REG_CRACKED;
+  endfunction
+
+  function automatic bit is_mapped(input logic [11:0] addr);
+    return addr <= REG_CRACKED && addr[1:0] == 2'b00;
+  endfunction
+
+  // one transfer; the access phase is bounded by the wait states of Interface, section 3.1
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit slverr, output int waits,
-                            input int wait_limit = APB_WAIT_LIMIT);
+                            output apb_result_t result);
+    int limit;
     while (apb_busy) @(negedge pclk);
     apb_busy = 1'b1;
     @(negedge pclk);
+    limit = (is_counter(addr) ? COUNTER_WAITS : REGISTER_WAITS) + after_apb_reset_waits();
     apb_active = 1'b1;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = wdata;
-    if (write) apb_write_issued(addr, wdata);
+    if (write && (addr == REG_FUSE_EN || addr == REG_CRACK_MODE)) begin
+      cfg_write_value = reg_cfg();
+      if (addr == REG_FUSE_EN) cfg_write_value.fuse_en = wdata[3:0];
+      else cfg_write_value.crack_mode = wdata[1:0];
+      cfg_write_active = 1'b1;
+      cfg_push(cfg_write_value, -1);
+    end
     @(negedge pclk);
     apb_penable = 1'b1;
-    waits = 0;
+    apb_in_access = 1'b1;
+    result.waits = 0;
+    result.aborted = 1'b0;
     forever begin
       @(posedge pclk);
+      if (!presetn) begin
+        result.aborted = 1'b1;
+        break;
+      end
       if (apb_pready) break;
-      waits++;
-      if (waits > wait_limit) begin
-        fail($sformatf("APB access to %03h waited over %0d pclk cycles", addr, wait_limit));
+      result.waits++;
+      if (result.waits > limit) begin
+        fail($sformatf("APB access to %03h waited over %0d pclk cycles", addr, limit));
         break;
       end
     end
-    rdata = apb_prdata;
-    slverr = apb_pslverr;
-    if (write && apb_pready && !slverr) apb_write_done(addr, wdata);
+    result.rdata = apb_prdata;
+    result.slverr = apb_pslverr;
+    if (!result.aborted && apb_pready) apb_complete(write, addr, wdata, result);
+    cfg_write_active = 1'b0;
     apb_active = 1'b0;
     apb_busy = 1'b0;
   endtask
 
-  function automatic void apb_write_issued(input logic [11:0] addr, input logic [31:0] wdata);
+  function automatic void apb_complete(input bit write, input logic [11:0] addr,
+                                       input logic [31:0] wdata, input apb_result_t result);
+    bit error_expected;
+    error_expected = !is_mapped(addr);
+    if (error_expected && !result.slverr)
+      fail($sformatf("APB access to unmapped offset %03h ended without pslverr", addr));
+    if (!error_expected && !is_counter(addr) && result.slverr)
+      fail($sformatf("APB access to %03h ended with pslverr", addr));
+    if ((write || result.slverr) && result.rdata != 32'h0)
+      fail($sformatf("APB %s of %03h returned data %08h", write ? "write" : "error",
+                     addr, result.rdata));
+    if (!write || result.slverr) return;
     if (addr == REG_FUSE_EN || addr == REG_CRACK_MODE) begin
-      idu_cfg_t cfg;
-      cfg = reg_cfg();
-      if (addr == REG_FUSE_EN) cfg.fuse_en = wdata[3:0];
-      else cfg.crack_mode = wdata[1:0];
-      cfg_hist.push_back(cfg);
-      cfg_due.push_back(-1);
+      longint delay;
+      if (addr == REG_FUSE_EN) reg_fuse_en = wdata[3:0];
+      else reg_crack_mode = wdata[1:0];
+      // lands within 3Tc when the channel is idle, 5Tp + 3Tc behind a transfer in flight
+      delay = ($realtime - last_cfg_write_ns < 6.0 * TP_NS) ? 48 : 4;
+      cfg_due[cfg_due.size() - 1] = cycle + delay;
+      last_cfg_write_ns = $realtime;
     end
-  endfunction
-
-  // rows captured after the write completes must use the new value
-  function automatic void apb_write_done(input logic [11:0] addr, input logic [31:0] wdata);
-    if (addr == REG_FUSE_EN) reg_fuse_en = wdata[3:0];
-    if (addr == REG_CRACK_MODE) reg_crack_mode = wdata[1:0];
-    if (addr == REG_FUSE_EN || addr == REG_CRACK_MODE) cfg_due[cfg_due.size() - 1] = cycle;
     if (addr == REG_FUSED_PAIRS) model_fused = 0;
     if (addr == REG_CRACKED) model_cracked = 0;
   endfunction
 
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
-    logic [31:0] rdata;
-    bit slverr;
-    int waits;
-    apb_access(1'b1, addr, wdata, rdata, slverr, waits);
-    if (slverr) fail($sformatf("APB write to %03h ended with pslverr", addr));
+    apb_result_t result;
+    apb_access(1'b1, addr, wdata, result);
   endtask
 
-  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata);
-    bit slverr;
-    int waits;
-    apb_access(1'b0, addr, 32'h0, rdata, slverr, waits);
-    if (slverr) fail($sformatf("APB read of %03h ended with pslverr", addr));
+  task automatic apb_read(input logic [11:0] addr, output apb_result_t result);
+    apb_access(1'b0, addr, 32'h0, result);
   endtask
 
-  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected,
-                            input logic [31:0] mask = 32'hffffffff);
-    logic [31:0] rdata;
-    apb_read(addr, rdata);
-    if (((rdata ^ expected) & mask) != 0)
-      fail($sformatf("APB %03h read %08h, expected %08h", addr, rdata, expected));
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected);
+    apb_result_t result;
+    apb_read(addr, result);
+    if (!result.aborted && !result.slverr && result.rdata != expected)
+      fail($sformatf("APB %03h read %08h, expected %08h", addr, result.rdata, expected));
+    if (is_counter(addr) && result.slverr) fail($sformatf("APB %03h read ended in error", addr));
+  endtask
+
+  // poll STATUS until no transfer is pending; rows after that use the newest values
+  task automatic wait_settled();
+    apb_result_t result;
+    for (int i = 0; i < 40; i++) begin
+      apb_read(REG_STATUS, result);
+      if (result.rdata == 32'h0) begin
+        cfg_settled();
+        return;
+      end
+    end
+    fail($sformatf("STATUS still %08h after 40 reads", result.rdata));
+  endtask
+
+  task automatic set_config(input logic [3:0] fuse_en, input logic [1:0] crack_mode);
+    apb_write(REG_FUSE_EN, {28'h0, fuse_en});
+    apb_write(REG_CRACK_MODE, {30'h0, crack_mode});
+    wait_settled();
+  endtask
+
+  task automatic check_counters();
+    apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
+    apb_expect(REG_CRACKED, 32'(model_cracked));
+  endtask
+
+  task automatic clear_counters();
+    apb_write(REG_FUSED_PAIRS, $urandom);
+    apb_write(REG_CRACKED, $urandom);
+  endtask
+
+  // a counter read in traffic lies between the retired count and what open bundles can add
+  task automatic check_counter_in_traffic(input logic [11:0] addr);
+    apb_result_t result;
+    longint low;
+    longint high;
+    longint open_fused;
+    longint open_cracked;
+    low = (addr == REG_FUSED_PAIRS) ? model_fused : model_cracked;
+    apb_read(addr, result);
+    open_counts(open_fused, open_cracked);
+    high = (addr == REG_FUSED_PAIRS) ? model_fused + open_fused : model_cracked + open_cracked;
+    if (result.slverr || result.aborted) begin
+      fail($sformatf("counter read of %03h in traffic ended in error", addr));
+    end else if (result.rdata < 32'(low) || result.rdata > 32'(high)) begin
+      fail($sformatf("counter %03h read %0d in traffic, expected %0d to %0d", addr,
+                     result.rdata, low, high));
+    end
   endtask
 
   // ==========================================================================
   // Resets
   // ==========================================================================
 
-  task automatic reset_both(input int pclk_cycles);
-    #($urandom % 1000 * 0.001);
+  task automatic core_reset_pulse(input realtime length_ns);
     rst_n = 1'b0;
-    presetn = 1'b0;
-    wait_pclk(pclk_cycles);
-    presetn = 1'b1;
+    core_reset_fall_ns = $realtime;
+    #(length_ns);
     rst_n = 1'b1;
+    core_reset_rise_ns = $realtime;
+    fetch_open_pending = 1'b1;
+    fetch_open_low_ns = 5.0 * TC_NS + 2.0 * TP_NS;
+    fetch_open_high_ns = 8.0 * TC_NS + 4.0 * TP_NS;
+  endtask
+
+  // the registers take their reset values and the copies follow them after release
+  task automatic apb_reset_pulse(input realtime length_ns);
+    presetn = 1'b0;
+    apb_reset_fall_ns = $realtime;
+    reg_fuse_en = 4'hf;
+    reg_crack_mode = 2'h3;
+    cfg_push(reg_cfg(), -1);
+    #(length_ns);
+    presetn = 1'b1;
+    apb_reset_rise_ns = $realtime;
+  endtask
+
+  task automatic both_reset_pulse(input realtime length_ns);
+    fork
+      core_reset_pulse(length_ns);
+      apb_reset_pulse(length_ns);
+    join
+    fetch_open_low_ns = 2.0 * TC_NS + 3.0 * TP_NS;
+    fetch_open_high_ns = 5.0 * TC_NS + 5.0 * TP_NS;
   endtask
 
   // ==========================================================================
   // Traffic helpers
   // ==========================================================================
 
-  task automatic drain(input int limit = 3000);
+  function automatic bit traffic_idle();
+    return stim_q.size() == 0 && !offering && acc_q.size() == 0;
+  endfunction
+
+  task automatic drain(input int limit = 4000);
     int waited;
     waited = 0;
-    while ((stim_q.size() > 0 || offering || acc_q.size() > 0) && waited < limit) begin
+    while (!traffic_idle() && waited < limit) begin
       wait_cycles(1);
       waited++;
     end
@@ -698,31 +948,64 @@ module idu_tb;
       wait_cycles(2);
       final_pass = 1'b0;
     end
-    if (stim_q.size() > 0 || offering || acc_q.size() > 0)
+    if (!traffic_idle())
       fail($sformatf("traffic did not drain in %0d cycles: %0d to send, %0d bundles open",
                      limit, stim_q.size(), acc_q.size()));
-  endtask
-
-  task automatic check_counters();
-    apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
-    apb_expect(REG_CRACKED, 32'(model_cracked));
+    wait_cycles(4);
   endtask
 
   task automatic open_window();
     window_cycles = 0;
     window_uops = 0;
     window_instructions = 0;
+    window_start_ns = $realtime;
     window_on = 1'b1;
   endtask
 
   task automatic close_window();
     window_on = 1'b0;
+    window_end_ns = $realtime;
   endtask
 
   function automatic longint per_kilocycle(input longint count);
     if (window_cycles == 0) return 0;
     return count * 1000 / window_cycles;
   endfunction
+
+  // rows of one kind into a steady window; the window opens once the queues have filled
+  task automatic measure(input int scenario, input int rows, input int warm_up, input int length,
+                         output longint uops, output longint instructions);
+    for (int i = 0; i < rows; i++) begin
+      case (scenario)
+        SC_PEAK:    send(peak_row(), 0, 1, scenario);
+        SC_LDP8:    send(ldp8_row(), 0, 1, scenario);
+        SC_NINE:    send(nine_row(), 0, 1, scenario);
+        SC_PLAIN:   send(plain_row(), 0, 1, scenario);
+        SC_UNCRACK: send(ldp8_row(), 0, 1, scenario);
+        SC_COPY4:   send(copy_row(4), 0, 0, scenario);
+        SC_COPY8:   send(copy_row(8), 0, 0, scenario);
+        SC_WB1:     send(copy_row(1), 0, 0, scenario);
+        default:    send(plain_row(), 0, 1, scenario);
+      endcase
+    end
+    wait_cycles(warm_up);
+    open_window();
+    wait_cycles(length);
+    close_window();
+    uops = per_kilocycle(window_uops);
+    instructions = per_kilocycle(window_instructions);
+    drain();
+  endtask
+
+  function automatic void report_latency(input string name, input int scenario);
+    $display("scenario %-12s worst latency %0d cycles over %0d micro-ops", name,
+             worst_latency[scenario], uops_by_scenario[scenario]);
+  endfunction
+
+  task automatic finish_run();
+    drain();
+    end_run();
+  endtask
 
   // ==========================================================================
   // Start of every run
@@ -746,7 +1029,7 @@ module idu_tb;
     scan_in = '0;
     errors = 0;
     cycle = 0;
-    cycle_limit = 20000;
+    cycle_limit = 12000;
     stim_q.delete();
     offer = null;
     offering = 1'b0;
@@ -756,46 +1039,961 @@ module idu_tb;
     ready_percent = 100;
     apb_busy = 1'b0;
     apb_active = 1'b0;
+    apb_in_access = 1'b0;
+    apb_edges_after_reset = 0;
     reg_fuse_en = 4'hf;
     reg_crack_mode = 2'h3;
+    cfg_write_active = 1'b0;
+    cfg_write_value = '0;
+    last_cfg_write_ns = -1000.0;
     cfg_restart();
     init_scoreboard();
+    init_resets();
   endtask
 
+  // both resets from time 0; nothing is judged before they have acted
   task automatic power_on();
-    wait_pclk(6);
+    #(RESET_MIN_NS + 5.0);
     presetn = 1'b1;
     rst_n = 1'b1;
+    apb_reset_rise_ns = $realtime;
+    core_reset_rise_ns = $realtime;
     monitor_on = 1'b1;
     ready_mode = READY_ALWAYS;
+    wait (fetch_ready === 1'b1);
+    wait_cycles(2);
   endtask
 
   // ==========================================================================
-  // Runs
+  // Run: peak workload
   // ==========================================================================
 
   task automatic run_workload();
-    repeat (60) send(peak_row(), 0, 1, 0);
-    wait_cycles(40);
-    open_window();
-    for (int i = 0; i < 1000; i++) send(peak_row(), 0, 1, 0);
-    wait_cycles(1000);
-    close_window();
-    drain();
-    $display("FIGURE uops_per_kilocycle %0d", per_kilocycle(window_uops));
+    longint uops;
+    longint instructions;
+    cycle_limit = 3000;
+    measure(SC_PEAK, 1300, 150, 1000, uops, instructions);
+    report_latency("peak", SC_PEAK);
+    $display("FIGURE uops_per_kilocycle %0d", uops);
+    $display("FIGURE workload_start_ns %0d", longint'(window_start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(window_end_ns));
+    if (uops < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("peak workload gave %0d micro-ops per 1000 cycles", uops));
     check_counters();
   endtask
 
+  // ==========================================================================
+  // Run: latency over every scenario where the bound applies
+  // ==========================================================================
+
+  task automatic run_latency();
+    longint uops;
+    longint instructions;
+    cycle_limit = 6000;
+
+    // steady rows of each kind
+    measure(SC_PEAK, 250, 60, 150, uops, instructions);
+    measure(SC_LDP8, 250, 60, 150, uops, instructions);
+    $display("eight-LDP rows: %0d micro-ops per 1000 cycles", uops);
+    measure(SC_NINE, 250, 60, 150, uops, instructions);
+    $display("nine-micro-op rows: %0d micro-ops per 1000 cycles", uops);
+    measure(SC_PLAIN, 200, 40, 120, uops, instructions);
+
+    // 16, 16, 9 and 16 micro-ops back to back
+    for (int i = 0; i < 40; i++) begin
+      send(ldp8_row(), 0, 1, SC_MIX16);
+      send(ldp8_row(), 0, 1, SC_MIX16);
+      send(nine_row(), 0, 1, SC_MIX16);
+      send(ldp8_row(), 0, 1, SC_MIX16);
+    end
+    drain();
+
+    // A A S S S S A A
+    for (int i = 0; i < 30; i++) begin
+      send(ldp8_row(), 0, 1, SC_AS);
+      send(ldp8_row(), 0, 1, SC_AS);
+      repeat (4) send(single_ldp_row(), 0, 1, SC_AS);
+      send(ldp8_row(), 0, 1, SC_AS);
+      send(ldp8_row(), 0, 1, SC_AS);
+    end
+    drain();
+
+    // single-slot bundles, fused rows and random rows without writeback pairs
+    repeat (100) send(single_ldp_row(), 0, 1, SC_SINGLE);
+    drain();
+    repeat (150) send(fused_row(), 0, 1, SC_FUSED);
+    drain();
+    repeat (300) send(bounded_random_row(), rnd(0, 1) * rnd(0, 2), 1, SC_RANDOM);
+    drain();
+
+    report_latency("peak", SC_PEAK);
+    report_latency("eight-LDP", SC_LDP8);
+    report_latency("nine", SC_NINE);
+    report_latency("plain", SC_PLAIN);
+    report_latency("16-16-9-16", SC_MIX16);
+    report_latency("AASSSSAA", SC_AS);
+    report_latency("single", SC_SINGLE);
+    report_latency("fused", SC_FUSED);
+    report_latency("random", SC_RANDOM);
+    $display("FIGURE latency_cycles %0d", worst_bound_latency);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: input rate without cracks
+  // ==========================================================================
+
+  task automatic run_nocrack();
+    longint uops;
+    longint instructions;
+    cycle_limit = 4000;
+    measure(SC_PLAIN, 1100, 60, 1000, uops, instructions);
+    report_latency("plain", SC_PLAIN);
+    $display("FIGURE instructions_per_kilocycle %0d", instructions);
+    if (instructions < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("plain rows entered at %0d instructions per 1000 cycles", instructions));
+
+    // pair forms kept whole under CRACK_MODE 0
+    set_config(4'hf, 2'h0);
+    measure(SC_UNCRACK, 400, 40, 300, uops, instructions);
+    $display("uncracked eight-LDP rows: %0d instructions per 1000 cycles", instructions);
+    if (instructions < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("uncracked LDP rows entered at %0d instructions per 1000 cycles",
+                     instructions));
+    report_latency("uncracked", SC_UNCRACK);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Stimulus built in the bench
+  // ==========================================================================
+
+  // four compare-and-branch or TST pairs
+  function automatic idu_bundle_t fused_row();
+    word_t slot [8];
+    for (int i = 0; i < 4; i++) gen_pair(rnd(0, 1), slot[2 * i], slot[2 * i + 1]);
+    return bundle_of(slot, 8'hff);
+  endfunction
+
+  // random classes, but no writeback pair forms
+  function automatic idu_bundle_t bounded_random_row();
+    idu_bundle_t bundle;
+    bundle = random_row(85);
+    for (int i = 0; i < 8; i++) begin
+      if (bundle.instr[i][29:27] == 3'b101 && bundle.instr[i][27] && !bundle.instr[i][25] &&
+          bundle.instr[i][23])
+        bundle.instr[i] = gen_plain();
+    end
+    return bundle;
+  endfunction
+
+  // ==========================================================================
+  // Run: plain decode over every class and configuration
+  // ==========================================================================
+
+  task automatic class_rows(input int rows);
+    for (int i = 0; i < rows; i++) begin
+      word_t slot [8];
+      int kind;
+      kind = i % 9;
+      for (int n = 0; n < 8; n++) begin
+        case (kind)
+          0: slot[n] = gen_int();
+          1: slot[n] = gen_branch();
+          2: slot[n] = gen_system();
+          3: slot[n] = gen_ldst_single();
+          4: slot[n] = gen_ldst_writeback();
+          5: slot[n] = gen_ldst_pair(n % 2);
+          6: slot[n] = gen_fp();
+          7: slot[n] = gen_simd();
+          default: slot[n] = (n % 2) ? gen_undef() : gen_raw();
+        endcase
+      end
+      send(bundle_of(slot, (rnd(0, 3) == 0) ? 8'($urandom) : 8'hff), 0, 1);
+    end
+  endtask
+
+  task automatic run_decode();
+    logic [3:0] fuse_values [5];
+    logic [1:0] crack_values [5];
+    cycle_limit = 9000;
+    fuse_values = '{4'hf, 4'h0, 4'h5, 4'ha, 4'(rnd(0, 15))};
+    crack_values = '{2'h3, 2'h0, 2'h1, 2'h2, 2'(rnd(0, 3))};
+    for (int k = 0; k < 5; k++) begin
+      if (k > 0) set_config(fuse_values[k], crack_values[k]);
+      ready_mode = READY_RANDOM;
+      ready_percent = 40 + 15 * k;
+      class_rows(90);
+      repeat (90) send(random_row(rnd(50, 100)), (rnd(0, 3) == 0) ? rnd(1, 3) : 0, 0);
+      drain();
+      ready_mode = READY_ALWAYS;
+      check_counters();
+      clear_counters();
+      check_counters();
+    end
+    for (int i = 0; i < 8; i++) $display("rename slot %0d carried %0d micro-ops", i, slot_uops[i]);
+  endtask
+
+  // ==========================================================================
+  // Run: fusion patterns, enables and near misses
+  // ==========================================================================
+
+  // a row of plain instructions with one pair at slots n and n + 1
+  function automatic idu_bundle_t pair_row(input int n, input word_t first, input word_t second,
+                                           input logic [7:0] valid = 8'hff);
+    word_t slot [8];
+    for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
+    slot[n] = first;
+    if (n < 7) slot[n + 1] = second;
+    return bundle_of(slot, valid);
+  endfunction
+
+  function automatic word_t gen_plain_nofuse();
+    word_t word;
+    word = gen_plain();
+    if (word[31:22] == 10'b1111100101) word = add_imm(reg_any(), reg_any(), rnd(0, 4095));
+    return word;
+  endfunction
+
+  // pairs that must not fuse
+  function automatic void near_miss(input int kind, output word_t first, output word_t second);
+    int xd;
+    xd = rnd(0, 29);
+    second = b_cond(4'(rnd(0, 13)), rnd(-100, 100));
+    case (kind)
+      0: first = addsub_imm(1'b1, 1'b1, 1'b1, 1'b0, rnd(0, 4095), reg_any(), rnd(0, 30));
+      1: first = logic_reg(1'b1, 2'b11, rnd(0, 3), 1'b1, reg_any(), 0, reg_any(), 31);
+      2: first = addsub_reg(1'b1, 1'b1, 1'b1, 3, reg_any(), 0, reg_any(), 31);
+      3: begin
+        first = cmp_imm(1'b1, reg_any(), rnd(0, 4095));
+        second = second | 32'h10;
+      end
+      4: first = addsub_imm(1'b1, 1'b1, 1'b0, 1'b0, rnd(0, 4095), reg_any(), 31);
+      5: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = add_imm(xd + 1, xd, rnd(0, 4095));
+      end
+      6: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = add_imm(xd, xd + 1, rnd(0, 4095));
+      end
+      7: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = addsub_imm(1'b0, 1'b0, 1'b0, 1'b0, rnd(0, 4095), xd, xd);
+      end
+      8: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = addsub_imm(1'b1, 1'b0, 1'b1, 1'b0, rnd(0, 4095), xd, xd);
+      end
+      9: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = ldr_x(xd + 1, xd, rnd(0, 4095));
+      end
+      10: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = ldr_w(xd, xd, rnd(0, 4095));
+      end
+      11: begin
+        first = adrp(31, rnd(-1000, 1000));
+        second = (rnd(0, 1) == 0) ? add_imm(31, 31, rnd(0, 4095)) : ldr_x(31, 31, rnd(0, 4095));
+      end
+      12: begin
+        first = adr(xd, rnd(-1000, 1000));
+        second = add_imm(xd, xd, rnd(0, 4095));
+      end
+      default: begin
+        first = adrp(xd, rnd(-1000, 1000));
+        second = ldr_x_post(xd, xd, rnd(-256, 255));
+      end
+    endcase
+  endfunction
+
+  task automatic run_fusion();
+    logic [3:0] enables [10];
+    word_t first;
+    word_t second;
+    cycle_limit = 12000;
+    enables = '{4'hf, 4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'he, 4'hd, 4'hb, 4'h7};
+    for (int e = 0; e < 10; e++) begin
+      if (e > 0) set_config(enables[e], 2'h3);
+
+      // every pattern at every slot pair
+      for (int p = 0; p < 4; p++) begin
+        for (int n = 0; n < 7; n++) begin
+          gen_pair(p, first, second);
+          send(pair_row(n, first, second), 0, 1, SC_FUSED);
+        end
+      end
+
+      // two pairs in a row, and a pair that starts in slot 7
+      for (int n = 0; n < 5; n++) begin
+        word_t slot [8];
+        for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
+        gen_pair(rnd(0, 3), slot[n], slot[n + 1]);
+        gen_pair(rnd(0, 3), slot[n + 2], slot[n + 3 > 7 ? 7 : n + 3]);
+        send(bundle_of(slot, 8'hff), 0, 1, SC_FUSED);
+      end
+      gen_pair(rnd(0, 3), first, second);
+      send(pair_row(7, first, second), 0, 1, SC_FUSED);
+      send(pair_row(0, second, gen_plain_nofuse()), 0, 1, SC_FUSED);
+
+      // near misses and invalid partners
+      if (e < 2 || e == 9) begin
+        for (int kind = 0; kind < 14; kind++) begin
+          near_miss(kind, first, second);
+          send(pair_row(rnd(0, 6), first, second), 0, 1, SC_FUSED);
+        end
+        for (int n = 0; n < 7; n++) begin
+          logic [7:0] valid;
+          gen_pair(n % 4, first, second);
+          valid = 8'hff;
+          valid[n + 1] = 1'b0;
+          if (n % 2) valid[n] = 1'b0;
+          send(pair_row(n, first, second, valid), 0, 1, SC_FUSED);
+        end
+      end
+      drain();
+      check_counters();
+      clear_counters();
+    end
+    report_latency("fusion", SC_FUSED);
+  endtask
+
+  // ==========================================================================
+  // Run: crack modes, ordering and the copy loop
+  // ==========================================================================
+
+  function automatic word_t crack_case(input int kind);
+    case (kind)
+      0:  return ldp_x(0, 1, 0, 0);
+      1:  return ldp_x(0, 1, 0, 2);
+      2:  return ldp_x(1, 0, 0, 0);
+      3:  return ldpsw(2, 2, 3, 2, -2);
+      4:  return ldp_x(31, 1, 31, 0);
+      5:  return ldst_pair(2, 1'b1, 2, 1'b1, 0, 1, 0, 0);
+      6:  return stp_x(0, 1, 0, 0);
+      7:  return ldp_x_pre(1, 2, 0, 2);
+      8:  return ldp_x_post(1, 2, 0, 2);
+      9:  return ldp_x_pre(0, 1, 2, 2);
+      10: return stp_x_pre(29, 30, 31, -4);
+      11: return ldr_x_post(1, 0, 8);
+      12: return str_x_pre(1, 0, -16);
+      13: return ldst_pair(2, 1'b0, 0, 1'b1, rnd(-64, 63), rnd(0, 30), rnd(0, 30), rnd(0, 30));
+      14: return ldst_pair(2, 1'b0, 0, 1'b0, rnd(-64, 63), rnd(0, 30), rnd(0, 30), rnd(0, 30));
+      15: return ldst_pair(rnd(0, 2), 1'b1, 2 * rnd(0, 1) + 1, rnd(0, 1), rnd(-64, 63), rnd(0, 31),
+                           rnd(0, 31), rnd(0, 31));
+      16: return ldpsw(2 * rnd(0, 1) + 1, 3, 4, 5, rnd(-64, 63));
+      17: return ldst_imm9(rnd(0, 3), 1'b1, rnd(0, 1), 2 * rnd(0, 1) + 1, rnd(-256, 255),
+                           rnd(0, 31), rnd(0, 31));
+      18: return ldst_imm9(0, 1'b1, 2 + rnd(0, 1), 2 * rnd(0, 1) + 1, rnd(-256, 255), rnd(0, 31),
+                           rnd(0, 31));
+      19: return ldp_x(7, 8, 7, rnd(-64, 63));
+      20: return ldpsw(2, 9, 10, 9, rnd(-64, 63));
+      21: return ldst_pair(0, 1'b0, 2, 1'b1, rnd(-64, 63), 12, 11, 11);
+      22: return ldst_pair(1, 1'b1, 2, 1'b1, 0, 1, 0, 0);
+      default: return ldst_imm9(rnd(0, 3), 1'b0, rnd(0, 3) == 3 ? 1 : rnd(0, 2),
+                                2 * rnd(0, 1) + 1, rnd(-256, 255), rnd(0, 30), rnd(0, 30));
+    endcase
+  endfunction
+
+  task automatic run_crack();
+    longint uops;
+    longint instructions;
+    int copy_latency;
+    cycle_limit = 9000;
+    for (int mode = 3; mode >= 0; mode--) begin
+      if (mode != 3) set_config(4'hf, 2'(mode));
+      for (int kind = 0; kind < 24; kind++) begin
+        word_t slot [8];
+        int at;
+        at = (kind + mode) % 8;
+        for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
+        slot[at] = crack_case(kind);
+        send(bundle_of(slot, 8'hff), 0, 1);
+      end
+      for (int i = 0; i < 40; i++) begin
+        word_t slot [8];
+        for (int n = 0; n < 8; n++) begin
+          case (rnd(0, 3))
+            0: slot[n] = gen_ldst_pair(1'b0);
+            1: slot[n] = gen_ldst_pair(1'b1);
+            2: slot[n] = gen_ldst_writeback();
+            default: slot[n] = crack_case(rnd(0, 23));
+          endcase
+        end
+        send(bundle_of(slot, (i % 5 == 0) ? 8'($urandom) : 8'hff), 0, 1);
+      end
+      drain();
+      check_counters();
+      clear_counters();
+    end
+
+    // copy loops and one writeback pair per bundle under CRACK_MODE 0x3
+    set_config(4'hf, 2'h3);
+    measure(SC_COPY4, 160, 30, 100, uops, instructions);
+    $display("FIGURE copy_uops_per_kilocycle %0d", uops);
+    measure(SC_COPY8, 120, 30, 100, uops, instructions);
+    $display("eight writeback pairs a row: %0d micro-ops per 1000 cycles", uops);
+    measure(SC_WB1, 160, 30, 100, uops, instructions);
+    $display("one writeback pair a row: %0d micro-ops per 1000 cycles", uops);
+    report_latency("copy, four", SC_COPY4);
+    report_latency("copy, eight", SC_COPY8);
+    report_latency("one pair", SC_WB1);
+    copy_latency = worst_latency[SC_COPY4];
+    if (worst_latency[SC_COPY8] > copy_latency) copy_latency = worst_latency[SC_COPY8];
+    $display("FIGURE copy_latency_cycles %0d", copy_latency);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: rename back-pressure and flow control
+  // ==========================================================================
+
+  task automatic run_stall();
+    int percents [4];
+    cycle_limit = 9000;
+    percents = '{50, 15, 90, 70};
+
+    // random back-pressure
+    foreach (percents[k]) begin
+      ready_mode = READY_RANDOM;
+      ready_percent = percents[k];
+      repeat (60) send(random_row(rnd(40, 100)), 0, 1);
+      repeat (20) send(peak_row(), 0, 1);
+      drain();
+    end
+
+    // long stalls with rows arriving
+    for (int k = 0; k < 2; k++) begin
+      ready_mode = READY_LOW;
+      repeat (40) send((k == 0) ? peak_row() : ldp8_row(), 0, 1);
+      wait_cycles(200);
+      ready_mode = READY_ALWAYS;
+      drain();
+    end
+
+    // only slot 0 valid while rename holds: nothing may be lost and fetch must close
+    ready_mode = READY_LOW;
+    repeat (150) send(single_ldp_row(), 0, 1);
+    wait_cycles(200);
+    for (int i = 0; i < 60; i++) begin
+      wait_cycles(1);
+      if (fetch_ready) begin
+        fail("fetch_ready high while rename has held the pipeline for 200 cycles");
+        break;
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    drain();
+
+    // ready toggling every cycle
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    repeat (60) send(ldp8_row(), 0, 1);
+    drain();
+    ready_mode = READY_ALWAYS;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: registers, configuration in traffic and counters
+  // ==========================================================================
+
+  task automatic run_config();
+    apb_result_t result;
+    logic [11:0] unmapped [10];
+    logic [31:0] value;
+    bit traffic_done;
+    cycle_limit = 12000;
+    unmapped = '{12'h018, 12'h01c, 12'h020, 12'h100, 12'hffc, 12'h001, 12'h002, 12'h007,
+                 12'h00e, 12'h013};
+
+    // reset values and the map
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_FUSE_EN, 32'hf);
+    apb_expect(REG_CRACK_MODE, 32'h3);
+    apb_expect(REG_STATUS, 32'h0);
+    apb_expect(REG_FUSED_PAIRS, 32'h0);
+    apb_expect(REG_CRACKED, 32'h0);
+    for (int i = 0; i < 6; i++) begin
+      value = $urandom;
+      apb_write(REG_FUSE_EN, value);
+      apb_expect(REG_FUSE_EN, {28'h0, value[3:0]});
+      value = $urandom;
+      apb_write(REG_CRACK_MODE, value);
+      apb_expect(REG_CRACK_MODE, {30'h0, value[1:0]});
+    end
+    apb_write(REG_ID, $urandom);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_STATUS, $urandom);
+    foreach (unmapped[i]) begin
+      apb_write(unmapped[i], $urandom);
+      apb_read(unmapped[i], result);
+    end
+    apb_expect(REG_FUSE_EN, {28'h0, reg_fuse_en});
+    apb_expect(REG_CRACK_MODE, {30'h0, reg_crack_mode});
+    wait_settled();
+    apb_expect(REG_STATUS, 32'h0);
+
+    // back-to-back counter accesses
+    repeat (3) apb_expect(REG_FUSED_PAIRS, 32'h0);
+    apb_expect(REG_CRACKED, 32'h0);
+
+    // configuration writes and counter reads while rows flow
+    ready_mode = READY_ALWAYS;
+    traffic_done = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 12; i++) begin
+          repeat (50) send((i % 3 == 0) ? peak_row() : random_row(90), 0, 1);
+          wait (stim_q.size() < 10);
+        end
+        traffic_done = 1'b1;
+      end
+      begin
+        while (!traffic_done) begin
+          case (rnd(0, 4))
+            0: apb_write(REG_FUSE_EN, $urandom);
+            1: apb_write(REG_CRACK_MODE, $urandom);
+            2: check_counter_in_traffic(REG_FUSED_PAIRS);
+            3: check_counter_in_traffic(REG_CRACKED);
+            default: apb_read(REG_STATUS, result);
+          endcase
+          wait_pclk(rnd(0, 12));
+        end
+      end
+    join
+    drain();
+    wait_settled();
+    check_counters();
+
+    // write clears, with rows between
+    clear_counters();
+    check_counters();
+    set_config(4'hf, 2'h3);
+    repeat (30) send(peak_row(), 0, 1);
+    drain();
+    check_counters();
+    apb_write(REG_CRACKED, 0);
+    apb_expect(REG_CRACKED, 32'h0);
+    apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
+  endtask
+
+  // ==========================================================================
+  // Resets: shared steps
+  // ==========================================================================
+
+  // a row that fuses and cracks under the default configuration
+  function automatic idu_bundle_t probe_row();
+    word_t slot [8];
+    gen_pair(0, slot[0], slot[1]);
+    slot[2] = ldp_x_pre(rnd(0, 30), rnd(0, 30), rnd(0, 30), rnd(-64, 63));
+    gen_pair(2, slot[3], slot[4]);
+    slot[5] = ldr_x_post(rnd(0, 30), rnd(0, 30), rnd(-256, 255));
+    gen_pair(1, slot[6], slot[7]);
+    return bundle_of(slot, 8'hff);
+  endfunction
+
+  // random traffic, ready and configuration as a random start state
+  task automatic scramble(input int rows);
+    ready_mode = READY_RANDOM;
+    ready_percent = rnd(30, 90);
+    repeat (rows) send(random_row(rnd(50, 100)), 0, 1);
+    apb_write(REG_FUSE_EN, $urandom);
+    apb_write(REG_CRACK_MODE, $urandom);
+  endtask
+
+  // after a reset: rows flow again under the registers' values
+  task automatic after_reset_check();
+    ready_mode = READY_ALWAYS;
+    repeat (6) send(probe_row(), 0, 1);
+    drain();
+    check_counters();
+  endtask
+
+  // a configuration write or a counter read, with a reset asserted a given time after its setup
+  task automatic reset_in_transfer(input int which, input bit read, input realtime offset_ns);
+    apb_result_t result;
+    longint count_before;
+    count_before = model_fused;
+    fork
+      begin
+        if (read) apb_read(REG_FUSED_PAIRS, result);
+        else apb_write(REG_FUSE_EN, $urandom);
+      end
+      begin
+        @(negedge pclk);
+        #(offset_ns);
+        case (which)
+          0: core_reset_pulse(RESET_MIN_NS);
+          1: apb_reset_pulse(RESET_MIN_NS);
+          default: both_reset_pulse(RESET_MIN_NS);
+        endcase
+      end
+    join
+    if (read && !result.aborted) begin
+      if (result.slverr && result.rdata != 32'h0)
+        fail($sformatf("counter read ended in error with data %08h", result.rdata));
+      if (!result.slverr && result.rdata != 32'(count_before))
+        fail($sformatf("counter read across a reset returned %0d, expected %0d", result.rdata,
+                       count_before));
+    end
+    wait (fetch_ready === 1'b1);
+    wait_settled();
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone
+  // ==========================================================================
+
+  task automatic run_reset_core();
+    apb_result_t result;
+    cycle_limit = 12000;
+
+    // idle, with STATUS during and after, and a bundle and an access right after release
+    repeat (10) send(probe_row(), 0, 1);
+    drain();
+    apb_write(REG_FUSE_EN, 32'h5);
+    wait_settled();
+    send(probe_row(), 0, 1);
+    fork
+      core_reset_pulse(RESET_MIN_NS);
+      begin
+        #(2.0 * TC_NS + 2.0 * TP_NS);
+        apb_read(REG_STATUS, result);
+        if (result.rdata[0] !== 1'b1) fail($sformatf("STATUS %08h during core reset", result.rdata));
+        apb_read(REG_FUSED_PAIRS, result);
+        if (!result.slverr) fail("counter read during core reset ended without error");
+      end
+    join
+    apb_read(REG_CRACKED, result);
+    if (!result.slverr && result.rdata != 32'h0)
+      fail($sformatf("CRACKED read %08h right after core reset", result.rdata));
+    #(3.0 * TC_NS + 3.0 * TP_NS);
+    apb_expect(REG_STATUS, 32'h0);
+    apb_expect(REG_FUSE_EN, 32'h5);
+    after_reset_check();
+
+    // the pipeline full and rename stalled: nothing stale may come out after release
+    ready_mode = READY_LOW;
+    repeat (30) send(peak_row(), 0, 1);
+    wait (fetch_ready === 1'b0);
+    wait_cycles(20);
+    #($urandom % 1000 * 0.001);
+    core_reset_pulse(RESET_MIN_NS);
+    stim_q.delete();
+    wait_cycles(2);
+    ready_mode = READY_ALWAYS;
+    after_reset_check();
+
+    // fusion and cracking off, then reset: the first rows after it must do neither
+    set_config(4'h0, 2'h0);
+    fork
+      core_reset_pulse(RESET_MIN_NS);
+      repeat (4) send(probe_row(), 0, 1);
+    join
+    after_reset_check();
+    set_config(4'hf, 2'h3);
+
+    // in traffic, at several lengths
+    for (int k = 0; k < 3; k++) begin
+      scramble(80);
+      wait_cycles(rnd(20, 120));
+      #($urandom % 1000 * 0.001);
+      core_reset_pulse(RESET_MIN_NS + 15.0 * k * k);
+      stim_q.delete();
+      after_reset_check();
+    end
+
+    // in each cycle of a configuration write and of a counter read
+    for (int step = 0; step < 24; step++) begin
+      repeat (2) send(probe_row(), 0, 1);
+      drain();
+      reset_in_transfer(0, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
+      after_reset_check();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: APB reset alone
+  // ==========================================================================
+
+  task automatic run_reset_apb();
+    apb_result_t result;
+    cycle_limit = 12000;
+
+    // idle: registers return to their reset values, counters and fetch go on
+    set_config(4'h6, 2'h1);
+    repeat (20) send(probe_row(), 0, 1);
+    drain();
+    fork
+      apb_reset_pulse(RESET_MIN_NS);
+      begin
+        for (int i = 0; i < 40; i++) begin
+          wait_cycles(1);
+          if (!fetch_ready) fail("fetch_ready fell in an APB reset alone");
+        end
+      end
+      begin
+        wait (!apb_busy);
+        apb_busy = 1'b1;
+        @(negedge pclk);
+        apb_active = 1'b1;
+        apb_psel = 1'b1;
+        apb_paddr = REG_ID;
+        apb_pwrite = 1'b0;
+        wait_pclk(1);
+        apb_penable = 1'b1;
+        wait_pclk(1);
+        apb_active = 1'b0;
+        apb_busy = 1'b0;
+      end
+    join
+    apb_read(REG_ID, result);
+    if (result.rdata != ID_VALUE) fail($sformatf("ID read %08h right after APB reset", result.rdata));
+    apb_expect(REG_FUSE_EN, 32'hf);
+    apb_expect(REG_CRACK_MODE, 32'h3);
+    check_counters();
+    wait_settled();
+    after_reset_check();
+
+    // in traffic
+    for (int k = 0; k < 3; k++) begin
+      set_config(4'(rnd(0, 15)), 2'(rnd(0, 3)));
+      ready_mode = READY_ALWAYS;
+      repeat (60) send(random_row(90), 0, 1);
+      wait_cycles(rnd(10, 60));
+      apb_reset_pulse(RESET_MIN_NS + 20.0 * k);
+      drain();
+      wait_settled();
+      after_reset_check();
+    end
+
+    // in each cycle of a configuration write and of a counter read
+    for (int step = 0; step < 24; step++) begin
+      repeat (2) send(probe_row(), 0, 1);
+      drain();
+      reset_in_transfer(1, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
+      apb_expect(REG_FUSE_EN, 32'hf);
+      after_reset_check();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: both resets, and counter reads around the core reset
+  // ==========================================================================
+
+  task automatic run_reset_both();
+    apb_result_t result;
+    cycle_limit = 14000;
+
+    // from a random start state
+    for (int k = 0; k < 3; k++) begin
+      scramble(60);
+      wait_cycles(rnd(30, 90));
+      #($urandom % 1000 * 0.001);
+      both_reset_pulse(RESET_MIN_NS + 10.0 * k);
+      stim_q.delete();
+      apb_expect(REG_FUSE_EN, 32'hf);
+      apb_expect(REG_CRACK_MODE, 32'h3);
+      check_counters();
+      after_reset_check();
+    end
+
+    // in each cycle of a configuration write and of a counter read
+    for (int step = 0; step < 16; step++) begin
+      repeat (2) send(probe_row(), 0, 1);
+      drain();
+      reset_in_transfer(2, step % 2, 3.0 * TC_NS * (step / 2) + 0.3);
+      after_reset_check();
+    end
+
+    // counter reads started in each pclk cycle around the core reset's entry and release
+    for (int offset = -3; offset <= 7; offset++) begin
+      longint count_before;
+      repeat (3) send(probe_row(), 0, 1);
+      drain();
+      count_before = model_fused;
+      fork
+        begin
+          wait_pclk(4);
+          apb_read(REG_FUSED_PAIRS, result);
+        end
+        begin
+          wait_pclk(4 + offset);
+          #(0.5);
+          core_reset_pulse(RESET_MIN_NS);
+        end
+      join
+      if (result.slverr && result.rdata != 32'h0)
+        fail($sformatf("counter read at entry offset %0d: error with data %08h", offset,
+                       result.rdata));
+      if (!result.slverr && result.rdata != 32'(count_before))
+        fail($sformatf("counter read at entry offset %0d returned %0d, expected %0d", offset,
+                       result.rdata, count_before));
+      wait (fetch_ready === 1'b1);
+    end
+    for (int offset = -4; offset <= 6; offset++) begin
+      fork
+        core_reset_pulse(RESET_MIN_NS);
+        begin
+          wait_pclk(4 + offset);
+          apb_read(REG_CRACKED, result);
+        end
+      join
+      if (result.rdata != 32'h0)
+        fail($sformatf("counter read at release offset %0d returned %08h", offset, result.rdata));
+      wait (fetch_ready === 1'b1);
+      after_reset_check();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: everything at random
+  // ==========================================================================
+
+  task automatic run_random();
+    cycle_limit = 12000;
+    for (int k = 0; k < 8; k++) begin
+      ready_mode = (rnd(0, 2) == 0) ? READY_ALWAYS : READY_RANDOM;
+      ready_percent = rnd(20, 95);
+      repeat (80) send(random_row(rnd(30, 100)), (rnd(0, 4) == 0) ? rnd(1, 5) : 0,
+                       ready_mode == READY_ALWAYS);
+      if (rnd(0, 1) == 0) begin
+        wait_cycles(rnd(10, 100));
+        apb_write(REG_FUSE_EN, $urandom);
+        apb_write(REG_CRACK_MODE, $urandom);
+      end
+      if (k == 5) begin
+        wait_cycles(rnd(10, 60));
+        core_reset_pulse(RESET_MIN_NS);
+        stim_q.delete();
+      end
+      drain();
+      wait_settled();
+      ready_mode = READY_ALWAYS;
+      check_counters();
+    end
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  bit started;
+
   initial begin
+    started = 1'b0;
     init_signals();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($test$plusargs("seed")) void'($urandom(seed));
-    power_on();
+    if ($test$plusargs("seed=")) void'($urandom(seed));
     case (test_name)
-      "workload": run_workload();
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload", "latency", "nocrack", "decode", "fusion", "crack", "stall", "config",
+      "reset_core", "reset_apb", "reset_both", "random": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
     endcase
-    end_run();
+    power_on();
+    started = 1'b1;
+  end
+
+  // one process per run keeps each one small for the simulator's compiler
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "nocrack") begin
+      run_nocrack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "decode") begin
+      run_decode();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "fusion") begin
+      run_fusion();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "crack") begin
+      run_crack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stall") begin
+      run_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "config") begin
+      run_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_apb") begin
+      run_reset_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_both") begin
+      run_reset_both();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      run_random();
+      finish_run();
+    end
   end
 
 endmodule
