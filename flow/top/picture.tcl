@@ -34,6 +34,14 @@ if {$::env(PICTURE_KIND) eq "layout"} {
   save_image -area $area -resolution $scale $image
 }
 
+if {$::env(PICTURE_KIND) eq "routed"} {
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -area $area -resolution $scale $image
+}
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------

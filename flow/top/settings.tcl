@@ -104,3 +104,22 @@ set scan_strip         3.0
 set scan_buffer        BUFx2_ASAP7_75t_R
 set scan_kept          {DFFASRHQN*}
 set layer_adjustment   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+
+# ----------------------------------------------------------------------------
+# Clock tree, repair and fill
+# ----------------------------------------------------------------------------
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set setup_margin       0
+set hold_margin        10
+set fill_cells {
+                       DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L
+                       DECAPx2_ASAP7_75t_L   DECAPx1_ASAP7_75t_L  FILLER_ASAP7_75t_L
+                       FILLERxp5_ASAP7_75t_L
+                       DECAPx10_ASAP7_75t_R  DECAPx6_ASAP7_75t_R  DECAPx4_ASAP7_75t_R
+                       DECAPx2_ASAP7_75t_R   DECAPx1_ASAP7_75t_R  FILLER_ASAP7_75t_R
+                       FILLERxp5_ASAP7_75t_R
+                       DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+                       DECAPx2_ASAP7_75t_SL  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+                       FILLERxp5_ASAP7_75t_SL
+}

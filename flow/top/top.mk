@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-floorplan top-place top-groute top-grid-ir top-pictures top-check-floorplan top-ir-map tile-check-floorplan
+.PHONY: top-floorplan top-place top-groute top-cts top-route top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan top-ir-map tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -41,6 +41,29 @@ $(TOP_BUILD)/placed.def: flow/top/place.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorpla
 
 $(TOP_BUILD)/groute.def: flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
 	$(call top_stage,groute)
+
+top-cts:   $(TOP_BUILD)/cts.def
+top-route: $(TOP_BUILD)/route.def
+top-final: $(TOP_BUILD)/final.def
+top-gds:   $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/cts.def: flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
+	$(call top_stage,cts)
+
+$(TOP_BUILD)/route.def: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/cts.def
+	$(call top_stage,route)
+
+$(TOP_BUILD)/final.def: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.def
+	$(call top_stage,finish)
+
+# The tiles stay instances of the tile's own layout.
+TOP_GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE_GDS)
+TILE_GDS     ?= build/tile/idu_tile.gds
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/common/def2gds.py
+	klayout -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TOP_LEFS))" -rd cells="$(abspath $(TOP_GDS_CELLS))" -r flow/common/def2gds.py > $(TOP_BUILD)/gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/gds.log; exit 1; }
 
 # The drop estimate sizes the grid before the workload's power is known.
 top-grid-ir: $(TOP_BUILD)/placed.def
@@ -59,8 +82,11 @@ define top_picture
 endef
 
 top-pictures: $(TOP_BUILD)/groute.def
-	$(call top_picture,layout,$(TOP_BUILD)/placed.def,top_layout,600)
+	$(call top_picture,layout,$(TOP_BUILD)/placed.def,top_placement,600)
 	$(call top_picture,congestion,$(TOP_BUILD)/placed.def,top_congestion,900)
+
+top-picture-routed: $(TOP_BUILD)/final.def
+	$(call top_picture,routed,$(TOP_BUILD)/final.def,top_layout,600)
 
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
