@@ -278,15 +278,36 @@ Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
 8.8 What has run
 ----------------
 
-The floorplan, placement with scan stitching, and global route have run on
-the first synthesized top netlist with the routed tile's abstract and its
-slow and fast timing views. The 32 chains were stitched with 51 or 52 top
-flops each, and the floorplan check passed on the stitched layout. The worst
-setup slack at placement was -541 ps with ideal clocks, on paths from the
-tiles' candidate outputs (375 ps after the clock in the tile's slow view)
-through the take count into ``fetch_ready`` and through the compaction
-network into the rename output register. The fetch inputs miss by 289 ps
-through the crack predecode into ``fetch_ready``. The constraint check of
-the stage fails, because ``rst_n`` and ``presetn`` carry a maximum delay but
-no input delay. The clock tree, detailed routing and the sign-off drop of
-the top have not run.
+Every stage has run on the first synthesized top netlist with the routed
+tile's abstract, GDS and slow and fast timing views: floorplan, placement
+with scan stitching, global route, clock tree, routing, extraction and the
+GDS merge. The place stage's constraint check fails, because ``rst_n`` and
+``presetn`` carry a maximum delay but no input delay, so that run continued
+past it. The 32 chains were stitched with 51 or 52 top flops each, and the
+floorplan check passed on the placed and on the routed layout. The figures
+are given in the following table, at the slow corner for setup and the fast
+corner for hold.
+
+==========================================  ======================================
+Item                                        Result
+==========================================  ======================================
+Die                                         137.052 by 275.940 um
+Cell and tile area over the core            55%
+Setup slack at placement, ideal clocks      -541 ps
+Clock tree                                  1,657 sinks, 120 buffers, latency
+                                            191 to 364 ps
+Setup slack after the tree                  -227 ps (TNS -87.7 ns)
+Global route overflow                       0
+Detailed route violations                   0
+Wire                                        415 mm (M5 108 mm, M7 58 mm)
+Setup slack, extracted                      -128 ps (TNS -0.27 ns)
+Hold slack, extracted                       -5.3 ps (TNS -0.20 ns)
+==========================================  ======================================
+
+The worst setup paths at placement run from the tiles' candidate outputs
+(375 ps after the clock in the tile's slow view) through the take count into
+``fetch_ready`` and through the compaction network into the rename output
+register, and the fetch inputs miss by 289 ps through the crack predecode
+into ``fetch_ready``. The ``pclk`` tree has a single sink, the test clock
+mux, whose output reaches the APB flops inside the ``clk`` tree. The
+sign-off timing, drop and layout checks of the top have not run.
