@@ -48,7 +48,7 @@ module idu_uop_queue #(
 
   // Head and tail are one-hot so that the candidate read is an AND-OR and the
   // write decode is a rotate. Occupancy is a thermometer code (bit i set when
-  // more than i entries are held), so both candidate valids come from flops.
+  // more than i entries are held).
   logic [QUEUE_DEPTH-1:0] head;
   logic [QUEUE_DEPTH-1:0] tail;
   logic [QUEUE_DEPTH-1:0] occupied;
@@ -107,7 +107,6 @@ module idu_uop_queue #(
   logic [QUEUE_DEPTH+1:0] occupied_written;
   logic [QUEUE_DEPTH-1:0] occupied_kept;
   logic [QUEUE_DEPTH-1:0] occupied_taken;
-  logic [QUEUE_DEPTH-1:0] occupied_next;
 
   always_comb begin
     case (write_count)
@@ -127,17 +126,47 @@ module idu_uop_queue #(
   end
 
   assign occupied_kept = occupied_written[QUEUE_DEPTH-1:0];
-  assign occupied_next = take_load ? occupied_taken : occupied_kept;
+
+  // Both next occupancies are stored and take_load is registered alone, so
+  // it meets no logic before its flop. The choice is made after the flops,
+  // where the candidate valids have time to spare.
+  logic [QUEUE_DEPTH-1:0] occupied_if_kept;
+  logic [QUEUE_DEPTH-1:0] occupied_if_taken;
+  logic                   took;
+
+  assign occupied = took ? occupied_if_taken : occupied_if_kept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head     <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
-      tail     <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
-      occupied <= '0;
+      head              <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
+      tail              <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
+      occupied_if_kept  <= '0;
+      occupied_if_taken <= '0;
+      took              <= 1'b0;
     end else begin
-      head     <= head_next;
-      tail     <= tail_next;
-      occupied <= occupied_next;
+      head              <= head_next;
+      tail              <= tail_next;
+      occupied_if_kept  <= occupied_kept;
+      occupied_if_taken <= occupied_taken;
+      took              <= take_load;
+    end
+  end
+
+  // Copies of the head, one per group of entry bits, each loaded like the
+  // head. A single head fans out to every bit of every entry, which is too
+  // slow for the candidate outputs.
+  localparam int GROUPS     = 4;
+  localparam int GROUP_BITS = 28;
+
+  logic [QUEUE_DEPTH-1:0] head_copy [GROUPS];
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_head_copy
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_copy[g] <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
+      end else begin
+        head_copy[g] <= head_next;
+      end
     end
   end
 
@@ -196,25 +225,50 @@ module idu_uop_queue #(
   // Candidates
   // ==========================================================================
 
-  logic [ENTRY_WIDTH-1:0] cand0_entry;
-  logic [ENTRY_WIDTH-1:0] cand1_entry;
+  // control fields from the head, micro-op bits from its copies
+  logic [4:0]   cand0_control;
+  logic [4:0]   cand1_control;
+  logic [111:0] cand0_data;
+  logic [111:0] cand1_data;
 
   always_comb begin
-    cand0_entry = '0;
-    cand1_entry = '0;
+    cand0_control = '0;
+    cand1_control = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      cand0_entry = cand0_entry | ({ENTRY_WIDTH{head[i]}} & entry[i]);
-      cand1_entry = cand1_entry | ({ENTRY_WIDTH{head_plus1[i]}} & entry[i]);
+      cand0_control = cand0_control | ({5{head[i]}} & entry[i][116:112]);
+      cand1_control = cand1_control | ({5{head_plus1[i]}} & entry[i][116:112]);
     end
   end
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_read
+    logic [QUEUE_DEPTH-1:0] read0;
+    logic [QUEUE_DEPTH-1:0] read1;
+    logic [GROUP_BITS-1:0]  data0;
+    logic [GROUP_BITS-1:0]  data1;
+
+    assign read0 = head_copy[g];
+    assign read1 = {head_copy[g][QUEUE_DEPTH-2:0], head_copy[g][QUEUE_DEPTH-1]};
+
+    always_comb begin
+      data0 = '0;
+      data1 = '0;
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        data0 = data0 | ({GROUP_BITS{read0[i]}} & entry[i][g*GROUP_BITS +: GROUP_BITS]);
+        data1 = data1 | ({GROUP_BITS{read1[i]}} & entry[i][g*GROUP_BITS +: GROUP_BITS]);
+      end
+    end
+
+    assign cand0_data[g*GROUP_BITS +: GROUP_BITS] = data0;
+    assign cand1_data[g*GROUP_BITS +: GROUP_BITS] = data1;
+  end
+
   assign cand0_valid = occupied[0];
-  assign cand0_tag   = cand0_entry[116:113];
-  assign cand0_last  = cand0_entry[112];
-  assign cand0_uop   = cand0_entry[111:0];
+  assign cand0_tag   = cand0_control[4:1];
+  assign cand0_last  = cand0_control[0];
+  assign cand0_uop   = cand0_data;
   assign cand1_valid = occupied[1];
-  assign cand1_tag   = cand1_entry[116:113];
-  assign cand1_last  = cand1_entry[112];
-  assign cand1_uop   = cand1_entry[111:0];
+  assign cand1_tag   = cand1_control[4:1];
+  assign cand1_last  = cand1_control[0];
+  assign cand1_uop   = cand1_data;
 
 endmodule
