@@ -94,7 +94,10 @@ module idu_top (
   // F0: predecode and bundle input register
   // ==========================================================================
 
-  logic [6:0]  pin_charge;
+  logic [1:0]  pin_count [8];
+  logic [3:0]  pin_valid_count;
+  logic [4:0]  pin_split_count;
+  logic [3:0]  pin_three_count;
   logic        capture;
   logic        decode_hold;
   logic        row_valid;
@@ -109,8 +112,12 @@ module idu_top (
   idu_top_predecode u_predecode (
     .fetch_instr      (fetch_instr),
     .fetch_slot_valid (fetch_slot_valid),
+    .capture          (capture),
     .crack_mode       (crack_mode),
-    .charge           (pin_charge)
+    .slot_count       (pin_count),
+    .valid_count      (pin_valid_count),
+    .split_count      (pin_split_count),
+    .three_count      (pin_three_count)
   );
 
   idu_top_bundle u_bundle (
@@ -515,7 +522,10 @@ module idu_top (
     .reset_n           (core_reset_n),
     .config_loaded     (config_loaded),
     .fetch_valid       (fetch_valid),
-    .pin_charge        (pin_charge),
+    .pin_count         (pin_count),
+    .pin_valid_count   (pin_valid_count),
+    .pin_split_count   (pin_split_count),
+    .pin_three_count   (pin_three_count),
     .fetch_ready       (fetch_ready),
     .capture           (capture),
     .r_count           (r_count),

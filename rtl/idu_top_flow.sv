@@ -12,7 +12,10 @@ module idu_top_flow #(
 
   // fetch side
   input  logic       fetch_valid,
-  input  logic [6:0] pin_charge,
+  input  logic [1:0] pin_count [8],
+  input  logic [3:0] pin_valid_count,
+  input  logic [4:0] pin_split_count,
+  input  logic [3:0] pin_three_count,
   output logic       fetch_ready,
   output logic       capture,
 
@@ -193,20 +196,48 @@ module idu_top_flow #(
   // Charges of the rows in F0, F1 and D1
   // ==========================================================================
 
+  // F0 keeps the bundle's slot counts, so the fetch pins meet no adder on
+  // their way to a register. Its charge is formed from them a cycle later.
+  logic [1:0] f0_count [8];
   logic [6:0] f0_charge;
   logic [6:0] f1_charge;
   logic [6:0] d1_charge;
-  logic [6:0] captured_charge;
-
-  assign captured_charge = capture ? pin_charge : 7'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      f0_charge <= '0;
+      for (int n = 0; n < 8; n++) begin
+        f0_count[n] <= '0;
+      end
+    end else if (!decode_hold) begin
+      for (int n = 0; n < 8; n++) begin
+        f0_count[n] <= pin_count[n];
+      end
+    end
+  end
+
+  logic [4:0] f0_total;
+  logic [3:0] f0_three;
+
+  always_comb begin
+    f0_total = '0;
+    f0_three = '0;
+    for (int n = 0; n < 8; n++) begin
+      f0_total = f0_total + {3'b000, f0_count[n]};
+      f0_three = f0_three + {3'b000, f0_count[n] == 2'd3};
+    end
+  end
+
+  idu_top_charge u_f0_charge (
+    .total       (f0_total),
+    .three_count (f0_three),
+    .charge      (f0_charge)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       f1_charge <= '0;
       d1_charge <= '0;
     end else if (!decode_hold) begin
-      f0_charge <= captured_charge;
       f1_charge <= f0_charge;
       d1_charge <= f1_charge;
     end
@@ -249,12 +280,41 @@ module idu_top_flow #(
   assign kept_limit  = ((11'sd56 - in_flight) < window_limit) ? (11'sd56 - in_flight) : window_limit;
   assign taken_limit = ((11'sd56 - in_flight + 11'(released)) < window_limit) ? (11'sd56 - in_flight + 11'(released)) : window_limit;
 
-  // A limit below zero refuses even an empty cycle on the pins.
+  // The bundle on the pins is charged max(8, total) + 8 k, or 0 without a
+  // valid slot. Every limit is at most 24, so only k below 3 can fit, and
+  // the compare is split by k so that the late crack sum meets an early
+  // bound. A limit below zero refuses even an empty cycle on the pins.
+  function automatic logic bundle_fits(input logic signed [10:0] limit,
+                                       input logic [3:0]         valid_count,
+                                       input logic [4:0]         split_count,
+                                       input logic [3:0]         three_count);
+    logic               fits;
+    logic signed [10:0] crack_limit;
+    logic signed [10:0] room;
+
+    fits = (valid_count == 4'd0) & (limit >= 11'sd0);
+    for (int k = 0; k < 3; k++) begin
+      crack_limit = limit - $signed(11'(8 * k));
+      room        = crack_limit - $signed({7'b0, valid_count});
+      fits        = fits | ((valid_count != 4'd0) & (three_count == 4'(k)) & (crack_limit >= 11'sd8)
+                                                   & ($signed({6'b0, split_count}) <= room));
+    end
+    return fits;
+  endfunction
+
+  // Without a capture the pins bring nothing, which fits any limit from 0.
   logic ready_kept;
   logic ready_taken;
+  logic fits_kept;
+  logic fits_taken;
 
-  assign ready_kept  = config_loaded & ~hold_kept & (11'(captured_charge) <= kept_limit);
-  assign ready_taken = config_loaded & ~hold_taken & (11'(captured_charge) <= taken_limit);
+  assign fits_kept  = capture ? bundle_fits(kept_limit, pin_valid_count, pin_split_count, pin_three_count)
+                              : (kept_limit >= 11'sd0);
+  assign fits_taken = capture ? bundle_fits(taken_limit, pin_valid_count, pin_split_count, pin_three_count)
+                              : (taken_limit >= 11'sd0);
+
+  assign ready_kept  = config_loaded & ~hold_kept & fits_kept;
+  assign ready_taken = config_loaded & ~hold_taken & fits_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -1,27 +1,33 @@
 // ============================================================================
 // idu_top_predecode.sv
-// Micro-op charge of the bundle on the fetch pins
+// Micro-op counts of the bundle on the fetch pins
 // ============================================================================
 
 module idu_top_predecode (
   input  logic [255:0] fetch_instr,
   input  logic [7:0]   fetch_slot_valid,
+  input  logic         capture,
   input  logic [1:0]   crack_mode,
-  output logic [6:0]   charge
+
+  // per slot, zero when nothing is captured
+  output logic [1:0]   slot_count [8],
+
+  // row sums of the bundle on the pins, whether captured or not
+  output logic [3:0]   valid_count,   // valid slots, 0 to 8
+  output logic [4:0]   split_count,   // micro-ops added by cracks, 0 to 16
+  output logic [3:0]   three_count    // three-micro-op cracks, 0 to 8
 );
 
   // ==========================================================================
-  // Per-slot counts
+  // Per-slot crack classes
   // ==========================================================================
 
-  logic [1:0] slot_count [8];
-  logic [7:0] three;
+  logic [7:0] pair_split;
+  logic [7:0] writeback_split;
 
   for (genvar n = 0; n < 8; n++) begin : g_slot
     logic pair_form;
     logic writeback_form;
-    logic pair_split;
-    logic writeback_split;
 
     idu_crack_class u_crack_class (
       .instr          (fetch_instr[32*n +: 32]),
@@ -29,33 +35,28 @@ module idu_top_predecode (
       .writeback_form (writeback_form)
     );
 
-    assign pair_split      = pair_form & crack_mode[0];
-    assign writeback_split = writeback_form & crack_mode[1];
+    assign pair_split[n]      = fetch_slot_valid[n] & pair_form & crack_mode[0];
+    assign writeback_split[n] = fetch_slot_valid[n] & writeback_form & crack_mode[1];
 
-    assign slot_count[n] = fetch_slot_valid[n] ? (2'd1 + {1'b0, pair_split} + {1'b0, writeback_split}) : 2'd0;
-    assign three[n]      = fetch_slot_valid[n] & pair_split & writeback_split;
+    assign slot_count[n] = capture ? ({1'b0, fetch_slot_valid[n]} + {1'b0, pair_split[n]} + {1'b0, writeback_split[n]}) : 2'd0;
   end
 
   // ==========================================================================
-  // Row total and charge
+  // Row sums
   // ==========================================================================
 
-  logic [4:0] total;
-  logic [3:0] three_count;
-
+  // The valid count needs no instruction bits, so it is ready early and the
+  // late crack sums meet it only in the final compare. fetch_valid enters
+  // after the compare, in the admission logic.
   always_comb begin
-    total       = '0;
+    valid_count = '0;
+    split_count = '0;
     three_count = '0;
     for (int n = 0; n < 8; n++) begin
-      total       = total + {3'b000, slot_count[n]};
-      three_count = three_count + {3'b000, three[n]};
+      valid_count = valid_count + {3'b000, fetch_slot_valid[n]};
+      split_count = split_count + {4'b0000, pair_split[n]} + {4'b0000, writeback_split[n]};
+      three_count = three_count + {3'b000, pair_split[n] & writeback_split[n]};
     end
   end
-
-  idu_top_charge u_charge (
-    .total       (total),
-    .three_count (three_count),
-    .charge      (charge)
-  );
 
 endmodule
