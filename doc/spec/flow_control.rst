@@ -34,12 +34,13 @@ leave one per cycle, whatever their micro-op count. A three-micro-op crack
 stops the prefix until its third micro-op is at the head, which can cost
 its row one more rename cycle, hence 8 k.
 
-In F0 the charge is formed from the fetch pins by the count-only predecode,
-which uses the same crack classes as the tile (Specification, section 4.3)
-and the row's CRACK_MODE, and ignores fusion. In F1 and D1 the row keeps
-that charge. When the row enters the R register its charge is formed again
-from the counts after fusion, so it can only fall. The largest charge is
-88 (24 micro-ops and eight three-micro-op cracks).
+In F0 the count-only predecode forms each slot's micro-op count from the
+fetch pins, using the same crack classes as the tile (Specification,
+section 4.3) and the row's CRACK_MODE, and ignoring fusion. F0 keeps the
+eight slot counts, and the charge of the row in F0 is formed from them. In
+F1 and D1 the row keeps that charge. When the row enters the R register its
+charge is formed again from the counts after fusion, so it can only fall.
+The largest charge is 88 (24 micro-ops and eight three-micro-op cracks).
 
 Once written, a row's charge stays in a 16-entry table indexed by its tag.
 The charged backlog is the sum of the remaining charges of the rows in the
@@ -66,7 +67,9 @@ after fusion of the row that will be in D3 (the R row while the hold
 stays, otherwise the D1 row). While the hold is high, F0 to D2 and the R
 register keep their rows and the row in D3 writes nothing. A third write
 of the previous row is always made, and always has room, because the check
-reserved it.
+reserved it. At `QUEUE_DEPTH` 8 with rename always ready, the hold does not
+rise in the repeated patterns of section 3.7 other than the alternating
+rows listed there.
 
 3.3 Admission
 -------------
@@ -104,9 +107,21 @@ hold:
    C + D             <= 32
    D                 <= 24
 
-The bundle charge on the pins enters only as D and only through compares,
-so the fetch path is the predecode, its sum, and a compare against limits
-formed from registers.
+Let L be the largest D that the four bounds allow, formed from registers
+and this cycle's take. When L is below zero, `fetch_ready` is low even if
+no bundle is accepted at edge t + 1. The bundle on the pins enters only
+through a compare with L. Since L is at most 24, a bundle with three or
+more three-micro-op cracks never fits, and the compare is made separately
+for zero, one and two such cracks. With n valid slots, c micro-ops added by
+cracks and k three-micro-op cracks, the bundle fits when
+
+.. code-block:: text
+
+   n = 0,                 and L >= 0, or
+   n > 0,  L - 8 k >= 8,  and c <= L - 8 k - n
+
+The valid count n needs no instruction bits, so the fetch path is the
+predecode, the sum of its crack bits and one compare.
 
 3.4 Derivation
 --------------
@@ -121,10 +136,10 @@ charged at most 16 (16 micro-ops without a three-micro-op crack).
 A limit on the total number of micro-ops in flight cannot do this, for
 three reasons, each shown by a case.
 
-1. Accepted bundle lost. With a limit of 56 in flight, `QUEUE_DEPTH` 6,
-   `rename_ready` low and bundles of one micro-op in slot 0, six rows fill
-   slot 0's queue and four more stand in F0 to D2. The hold rises with 10
-   in flight, 10 + 16 stays within 56, and the next accepted bundle would be
+1. Accepted bundle lost. With a limit of 56 in flight, `QUEUE_DEPTH` 8,
+   `rename_ready` low and bundles of one micro-op in slot 0, eight rows fill
+   slot 0's queue and four more stand in F0 to D2. The hold rises with 12
+   in flight, 12 + 16 stays within 56, and the next accepted bundle would be
    lost because the bundle input register is stopped. `fetch_ready` is
    therefore low in every cycle in which the hold is high.
 2. No single limit fits. With a limit of 57 or more, bundles of 16, 16, 9
@@ -158,13 +173,15 @@ at its slot. Their figures are in section 3.7.
 ----------------------
 
 When a bundle is accepted, the in-flight charge ahead of it is at most 56.
-Only the oldest row can be partly taken, every other row is charged at
-least 8, so at most 1 + 6 rows are in flight, and 8 with the new one. Tags
-are taken at D3, so at most eight tags are in use at once and the 4-bit tag
-is never reused by a present row. The queues also bound the in-flight
-charge: accepting a bundle needs 56 or less in flight, and the largest
-bundle adds 88, so the backlog never exceeds 144, which the 8-bit counter
-holds.
+Only the oldest row can be partly taken, because the prefix reaches row
+O + 1 only in a cycle in which row O completes. Every other row is charged
+at least 8, so at most 1 + 6 rows are in flight, and 8 with the new one.
+Tags are taken at D3, so at most eight tags are in use at once and the
+4-bit tag is never reused by a present row. The argument rests on the
+admission alone and holds at any `QUEUE_DEPTH`. The accepted charge also
+bounds the counter: accepting a bundle needs 56 or less in flight, and the
+largest bundle adds 88, so the backlog never exceeds 144, which the 8-bit
+counter holds.
 
 3.7 Where the bound applies
 ---------------------------
@@ -176,12 +193,13 @@ testbench. Rows charged more than 16 (a row of more than 16 micro-ops, or
 any three-micro-op crack in a row of nine or more) are outside the bound,
 and the rows behind them keep it.
 
-The figures below are those of a cycle model of this section and of
-section 2, at `QUEUE_DEPTH` 6 with rename always ready, in the steady
-state of a repeated pattern. Random rows of four mixes (integer with
-compare-branch pairs, LDP-heavy, sparse with 60% invalid slots, and mixed
-with single-register writeback forms) gave a worst latency of 8 for every
-row charged at most 16.
+The figures below are those of the cycle model of this section and of
+section 2 (the drain check, ``make drain-check``), at `QUEUE_DEPTH` 8 with
+rename always ready, in the steady state of a repeated pattern. Random rows
+of five mixes (integer with compare-branch pairs, LDP-heavy, sparse with
+60% invalid slots, mixed with single-register writeback forms, and with
+writeback pairs) give a worst latency of 8 for every row charged at most
+16.
 
 =================================== ============ ============== ===============
 Pattern, repeated                   Micro-ops    Instructions   Worst latency
@@ -190,7 +208,7 @@ Pattern, repeated                   Micro-ops    Instructions   Worst latency
 eight ALU                           8.00         8.00           5
 peak (CMP B.cond LDP LDP, twice)    8.00         6.40           7
 eight LDP                           8.00         4.00           8
-seven ADD and an LDP                8.00         7.11           7
+seven ADD and an LDP                8.00         7.11           8
 16, 16, 9, 16 micro-ops             8.00         4.49           8
 A A S S S S A A                     6.00         3.00           8
 slot 0 only, one LDP                2.00         1.00           5
@@ -202,7 +220,9 @@ eight writeback pairs               1.71         0.57           outside (13)
 Two rows that alternate so that the first's last micro-ops sit in a slot
 where the second's first micro-ops wait behind them lose up to six rename
 positions per pair, which the charge does not cover. Examples are five
-LDPs in slots 0 to 4 followed by four LDPs in slots 4 to 7, and five LDPs
-in slots 3 to 7 followed by four LDPs in slots 0 to 3. Both drain at 6
-micro-ops per cycle with a worst latency of 10, and the bound does not
-apply to such alternating patterns.
+LDPs in slots 0 to 4 followed by four LDPs in slots 4 to 7 (worst latency
+10), and five LDPs in slots 3 to 7 followed by four LDPs in slots 0 to 3
+(worst latency 11). Both drain at 6 micro-ops per cycle and raise the hold
+in about one cycle in six. Of the 65,536 ordered pairs of rows made of
+LDPs and empty slots, repeated alternately, 416 exceed 8 cycles, and none
+exceeds 11. The bound does not apply to such alternating patterns.

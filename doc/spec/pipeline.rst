@@ -21,8 +21,8 @@ The stages and the register at the end of each are listed below.
 ====== ============ ======================================================= ===================================
 Stage  Place        Work                                                    Register at its end
 ====== ============ ======================================================= ===================================
-F0     top, north   accept on `fetch_valid` and `fetch_ready`, charge the   bundle input register, row charge
-                    bundle on the pins (section 3.3)
+F0     top, north   accept on `fetch_valid` and `fetch_ready`, count the    bundle input register, slot counts
+                    bundle's micro-ops on the pins (section 3.3)
 F1     spine, tile  broadcast to the tiles                                  tile input register
 D1     tile         classify, count, pair candidate                         D1 register
 D2     tile, top    immediates; fusion resolver and counts after fusion     D2 register, R register
@@ -86,7 +86,7 @@ together under `decode_hold`.
 2.4 Micro-op queues
 -------------------
 
-Each tile holds a queue of `QUEUE_DEPTH` entries (6). An entry holds the
+Each tile holds a queue of `QUEUE_DEPTH` entries (8). An entry holds the
 112-bit micro-op, the 4-bit row tag and a last flag, which marks the last
 micro-op of its slot in its row. The queue's write ports are listed below.
 
@@ -104,6 +104,20 @@ valid bit, tag, last flag and micro-op. When `take_load` is high the head
 advances by `take_count` (0, 1 or 2). A queue never holds more than
 `QUEUE_DEPTH` entries, because a row enters D3 only when every slot has
 room for all its micro-ops of that row (section 3.2).
+
+The one-hot head pointer is held in five equal registers. One selects the
+tag and last fields and computes the next head, and each of the other four
+selects one 28-bit group of the micro-op, so no head flop drives more than
+about 60 read gates. The occupancy is held twice, once as it will be if
+`take_load` is high and once as it will be if it is low, and a flop
+registers `take_load` itself. The occupancy of the cycle is chosen from the
+two by that flop.
+
+The depth is 8. Trial synthesis of the tile gave 5,142, 5,807 and 6,509
+cells at depths 4, 6 and 8, far below the planned 24,000, so the depth is
+the largest allowed. Depths 6 and more sustain the peak workload (section
+3.5). The tile's planned size is corrected to about 6,500 cells, so the
+eight tiles hold about 52,000.
 
 2.5 Row tags
 ------------
@@ -156,6 +170,13 @@ Only a prefix is taken, so program order holds, the micro-ops of a cracked
 instruction stay consecutive (possibly over two rename cycles), and a fused
 pair is one micro-op because its second slot writes nothing.
 
+The counts of the sixteen groups (row O slots 0 to 7, then row O + 1 slots
+0 to 7) are summed as thermometer codes by a four-level prefix tree. The
+offset of a group is the sum of the visible micro-ops of the groups before
+it, and a candidate's rank is its group offset, plus one for `cand1` when
+`cand0` belongs to the same row. Each candidate has one select for each
+rename slot, formed from two bits of its offset.
+
 Rename slot j is formed by an AND-OR network. Each candidate taken with
 rank j contributes its micro-op, the contributions of one tile row (slots
 2k and 2k + 1) are ORed together, and the four tile-row sums are ORed down
@@ -171,8 +192,9 @@ writes, oldest-row register, charged backlog, `decode_hold` and
 `fetch_ready` with the same take. `take_count` and the completion flags are
 formed from the candidates early in the cycle. Every endpoint has its next
 state prepared for both values of `take_load`, which is the last gate in
-front of the queue head and occupancy flops, the rename register's valid
-bits and clock gate enables, and the top's flow-control flops.
+front of the queue head flops, the rename register's valid bits and clock
+gate enables, and the top's flow-control flops. The queue occupancy stores
+both next states and registers `take_load` alone (section 2.4).
 
 2.8 Rename output register
 --------------------------
