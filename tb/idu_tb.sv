@@ -1648,7 +1648,7 @@ module idu_tb;
 
   task automatic run_reset_core();
     apb_result_t result;
-    cycle_limit = 12000;
+    cycle_limit = 20000;
 
     // idle, with STATUS during and after, and a bundle and an access right after release
     repeat (10) send(probe_row(), 0, 1);
@@ -1706,7 +1706,7 @@ module idu_tb;
     end
 
     // in each cycle of a configuration write and of a counter read
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 48; step++) begin
       repeat (2) send(probe_row(), 0, 1);
       drain();
       reset_in_transfer(0, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
@@ -1720,7 +1720,7 @@ module idu_tb;
 
   task automatic run_reset_apb();
     apb_result_t result;
-    cycle_limit = 12000;
+    cycle_limit = 20000;
 
     // idle: registers return to their reset values, counters and fetch go on
     set_config(4'h6, 2'h1);
@@ -1770,7 +1770,7 @@ module idu_tb;
     end
 
     // in each cycle of a configuration write and of a counter read
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 48; step++) begin
       repeat (2) send(probe_row(), 0, 1);
       drain();
       reset_in_transfer(1, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
@@ -1785,7 +1785,7 @@ module idu_tb;
 
   task automatic run_reset_both();
     apb_result_t result;
-    cycle_limit = 14000;
+    cycle_limit = 20000;
 
     // from a random start state
     for (int k = 0; k < 3; k++) begin
@@ -1801,7 +1801,7 @@ module idu_tb;
     end
 
     // in each cycle of a configuration write and of a counter read
-    for (int step = 0; step < 16; step++) begin
+    for (int step = 0; step < 32; step++) begin
       repeat (2) send(probe_row(), 0, 1);
       drain();
       reset_in_transfer(2, step % 2, 3.0 * TC_NS * (step / 2) + 0.3);
