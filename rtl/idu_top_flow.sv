@@ -58,9 +58,25 @@ module idu_top_flow #(
   // Occupancy mirror and decode hold
   // ==========================================================================
 
+  // The occupancy, the oldest-row tag, oldest_used and the backlog store
+  // their next state for both values of take_load, and took picks one after
+  // the flops. take_load then reaches a single flop instead of being folded
+  // into the adders in front of them.
+  logic took;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      took <= 1'b0;
+    end else begin
+      took <= take_load;
+    end
+  end
+
   logic [3:0] occupancy [8];
   logic [7:0] pending;
-  logic [3:0] occupancy_next [8];
+  logic [3:0] occupancy_kept [8];
+  logic [3:0] occupancy_taken [8];
+  logic [3:0] written [8];
   logic [7:0] pending_next;
   logic [7:0] fit_kept;
   logic [7:0] fit_taken;
@@ -68,23 +84,22 @@ module idu_top_flow #(
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic [1:0] pair_write;
     logic [1:0] entering;
-    logic [3:0] written;
     logic [4:0] need;
     logic [4:0] room_taken;
 
     assign pair_write      = decode_hold ? 2'd0 : ((r_count[s] == 2'd3) ? 2'd2 : r_count[s]);
     assign pending_next[s] = ~decode_hold & (r_count[s] == 2'd3);
-    assign written         = occupancy[s] + {2'b00, pair_write} + {3'b000, pending[s]};
+    assign written[s]      = occupancy[s] + {2'b00, pair_write} + {3'b000, pending[s]};
 
     // the row in D3 next cycle needs room for all its micro-ops in this slot
     assign entering   = decode_hold ? r_count[s] : d1_count[s];
-    assign need       = {1'b0, written} + {4'b0000, pending_next[s]} + {3'b000, entering};
+    assign need       = {1'b0, written[s]} + {4'b0000, pending_next[s]} + {3'b000, entering};
     assign room_taken = {1'b0, DEPTH} + {3'b000, take_count[s]};
 
     assign fit_kept[s]  = (need <= {1'b0, DEPTH});
     assign fit_taken[s] = (need <= room_taken);
 
-    assign occupancy_next[s] = take_load ? (written - {2'b00, take_count[s]}) : written;
+    assign occupancy[s] = took ? occupancy_taken[s] : occupancy_kept[s];
 
     assign beyond_window[s] = (occupancy[s] > 4'd2);
   end
@@ -93,12 +108,14 @@ module idu_top_flow #(
     if (!reset_n) begin
       pending <= '0;
       for (int s = 0; s < 8; s++) begin
-        occupancy[s] <= '0;
+        occupancy_kept[s]  <= '0;
+        occupancy_taken[s] <= '0;
       end
     end else begin
       pending <= pending_next;
       for (int s = 0; s < 8; s++) begin
-        occupancy[s] <= occupancy_next[s];
+        occupancy_kept[s]  <= written[s];
+        occupancy_taken[s] <= written[s] - {2'b00, take_count[s]};
       end
     end
   end
@@ -123,18 +140,22 @@ module idu_top_flow #(
   // Row tags
   // ==========================================================================
 
+  logic [3:0] oldest_kept;
+  logic [3:0] oldest_moved;
+
+  assign oldest_tag     = took ? oldest_moved : oldest_kept;
   assign oldest_present = (oldest_tag != write_tag);
   assign second_present = oldest_present & ((oldest_tag + 4'd1) != write_tag);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_tag  <= '0;
-      oldest_tag <= '0;
+      write_tag    <= '0;
+      oldest_kept  <= '0;
+      oldest_moved <= '0;
     end else begin
-      write_tag <= write_tag + {3'b000, write_row};
-      if (take_load) begin
-        oldest_tag <= oldest_tag + {3'b000, oldest_complete} + {3'b000, second_complete};
-      end
+      write_tag    <= write_tag + {3'b000, write_row};
+      oldest_kept  <= oldest_tag;
+      oldest_moved <= oldest_tag + {3'b000, oldest_complete} + {3'b000, second_complete};
     end
   end
 
@@ -147,7 +168,14 @@ module idu_top_flow #(
   // the rest of its charge at once.
   logic [6:0] row_charge [16];
   logic [4:0] oldest_used;
+  logic [4:0] used_kept;
+  logic [4:0] used_moved;
   logic [7:0] backlog;
+  logic [7:0] backlog_kept;
+  logic [7:0] backlog_taken;
+
+  assign oldest_used = took ? used_moved : used_kept;
+  assign backlog     = took ? backlog_taken : backlog_kept;
 
   always_ff @(posedge clk) begin
     if (write_row) begin
@@ -184,11 +212,15 @@ module idu_top_flow #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      oldest_used <= '0;
-      backlog     <= '0;
+      used_kept     <= '0;
+      used_moved    <= '0;
+      backlog_kept  <= '0;
+      backlog_taken <= '0;
     end else begin
-      oldest_used <= take_load ? used_taken : oldest_used;
-      backlog     <= take_load ? (backlog_written - released) : backlog_written;
+      used_kept     <= oldest_used;
+      used_moved    <= used_taken;
+      backlog_kept  <= backlog_written;
+      backlog_taken <= backlog_written - released;
     end
   end
 
