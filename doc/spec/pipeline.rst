@@ -193,8 +193,11 @@ writes, oldest-row register, charged backlog, `decode_hold` and
 formed from the candidates early in the cycle. Every endpoint has its next
 state prepared for both values of `take_load`, which is the last gate in
 front of the queue head flops, the rename register's valid bits and clock
-gate enables, and the top's flow-control flops. The queue occupancy stores
-both next states and registers `take_load` alone (section 2.4).
+gate enables, `decode_hold` and `fetch_ready`. The queue occupancy, and in
+the top the occupancy mirror, the oldest-row register, the count of
+micro-ops taken from the oldest row and the charged backlog, store both
+next states, and a flop of `take_load` chooses between them after the
+flops.
 
 2.8 Rename output register
 --------------------------
