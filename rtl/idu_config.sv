@@ -37,6 +37,7 @@ module idu_config (
   logic        count_select;
   logic        count_acknowledge;
   logic [31:0] count_snapshot;
+  logic        apb_pready_flop;
 
   // APB side
   idu_apb_slave u_apb (
@@ -48,7 +49,7 @@ module idu_config (
     .apb_paddr          (apb_paddr),
     .apb_pwdata         (apb_pwdata),
     .apb_prdata         (apb_prdata),
-    .apb_pready         (apb_pready),
+    .apb_pready         (apb_pready_flop),
     .apb_pslverr        (apb_pslverr),
     .core_running       (core_running),
     .config_request     (config_request),
@@ -61,6 +62,11 @@ module idu_config (
     .count_acknowledge  (count_acknowledge),
     .count_snapshot     (count_snapshot)
   );
+
+  // The synchronizer asserts APB reset at once, while the flop only clears at
+  // the next edge. The gate keeps a transfer from ending at the first edge of
+  // an APB reset.
+  assign apb_pready = apb_pready_flop & apb_reset_n;
 
   // core side
   idu_config_core u_core (

@@ -517,6 +517,8 @@ module idu_top (
 
   assign take_load = ~rename_valid | rename_ready;
 
+  logic fetch_ready_flop;
+
   idu_top_flow #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_flow (
     .clk               (clk),
     .reset_n           (core_reset_n),
@@ -526,7 +528,7 @@ module idu_top (
     .pin_valid_count   (pin_valid_count),
     .pin_split_count   (pin_split_count),
     .pin_three_count   (pin_three_count),
-    .fetch_ready       (fetch_ready),
+    .fetch_ready       (fetch_ready_flop),
     .capture           (capture),
     .r_count           (r_count),
     .r_charge          (r_charge),
@@ -548,6 +550,11 @@ module idu_top (
     .fused_increment   (fused_increment),
     .cracked_increment (cracked_increment)
   );
+
+  // The synchronizer asserts core reset at once, while the flop only clears
+  // at the next edge. The gate keeps the port from accepting a bundle at the
+  // first edge of a core reset.
+  assign fetch_ready = fetch_ready_flop & core_reset_n;
 
   idu_top_rename u_rename (
     .clk               (clk),
