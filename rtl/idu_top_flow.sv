@@ -58,10 +58,10 @@ module idu_top_flow #(
   // Occupancy mirror and decode hold
   // ==========================================================================
 
-  // The occupancy, the oldest-row tag, oldest_used and the backlog store
-  // their next state for both values of take_load, and took picks one after
-  // the flops. take_load then reaches a single flop instead of being folded
-  // into the adders in front of them.
+  // The occupancy, the oldest-row tag, oldest_used, the backlog, the hold
+  // and fetch_ready store their next state for both values of take_load, and
+  // took picks one after the flops. take_load then reaches a single flop
+  // instead of being folded into the adders and compares in front of them.
   logic took;
 
   always_ff @(posedge clk) begin
@@ -122,17 +122,20 @@ module idu_top_flow #(
 
   logic hold_kept;
   logic hold_taken;
-  logic hold_next;
+  logic hold_if_kept;
+  logic hold_if_taken;
 
-  assign hold_kept  = ~&fit_kept;
-  assign hold_taken = ~&fit_taken;
-  assign hold_next  = take_load ? hold_taken : hold_kept;
+  assign hold_kept   = ~&fit_kept;
+  assign hold_taken  = ~&fit_taken;
+  assign decode_hold = took ? hold_if_taken : hold_if_kept;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      decode_hold <= 1'b0;
+      hold_if_kept  <= 1'b0;
+      hold_if_taken <= 1'b0;
     end else begin
-      decode_hold <= hold_next;
+      hold_if_kept  <= hold_kept;
+      hold_if_taken <= hold_taken;
     end
   end
 
@@ -348,13 +351,21 @@ module idu_top_flow #(
   assign ready_kept  = config_loaded & ~hold_kept & fits_kept;
   assign ready_taken = config_loaded & ~hold_taken & fits_taken;
 
+  logic ready_if_kept;
+  logic ready_if_taken;
+
+  assign fetch_ready = took ? ready_if_taken : ready_if_kept;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fetch_ready <= 1'b0;
+      ready_if_kept  <= 1'b0;
+      ready_if_taken <= 1'b0;
     end else begin
-      fetch_ready <= take_load ? ready_taken : ready_kept;
+      ready_if_kept  <= ready_kept;
+      ready_if_taken <= ready_taken;
     end
   end
+
 
   // ==========================================================================
   // Counter increments

@@ -74,8 +74,8 @@ rows listed there.
 3.3 Admission
 -------------
 
-`fetch_ready` is a flop, low in core reset and until `config_loaded` is
-high. For cycle t + 1 it is computed in cycle t from the state after edge
+`fetch_ready` comes from flops, and is low in core reset and until
+`config_loaded` is high. For cycle t + 1 it is computed in cycle t from the state after edge
 t + 1, so the take of that edge is included. A bundle accepted at edge
 t + 2 can first leave at edge t + 7. Until then the rows ahead of it are
 drained at eight charged positions per edge, each row only from the edge at

@@ -192,11 +192,11 @@ writes, oldest-row register, charged backlog, `decode_hold` and
 `fetch_ready` with the same take. `take_count` and the completion flags are
 formed from the candidates early in the cycle. Every endpoint has its next
 state prepared for both values of `take_load`, which is the last gate in
-front of the queue head flops, the rename register's valid bits and clock
-gate enables, `decode_hold` and `fetch_ready`. The queue occupancy, and in
-the top the occupancy mirror, the oldest-row register, the count of
-micro-ops taken from the oldest row and the charged backlog, store both
-next states, and a flop of `take_load` chooses between them after the
+front of the queue head flops and the rename register's valid bits and
+clock gate enables. The queue occupancy, and in the top the occupancy
+mirror, the oldest-row register, the count of micro-ops taken from the
+oldest row, the charged backlog, `decode_hold` and `fetch_ready`, store
+both next states, and a flop of `take_load` chooses between them after the
 flops.
 
 2.8 Rename output register
