@@ -309,5 +309,7 @@ The worst setup paths at placement run from the tiles' candidate outputs
 ``fetch_ready`` and through the compaction network into the rename output
 register, and the fetch inputs miss by 289 ps through the crack predecode
 into ``fetch_ready``. The ``pclk`` tree has a single sink, the test clock
-mux, whose output reaches the APB flops inside the ``clk`` tree. The
-sign-off timing, drop and layout checks of the top have not run.
+mux, whose output reaches the APB flops inside the ``clk`` tree. An early
+sign-off run on the placed layout passed its lock, tap, exception,
+constraint and SDC checks. The full sign-off timing, drop and layout checks
+of the top have not run.
