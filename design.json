@@ -18,7 +18,7 @@
                          "+test=reset_both +seed=18", "+test=random +seed=19"]},
   "spec": "doc/specification.rst",
   "model": "model/idu_model.sv",
-  "macros": [],
+  "macros": ["idu_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/top/settings.tcl", "sdc": ["constraints/idu_top_func.sdc"]},
   "goal": {"figure": "bench_uops_per_kilocycle", "claimed": null},
