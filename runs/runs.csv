@@ -1,1 +1,6 @@
-run,level,commit,stage reached,WNS,TNS,hold WNS,overflow,DRC,cells,area um2,record
+run,level,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC,cells,area um2,record
+synth-1,tile,94bc2f0,synthesis (QUEUE_DEPTH 4/6/8),--,--,--,--,--,5142/5807/6509,738/878/1021,synth-1.rst
+tile-1,tile,b11a2e6,GDS and sign-off,-0.0073 (flow) / met (sign-off),-0.031 (flow),+0.0018,0,0 (10501 stock markers),6720,--,tile-1.rst
+top-groute-1,top,e63f9b7,global route (spine 50 to 70 um),-0.541 (placement),-373,--,27 at 50 um / 0 at 60 um,--,13375,--,top-groute-1.rst
+top-1,top,bf14d46,GDS (scratch fixes),-0.128,--,-0.0053,0,0,13375 + 8 tiles,--,top-1.rst
+bench-1,top,8090dad,sign-off bench,--,--,--,--,--,--,--,bench-1.rst
