@@ -286,34 +286,57 @@ module idu_top_flow #(
   // Each bound is one term of the drained backlog. The bounds are turned into
   // limits on the newest charge from registers, so the bundle on the pins
   // meets only a compare late in the cycle.
+  // Every charge is widened as a signed value, so that a bound below zero
+  // stays below zero in each compare.
+  logic signed [10:0] backlog_value;
+  logic signed [10:0] r_value;
+  logic signed [10:0] d1_value;
+  logic signed [10:0] f1_value;
+  logic signed [10:0] f0_value;
+  logic signed [10:0] released_value;
+
+  assign backlog_value  = $signed({3'b000, backlog});
+  assign r_value        = $signed({4'b0000, r_charge});
+  assign d1_value       = $signed({4'b0000, d1_charge});
+  assign f1_value       = $signed({4'b0000, f1_charge});
+  assign f0_value       = $signed({4'b0000, f0_charge});
+  assign released_value = $signed({3'b000, released});
+
   logic signed [10:0] in_flight;
   logic signed [10:0] window_limit;
   logic signed [10:0] kept_limit;
   logic signed [10:0] taken_limit;
 
-  assign in_flight = 11'(backlog) + 11'(r_charge) + 11'(d1_charge) + 11'(f1_charge) + 11'(f0_charge);
+  assign in_flight = backlog_value + r_value + d1_value + f1_value + f0_value;
 
   always_comb begin
     logic signed [10:0] two_limit;
     logic signed [10:0] three_limit;
+    logic signed [10:0] four_limit;
 
     if (decode_hold) begin
-      two_limit    = 11'sd32 - 11'(f1_charge);
-      three_limit  = 11'sd40 - 11'(d1_charge) - 11'(f1_charge);
-      window_limit = 11'sd24 - 11'(f0_charge);
-      window_limit = (two_limit - 11'(f0_charge) < window_limit) ? (two_limit - 11'(f0_charge)) : window_limit;
-      window_limit = (three_limit - 11'(f0_charge) < window_limit) ? (three_limit - 11'(f0_charge)) : window_limit;
+      two_limit    = 11'sd32 - f1_value - f0_value;
+      three_limit  = 11'sd40 - d1_value - f1_value - f0_value;
+      four_limit   = 11'sd48 - r_value - d1_value - f1_value - f0_value;
+      window_limit = 11'sd24 - f0_value;
     end else begin
-      two_limit    = 11'sd32 - 11'(f0_charge);
-      three_limit  = 11'sd40 - 11'(f1_charge) - 11'(f0_charge);
+      two_limit    = 11'sd32 - f0_value;
+      three_limit  = 11'sd40 - f1_value - f0_value;
+      four_limit   = 11'sd48 - d1_value - f1_value - f0_value;
       window_limit = 11'sd24;
-      window_limit = (two_limit < window_limit) ? two_limit : window_limit;
-      window_limit = (three_limit < window_limit) ? three_limit : window_limit;
     end
+    window_limit = (two_limit < window_limit) ? two_limit : window_limit;
+    window_limit = (three_limit < window_limit) ? three_limit : window_limit;
+    window_limit = (four_limit < window_limit) ? four_limit : window_limit;
   end
 
-  assign kept_limit  = ((11'sd56 - in_flight) < window_limit) ? (11'sd56 - in_flight) : window_limit;
-  assign taken_limit = ((11'sd56 - in_flight + 11'(released)) < window_limit) ? (11'sd56 - in_flight + 11'(released)) : window_limit;
+  logic signed [10:0] kept_room;
+  logic signed [10:0] taken_room;
+
+  assign kept_room   = 11'sd56 - in_flight;
+  assign taken_room  = 11'sd56 - in_flight + released_value;
+  assign kept_limit  = (kept_room < window_limit) ? kept_room : window_limit;
+  assign taken_limit = (taken_room < window_limit) ? taken_room : window_limit;
 
   // The bundle on the pins is charged max(8, total) + 8 k, or 0 without a
   // valid slot. Every limit is at most 24, so only k below 3 can fit, and

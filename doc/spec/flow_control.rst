@@ -98,16 +98,20 @@ hold:
 
 * core reset is inactive and `config_loaded` is high,
 * `decode_hold` will be low in cycle t + 1,
-* backlog <= 16, which is the same as the four bounds below.
+* backlog <= 16, which is the same as the five bounds below.
 
 .. code-block:: text
 
    Q + A + B + C + D <= 56
+   A + B + C + D     <= 48
    B + C + D         <= 40
    C + D             <= 32
    D                 <= 24
 
-Let L be the largest D that the four bounds allow, formed from registers
+Each bound is one stage of the recurrence unrolled, and every compare is
+made on signed values.
+
+Let L be the largest D that the five bounds allow, formed from registers
 and this cycle's take. When L is below zero, `fetch_ready` is low even if
 no bundle is accepted at edge t + 1. The bundle on the pins enters only
 through a compare with L. Since L is at most 24, a bundle with three or
