@@ -6,11 +6,52 @@
 # Each check stops the stage with an error. Names in the constraints that
 # match nothing are caught from the stage's log by the make rule.
 
+# An input without an input delay still counts as constrained when every path
+# from it ends at a set_max_delay, as the asynchronous resets do. Any other
+# finding of check_setup stops the stage.
+proc bounded_by_max_delay {port} {
+    set ends [find_timing_paths -from [get_ports $port] -path_delay max -unconstrained \
+                  -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        return 0
+    }
+    foreach end $ends {
+        if {[$end is_unconstrained] || ![$end is_path_delay]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc check_constraints {} {
-    set found [with_output_to_variable text { check_setup -verbose }]
-    if {[string trim $text] ne ""} {
-        puts $text
-        error "checks: the constraints leave endpoints or ports unconstrained"
+    with_output_to_variable text { check_setup -verbose }
+    set findings {}
+    set kind ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.*?)\.?$} $line -> count kind]} {
+            dict set findings $kind $count
+            continue
+        }
+        if {$kind ne "" && [regexp {^\s+(\S+)} $line -> name]} {
+            if {[string match "input port*missing set_input_delay" $kind] && [bounded_by_max_delay $name]} {
+                puts "checks: $name has no input delay and every path from it ends at a maximum delay"
+                dict incr findings $kind -1
+            } else {
+                puts "checks: $kind: $name"
+            }
+            continue
+        }
+        set kind ""
+    }
+    set open 0
+    dict for {kind count} $findings {
+        if {$count > 0} {
+            puts "checks: $count $kind"
+            incr open $count
+        }
+    }
+    if {$open} {
+        error "checks: the constraints leave $open endpoints, ports or pins unconstrained"
     }
     puts "checks: every endpoint is constrained"
 }
