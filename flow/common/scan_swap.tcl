@@ -15,10 +15,37 @@ if {$scan_enable eq "NULL"} {
     error "scan swap: no net scan_en"
 }
 
+# Flops that stay out of the chains are named by pattern in the level's
+# settings (scan_exclusions). Each pattern must find a flop, so that a
+# renamed register cannot drop out of the list unnoticed.
+if {![info exists ::scan_exclusions]} {
+    set ::scan_exclusions {}
+}
+set excluded {}
+foreach pattern $::scan_exclusions {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && [string match $pattern [$inst getName]]} {
+            lappend excluded [$inst getName]
+            incr found
+        }
+    }
+    if {$found == 0} {
+        error "scan swap: the exclusion $pattern matches no flop"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
+        continue
+    }
+    if {[$inst getName] in $excluded} {
         continue
     }
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -42,8 +69,11 @@ foreach inst [$block getInsts] {
 # Any other flop left now would break a chain.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    if {[$master isBlock] || ![$master isSequential] || [$inst getName] in $excluded} {
+        continue
+    }
+    if {![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
         error "scan swap: [$inst getName] ([$master getName]) has no scan twin"
     }
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, [llength $excluded] left out: [join $excluded {, }]"

@@ -14,22 +14,7 @@ read_constraints
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
-# The shared swap stops at the first flop that it leaves, which at the top
-# may be a reset synchronizer's clear stage. Those stay outside the chains,
-# so every other flop is checked here once the swap has run.
-if {[catch {source [file join $common_dir scan_swap.tcl]} message]} {
-  if {![string match "scan swap: * has no scan twin" $message]} {
-    error $message
-  }
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set name   [$master getName]
-  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* $name] && ![string match ICG* $name]
-      && ![string match $scan_kept $name]} {
-    error "scan swap: [$inst getName] ($name) has no scan twin"
-  }
-}
+source [file join $common_dir scan_swap.tcl]
 
 # ----------------------------------------------------------------------------
 # Die

@@ -102,8 +102,12 @@ set max_fanout         24
 set tile_scan_chains   4
 set scan_strip         3.0
 set scan_buffer        BUFx2_ASAP7_75t_R
-set scan_kept          {DFFASRHQN*}
 set layer_adjustment   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
+
+# The reset synchronizers' clear stages have no scan twin and stay out of
+# the chains (Specification, section 5.4).
+set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_first*
+                        u_clock_reset.u_apb_reset_sync.release_first*}
 
 # ----------------------------------------------------------------------------
 # Clock tree, repair and fill
