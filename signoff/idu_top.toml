@@ -7,7 +7,7 @@ include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/top/synth.v"
+synth = "build/synth/idu_top/synth.v"
 def   = "build/top/final.def"
 gds   = "build/top/final.gds"
 
