@@ -8,6 +8,10 @@ SYNTH_THREADS ?= 8
 SYNTH_DIR     ?= build/synth
 RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
 
+# The tile reads only its own files, so that a change of the top's RTL does
+# not rebuild it.
+TILE_RTL_FILES := $(sort $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/idu_tile.json"))["files"]))')))
+
 TILE_SDC_FILES := constraints/idu_tile_func.sdc constraints/idu_tile_ports.sdc constraints/idu_common.sdc
 TOP_SDC_FILES  := constraints/idu_top_func.sdc constraints/idu_common.sdc
 
@@ -15,19 +19,19 @@ TOP_SDC_FILES  := constraints/idu_top_func.sdc constraints/idu_common.sdc
 # with guessed timing.
 TILE_VIEW_SLOW ?= build/tile/idu_tile_slow.lib
 
-# $(1) top module, $(2) constraints, $(3) black boxes, $(4) their views
+# $(1) top module, $(2) constraints, $(3) black boxes, $(4) their views, $(5) RTL
 define synthesize
 	mkdir -p $(SYNTH_DIR)/$(1)
 	rm -rf $(SYNTH_DIR)/$(1)/stages
-	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(RTL_FILES)" \
+	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(5)" \
 	SYNTH_BLACKBOX="$(3)" SYNTH_BLACKBOX_LIBS="$(4)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/$(1)/cells.txt
 endef
 
-$(SYNTH_DIR)/idu_tile/synth.v: $(RTL_FILES) $(TILE_SDC_FILES) tools/synth.tcl
-	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,)
+$(SYNTH_DIR)/idu_tile/synth.v: $(TILE_RTL_FILES) $(TILE_SDC_FILES) tools/synth.tcl designs/idu_tile.json
+	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(TILE_RTL_FILES))
 
 $(SYNTH_DIR)/idu_top/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(wildcard $(TILE_VIEW_SLOW))
-	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(wildcard $(TILE_VIEW_SLOW)))
+	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(wildcard $(TILE_VIEW_SLOW)),$(RTL_FILES))
