@@ -13,21 +13,25 @@ package idu_stim_pkg;
   // ==========================================================================
 
   function automatic int rnd(input int low, input int high);
+    /* verilator no_inline_task */
     return low + int'($urandom % (high - low + 1));
   endfunction
 
   function automatic bit chance(input int percent);
+    /* verilator no_inline_task */
     return ($urandom % 100) < percent;
   endfunction
 
   // X0 to X30, never the zero register or SP
   function automatic int reg_any();
+    /* verilator no_inline_task */
     return rnd(0, 30);
   endfunction
 
   // valid bitmask immediate fields for a 64-bit or 32-bit operation
   function automatic void bitmask_fields(input bit sf, output bit n, output int immr,
                                          output int imms);
+    /* verilator no_inline_task */
     int size_log;
     int size;
     int ones;
@@ -50,6 +54,7 @@ package idu_stim_pkg;
   // ==========================================================================
 
   function automatic word_t gen_int();
+    /* verilator no_inline_task */
     bit sf;
     bit n;
     int immr;
@@ -88,6 +93,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic word_t gen_branch();
+    /* verilator no_inline_task */
     case (rnd(0, 6))
       0: return b_cond(4'(rnd(0, 15)), rnd(-(1 << 18), (1 << 18) - 1));
       1: return b_imm(rnd(0, 1), rnd(-(1 << 25), (1 << 25) - 1));
@@ -100,6 +106,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic word_t gen_system();
+    /* verilator no_inline_task */
     case (rnd(0, 7))
       0: return nop();
       1: return hint(rnd(0, 127));
@@ -114,6 +121,7 @@ package idu_stim_pkg;
 
   // single loads and stores, no pair and no writeback
   function automatic word_t gen_ldst_single();
+    /* verilator no_inline_task */
     int size;
     size = rnd(0, 3);
     case (rnd(0, 6))
@@ -131,6 +139,7 @@ package idu_stim_pkg;
 
   // writeback forms of single loads and stores
   function automatic word_t gen_ldst_writeback();
+    /* verilator no_inline_task */
     int size;
     size = rnd(0, 3);
     return ldst_imm9(size, 1'b0, rnd(0, 1), (rnd(0, 1) == 0) ? 1 : 3, rnd(-256, 255), reg_any(),
@@ -139,6 +148,7 @@ package idu_stim_pkg;
 
   // pair forms, with or without writeback
   function automatic word_t gen_ldst_pair(input bit writeback);
+    /* verilator no_inline_task */
     int idx;
     bit v;
     int opc;
@@ -153,6 +163,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic word_t gen_fp();
+    /* verilator no_inline_task */
     int ftype;
     ftype = (rnd(0, 3) == 0) ? 0 : 1;
     case (rnd(0, 6))
@@ -168,6 +179,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic word_t gen_simd();
+    /* verilator no_inline_task */
     case (rnd(0, 5))
       0: return simd_three_same(rnd(0, 1), rnd(0, 1), rnd(0, 3), 5'b10000, rnd(0, 31), rnd(0, 31),
                                 rnd(0, 31));
@@ -184,6 +196,7 @@ package idu_stim_pkg;
 
   // unallocated in the Armv8.0-A base set
   function automatic word_t gen_undef();
+    /* verilator no_inline_task */
     case (rnd(0, 3))
       0: return {3'b000, 4'b0000, 25'($urandom)};
       1: return {3'b000, 4'b0010, 25'($urandom)};
@@ -194,11 +207,13 @@ package idu_stim_pkg;
 
   // any word, decoded by whatever class it falls in
   function automatic word_t gen_raw();
+    /* verilator no_inline_task */
     return $urandom;
   endfunction
 
   // every class, with pair and writeback forms
   function automatic word_t gen_any();
+    /* verilator no_inline_task */
     case (rnd(0, 11))
       0, 1:  return gen_int();
       2:     return gen_branch();
@@ -216,6 +231,7 @@ package idu_stim_pkg;
 
   // one micro-op under every crack mode and no fusion with any neighbour
   function automatic word_t gen_plain();
+    /* verilator no_inline_task */
     case (rnd(0, 7))
       0: return addsub_reg(1'b1, rnd(0, 1), 1'b0, rnd(0, 2), reg_any(), rnd(0, 63), reg_any(),
                            reg_any());
@@ -235,6 +251,7 @@ package idu_stim_pkg;
   // ==========================================================================
 
   function automatic void gen_cmp_pair(output word_t first, output word_t second);
+    /* verilator no_inline_task */
     bit sf;
     sf = chance(70);
     case (rnd(0, 3))
@@ -247,6 +264,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic void gen_tst_pair(output word_t first, output word_t second);
+    /* verilator no_inline_task */
     bit sf;
     bit n;
     int immr;
@@ -262,6 +280,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic void gen_adrp_add_pair(output word_t first, output word_t second);
+    /* verilator no_inline_task */
     int xd;
     xd = reg_any();
     first = adrp(xd, rnd(-(1 << 20), (1 << 20) - 1));
@@ -269,6 +288,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic void gen_adrp_ldr_pair(output word_t first, output word_t second);
+    /* verilator no_inline_task */
     int xd;
     xd = reg_any();
     first = adrp(xd, rnd(-(1 << 20), (1 << 20) - 1));
@@ -276,6 +296,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic void gen_pair(input int pattern, output word_t first, output word_t second);
+    /* verilator no_inline_task */
     case (pattern)
       0: gen_cmp_pair(first, second);
       1: gen_tst_pair(first, second);
@@ -297,6 +318,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic idu_bundle_t bundle_of(input word_t slot [8], input logic [7:0] valid);
+    /* verilator no_inline_task */
     idu_bundle_t bundle;
     for (int i = 0; i < 8; i++) begin
       bundle.instr[i] = valid[i] ? slot[i] : $urandom;
@@ -308,6 +330,7 @@ package idu_stim_pkg;
 
   // CMP and B.cond, LDP, LDP, twice: ten micro-ops with both crack bits set
   function automatic idu_bundle_t peak_row();
+    /* verilator no_inline_task */
     word_t slot [8];
     for (int half = 0; half < 2; half++) begin
       slot[4 * half] = cmp_imm(1'b1, reg_any(), rnd(0, 4095));
@@ -319,12 +342,14 @@ package idu_stim_pkg;
   endfunction
 
   function automatic idu_bundle_t ldp8_row();
+    /* verilator no_inline_task */
     word_t slot [8];
     for (int i = 0; i < 8; i++) slot[i] = ldp_x(reg_any(), reg_any(), reg_any(), rnd(-64, 63));
     return bundle_of(slot, 8'hff);
   endfunction
 
   function automatic idu_bundle_t plain_row();
+    /* verilator no_inline_task */
     word_t slot [8];
     for (int i = 0; i < 8; i++) slot[i] = gen_plain();
     return bundle_of(slot, 8'hff);
@@ -332,6 +357,7 @@ package idu_stim_pkg;
 
   // seven ADDs and an LDP in a random slot
   function automatic idu_bundle_t nine_row();
+    /* verilator no_inline_task */
     word_t slot [8];
     int ldp_slot;
     ldp_slot = rnd(0, 7);
@@ -344,6 +370,7 @@ package idu_stim_pkg;
 
   // only slot 0 valid, holding an LDP
   function automatic idu_bundle_t single_ldp_row();
+    /* verilator no_inline_task */
     word_t slot [8];
     for (int i = 0; i < 8; i++) slot[i] = ldp_x(reg_any(), reg_any(), reg_any(), rnd(-64, 63));
     return bundle_of(slot, 8'h01);
@@ -351,6 +378,7 @@ package idu_stim_pkg;
 
   // a memory copy loop body: writeback pairs with plain instructions between
   function automatic idu_bundle_t copy_row(input int pairs);
+    /* verilator no_inline_task */
     word_t slot [8];
     int placed;
     placed = 0;
@@ -367,6 +395,7 @@ package idu_stim_pkg;
   endfunction
 
   function automatic idu_bundle_t random_row(input int valid_percent);
+    /* verilator no_inline_task */
     word_t slot [8];
     logic [7:0] valid;
     for (int i = 0; i < 8; i++) begin

@@ -166,10 +166,12 @@ module idu_tb;
 
   // tests act on falling edges, the monitors sample on rising edges
   task automatic wait_cycles(input int count);
+    /* verilator unroll_disable */
     repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_pclk(input int count);
+    /* verilator unroll_disable */
     repeat (count) @(negedge pclk);
   endtask
 
@@ -252,6 +254,7 @@ module idu_tb;
   endfunction
 
   function automatic void drive_bundle(input idu_bundle_t bundle);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) fetch_instr[32 * i +: 32] = bundle.instr[i];
     fetch_pc = bundle.pc;
     fetch_slot_valid = bundle.slot_valid;
@@ -354,6 +357,7 @@ module idu_tb;
     out_load_edge = 0;
     model_fused = 0;
     model_cracked = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < SCENARIOS; i++) begin
       worst_latency[i] = -1;
       uops_by_scenario[i] = 0;
@@ -365,6 +369,7 @@ module idu_tb;
     window_instructions = 0;
     window_start_ns = 0;
     window_end_ns = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) slot_uops[i] = 0;
     last_stall_cycle = 0;
     history.delete();
@@ -374,6 +379,7 @@ module idu_tb;
   function automatic string bundle_text(input idu_bundle_t bundle);
     string text;
     text = $sformatf("pc %012h valid %08b", bundle.pc, bundle.slot_valid);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) text = {text, $sformatf(" %08h", bundle.instr[i])};
     return text;
   endfunction
@@ -409,10 +415,12 @@ module idu_tb;
     row = row_of(item, cfg_cur);
     $display("MISMATCH bundle %0d captured at cycle %0d: %s", item.number, item.capture,
              bundle_text(item.bundle));
+    /* verilator unroll_disable */
     for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
       $display("  configuration %0d: FUSE_EN %h CRACK_MODE %h, due at %0d", c,
                cfg_hist[c].fuse_en, cfg_hist[c].crack_mode, cfg_due[c]);
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < row.uops.size() || i < out_q.size(); i++) begin
       if (i >= 20) break;
       if (i < row.uops.size())
@@ -427,6 +435,7 @@ module idu_tb;
     int threes;
     int total;
     threes = 0;
+    /* verilator unroll_disable */
     foreach (row.uops[i]) if (row.uops[i].index == 2) threes++;
     total = (row.uops.size() > 8) ? row.uops.size() : 8;
     return (row.uops.size() == 0) ? 0 : total + 8 * threes;
@@ -440,6 +449,7 @@ module idu_tb;
     if (history_shown) return;
     history_shown = 1'b1;
     $display("recent bundles (number, capture, charge, micro-ops, leave edges):");
+    /* verilator unroll_disable */
     foreach (history[i]) $display("  %s", history[i]);
   endfunction
 
@@ -449,6 +459,7 @@ module idu_tb;
     string edges;
     bound = item.bound && charge(row) <= 16 && last_stall_cycle < item.capture;
     edges = "";
+    /* verilator unroll_disable */
     for (int i = 0; i < row.uops.size() && i < out_q.size(); i++)
       if (i == 0 || out_q[i].load_edge != out_q[i - 1].load_edge)
         edges = {edges, $sformatf(" %0d", out_q[i].load_edge)};
@@ -456,6 +467,7 @@ module idu_tb;
                                 item.capture, charge(row), row.uops.size(), edges,
                                 bundle_text(item.bundle)));
     if (history.size() > 8) void'(history.pop_front());
+    /* verilator unroll_disable */
     for (int i = 0; i < row.uops.size(); i++) begin
       latency = int'(out_q[0].load_edge - item.capture);
       if (latency > worst_latency[item.scenario]) worst_latency[item.scenario] = latency;
@@ -485,9 +497,11 @@ module idu_tb;
       item = acc_q[0];
       matched = -1;
       waiting = 1'b0;
+      /* verilator unroll_disable */
       for (int later = cfg_cur + 1; later < cfg_hist.size(); later++) begin
         if (cfg_due[later] >= 0 && item.capture > cfg_due[later]) cfg_cur = later;
       end
+      /* verilator unroll_disable */
       for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
         int count;
         row = row_of(item, c);
@@ -525,11 +539,13 @@ module idu_tb;
   function automatic void open_counts(output longint fused, output longint cracked);
     fused = 0;
     cracked = 0;
+    /* verilator unroll_disable */
     foreach (acc_q[i]) begin
       longint most_fused;
       longint most_cracked;
       most_fused = 0;
       most_cracked = 0;
+      /* verilator unroll_disable */
       for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
         idu_row row;
         row = row_of(acc_q[i], c);
@@ -654,6 +670,7 @@ module idu_tb;
       out_uop = rename_uop;
       out_pending = !rename_ready;
       if (rename_ready) begin
+        /* verilator unroll_disable */
         for (int i = 0; i < 8; i++) begin
           if (rename_slot_valid[i]) begin
             out_item_t item;
@@ -675,6 +692,7 @@ module idu_tb;
     if (acc_q.size() > 0 && out_q.size() > 0) begin
       bit partial_ok;
       partial_ok = 1'b0;
+      /* verilator unroll_disable */
       for (int c = cfg_cur; c < cfg_hist.size(); c++) begin
         if (agreed(row_of(acc_q[0], c)) == out_q.size()) partial_ok = 1'b1;
       end
@@ -827,13 +845,54 @@ module idu_tb;
     if (addr == REG_CRACKED) model_cracked = 0;
   endfunction
 
+  // One process makes every transfer, so the access task is built once.
+  typedef struct {
+    bit          write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+  } apb_request_t;
+
+  apb_request_t apb_requests [$];
+  apb_result_t  apb_results [int];
+  int           apb_issued;
+  int           apb_served;
+
+  initial begin
+    apb_request_t request;
+    apb_result_t  result;
+    apb_issued = 0;
+    apb_served = 0;
+    forever begin
+      wait (apb_requests.size() > 0);
+      request = apb_requests[0];
+      apb_access(request.write, request.addr, request.wdata, result);
+      apb_results[apb_served] = result;
+      void'(apb_requests.pop_front());
+      apb_served++;
+    end
+  end
+
+  task automatic apb_do(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                        output apb_result_t result);
+    apb_request_t request;
+    int ticket;
+    request.write = write;
+    request.addr = addr;
+    request.wdata = wdata;
+    ticket = apb_issued++;
+    apb_requests.push_back(request);
+    wait (apb_served > ticket);
+    result = apb_results[ticket];
+    apb_results.delete(ticket);
+  endtask
+
   task automatic apb_write(input logic [11:0] addr, input logic [31:0] wdata);
     apb_result_t result;
-    apb_access(1'b1, addr, wdata, result);
+    apb_do(1'b1, addr, wdata, result);
   endtask
 
   task automatic apb_read(input logic [11:0] addr, output apb_result_t result);
-    apb_access(1'b0, addr, 32'h0, result);
+    apb_do(1'b0, addr, 32'h0, result);
   endtask
 
   task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected);
@@ -847,6 +906,7 @@ module idu_tb;
   // poll STATUS until no transfer is pending; rows after that use the newest values
   task automatic wait_settled();
     apb_result_t result;
+    /* verilator unroll_disable */
     for (int i = 0; i < 40; i++) begin
       apb_read(REG_STATUS, result);
       if (result.rdata == 32'h0) begin
@@ -975,6 +1035,7 @@ module idu_tb;
   // rows of one kind into a steady window; the window opens once the queues have filled
   task automatic measure(input int scenario, input int rows, input int warm_up, input int length,
                          output longint uops, output longint instructions);
+    /* verilator unroll_disable */
     for (int i = 0; i < rows; i++) begin
       case (scenario)
         SC_PEAK:    send(peak_row(), 0, 1, scenario);
@@ -1100,6 +1161,7 @@ module idu_tb;
     measure(SC_PLAIN, 200, 40, 120, uops, instructions);
 
     // 16, 16, 9 and 16 micro-ops back to back
+    /* verilator unroll_disable */
     for (int i = 0; i < 40; i++) begin
       send(ldp8_row(), 0, 1, SC_MIX16);
       send(ldp8_row(), 0, 1, SC_MIX16);
@@ -1109,9 +1171,11 @@ module idu_tb;
     drain();
 
     // A A S S S S A A
+    /* verilator unroll_disable */
     for (int i = 0; i < 30; i++) begin
       send(ldp8_row(), 0, 1, SC_AS);
       send(ldp8_row(), 0, 1, SC_AS);
+      /* verilator unroll_disable */
       repeat (4) send(single_ldp_row(), 0, 1, SC_AS);
       send(ldp8_row(), 0, 1, SC_AS);
       send(ldp8_row(), 0, 1, SC_AS);
@@ -1119,10 +1183,13 @@ module idu_tb;
     drain();
 
     // single-slot bundles, fused rows and random rows without writeback pairs
+    /* verilator unroll_disable */
     repeat (100) send(single_ldp_row(), 0, 1, SC_SINGLE);
     drain();
+    /* verilator unroll_disable */
     repeat (150) send(fused_row(), 0, 1, SC_FUSED);
     drain();
+    /* verilator unroll_disable */
     repeat (300) send(bounded_random_row(), rnd(0, 1) * rnd(0, 2), 1, SC_RANDOM);
     drain();
 
@@ -1170,15 +1237,19 @@ module idu_tb;
 
   // four compare-and-branch or TST pairs
   function automatic idu_bundle_t fused_row();
+    /* verilator no_inline_task */
     word_t slot [8];
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) gen_pair(rnd(0, 1), slot[2 * i], slot[2 * i + 1]);
     return bundle_of(slot, 8'hff);
   endfunction
 
   // random classes, but no writeback pair forms
   function automatic idu_bundle_t bounded_random_row();
+    /* verilator no_inline_task */
     idu_bundle_t bundle;
     bundle = random_row(85);
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) begin
       if (bundle.instr[i][29:27] == 3'b101 && bundle.instr[i][27] && !bundle.instr[i][25] &&
           bundle.instr[i][23])
@@ -1192,10 +1263,12 @@ module idu_tb;
   // ==========================================================================
 
   task automatic class_rows(input int rows);
+    /* verilator unroll_disable */
     for (int i = 0; i < rows; i++) begin
       word_t slot [8];
       int kind;
       kind = i % 9;
+      /* verilator unroll_disable */
       for (int n = 0; n < 8; n++) begin
         case (kind)
           0: slot[n] = gen_int();
@@ -1219,11 +1292,13 @@ module idu_tb;
     cycle_limit = 9000;
     fuse_values = '{4'hf, 4'h0, 4'h5, 4'ha, 4'(rnd(0, 15))};
     crack_values = '{2'h3, 2'h0, 2'h1, 2'h2, 2'(rnd(0, 3))};
+    /* verilator unroll_disable */
     for (int k = 0; k < 5; k++) begin
       if (k > 0) set_config(fuse_values[k], crack_values[k]);
       ready_mode = READY_RANDOM;
       ready_percent = 40 + 15 * k;
       class_rows(90);
+      /* verilator unroll_disable */
       repeat (90) send(random_row(rnd(50, 100)), (rnd(0, 3) == 0) ? rnd(1, 3) : 0, 0);
       drain();
       ready_mode = READY_ALWAYS;
@@ -1231,6 +1306,7 @@ module idu_tb;
       clear_counters();
       check_counters();
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) $display("rename slot %0d carried %0d micro-ops", i, slot_uops[i]);
   endtask
 
@@ -1241,7 +1317,9 @@ module idu_tb;
   // a row of plain instructions with one pair at slots n and n + 1
   function automatic idu_bundle_t pair_row(input int n, input word_t first, input word_t second,
                                            input logic [7:0] valid = 8'hff);
+    /* verilator no_inline_task */
     word_t slot [8];
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
     slot[n] = first;
     if (n < 7) slot[n + 1] = second;
@@ -1249,6 +1327,7 @@ module idu_tb;
   endfunction
 
   function automatic word_t gen_plain_nofuse();
+    /* verilator no_inline_task */
     word_t word;
     word = gen_plain();
     if (word[31:22] == 10'b1111100101) word = add_imm(reg_any(), reg_any(), rnd(0, 4095));
@@ -1257,6 +1336,7 @@ module idu_tb;
 
   // pairs that must not fuse
   function automatic void near_miss(input int kind, output word_t first, output word_t second);
+    /* verilator no_inline_task */
     int xd;
     xd = rnd(0, 29);
     second = b_cond(4'(rnd(0, 13)), rnd(-100, 100));
@@ -1314,11 +1394,14 @@ module idu_tb;
     word_t second;
     cycle_limit = 12000;
     enables = '{4'hf, 4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'he, 4'hd, 4'hb, 4'h7};
+    /* verilator unroll_disable */
     for (int e = 0; e < 10; e++) begin
       if (e > 0) set_config(enables[e], 2'h3);
 
       // every pattern at every slot pair
+      /* verilator unroll_disable */
       for (int p = 0; p < 4; p++) begin
+        /* verilator unroll_disable */
         for (int n = 0; n < 7; n++) begin
           gen_pair(p, first, second);
           send(pair_row(n, first, second), 0, 1, SC_FUSED);
@@ -1326,8 +1409,10 @@ module idu_tb;
       end
 
       // two pairs in a row, and a pair that starts in slot 7
+      /* verilator unroll_disable */
       for (int n = 0; n < 5; n++) begin
         word_t slot [8];
+        /* verilator unroll_disable */
         for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
         gen_pair(rnd(0, 3), slot[n], slot[n + 1]);
         gen_pair(rnd(0, 3), slot[n + 2], slot[n + 3 > 7 ? 7 : n + 3]);
@@ -1339,10 +1424,12 @@ module idu_tb;
 
       // near misses and invalid partners
       if (e < 2 || e == 9) begin
+        /* verilator unroll_disable */
         for (int kind = 0; kind < 14; kind++) begin
           near_miss(kind, first, second);
           send(pair_row(rnd(0, 6), first, second), 0, 1, SC_FUSED);
         end
+        /* verilator unroll_disable */
         for (int n = 0; n < 7; n++) begin
           logic [7:0] valid;
           gen_pair(n % 4, first, second);
@@ -1364,6 +1451,7 @@ module idu_tb;
   // ==========================================================================
 
   function automatic word_t crack_case(input int kind);
+    /* verilator no_inline_task */
     case (kind)
       0:  return ldp_x(0, 1, 0, 0);
       1:  return ldp_x(0, 1, 0, 2);
@@ -1401,18 +1489,23 @@ module idu_tb;
     longint instructions;
     int copy_latency;
     cycle_limit = 9000;
+    /* verilator unroll_disable */
     for (int mode = 3; mode >= 0; mode--) begin
       if (mode != 3) set_config(4'hf, 2'(mode));
+      /* verilator unroll_disable */
       for (int kind = 0; kind < 24; kind++) begin
         word_t slot [8];
         int at;
         at = (kind + mode) % 8;
+        /* verilator unroll_disable */
         for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
         slot[at] = crack_case(kind);
         send(bundle_of(slot, 8'hff), 0, 1);
       end
+      /* verilator unroll_disable */
       for (int i = 0; i < 40; i++) begin
         word_t slot [8];
+        /* verilator unroll_disable */
         for (int n = 0; n < 8; n++) begin
           case (rnd(0, 3))
             0: slot[n] = gen_ldst_pair(1'b0);
@@ -1455,17 +1548,22 @@ module idu_tb;
     percents = '{50, 15, 90, 70};
 
     // random back-pressure
+    /* verilator unroll_disable */
     foreach (percents[k]) begin
       ready_mode = READY_RANDOM;
       ready_percent = percents[k];
+      /* verilator unroll_disable */
       repeat (60) send(random_row(rnd(40, 100)), 0, 1);
+      /* verilator unroll_disable */
       repeat (20) send(peak_row(), 0, 1);
       drain();
     end
 
     // long stalls with rows arriving
+    /* verilator unroll_disable */
     for (int k = 0; k < 2; k++) begin
       ready_mode = READY_LOW;
+      /* verilator unroll_disable */
       repeat (40) send((k == 0) ? peak_row() : ldp8_row(), 0, 1);
       wait_cycles(200);
       ready_mode = READY_ALWAYS;
@@ -1474,8 +1572,10 @@ module idu_tb;
 
     // only slot 0 valid while rename holds: nothing may be lost and fetch must close
     ready_mode = READY_LOW;
+    /* verilator unroll_disable */
     repeat (150) send(single_ldp_row(), 0, 1);
     wait_cycles(200);
+    /* verilator unroll_disable */
     for (int i = 0; i < 60; i++) begin
       wait_cycles(1);
       if (fetch_ready) begin
@@ -1489,6 +1589,7 @@ module idu_tb;
     // ready toggling every cycle
     ready_mode = READY_RANDOM;
     ready_percent = 50;
+    /* verilator unroll_disable */
     repeat (60) send(ldp8_row(), 0, 1);
     drain();
     ready_mode = READY_ALWAYS;
@@ -1515,6 +1616,7 @@ module idu_tb;
     apb_expect(REG_STATUS, 32'h0);
     apb_expect(REG_FUSED_PAIRS, 32'h0);
     apb_expect(REG_CRACKED, 32'h0);
+    /* verilator unroll_disable */
     for (int i = 0; i < 6; i++) begin
       value = $urandom;
       apb_write(REG_FUSE_EN, value);
@@ -1526,6 +1628,7 @@ module idu_tb;
     apb_write(REG_ID, $urandom);
     apb_expect(REG_ID, ID_VALUE);
     apb_write(REG_STATUS, $urandom);
+    /* verilator unroll_disable */
     foreach (unmapped[i]) begin
       apb_write(unmapped[i], $urandom);
       apb_read(unmapped[i], result);
@@ -1536,6 +1639,7 @@ module idu_tb;
     apb_expect(REG_STATUS, 32'h0);
 
     // back-to-back counter accesses
+    /* verilator unroll_disable */
     repeat (3) apb_expect(REG_FUSED_PAIRS, 32'h0);
     apb_expect(REG_CRACKED, 32'h0);
 
@@ -1544,7 +1648,9 @@ module idu_tb;
     traffic_done = 1'b0;
     fork
       begin
+        /* verilator unroll_disable */
         for (int i = 0; i < 12; i++) begin
+          /* verilator unroll_disable */
           repeat (50) send((i % 3 == 0) ? peak_row() : random_row(90), 0, 1);
           wait (stim_q.size() < 10);
         end
@@ -1571,6 +1677,7 @@ module idu_tb;
     clear_counters();
     check_counters();
     set_config(4'hf, 2'h3);
+    /* verilator unroll_disable */
     repeat (30) send(peak_row(), 0, 1);
     drain();
     check_counters();
@@ -1585,6 +1692,7 @@ module idu_tb;
 
   // a row that fuses and cracks under the default configuration
   function automatic idu_bundle_t probe_row();
+    /* verilator no_inline_task */
     word_t slot [8];
     gen_pair(0, slot[0], slot[1]);
     slot[2] = ldp_x_pre(rnd(0, 30), rnd(0, 30), rnd(0, 30), rnd(-64, 63));
@@ -1598,6 +1706,7 @@ module idu_tb;
   task automatic scramble(input int rows);
     ready_mode = READY_RANDOM;
     ready_percent = rnd(30, 90);
+    /* verilator unroll_disable */
     repeat (rows) send(random_row(rnd(50, 100)), 0, 1);
     apb_write(REG_FUSE_EN, $urandom);
     apb_write(REG_CRACK_MODE, $urandom);
@@ -1606,6 +1715,7 @@ module idu_tb;
   // after a reset: rows flow again under the registers' values
   task automatic after_reset_check();
     ready_mode = READY_ALWAYS;
+    /* verilator unroll_disable */
     repeat (6) send(probe_row(), 0, 1);
     drain();
     check_counters();
@@ -1651,6 +1761,7 @@ module idu_tb;
     cycle_limit = 20000;
 
     // idle, with STATUS during and after, and a bundle and an access right after release
+    /* verilator unroll_disable */
     repeat (10) send(probe_row(), 0, 1);
     drain();
     apb_write(REG_FUSE_EN, 32'h5);
@@ -1676,6 +1787,7 @@ module idu_tb;
 
     // the pipeline full and rename stalled: nothing stale may come out after release
     ready_mode = READY_LOW;
+    /* verilator unroll_disable */
     repeat (30) send(peak_row(), 0, 1);
     wait (fetch_ready === 1'b0);
     wait_cycles(20);
@@ -1690,12 +1802,14 @@ module idu_tb;
     set_config(4'h0, 2'h0);
     fork
       core_reset_pulse(RESET_MIN_NS);
+      /* verilator unroll_disable */
       repeat (4) send(probe_row(), 0, 1);
     join
     after_reset_check();
     set_config(4'hf, 2'h3);
 
     // in traffic, at several lengths
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       scramble(80);
       wait_cycles(rnd(20, 120));
@@ -1706,7 +1820,9 @@ module idu_tb;
     end
 
     // in each cycle of a configuration write and of a counter read
+    /* verilator unroll_disable */
     for (int step = 0; step < 48; step++) begin
+      /* verilator unroll_disable */
       repeat (2) send(probe_row(), 0, 1);
       drain();
       reset_in_transfer(0, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
@@ -1724,11 +1840,13 @@ module idu_tb;
 
     // idle: registers return to their reset values, counters and fetch go on
     set_config(4'h6, 2'h1);
+    /* verilator unroll_disable */
     repeat (20) send(probe_row(), 0, 1);
     drain();
     fork
       apb_reset_pulse(RESET_MIN_NS);
       begin
+        /* verilator unroll_disable */
         for (int i = 0; i < 40; i++) begin
           wait_cycles(1);
           if (!fetch_ready) fail("fetch_ready fell in an APB reset alone");
@@ -1758,9 +1876,11 @@ module idu_tb;
     after_reset_check();
 
     // in traffic
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       set_config(4'(rnd(0, 15)), 2'(rnd(0, 3)));
       ready_mode = READY_ALWAYS;
+      /* verilator unroll_disable */
       repeat (60) send(random_row(90), 0, 1);
       wait_cycles(rnd(10, 60));
       apb_reset_pulse(RESET_MIN_NS + 20.0 * k);
@@ -1770,7 +1890,9 @@ module idu_tb;
     end
 
     // in each cycle of a configuration write and of a counter read
+    /* verilator unroll_disable */
     for (int step = 0; step < 48; step++) begin
+      /* verilator unroll_disable */
       repeat (2) send(probe_row(), 0, 1);
       drain();
       reset_in_transfer(1, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
@@ -1788,6 +1910,7 @@ module idu_tb;
     cycle_limit = 20000;
 
     // from a random start state
+    /* verilator unroll_disable */
     for (int k = 0; k < 3; k++) begin
       scramble(60);
       wait_cycles(rnd(30, 90));
@@ -1801,7 +1924,9 @@ module idu_tb;
     end
 
     // in each cycle of a configuration write and of a counter read
+    /* verilator unroll_disable */
     for (int step = 0; step < 32; step++) begin
+      /* verilator unroll_disable */
       repeat (2) send(probe_row(), 0, 1);
       drain();
       reset_in_transfer(2, step % 2, 3.0 * TC_NS * (step / 2) + 0.3);
@@ -1809,8 +1934,10 @@ module idu_tb;
     end
 
     // counter reads started in each pclk cycle around the core reset's entry and release
+    /* verilator unroll_disable */
     for (int offset = -3; offset <= 7; offset++) begin
       longint count_before;
+      /* verilator unroll_disable */
       repeat (3) send(probe_row(), 0, 1);
       drain();
       count_before = model_fused;
@@ -1833,6 +1960,7 @@ module idu_tb;
                        result.rdata, count_before));
       wait (fetch_ready === 1'b1);
     end
+    /* verilator unroll_disable */
     for (int offset = -4; offset <= 6; offset++) begin
       fork
         core_reset_pulse(RESET_MIN_NS);
@@ -1854,9 +1982,11 @@ module idu_tb;
 
   task automatic run_random();
     cycle_limit = 12000;
+    /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
       ready_mode = (rnd(0, 2) == 0) ? READY_ALWAYS : READY_RANDOM;
       ready_percent = rnd(20, 95);
+      /* verilator unroll_disable */
       repeat (80) send(random_row(rnd(30, 100)), (rnd(0, 4) == 0) ? rnd(1, 5) : 0,
                        ready_mode == READY_ALWAYS);
       if (rnd(0, 1) == 0) begin
