@@ -246,9 +246,3 @@ two ways. The bench follows the reading given.
    to 4, then four in slots 4 to 7) outside the bound, but gives no rule
    that tells such rows apart from others. The bench checks the bound on
    every row charged at most 16 with rename ready, random rows included.
-8. Specification, section 5.3 holds `fetch_ready` and `apb_pready` low
-   while the synchronized reset is low. That output falls with the pin, but
-   the flops behind both ports clear only at the next edge. The bench holds
-   to the statement of work, which lets no port accept a transfer while
-   the logic behind it is in reset, and fails a transfer at any edge with
-   the reset pin low.
