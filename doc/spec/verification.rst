@@ -240,9 +240,7 @@ two ways. The bench follows the reading given.
    instr[27:25] = 100 unallocated. The data processing immediate group has
    instr[28:26] = 100. The bench takes every encoding that matches no row as
    UNDEF (section 4.1.1).
-6. Interface, section 3.1 gives one more wait state after an APB reset and
-   section 4.3 gives 3, 2 or 1. The bench allows those of section 4.3.
-7. Specification, section 3.7 puts alternating rows (five LDPs in slots 0
+6. Specification, section 3.7 puts alternating rows (five LDPs in slots 0
    to 4, then four in slots 4 to 7) outside the bound, but gives no rule
    that tells such rows apart from others. The bench checks the bound on
    every row charged at most 16 with rename ready, random rows included.
