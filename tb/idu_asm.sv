@@ -373,6 +373,14 @@ package idu_asm_pkg;
     return {1'b0, q, op, 8'b01110000, 5'(imm5), 1'b0, 4'(imm4), 1'b1, 5'(rn), 5'(rd)};
   endfunction
 
+  // modified immediate: imm8 is a:b:c:d:e:f:g:h
+  function automatic word_t simd_modimm(input bit q, input bit op, input int cmode, input int imm8,
+                                        input int rd);
+    logic [7:0] imm;
+    imm = 8'(imm8);
+    return {1'b0, q, op, 10'b0111100000, imm[7:5], 4'(cmode), 1'b0, 1'b1, imm[4:0], 5'(rd)};
+  endfunction
+
   // LD1 and ST1, multiple structures, no offset: opcode 0111 one register
   function automatic word_t simd_ldst_multi(input bit q, input bit l, input int opcode,
                                             input int size, input int rn, input int rt);

@@ -180,7 +180,7 @@ package idu_stim_pkg;
 
   function automatic word_t gen_simd();
     /* verilator no_inline_task */
-    case (rnd(0, 5))
+    case (rnd(0, 6))
       0: return simd_three_same(rnd(0, 1), rnd(0, 1), rnd(0, 3), 5'b10000, rnd(0, 31), rnd(0, 31),
                                 rnd(0, 31));
       1: return simd_three_same(rnd(0, 1), 1'b0, rnd(0, 2), 5'b10011, rnd(0, 31), rnd(0, 31),
@@ -189,6 +189,7 @@ package idu_stim_pkg;
                                 rnd(0, 31));
       3: return simd_two_misc(rnd(0, 1), 1'b0, 0, 5'b00101, rnd(0, 31), rnd(0, 31));
       4: return simd_copy(1'b1, 1'b0, 1 << rnd(0, 3), 1, reg_any(), rnd(0, 31));
+      5: return simd_modimm(rnd(0, 1), rnd(0, 1), rnd(0, 15), rnd(0, 255), rnd(0, 31));
       default: return simd_ldst_multi(rnd(0, 1), rnd(0, 1), 4'b0111, rnd(0, 3), rnd(0, 31),
                                       rnd(0, 31));
     endcase
@@ -284,7 +285,7 @@ package idu_stim_pkg;
     int xd;
     xd = reg_any();
     first = adrp(xd, rnd(-(1 << 20), (1 << 20) - 1));
-    second = add_imm(xd, xd, rnd(0, 4095));
+    second = addsub_imm(1'b1, 1'b0, 1'b0, rnd(0, 1), rnd(0, 4095), xd, xd);
   endfunction
 
   function automatic void gen_adrp_ldr_pair(output word_t first, output word_t second);
