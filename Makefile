@@ -68,11 +68,11 @@ ci-top-early: build/synth/idu_top/synth.v
 	signoff run signoff/idu_top.toml --early build/synth/idu_top/synth.v --out $(CI_DIR)/top-early
 
 ci-floorplan: build/tile/2_place.odb
-	scripts/check_floorplan tile build/tile/2_place.def
+	$(MAKE) --no-print-directory tile-check-floorplan TILE_CHECK_DEF=build/tile/2_place.def
 
 ci:
 	@passed=0; failed=0; missed=""; \
-	for step in ci-function tile-place tile-equiv tile-early ci-top-early ci-floorplan; do \
+	for step in ci-function unit-tile unit-config xprop drain-check tile-place tile-equiv tile-early ci-top-early ci-floorplan; do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
@@ -87,7 +87,7 @@ ci:
 # The tile's run must pass before the top's, which reads its report. Each own
 # check runs even when an earlier one fails, and the target fails if any did.
 
-SIGNOFF_CHECKS ?= scan-sim flat-timing check-targets top-check-floorplan top-ir-map
+SIGNOFF_CHECKS ?= scan-sim flat-timing check-targets tile-check-floorplan top-check-floorplan top-ir-map
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
@@ -100,7 +100,7 @@ signoff-top: top signoff-tile
 signoff-checks:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check TILE_CHECK_DEF=build/tile/idu_tile.def || failed="$$failed $$check"; \
 	done; \
 	echo "own checks failed:$${failed:- none}"; \
 	test -z "$$failed"
