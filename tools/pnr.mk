@@ -9,6 +9,10 @@ TILE_BUILD  ?= build/tile
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Repair settings of the router, read by each layout stage
+LAYOUT_TOOL_SETTINGS ?= tools/pnr_settings.tcl
+export LAYOUT_TOOL_SETTINGS
+
 TILE_SDC_FILES ?= constraints/idu_tile_func.sdc constraints/idu_tile_ports.sdc constraints/idu_common.sdc
 TILE_COMMON    := flow/tile/settings.tcl flow/common/setup.tcl $(TILE_SDC_FILES)
 
