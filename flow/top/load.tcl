@@ -3,9 +3,10 @@
 # Kit, tile views and design loading for the top stages
 # ============================================================================
 
-set flow_dir   [file dirname [file normalize [info script]]]
-set common_dir [file normalize [file join $flow_dir .. common]]
-set build_dir  [file normalize $::env(TOP_BUILD)]
+set flow_dir    [file dirname [file normalize [info script]]]
+set common_dir  [file normalize [file join $flow_dir .. common]]
+set build_dir   [file normalize $::env(TOP_BUILD)]
+set project_dir [file normalize [file join $flow_dir .. ..]]
 
 set_thread_count $::env(TOP_THREADS)
 
@@ -37,7 +38,12 @@ proc read_views {} {
   set_dont_use $::dont_use_cells
 }
 
+# The layout tool's own repair settings are kept with the tool and applied
+# once the design is loaded, which every stage does before its constraints.
 proc read_constraints {} {
+  if {[info exists ::env(LAYOUT_TOOL_SETTINGS)] && $::env(LAYOUT_TOOL_SETTINGS) ne ""} {
+    uplevel #0 [list source [require_file $::env(LAYOUT_TOOL_SETTINGS) "layout tool settings"]]
+  }
   if {$::env(TOP_SDC) eq ""} {
     puts "NOTE: no constraints given, so the design is placed without timing"
     return 0

@@ -13,7 +13,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export TOP_BUILD TOP_NETLIST TILE_LEF TILE_VIEWS TOP_SDC TOP_THREADS PLATFORM_DIR FLOW_HOME
 
-TOP_SCRIPTS  := flow/top/load.tcl flow/top/settings.tcl
+TOP_SCRIPTS  := flow/top/load.tcl flow/top/settings.tcl $(LAYOUT_TOOL_SETTINGS)
 
 # A stage log is kept whole, and its last lines are shown when the stage fails.
 define top_stage
@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-floorplan top-place top-groute top-cts top-route top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan top-ir-map tile-check-floorplan
+.PHONY: top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan top-ir-map tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -44,6 +44,7 @@ $(TOP_BUILD)/groute.def: flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.
 
 top-cts:   $(TOP_BUILD)/cts.def
 top-route: $(TOP_BUILD)/route.def
+top-eco:   $(TOP_BUILD)/eco.def
 top-final: $(TOP_BUILD)/final.def
 top-gds:   $(TOP_BUILD)/final.gds
 
@@ -53,7 +54,11 @@ $(TOP_BUILD)/cts.def: flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
 $(TOP_BUILD)/route.def: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/cts.def
 	$(call top_stage,route)
 
-$(TOP_BUILD)/final.def: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.def
+# The ECO repairs the routed database by extracted timing, then finishes.
+$(TOP_BUILD)/eco.def: flow/top/eco.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.def
+	$(call top_stage,eco)
+
+$(TOP_BUILD)/final.def: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/eco.def
 	$(call top_stage,finish)
 
 # The tiles stay instances of the tile's own layout.
@@ -64,6 +69,19 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/common/def2gds.p
 	klayout -zz -rd def_file=$(TOP_BUILD)/final.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(abspath $(TOP_LEFS))" -rd cells="$(abspath $(TOP_GDS_CELLS))" -r flow/common/def2gds.py > $(TOP_BUILD)/gds.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/gds.log; exit 1; }
+
+# one session per corner
+$(TOP_BUILD)/idu_top_%.lib: $(TOP_BUILD)/final.def flow/top/views.tcl $(TOP_SCRIPTS)
+	VIEW_CORNER=$* $(PNR_RUN) flow/top/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/views_$*.log; exit 1; }
+
+# Failing setup paths of a stage (placed, cts or route), for RTL work
+PATHS_STAGE ?= cts
+export PATHS_STAGE
+
+top-paths:
+	$(PNR_RUN) flow/top/paths.tcl > $(TOP_BUILD)/paths.log 2>&1 || { tail -n 30 $(TOP_BUILD)/paths.log; exit 1; }
+	head -n 40 $(TOP_BUILD)/PATHS.txt
 
 # The drop estimate sizes the grid before the workload's power is known.
 top-grid-ir: $(TOP_BUILD)/placed.def
