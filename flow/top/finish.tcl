@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage route
+read_stage eco
 source [file join $common_dir checks.tcl]
 set ::clock_tree_built 1
 read_constraints

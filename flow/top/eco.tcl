@@ -1,0 +1,91 @@
+# ============================================================================
+# eco.tcl
+# Top timing ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage route
+set ::idu_scan_free 1
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics at both corners
+# ----------------------------------------------------------------------------
+# The kit has one extraction rule set, so both corners read the same file.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file join $build_dir eco_before.spef]
+foreach corner $::flow_corners {
+  read_spef -corner $corner [file join $build_dir eco_before.spef]
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Every cell that stands now keeps its place, so only new and resized cells
+# move in legalization.
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file [file join $build_dir eco_congestion.rpt]
+
+detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_route_layer \
+  -output_drc [file join $build_dir eco_drc.rpt] -verbose 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_stage eco
