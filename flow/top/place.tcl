@@ -33,9 +33,12 @@ global_placement -incremental {*}$place_options
 # ----------------------------------------------------------------------------
 # The fanout limit is a flow setting, so that repair builds a buffer tree for
 # scan_en, which reaches every flop of the top.
+# Every switching port gets a buffer of its own, as in the tile, so that the
+# chip sees one known driver or load at each pin.
 if {$timed} {
   set_max_fanout $max_fanout [current_design]
   estimate_parasitics -placement
+  buffer_ports -inputs -outputs
   repair_design
 }
 detailed_placement
