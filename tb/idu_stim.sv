@@ -206,6 +206,65 @@ package idu_stim_pkg;
     endcase
   endfunction
 
+  // system and exception encodings around the allocated ones
+  function automatic word_t gen_system_space();
+    /* verilator no_inline_task */
+    logic [3:0] crn;
+    int rt;
+    rt = chance(70) ? 31 : rnd(0, 30);
+    case (rnd(0, 3))
+      0: crn = 4'b0010;
+      1: crn = 4'b0011;
+      2: crn = 4'b0100;
+      default: crn = 4'(rnd(0, 15));
+    endcase
+    if (chance(30))
+      return {8'b11010100, 3'(rnd(0, 7)), 16'($urandom), chance(70) ? 3'b000 : 3'(rnd(0, 7)),
+              2'(rnd(0, 3))};
+    if (chance(15)) return {7'b1101011, 4'(rnd(0, 15)), 5'b11111, 6'b000000, 5'(rnd(0, 31)), 5'b00000};
+    return {10'b1101010100, 1'(rnd(0, 1)), 2'(rnd(0, 3)), chance(60) ? 3'b011 : 3'(rnd(0, 7)), crn,
+            4'(rnd(0, 15)), 3'(rnd(0, 7)), 5'(rt)};
+  endfunction
+
+  // literal loads of both register files, and prefetches in every addressing form
+  function automatic word_t gen_literal_prefetch();
+    /* verilator no_inline_task */
+    case (rnd(0, 4))
+      0: return ldr_literal(rnd(0, 3), 1'b1, rnd(-(1 << 18), (1 << 18) - 1), rnd(0, 31));
+      1: return ldr_literal(rnd(0, 3), 1'b0, rnd(-(1 << 18), (1 << 18) - 1), rnd(0, 31));
+      2: return ldst_imm9(3, 1'b0, 2, rnd(0, 3), rnd(-256, 255), rnd(0, 31), rnd(0, 31));
+      3: return ldst_uimm(3, 1'b0, 2, rnd(0, 4095), rnd(0, 31), rnd(0, 31));
+      default: return ldst_reg(3, 1'b0, 2, rnd(0, 31), rnd(0, 7), rnd(0, 1), rnd(0, 31), rnd(0, 31));
+    endcase
+  endfunction
+
+  // logical immediates with every field at random, allocated or not
+  function automatic word_t gen_bitmask_space();
+    /* verilator no_inline_task */
+    bit sf;
+    bit n;
+    int immr;
+    int imms;
+    sf = rnd(0, 1);
+    if (chance(70)) bitmask_fields(sf, n, immr, imms);
+    else begin
+      n = rnd(0, 1);
+      immr = rnd(0, 63);
+      imms = rnd(0, 63);
+    end
+    return logic_imm(sf, 2'(rnd(0, 3)), n, immr, imms, rnd(0, 31), rnd(0, 31));
+  endfunction
+
+  // an allocated encoding with one or two bits flipped
+  function automatic word_t gen_flipped();
+    /* verilator no_inline_task */
+    word_t word;
+    word = gen_any_base();
+    word[rnd(0, 31)] ^= 1'b1;
+    if (chance(40)) word[rnd(0, 31)] ^= 1'b1;
+    return word;
+  endfunction
+
   // any word, decoded by whatever class it falls in
   function automatic word_t gen_raw();
     /* verilator no_inline_task */
@@ -214,6 +273,17 @@ package idu_stim_pkg;
 
   // every class, with pair and writeback forms
   function automatic word_t gen_any();
+    /* verilator no_inline_task */
+    case (rnd(0, 15))
+      12: return gen_flipped();
+      13: return gen_system_space();
+      14: return gen_literal_prefetch();
+      15: return gen_bitmask_space();
+      default: return gen_any_base();
+    endcase
+  endfunction
+
+  function automatic word_t gen_any_base();
     /* verilator no_inline_task */
     case (rnd(0, 11))
       0, 1:  return gen_int();

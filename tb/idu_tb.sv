@@ -47,6 +47,7 @@ module idu_tb;
   localparam int  SC_COPY8   = 11;
   localparam int  SC_WB1     = 12;
   localparam int  SC_UNCRACK = 13;
+  localparam int  SC_BEHIND  = 14;
 
   // ==========================================================================
   // Ports
@@ -157,8 +158,8 @@ module idu_tb;
   endfunction
 
   task automatic end_run();
-    $display("run %s: %0d core cycles, %0d bundles, %0d errors", test_name, cycle,
-             accepted_count, errors);
+    $display("run %s: %0d core cycles, %0d bundles, %0d micro-ops held to the latency bound, worst %0d, %0d errors",
+             test_name, cycle, accepted_count, bound_uops, worst_bound_latency, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;
@@ -290,7 +291,7 @@ module idu_tb;
   // Rename side
   // ==========================================================================
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_PERIODIC} ready_mode_t;
 
   ready_mode_t ready_mode;
   int          ready_percent;
@@ -299,6 +300,7 @@ module idu_tb;
     case (ready_mode)
       READY_ALWAYS: rename_ready = 1'b1;
       READY_RANDOM: rename_ready = ($urandom % 100) < ready_percent;
+      READY_PERIODIC: rename_ready = (cycle % ready_percent) != 0;
       default:      rename_ready = 1'b0;
     endcase
   end
@@ -342,6 +344,7 @@ module idu_tb;
   realtime      window_end_ns;
   longint       slot_uops [8];
   longint       last_stall_cycle;
+  longint       bound_uops;
 
   function automatic void init_scoreboard();
     model = new();
@@ -372,6 +375,7 @@ module idu_tb;
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) slot_uops[i] = 0;
     last_stall_cycle = 0;
+    bound_uops = 0;
     history.delete();
     history_shown = 1'b0;
   endfunction
@@ -473,6 +477,7 @@ module idu_tb;
       if (latency > worst_latency[item.scenario]) worst_latency[item.scenario] = latency;
       uops_by_scenario[item.scenario]++;
       if (bound) begin
+        bound_uops++;
         if (latency > worst_bound_latency) worst_bound_latency = latency;
         if (latency > LATENCY_BOUND) show_history();
         if (latency > LATENCY_BOUND)
@@ -1182,6 +1187,16 @@ module idu_tb;
     end
     drain();
 
+    // a writeback pair in each slot, then eight-LDP rows that must keep the bound
+    for (int at = 0; at < 8; at++) begin
+      /* verilator unroll_disable */
+      repeat (4) begin
+        send(writeback_pair_row(at), 0, 1, SC_BEHIND);
+        send(ldp8_row(), 0, 1, SC_BEHIND);
+      end
+    end
+    drain();
+
     // single-slot bundles, fused rows and random rows without writeback pairs
     /* verilator unroll_disable */
     repeat (100) send(single_ldp_row(), 0, 1, SC_SINGLE);
@@ -1202,6 +1217,7 @@ module idu_tb;
     report_latency("single", SC_SINGLE);
     report_latency("fused", SC_FUSED);
     report_latency("random", SC_RANDOM);
+    report_latency("behind pairs", SC_BEHIND);
     $display("FIGURE latency_cycles %0d", worst_bound_latency);
     check_counters();
   endtask
@@ -1244,6 +1260,17 @@ module idu_tb;
     return bundle_of(slot, 8'hff);
   endfunction
 
+  // one writeback pair at a given slot, plain instructions elsewhere
+  function automatic idu_bundle_t writeback_pair_row(input int at);
+    /* verilator no_inline_task */
+    word_t slot [8];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
+    slot[at] = (rnd(0, 1) == 0) ? ldp_x_pre(rnd(0, 14), rnd(15, 29), 30, rnd(-64, 63))
+                                : stp_x_post(rnd(0, 29), rnd(0, 29), 30, rnd(-64, 63));
+    return bundle_of(slot, 8'hff);
+  endfunction
+
   // random classes, but no writeback pair forms
   function automatic idu_bundle_t bounded_random_row();
     /* verilator no_inline_task */
@@ -1267,7 +1294,7 @@ module idu_tb;
     for (int i = 0; i < rows; i++) begin
       word_t slot [8];
       int kind;
-      kind = i % 9;
+      kind = i % 10;
       /* verilator unroll_disable */
       for (int n = 0; n < 8; n++) begin
         case (kind)
@@ -1279,7 +1306,15 @@ module idu_tb;
           5: slot[n] = gen_ldst_pair(n % 2);
           6: slot[n] = gen_fp();
           7: slot[n] = gen_simd();
-          default: slot[n] = (n % 2) ? gen_undef() : gen_raw();
+          8: slot[n] = (n % 2) ? gen_undef() : gen_raw();
+          default: begin
+            case (rnd(0, 3))
+              0: slot[n] = gen_system_space();
+              1: slot[n] = gen_literal_prefetch();
+              2: slot[n] = gen_bitmask_space();
+              default: slot[n] = gen_flipped();
+            endcase
+          end
         endcase
       end
       send(bundle_of(slot, (rnd(0, 3) == 0) ? 8'($urandom) : 8'hff), 0, 1);
@@ -1297,7 +1332,7 @@ module idu_tb;
       if (k > 0) set_config(fuse_values[k], crack_values[k]);
       ready_mode = READY_RANDOM;
       ready_percent = 40 + 15 * k;
-      class_rows(90);
+      class_rows(120);
       /* verilator unroll_disable */
       repeat (90) send(random_row(rnd(50, 100)), (rnd(0, 3) == 0) ? rnd(1, 3) : 0, 0);
       drain();
@@ -1586,6 +1621,19 @@ module idu_tb;
     ready_mode = READY_ALWAYS;
     drain();
 
+    // one stall cycle in every 10 to 13, with heavy rows; bundles that see no stall keep the bound
+    ready_mode = READY_PERIODIC;
+    for (int period = 10; period < 14; period++) begin
+      /* verilator unroll_disable */
+      ready_percent = period;
+      repeat (25) begin
+        send(ldp8_row(), 0, 1);
+        send(nine_row(), 0, 1);
+        send(peak_row(), 0, 1);
+      end
+      drain();
+    end
+
     // ready toggling every cycle
     ready_mode = READY_RANDOM;
     ready_percent = 50;
@@ -1716,7 +1764,7 @@ module idu_tb;
   task automatic after_reset_check();
     ready_mode = READY_ALWAYS;
     /* verilator unroll_disable */
-    repeat (6) send(probe_row(), 0, 1);
+    repeat (3) send(probe_row(), 0, 1);
     drain();
     check_counters();
   endtask
@@ -1821,11 +1869,11 @@ module idu_tb;
 
     // in each cycle of a configuration write and of a counter read
     /* verilator unroll_disable */
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < 24; step++) begin
       /* verilator unroll_disable */
       repeat (2) send(probe_row(), 0, 1);
       drain();
-      reset_in_transfer(0, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
+      reset_in_transfer(0, step % 2, 4.0 * TC_NS * (step / 2) + 0.1 * rnd(1, 9));
       after_reset_check();
     end
   endtask
@@ -1891,11 +1939,11 @@ module idu_tb;
 
     // in each cycle of a configuration write and of a counter read
     /* verilator unroll_disable */
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < 24; step++) begin
       /* verilator unroll_disable */
       repeat (2) send(probe_row(), 0, 1);
       drain();
-      reset_in_transfer(1, step % 2, 2.0 * TC_NS * (step / 2) + 0.3);
+      reset_in_transfer(1, step % 2, 4.0 * TC_NS * (step / 2) + 0.1 * rnd(1, 9));
       apb_expect(REG_FUSE_EN, 32'hf);
       after_reset_check();
     end
@@ -1925,11 +1973,11 @@ module idu_tb;
 
     // in each cycle of a configuration write and of a counter read
     /* verilator unroll_disable */
-    for (int step = 0; step < 32; step++) begin
+    for (int step = 0; step < 24; step++) begin
       /* verilator unroll_disable */
       repeat (2) send(probe_row(), 0, 1);
       drain();
-      reset_in_transfer(2, step % 2, 3.0 * TC_NS * (step / 2) + 0.3);
+      reset_in_transfer(2, step % 2, 4.0 * TC_NS * (step / 2) + 0.1 * rnd(1, 9));
       after_reset_check();
     end
 

@@ -139,12 +139,16 @@ Run                         Covers
                             gives the activity for power; fails under 8 micro-ops per cycle; counters
 `+test=latency`             rename always ready: peak rows, eight-LDP rows, seven ADD and an LDP, plain rows,
                             16, 16, 9 and 16 micro-ops back to back, A A S S S S A A (A eight LDPs, S one LDP
-                            in slot 0), single-slot rows, rows of four fused pairs, random rows without
-                            writeback pairs and with gaps; counters
+                            in slot 0), rows with a writeback pair in each slot followed by eight-LDP rows,
+                            single-slot rows, rows of four fused pairs, random rows without writeback pairs
+                            and with gaps; counters
 `+test=nocrack`             eight plain instructions per row for 1,100 rows, then eight-LDP rows under
                             CRACK_MODE 0; fails under eight instructions per cycle in either
 `+test=decode +seed=11`     rows of one class each (integer, branch, system, single load and store, writeback
-                            forms, pair forms, FP, SIMD, UNDEF and raw words) and random rows with random slot
+                            forms, pair forms, FP, SIMD, UNDEF and raw words, and a mix of system and exception
+                            encodings, literal loads and prefetches of every form, logical immediates with
+                            random fields, and allocated encodings with one or two bits flipped) and random
+                            rows with random slot
                             valid bits, under five configurations, rename ready 40% to 100%; counters checked
                             and cleared after each; every rename slot
 `+test=fusion +seed=12`     each pattern at every slot pair under ten FUSE_EN values, two pairs in one row, a
@@ -159,21 +163,23 @@ Run                         Covers
                             row under CRACK_MODE 3
 `+test=stall +seed=14`      rename ready 50%, 15%, 90% and 70% with random and peak rows, two stalls of 200
                             cycles with rows arriving, rows of one LDP in slot 0 while rename holds (nothing
-                            lost, `fetch_ready` low for the last 60 cycles of the stall), ready toggling
+                            lost, `fetch_ready` low for the last 60 cycles of the stall), one stall cycle in
+                            every 10 to 13 with heavy rows, ready toggling
 `+test=config +seed=15`     reset values and the whole map, writes with bits above the fields, writes to ID
                             and STATUS, ten unmapped or unaligned offsets, back-to-back counter reads,
                             configuration writes and counter reads during traffic, clear by write
 `+test=reset_core +seed=16` core reset idle with STATUS during and after it, a bundle and accesses in the
                             first cycle after it; with rename stalled and the pipeline full; after FUSE_EN 0
                             and CRACK_MODE 0, with fusible and crackable rows offered at release; in traffic
-                            at 40, 55 and 100 ns; asserted 0.3 ns to 55 ns after the setup of a configuration
-                            write and of a counter read, in steps of 2Tc, which spans every cycle of both
+                            at 40, 55 and 100 ns; asserted 0.1 ns to 53 ns after the setup of a configuration
+                            write and of a counter read, in steps of 4Tc plus a random fraction of 1 ns,
+                            which puts two or more points in every cycle of both transfers
 `+test=reset_apb +seed=17`  APB reset idle with `fetch_ready` watched through it, a transfer held during it,
                             register values and counters after it; in traffic at 40, 60 and 80 ns; in each
                             cycle of a configuration write and of a counter read, as for the core reset
 `+test=reset_both +seed=18` both resets at 40, 50 and 60 ns from a random start state (random rows, ready and
-                            configuration); 0.3 ns to 55 ns after the setup of a configuration write and of a
-                            counter read, in steps of 3Tc;
+                            configuration); after the setup of a configuration write and of a counter read, as
+                            for the core reset;
                             counter reads started in each `pclk` cycle from three before to seven after
                             `rst_n` falls and from four before to six after it rises
 `+test=random +seed=19`     random rows of every class with gaps, random ready, configuration writes and a
