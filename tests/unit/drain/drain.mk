@@ -17,3 +17,29 @@ drain-check:
 	  cat $(DRAIN_DIR)/planted.log; echo "drain check: the planted rule passed"; exit 1; \
 	fi
 	grep FAIL $(DRAIN_DIR)/planted.log | head -n 3
+
+# ----------------------------------------------------------------------------
+# Replay of the top's trace through the model
+# ----------------------------------------------------------------------------
+
+REPLAY_RTL   := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+REPLAY_CELLS := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
+REPLAY_RUNS  := ready=100:valid=80 ready=70:valid=80 ready=90:valid=95:pair=50:writeback=25 \
+                ready=50:valid=60 ready=100:valid=30:pair=20:writeback=5
+
+$(DRAIN_DIR)/replay/Vidu_replay_tb: $(REPLAY_RTL) tests/unit/drain/idu_replay_tb.sv
+	mkdir -p $(DRAIN_DIR)/replay
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module idu_replay_tb \
+	  --Mdir $(DRAIN_DIR)/replay $(REPLAY_CELLS) $(REPLAY_RTL) tests/unit/drain/idu_replay_tb.sv \
+	  > $(DRAIN_DIR)/replay_build.log 2>&1 || { tail -n 20 $(DRAIN_DIR)/replay_build.log; exit 1; }
+
+.PHONY: drain-replay
+
+# fetch_ready of the top, with real tiles, must follow the model in every cycle
+drain-replay: $(DRAIN_DIR)/replay/Vidu_replay_tb
+	@for run in $(REPLAY_RUNS); do \
+	  log=$(DRAIN_DIR)/replay_$$(echo $$run | tr ':=' '__').log; \
+	  $(DRAIN_DIR)/replay/Vidu_replay_tb $$(echo $$run | sed 's/^/+/; s/:/ +/g') > $$log 2>&1 || exit 1; \
+	  result=$$(cd tests/unit/drain && python3 replay.py ../../../$$log) || { echo "$$run: $$result"; exit 1; }; \
+	  echo "$$run: $$result" | tr '\n' ' '; echo; \
+	done

@@ -37,10 +37,15 @@ def charge_of(counts):
 
 class Row:
     def __init__(self, slots, number, capture_edge, charge_rule):
+        # a slot is a kind, or a pair (micro-op count, pair candidate)
+        pair_candidates = None
+        if any(isinstance(kind, tuple) for kind in slots):
+            pair_candidates = [kind is not None and kind[1] for kind in slots]
+            slots = [None if kind is None else kind[0] for kind in slots]
         self.slots = slots
         self.number = number
         self.capture_edge = capture_edge
-        self.pin_counts = [COUNT[kind] for kind in slots]
+        self.pin_counts = [kind if isinstance(kind, int) else COUNT[kind] for kind in slots]
         self.valid = any(kind is not None for kind in slots)
 
         # greedy fusion from slot 0, the second slot of a pair writes nothing
@@ -48,6 +53,8 @@ class Row:
         first = False
         for slot in range(8):
             candidate = slot < 7 and slots[slot] == 'C' and slots[slot + 1] == 'B'
+            if pair_candidates is not None:
+                candidate = pair_candidates[slot]
             fuse = candidate and not first
             if first:
                 self.counts[slot] = 0
@@ -143,7 +150,7 @@ def backlog_found(queued, stages, drain=8):
 # Pipeline
 # ----------------------------------------------------------------------------
 
-def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, threshold=16):
+def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, threshold=16, trace=None):
     """Runs the bundles of workload and returns the completed rows."""
     stage_f0 = stage_f1 = stage_d1 = stage_r = None
     hold = False
@@ -164,6 +171,8 @@ def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, thres
 
     for cycle in range(cycles):
         edge = cycle + 1
+        if trace is not None:
+            trace.append(fetch_ready)
 
         # take of this cycle
         takes, taken, complete, total = compaction(queues, present)

@@ -1,0 +1,151 @@
+// ============================================================================
+// idu_replay_tb.sv
+// Top-level trace of fetch_ready for the drain model replay
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module idu_replay_tb;
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         fetch_valid;
+  logic         fetch_ready;
+  logic [255:0] fetch_instr;
+  logic [47:0]  fetch_pc;
+  logic [7:0]   fetch_slot_valid;
+  logic         rename_valid;
+  logic         rename_ready;
+  logic [7:0]   rename_slot_valid;
+  logic [895:0] rename_uop;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [31:0]  scan_out;
+
+  idu_top u_dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fetch_valid       (fetch_valid),
+    .fetch_ready       (fetch_ready),
+    .fetch_instr       (fetch_instr),
+    .fetch_pc          (fetch_pc),
+    .fetch_slot_valid  (fetch_slot_valid),
+    .rename_valid      (rename_valid),
+    .rename_ready      (rename_ready),
+    .rename_slot_valid (rename_slot_valid),
+    .rename_uop        (rename_uop),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .apb_psel          (1'b0),
+    .apb_penable       (1'b0),
+    .apb_pwrite        (1'b0),
+    .apb_paddr         (12'h000),
+    .apb_pwdata        (32'h0),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .scan_en           (1'b0),
+    .test_mode         (1'b0),
+    .scan_in           (32'h0),
+    .scan_out          (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks and settings
+  // ==========================================================================
+
+  initial clk = 1'b0;
+  always #0.588 clk = ~clk;
+
+  initial pclk = 1'b0;
+  always #5 pclk = ~pclk;
+
+  int cycles;
+  int ready_percent;
+  int valid_percent;
+  int pair_percent;
+  int writeback_percent;
+  int single_percent;
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  // Only forms that never fuse are sent, so the replay needs no pair
+  // detector: ADD, LDP, LDP with writeback and LDR with writeback. The
+  // registers differ, so that no form is unpredictable.
+  function automatic logic [31:0] instruction();
+    int pick;
+    pick = $urandom_range(0, 99);
+    if (pick < pair_percent) begin
+      return 32'hA940_0000 | ({25'b0, 7'($urandom)} << 15) | (32'd2 << 10) | (32'd3 << 5) | 32'd1;
+    end
+    if (pick < pair_percent + writeback_percent) begin
+      return 32'hA9C0_0000 | ({25'b0, 7'($urandom)} << 15) | (32'd2 << 10) | (32'd3 << 5) | 32'd1;
+    end
+    if (pick < pair_percent + writeback_percent + single_percent) begin
+      return 32'hF840_0C00 | ({23'b0, 9'($urandom)} << 12) | (32'd3 << 5) | 32'd1;
+    end
+    return 32'h9100_0000 | ({20'b0, 12'($urandom)} << 10) | (32'd5 << 5) | 32'd4;
+  endfunction
+
+  task automatic next_bundle();
+    for (int slot = 0; slot < 8; slot++) begin
+      fetch_instr[32*slot +: 32] = instruction();
+      fetch_slot_valid[slot]     = ($urandom_range(0, 99) < valid_percent);
+    end
+    fetch_pc = fetch_pc + 48'd32;
+  endtask
+
+  // ==========================================================================
+  // Trace
+  // ==========================================================================
+
+  int cycle;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && fetch_valid && fetch_ready) begin
+      $display("C %0d %b %h", cycle, fetch_slot_valid, fetch_instr);
+    end
+    $display("T %0d %b %b", cycle, fetch_ready, rename_ready);
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && fetch_valid && fetch_ready) begin
+      next_bundle();
+    end
+    rename_ready <= ($urandom_range(0, 99) < ready_percent);
+  end
+
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles)) cycles = 8000;
+    if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 100;
+    if (!$value$plusargs("valid=%d", valid_percent)) valid_percent = 80;
+    if (!$value$plusargs("pair=%d", pair_percent)) pair_percent = 40;
+    if (!$value$plusargs("writeback=%d", writeback_percent)) writeback_percent = 10;
+    if (!$value$plusargs("single=%d", single_percent)) single_percent = 10;
+
+    cycle            = 0;
+    rst_n            = 1'b0;
+    presetn          = 1'b0;
+    fetch_valid      = 1'b0;
+    fetch_pc         = 48'h0;
+    fetch_instr      = '0;
+    fetch_slot_valid = '0;
+    rename_ready     = 1'b1;
+
+    repeat (40) @(posedge clk);
+    presetn = 1'b1;
+    rst_n   = 1'b1;
+    next_bundle();
+    fetch_valid = 1'b1;
+
+    repeat (cycles) @(posedge clk);
+    $finish;
+  end
+
+endmodule
