@@ -614,10 +614,12 @@ module idu_tb;
     end
   end
 
+  // an edge in the same time step as the pin's fall is not judged, because the design may
+  // take it either way
   function automatic void sample_core_reset();
     if (!rst_n) begin
       core_reset_seen = 1'b1;
-      core_reset_edges++;
+      if ($realtime > core_reset_fall_ns) core_reset_edges++;
       if (core_reset_edges > 1 && rename_valid)
         fail("rename_valid high with the core reset acting");
       return;
@@ -640,7 +642,7 @@ module idu_tb;
       accepted_item item;
       fetch_taken = 1'b1;
       if (!rst_n) begin
-        fail("bundle accepted at a clock edge in core reset");
+        if ($realtime > core_reset_fall_ns) fail("bundle accepted at a clock edge in core reset");
         return;
       end
       item = new();
@@ -748,7 +750,8 @@ module idu_tb;
 
   always @(posedge pclk) begin
     if (monitor_on) begin
-      if (!presetn && apb_pready) fail("apb_pready high at a pclk edge in APB reset");
+      if (!presetn && apb_pready && $realtime > apb_reset_fall_ns)
+        fail("apb_pready high at a pclk edge in APB reset");
       if (presetn && apb_pready && !apb_in_access) fail("apb_pready high outside an access phase");
       if (presetn && (!apb_in_access || !apb_pready) && apb_prdata != 32'h0)
         fail($sformatf("apb_prdata %08h outside the last cycle of an access", apb_prdata));
