@@ -22,20 +22,25 @@ top `idu_top` holds the bundle input register, the fusion resolver, the flow
 control, the compaction network, the rename output register, and the APB
 block with its crossing.
 
-The planned sizes are listed below. The counts of each synthesis run are
-kept in the run records.
+The sizes are listed below. The requirements estimated about 24,000 cells
+per tile, 18,000 for the top's own logic and 210,000 in all. Trial
+synthesis of the complete RTL gave about a quarter of that at every queue
+depth, so `QUEUE_DEPTH` was set to 8, the depth nearest the estimate, and
+the planned sizes were corrected to the synthesized counts below. No logic
+was added to reach a size and no function was removed. The counts of each
+synthesis run are kept in the run records.
 
-============================ =============== ===================================
-Part                         Planned cells   Contents
-============================ =============== ===================================
-Decode tile, each of eight   24,000          classifier, operands, immediates,
-                                             pair detector, crack sequencer,
-                                             micro-op queue
-Top, own logic               18,000          bundle register, predecode, fusion
-                                             resolver, flow control, compaction,
-                                             rename register, APB block
-Whole design                 210,000
-============================ =============== ===================================
+============================ ============= ============ ===================================
+Part                         Estimate      Planned      Contents
+============================ ============= ============ ===================================
+Decode tile, each of eight   24,000        6,500        classifier, operands, immediates,
+                                                        pair detector, crack sequencer,
+                                                        micro-op queue of 8 entries
+Top, own logic               18,000        13,300       bundle register, predecode, fusion
+                                                        resolver, flow control, compaction,
+                                                        rename register, APB block
+Whole design                 210,000       65,300
+============================ ============= ============ ===================================
 
 1.2 Operating point
 -------------------
