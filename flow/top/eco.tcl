@@ -77,7 +77,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+puts "eco: [llength [$block getInsts]] cells after repair, [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file [file join $build_dir eco_congestion.rpt]
 
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \

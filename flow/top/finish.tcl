@@ -23,9 +23,14 @@ write_verilog -remove_cells [lmap vt {L R SL} { string cat TAPCELL_ASAP7_75t_ $v
 # ----------------------------------------------------------------------------
 # Parasitics and timing
 # ----------------------------------------------------------------------------
+# Each corner reads the written parasitics again, because the extraction
+# annotates the session's first corner only.
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file join $build_dir final.spef]
+foreach corner $::flow_corners {
+  read_spef -corner $corner [file join $build_dir final.spef]
+}
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
