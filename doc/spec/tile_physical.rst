@@ -27,7 +27,7 @@ the east and west and 2 rows (0.54 um) on the north and south. The die width
 is a whole number of 0.054 um sites, its height a whole number of 0.27 um
 rows, and the height is the first whole row at or above 1.5 times the width.
 
-The figures of the current RTL at QUEUE_DEPTH 6 are given in the following
+The figures of the current RTL at QUEUE_DEPTH 8 are given in the following
 table. The outline is not frozen yet. Once the RTL is frozen, its site and row
 counts are written into ``tile_sites`` and ``tile_rows``, which then take the
 place of the derivation.
@@ -35,14 +35,14 @@ place of the derivation.
 ===========================================  ==============================
 Item                                         Value
 ===========================================  ==============================
-Synthesized cells, flops                     5,807 instances, 1,301 flops
-Cell area with every flop as SDFHx1          972.6 um2
-With 10% for buffers and 478 taps            about 1,088 um2
-Outline                                      650 sites by 195 rows
-Die                                          35.100 by 52.650 um
-Core                                         1,754.4 um2
-Utilization before buffers (scan, taps)      56.2%
-Utilization after routing                    61%
+Synthesized cells, flops                     6,443 instances, 1,616 flops
+Cell area with every flop as SDFHx1          1,148.7 um2
+With 10% for buffers and 521 taps            about 1,288 um2
+Outline                                      705 sites by 212 rows
+Die                                          38.070 by 57.240 um (1.504:1)
+Core                                         2,077.4 um2
+Utilization before buffers (scan, taps)      56.1%
+Utilization after routing                    62.3%
 ===========================================  ==============================
 
 The plan's first estimate of 56.7 by 85.05 um rested on 24,000 cells per
@@ -111,7 +111,8 @@ M5 pitch (um)          M6 pitch (um)          Drop (%)
 An M5 pitch of 3.6 um with M6 at 10.8 um was chosen. It keeps 40% of the
 share in reserve for a workload that draws more than the estimate (up to
 about 9.8 mW), and takes about 11% of the M5 tracks and 7% of the M6 tracks.
-Sign-off's drop at the workload's activity has not been run yet.
+Sign-off read 0.34% at the peak workload's activity (2.48 mW for slot 7),
+well within the share.
 
 7.4 Clock tree
 --------------
@@ -122,8 +123,8 @@ clustering. Wire delay is estimated with the M5 resistance, since the kit's
 average clock wire figure is about 2.7 times that of M5. The tile's clock
 gates (one per F1, D1 and D2 register group and one per queue entry) are
 sinks of the top-level tree, and their gated branches are buffered behind
-them. The routed tree of the current RTL has 88 buffers and, extracted at the
-slow corner, latencies of 143 ps to 188 ps (45 ps of skew). After the tree
+them. The tree of the current RTL has 78 buffers and, extracted at the slow
+corner, a mean register latency of 161 ps with 12 ps of skew. After the tree
 the constraints are read again with ``clock_tree_built`` set, so that the
 port budgets count from the registers' mean clock arrival, and setup and hold
 are repaired at the slow and fast corners together.
@@ -142,7 +143,7 @@ of equal count (chain 0 at the south), and each band is walked as a
 serpentine of 3 um strips that starts and ends at the west edge.
 ``scan_in[i]`` feeds the first flop of chain i, and the last flop drives
 ``scan_out[i]`` through the buffer that held the RTL's tie-off. The current
-chains hold 325, 325, 325 and 326 flops. A fanout limit of 24 in the flow
+chains hold 404 flops each. A fanout limit of 24 in the flow
 makes repair build a buffer tree for ``scan_en``. The tile has no
 synchronizer, so no chain ends on a synchronizer's first stage.
 
@@ -155,11 +156,15 @@ table (slow corner, 5% derates, scan flops and clock gates in).
 ===================  ==========  ==========  ==========  =========================
 Stage                WNS (ps)    TNS (ps)    Hold (ps)   Note
 ===================  ==========  ==========  ==========  =========================
-placement            −56.6       −2,018.6    −11.1       ideal clock, before repair
-clock tree           +0.9        0           +10.0       propagated clock
-global route         +2.0        0           +10.8       overflow 0
-routed, extracted    −7.3        −31.3       +1.8        0 router violations
+placement            −76.6       −5,839.3    −3.2        ideal clock, before repair
+clock tree           +16.8       0           +10.0       propagated clock
+global route         +14.5       0           +10.2       overflow 0
+routed, extracted    +24.5       0           +0.7        0 router violations
+sign-off             +17.3       0           +8.7        each corner alone
 ===================  ==========  ==========  ==========  =========================
 
-The remaining misses are the occupancy flops of the queue, fed by
-``take_load`` (Timing budgets, section 6.5).
+The flow times the slow and fast corners in one session, and sign-off times
+one corner at a time, which gives the last row. The worst setup path runs
+from ``take_load`` to the occupancy flops of the queue (Timing budgets,
+section 6.5). Sign-off passed every layout, timing, electrical, drop, DRC
+and LVS check of the tile, with a static drop of 0.34% at 2.48 mW.
