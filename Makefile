@@ -94,7 +94,7 @@ handoff: tile $(TOP_BUILD)/final.gds $(TOP_VIEW_FILES)
 # early sign-off of both levels, and the floorplan check on the placed tile.
 
 CI_DIR       ?= build/ci
-CI_FUNCTION  ?= lock,design,bench
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-top-early ci-floorplan
 
