@@ -105,8 +105,19 @@ package idu_stim_pkg;
     endcase
   endfunction
 
+  // SVC, HVC, SMC, BRK, HLT, DCPS1, DCPS2, DCPS3
+  function automatic word_t exception_instr(input int which);
+    /* verilator no_inline_task */
+    logic [2:0] opc [8];
+    logic [1:0] ll [8];
+    opc = '{3'b000, 3'b000, 3'b000, 3'b001, 3'b010, 3'b101, 3'b101, 3'b101};
+    ll = '{2'b01, 2'b10, 2'b11, 2'b00, 2'b00, 2'b01, 2'b10, 2'b11};
+    return {8'b11010100, opc[which], 16'($urandom), 3'b000, ll[which]};
+  endfunction
+
   function automatic word_t gen_system();
     /* verilator no_inline_task */
+    if (chance(30)) return exception_instr(rnd(0, 7));
     case (rnd(0, 7))
       0: return nop();
       1: return hint(rnd(0, 127));

@@ -1200,6 +1200,19 @@ module idu_tb;
     end
     drain();
 
+    // eight-LDP traffic with a row of seven LDPs and a writeback pair in each slot
+    for (int at = 0; at < 8; at++) begin
+      /* verilator unroll_disable */
+      repeat (3) begin
+        /* verilator unroll_disable */
+        repeat (3) send(ldp8_row(), 0, 1, SC_BEHIND);
+        send(heavy_writeback_row(at), 0, 1, SC_BEHIND);
+        /* verilator unroll_disable */
+        repeat (3) send(ldp8_row(), 0, 1, SC_BEHIND);
+      end
+    end
+    drain();
+
     // single-slot bundles, fused rows and random rows without writeback pairs
     /* verilator unroll_disable */
     repeat (100) send(single_ldp_row(), 0, 1, SC_SINGLE);
@@ -1274,6 +1287,16 @@ module idu_tb;
     return bundle_of(slot, 8'hff);
   endfunction
 
+  // seven LDPs and one writeback pair: 17 micro-ops and one three-micro-op crack
+  function automatic idu_bundle_t heavy_writeback_row(input int at);
+    /* verilator no_inline_task */
+    word_t slot [8];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) slot[i] = ldp_x(rnd(0, 14), rnd(15, 29), rnd(0, 30), rnd(-64, 63));
+    slot[at] = ldp_x_post(rnd(0, 14), rnd(15, 29), 30, rnd(-64, 63));
+    return bundle_of(slot, 8'hff);
+  endfunction
+
   // random classes, but no writeback pair forms
   function automatic idu_bundle_t bounded_random_row();
     /* verilator no_inline_task */
@@ -1336,6 +1359,13 @@ module idu_tb;
       ready_mode = READY_RANDOM;
       ready_percent = 40 + 15 * k;
       class_rows(120);
+      /* verilator unroll_disable */
+      repeat (12) begin
+        word_t slot [8];
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) slot[n] = gen_bitmask_space();
+        send(bundle_of(slot, 8'hff), 0, 1);
+      end
       /* verilator unroll_disable */
       repeat (90) send(random_row(rnd(50, 100)), (rnd(0, 3) == 0) ? rnd(1, 3) : 0, 0);
       drain();

@@ -140,6 +140,7 @@ Run                         Covers
 `+test=latency`             rename always ready: peak rows, eight-LDP rows, seven ADD and an LDP, plain rows,
                             16, 16, 9 and 16 micro-ops back to back, A A S S S S A A (A eight LDPs, S one LDP
                             in slot 0), rows with a writeback pair in each slot followed by eight-LDP rows,
+                            rows of seven LDPs and a writeback pair in each slot amid eight-LDP rows,
                             single-slot rows, rows of four fused pairs, random rows without writeback pairs
                             and with gaps; counters
 `+test=nocrack`             eight plain instructions per row for 1,100 rows, then eight-LDP rows under
@@ -147,8 +148,8 @@ Run                         Covers
 `+test=decode +seed=11`     rows of one class each (integer, branch, system, single load and store, writeback
                             forms, pair forms, FP, SIMD, UNDEF and raw words, and a mix of system and exception
                             encodings, literal loads and prefetches of every form, logical immediates with
-                            random fields, and allocated encodings with one or two bits flipped) and random
-                            rows with random slot
+                            random fields, and allocated encodings with one or two bits flipped), rows of
+                            logical immediates only, and random rows with random slot
                             valid bits, under five configurations, rename ready 40% to 100%; counters checked
                             and cleared after each; every rename slot
 `+test=fusion +seed=12`     each pattern at every slot pair under ten FUSE_EN values, two pairs in one row, a
