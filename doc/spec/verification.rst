@@ -80,7 +80,9 @@ bundles can add.
 The checks below are made in every cycle of every run, each with the
 section of this specification, or of the interface, that sets its rule. A
 run passes when its last line is BENCH PASS. It ends with BENCH FAIL at the
-fifth error, at its end with fewer, or at its watchdog.
+fifth error, at its end with fewer, or at its watchdog. A clock edge in the
+same time step as the fall of a reset pin is not judged, because the design
+may take that edge either way.
 
 ================== ===================================================================================
 Rule               Check
