@@ -2091,10 +2091,10 @@ module idu_tb;
   // Run selection
   // ==========================================================================
 
-  bit started;
+  // set before any process runs, so a random start cannot begin a run early
+  bit started = 1'b0;
 
   initial begin
-    started = 1'b0;
     init_signals();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($test$plusargs("seed=")) void'($urandom(seed));
