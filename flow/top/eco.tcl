@@ -5,7 +5,16 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage route
+# The ECO runs once a mode. The functional pass repairs setup and hold on
+# the routed database. The shift pass repairs hold alone, by the shift
+# constraints, which time the reset pins and the APB flops on clk and which
+# the earlier stages never read.
+set eco_mode $::env(ECO_MODE)
+if {$eco_mode eq "func"} {
+  read_stage route
+} else {
+  read_stage eco_func
+}
 set ::idu_scan_free 1
 set ::clock_tree_built 1
 read_constraints
@@ -20,9 +29,9 @@ foreach {layer adjustment} $layer_adjustment {
 # The kit has one extraction rule set, so both corners read the same file.
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file join $build_dir eco_before.spef]
+write_spef [file join $build_dir eco_${eco_mode}_before.spef]
 foreach corner $::flow_corners {
-  read_spef -corner $corner [file join $build_dir eco_before.spef]
+  read_spef -corner $corner [file join $build_dir eco_${eco_mode}_before.spef]
 }
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -42,7 +51,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+if {$eco_mode eq "func"} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 
 set held {}
@@ -77,15 +88,19 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength [$block getInsts]] cells after repair, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file [file join $build_dir eco_congestion.rpt]
+puts "eco $eco_mode: [llength [$block getInsts]] cells after repair, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file [file join $build_dir eco_${eco_mode}_congestion.rpt]
 
 detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_route_layer \
-  -output_drc [file join $build_dir eco_drc.rpt] -verbose 1
+  -output_drc [file join $build_dir eco_${eco_mode}_drc.rpt] -verbose 1
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_stage eco
+if {$eco_mode eq "func"} {
+  write_stage eco_func
+} else {
+  write_stage eco
+}

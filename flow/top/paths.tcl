@@ -14,6 +14,10 @@ if {$stage ne "placed"} {
 read_constraints
 if {$stage in {placed cts}} {
   estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+  foreach corner $::flow_corners {
+    read_spef -corner $corner [file join $build_dir final.spef]
+  }
 } else {
   estimate_parasitics -global_routing
 }
@@ -41,9 +45,20 @@ proc path_stages {path_end} {
   return [list $logic $buffers]
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0]
+# Up to three starts an endpoint, so that an endpoint reached both from the
+# pins and from the tiles shows both.
+set near 20
+set ends [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 3 -unique_paths_to_endpoint \
+              -slack_max $near]
+set ends [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends]
+
+# The candidate outputs of the tiles feed the compaction network and the
+# take count, whose paths are listed apart as they start inside the tiles.
+set tile_ends [find_timing_paths -path_delay max -from [get_pins -of_objects [get_cells u_tile*] -filter "direction==output"] \
+                   -group_path_count 10 -endpoint_path_count 1]
+set tile_ends [lsort -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $tile_ends]
 set report [open [file join $build_dir PATHS.txt] w]
-puts $report "Setup paths that fail at the $stage stage, slow corner, worst first."
+puts $report "Setup paths that fail or come within $near ps at the $stage stage, worst first."
 puts $report "Stages are logic cells, then buffers and repeaters; slack in ps."
 puts $report ""
 puts $report [format "%-9s %-6s %-7s %-58s %s" slack logic buffers endpoint startpoint]
@@ -53,11 +68,23 @@ foreach end $ends {
                   [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
 }
 puts $report ""
-puts $report "Worst path in full:"
+puts $report "From the tiles' outputs, the ten worst endpoints:"
+foreach end $tile_ends {
+  lassign [path_stages $end] logic buffers
+  puts $report [format "%-9.1f %-6d %-7d %-58s %s" [get_property $end slack] $logic $buffers \
+                  [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
+}
+puts $report ""
+puts $report "The three worst paths in full:"
 close $report
 
-with_output_to_variable full { report_checks -path_delay max -format full -fields {fanout cap slew} }
+with_output_to_variable full {
+  foreach end [lrange $ends 0 2] {
+    report_checks -path_delay max -from [get_property $end startpoint] -to [get_property $end endpoint] \
+      -format full -fields {fanout cap slew} -digits 1
+  }
+}
 set report [open [file join $build_dir PATHS.txt] a]
 puts $report $full
 close $report
-puts "paths: [llength $ends] failing endpoints written to [file join $build_dir PATHS.txt]"
+puts "paths: [llength $ends] paths written to [file join $build_dir PATHS.txt]"

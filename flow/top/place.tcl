@@ -35,11 +35,16 @@ global_placement -incremental {*}$place_options
 # scan_en, which reaches every flop of the top.
 # Every switching port gets a buffer of its own, as in the tile, so that the
 # chip sees one known driver or load at each pin.
+# test_mode is held by case analysis, which repair passes by, yet its net
+# runs from the north edge to every tile and to the clock mux. Its buffers
+# are therefore built with the case analysis lifted, and then it is set again.
 if {$timed} {
   set_max_fanout $max_fanout [current_design]
   estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
   buffer_ports -inputs -outputs
   repair_design
+  set_case_analysis 0 [get_ports test_mode]
 }
 detailed_placement
 check_placement -verbose

@@ -54,9 +54,21 @@ $(TOP_BUILD)/cts.def: flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
 $(TOP_BUILD)/route.def: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/cts.def
 	$(call top_stage,route)
 
-# The ECO repairs the routed database by extracted timing, then finishes.
-$(TOP_BUILD)/eco.def: flow/top/eco.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.def
-	$(call top_stage,eco)
+# The ECO repairs the routed database by extracted timing, once in each
+# mode, then the design is finished.
+TOP_SHIFT_SDC ?= constraints/idu_top_shift.sdc
+
+$(TOP_BUILD)/eco_func.def: flow/top/eco.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/route.def
+	ECO_MODE=func $(PNR_RUN) flow/top/eco.tcl > $(TOP_BUILD)/eco_func.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/eco_func.log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/eco_func.log \
+	  || { echo "eco_func: a constraint matches nothing"; exit 1; }
+
+$(TOP_BUILD)/eco.def: flow/top/eco.tcl $(TOP_SCRIPTS) $(TOP_SHIFT_SDC) $(TOP_BUILD)/eco_func.def
+	ECO_MODE=shift TOP_SDC=$(TOP_SHIFT_SDC) $(PNR_RUN) flow/top/eco.tcl > $(TOP_BUILD)/eco_shift.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/eco_shift.log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/eco_shift.log \
+	  || { echo "eco_shift: a constraint matches nothing"; exit 1; }
 
 $(TOP_BUILD)/final.def: flow/top/finish.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/eco.def
 	$(call top_stage,finish)
