@@ -16,7 +16,8 @@ rename output register in a band along the south edge. The top routes on M2
 to M7, and M8 and M9 carry power only.
 
 The layout stages are ``flow/top/floorplan.tcl`` (with ``pdn.tcl``),
-``place.tcl`` and ``groute.tcl``, with their settings in
+``place.tcl``, ``cts.tcl``, ``route.tcl``, ``eco.tcl`` (once a mode),
+``finish.tcl`` and ``views.tcl``, with their settings in
 ``flow/top/settings.tcl``. Every size below is derived there from the tile
 abstract, so the top follows the tile outline until it is frozen.
 
@@ -41,16 +42,16 @@ derived as follows, with tile width w and height h.
 =====================  ==================================================  ====================
 Size                   Rule                                                Current value
 =====================  ==================================================  ====================
-Tile                   from the tile abstract                              37.962 by 56.970 um
-Row pitch p            0.192 um x round((h + 5) / 0.192)                   62.016 um
-Channel                p - h, at most 10 um                                5.046 um
+Tile                   from the tile abstract                              38.070 by 57.240 um
+Row pitch p            0.192 um x round((h + 5) / 0.192)                   62.208 um
+Channel                p - h, at most 10 um                                4.968 um
 Spine S                from the wires that cross it (section 8.2)          60.048 um
 Edge gap               die edge to the outer tile edge                     0.540 um
-Die width              2 x 0.540 + 2w + S                                  137.052 um
+Die width              2 x 0.540 + 2w + S                                  137.268 um
 South band             tile row 3 origin, multiple of 0.192 um             16.320 um
-North band             at least 16.4 um, die height in whole rows          16.602 um
-Die height             south band + 3p + h + north band                    275.940 um
-Core                   die less 0.540 um on every side                     135.972 by 274.860 um
+North band             at least 16.4 um, die height in whole rows          16.566 um
+Die height             south band + 3p + h + north band                    276.750 um
+Core                   die less 0.540 um on every side                     136.188 by 275.670 um
 =====================  ==================================================  ====================
 
 The plan's first tile estimate of 56.7 by 85.05 um gives a row pitch of
@@ -195,13 +196,15 @@ rules there. M9 also forms the supply pins of the top.
 The bumps lie on a 50 um checkerboard over the die. Bump (i, j) is at
 (25 + 50i, 25 + 50j) um from the south-west corner, VDD where i + j is even
 and VSS otherwise. The current die holds 18 bumps (three columns of six),
-nine for each net. The top row of bumps, at 275 um, lies on the north edge,
-so only the half of its pads over the die feeds the grid. A pad is taken as 16 um square. The M9 pitch
+nine for each net. The top row of bumps, at 275 um, lies 1.75 um inside the
+north edge, so only part of its pads over the die feeds the grid. A pad is taken as 16 um square. The M9 pitch
 of 6.25 um divides the bump pitch, so each pad covers three M9 straps of its
 own net at every bump. Each bump feeds those straps at points 2.5 um apart
 under the pad, 21 points a bump and 12 at the top row. The floorplan stage writes these points as
-the sign-off power sources (layer, x and y in micrometres) and a table of the
-bumps.
+the sign-off power sources (layer, x and y in micrometres) into
+``signoff/idu_top_power.toml``, which the top's sign-off configuration
+includes, and a table of the bumps into the build folder. The file is
+committed with the die that it belongs to.
 
 The drop limit is 3% of the supply per rail at 1.25 times the peak workload
 power. Static drop is linear in current, so the drop at the workload power
@@ -278,38 +281,45 @@ Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
 8.8 What has run
 ----------------
 
-Every stage has run on the first synthesized top netlist with the routed
-tile's abstract, GDS and slow and fast timing views: floorplan, placement
-with scan stitching, global route, clock tree, routing, extraction and the
-GDS merge. The place stage's constraint check fails, because ``rst_n`` and
-``presetn`` carry a maximum delay but no input delay, so that run continued
-past it. The 32 chains were stitched with 51 or 52 top flops each, and the
-floorplan check passed on the placed and on the routed layout. The figures
-are given in the following table, at the slow corner for setup and the fast
-corner for hold.
+Every stage has run on the synthesized top of the current RTL (QUEUE_DEPTH
+8) with the routed tile's abstract, GDS and timing views: floorplan,
+placement with port buffers and scan stitching, clock tree, routing, the
+timing ECO in both modes, extraction, the GDS merge and the hand-off views.
+The figures are given in the following table, at the slow corner for setup
+and the fast corner for hold, in the ``func`` mode unless stated.
 
 ==========================================  ======================================
 Item                                        Result
 ==========================================  ======================================
-Die                                         137.052 by 275.940 um
+Die                                         137.268 by 276.750 um
 Cell and tile area over the core            55%
-Setup slack at placement, ideal clocks      -541 ps
-Clock tree                                  1,657 sinks, 120 buffers, latency
-                                            191 to 364 ps
-Setup slack after the tree                  -227 ps (TNS -87.7 ns)
-Global route overflow                       0
+Setup slack at placement, ideal clocks      -346 ps (TNS -41.1 ns)
+Clock tree                                  1,718 sinks, 139 buffers
+Setup, hold after the tree                  -47 ps, +1.4 ps
+Global route overflow                       15 gcell edges, 0 after detailed
+                                            routing
 Detailed route violations                   0
-Wire                                        415 mm (M5 108 mm, M7 58 mm)
-Setup slack, extracted                      -128 ps (TNS -0.27 ns)
-Hold slack, extracted                       -5.3 ps (TNS -0.20 ns)
+Wire                                        448 mm (M5 120 mm, M7 68 mm)
+ECO, ``func`` (extracted)                   setup -49.8 to -37.6 ps, 322 hold
+                                            buffers
+ECO, ``shift`` (extracted)                  hold -66.5 ps (``presetn``
+                                            removal) repaired, 140 hold buffers
+Setup slack, extracted                      -68.6 ps, one endpoint
+Hold slack, extracted                       +12.3 ps
 ==========================================  ======================================
 
-The worst setup paths at placement run from the tiles' candidate outputs
-(375 ps after the clock in the tile's slow view) through the take count into
-``fetch_ready`` and through the compaction network into the rename output
-register, and the fetch inputs miss by 289 ps through the crack predecode
-into ``fetch_ready``. The ``pclk`` tree has a single sink, the test clock
-mux, whose output reaches the APB flops inside the ``clk`` tree. An early
-sign-off run on the placed layout passed its lock, tap, exception,
-constraint and SDC checks. The full sign-off timing, drop and layout checks
-of the top have not run.
+The one failing endpoint is ``u_flow.ready_if_taken``. It is reached from
+the fetch pins through the crack predecode and its adders (18 logic stages
+after the 470 ps input delay, 667 ps inside the top against the 560 ps
+budget of section 6.2), and from the tiles' candidate
+outputs through the take count (35 logic stages, -38 ps). The flow's repair
+does not close it. An earlier layout of the same netlist met it by 9 ps,
+before every port kept its own buffer through repair and before the
+``shift`` ECO pass, so the miss lies within what placement and repair move. The fetch inputs also need about 950
+hold buffers, because their input delays count from the mean clock arrival
+(about 340 ps at the slow corner) and the 5% derates on that latency take
+about 34 ps of hold margin. The top's own flops and the tiles' internal
+flops are clocked within about 15 ps of each other, the tiles' ``clk`` pins
+about 160 ps earlier (the tiles' insertion delay).
+
+The project's floorplan check passed on the placed layout.
