@@ -85,7 +85,7 @@ three-source                 instr[28:24] = 11011           opc is not 00, instr
                                                             than MADD or MSUB                           1010 UMADDL, 1011 UMSUBL, 1100 UMULH
 ============================ ============================== =========================================== =======================================
 
-Every other encoding with instr[27:25] = 100 or instr[27:25] = 101 is
+Every other encoding with instr[28:26] = 100 or instr[27:25] = 101 is
 unallocated.
 
 4.1.3 Branches, exceptions and system
