@@ -187,3 +187,85 @@ The findings are listed in the table below.
        paths, crossings included, are setup- and hold-checked on the muxed
        clock at both corners.
      - Sign-off timing of the `shift` mode at the slow and fast corners.
+
+2 Review of the admission rule
+==============================
+
+The admission rule and the compaction's completion rule of Specification,
+sections 2 and 3 replaced the plan's in-flight limit, so they were
+reviewed in the same way: from the requirements and those sections alone,
+with an independent cycle model, exhaustively over pairs of row shapes and
+by random and hill-climbing search beyond. The findings are listed in the
+table below. Rows are written slot 0 first, with L an LDP, A an ADD, W a
+writeback pair under CRACK_MODE 0x3 and - an invalid slot, accepted at
+consecutive edges with rename always ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - `-L-LLLLA`, `LLLAALL-`, `LAAALLLL`, `LLL-----`, `---ALLLL`,
+       `LLLLLLLL`: the compaction stops at slot 2, whose queue holds the
+       oldest row's last two micro-ops and two of a later row, although
+       the next row has nothing there. The sixth row has latency 9.
+     - high
+     - A slot is taken as done for the second row from that row's own
+       per-slot occupancy, not from the queue's total.
+     - The drain check (before and after) and a directed case in the
+       bench's latency run.
+   * - A-2
+     - `LLLALLL-`, `ALLALLL-`, `LLL-L-LA`, `LLL----A`, `--LLL--L`,
+       `L-ALLA-L`, `LLLL---A`, `---ALLLL`, `LLLLLLLL`: an older row's
+       remaining micro-ops hide a newer row's entries in the same slot,
+       outside any pattern that the exclusion of section 3.7 named, so
+       rows charged 9 and 16 reach latency 9 and 10.
+     - high
+     - None in this architecture: showing four entries per slot to the
+       compaction would remove it, at the cost of a 32-source network.
+       Section 3.7 states that the bound is not guaranteed for every
+       sequence of rows, with the worst figure found, and the limitation
+       stays listed against the latency requirement.
+     - A directed case in the bench's latency run, which reports the true
+       worst latency, and the drain check's search.
+   * - A-3
+     - With `rename_ready` low for one cycle just before a capture,
+       `fetch_ready` was decided assuming a take that did not happen, and
+       the captured row reaches latency 9.
+     - medium
+     - The bound's scope is stated as rename ready from the cycle before
+       the capture.
+     - A directed case in the bench's latency run.
+   * - A-4
+     - The list of rows charged above 16 left out rows with two or more
+       three-micro-op cracks and at most eight micro-ops (`WW------`).
+     - low
+     - Wording of section 3.7.
+     - The drain check.
+   * - A-5
+     - A lone row of eight LDPs has latency 6, not 5.
+     - low
+     - Wording of section 3.
+     - The bench's latency run.
+   * - A-6
+     - A row's floor of eight is removed when the row completes, not held
+       until its last micro-op is taken.
+     - low
+     - Wording of section 3.1.
+     - The drain replay of the top against the model.
+   * - A-7
+     - Whether the row moving from D1 is charged before or after fusion
+       was not stated.
+     - low
+     - Stated in section 3.3.
+     - The drain replay of the top against the model.
+
+Lost bundles, queue overflow, tag reuse, deadlock and program order held
+over about 320,000 random rows under random and bursty rename
+back-pressure, and the figures of the workloads listed in section 3.7 were
+reproduced.
