@@ -14,7 +14,8 @@ module idu_reset_sync (
   logic release_second;
   logic test_mode_n;
 
-  // asynchronous clear stage
+  // Both stages are cleared by the pin, so assertion needs no clock edge and
+  // the first stage feeds nothing but the second.
   always_ff @(posedge clk or negedge reset_n_async) begin
     if (!reset_n_async) begin
       release_first <= 1'b0;
@@ -23,24 +24,25 @@ module idu_reset_sync (
     end
   end
 
-  always_ff @(posedge clk) begin
-    release_second <= release_first;
+  always_ff @(posedge clk or negedge reset_n_async) begin
+    if (!reset_n_async) begin
+      release_second <= 1'b0;
+    end else begin
+      release_second <= release_first;
+    end
   end
 
-  // The first stage also gates the output, so assertion needs no clock edge
-  // and only that stage takes the pin on an asynchronous clear. The bypass
-  // is built from kit cells because synthesis otherwise adds the consensus
-  // term reset_n_async & release_first & release_second, which puts the raw
-  // pin on every synchronous reset whatever test_mode.
+  // The bypass is built from kit cells because synthesis otherwise adds a
+  // consensus term that puts the raw pin on every synchronous reset
+  // whatever test_mode.
   INVx1_ASAP7_75t_L u_test_mode_inverter (
     .A (test_mode),
     .Y (test_mode_n)
   );
 
-  AO32x1_ASAP7_75t_L u_bypass (
+  AO22x1_ASAP7_75t_L u_bypass (
     .A1 (test_mode_n),
-    .A2 (release_first),
-    .A3 (release_second),
+    .A2 (release_second),
     .B1 (test_mode),
     .B2 (reset_n_async),
     .Y  (reset_n)

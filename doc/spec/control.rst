@@ -162,12 +162,11 @@ transfer whose setup phase ends on an earlier edge waits for it
 5.3.1 Reset synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset pin enters one `idu_reset_sync`. Its first stage
-(`release_first`) is cleared asynchronously by the pin, and its second
-stage (`release_second`) is a plain flop fed by the first. The output is
-the AND of both stages, so it falls as soon as the pin falls, with no clock
-edge, and rises on the second rising edge of its clock after the pin
-rises. Every other flop of the design takes the output as a synchronous
+Each reset pin enters one `idu_reset_sync`. Both of its stages
+(`release_first` and `release_second`) are cleared asynchronously by the
+pin, and the second is fed by the first. The output is the second stage,
+so it falls as soon as the pin falls, with no clock edge, and rises on the
+second rising edge of its clock after the pin rises. Every other flop of the design takes the output as a synchronous
 reset. The tiles pipeline the core reset once more (Specification,
 section 2). In test mode the output is the pin itself (section 5.4).
 
@@ -286,15 +285,16 @@ timed for setup and hold on the muxed clock like any other functional path
 ~~~~~~~~~~~~~~~~~~~~~
 
 Full scan covers every flop except the asynchronous-clear stages of the two
-reset synchronizers, listed below. Neither stage is observed in test mode,
-because the bypass takes the pin in their place. The second stages are
-plain flops and are scanned.
+reset synchronizers, listed below. No stage is observed in test mode,
+because the bypass takes the pin in their place.
 
 ================================================ ==========================================
 Flop                                             Reason
 ================================================ ==========================================
 u_clock_reset.u_core_reset_sync.release_first    asynchronous clear, no scan cell has one
+u_clock_reset.u_core_reset_sync.release_second   asynchronous clear, no scan cell has one
 u_clock_reset.u_apb_reset_sync.release_first     asynchronous clear, no scan cell has one
+u_clock_reset.u_apb_reset_sync.release_second    asynchronous clear, no scan cell has one
 ================================================ ==========================================
 
 5.4.3 Synchronizer first stages

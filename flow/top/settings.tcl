@@ -106,8 +106,8 @@ set layer_adjustment   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 
 # The reset synchronizers' clear stages have no scan twin and stay out of
 # the chains (Specification, section 5.4).
-set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_first*
-                        u_clock_reset.u_apb_reset_sync.release_first*}
+set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_*
+                        u_clock_reset.u_apb_reset_sync.release_*}
 
 # ----------------------------------------------------------------------------
 # Clock tree, repair and fill
