@@ -481,7 +481,7 @@ module idu_top (
   logic [3:0]   oldest_tag;
   logic         oldest_present;
   logic         second_present;
-  logic [7:0]   beyond_window;
+  logic [7:0]   second_slots;
   logic [3:0]   oldest_taken;
   logic [3:0]   second_taken;
   logic         oldest_complete;
@@ -501,7 +501,7 @@ module idu_top (
     .oldest_tag      (oldest_tag),
     .oldest_present  (oldest_present),
     .second_present  (second_present),
-    .beyond_window   (beyond_window),
+    .second_slots    (second_slots),
     .take_count      (take_count),
     .oldest_taken    (oldest_taken),
     .second_taken    (second_taken),
@@ -546,7 +546,7 @@ module idu_top (
     .oldest_tag        (oldest_tag),
     .oldest_present    (oldest_present),
     .second_present    (second_present),
-    .beyond_window     (beyond_window),
+    .second_slots      (second_slots),
     .fused_increment   (fused_increment),
     .cracked_increment (cracked_increment)
   );

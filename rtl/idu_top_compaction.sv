@@ -14,11 +14,11 @@ module idu_top_compaction (
   input  logic         cand1_last [8],
   input  logic [111:0] cand1_uop [8],
 
-  // rows present and slots holding more than two entries
+  // rows present and the slots that row O + 1 occupies
   input  logic [3:0]   oldest_tag,
   input  logic         oldest_present,
   input  logic         second_present,
-  input  logic [7:0]   beyond_window,
+  input  logic [7:0]   second_slots,
 
   // take, prepared for the late load
   output logic [1:0]   take_count [8],
@@ -61,9 +61,9 @@ module idu_top_compaction (
 
     // A slot is done for a row once the row's last entry there is visible.
     // Behind two entries of the oldest row the window shows nothing, so the
-    // occupancy mirror tells whether anything of the next row can hide there.
+    // slot is done for the next row only when that row wrote nothing here.
     assign oldest_done[s] = ~c0_oldest[s] | oldest_last;
-    assign second_done[s] = (c0_oldest[s] & c1_oldest[s]) ? ~beyond_window[s]
+    assign second_done[s] = (c0_oldest[s] & c1_oldest[s]) ? ~second_slots[s]
                                                           : (~(c0_second[s] | c1_second[s]) | second_last);
   end
 

@@ -40,7 +40,7 @@ module idu_top_flow #(
   output logic [3:0] oldest_tag,
   output logic       oldest_present,
   output logic       second_present,
-  output logic [7:0] beyond_window,
+  output logic [7:0] second_slots,
 
   // counter increments for the row written this cycle
   output logic [2:0] fused_increment,
@@ -100,8 +100,6 @@ module idu_top_flow #(
     assign fit_taken[s] = (need <= room_taken);
 
     assign occupancy[s] = took ? occupancy_taken[s] : occupancy_kept[s];
-
-    assign beyond_window[s] = (occupancy[s] > 4'd2);
   end
 
   always_ff @(posedge clk) begin
@@ -159,6 +157,59 @@ module idu_top_flow #(
       write_tag    <= write_tag + {3'b000, write_row};
       oldest_kept  <= oldest_tag;
       oldest_moved <= oldest_tag + {3'b000, oldest_complete} + {3'b000, second_complete};
+    end
+  end
+
+  // ==========================================================================
+  // Slots of the second row
+  // ==========================================================================
+
+  // Behind two entries of the oldest row the compaction sees nothing of row
+  // O + 1, so it needs that row's own slots. They are kept by tag and looked
+  // up a cycle ahead for each number of completing rows, so the done terms
+  // read them from flops. A tag that is not present looks up zero, to avoid
+  // reading a table entry that was never written.
+  logic [7:0] row_slots [16];
+  logic [7:0] r_slots;
+  logic [3:0] write_next;
+  logic [7:0] slots_after [3];
+  logic [7:0] second_kept;
+  logic [7:0] second_moved;
+
+  for (genvar s = 0; s < 8; s++) begin : g_r_slot
+    assign r_slots[s] = (r_count[s] != 2'd0);
+  end
+
+  assign write_next = write_tag + {3'b000, write_row};
+
+  always_ff @(posedge clk) begin
+    if (write_row) begin
+      row_slots[write_tag] <= r_slots;
+    end
+  end
+
+  for (genvar m = 0; m < 3; m++) begin : g_after
+    logic [3:0] oldest_after;
+    logic [3:0] second_after;
+    logic       second_there;
+    logic [7:0] stored;
+
+    assign oldest_after = oldest_tag + 4'(m);
+    assign second_after = oldest_after + 4'd1;
+    assign second_there = (oldest_after != write_next) & (second_after != write_next);
+    assign stored       = (write_row & (second_after == write_tag)) ? r_slots : row_slots[second_after];
+    assign slots_after[m] = second_there ? stored : 8'd0;
+  end
+
+  assign second_slots = took ? second_moved : second_kept;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      second_kept  <= '0;
+      second_moved <= '0;
+    end else begin
+      second_kept  <= slots_after[0];
+      second_moved <= second_complete ? slots_after[2] : (oldest_complete ? slots_after[1] : slots_after[0]);
     end
   end
 

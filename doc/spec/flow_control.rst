@@ -16,8 +16,9 @@ rename back-pressure or for the row mixes of section 3.7.
 
 Latency is counted for every micro-op, from the edge at which its bundle is
 captured in the bundle input register to the edge at which the micro-op is
-captured in the rename output register. A row that finds the queues empty
-has latency 5, or 6 when a slot holds a three-micro-op crack.
+captured in the rename output register. A row charged at most 16 that
+finds the queues empty has latency 5, or 6 when it holds a three-micro-op
+crack or more than eight micro-ops.
 
 3.1 Row charge
 --------------
@@ -45,9 +46,11 @@ The largest charge is 88 (24 micro-ops and eight three-micro-op cracks).
 Once written, a row's charge stays in a 16-entry table indexed by its tag.
 The charged backlog is the sum of the remaining charges of the rows in the
 queues. A take lowers it by the micro-ops taken, and when a row completes
-the rest of its charge is removed at once, so a row stays charged with at
-least its remaining micro-ops, and with its full floor of eight until its
-last micro-op is taken.
+the rest of its charge is removed at once. A row therefore stays charged
+with at least its remaining micro-ops, and the part of its charge above its
+micro-op count is removed only when the row completes. For example, a row
+of eight ADDs of which five were taken behind the last three micro-ops of
+the row before it keeps a charge of 3.
 
 3.2 Decode hold
 ---------------
@@ -93,6 +96,9 @@ which it could first leave:
 Without a hold at edge t + 1, A to D are the charges of the rows now in
 D1, F1 and F0 and of the bundle accepted at edge t + 1 (0 when none is).
 During a hold they are the charges of the rows now in R, D1, F1 and F0.
+Every one of these is the charge formed in F0 from the fetch pins, before
+fusion, except the R row's during a hold, which is its charge after fusion
+from the R register.
 `fetch_ready` is high in cycle t + 1 exactly when all of the following
 hold:
 
@@ -190,12 +196,17 @@ counter holds.
 3.7 Where the bound applies
 ---------------------------
 
-The latency bound of 8 cycles holds for every row whose charge after fusion
-is at most 16, while rename is ready from its capture to its last micro-op,
-in the workloads of the table below, and it is checked there by the
-testbench. Rows charged more than 16 (a row of more than 16 micro-ops, or
-any three-micro-op crack in a row of nine or more) are outside the bound,
-and the rows behind them keep it.
+The latency bound of 8 cycles applies to rows whose charge after fusion is
+at most 16, while `rename_ready` is high in every cycle from the one that
+ends with the row's capture edge to the one in which its last micro-op is
+taken. A stall in the cycle that ends with the capture edge is not covered,
+because `fetch_ready` for that edge was decided a cycle earlier on the
+assumption of a take. Rows charged more than 16 (a row of more than 16
+micro-ops, two or more three-micro-op cracks, or one in a row of nine or
+more micro-ops) are outside the bound, and the rows behind them keep it.
+The testbench checks the bound in the workloads of the table below. The
+bound is met there, but not for every sequence of rows, as the end of this
+section explains.
 
 The figures below are those of the cycle model of this section and of
 section 2 (the drain check, ``make drain-check``), at `QUEUE_DEPTH` 8 with
@@ -221,12 +232,46 @@ four writeback pairs, four ALU      3.20         1.60           outside (9)
 eight writeback pairs               1.71         0.57           outside (13)
 =================================== ============ ============== ===============
 
-Two rows that alternate so that the first's last micro-ops sit in a slot
-where the second's first micro-ops wait behind them lose up to six rename
-positions per pair, which the charge does not cover. Examples are five
-LDPs in slots 0 to 4 followed by four LDPs in slots 4 to 7 (worst latency
-10), and five LDPs in slots 3 to 7 followed by four LDPs in slots 0 to 3
-(worst latency 11). Both drain at 6 micro-ops per cycle and raise the hold
-in about one cycle in six. Of the 65,536 ordered pairs of rows made of
-LDPs and empty slots, repeated alternately, 416 exceed 8 cycles, and none
-exceeds 11. The bound does not apply to such alternating patterns.
+The bound is not guaranteed for every sequence of rows, and this is a
+known limitation of the architecture against the latency requirement. The
+admission assumes that eight charged positions leave per cycle, but the
+compaction sees only the two oldest entries of each slot. When an older
+row's remaining micro-ops fill a slot's two visible places, the entries of
+a newer row in the same slot are hidden behind them, and the prefix stops
+at that slot although later slots hold micro-ops. A cycle then takes fewer
+than eight micro-ops while the charged backlog stays high, and the rows
+behind can exceed 8 cycles. Whether this happens depends on how the
+occupied slots of several consecutive rows line up, so it cannot be told
+from a row or a pair of rows, and the charge does not cover it. Showing
+more entries of each slot to the compaction would remove it, and is not
+part of this architecture.
+
+The sequences below, accepted back to back with rename always ready, are
+examples (L is an LDP, A an ADD and a dot an invalid slot). Each is also a
+named case of the drain check.
+
+================================================ ======== ===============
+Rows                                             Charges  Worst latency
+================================================ ======== ===============
+LDP in slots 0 to 4, then in slots 4 to 7,       10, 8    10
+repeated alternately
+LDP in slots 3 to 7, then in slots 0 to 3,       10, 8    11
+repeated alternately
+LLLALLL. ALLALLL. LLL.L.LA LLL....A ..LLL..L     8 to 16  10 (row 9,
+L.ALLA.L LLLL...A ...ALLLL LLLLLLLL                       charge 16)
+================================================ ======== ===============
+
+The two alternating patterns drain at 6 micro-ops per cycle and raise the
+hold in about one cycle in six. The drain model was searched for the worst
+case as listed below. The worst latency found is 11, and no case was found
+above it, but the search is not exhaustive beyond pairs.
+
+* Every ordered pair of rows made of LDPs and invalid slots, repeated
+  alternately (65,536 pairs): 368 pairs (0.56%) exceed 8 cycles, and none
+  exceeds 11.
+* 200,000 random sequences of 12 rows for each of three mixes of
+  uniformly drawn slots (invalid, ADD and LDP, then with writeback pairs,
+  then with compare-branch pairs): 2 of the 2.4 million rows charged at
+  most 16 exceed 8 cycles, both at 9, all in the first mix.
+* Hill climbing on sequences of 6 to 16 rows from random starts and from
+  the sequences above: no row charged at most 16 above 11.

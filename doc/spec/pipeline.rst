@@ -154,12 +154,16 @@ last visible micro-op of the row has its    yes
 last flag set
 last visible micro-op of the row has its    no; the prefix takes the visible micro-ops and ends
 last flag clear                             here
-both candidates belong to row O (only for   yes when the queue holds exactly two entries,
-row O + 1)                                  no when it holds more
+both candidates belong to row O (only for   yes when row O + 1 has no micro-op in this slot,
+row O + 1)                                  otherwise no
 =========================================== =====================================================
 
-The top knows the second case of the last row of the table from its
-occupancy mirror (section 3.2). Row O + 1 is reached only when every slot
+For the last row of the table the top keeps, for every row in the queues,
+the slots in which the row has micro-ops (a count after fusion above zero).
+They are held in a 16-entry table indexed by the row tag and written with
+the row's charge (section 3.1). The slots of row O + 1 are looked up one
+cycle ahead, once for each number of rows that can complete, so the
+compaction reads them from flops. Row O + 1 is reached only when every slot
 is done for row O. The prefix is then cut at eight micro-ops. Row O
 completes in a cycle when every slot is done for it and all its visible
 micro-ops are taken, and row O + 1 completes when row O does and the same
@@ -194,10 +198,10 @@ formed from the candidates early in the cycle. Every endpoint has its next
 state prepared for both values of `take_load`, which is the last gate in
 front of the queue head flops and the rename register's valid bits and
 clock gate enables. The queue occupancy, and in the top the occupancy
-mirror, the oldest-row register, the count of micro-ops taken from the
-oldest row, the charged backlog, `decode_hold` and `fetch_ready`, store
-both next states, and a flop of `take_load` chooses between them after the
-flops.
+mirror, the oldest-row register, the slots of row O + 1, the count of
+micro-ops taken from the oldest row, the charged backlog, `decode_hold` and
+`fetch_ready`, store both next states, and a flop of `take_load` chooses
+between them after the flops.
 
 2.8 Rename output register
 --------------------------

@@ -25,17 +25,25 @@ def planted_charge(counts):
     return total + 8 * threes
 
 
+# The planted window rule takes a slot hidden behind two entries of row O as
+# done for row O + 1 only when the queue holds exactly two entries. Entries of
+# a later row then stop the prefix although row O + 1 has nothing in the slot.
+def planted_hidden_done(queue, row, slot):
+    return len(queue) <= 2
+
+
 RULES = {
-    'specified': dict(charge_rule=model.charge_of, threshold=16),
-    'planted':   dict(charge_rule=planted_charge, threshold=16),
+    'specified':      dict(charge_rule=model.charge_of, threshold=16),
+    'planted':        dict(charge_rule=planted_charge, threshold=16),
+    'planted-window': dict(charge_rule=model.charge_of, threshold=16, hidden_done=planted_hidden_done),
 }
 
 # ----------------------------------------------------------------------------
 # Workloads
 # ----------------------------------------------------------------------------
 
-# Alternating rows whose boundary hides entries behind the older row's last
-# micro-ops are a listed exception to the bound, with this worst latency.
+# Rows whose entries wait behind an older row's remaining micro-ops in the
+# same slot are a listed exception to the bound, with this worst latency.
 EXCEPTION = 11
 
 # name, rows of the repeated pattern, bound on the worst latency of rows
@@ -54,6 +62,16 @@ PATTERNS = [
     ('eight writeback pairs',          ['WWWWWWWW'],                     None, None, None),
     ('LDP 0-4, LDP 4-7 alternating',   ['LLLLL...', '....LLLL'],         EXCEPTION, None, None),
     ('LDP 3-7, LDP 0-3 alternating',   ['...LLLLL', 'LLLL....'],         EXCEPTION, None, None),
+]
+
+# name, rows accepted back to back from edge 1, bound on the worst latency of
+# rows charged at most 16, or None for a known exception
+SEQUENCES = [
+    ('row O + 1 hidden behind row O, then eight LDP',
+     ['.L.LLLLA', 'LLLAALL.', 'LAAALLLL', 'LLL.....', '...ALLLL', 'LLLLLLLL'], 8),
+    ('newer entries behind older ones, no repeat',
+     ['LLLALLL.', 'ALLALLL.', 'LLL.L.LA', 'LLL....A', '..LLL..L', 'L.ALLA.L', 'LLLL...A', '...ALLLL',
+      'LLLLLLLL'], None),
 ]
 
 MIXES = {
@@ -129,6 +147,20 @@ def check(rule, depth, pairs_limit, seeds):
             failures.append(f"{name}: {uops_rate:.2f} micro-ops per cycle below {least_uops}")
         if least_instructions is not None and instruction_rate < least_instructions - 1e-9:
             failures.append(f"{name}: {instruction_rate:.2f} instructions per cycle below {least_instructions}")
+
+    # named sequences, each run once
+    for name, pattern, bound in SEQUENCES:
+        result = model.run([R(text) for text in pattern], depth=depth, cycles=400, **settings)
+        worst = worst_bound(result)
+        if bound is None:
+            print(f"{name:46s} known exception, worst latency {worst}")
+            if worst > EXCEPTION:
+                failures.append(f"{name}: worst latency {worst} above {EXCEPTION}")
+            continue
+        print(f"{name:46s} worst latency {worst}, bound {bound}")
+        worst_overall = max(worst_overall, worst)
+        if worst > bound:
+            failures.append(f"{name}: worst latency {worst} above {bound}")
 
     # random rows of each mix, bound 8 for rows charged at most 16
     for name, mix in MIXES.items():

@@ -7,16 +7,18 @@ DRAIN_DIR ?= build/control/drain
 
 .PHONY: drain-check
 
-# The specified rule must pass and the planted rule must fail.
+# The specified rule must pass and each planted rule must fail.
 drain-check:
 	mkdir -p $(DRAIN_DIR)
 	python3 tests/unit/drain/check_drain.py --rule specified > $(DRAIN_DIR)/specified.log 2>&1 \
 	  || { cat $(DRAIN_DIR)/specified.log; exit 1; }
 	cat $(DRAIN_DIR)/specified.log
-	if python3 tests/unit/drain/check_drain.py --rule planted --pairs 500 --seeds 2 > $(DRAIN_DIR)/planted.log 2>&1; then \
-	  cat $(DRAIN_DIR)/planted.log; echo "drain check: the planted rule passed"; exit 1; \
-	fi
-	grep FAIL $(DRAIN_DIR)/planted.log | head -n 3
+	for rule in planted planted-window; do \
+	  if python3 tests/unit/drain/check_drain.py --rule $$rule --pairs 500 --seeds 2 > $(DRAIN_DIR)/$$rule.log 2>&1; then \
+	    cat $(DRAIN_DIR)/$$rule.log; echo "drain check: the rule $$rule passed"; exit 1; \
+	  fi; \
+	  grep FAIL $(DRAIN_DIR)/$$rule.log | head -n 3; \
+	done
 
 # ----------------------------------------------------------------------------
 # Replay of the top's trace through the model
@@ -35,7 +37,7 @@ $(DRAIN_DIR)/replay/Vidu_replay_tb: $(REPLAY_RTL) tests/unit/drain/idu_replay_tb
 
 .PHONY: drain-replay
 
-# fetch_ready of the top, with real tiles, must follow the model in every cycle
+# fetch_ready and the take of the top, with real tiles, must follow the model in every cycle
 drain-replay: $(DRAIN_DIR)/replay/Vidu_replay_tb
 	@for run in $(REPLAY_RUNS); do \
 	  log=$(DRAIN_DIR)/replay_$$(echo $$run | tr ':=' '__').log; \

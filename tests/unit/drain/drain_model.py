@@ -83,7 +83,7 @@ ROW_CLASS = Row
 # Compaction
 # ----------------------------------------------------------------------------
 
-def compaction(queues, present):
+def compaction(queues, present, hidden_done=None):
     """Takes of one cycle: per-slot take counts and the rows that complete."""
     rows = present[:2]
     groups = []
@@ -101,9 +101,9 @@ def compaction(queues, present):
                 done = not visible or visible[-1][1]
             elif oldest_visible[slot] == 2:
                 # the window shows only the oldest row, so the slot is done for
-                # the next row only when nothing hides behind it
+                # the next row when that row wrote nothing here
                 visible = []
-                done = len(queue) <= 2
+                done = row.counts[slot] == 0 if hidden_done is None else hidden_done(queue, row, slot)
             else:
                 visible = [entry for entry in window[oldest_visible[slot]:] if entry[0] is row]
                 done = not visible or visible[-1][1]
@@ -150,7 +150,8 @@ def backlog_found(queued, stages, drain=8):
 # Pipeline
 # ----------------------------------------------------------------------------
 
-def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, threshold=16, trace=None):
+def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, threshold=16, trace=None,
+        hidden_done=None, takes_trace=None):
     """Runs the bundles of workload and returns the completed rows."""
     stage_f0 = stage_f1 = stage_d1 = stage_r = None
     hold = False
@@ -175,8 +176,10 @@ def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, thres
             trace.append(fetch_ready)
 
         # take of this cycle
-        takes, taken, complete, total = compaction(queues, present)
+        takes, taken, complete, total = compaction(queues, present, hidden_done)
         load = (not rename_valid) or ready is None or ready(cycle)
+        if takes_trace is not None:
+            takes_trace.append(total if load else 0)
         released = 0
         if load:
             for slot in range(8):

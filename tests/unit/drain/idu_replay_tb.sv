@@ -104,14 +104,19 @@ module idu_replay_tb;
   // Trace
   // ==========================================================================
 
+  // The take of each cycle is read inside the top, since the rename output
+  // register shows it only a cycle later and holds it while rename stalls.
   int cycle;
+  int taken;
+
+  assign taken = u_dut.take_load ? $countones(u_dut.slot_valid) : 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && fetch_valid && fetch_ready) begin
       $display("C %0d %b %h", cycle, fetch_slot_valid, fetch_instr);
     end
-    $display("T %0d %b %b", cycle, fetch_ready, rename_ready);
+    $display("T %0d %b %b %0d", cycle, fetch_ready, rename_ready, taken);
   end
 
   always @(negedge clk) begin

@@ -3,7 +3,7 @@
 # replay.py
 # Replay of captured bundles through the drain model
 # ============================================================================
-"""Reads the trace of idu_replay_tb and checks fetch_ready in every cycle.
+"""Reads the trace of idu_replay_tb and checks fetch_ready and the take in every cycle.
 
 The bundles that the top captured are run through the drain model, with
 rename_ready as the trace gives it, from the first cycle in which each
@@ -46,6 +46,7 @@ def main():
     rows = []
     ready = []
     traced = []
+    taken = []
     for line in open(sys.argv[1]):
         words = line.split()
         if not words:
@@ -64,6 +65,7 @@ def main():
         elif words[0] == 'T':
             traced.append(words[2] == '1')
             ready.append(words[3] == '1')
+            taken.append(int(words[4]))
 
     if not rows or True not in traced:
         print("REPLAY FAIL: the trace holds no accepted bundle")
@@ -79,14 +81,18 @@ def main():
         return ready[index] if 0 <= index < len(ready) else True
 
     predicted = []
-    model.run(rows, cycles=len(traced) + 50, trace=predicted, ready=rename_ready)
+    predicted_taken = []
+    model.run(rows, cycles=len(traced) + 50, trace=predicted, ready=rename_ready, takes_trace=predicted_taken)
 
+    # fetch_ready and the micro-ops taken in every cycle
     first = traced.index(True)
     compared = min(len(traced) - first, len(predicted) - (first - shift))
     differ = [k for k in range(compared) if traced[first + k] != predicted[first - shift + k]]
-    print(f"{len(rows)} bundles, {compared} cycles compared, {len(differ)} differ")
-    if differ:
-        print(f"REPLAY FAIL: first difference in trace cycle {first + differ[0]}")
+    differ_taken = [k for k in range(compared) if taken[first + k] != predicted_taken[first - shift + k]]
+    print(f"{len(rows)} bundles, {compared} cycles compared, {len(differ)} differ in fetch_ready, "
+          f"{len(differ_taken)} in the take")
+    if differ or differ_taken:
+        print(f"REPLAY FAIL: first difference in trace cycle {first + min(differ + differ_taken)}")
         return 1
     print("REPLAY PASS")
     return 0
