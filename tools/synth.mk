@@ -30,7 +30,7 @@ define synthesize
 	cat $(SYNTH_DIR)/$(1)/cells.txt
 endef
 
-$(SYNTH_DIR)/idu_tile/synth.v: $(TILE_RTL_FILES) $(TILE_SDC_FILES) tools/synth.tcl designs/idu_tile.json
+$(SYNTH_DIR)/idu_tile/synth.v: $(TILE_RTL_FILES) $(TILE_SDC_FILES) tools/synth.tcl
 	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(TILE_RTL_FILES))
 
 $(SYNTH_DIR)/idu_top/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(wildcard $(TILE_VIEW_SLOW))
