@@ -11,7 +11,3 @@
 # rest must not wait with them. The top has room (56% of its core), so a
 # point of the period is priced at ten points of area.
 set_opt_config -close_reachable 1 -area_per_period 10 -effort high
-
-# Every port keeps a buffer of its own through the repairs, which otherwise
-# split a port's loads and hang logic straight on the pin.
-set_opt_config -keep_port_buffers 1
