@@ -722,8 +722,6 @@ package idu_model_pkg;
           else dec = row(instr, CLASS_LOAD, o0 ? 6'd11 : 6'd10);
           dec.size = 3'd2 + 3'(instr[30]);
           dec.ra = gpr(instr[14:10]);
-          // the pair flag of the exclusive pairs is not defined
-          dec.care[5] = 1'b0;
         end else if (o2 && !o1 && o0) begin
           if (!l) dec = row(instr, CLASS_STORE, 6'd4);
           else dec = row(instr, CLASS_LOAD, 6'd9);

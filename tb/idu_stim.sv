@@ -134,8 +134,10 @@ package idu_stim_pkg;
   function automatic word_t gen_ldst_single();
     /* verilator no_inline_task */
     int size;
+    bit load;
     size = rnd(0, 3);
-    case (rnd(0, 6))
+    load = rnd(0, 1);
+    case (rnd(0, 7))
       0: return ldst_uimm(size, 1'b0, rnd(0, 1), rnd(0, 4095), rnd(0, 31), rnd(0, 31));
       1: return ldst_uimm(rnd(0, 2), 1'b0, rnd(2, 3), rnd(0, 4095), rnd(0, 31), rnd(0, 31));
       2: return ldst_imm9(size, 1'b0, rnd(0, 1), 0, rnd(-256, 255), rnd(0, 31), rnd(0, 31));
@@ -143,6 +145,8 @@ package idu_stim_pkg;
                          rnd(0, 1), rnd(0, 31), rnd(0, 31));
       4: return ldr_literal(rnd(0, 2), 1'b0, rnd(-(1 << 18), (1 << 18) - 1), rnd(0, 31));
       5: return ldst_excl(rnd(2, 3), 1'b0, rnd(0, 1), 1'b0, rnd(0, 1), 31, 31, rnd(0, 31), rnd(0, 31));
+      6: return ldst_excl(rnd(2, 3), 1'b0, load, 1'b1, rnd(0, 1), load ? 31 : rnd(20, 29), rnd(10, 19),
+                          rnd(30, 31), rnd(0, 9));
       default: return ldst_excl(rnd(2, 3), 1'b1, rnd(0, 1), 1'b0, 1'b1, 31, 31, rnd(0, 31),
                                 rnd(0, 31));
     endcase
@@ -474,6 +478,25 @@ package idu_stim_pkg;
       end
     end
     return bundle_of(slot, 8'hff);
+  endfunction
+
+  // one row from a slot string, slot 0 first: L an LDP, A an ADD, W an LDP with writeback,
+  // S a post-index LDR, - an invalid slot
+  function automatic idu_bundle_t text_row(input string text);
+    /* verilator no_inline_task */
+    word_t slot [8];
+    logic [7:0] valid;
+    for (int i = 0; i < 8; i++) begin
+      valid[i] = 1'b1;
+      case (text[i])
+        "L":     slot[i] = ldp_x(rnd(0, 14), rnd(15, 29), reg_any(), rnd(-64, 63));
+        "A":     slot[i] = add_imm(reg_any(), reg_any(), rnd(0, 4095));
+        "W":     slot[i] = ldp_x_post(rnd(0, 14), rnd(15, 29), 30, rnd(-64, 63));
+        "S":     slot[i] = ldr_x_post(rnd(0, 29), 30, rnd(-256, 255));
+        default: valid[i] = 1'b0;
+      endcase
+    end
+    return bundle_of(slot, valid);
   endfunction
 
   function automatic idu_bundle_t random_row(input int valid_percent);
