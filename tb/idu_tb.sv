@@ -30,7 +30,8 @@ module idu_tb;
 
   localparam int  STALL_LIMIT       = 400;
   localparam int  MAX_ERRORS        = 5;
-  localparam int  SCENARIOS         = 16;
+  localparam int  SCENARIOS         = 24;
+  localparam int  OVER_SHOWN        = 12;
 
   // latency scenarios
   localparam int  SC_OTHER   = 0;
@@ -48,6 +49,12 @@ module idu_tb;
   localparam int  SC_WB1     = 12;
   localparam int  SC_UNCRACK = 13;
   localparam int  SC_BEHIND  = 14;
+  localparam int  SC_F1      = 15;
+  localparam int  SC_F2      = 16;
+  localparam int  SC_ALT     = 17;
+  localparam int  SC_F3      = 18;
+  localparam int  SC_COPY    = 19;
+  localparam int  SC_PROBE   = 20;
 
   // ==========================================================================
   // Ports
@@ -291,17 +298,20 @@ module idu_tb;
   // Rename side
   // ==========================================================================
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_PERIODIC} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_PERIODIC, READY_ONE_LOW} ready_mode_t;
 
   ready_mode_t ready_mode;
   int          ready_percent;
+  longint      low_edge;
 
+  // the value set here is sampled at the next rising edge, which is cycle + 1
   always @(negedge clk) begin
     case (ready_mode)
-      READY_ALWAYS: rename_ready = 1'b1;
-      READY_RANDOM: rename_ready = ($urandom % 100) < ready_percent;
+      READY_ALWAYS:   rename_ready = 1'b1;
+      READY_RANDOM:   rename_ready = ($urandom % 100) < ready_percent;
       READY_PERIODIC: rename_ready = (cycle % ready_percent) != 0;
-      default:      rename_ready = 1'b0;
+      READY_ONE_LOW:  rename_ready = (cycle + 1 != low_edge);
+      default:        rename_ready = 1'b0;
     endcase
   end
 
@@ -346,6 +356,17 @@ module idu_tb;
   longint       last_stall_cycle;
   longint       bound_uops;
 
+  // requirement's latency, for micro-ops with rename ready in every cycle that it counts
+  bit           required_mode;
+  int           worst_ready_latency;
+  longint       ready_uops;
+  longint       over_uops;
+  int           over_bundles;
+  int           bound_over_uops;
+  int           bundle_latency [int];
+  longint       bundle_capture [int];
+  int           bundle_charge [int];
+
   function automatic void init_scoreboard();
     model = new();
     acc_q.delete();
@@ -376,6 +397,14 @@ module idu_tb;
     for (int i = 0; i < 8; i++) slot_uops[i] = 0;
     last_stall_cycle = 0;
     bound_uops = 0;
+    worst_ready_latency = -1;
+    ready_uops = 0;
+    over_uops = 0;
+    over_bundles = 0;
+    bound_over_uops = 0;
+    bundle_latency.delete();
+    bundle_capture.delete();
+    bundle_charge.delete();
     history.delete();
     history_shown = 1'b0;
   endfunction
@@ -457,10 +486,16 @@ module idu_tb;
     foreach (history[i]) $display("  %s", history[i]);
   endfunction
 
+  // The specification's bound needs rename ready from the cycle that ends in the capture edge and
+  // a charge of at most 16. The requirement needs it only in the cycles that the latency counts.
   function automatic void retire(input accepted_item item, input idu_row row);
     int latency;
+    int worst;
     bit bound;
+    bit ready;
+    bit counted;
     string edges;
+    ready = last_stall_cycle <= item.capture;
     bound = item.bound && charge(row) <= 16 && last_stall_cycle < item.capture;
     edges = "";
     /* verilator unroll_disable */
@@ -471,22 +506,46 @@ module idu_tb;
                                 item.capture, charge(row), row.uops.size(), edges,
                                 bundle_text(item.bundle)));
     if (history.size() > 8) void'(history.pop_front());
+    worst = -1;
+    counted = 1'b0;
     /* verilator unroll_disable */
     for (int i = 0; i < row.uops.size(); i++) begin
       latency = int'(out_q[0].load_edge - item.capture);
+      if (latency > worst) worst = latency;
       if (latency > worst_latency[item.scenario]) worst_latency[item.scenario] = latency;
       uops_by_scenario[item.scenario]++;
+      if (required_mode && ready) begin
+        ready_uops++;
+        if (latency > worst_ready_latency) worst_ready_latency = latency;
+        if (latency > LATENCY_BOUND) begin
+          over_uops++;
+          if (!counted) begin
+            counted = 1'b1;
+            over_bundles++;
+            if (over_bundles <= OVER_SHOWN)
+              $display("LATENCY %0d over %0d: bundle %0d captured at cycle %0d, charge %0d, micro-op %0d (slot %0d), %s bound",
+                       latency, LATENCY_BOUND, item.number, item.capture, charge(row), i,
+                       row.uops[i].slot, bound ? "inside the specification's" : "outside the specification's");
+          end
+        end
+      end
       if (bound) begin
         bound_uops++;
         if (latency > worst_bound_latency) worst_bound_latency = latency;
-        if (latency > LATENCY_BOUND) show_history();
-        if (latency > LATENCY_BOUND)
-          fail($sformatf("latency %0d over %0d: bundle %0d micro-op %0d (slot %0d), %s", latency,
-                         LATENCY_BOUND, item.number, i, row.uops[i].slot,
-                         bundle_text(item.bundle)));
+        if (latency > LATENCY_BOUND) begin
+          show_history();
+          bound_over_uops++;
+          if (!required_mode)
+            fail($sformatf("latency %0d over %0d: bundle %0d micro-op %0d (slot %0d), %s", latency,
+                           LATENCY_BOUND, item.number, i, row.uops[i].slot,
+                           bundle_text(item.bundle)));
+        end
       end
       void'(out_q.pop_front());
     end
+    bundle_latency[item.number] = worst;
+    bundle_capture[item.number] = item.capture;
+    bundle_charge[item.number] = charge(row);
     model_fused += row.fused;
     model_cracked += row.cracked;
   endfunction
@@ -596,6 +655,7 @@ module idu_tb;
     cycle = cycle + 1;
     if (monitor_on) begin
       sample_core_reset();
+      probe_check();
       sample_fetch();
       sample_rename();
       if (!rename_ready || !rst_n) last_stall_cycle = cycle;
@@ -637,6 +697,37 @@ module idu_tb;
     end
   endfunction
 
+  // admission probes on an empty pipeline: the edge at which fetch_ready is next judged
+  longint probe_edge;
+  bit     probe_expect;
+  int     probe_first;
+  int     probe_charge;
+  longint probe_capture;
+
+  function automatic void probe_check();
+    if (probe_edge != cycle) return;
+    probe_edge = -1;
+    if (fetch_ready !== probe_expect)
+      fail($sformatf("fetch_ready %0b after the probe bundle %0d, expected %0b", fetch_ready,
+                     accepted_count - 1, probe_expect));
+  endfunction
+
+  // With only the probe rows in flight, the bounds left are D <= 24 for the first and
+  // C + D <= 32 for a second captured at the next edge.
+  function automatic void probe_capture_seen(input accepted_item item);
+    int value;
+    value = charge(row_of(item, cfg_hist.size() - 1));
+    if (item.number == probe_first) begin
+      probe_charge = value;
+      probe_capture = item.capture;
+      probe_expect = value <= 24;
+      probe_edge = cycle + 1;
+    end else if (item.number == probe_first + 1 && item.capture == probe_capture + 1) begin
+      probe_expect = value <= 24 && probe_charge + value <= 32;
+      probe_edge = cycle + 1;
+    end
+  endfunction
+
   function automatic void sample_fetch();
     if (fetch_valid && fetch_ready) begin
       accepted_item item;
@@ -652,6 +743,7 @@ module idu_tb;
       item.scenario = offer.scenario;
       item.number = accepted_count++;
       acc_q.push_back(item);
+      if (item.scenario == SC_PROBE) probe_capture_seen(item);
       if (window_on) window_instructions += $countones(offer.bundle.slot_valid);
     end
   endfunction
@@ -1066,6 +1158,57 @@ module idu_tb;
     drain();
   endtask
 
+  // rows from slot strings, offered back to back on an empty pipeline with rename ready; each
+  // row is printed with its capture edge, counted from 1, its charge and its worst latency
+  task automatic text_sequence(input string name, input string rows [$], input int scenario,
+                               input bit bound, input int repeats = 1);
+    int first;
+    int worst;
+    drain();
+    first = accepted_count;
+    /* verilator unroll_disable */
+    repeat (repeats) begin
+      /* verilator unroll_disable */
+      foreach (rows[i]) send(text_row(rows[i]), 0, bound, scenario);
+    end
+    drain();
+    worst = -1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < rows.size() * repeats; i++) begin
+      if (!bundle_latency.exists(first + i)) continue;
+      if (bundle_latency[first + i] > worst) worst = bundle_latency[first + i];
+      if (repeats == 1)
+        $display("sequence %s row %0d %s: edge %0d, charge %0d, latency %0d", name, i + 1, rows[i],
+                 bundle_capture[first + i] - bundle_capture[first] + 1, bundle_charge[first + i],
+                 bundle_latency[first + i]);
+    end
+    $display("sequence %s: %0d rows, worst latency %0d", name, rows.size() * repeats, worst);
+  endtask
+
+  // rename low at one edge only, a given number of edges after the first row's capture
+  task automatic one_stall_sequence(input string name, input string rows [$], input int offset,
+                                    output bit placed);
+    int first;
+    int last;
+    longint stall;
+    drain();
+    first = accepted_count;
+    last = first + rows.size() - 1;
+    /* verilator unroll_disable */
+    foreach (rows[i]) send(text_row(rows[i]), 0, 1, SC_F3);
+    wait (accepted_count > first);
+    stall = cycle + offset;
+    low_edge = stall;
+    ready_mode = READY_ONE_LOW;
+    drain();
+    ready_mode = READY_ALWAYS;
+    placed = bundle_capture.exists(last) && bundle_capture[last] == stall;
+    $display("sequence %s, rename low at edge %0d: last row at edge %0d, charge %0d, latency %0d, %s",
+             name, stall - bundle_capture[first] + 1, bundle_capture[last] - bundle_capture[first] + 1,
+             bundle_charge[last], bundle_latency[last],
+             placed ? "rename low in the cycle before capture" : "rename low in another cycle");
+  endtask
+
   function automatic void report_latency(input string name, input int scenario);
     $display("scenario %-12s worst latency %0d cycles over %0d micro-ops", name,
              worst_latency[scenario], uops_by_scenario[scenario]);
@@ -1106,6 +1249,12 @@ module idu_tb;
     fetch_taken = 1'b0;
     ready_mode = READY_LOW;
     ready_percent = 100;
+    low_edge = -1;
+    required_mode = 1'b0;
+    probe_edge = -1;
+    probe_first = -1;
+    probe_charge = 0;
+    probe_capture = -1;
     apb_busy = 1'b0;
     apb_active = 1'b0;
     apb_in_access = 1'b0;
@@ -1158,7 +1307,8 @@ module idu_tb;
   task automatic run_latency();
     longint uops;
     longint instructions;
-    cycle_limit = 6000;
+    cycle_limit = 8000;
+    required_mode = 1'b1;
 
     // steady rows of each kind
     measure(SC_PEAK, 250, 60, 150, uops, instructions);
@@ -1233,8 +1383,50 @@ module idu_tb;
     report_latency("single", SC_SINGLE);
     report_latency("fused", SC_FUSED);
     report_latency("random", SC_RANDOM);
+    // rows of the compaction's done rule and of the charge's blind spots, as listed in the
+    // specification's section on where the bound applies
+    text_sequence("F1", '{"-L-LLLLA", "LLLAALL-", "LAAALLLL", "LLL-----", "---ALLLL", "LLLLLLLL"},
+                  SC_F1, 1);
+    text_sequence("F2", '{"LLLALLL-", "ALLALLL-", "LLL-L-LA", "LLL----A", "--LLL--L", "L-ALLA-L",
+                          "LLLL---A", "---ALLLL", "LLLLLLLL"}, SC_F2, 0);
+    text_sequence("alternating 0-4, 4-7", '{"LLLLL---", "----LLLL"}, SC_ALT, 0, 40);
+    text_sequence("alternating 3-7, 0-3", '{"---LLLLL", "LLLL----"}, SC_ALT, 0, 40);
+
+    // one stall cycle in front of the fifth row
+    begin
+      bit placed;
+      bit any_placed;
+      any_placed = 1'b0;
+      /* verilator unroll_disable */
+      for (int offset = 1; offset <= 7; offset++) begin
+        one_stall_sequence("F3", '{"LLLLLLLA", "ALLLLLLL", "LLLLLLLA", "LLLLLLLL", "LLLLLLLA"},
+                           offset, placed);
+        any_placed |= placed;
+      end
+      if (!any_placed) fail("no stall fell in the cycle before the capture of the fifth row of F3");
+    end
+
+    // copy loops, outside the specification's bound but inside the requirement's
+    /* verilator unroll_disable */
+    repeat (60) send(copy_row(4), 0, 0, SC_COPY);
+    /* verilator unroll_disable */
+    repeat (40) send(copy_row(8), 0, 0, SC_COPY);
+    drain();
+
     report_latency("behind pairs", SC_BEHIND);
-    $display("FIGURE latency_cycles %0d", worst_bound_latency);
+    report_latency("F1", SC_F1);
+    report_latency("F2", SC_F2);
+    report_latency("alternating", SC_ALT);
+    report_latency("F3", SC_F3);
+    report_latency("copy loops", SC_COPY);
+    $display("worst latency where the specification's bound applies: %0d cycles over %0d micro-ops, %0d over %0d",
+             worst_bound_latency, bound_uops, bound_over_uops, LATENCY_BOUND);
+    $display("worst latency with rename ready: %0d cycles over %0d micro-ops", worst_ready_latency,
+             ready_uops);
+    $display("FIGURE latency_cycles %0d", worst_ready_latency);
+    if (over_uops > 0)
+      fail($sformatf("%0d micro-ops of %0d bundles took more than %0d cycles with rename ready, worst %0d",
+                     over_uops, over_bundles, LATENCY_BOUND, worst_ready_latency));
     check_counters();
   endtask
 
@@ -1610,10 +1802,42 @@ module idu_tb;
   // Run: rename back-pressure and flow control
   // ==========================================================================
 
+  // one or two rows on an empty pipeline, the second offered right behind the first
+  task automatic admission_probe(input string first, input string second);
+    drain();
+    probe_first = accepted_count;
+    send(text_row(first), 0, 1, SC_PROBE);
+    if (second != "") send(text_row(second), 0, 1, SC_PROBE);
+    drain();
+    probe_first = -1;
+  endtask
+
   task automatic run_stall();
     int percents [4];
+    string hold_rows [4];
     cycle_limit = 9000;
     percents = '{50, 15, 90, 70};
+    hold_rows = '{"----L---", "----S---", "---LL---", "----W---"};
+
+    // fetch_ready after one and two rows of every number of three-micro-op cracks
+    admission_probe("--------", "");
+    admission_probe("W-------", "");
+    admission_probe("----W---", "");
+    admission_probe("WW------", "");
+    admission_probe("---WW---", "");
+    admission_probe("WWW-----", "");
+    admission_probe("LLLLWLLL", "");
+    admission_probe("LLLLSLLL", "");
+    admission_probe("LLLLLLLL", "LLLLLLLL");
+    admission_probe("LLLLLLLL", "LLLLSLLL");
+    admission_probe("LLLLLLLL", "LLLLLLLS");
+    admission_probe("LLLLLLLA", "LLLLLLLL");
+    admission_probe("AAAAAAAA", "LLLLWLLL");
+    admission_probe("AAAAAAAA", "W---W---");
+    admission_probe("LLLLLLLL", "WA------");
+    admission_probe("LLLLLLLL", "----WA--");
+    admission_probe("LLLLLLLL", "WWA-----");
+    admission_probe("AAAAAAAA", "AAAAAAAA");
 
     // random back-pressure
     /* verilator unroll_disable */
@@ -1653,6 +1877,18 @@ module idu_tb;
     end
     ready_mode = READY_ALWAYS;
     drain();
+
+    // a decode hold with a row still in F0, then eight-LDP rows that must keep the bound
+    foreach (hold_rows[k]) begin
+      ready_mode = READY_LOW;
+      /* verilator unroll_disable */
+      repeat (10) send(text_row(hold_rows[k]), 0, 1);
+      wait_cycles(30);
+      ready_mode = READY_ALWAYS;
+      /* verilator unroll_disable */
+      repeat (12) send(ldp8_row(), 0, 1);
+      drain();
+    end
 
     // one stall cycle in every 10 to 13, with heavy rows; bundles that see no stall keep the bound
     ready_mode = READY_PERIODIC;
@@ -1802,6 +2038,16 @@ module idu_tb;
     check_counters();
   endtask
 
+  // After each reset of a sweep rows flow again. Odd steps have read a counter across the reset
+  // already, so only even steps read one, the two counters in turn.
+  task automatic after_reset_step(input int step);
+    ready_mode = READY_ALWAYS;
+    send(probe_row(), 0, 1);
+    drain();
+    if (step % 4 == 0) apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
+    else if (step % 4 == 2 || step % 4 == -2) apb_expect(REG_CRACKED, 32'(model_cracked));
+  endtask
+
   // a configuration write or a counter read, with a reset asserted a given time after its setup
   task automatic reset_in_transfer(input int which, input bit read, input realtime offset_ns);
     apb_result_t result;
@@ -1903,11 +2149,8 @@ module idu_tb;
     // in each cycle of a configuration write and of a counter read
     /* verilator unroll_disable */
     for (int step = 0; step < 24; step++) begin
-      /* verilator unroll_disable */
-      repeat (2) send(probe_row(), 0, 1);
-      drain();
       reset_in_transfer(0, step % 2, 4.0 * TC_NS * (step / 2) + 0.1 * rnd(1, 9));
-      after_reset_check();
+      after_reset_step(step);
     end
   endtask
 
@@ -1973,12 +2216,9 @@ module idu_tb;
     // in each cycle of a configuration write and of a counter read
     /* verilator unroll_disable */
     for (int step = 0; step < 24; step++) begin
-      /* verilator unroll_disable */
-      repeat (2) send(probe_row(), 0, 1);
-      drain();
       reset_in_transfer(1, step % 2, 4.0 * TC_NS * (step / 2) + 0.1 * rnd(1, 9));
       apb_expect(REG_FUSE_EN, 32'hf);
-      after_reset_check();
+      after_reset_step(step);
     end
   endtask
 
@@ -2007,19 +2247,15 @@ module idu_tb;
     // in each cycle of a configuration write and of a counter read
     /* verilator unroll_disable */
     for (int step = 0; step < 24; step++) begin
-      /* verilator unroll_disable */
-      repeat (2) send(probe_row(), 0, 1);
-      drain();
       reset_in_transfer(2, step % 2, 4.0 * TC_NS * (step / 2) + 0.1 * rnd(1, 9));
-      after_reset_check();
+      after_reset_step(step);
     end
 
     // counter reads started in each pclk cycle around the core reset's entry and release
     /* verilator unroll_disable */
     for (int offset = -3; offset <= 7; offset++) begin
       longint count_before;
-      /* verilator unroll_disable */
-      repeat (3) send(probe_row(), 0, 1);
+      send(probe_row(), 0, 1);
       drain();
       count_before = model_fused;
       fork
@@ -2053,7 +2289,7 @@ module idu_tb;
       if (result.rdata != 32'h0)
         fail($sformatf("counter read at release offset %0d returned %08h", offset, result.rdata));
       wait (fetch_ready === 1'b1);
-      after_reset_check();
+      after_reset_step(offset);
     end
   endtask
 
