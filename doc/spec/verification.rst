@@ -53,7 +53,6 @@ below.
 ==================== ===================================================================
 Field                Micro-ops in which it is not compared
 ==================== ===================================================================
-P                    LDXP, LDAXP, STXP and STLXP (section 9.7, point 1)
 every field          a load pair with Rt equal to Rt2, or with writeback and Rt or Rt2
                      equal to Rn (Specification, section 4.3.3); the number of micro-ops
                      is still compared
@@ -92,6 +91,8 @@ Sections 2 and 4   micro-ops equal to the model, in program order, none left ove
 Section 2.8        `rename_slot_valid` contiguous from slot 0 when `rename_valid` is high
 Handshake          slots steady while `rename_valid` is high and `rename_ready` is low
 Section 3.7        latency at most 8 where the bound applies (section 9.4)
+Section 3.3        `fetch_ready` after one or two rows on an empty pipeline, in the stall run
+                   (section 9.4)
 Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` low from the
                    second `clk` edge of a core reset
 Section 5.3.5      `fetch_ready` rises 25.9 to 49.4 ns after a core reset alone and 32.4 to 55.9 ns
@@ -113,11 +114,61 @@ Watchdog           no output for 400 cycles with bundles open and rename ready, 
 The latency of a micro-op is the number of `clk` edges from the edge at
 which its bundle is captured to the edge at which the micro-op is first
 loaded into the rename output register, that is the edge before the first
-rising edge at which the bench sees it with `rename_valid`. The bound of 8
-is checked for a bundle when rename was ready at every edge from its
-capture to its last micro-op, and its row is charged at most 16 after
-fusion (Specification, section 3.1), in every run. Rows charged more are
-outside the bound, but the rows behind them are still checked.
+rising edge at which the bench sees it with `rename_valid`.
+
+Two scopes are judged. The bound of Specification, section 3.7 is checked
+in every run for a bundle whose row is charged at most 16 after fusion
+(Specification, section 3.1) and for which `rename_ready` was high at every
+edge from its capture edge to the edge that takes its last micro-op. Rows
+charged more, and the sequences that the specification lists as exceptions
+(the nine-row sequence and the alternating rows below), are outside it. A
+miss in this scope fails the run at once.
+
+The requirement bounds the latency at 8 cycles while rename is ready, with
+no exclusion. The latency run holds every micro-op to it whose bundle saw
+`rename_ready` high at every edge after its capture edge, up to the edge
+that takes its last micro-op, whatever the row's charge. It counts the misses
+and fails once at its end, so that every scenario still runs, and its
+`latency_cycles` figure is the worst latency in this scope.
+
+The directed sequences of the latency run are listed below with the
+latencies seen on the current RTL. Rows are written slot 0 first (L an LDP,
+A an ADD, W an LDP with writeback, S a post-index LDR, a dash an invalid
+slot) and are offered back to back on an empty pipeline under CRACK_MODE
+0x3 with rename ready.
+
+====================================== ========== ============== =================================
+Rows                                   Charges    Latency        Scope
+====================================== ========== ============== =================================
+-L-LLLLA LLLAALL- LAAALLLL LLL-----    8 to 16    8, last row    specification's bound
+---ALLLL LLLLLLLL
+LLLALLL- ALLALLL- LLL-L-LA LLL----A    8 to 16    9 on row 8,    requirement only (Specification,
+--LLL--L L-ALLA-L LLLL---A ---ALLLL               10 on row 9    section 3.7 exception)
+LLLLLLLL
+LLLLL--- ----LLLL, 40 times            10, 8      10             requirement only
+---LLLLL LLLL----, 40 times            10, 8      11             requirement only
+LLLLLLLA ALLLLLLL LLLLLLLA LLLLLLLL    15, 16     8, last row    specification's bound
+LLLLLLLA, `rename_ready` low at one
+edge from edge 2 to 6
+the same, low at the fifth row's       15, 16     9, last row    requirement only
+capture edge
+the same, low at edge 8                15, 16     9, last row    neither (stall after capture)
+copy loops of four and of eight        48, 88     13             requirement only
+writeback pairs
+====================================== ========== ============== =================================
+
+The latency run therefore fails against the requirement with a worst
+latency of 13, and is listed as a miss with that figure. Within the
+specification's bound its worst latency is 8.
+
+On an empty pipeline with rename ready, the admission of Specification,
+section 3.3 leaves only the bounds D <= 24 and C + D <= 32. After a row
+charged X is captured, `fetch_ready` must be high in the next cycle exactly
+when X <= 24, and after a second row charged Y is captured at the next edge,
+exactly when Y <= 24 and X + Y <= 32. The charges are those of the rows
+before fusion. The stall run checks both in the cycle after each capture,
+for rows with zero to three writeback pairs and with a post-index load in
+slot 4.
 
 A rate is counted over a window of whole cycles in the steady state, which
 opens once the queues have filled (40 to 150 cycles after the first bundle)
@@ -144,7 +195,9 @@ Run                         Covers
                             in slot 0), rows with a writeback pair in each slot followed by eight-LDP rows,
                             rows of seven LDPs and a writeback pair in each slot amid eight-LDP rows,
                             single-slot rows, rows of four fused pairs, random rows without writeback pairs
-                            and with gaps; counters
+                            and with gaps, the directed sequences of section 9.4, the five-row sequence with
+                            one stall edge swept over seven edges, and copy loops; every micro-op held to the
+                            requirement (section 9.4); counters
 `+test=nocrack`             eight plain instructions per row for 1,100 rows, then eight-LDP rows under
                             CRACK_MODE 0; fails under eight instructions per cycle in either
 `+test=decode +seed=11`     rows of one class each (integer, branch, system, single load and store, writeback
@@ -164,10 +217,12 @@ Run                         Covers
                             writeback singles of every size, and random rows of pair and writeback forms;
                             then copy loops of four and of eight writeback pairs and one writeback pair per
                             row under CRACK_MODE 3
-`+test=stall +seed=14`      rename ready 50%, 15%, 90% and 70% with random and peak rows, two stalls of 200
-                            cycles with rows arriving, rows of one LDP in slot 0 while rename holds (nothing
-                            lost, `fetch_ready` low for the last 60 cycles of the stall), one stall cycle in
-                            every 10 to 13 with heavy rows, ready toggling
+`+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 18
+                            cases), rename ready 50%, 15%, 90% and 70% with random and peak rows, two stalls
+                            of 200 cycles with rows arriving, rows of one LDP in slot 0 while rename holds
+                            (nothing lost, `fetch_ready` low for the last 60 cycles of the stall), a decode
+                            hold with a row of slot 4 still in F0 followed by eight-LDP rows that keep the
+                            bound, one stall cycle in every 10 to 13 with heavy rows, ready toggling
 `+test=config +seed=15`     reset values and the whole map, writes with bits above the fields, writes to ID
                             and STATUS, ten unmapped or unaligned offsets, back-to-back counter reads,
                             configuration writes and counter reads during traffic, clear by write
@@ -192,7 +247,11 @@ Run                         Covers
 Every reset above lasts the minimum length of Specification, section 5.3.4
 (40 ns) unless another length is given. After each reset the bench offers
 rows that fuse and crack, and checks that they use the register values
-(after an APB reset, 0xF and 0x3) and that the counters match.
+(after an APB reset, 0xF and 0x3). The counters are read after every reset,
+except in the sweeps over the cycles of a transfer and around the release,
+where every other step reads one of them in turn and the steps between read
+FUSED_PAIRS across the reset itself. The three reset runs take 5,900,
+6,000 and 8,000 core cycles.
 
 The figures that the runs print are listed below.
 
@@ -201,8 +260,8 @@ Figure                               Run               Value
 ==================================== ================= =====================================================
 uops_per_kilocycle                   workload          micro-ops out per 1,000 cycles in the window
 workload_start_ns, workload_end_ns   workload          the window, for the power activity
-latency_cycles                       latency           the worst latency of every bundle where the bound
-                                                       applies, over all its scenarios
+latency_cycles                       latency           the worst latency of every micro-op with rename
+                                                       ready, over all its scenarios (section 9.4)
 instructions_per_kilocycle           nocrack           instructions in per 1,000 cycles, plain rows
 copy_uops_per_kilocycle              crack             micro-ops out per 1,000 cycles, four writeback pairs
                                                        and four plain instructions a row
@@ -211,7 +270,11 @@ copy_latency_cycles                  crack             the worst latency in the 
 ==================================== ================= =====================================================
 
 Each run also prints the worst latency of each of its scenarios and the
-rates of the eight-LDP, seven-ADD and writeback-pair rows.
+rates of the eight-LDP, seven-ADD and writeback-pair rows. The latency run
+prints the capture edge, charge and latency of every row of its directed
+sequences, and the worst latency within the specification's bound. A run
+that fails does not give its figures to the sign-off report, so the latency
+run's figure stands in the list of misses.
 
 9.6 Not covered
 ---------------
@@ -228,6 +291,9 @@ The items below are not verified by this bench.
   instruction is both the first and the second of a pattern, so no row
   at the ports has overlapping candidates.
 * Counter wrap past 0xFFFFFFFF, which needs 2\ :sup:`32` events.
+* `fetch_ready` in general. The bench has no cycle model of the admission
+  or the compaction, so it checks `fetch_ready` exactly only on an empty
+  pipeline, and otherwise through the latency of the rows that follow.
 
 9.7 Open points
 ---------------
@@ -235,21 +301,11 @@ The items below are not verified by this bench.
 The points below are where this specification is silent or could be read
 two ways. The bench follows the reading given.
 
-1. The pair flag P of the exclusive pairs (LDXP, LDAXP, STXP, STLXP) is not
-   defined in Interface, section 2.5. The bench does not compare it.
-2. FP CCMP has no Rd field, and Interface, section 2.5 lists no exception
+1. FP CCMP has no Rd field, and Interface, section 2.5 lists no exception
    for it, so the bench expects rd to hold instr[4:0] in the SIMD file.
-3. FP COMPARE is not among the groups with rm = instr[20:16], yet its
+2. FP COMPARE is not among the groups with rm = instr[20:16], yet its
    exception row says rm is unused only when instr[3] is 1. The bench
    expects rm = instr[20:16] when instr[3] is 0.
-4. The COPY exceptions of Interface, section 2.5 (imm4 0001, 0011, 0101,
+3. The COPY exceptions of Interface, section 2.5 (imm4 0001, 0011, 0101,
    0111) do not say whether they apply to the scalar COPY group. The bench
    applies them to both.
-5. Specification, section 4.1.2 calls every other encoding with
-   instr[27:25] = 100 unallocated. The data processing immediate group has
-   instr[28:26] = 100. The bench takes every encoding that matches no row as
-   UNDEF (section 4.1.1).
-6. Specification, section 3.7 puts alternating rows (five LDPs in slots 0
-   to 4, then four in slots 4 to 7) outside the bound, but gives no rule
-   that tells such rows apart from others. The bench checks the bound on
-   every row charged at most 16 with rename ready, random rows included.
