@@ -159,7 +159,9 @@ writeback pairs
 
 The latency run therefore fails against the requirement with a worst
 latency of 13, and is listed as a miss with that figure. Within the
-specification's bound its worst latency is 8.
+specification's bound its worst latency is 8. The sign-off coverage and
+mutant checks need every run to pass, so they are not judged while this
+miss stands, and are listed as open for that reason.
 
 On an empty pipeline with rename ready, the admission of Specification,
 section 3.3 leaves only the bounds D <= 24 and C + D <= 32. After a row
