@@ -4,3 +4,6 @@ tile-1,tile,b11a2e6,GDS and sign-off,-0.0073 (flow) / met (sign-off),-0.031 (flo
 top-groute-1,top,e63f9b7,global route (spine 50 to 70 um),-0.541 (placement),-373,--,27 at 50 um / 0 at 60 um,--,13375,--,top-groute-1.rst
 top-1,top,bf14d46,GDS (scratch fixes),-0.128,--,-0.0053,0,0,13375 + 8 tiles,--,top-1.rst
 bench-1,top,8090dad,sign-off bench,--,--,--,--,--,--,--,bench-1.rst
+logic-1,top,bf14d46,sign-off structure and crossings,--,--,--,--,--,--,--,logic-1.rst
+bench-2,top,62b87d6,sign-off bench and goals,--,--,--,--,--,--,--,bench-2.rst
+ci-1,both,f209df2,CI entry point in a fresh clone,--,--,--,--,--,--,--,ci-1.rst
