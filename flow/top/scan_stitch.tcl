@@ -52,6 +52,62 @@ foreach index [lsort -integer -unique [lmap flop $order { lindex $flop 3 }]] {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends in the core clock domain
+# ----------------------------------------------------------------------------
+# scan_out is timed on clk in the functional mode, so a chain that ended on
+# an APB flop would be a crossing from pclk to the port. Where a share would
+# end on a flop behind the APB clock mux (or on a synchronizer's first
+# stage), the next suitable flop of the order is moved up to end it, and the
+# shares keep their lengths.
+proc clock_source {inst} {
+  while {1} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+}
+
+# A chain may end neither on an APB flop nor on a synchronizer's first stage.
+proc poor_end {flop} {
+  set inst [lindex $flop 0]
+  expr {[string match $::scan_apb_clock_source [clock_source $inst]] || [string match *first_stage* [$inst getName]]}
+}
+
+set moved 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  if {![poor_end [lindex $serpentine $last]]} {
+    continue
+  }
+  incr moved
+  for {set next [expr {$last + 1}]} {$next < $flop_count} {incr next} {
+    if {![poor_end [lindex $serpentine $next]]} {
+      break
+    }
+  }
+  if {$next >= $flop_count} {
+    error "scan stitch: no core flop is left to end chain $chain"
+  }
+  set core_flop [lindex $serpentine $next]
+  set serpentine [linsert [lreplace $serpentine $next $next] $last $core_flop]
+}
+puts "scan stitch: $moved chain ends moved onto core flops"
+
+# ----------------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------------
 set tiles [lsort -dictionary [lmap inst [tile_instances] { $inst getName }]]

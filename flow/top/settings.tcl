@@ -106,6 +106,9 @@ set layer_adjustment   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}
 
 # The reset synchronizers' clear stages have no scan twin and stay out of
 # the chains (Specification, section 5.4).
+# Flops clocked from this cell are in the APB domain and end no chain.
+set scan_apb_clock_source u_clock_reset.u_apb_clock_mux.*
+
 set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_*
                         u_clock_reset.u_apb_reset_sync.release_*}
 
