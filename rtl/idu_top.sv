@@ -486,6 +486,8 @@ module idu_top (
   logic [3:0]   second_taken;
   logic         oldest_complete;
   logic         second_complete;
+  logic [7:0]   total_count;
+  logic [7:0]   second_count;
   logic [7:0]   slot_valid;
   logic [111:0] slot_uop [8];
 
@@ -507,6 +509,8 @@ module idu_top (
     .second_taken    (second_taken),
     .oldest_complete (oldest_complete),
     .second_complete (second_complete),
+    .total_count     (total_count),
+    .second_count    (second_count),
     .slot_valid      (slot_valid),
     .slot_uop        (slot_uop)
   );
@@ -541,6 +545,8 @@ module idu_top (
     .second_taken      (second_taken),
     .oldest_complete   (oldest_complete),
     .second_complete   (second_complete),
+    .total_count       (total_count),
+    .second_count      (second_count),
     .decode_hold       (decode_hold),
     .write_tag         (write_tag),
     .oldest_tag        (oldest_tag),

@@ -26,6 +26,8 @@ module idu_top_compaction (
   output logic [3:0]   second_taken,
   output logic         oldest_complete,
   output logic         second_complete,
+  output logic [7:0]   total_count,
+  output logic [7:0]   second_count,
 
   // next contents of the rename output register
   output logic [7:0]   slot_valid,
@@ -212,6 +214,22 @@ module idu_top_compaction (
 
   assign oldest_taken = count_binary(oldest_reach[7:0]);
   assign second_taken = count_binary(total_reach[7:0]) - oldest_taken;
+
+  // Thermometer forms of the total and of the row O + 1 share, held at
+  // eight, for the admission compares. The total never falls below the
+  // oldest row's share, so row O + 1 took at least j when the total reaches
+  // o + j for some o that the oldest row does not exceed.
+  assign total_count = total_reach[7:0];
+
+  for (genvar j = 1; j < 9; j++) begin : g_second_count
+    logic [8-j:0] reach;
+
+    for (genvar o = 0; o < 9 - j; o++) begin : g_oldest
+      assign reach[o] = ~oldest_reach[o] & total_reach[o+j-1];
+    end
+
+    assign second_count[j-1] = |reach;
+  end
 
   assign oldest_complete = oldest_present & (&done[7:0]) & ~through[7][8];
   assign second_complete = oldest_complete & second_present & (&done[15:8]) & ~through[15][8];

@@ -33,6 +33,8 @@ module idu_top_flow #(
   input  logic [3:0] second_taken,
   input  logic       oldest_complete,
   input  logic       second_complete,
+  input  logic [7:0] total_count,
+  input  logic [7:0] second_count,
 
   // state seen by the tiles and the compaction
   output logic       decode_hold,
@@ -85,7 +87,7 @@ module idu_top_flow #(
     logic [1:0] pair_write;
     logic [1:0] entering;
     logic [4:0] need;
-    logic [4:0] room_taken;
+    logic [3:0] fit_by_take;
 
     assign pair_write      = decode_hold ? 2'd0 : ((r_count[s] == 2'd3) ? 2'd2 : r_count[s]);
     assign pending_next[s] = ~decode_hold & (r_count[s] == 2'd3);
@@ -94,10 +96,14 @@ module idu_top_flow #(
     // the row in D3 next cycle needs room for all its micro-ops in this slot
     assign entering   = decode_hold ? r_count[s] : d1_count[s];
     assign need       = {1'b0, written[s]} + {4'b0000, pending_next[s]} + {3'b000, entering};
-    assign room_taken = {1'b0, DEPTH} + {3'b000, take_count[s]};
 
-    assign fit_kept[s]  = (need <= {1'b0, DEPTH});
-    assign fit_taken[s] = (need <= room_taken);
+    // room for each take, picked by the take itself
+    for (genvar n = 0; n < 4; n++) begin : g_take
+      assign fit_by_take[n] = (need <= {1'b0, DEPTH} + 5'(n));
+    end
+
+    assign fit_kept[s]  = fit_by_take[0];
+    assign fit_taken[s] = fit_by_take[take_count[s]];
 
     assign occupancy[s] = took ? occupancy_taken[s] : occupancy_kept[s];
   end
@@ -239,13 +245,15 @@ module idu_top_flow #(
 
   logic [6:0] oldest_charge;
   logic [6:0] second_charge;
+  logic [6:0] oldest_rest;
   logic [6:0] oldest_release;
   logic [6:0] second_release;
   logic [7:0] released;
 
   assign oldest_charge  = row_charge[oldest_tag];
   assign second_charge  = row_charge[oldest_tag + 4'd1];
-  assign oldest_release = oldest_complete ? (oldest_charge - {2'b00, oldest_used}) : {3'b000, oldest_taken};
+  assign oldest_rest    = oldest_charge - {2'b00, oldest_used};
+  assign oldest_release = oldest_complete ? oldest_rest : {3'b000, oldest_taken};
   assign second_release = second_complete ? second_charge : {3'b000, second_taken};
   assign released       = {1'b0, oldest_release} + {1'b0, second_release};
 
@@ -344,19 +352,19 @@ module idu_top_flow #(
   logic signed [10:0] d1_value;
   logic signed [10:0] f1_value;
   logic signed [10:0] f0_value;
-  logic signed [10:0] released_value;
+  logic signed [10:0] rest_value;
+  logic signed [10:0] second_value;
 
-  assign backlog_value  = $signed({3'b000, backlog});
-  assign r_value        = $signed({4'b0000, r_charge});
-  assign d1_value       = $signed({4'b0000, d1_charge});
-  assign f1_value       = $signed({4'b0000, f1_charge});
-  assign f0_value       = $signed({4'b0000, f0_charge});
-  assign released_value = $signed({3'b000, released});
+  assign backlog_value = $signed({3'b000, backlog});
+  assign r_value       = $signed({4'b0000, r_charge});
+  assign d1_value      = $signed({4'b0000, d1_charge});
+  assign f1_value      = $signed({4'b0000, f1_charge});
+  assign f0_value      = $signed({4'b0000, f0_charge});
+  assign rest_value    = $signed({4'b0000, oldest_rest});
+  assign second_value  = $signed({4'b0000, second_charge});
 
   logic signed [10:0] in_flight;
   logic signed [10:0] window_limit;
-  logic signed [10:0] kept_limit;
-  logic signed [10:0] taken_limit;
 
   assign in_flight = backlog_value + r_value + d1_value + f1_value + f0_value;
 
@@ -381,48 +389,91 @@ module idu_top_flow #(
     window_limit = (four_limit < window_limit) ? four_limit : window_limit;
   end
 
+  // Room under the first bound, with the take's release still to add
   logic signed [10:0] kept_room;
-  logic signed [10:0] taken_room;
+  logic signed [10:0] rest_room;
+  logic signed [10:0] complete_room;
 
-  assign kept_room   = 11'sd56 - in_flight;
-  assign taken_room  = 11'sd56 - in_flight + released_value;
-  assign kept_limit  = (kept_room < window_limit) ? kept_room : window_limit;
-  assign taken_limit = (taken_room < window_limit) ? taken_room : window_limit;
+  assign kept_room     = 11'sd56 - in_flight;
+  assign rest_room     = kept_room + rest_value;
+  assign complete_room = rest_room + second_value;
+
+  // The window limit is at most 24, so every limit is kept as a thermometer
+  // over 0 to 24. Room terms are indexed from -8, the lowest limit less a
+  // take of eight.
+  logic [32:0] room_reach;
+  logic [32:0] rest_reach;
+  logic [24:0] window_reach;
+  logic [24:0] complete_reach;
+
+  for (genvar c = 0; c < 33; c++) begin : g_room
+    assign room_reach[c] = (kept_room >= $signed(11'(c - 8)));
+    assign rest_reach[c] = (rest_room >= $signed(11'(c - 8)));
+  end
+
+  for (genvar t = 0; t < 25; t++) begin : g_window
+    assign window_reach[t]   = (window_limit >= $signed(11'(t)));
+    assign complete_reach[t] = (complete_room >= $signed(11'(t)));
+  end
 
   // The bundle on the pins is charged max(8, total) + 8 k, or 0 without a
-  // valid slot. Every limit is at most 24, so only k below 3 can fit, and
-  // the compare is split by k so that the late crack sum meets an early
-  // bound. A limit below zero refuses even an empty cycle on the pins.
-  function automatic logic bundle_fits(input logic signed [10:0] limit,
-                                       input logic [3:0]         valid_count,
-                                       input logic [4:0]         split_count,
-                                       input logic [3:0]         three_count);
-    logic               fits;
-    logic signed [10:0] crack_limit;
-    logic signed [10:0] room;
+  // valid slot. Only k below 3 can meet a limit of 24. Without a capture
+  // the pins bring nothing, which fits any limit from 0.
+  logic [5:0]  pin_total;
+  logic [24:0] bundle_reach;
 
-    fits = (valid_count == 4'd0) & (limit >= 11'sd0);
-    for (int k = 0; k < 3; k++) begin
-      crack_limit = limit - $signed(11'(8 * k));
-      room        = crack_limit - $signed({7'b0, valid_count});
-      fits        = fits | ((valid_count != 4'd0) & (three_count == 4'(k)) & (crack_limit >= 11'sd8)
-                                                   & ($signed({6'b0, split_count}) <= room));
+  assign pin_total = {2'b00, pin_valid_count} + {1'b0, pin_split_count};
+
+  for (genvar t = 0; t < 25; t++) begin : g_bundle
+    logic [2:0] crack_fits;
+
+    for (genvar k = 0; k < 3; k++) begin : g_crack
+      if (t >= 8 * k + 8) begin : g_fits
+        assign crack_fits[k] = (pin_three_count == 4'(k)) & (pin_total <= 6'(t - 8 * k));
+      end else begin : g_none
+        assign crack_fits[k] = 1'b0;
+      end
     end
-    return fits;
-  endfunction
 
-  // Without a capture the pins bring nothing, which fits any limit from 0.
-  logic ready_kept;
-  logic ready_taken;
-  logic fits_kept;
+    assign bundle_reach[t] = ~capture | (pin_valid_count == 4'd0) | (|crack_fits);
+  end
+
+  // The take releases one of three forms: the total taken when no row
+  // completes, the rest of the oldest row's charge plus the share of row
+  // O + 1 when the oldest row completes, and both rows' charges when both
+  // complete. The bundle is compared for every amount of each form in
+  // advance, so the take only selects. A fit never turns into a miss as the
+  // amount grows, so a thermometer of the amount selects with an AND-OR.
+  logic [24:0] bundle_window;
+  logic [8:0]  count_fits;
+  logic [8:0]  rest_fits;
+  logic        complete_fits;
+
+  assign bundle_window = bundle_reach & window_reach;
+
+  for (genvar v = 0; v < 9; v++) begin : g_amount
+    assign count_fits[v] = |(bundle_window & room_reach[32-v:8-v]);
+    assign rest_fits[v]  = |(bundle_window & rest_reach[32-v:8-v]);
+  end
+
+  assign complete_fits = |(bundle_window & complete_reach);
+
   logic fits_taken;
 
-  assign fits_kept  = capture ? bundle_fits(kept_limit, pin_valid_count, pin_split_count, pin_three_count)
-                              : (kept_limit >= 11'sd0);
-  assign fits_taken = capture ? bundle_fits(taken_limit, pin_valid_count, pin_split_count, pin_three_count)
-                              : (taken_limit >= 11'sd0);
+  always_comb begin
+    if (second_complete) begin
+      fits_taken = complete_fits;
+    end else if (oldest_complete) begin
+      fits_taken = |({second_count, 1'b1} & rest_fits);
+    end else begin
+      fits_taken = |({total_count, 1'b1} & count_fits);
+    end
+  end
 
-  assign ready_kept  = config_loaded & ~hold_kept & fits_kept;
+  logic ready_kept;
+  logic ready_taken;
+
+  assign ready_kept  = config_loaded & ~hold_kept & count_fits[0];
   assign ready_taken = config_loaded & ~hold_taken & fits_taken;
 
   logic ready_if_kept;

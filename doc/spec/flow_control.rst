@@ -131,7 +131,18 @@ cracks and k three-micro-op cracks, the bundle fits when
    n > 0,  L - 8 k >= 8,  and c <= L - 8 k - n
 
 The valid count n needs no instruction bits, so the fetch path is the
-predecode, the sum of its crack bits and one compare.
+predecode, the sum n + c and one compare with each limit from 0 to 24.
+
+For the state after a take, L is the smaller of the window bound and the
+first bound's room plus the charge that the take releases. The release
+takes one of three forms: the total taken (0 to 8) when no row completes,
+the rest of the oldest row's charge plus the share of row O + 1 (0 to 8)
+when the oldest row completes, and both rows' charges when both complete.
+The bundle is compared for every amount of each form from registers, and
+the take selects one of these 19 results through an AND-OR, so the
+candidates never reach an adder or a compare on their way to `fetch_ready`.
+A larger release never turns a fit into a miss, which allows the
+thermometer counts of the compaction to select directly.
 
 3.4 Derivation
 --------------
