@@ -64,6 +64,6 @@ reason = "in test mode both reset synchronizers pass their pins straight through
 
 [[crossing]]
 scheme = "other"
-from   = ["u_config.u_apb.u_config_acknowledge_sync.second_stage"]
+from   = ["u_config.u_apb.*"]
 to     = ["scan_out"]
-reason = "the scan chain passes from an APB-domain flop to a scan output, which only shift mode uses, and in shift mode one clock drives both domains"
+reason = "a scan chain ends on an APB-domain flop, whichever the stitching by location picks, and its scan output is used only in shift mode, where one clock drives both domains"
