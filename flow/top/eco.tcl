@@ -38,6 +38,36 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
+# Repair can split an input port's loads and leave logic on the pin. Such a
+# port gets one buffer again, at its pin, in front of all its loads. This
+# runs ahead of the repair, so that setup repair sizes the new buffers, and
+# again after it.
+proc buffer_split_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mended 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getName] in {clk pclk test_mode}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                       [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
+      -buffer_name port_buffer -net_name port_net
+    incr mended
+  }
+  puts "eco: $mended input ports buffered again"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -51,36 +81,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+buffer_split_ports
 if {$eco_mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
+buffer_split_ports
 
-# Repair can split an input port's loads and leave logic on the pin. Such a
-# port gets one buffer again, at its pin, in front of all its loads.
-set port_buffer BUFx4_ASAP7_75t_R
-set mended 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  if {[$bterm getName] in {clk pclk test_mode}} {
-    continue
-  }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set pin_box [$bterm getBBox]
-  set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-                     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location $location \
-    -buffer_name port_buffer -net_name port_net
-  incr mended
-}
-puts "eco $eco_mode: $mended input ports buffered again"
 
 set held {}
 foreach inst [$block getInsts] {
