@@ -282,47 +282,45 @@ Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
 ----------------
 
 Every stage has run on the synthesized top of the current RTL (QUEUE_DEPTH
-8, 14,058 cells before scan) with the routed tile's abstract, GDS and
+8, 14,436 cells before scan) with the routed tile's abstract, GDS and
 timing views: floorplan, placement with port buffers and scan stitching,
 clock tree, routing, the timing ECO in both modes, extraction, the GDS merge
 and the hand-off views. The 32 chains hold a tile chain and 57 or 58 top
-flops each. The figures are given in the following table, at the slow
-corner for setup and the fast corner for hold, in the ``func`` mode unless
-stated.
+flops each, and every chain ends on a flop of the core clock. The figures
+are given in the following table, at the slow corner for setup and the fast
+corner for hold, in the ``func`` mode unless stated.
 
 ==========================================  ======================================
 Item                                        Result
 ==========================================  ======================================
 Die                                         137.268 by 276.750 um
 Cell and tile area over the core            56%
-Setup slack at placement, ideal clocks      -381 ps (TNS -28.6 ns)
-Clock tree                                  1,862 sinks, 142 buffers
-Setup, hold after the tree                  -53 ps, +3.5 ps
-Global route overflow                       5 gcell edges, 0 after detailed
+Setup slack at placement, ideal clocks      -163 ps (TNS -29.9 ns)
+Clock tree                                  1,862 sinks, 144 buffers
+Setup, hold after the tree                  +11.9 ps, +9.3 ps
+Global route overflow                       25 gcell edges, 0 after detailed
                                             routing
 Detailed route violations                   0
-Wire                                        453 mm (M5 143 mm, M7 64 mm)
-ECO, ``func`` (extracted)                   setup -54.3 to -45.8 ps, 29 input
-                                            ports buffered again
-ECO, ``shift`` (extracted)                  hold -62.5 ps (``presetn``
+Wire                                        465 mm (M5 118 mm, M7 76 mm)
+ECO, ``func`` (extracted)                   setup +14.8 ps before repair, 31
+                                            input ports buffered again
+ECO, ``shift`` (extracted)                  hold -60.7 ps (``presetn``
                                             removal) repaired
-Hold buffers, all stages                    1,379
-Setup slack, extracted                      -45.5 ps (TNS -62.1 ps)
-Hold slack, extracted                       +13.0 ps
+Hold buffers, all stages                    1,867
+Setup slack, extracted                      0.0 ps
+Hold slack, extracted                       +12.9 ps
 ==========================================  ======================================
 
-Two endpoints fail. ``u_flow.ready_if_taken`` is reached from the tiles'
-candidate outputs through the compaction prefix and the take count (40
-logic stages, -45.5 ps). ``u_flow.ready_if_kept`` is reached from the fetch
-pins through the crack predecode and its adders (16 logic stages after the
-470 ps input delay, -16.7 ps), against the 560 ps fetch budget of section
-6.2. The flow's repair does not close either, and layouts of earlier RTL put
-these endpoints between -69 and +9 ps, so the remedy lies in the RTL. The
-fetch inputs need most of the hold buffers, because their input delays
-count from the mean clock arrival (about 330 ps at the slow corner) and the
-5% derates on that latency take about 33 ps of hold margin. The top's own
-flops and the tiles' internal flops are clocked within about 25 ps of each
-other, the tiles' ``clk`` pins about 160 ps earlier (the tiles' insertion
-delay).
+The worst endpoint is ``u_flow.ready_if_taken``, reached from the fetch
+pins through the crack predecode (20 logic stages after the 470 ps input
+delay). It has no margin left, so the next change of the flow control RTL
+must be checked at placement. The hold repair of the ``shift`` pass is not
+timed against the ``func`` setup, so the finish stage's ``func`` timing is
+the figure to read after it. The fetch inputs need
+most of the hold buffers, because their input delays count from the mean
+clock arrival (about 330 ps at the slow corner) and the 5% derates on that
+latency take about 33 ps of hold margin. The top's own flops and the tiles'
+internal flops are clocked within about 25 ps of each other, the tiles'
+``clk`` pins about 160 ps earlier (the tiles' insertion delay).
 
 The project's floorplan check passed on the placed layout.
