@@ -61,9 +61,3 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "in test mode both reset synchronizers pass their pins straight through, so scan capture can drive the resets from the pins"
-
-[[crossing]]
-scheme = "other"
-from   = ["u_config.u_apb.*"]
-to     = ["scan_out"]
-reason = "a scan chain ends on an APB-domain flop, whichever the stitching by location picks, and its scan output is used only in shift mode, where one clock drives both domains"
