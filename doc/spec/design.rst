@@ -82,3 +82,18 @@ candidates per slot, and Specification, section 3 gives their figures.
 
 The APB3 slave on `pclk` holds the per-pattern fusion enables, the crack
 mode bits and the fused-pair and crack counters (Interface, section 3).
+
+1.4 RTL freeze
+--------------
+
+The RTL is frozen at this revision of the specification. The outlines
+below are fixed from here on, and a later RTL change needs a reason from a
+report, a review or a failing test, and goes through the same review as
+the plan.
+
+=================== ==================================================
+Level               Outline
+=================== ==================================================
+Decode tile         38.070 by 57.240 um (705 sites by 212 rows), 1.504:1
+Top                 137.268 by 276.750 um, spine 60.048 um
+=================== ==================================================
