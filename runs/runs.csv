@@ -8,3 +8,4 @@ logic-1,top,bf14d46,sign-off structure and crossings,--,--,--,--,--,--,--,logic-
 bench-2,top,62b87d6,sign-off bench and goals,--,--,--,--,--,--,--,bench-2.rst
 ci-1,both,f209df2,CI entry point in a fresh clone,--,--,--,--,--,--,--,ci-1.rst
 tile-2,tile,58b56e6,sign-off PASS,+0.0173,0,+0.0087,0,0 (stock markers only),6443,1278,tile-2.rst
+power-1,tile,58b56e6,power per instance,--,--,--,--,--,--,--,power-1.rst

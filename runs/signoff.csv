@@ -21,19 +21,20 @@ idu_tile,wire_length_um,45167.5
 idu_top,bench_copy_latency_cycles,13
 idu_top,bench_copy_uops_per_kilocycle,3180
 idu_top,bench_instructions_per_kilocycle,8000
+idu_top,bench_latency_cycles,13
 idu_top,bench_uops_per_kilocycle,8000
 idu_top,bench_workload_end_ns,1436
 idu_top,bench_workload_start_ns,260
-idu_top,cell_area_um2,3398.13
+idu_top,cell_area_um2,3657.13
 idu_top,core_area_um2,37542.9
 idu_top,die_area_um2,37988.9
-idu_top,excepted_endpoints,174
+idu_top,excepted_endpoints,158
 idu_top,exceptions,9
-idu_top,hold_slack_ns,0.012991
+idu_top,hold_slack_ns,0.012314
 idu_top,max_delays_ns,1.176
 idu_top,period_ns,1.176
-idu_top,power_mw,29.5585
-idu_top,setup_slack_ns,-0.041332
-idu_top,synth_cells,14058
+idu_top,power_mw,29.9522
+idu_top,setup_slack_ns,0.010373
+idu_top,synth_cells,14436
 idu_top,timed_endpoints,13348
-idu_top,wire_length_um,453919
+idu_top,wire_length_um,465647
