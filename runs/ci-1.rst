@@ -21,3 +21,7 @@ checks, the placed tile netlist against the RTL, early sign-off of both
 levels and the floorplan check of the placed tile. The lock check read no
 lock in that clone, because the clone stood outside the project's usual
 folder; CI runs it against the lock.
+
+A second run in a fresh clone of commit 7bc3ab1, after RTL freeze and with
+the latency goal change, took 13 minutes 27 seconds and ended the same way
+(10 passed, 0 failed).

@@ -9,3 +9,6 @@ bench-2,top,62b87d6,sign-off bench and goals,--,--,--,--,--,--,--,bench-2.rst
 ci-1,both,f209df2,CI entry point in a fresh clone,--,--,--,--,--,--,--,ci-1.rst
 tile-2,tile,58b56e6,sign-off PASS,+0.0173,0,+0.0087,0,0 (stock markers only),6443,1278,tile-2.rst
 power-1,tile,58b56e6,power per instance,--,--,--,--,--,--,--,power-1.rst
+top-2,top,58b56e6,sign-off OPEN (latency goal),+0.0104,0,+0.0123,0,0 (stock markers only),14436,3657,top-2.rst
+check-1,both,7bc3ab1,own checks,+0.0060 (flat),--,+0.0087 (flat),--,--,--,--,check-1.rst
+ci-2,both,7bc3ab1,CI entry point in a fresh clone,--,--,--,--,--,--,--,ci-1.rst

@@ -33,7 +33,7 @@ idu_top,exceptions,9
 idu_top,hold_slack_ns,0.012314
 idu_top,max_delays_ns,1.176
 idu_top,period_ns,1.176
-idu_top,power_mw,29.9522
+idu_top,power_mw,29.9963
 idu_top,setup_slack_ns,0.010373
 idu_top,synth_cells,14436
 idu_top,timed_endpoints,13348
