@@ -269,3 +269,16 @@ Lost bundles, queue overflow, tag reuse, deadlock and program order held
 over about 320,000 random rows under random and bursty rename
 back-pressure, and the figures of the workloads listed in section 3.7 were
 reproduced.
+
+3 Status
+========
+
+The tests and runs named above were carried out on the frozen RTL. Every
+bench run passes, including the cases of DR-5, DR-6, DR-7 and R-1 to R-4,
+and the peak workload sustains 8,000 micro-ops per kilocycle. The first top
+global route set the spine at 60 um (DR-8). The project's floorplan check
+passes on both levels (DR-10, DR-11), and the sign-off runs of both levels
+meet setup and hold in both modes at both corners (DR-4, DR-9, R-5). The
+latency bound is met within the specification's scope, while A-2 and the
+writeback pair rows stay open against the requirement, with their figures
+in the pending list.
