@@ -22,6 +22,7 @@ module idu_config (
   output logic [3:0]  fuse_en,
   output logic [1:0]  crack_mode,
   output logic        config_loaded,     // set by the reload acknowledge after core reset
+  output logic        config_update,     // core copies load at the next edge
   // counter increments, core domain, for rows written into the queues this cycle
   input  logic [2:0]  fused_increment,   // fused pairs, 0 to 4
   input  logic [3:0]  cracked_increment  // cracked instructions, 0 to 8
@@ -86,6 +87,7 @@ module idu_config (
     .fuse_en            (fuse_en),
     .crack_mode         (crack_mode),
     .config_loaded      (config_loaded),
+    .config_update      (config_update),
     .fused_increment    (fused_increment),
     .cracked_increment  (cracked_increment)
   );

@@ -28,6 +28,7 @@ module idu_config_core (
   output logic [3:0]  fuse_en,
   output logic [1:0]  crack_mode,
   output logic        config_loaded,
+  output logic        config_update,
 
   // counter increments
   input  logic [2:0]  fused_increment,
@@ -77,6 +78,7 @@ module idu_config_core (
   logic config_capture;
 
   assign config_capture = config_request_sync & !config_acknowledge;
+  assign config_update  = config_capture;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -591,8 +591,10 @@ module idu_dec_classify (
   logic copy_from_general;
   logic copy_to_general;
 
-  assign copy_from_general = simd_copy & ~instr[29] & ((instr[14:11] == 4'b0001) | (instr[14:11] == 4'b0011));
-  assign copy_to_general   = simd_copy & ~instr[29] & ((instr[14:11] == 4'b0101) | (instr[14:11] == 4'b0111));
+  // The scalar copy group holds only DUP (element), so its other imm4
+  // values stay in the SIMD file and name no general register.
+  assign copy_from_general = simd_copy & simd_vector & ~instr[29] & ((instr[14:11] == 4'b0001) | (instr[14:11] == 4'b0011));
+  assign copy_to_general   = simd_copy & simd_vector & ~instr[29] & ((instr[14:11] == 4'b0101) | (instr[14:11] == 4'b0111));
 
   // ==========================================================================
   // Group summary
@@ -821,7 +823,7 @@ module idu_dec_classify (
   assign rd_general = ((alu_immediate | alu_register) & ~ccmp_group) | multiply_divide | system_mrs | system_sysl
                     | (fp_convert & ~fp_from_general) | copy_to_general;
   assign rd_link    = (branch_imm_group & instr[31]) | (branch_reg_group & (branch_reg_op == 4'b0001));
-  assign rd_vector  = (fp_any & ~fp_convert & ~fp_compare_group) | (fp_convert & fp_from_general)
+  assign rd_vector  = (fp_any & ~fp_convert & ~fp_compare_group & ~fp_ccmp_group) | (fp_convert & fp_from_general)
                     | (simd_group & ~copy_to_general);
 
   logic [5:0] group_rd;

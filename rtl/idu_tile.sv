@@ -34,21 +34,18 @@ module idu_tile #(
   // resolver results for the row in D3
   input  logic         fuse_first,
   input  logic         fuse_second,
-  input  logic [3:0]   row_tag,
 
   // queue head advance
-  input  logic [1:0]   take_count,
+  input  logic [1:0]   take_pop,
   input  logic         take_load,
 
-  // candidates
-  output logic         cand0_valid,
-  output logic [3:0]   cand0_tag,
-  output logic         cand0_last,
-  output logic [111:0] cand0_uop,
-  output logic         cand1_valid,
-  output logic [3:0]   cand1_tag,
-  output logic         cand1_last,
-  output logic [111:0] cand1_uop,
+  // candidates: the two oldest instructions, three micro-ops each
+  output logic [111:0] cand0_uop0,
+  output logic [111:0] cand0_uop1,
+  output logic [111:0] cand0_uop2,
+  output logic [111:0] cand1_uop0,
+  output logic [111:0] cand1_uop1,
+  output logic [111:0] cand1_uop2,
 
   // test
   input  logic         scan_en,
@@ -417,8 +414,6 @@ module idu_tile #(
   logic         d2_valid;
   logic [111:0] d2_uop_a;
   logic [111:0] d2_uop_b;
-  logic         d2_single;
-  logic         d2_triple;
   logic [4:0]   d2_base;
   logic [11:0]  d2_increment;
 
@@ -433,8 +428,6 @@ module idu_tile #(
   always_ff @(posedge d2_clk) begin
     d2_uop_a     <= uop_a;
     d2_uop_b     <= uop_b;
-    d2_single    <= (d1_count == 2'd1);
-    d2_triple    <= (d1_count == 2'd3);
     d2_base      <= d1_rn[4:0];
     d2_increment <= increment[11:0];
   end
@@ -443,81 +436,57 @@ module idu_tile #(
   // D3: queue write
   // ==========================================================================
 
-  // A fused first slot and a fused second slot both have one micro-op, so
-  // fuse_first steers only the data and the write valids skip it.
-  logic         write0_valid;
-  logic         write0_last;
-  logic [111:0] write0_uop;
-  logic         write1_valid;
-  logic         write1_last;
+  // One entry holds the whole group. A fused first slot keeps the fused form
+  // in place of its plain micro-op, and a fused second slot writes nothing.
+  logic         write_valid;
+  logic [111:0] write_uop0;
 
-  assign write0_valid = d2_valid & ~decode_hold & ~fuse_second;
-  assign write0_last  = d2_single;
-  assign write0_uop   = fuse_first ? d2_uop_b : d2_uop_a;
-  assign write1_valid = write0_valid & ~d2_single;
-  assign write1_last  = ~d2_triple;
+  assign write_valid = d2_valid & ~decode_hold & ~fuse_second;
+  assign write_uop0  = fuse_first ? d2_uop_b : d2_uop_a;
 
-  // third micro-op, written in the next cycle whatever the hold
-  logic        third_valid;
-  logic [3:0]  third_tag;
-  logic [4:0]  third_base;
-  logic [11:0] third_increment;
-  logic        third_load;
-
-  assign third_load = write0_valid & d2_triple;
-
-  always_ff @(posedge clk) begin
-    if (reset_active) begin
-      third_valid <= 1'b0;
-    end else begin
-      third_valid <= third_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (third_load) begin
-      third_tag       <= row_tag;
-      third_base      <= d2_base;
-      third_increment <= d2_increment;
-    end
-  end
-
-  logic [111:0] third_uop;
-
-  idu_dec_update u_third (
-    .base      (third_base),
-    .increment (third_increment),
-    .index     (2'd2),
-    .count     (2'd3),
-    .uop       (third_uop)
-  );
+  logic [4:0]  cand0_base;
+  logic [11:0] cand0_increment;
+  logic [4:0]  cand1_base;
+  logic [11:0] cand1_increment;
 
   idu_uop_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk          (clk),
-    .reset_n      (reset_n_q),
-    .scan_en      (scan_en),
-    .write0_valid (write0_valid),
-    .write0_last  (write0_last),
-    .write0_uop   (write0_uop),
-    .write1_valid (write1_valid),
-    .write1_last  (write1_last),
-    .write1_uop   (d2_uop_b),
-    .write_tag    (row_tag),
-    .write2_valid (third_valid),
-    .write2_uop   (third_uop),
-    .write2_tag   (third_tag),
-    .take_count   (take_count),
-    .take_load    (take_load),
-    .cand0_valid  (cand0_valid),
-    .cand0_tag    (cand0_tag),
-    .cand0_last   (cand0_last),
-    .cand0_uop    (cand0_uop),
-    .cand1_valid  (cand1_valid),
-    .cand1_tag    (cand1_tag),
-    .cand1_last   (cand1_last),
-    .cand1_uop    (cand1_uop)
+    .clk             (clk),
+    .reset_n         (reset_n_q),
+    .scan_en         (scan_en),
+    .write_valid     (write_valid),
+    .write_uop0      (write_uop0),
+    .write_uop1      (d2_uop_b),
+    .write_base      (d2_base),
+    .write_increment (d2_increment),
+    .take_pop        (take_pop),
+    .take_load       (take_load),
+    .cand0_uop0      (cand0_uop0),
+    .cand0_uop1      (cand0_uop1),
+    .cand0_base      (cand0_base),
+    .cand0_increment (cand0_increment),
+    .cand1_uop0      (cand1_uop0),
+    .cand1_uop1      (cand1_uop1),
+    .cand1_base      (cand1_base),
+    .cand1_increment (cand1_increment)
+  );
+
+  // base updates of writeback pairs, formed after the read
+  idu_dec_update u_update0 (
+    .base      (cand0_base),
+    .increment (cand0_increment),
+    .index     (2'd2),
+    .count     (2'd3),
+    .uop       (cand0_uop2)
+  );
+
+  idu_dec_update u_update1 (
+    .base      (cand1_base),
+    .increment (cand1_increment),
+    .index     (2'd2),
+    .count     (2'd3),
+    .uop       (cand1_uop2)
   );
 
 endmodule

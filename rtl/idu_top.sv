@@ -54,6 +54,7 @@ module idu_top (
   logic [3:0] fuse_en;
   logic [1:0] crack_mode;
   logic       config_loaded;
+  logic       config_update;
   logic [2:0] fused_increment;
   logic [3:0] cracked_increment;
 
@@ -86,6 +87,7 @@ module idu_top (
     .fuse_en           (fuse_en),
     .crack_mode        (crack_mode),
     .config_loaded     (config_loaded),
+    .config_update     (config_update),
     .fused_increment   (fused_increment),
     .cracked_increment (cracked_increment)
   );
@@ -97,7 +99,7 @@ module idu_top (
   logic [1:0]  pin_count [8];
   logic [3:0]  pin_valid_count;
   logic [4:0]  pin_split_count;
-  logic [3:0]  pin_three_count;
+  logic [2:0]  pin_fused_count;
   logic        capture;
   logic        decode_hold;
   logic        row_valid;
@@ -114,10 +116,11 @@ module idu_top (
     .fetch_slot_valid (fetch_slot_valid),
     .capture          (capture),
     .crack_mode       (crack_mode),
+    .fuse_en          (fuse_en),
     .slot_count       (pin_count),
     .valid_count      (pin_valid_count),
     .split_count      (pin_split_count),
-    .three_count      (pin_three_count)
+    .fused_count      (pin_fused_count)
   );
 
   idu_top_bundle u_bundle (
@@ -158,17 +161,14 @@ module idu_top (
   logic [7:0]   crack;
   logic [7:0]   fuse_first;
   logic [7:0]   fuse_second;
-  logic [3:0]   write_tag;
-  logic [1:0]   take_count [8];
+  logic [1:0]   take_pop [8];
   logic         take_load;
-  logic         cand0_valid [8];
-  logic [3:0]   cand0_tag [8];
-  logic         cand0_last [8];
-  logic [111:0] cand0_uop [8];
-  logic         cand1_valid [8];
-  logic [3:0]   cand1_tag [8];
-  logic         cand1_last [8];
-  logic [111:0] cand1_uop [8];
+  logic [111:0] cand0_uop0 [8];
+  logic [111:0] cand0_uop1 [8];
+  logic [111:0] cand0_uop2 [8];
+  logic [111:0] cand1_uop0 [8];
+  logic [111:0] cand1_uop1 [8];
+  logic [111:0] cand1_uop2 [8];
 
   idu_tile u_tile0 (
     .clk         (clk),
@@ -188,17 +188,14 @@ module idu_top (
     .crack       (crack[0]),
     .fuse_first  (fuse_first[0]),
     .fuse_second (fuse_second[0]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[0]),
+    .take_pop    (take_pop[0]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[0]),
-    .cand0_tag   (cand0_tag[0]),
-    .cand0_last  (cand0_last[0]),
-    .cand0_uop   (cand0_uop[0]),
-    .cand1_valid (cand1_valid[0]),
-    .cand1_tag   (cand1_tag[0]),
-    .cand1_last  (cand1_last[0]),
-    .cand1_uop   (cand1_uop[0]),
+    .cand0_uop0  (cand0_uop0[0]),
+    .cand0_uop1  (cand0_uop1[0]),
+    .cand0_uop2  (cand0_uop2[0]),
+    .cand1_uop0  (cand1_uop0[0]),
+    .cand1_uop1  (cand1_uop1[0]),
+    .cand1_uop2  (cand1_uop2[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -223,17 +220,14 @@ module idu_top (
     .crack       (crack[1]),
     .fuse_first  (fuse_first[1]),
     .fuse_second (fuse_second[1]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[1]),
+    .take_pop    (take_pop[1]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[1]),
-    .cand0_tag   (cand0_tag[1]),
-    .cand0_last  (cand0_last[1]),
-    .cand0_uop   (cand0_uop[1]),
-    .cand1_valid (cand1_valid[1]),
-    .cand1_tag   (cand1_tag[1]),
-    .cand1_last  (cand1_last[1]),
-    .cand1_uop   (cand1_uop[1]),
+    .cand0_uop0  (cand0_uop0[1]),
+    .cand0_uop1  (cand0_uop1[1]),
+    .cand0_uop2  (cand0_uop2[1]),
+    .cand1_uop0  (cand1_uop0[1]),
+    .cand1_uop1  (cand1_uop1[1]),
+    .cand1_uop2  (cand1_uop2[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -258,17 +252,14 @@ module idu_top (
     .crack       (crack[2]),
     .fuse_first  (fuse_first[2]),
     .fuse_second (fuse_second[2]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[2]),
+    .take_pop    (take_pop[2]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[2]),
-    .cand0_tag   (cand0_tag[2]),
-    .cand0_last  (cand0_last[2]),
-    .cand0_uop   (cand0_uop[2]),
-    .cand1_valid (cand1_valid[2]),
-    .cand1_tag   (cand1_tag[2]),
-    .cand1_last  (cand1_last[2]),
-    .cand1_uop   (cand1_uop[2]),
+    .cand0_uop0  (cand0_uop0[2]),
+    .cand0_uop1  (cand0_uop1[2]),
+    .cand0_uop2  (cand0_uop2[2]),
+    .cand1_uop0  (cand1_uop0[2]),
+    .cand1_uop1  (cand1_uop1[2]),
+    .cand1_uop2  (cand1_uop2[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -293,17 +284,14 @@ module idu_top (
     .crack       (crack[3]),
     .fuse_first  (fuse_first[3]),
     .fuse_second (fuse_second[3]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[3]),
+    .take_pop    (take_pop[3]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[3]),
-    .cand0_tag   (cand0_tag[3]),
-    .cand0_last  (cand0_last[3]),
-    .cand0_uop   (cand0_uop[3]),
-    .cand1_valid (cand1_valid[3]),
-    .cand1_tag   (cand1_tag[3]),
-    .cand1_last  (cand1_last[3]),
-    .cand1_uop   (cand1_uop[3]),
+    .cand0_uop0  (cand0_uop0[3]),
+    .cand0_uop1  (cand0_uop1[3]),
+    .cand0_uop2  (cand0_uop2[3]),
+    .cand1_uop0  (cand1_uop0[3]),
+    .cand1_uop1  (cand1_uop1[3]),
+    .cand1_uop2  (cand1_uop2[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -328,17 +316,14 @@ module idu_top (
     .crack       (crack[4]),
     .fuse_first  (fuse_first[4]),
     .fuse_second (fuse_second[4]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[4]),
+    .take_pop    (take_pop[4]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[4]),
-    .cand0_tag   (cand0_tag[4]),
-    .cand0_last  (cand0_last[4]),
-    .cand0_uop   (cand0_uop[4]),
-    .cand1_valid (cand1_valid[4]),
-    .cand1_tag   (cand1_tag[4]),
-    .cand1_last  (cand1_last[4]),
-    .cand1_uop   (cand1_uop[4]),
+    .cand0_uop0  (cand0_uop0[4]),
+    .cand0_uop1  (cand0_uop1[4]),
+    .cand0_uop2  (cand0_uop2[4]),
+    .cand1_uop0  (cand1_uop0[4]),
+    .cand1_uop1  (cand1_uop1[4]),
+    .cand1_uop2  (cand1_uop2[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -363,17 +348,14 @@ module idu_top (
     .crack       (crack[5]),
     .fuse_first  (fuse_first[5]),
     .fuse_second (fuse_second[5]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[5]),
+    .take_pop    (take_pop[5]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[5]),
-    .cand0_tag   (cand0_tag[5]),
-    .cand0_last  (cand0_last[5]),
-    .cand0_uop   (cand0_uop[5]),
-    .cand1_valid (cand1_valid[5]),
-    .cand1_tag   (cand1_tag[5]),
-    .cand1_last  (cand1_last[5]),
-    .cand1_uop   (cand1_uop[5]),
+    .cand0_uop0  (cand0_uop0[5]),
+    .cand0_uop1  (cand0_uop1[5]),
+    .cand0_uop2  (cand0_uop2[5]),
+    .cand1_uop0  (cand1_uop0[5]),
+    .cand1_uop1  (cand1_uop1[5]),
+    .cand1_uop2  (cand1_uop2[5]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -398,17 +380,14 @@ module idu_top (
     .crack       (crack[6]),
     .fuse_first  (fuse_first[6]),
     .fuse_second (fuse_second[6]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[6]),
+    .take_pop    (take_pop[6]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[6]),
-    .cand0_tag   (cand0_tag[6]),
-    .cand0_last  (cand0_last[6]),
-    .cand0_uop   (cand0_uop[6]),
-    .cand1_valid (cand1_valid[6]),
-    .cand1_tag   (cand1_tag[6]),
-    .cand1_last  (cand1_last[6]),
-    .cand1_uop   (cand1_uop[6]),
+    .cand0_uop0  (cand0_uop0[6]),
+    .cand0_uop1  (cand0_uop1[6]),
+    .cand0_uop2  (cand0_uop2[6]),
+    .cand1_uop0  (cand1_uop0[6]),
+    .cand1_uop1  (cand1_uop1[6]),
+    .cand1_uop2  (cand1_uop2[6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -433,17 +412,14 @@ module idu_top (
     .crack       (crack[7]),
     .fuse_first  (fuse_first[7]),
     .fuse_second (fuse_second[7]),
-    .row_tag     (write_tag),
-    .take_count  (take_count[7]),
+    .take_pop    (take_pop[7]),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid[7]),
-    .cand0_tag   (cand0_tag[7]),
-    .cand0_last  (cand0_last[7]),
-    .cand0_uop   (cand0_uop[7]),
-    .cand1_valid (cand1_valid[7]),
-    .cand1_tag   (cand1_tag[7]),
-    .cand1_last  (cand1_last[7]),
-    .cand1_uop   (cand1_uop[7]),
+    .cand0_uop0  (cand0_uop0[7]),
+    .cand0_uop1  (cand0_uop1[7]),
+    .cand0_uop2  (cand0_uop2[7]),
+    .cand1_uop0  (cand1_uop0[7]),
+    .cand1_uop1  (cand1_uop1[7]),
+    .cand1_uop2  (cand1_uop2[7]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -456,8 +432,10 @@ module idu_top (
 
   logic [1:0] d1_count [8];
   logic [1:0] r_count [8];
+  logic [4:0] r_start [8];
+  logic [4:0] r_total;
   logic [7:0] r_crack;
-  logic [6:0] r_charge;
+  logic [4:0] r_charge;
 
   idu_top_resolver u_resolver (
     .clk         (clk),
@@ -470,49 +448,46 @@ module idu_top (
     .fuse_first  (fuse_first),
     .fuse_second (fuse_second),
     .r_count     (r_count),
+    .r_start     (r_start),
+    .r_total     (r_total),
     .r_crack     (r_crack),
     .r_charge    (r_charge)
   );
 
   // ==========================================================================
-  // Compaction
+  // Window and compaction
   // ==========================================================================
 
-  logic [3:0]   oldest_tag;
-  logic         oldest_present;
-  logic         second_present;
-  logic [7:0]   second_slots;
-  logic [3:0]   oldest_taken;
-  logic [3:0]   second_taken;
-  logic         oldest_complete;
-  logic         second_complete;
-  logic [7:0]   total_count;
-  logic [7:0]   second_count;
-  logic [7:0]   slot_valid;
+  logic         write_row;
+  logic [5:0]   select [8][8];
+  logic [7:0]   take_valid;
+  logic [5:0]   take_release;
   logic [111:0] slot_uop [8];
 
+  idu_top_window u_window (
+    .clk          (clk),
+    .reset_n      (core_reset_n),
+    .take_load    (take_load),
+    .write_row    (write_row),
+    .write_count  (r_count),
+    .write_start  (r_start),
+    .write_total  (r_total),
+    .write_charge (r_charge),
+    .select       (select),
+    .take_pop     (take_pop),
+    .take_valid   (take_valid),
+    .take_release (take_release)
+  );
+
   idu_top_compaction u_compaction (
-    .cand0_valid     (cand0_valid),
-    .cand0_tag       (cand0_tag),
-    .cand0_last      (cand0_last),
-    .cand0_uop       (cand0_uop),
-    .cand1_valid     (cand1_valid),
-    .cand1_tag       (cand1_tag),
-    .cand1_last      (cand1_last),
-    .cand1_uop       (cand1_uop),
-    .oldest_tag      (oldest_tag),
-    .oldest_present  (oldest_present),
-    .second_present  (second_present),
-    .second_slots    (second_slots),
-    .take_count      (take_count),
-    .oldest_taken    (oldest_taken),
-    .second_taken    (second_taken),
-    .oldest_complete (oldest_complete),
-    .second_complete (second_complete),
-    .total_count     (total_count),
-    .second_count    (second_count),
-    .slot_valid      (slot_valid),
-    .slot_uop        (slot_uop)
+    .select     (select),
+    .cand0_uop0 (cand0_uop0),
+    .cand0_uop1 (cand0_uop1),
+    .cand0_uop2 (cand0_uop2),
+    .cand1_uop0 (cand1_uop0),
+    .cand1_uop1 (cand1_uop1),
+    .cand1_uop2 (cand1_uop2),
+    .slot_uop   (slot_uop)
   );
 
   // ==========================================================================
@@ -527,32 +502,25 @@ module idu_top (
     .clk               (clk),
     .reset_n           (core_reset_n),
     .config_loaded     (config_loaded),
+    .config_update     (config_update),
     .fetch_valid       (fetch_valid),
     .pin_count         (pin_count),
     .pin_valid_count   (pin_valid_count),
     .pin_split_count   (pin_split_count),
-    .pin_three_count   (pin_three_count),
+    .pin_fused_count   (pin_fused_count),
     .fetch_ready       (fetch_ready_flop),
     .capture           (capture),
     .r_count           (r_count),
+    .r_total           (r_total),
     .r_charge          (r_charge),
     .fuse_first        (fuse_first),
     .r_crack           (r_crack),
     .d1_count          (d1_count),
     .take_load         (take_load),
-    .take_count        (take_count),
-    .oldest_taken      (oldest_taken),
-    .second_taken      (second_taken),
-    .oldest_complete   (oldest_complete),
-    .second_complete   (second_complete),
-    .total_count       (total_count),
-    .second_count      (second_count),
+    .take_pop          (take_pop),
+    .take_release      (take_release),
     .decode_hold       (decode_hold),
-    .write_tag         (write_tag),
-    .oldest_tag        (oldest_tag),
-    .oldest_present    (oldest_present),
-    .second_present    (second_present),
-    .second_slots      (second_slots),
+    .write_row         (write_row),
     .fused_increment   (fused_increment),
     .cracked_increment (cracked_increment)
   );
@@ -567,7 +535,7 @@ module idu_top (
     .reset_n           (core_reset_n),
     .scan_en           (scan_en),
     .take_load         (take_load),
-    .slot_valid        (slot_valid),
+    .slot_valid        (take_valid),
     .slot_uop          (slot_uop),
     .rename_valid      (rename_valid),
     .rename_slot_valid (rename_slot_valid),

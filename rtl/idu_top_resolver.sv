@@ -20,8 +20,10 @@ module idu_top_resolver (
   output logic [7:0] fuse_first,
   output logic [7:0] fuse_second,
   output logic [1:0] r_count [8],
+  output logic [4:0] r_start [8],
+  output logic [4:0] r_total,
   output logic [7:0] r_crack,
-  output logic [6:0] r_charge
+  output logic [4:0] r_charge
 );
 
   // ==========================================================================
@@ -47,24 +49,22 @@ module idu_top_resolver (
   // Counts after fusion
   // ==========================================================================
 
+  logic [4:0] start [8];
   logic [4:0] total;
-  logic [3:0] three_count;
-  logic [6:0] charge;
+  logic [4:0] charge;
 
   always_comb begin
-    total       = '0;
-    three_count = '0;
+    total = '0;
     for (int n = 0; n < 8; n++) begin
       d1_count[n] = second[n] ? 2'd0 : uop_count[n];
+      start[n]    = total;
       total       = total + {3'b000, d1_count[n]};
-      three_count = three_count + {3'b000, d1_count[n] == 2'd3};
     end
   end
 
   idu_top_charge u_charge (
-    .total       (total),
-    .three_count (three_count),
-    .charge      (charge)
+    .total  (total),
+    .charge (charge)
   );
 
   // ==========================================================================
@@ -76,17 +76,21 @@ module idu_top_resolver (
       fuse_first  <= '0;
       fuse_second <= '0;
       r_crack     <= '0;
+      r_total     <= '0;
       r_charge    <= '0;
       for (int n = 0; n < 8; n++) begin
         r_count[n] <= '0;
+        r_start[n] <= '0;
       end
     end else if (!decode_hold) begin
       fuse_first  <= first;
       fuse_second <= second;
       r_crack     <= crack & ~second;
+      r_total     <= total;
       r_charge    <= charge;
       for (int n = 0; n < 8; n++) begin
         r_count[n] <= d1_count[n];
+        r_start[n] <= start[n];
       end
     end
   end
