@@ -24,7 +24,7 @@ set_input_delay  {*}$outside -min 0   $broadcast
 # Top registers into D3 and the clock gates
 # ----------------------------------------------------------------------------
 
-set resolved [get_ports {decode_hold fuse_first fuse_second row_tag[*]}]
+set resolved [get_ports {decode_hold fuse_first fuse_second}]
 set_input_delay  {*}$outside -max 400 $resolved
 set_input_delay  {*}$outside -min 0   $resolved
 
@@ -40,12 +40,8 @@ set_output_delay {*}$outside -min 0   $d1_results
 # Candidates to the compaction network
 # ----------------------------------------------------------------------------
 
-set cand_control [get_ports {cand0_valid cand0_tag[*] cand0_last
-                             cand1_valid cand1_tag[*] cand1_last}]
-set_output_delay {*}$outside -max 891 $cand_control
-set_output_delay {*}$outside -min 0   $cand_control
-
-set cand_uop [get_ports {cand0_uop[*] cand1_uop[*]}]
+set cand_uop [get_ports {cand0_uop0[*] cand0_uop1[*] cand0_uop2[*]
+                         cand1_uop0[*] cand1_uop1[*] cand1_uop2[*]}]
 set_output_delay {*}$outside -max 791 $cand_uop
 set_output_delay {*}$outside -min 0   $cand_uop
 
@@ -53,13 +49,13 @@ set_output_delay {*}$outside -min 0   $cand_uop
 # Queue head advance (single-cycle loop)
 # ----------------------------------------------------------------------------
 
-# take_count comes from the prefix over all sixteen candidates. take_load is
-# rename_ready (530 ps outside the top) repeated up the spine (380 ps), and
-# leaves the tile 120 ps to its head and occupancy flops plus their setup.
+# take_pop comes from a flop of the top's window, one spine crossing away.
+# take_load is rename_ready (530 ps outside the top) repeated up the spine
+# (380 ps), and leaves the tile 120 ps to its head flops plus their setup.
 # Both arrive at least 60 ps after the clock, because the top drives them
 # over the spine. The hold fix of these short paths then lies with the top
 # and takes no time from their setup inside the tile.
-set loop_inputs [get_ports {take_count[*] take_load}]
-set_input_delay  {*}$outside -max 850 [get_ports take_count[*]]
+set loop_inputs [get_ports {take_pop[*] take_load}]
+set_input_delay  {*}$outside -max 600 [get_ports take_pop[*]]
 set_input_delay  {*}$outside -max 990 [get_ports take_load]
 set_input_delay  {*}$outside -min 60  $loop_inputs

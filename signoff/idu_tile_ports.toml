@@ -11,13 +11,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "cand*"
-modes = ["func"]
-output_ns = [0, 0.891]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
 name = "pair_cand"
 modes = ["func"]
 output_ns = [0, 0.941]
@@ -39,9 +32,9 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "take_count*"
+name = "take_pop*"
 modes = ["func"]
-input_ns = [0.06, 0.85]
+input_ns = [0.06, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -68,13 +61,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "fuse_second"
-modes = ["func"]
-input_ns = [0, 0.4]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = "row_tag*"
 modes = ["func"]
 input_ns = [0, 0.4]
 driver = "BUFx2_ASAP7_75t_L"
@@ -116,13 +102,6 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "cand*"
-modes = ["shift"]
-output_ns = [0, 0.891]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
 name = "pair_cand"
 modes = ["shift"]
 output_ns = [0, 0.941]
@@ -144,9 +123,9 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "take_count*"
+name = "take_pop*"
 modes = ["shift"]
-input_ns = [0.06, 0.85]
+input_ns = [0.06, 0.6]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -173,13 +152,6 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "fuse_second"
-modes = ["shift"]
-input_ns = [0, 0.4]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-[[timing.port]]
-name = "row_tag*"
 modes = ["shift"]
 input_ns = [0, 0.4]
 driver = "BUFx2_ASAP7_75t_L"

@@ -11,11 +11,11 @@
 set pin_groups {
     broadcast  {instr[*] next_instr[*] bundle_pc[*] fuse_en[*] crack_mode[*]
                 row_valid instr_valid next_valid slot_index[*] rst_n}
-    resolver   {decode_hold pair_cand uop_count[*] crack fuse_first fuse_second row_tag[*]}
+    resolver   {decode_hold pair_cand uop_count[*] crack fuse_first fuse_second}
     clock      {clk}
-    loop       {take_count[*] take_load}
-    candidates {cand0_valid cand0_last cand0_tag[*] cand0_uop[*]
-                cand1_valid cand1_last cand1_tag[*] cand1_uop[*]}
+    loop       {take_pop[*] take_load}
+    candidates {cand0_uop0[*] cand0_uop1[*] cand0_uop2[*]
+                cand1_uop0[*] cand1_uop1[*] cand1_uop2[*]}
     test       {scan_en test_mode scan_in[*] scan_out[*]}
 }
 
