@@ -10,171 +10,161 @@ Input is paced at the fetch port, so that excess bundles wait in fetch and
 not inside the pipeline. The top charges every row with a number of
 micro-op positions, predicts from those charges the backlog that the next
 bundle will find when it could first leave, and raises `fetch_ready` only
-when that backlog allows the bundle to meet the latency bound. A decode
-hold stops the pipeline when a queue lacks room, which only happens under
-rename back-pressure or for the row mixes of section 3.7.
+when that backlog plus the bundle's own charge can leave within the
+latency bound. A decode hold stops the pipeline when a queue lacks an
+entry, which only happens under rename back-pressure.
 
 Latency is counted for every micro-op, from the edge at which its bundle is
 captured in the bundle input register to the edge at which the micro-op is
-captured in the rename output register. A row charged at most 16 that
-finds the queues empty has latency 5, or 6 when it holds a three-micro-op
-crack or more than eight micro-ops.
+captured in the rename output register. It is at most 8 for every micro-op
+of every row sequence while `rename_ready` is high. A row that finds the
+queues empty has latency 5, and its last micro-op leaves by edge 7 for a
+row of 24 micro-ops.
 
 3.1 Row charge
 --------------
 
-A row of n micro-ops with k three-micro-op cracks is charged
+A row of n micro-ops is charged
 
 .. code-block:: text
 
-   charge = max(8, n) + 8 k        (0 for a row without a valid slot)
+   charge = max(8, n)        (0 for a row without a valid slot)
 
-A row is charged at least one rename cycle because the compaction sees only
-the two oldest entries of each slot. Rows with one micro-op in slot 0 then
-leave one per cycle, whatever their micro-op count. A three-micro-op crack
-stops the prefix until its third micro-op is at the head, which can cost
-its row one more rename cycle, hence 8 k.
+The floor of 8 counts a sparse row as a whole rename cycle, because the
+window never takes from row O + 2, so a short row can end a cycle's take.
+A three-micro-op crack needs no surcharge, because every micro-op of the
+window is visible (section 2.6).
 
 In F0 the count-only predecode forms each slot's micro-op count from the
 fetch pins, using the same crack classes as the tile (Specification,
-section 4.3) and the row's CRACK_MODE, and ignoring fusion. F0 keeps the
-eight slot counts, and the charge of the row in F0 is formed from them. In
-F1 and D1 the row keeps that charge. When the row enters the R register its
-charge is formed again from the counts after fusion, so it can only fall.
-The largest charge is 88 (24 micro-ops and eight three-micro-op cracks).
+section 4.3) and the row's CRACK_MODE. It also finds the pairs that surely
+fuse: a compare or test with a zero destination (CMP or CMN immediate,
+shifted or extended register, TST shifted register) followed by B.cond, and
+ADRP followed by ADD or LDR of the same register, each under its FUSE_EN
+bit, with both slots valid, in slots 2k and 2k + 1. Each such pair lowers
+the count by one, since its first slot either fuses or is the second slot
+of a pair that does. Logical-immediate TST is not counted, because its
+encoding check needs the bitmask decoder. The F0 count is therefore never
+below the count after fusion. F0 keeps the eight slot counts, and the
+charge of the row in F0 is formed from them. In F1 and D1 the row keeps
+that charge. When the row enters the R register its charge is formed again
+from the counts after fusion, so it can only fall. The largest charge is
+24.
 
-Once written, a row's charge stays in a 16-entry table indexed by its tag.
-The charged backlog is the sum of the remaining charges of the rows in the
-queues. A take lowers it by the micro-ops taken, and when a row completes
-the rest of its charge is removed at once. A row therefore stays charged
-with at least its remaining micro-ops, and the part of its charge above its
-micro-op count is removed only when the row completes. For example, a row
-of eight ADDs of which five were taken behind the last three micro-ops of
-the row before it keeps a charge of 3.
+Once written, a row's charge stays in its descriptor (section 2.5). The
+charged backlog Q is the sum of the remaining charges of the rows in the
+queues. A take lowers it by the micro-ops taken, and a row that completes
+releases the rest of its charge at once. Only row O can be partly taken,
+and it keeps at least its remaining micro-ops as charge.
+
+Every cycle in which rows are present and the rename output register loads
+removes at least min(8, Q) charged positions. Either it takes eight
+micro-ops, or it completes row O and row O + 1 is absent or completes too.
+In the second case it releases all of row O and, when present, all of
+row O + 1, which carries a charge of at least 8 because it is untouched.
 
 3.2 Decode hold
 ---------------
 
-The top mirrors each slot's queue occupancy from the R counts, the pending
-third writes and the takes. `decode_hold` is a flop. It is high in a cycle
-when the row that would be in D3 in that cycle does not fit, that is when
-some slot s fails
-
-.. code-block:: text
-
-   occupancy[s] + pending_third[s] + count[s] <= QUEUE_DEPTH
-
-where occupancy and pending third writes are the values after the edge that
-loads the hold, this edge's take included, and count is the slot's count
-after fusion of the row that will be in D3 (the R row while the hold
-stays, otherwise the D1 row). While the hold is high, F0 to D2 and the R
-register keep their rows and the row in D3 writes nothing. A third write
-of the previous row is always made, and always has room, because the check
-reserved it. At `QUEUE_DEPTH` 8 with rename always ready, the hold does not
-rise in the repeated patterns of section 3.7 other than the alternating
-rows listed there.
+The top mirrors each slot's queue occupancy in entries from the rows that
+enter and the pops. `decode_hold` is a flop. It is high in a cycle when the
+row that would be in D3 in that cycle has an instruction in a slot whose
+occupancy, after the edge that loads the hold, is `QUEUE_DEPTH`. That row
+is the R row while the hold stays, otherwise the D1 row with its counts
+after fusion. While the hold is high, F0 to D2 and the R register keep
+their rows and the row in D3 writes nothing. Section 3.6 shows that at a
+depth of 5 or more the hold never rises while `rename_ready` is high and
+the admission holds.
 
 3.3 Admission
 -------------
 
-`fetch_ready` comes from flops, and is low in core reset and until
-`config_loaded` is high. For cycle t + 1 it is computed in cycle t from the state after edge
-t + 1, so the take of that edge is included. A bundle accepted at edge
-t + 2 can first leave at edge t + 7. Until then the rows ahead of it are
-drained at eight charged positions per edge, each row only from the edge at
-which it could first leave:
+`fetch_ready` comes from a flop, and is low in core reset and until
+`config_loaded` is high. Its value for cycle t + 1 is computed in cycle t
+and allows a capture at edge t + 2. The bundle captured then can first
+leave at edge t + 7. The rows ahead of it are drained at eight charged
+positions per edge, each only from the edge at which it could first leave.
+The terms below are the values in cycle t.
+
+========= ===================================================================
+Term      Value
+========= ===================================================================
+Q         charged backlog of the queues
+rel       charge released by the take at edge t + 1 (0 when `take_load` is low)
+A         charge of the R row (after fusion)
+B, C, D   F0 charges of the rows in D1, F1 and F0
+P         F0 charge of the bundle on the pins when it is captured at edge
+          t + 1, else 0
+========= ===================================================================
+
+Without a hold in cycle t, every row advances at edge t + 1, so
+Q' = Q - rel + A and the rows ahead are (s1, s2, s3, s4) = (B, C, D, P).
+With a hold, nothing advances and nothing is captured at edge t + 1, so
+Q' = Q - rel and (s1, s2, s3, s4) = (A, B, C, D).
 
 .. code-block:: text
 
-   y = Q                      charged backlog in the queues after edge t+1
-   y = max(y - 8, 0) + A      A: row in D2 after edge t+1 (written at t+2)
-   y = max(y - 8, 0) + B      B: row in D1 after edge t+1
-   y = max(y - 8, 0) + C      C: row in F1 after edge t+1
-   y = max(y - 8, 0) + D      D: row in F0 after edge t+1
-   backlog = max(y - 8, 0)    found by the new bundle at edge t+7
+   y = Q'                          queues after edge t+1, from edge t+2
+   y = max(y - 8, 0) + s1          from edge t+3
+   y = max(y - 8, 0) + s2          from edge t+4
+   y = max(y - 8, 0) + s3          from edge t+5
+   y = max(y - 8, 0) + s4          from edge t+6
+   backlog = max(y - 8, 0)         found at edge t+7
 
-Without a hold at edge t + 1, A to D are the charges of the rows now in
-D1, F1 and F0 and of the bundle accepted at edge t + 1 (0 when none is).
-During a hold they are the charges of the rows now in R, D1, F1 and F0.
-Every one of these is the charge formed in F0 from the fetch pins, before
-fusion, except the R row's during a hold, which is its charge after fusion
-from the R register.
-`fetch_ready` is high in cycle t + 1 exactly when all of the following
-hold:
-
-* core reset is inactive and `config_loaded` is high,
-* `decode_hold` will be low in cycle t + 1,
-* backlog <= 16, which is the same as the five bounds below.
+The bundle is admitted when backlog + q <= 32, where q is its own charge.
+When a bundle is captured at edge t + 1, or `fetch_valid` is low in cycle
+t, the bundle that will be on the pins is unknown and q is 24, the largest
+charge. Otherwise the bundle on the pins was refused, fetch holds it
+unchanged, and q is its F0 charge. Unrolled, the rule is exactly the five
+bounds below, each compared on signed values.
 
 .. code-block:: text
 
-   Q + A + B + C + D <= 56
-   A + B + C + D     <= 48
-   B + C + D         <= 40
-   C + D             <= 32
-   D                 <= 24
+   s4 + q                     <= 40
+   s3 + s4 + q                <= 48
+   s2 + s3 + s4 + q           <= 56
+   s1 + s2 + s3 + s4 + q      <= 64
+   Q' + s1 + s2 + s3 + s4 + q <= 72
 
-Each bound is one stage of the recurrence unrolled, and every compare is
-made on signed values.
+`fetch_ready` is high in cycle t + 1 exactly when core reset is inactive,
+`config_loaded` is high, `decode_hold` will be low in cycle t + 1, the
+configuration copies do not change at edge t + 1, and the bounds hold. The
+last but one condition keeps a refused bundle's charge, computed under the
+CRACK_MODE of cycle t, equal to the charge of the row it becomes.
 
-Let L be the largest D that the five bounds allow, formed from registers
-and this cycle's take. When L is below zero, `fetch_ready` is low even if
-no bundle is accepted at edge t + 1. The bundle on the pins enters only
-through a compare with L. Since L is at most 24, a bundle with three or
-more three-micro-op cracks never fits, and the compare is made separately
-for zero, one and two such cracks. With n valid slots, c micro-ops added by
-cracks and k three-micro-op cracks, the bundle fits when
-
-.. code-block:: text
-
-   n = 0,                 and L >= 0, or
-   n > 0,  L - 8 k >= 8,  and c <= L - 8 k - n
-
-The valid count n needs no instruction bits, so the fetch path is the
-predecode, the sum n + c and one compare with each limit from 0 to 24.
-
-For the state after a take, L is the smaller of the window bound and the
-first bound's room plus the charge that the take releases. The release
-takes one of three forms: the total taken (0 to 8) when no row completes,
-the rest of the oldest row's charge plus the share of row O + 1 (0 to 8)
-when the oldest row completes, and both rows' charges when both complete.
-The bundle is compared for every amount of each form from registers, and
-the take selects one of these 19 results through an AND-OR, so the
-candidates never reach an adder or a compare on their way to `fetch_ready`.
-A larger release never turns a fit into a miss, which allows the
-thermometer counts of the compaction to select directly.
+The pins meet the rule only through their charge. Every term but the
+pins' charge comes from registers, and rel is the registered release of
+the take prepared a cycle ahead (section 2.7), so the limits are formed for
+both values of `take_load` early in the cycle. The pins' charge is
+max(8, v + c - f), with v valid slots, c micro-ops added by cracks and f
+pairs that surely fuse, and each limit is lowered by the early v before the
+late c - f meets it. `take_load` then selects between the two results in
+front of the flop.
 
 3.4 Derivation
 --------------
 
 A bundle accepted at edge e can first leave at edge e + 5 and must have
-left by edge e + 8, four rename edges in all. When at most 16 charged
-positions are ahead of it at edge e + 5, they leave at edges e + 5 and
-e + 6, and a bundle charged at most 16 leaves at edges e + 7 and e + 8.
-The backlog threshold of 16 follows, with the next bundle assumed to be
-charged at most 16 (16 micro-ops without a three-micro-op crack).
+left by edge e + 8, four rename edges in all. Each of these edges removes
+at least eight charged positions or all that are present (section 3.1),
+and the positions of rows ahead leave first. When the backlog ahead of it
+at edge e + 5 plus its own charge is at most 32, the bundle's last
+micro-op has therefore left by edge e + 8. The recurrence of section 3.3 is
+an upper bound on that backlog, because each row ahead is counted with its
+whole charge from the first edge at which it can leave and the drain is
+counted at its least. A stall of `rename_ready` only delays the takes, and
+the admission of later bundles reads the backlog that is really left.
 
-A limit on the total number of micro-ops in flight cannot do this, for
-three reasons, each shown by a case.
+The next bundle must be charged 24 while it is unknown. In the stream W X Y
+of rows of 24, 8 and 24 micro-ops offered on consecutive edges from empty
+queues, a decision for Y taken on X's charge (16 ahead plus 8) admits Y
+with 16 charged positions ahead of it at its first leaving edge, and Y's
+last micro-op then takes 9 cycles. With q = 24 the rule refuses Y for one
+cycle, and every micro-op meets 8.
 
-1. Accepted bundle lost. With a limit of 56 in flight, `QUEUE_DEPTH` 8,
-   `rename_ready` low and bundles of one micro-op in slot 0, eight rows fill
-   slot 0's queue and four more stand in F0 to D2. The hold rises with 12
-   in flight, 12 + 16 stays within 56, and the next accepted bundle would be
-   lost because the bundle input register is stopped. `fetch_ready` is
-   therefore low in every cycle in which the hold is high.
-2. No single limit fits. With a limit of 57 or more, bundles of 16, 16, 9
-   and 16 micro-ops accepted at edges 0 to 3 (41 + 16 = 57 in flight) need
-   eight rename cycles, edges 5 to 12, so the last has latency 9. With a
-   limit of 56, rows of nine micro-ops (seven ADD and an LDP) are held to
-   81 micro-ops in 11 cycles. Counting the backlog at the leaving edge
-   solves both, because the pipeline stages ahead are drained before the
-   bundle is compared.
-3. Sparse rows. A row of eight LDPs (16 micro-ops) and rows holding only an
-   LDP in slot 0 (two micro-ops, one rename cycle each) accepted as A A S S
-   S S A A at edges 0 to 7 give the last A a latency of 9 under a count of
-   micro-ops. The floor of eight in the charge counts S as one rename
-   cycle.
+A stream of rows charged 8 is never held back: with one row captured per
+cycle, every term is 8 and the largest bound reads 8 + 4 x 8 + 24 = 64 <= 72.
+A row of 24 micro-ops is admitted when the backlog it will find is at most 8.
 
 3.5 Throughput
 --------------

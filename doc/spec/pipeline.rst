@@ -22,18 +22,19 @@ The stages and the register at the end of each are listed below.
 Stage  Place        Work                                                    Register at its end
 ====== ============ ======================================================= ===================================
 F0     top, north   accept on `fetch_valid` and `fetch_ready`, count the    bundle input register, slot counts
-                    bundle's micro-ops on the pins (section 3.3)
+                    bundle's micro-ops on the pins (section 3.1)
 F1     spine, tile  broadcast to the tiles                                  tile input register
 D1     tile         classify, count, pair candidate                         D1 register
-D2     tile, top    immediates; fusion resolver and counts after fusion     D2 register, R register
-D3     tile         form micro-ops, write up to two per slot; the third     queue entries
-                    micro-op of a crack follows one cycle later
-Q      top, south   compaction of up to 16 candidates                       rename output register
+D2     tile, top    immediates and both micro-op forms; fusion resolver,    D2 register, R register
+                    counts after fusion and start positions
+D3     tile         form the instruction's micro-op group and write it      queue entry
+                    as one entry
+Q      top, south   take from the two-row window through the registered     rename output register
+                    selects
 ====== ============ ======================================================= ===================================
 
 A bundle accepted at edge e is in the queues after edge e + 4, and its
-micro-ops can first enter the rename output register at edge e + 5. A third
-micro-op of a crack is written at edge e + 5 and can leave at edge e + 6.
+micro-ops can first enter the rename output register at edge e + 5.
 
 2.2 Bundle input register and broadcast
 ---------------------------------------
@@ -44,7 +45,8 @@ accepted bundle is never dropped. In a cycle without an accepted bundle the
 register holds a bubble (every slot valid bit low). A bundle whose slot
 valid bits are all low is accepted and treated as a bubble. The valid bits
 may have any pattern, and program order is slot order among the valid
-slots.
+slots. A bundle that is offered and refused must be held, with
+`fetch_valid`, unchanged until it is accepted (Interface, section 1).
 
 Tile n (instance `u_tile<n>`) receives the signals listed below from the
 bundle input register.
@@ -78,130 +80,102 @@ each slot belongs to at most one pair.
 For example, candidates in slots 0, 1 and 2 fuse the pairs at slots 0 and 1
 and at slots 2 and 3. The R register holds, for the row in D3,
 `fuse_first`, `fuse_second`, each slot's micro-op count after fusion (0 for
-a second slot, otherwise `uop_count`), the slots that crack, and the row's
-charge after fusion (section 3.3). The row tag of the row in D3 is the tag
-register of section 2.5. The R register and the D1 to D2 pipeline stop
+a second slot and for an invalid slot, otherwise `uop_count`), each slot's
+start position in the row (the sum of the counts of the slots before it),
+the row's micro-op count n, the slots that crack, and the row's charge
+after fusion (section 3.1). The R register and the D1 to D2 pipeline stop
 together under `decode_hold`.
 
 2.4 Micro-op queues
 -------------------
 
-Each tile holds a queue of `QUEUE_DEPTH` entries (8). An entry holds the
-112-bit micro-op, the 4-bit row tag and a last flag, which marks the last
-micro-op of its slot in its row. The queue's write ports are listed below.
+Each tile holds a queue of `QUEUE_DEPTH` instruction entries (8). A slot
+with a micro-op in a row writes exactly one entry at the end of D3, which
+holds the instruction's whole group: the first and second micro-ops as
+formed in D2, and the base register and increment from which the base
+update of a writeback pair is formed. A fused first slot stores the fused
+micro-op as its first. A slot without a micro-op in the row (an invalid
+slot, or the second slot of a fused pair) writes nothing, and no entry is
+ever written a cycle after the rest of its row.
 
-=========== ============================================ ============================
-Port        Contents                                     Order
-=========== ============================================ ============================
-write2      third micro-op of the previous row's crack,  oldest, written first
-            always last
-write0      first micro-op of the row in D3              after write2
-write1      second micro-op of the row in D3             after write0
-=========== ============================================ ============================
+The queue shows its two oldest entries as `cand0` and `cand1`. Each
+candidate carries three formed 112-bit micro-ops (`uop0`, `uop1`, `uop2`),
+of which the first count are meaningful. The third, the base update, is
+formed after the read multiplexer from the stored base and increment, so
+every micro-op leaves the tile fully formed. When `take_load` is high the
+head advances by `take_pop` (0, 1 or 2). The entries carry no valid bit or
+row tag, because the top tracks the rows and each slot's occupancy. The
+one-hot head pointer is held in eight equal registers, each selecting one
+31-bit group of the entry, so that no head flop drives more than about 70
+read gates.
 
-The queue shows its two oldest entries as `cand0` and `cand1`, each with a
-valid bit, tag, last flag and micro-op. When `take_load` is high the head
-advances by `take_count` (0, 1 or 2). A queue never holds more than
-`QUEUE_DEPTH` entries, because a row enters D3 only when every slot has
-room for all its micro-ops of that row (section 3.2).
+The depth is 8. Trial synthesis of the tile gave 6,140, 6,367 and 7,470
+cells at depths 5, 6 and 8 (run synth-2), far below the planned 24,000, so
+the depth is the largest allowed. Section 3.6 shows why depth 5 or more is
+needed.
 
-The one-hot head pointer is held in five equal registers. One selects the
-tag and last fields and computes the next head, and each of the other four
-selects one 28-bit group of the micro-op, so no head flop drives more than
-about 60 read gates. The occupancy is held twice, once as it will be if
-`take_load` is high and once as it will be if it is low, and a flop
-registers `take_load` itself. The occupancy of the cycle is chosen from the
-two by that flop.
-
-The depth is 8. Trial synthesis of the tile gave 5,142, 5,807 and 6,509
-cells at depths 4, 6 and 8, far below the planned 24,000, so the depth is
-the largest allowed. Depths 6 and more sustain the peak workload (section
-3.5). The tile's planned size is corrected to about 6,500 cells, so the
-eight tiles hold about 52,000.
-
-2.5 Row tags
+2.5 Row list
 ------------
 
-A row that writes at least one micro-op takes the value of the tag register
-when it enters D3, and the register then counts up by one modulo 16. The
-oldest-row register holds the tag of the oldest row that still has
-micro-ops in the queues. Rows O to W - 1 are present in the queues, where O
-is the oldest-row register and W the tag register. Section 3.6 shows that
-at most eight tagged rows exist at once, so a tag is never reused while its
-row is present.
+The top keeps the rows present in the queues as an ordered list of up to
+nine row descriptors. Entry 0 is row O, the oldest row present. A
+descriptor holds each slot's count and start position, the row's count n
+and its charge. A row is appended when it enters the queues (a row of
+micro-op count 0 writes nothing and is not appended), and leaves from the
+front when its last micro-op is taken. The register `used` holds p, the
+number of row O's micro-ops already taken. Section 3.6 shows that at most
+nine rows are present at once.
 
 2.6 Compaction
 --------------
 
-Program order is row, then slot, then micro-op index. Each cycle the top
-takes the longest prefix in this order, of at most eight micro-ops, from
-the candidates of the two oldest present rows, O and O + 1. Rename slot j
-receives the micro-op of rank j, so the taken micro-ops fill rename slots 0
-upwards without gaps.
+Program order is row, then slot, then micro-op index. Each cycle in which
+the rename output register loads, the top takes, in program order, the
+micro-ops of row O not yet taken and then those of row O + 1, at most eight
+in all, and never from row O + 2. Rename slot j receives window position j,
+so the taken micro-ops fill rename slots 0 upwards without gaps.
 
-For row O, a slot's visible micro-ops are its candidates tagged O, which are
-always the oldest entries of that slot. For row O + 1 they are its
-candidates tagged O + 1, which follow the entries of row O. The prefix
-passes a slot of a row only when the slot is done for that row, as listed
-below.
+.. code-block:: text
 
-=========================================== =====================================================
-Slot state for the row                      Done
-=========================================== =====================================================
-no visible micro-op of the row, and a       yes; the row has nothing in this slot
-visible place holds another row or is empty
-last visible micro-op of the row has its    yes
-last flag set
-last visible micro-op of the row has its    no; the prefix takes the visible micro-ops and ends
-last flag clear                             here
-both candidates belong to row O (only for   yes when row O + 1 has no micro-op in this slot,
-row O + 1)                                  otherwise no
-=========================================== =====================================================
+   rest   = n(O) - p
+   take   = min(8, rest + n(O+1))         n(O+1) = 0 when absent
+   row O complete        when rest <= 8
+   row O + 1 complete    when rest + n(O+1) <= 8
 
-For the last row of the table the top keeps, for every row in the queues,
-the slots in which the row has micro-ops (a count after fusion above zero).
-They are held in a 16-entry table indexed by the row tag and written with
-the row's charge (section 3.1). The slots of row O + 1 are looked up one
-cycle ahead, once for each number of rows that can complete, so the
-compaction reads them from flops. Row O + 1 is reached only when every slot
-is done for row O. The prefix is then cut at eight micro-ops. Row O
-completes in a cycle when every slot is done for it and all its visible
-micro-ops are taken, and row O + 1 completes when row O does and the same
-holds for it. The oldest-row register advances by the number of rows that
-complete.
+The micro-op with index i of row O's slot s lands in rename slot
+start(s) + i - p, and that of row O + 1 in rename slot
+rest + start(s) + i, where it is taken when that number is below 8. A slot's
+entry of row O, while any of its micro-ops is left, is that tile's `cand0`,
+so row O + 1's entry in the same slot is `cand1`, and `cand0` otherwise.
+The two oldest entries of a slot therefore always include its entries of
+rows O and O + 1, and every micro-op of the window is visible. A tile pops
+each entry whose last micro-op is taken, so `take_pop` is 0, 1 or 2.
 
-Only a prefix is taken, so program order holds, the micro-ops of a cracked
-instruction stay consecutive (possibly over two rename cycles), and a fused
-pair is one micro-op because its second slot writes nothing.
+Only a prefix in program order is taken, so program order holds, the
+micro-ops of a cracked instruction stay consecutive (possibly over two
+rename cycles), and a fused pair is one micro-op because its second slot
+writes nothing.
 
-The counts of the sixteen groups (row O slots 0 to 7, then row O + 1 slots
-0 to 7) are summed as thermometer codes by a four-level prefix tree. The
-offset of a group is the sum of the visible micro-ops of the groups before
-it, and a candidate's rank is its group offset, plus one for `cand1` when
-`cand0` belongs to the same row. Each candidate has one select for each
-rename slot, formed from two bits of its offset.
-
-Rename slot j is formed by an AND-OR network. Each candidate taken with
-rank j contributes its micro-op, the contributions of one tile row (slots
-2k and 2k + 1) are ORed together, and the four tile-row sums are ORed down
-the spine to the rename output register in the south band.
+Rename slot j is formed by an AND-OR network over the 48 sources (eight
+tiles, two candidates, three micro-ops). Each source's select is one flop,
+so the network sees 384 registered one-hot selects. The contributions of
+one tile row (slots 2k and 2k + 1, twelve sources) are ORed together, and
+the four tile-row sums are ORed down the spine to the rename output
+register in the south band.
 
 2.7 Single-cycle loop
 ---------------------
 
 The rename output register loads when `take_load = ~rename_valid |
-rename_ready`. In that cycle every tile advances its queue head by its
-`take_count`, and the top updates its occupancy mirror, pending third
-writes, oldest-row register, charged backlog, `decode_hold` and
-`fetch_ready` with the same take. `take_count` and the completion flags are
-formed from the candidates early in the cycle. Every endpoint has its next
-state prepared for both values of `take_load`, which is the last gate in
-front of the queue head flops and the rename register's valid bits and
-clock gate enables. The queue occupancy, and in the top the occupancy
-mirror, the oldest-row register, the slots of row O + 1, the count of
-micro-ops taken from the oldest row, the charged backlog, `decode_hold` and
-`fetch_ready`, store both next states, and a flop of `take_load` chooses
-between them after the flops.
+rename_ready`. Everything about a cycle's take (the selects, `take_pop`,
+the rename valid bits, the completions, p after the take and the charge
+released) is computed one cycle ahead from the state that the previous
+edge left, once for each value of that edge's `take_load`, and registered
+through a multiplexer whose select is `take_load`. In the cycle of the
+take every quantity is therefore a flop, and `take_load` is the last gate
+in front of the tiles' head flops, the rename register's valid bits and
+clock gate enables, the row list, p, the occupancy mirror, the charged
+backlog, `decode_hold`, `fetch_ready` and the next cycle's selects.
 
 2.8 Rename output register
 --------------------------
