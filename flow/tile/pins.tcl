@@ -38,8 +38,9 @@ if {$pin_count != [llength [get_ports *]]} {
 # Pitch along the edge
 # ----------------------------------------------------------------------------
 
-# A group gap counts as three pin steps. Neighbouring pins alternate between
-# M4 and M6, so pins on one layer are two steps apart.
+# A group gap counts as three pin steps. Each pin takes the layer, M4 or M6,
+# whose next free track lies highest, and pins on one layer stay two tracks
+# apart. M4 holds more pins than M6, which loses its strap bands.
 set edge_margin 1.0
 set step [expr {($die_height - 2.0 * $edge_margin) / ($pin_count + 3 * ($group_count - 1))}]
 
@@ -65,23 +66,29 @@ proc clear_of_straps {y bands} {
 set tracks {M4 {0.012 0.048} M6 {0.016 0.064}}
 set last_y [dict create M4 1e9 M6 1e9]
 set y [expr {$die_height - $edge_margin}]
-set layer M6
 foreach name $pin_names {
     if {$name eq ""} {
         set y [expr {$y - 2 * $step}]
         continue
     }
-    set layer [expr {$layer eq "M4" ? "M6" : "M4"}]
-    lassign [dict get $tracks $layer] offset pitch
-    set track [expr {$offset + floor(($y - $offset) / $pitch) * $pitch}]
-    while {$track > [dict get $last_y $layer] - 2 * $pitch
-           || ($layer eq "M6" && ![clear_of_straps $track $strap_bands])} {
-        set track [expr {$track - $pitch}]
+    set best_layer ""
+    set best_track -1
+    foreach layer {M4 M6} {
+        lassign [dict get $tracks $layer] offset pitch
+        set track [expr {$offset + floor(($y - $offset) / $pitch) * $pitch}]
+        while {$track > [dict get $last_y $layer] - 2 * $pitch
+               || ($layer eq "M6" && ![clear_of_straps $track $strap_bands])} {
+            set track [expr {$track - $pitch}]
+        }
+        if {$track > $best_track} {
+            set best_track $track
+            set best_layer $layer
+        }
     }
-    if {$track < $edge_margin} {
+    if {$best_track < $edge_margin} {
         error "pins: no room left on the west edge for $name"
     }
-    place_pin -pin_name $name -layer $layer -location [list 0.25 $track] -pin_size [list 0.5 [expr {$layer eq "M4" ? 0.024 : 0.032}]]
-    dict set last_y $layer $track
-    set y [expr {$y - $step}]
+    place_pin -pin_name $name -layer $best_layer -location [list 0.25 $best_track] -pin_size [list 0.5 [expr {$best_layer eq "M4" ? 0.024 : 0.032}]]
+    dict set last_y $best_layer $best_track
+    set y [expr {min($y, $best_track) - $step}]
 }
