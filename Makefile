@@ -124,7 +124,7 @@ ci:
 # The tile's run must pass before the top's, which reads its report. Each own
 # check runs even when an earlier one fails, and the target fails if any did.
 
-SIGNOFF_CHECKS ?= scan-sim flat-timing check-targets tile-check-floorplan top-check-floorplan top-ir-map
+SIGNOFF_CHECKS ?= scan-sim flat-timing clock-tree check-targets tile-check-floorplan top-check-floorplan top-ir-map
 
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 

@@ -54,23 +54,38 @@ flat-timing-tile:
 	done
 	scripts/flat_timing_report --level tile --dir $(CHECKS_DIR)/flat/tile
 
-flat-timing-top:
-	@mkdir -p $(CHECKS_DIR)/flat/top
-	rm -f $(CHECKS_DIR)/flat/top/*.tsv
+.PHONY: flat-timing-runs clock-tree
+
+FLAT_TOP_DIR = $(CHECKS_DIR)/flat/top
+
+# Each session also measures the clock tree, whose tables the clock check
+# reads. A session that stops leaves no table, which both reports then fail.
+flat-timing-runs:
+	@mkdir -p $(FLAT_TOP_DIR)
+	rm -f $(FLAT_TOP_DIR)/*.tsv $(FLAT_TOP_DIR)/*.sdc
 	@test -f $(TOP_FINAL_NETLIST) \
 	  || { echo "flat_timing: FAIL, the top is not routed yet ($(TOP_FINAL_NETLIST) is missing)"; exit 1; }
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; rc=$$(test $$corner = slow && echo SS || echo FF); \
-	  stem=$(CHECKS_DIR)/flat/top/$${mode}_$$corner; \
+	  stem=$(FLAT_TOP_DIR)/$${mode}_$$corner; \
 	  FLAT_TOP=idu_top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
 	  FLAT_SDC=constraints/idu_top_$$mode.sdc FLAT_BLOCK=idu_tile \
 	  FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/idu_tile/parasitics/$$rc.spef \
 	  FLAT_TOP_SPEF=$(SIGNOFF_OUT)/idu_top/parasitics/$$rc.spef \
 	  FLAT_OUT=$$stem.tsv $(call flat_time,$$stem); \
 	done
-	scripts/flat_timing_report --level top --dir $(CHECKS_DIR)/flat/top --instances 8
+
+flat-timing-top: flat-timing-runs
+	scripts/flat_timing_report --level top --dir $(FLAT_TOP_DIR) --instances 8
 
 flat-timing: flat-timing-top
+
+# ----------------------------------------------------------------------------
+# Clock insertion, skew and slew across both levels
+# ----------------------------------------------------------------------------
+
+clock-tree: flat-timing-runs
+	scripts/clock_tree_report --dir $(FLAT_TOP_DIR) --instances 8 --summary $(FLAT_TOP_DIR)/clock_summary.tsv
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure

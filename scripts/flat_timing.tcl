@@ -15,6 +15,7 @@ set top_cell    $::env(FLAT_TOP)
 set mode        $::env(FLAT_MODE)
 set corner      $::env(FLAT_CORNER)
 set out_file    $::env(FLAT_OUT)
+set out_stem    [file rootname $out_file]
 set block_cell  [expr {[info exists ::env(FLAT_BLOCK)] ? $::env(FLAT_BLOCK) : ""}]
 set block_spef  [expr {[info exists ::env(FLAT_BLOCK_SPEF)] ? $::env(FLAT_BLOCK_SPEF) : ""}]
 
@@ -64,26 +65,59 @@ if {$top_spef ne ""} {
     read_spef $top_spef
 }
 
-# A driver without parasitics counts only if its net has a load, since unread
-# input ports carry no wire.
+# A net counts as loaded when a leaf input or an output port hangs on it,
+# at any level of the hierarchy.
+proc net_is_loaded {net} {
+    set iterator [$net connected_pin_iterator]
+    set loaded 0
+    while {!$loaded && [$iterator has_next]} {
+        set pin [$iterator next]
+        if {[get_property $pin is_hierarchical]} {
+            continue
+        }
+        set direction [get_property $pin direction]
+        if {[get_property $pin is_port]} {
+            set loaded [expr {$direction eq "output"}]
+        } else {
+            set loaded [expr {$direction eq "input"}]
+        }
+    }
+    $iterator finish
+    return $loaded
+}
+
+# The extraction writes no net for a driver with nothing on it, such as the
+# unused sum or carry of an adder cell, so such drivers are listed apart.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> reported]} {
     error "flat timing: cannot read the parasitic annotation report"
 }
 set unannotated {}
+set unloaded    {}
 foreach line [lrange [split $annotation \n] 1 end] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
     set port [get_ports -quiet $name]
-    if {$port ne "" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
-        continue
+    set pin  [expr {$port ne "" ? $port : [get_pins -quiet $name]}]
+    if {$pin eq ""} {
+        error "flat timing: the annotation report names $name, which is neither a pin nor a port"
     }
-    lappend unannotated $name
+    # An input port that nothing reads has no net at all.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || ![net_is_loaded $net]} {
+        lappend unloaded $name
+    } else {
+        lappend unannotated $name
+    }
 }
+if {[llength $unannotated] + [llength $unloaded] != $reported} {
+    error "flat timing: read [expr {[llength $unannotated] + [llength $unloaded]}] of $reported unannotated drivers"
+}
+puts "flat timing: $reported drivers without parasitics, [llength $unloaded] of them with nothing on their net"
 puts "flat timing: [llength $unannotated] loaded drivers without parasitics [lrange $unannotated 0 9]"
 
 # ----------------------------------------------------------------------------
@@ -137,8 +171,71 @@ report_clock_skew
 set top_parasitics [expr {$top_spef eq "" ? "none" : "extracted"}]
 set handle [open $out_file w]
 puts $handle [join {mode corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps block_instances
-                    unannotated unclocked unconstrained top_parasitics} \t]
+                    unannotated unclocked unconstrained unloaded top_parasitics} \t]
 puts $handle [join [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns [llength $block_instances] \
-                    [llength $unannotated] [llength $unclocked] [llength $unconstrained] $top_parasitics] \t]
+                    [llength $unannotated] [llength $unclocked] [llength $unconstrained] [llength $unloaded] \
+                    $top_parasitics] \t]
 close $handle
 puts "flat timing: $top_cell $mode $corner setup $setup_wns ps (TNS $setup_tns), hold $hold_wns ps (TNS $hold_tns)"
+
+# ----------------------------------------------------------------------------
+# Path groups
+# ----------------------------------------------------------------------------
+
+# Worst path of each group, and the sum over the failing endpoints
+set handle [open $out_stem.groups.tsv w]
+puts $handle [join {check group wns_ps tns_ps failing startpoint endpoint} \t]
+foreach {check delay} {setup max hold min} {
+    set totals [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max 0] {
+        set slack [$path_end slack]
+        if {$slack < 0} {
+            dict lappend totals [$path_end path_group_name] $slack
+        }
+    }
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1] {
+        set group  [$path_end path_group_name]
+        set losses [expr {[dict exists $totals $group] ? [dict get $totals $group] : {}}]
+        set total  [expr {[llength $losses] ? [tcl::mathop::+ {*}$losses] : 0.0}]
+        set start  [get_full_name [[[$path_end path] start_path] pin]]
+        puts $handle [join [list $check $group [picoseconds [$path_end slack]] [picoseconds $total] \
+                            [llength $losses] $start [get_full_name [$path_end pin]]] \t]
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Endpoint and port slacks
+# ----------------------------------------------------------------------------
+
+# Every input pin of the top's own cells and every port, and each input of a
+# block instance, where the slack is that of the worst path through it. The
+# comparison with the top timed through the block's abstract reads these.
+proc slack_text {object property} {
+    set value [get_property $object $property]
+    if {$value eq "" || abs($value) > 1e9} {
+        return none
+    }
+    return [format %.1f $value]
+}
+set handle [open $out_stem.endpoints.tsv w]
+puts $handle [join {kind name setup_ps hold_ps} \t]
+foreach port [get_ports *] {
+    puts $handle [join [list port [get_full_name $port] [slack_text $port slack_max] [slack_text $port slack_min]] \t]
+}
+foreach pin [get_pins -filter "direction == input" *] {
+    set kind [expr {[get_property $pin is_hierarchical] ? "boundary" : "pin"}]
+    set setup [slack_text $pin slack_max]
+    set hold  [slack_text $pin slack_min]
+    if {$setup ne "none" || $hold ne "none"} {
+        puts $handle [join [list $kind [get_full_name $pin] $setup $hold] \t]
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_tree.tcl]
