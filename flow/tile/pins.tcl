@@ -90,5 +90,5 @@ foreach name $pin_names {
     }
     place_pin -pin_name $name -layer $best_layer -location [list 0.25 $best_track] -pin_size [list 0.5 [expr {$best_layer eq "M4" ? 0.024 : 0.032}]]
     dict set last_y $best_layer $best_track
-    set y [expr {min($y, $best_track) - $step}]
+    set y [expr {$y - $step}]
 }
