@@ -24,9 +24,14 @@ write_verilog -remove_cells [lmap vt {L R SL} { string cat TAPCELL_ASAP7_75t_ $v
 # Parasitics and timing
 # ----------------------------------------------------------------------------
 
+# The extraction reaches the timer only through the written file, so every
+# corner reads it back, as sign-off does.
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/idu_tile.spef
+foreach corner $::flow_corners {
+    read_spef -corner $corner $build_dir/idu_tile.spef
+}
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
