@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 -include tools/*.mk
 -include flow/top/top.mk
+include flow/handoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include tests/unit/drain/drain.mk
@@ -48,43 +49,6 @@ build/tile/idu_tile.gds: build/tile/idu_tile.odb flow/common/def2gds.py
 	  || { cat build/tile/7_gds.log; exit 1; }
 
 tile: build/tile/idu_tile.gds build/tile/idu_tile_slow.lib build/tile/idu_tile_typical.lib build/tile/idu_tile_fast.lib
-
-# ----------------------------------------------------------------------------
-# Hand-off views of both levels
-# ----------------------------------------------------------------------------
-# GDS, abstract, Liberty of each corner, final netlist, parasitics and the
-# constraints of each mode, written out flat against the final netlist.
-
-HANDOFF_DIR     ?= build/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
-TILE_VIEW_FILES := $(foreach corner,$(HANDOFF_CORNERS),build/tile/idu_tile_$(corner).lib)
-TOP_VIEW_FILES  := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/idu_top_$(corner).lib)
-
-.PHONY: handoff
-
-handoff: tile $(TOP_BUILD)/final.gds $(TOP_VIEW_FILES)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/idu_tile $(HANDOFF_DIR)/idu_top
-	cp build/tile/idu_tile.gds build/tile/idu_tile.lef build/tile/idu_tile.v build/tile/idu_tile.spef \
-	  $(TILE_VIEW_FILES) $(HANDOFF_DIR)/idu_tile/
-	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/idu_top/idu_top.gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/idu_top/idu_top.v
-	cp $(TOP_BUILD)/final.spef $(HANDOFF_DIR)/idu_top/idu_top.spef
-	cp $(TOP_BUILD)/idu_top.lef $(TOP_VIEW_FILES) $(HANDOFF_DIR)/idu_top/
-	for mode in $(HANDOFF_MODES); do \
-	  EXPORT_DB=build/tile/idu_tile.odb EXPORT_SDC=constraints/idu_tile_$$mode.sdc \
-	  EXPORT_OUT=$(HANDOFF_DIR)/idu_tile/idu_tile_$$mode.sdc \
-	    $(PNR_RUN) flow/common/export_sdc.tcl > $(HANDOFF_DIR)/idu_tile_$$mode.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/idu_tile_$$mode.log; exit 1; }; \
-	  EXPORT_DB=$(TOP_BUILD)/final.odb EXPORT_LIBS=build/tile/idu_tile_slow.lib EXPORT_SDC=constraints/idu_top_$$mode.sdc \
-	  EXPORT_OUT=$(HANDOFF_DIR)/idu_top/idu_top_$$mode.sdc \
-	    $(PNR_RUN) flow/common/export_sdc.tcl > $(HANDOFF_DIR)/idu_top_$$mode.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/idu_top_$$mode.log; exit 1; }; \
-	done
-	rm -f $(HANDOFF_DIR)/*.log
-	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF_DIR)/SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Continuous integration
