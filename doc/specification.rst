@@ -16,3 +16,4 @@ Plecotus-IDU specification
 .. include:: spec/tile_physical.rst
 .. include:: spec/top_physical.rst
 .. include:: spec/verification.rst
+.. include:: spec/timing.rst

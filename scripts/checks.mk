@@ -54,7 +54,7 @@ flat-timing-tile:
 	done
 	scripts/flat_timing_report --level tile --dir $(CHECKS_DIR)/flat/tile
 
-.PHONY: flat-timing-runs clock-tree
+.PHONY: flat-timing-runs clock-tree timing-datasheet
 
 FLAT_TOP_DIR = $(CHECKS_DIR)/flat/top
 
@@ -86,6 +86,18 @@ flat-timing: flat-timing-top
 
 clock-tree: flat-timing-runs
 	scripts/clock_tree_report --dir $(FLAT_TOP_DIR) --instances 8 --summary $(FLAT_TOP_DIR)/clock_summary.tsv
+
+# ----------------------------------------------------------------------------
+# Timing datasheet
+# ----------------------------------------------------------------------------
+
+# Regenerates the specification's timing section from the sign-off reports of
+# both levels and the flat runs, which must have run first. TIMING_BUILD names
+# the commit that the layouts were built from.
+timing-datasheet:
+	@test -n "$(TIMING_BUILD)" || { echo "timing-datasheet: set TIMING_BUILD to the commit of the layouts"; exit 1; }
+	scripts/timing_datasheet --signoff $(SIGNOFF_OUT) --flat $(FLAT_TOP_DIR) --build $(TIMING_BUILD) \
+	  --out doc/spec/timing.rst
 
 # ----------------------------------------------------------------------------
 # Targets that sign-off does not measure
