@@ -7,99 +7,229 @@
 Plecotus-IDU integration
 #########################
 
-The decoder is delivered as one hard block, `idu_top`, which contains eight
-instances of the hard decode tile `idu_tile`. The integrator places
-`idu_top` in the core and connects its fetch, rename, APB, clock, reset,
-test and supply pins. The tile views are delivered too, because the top's
-GDS, netlist and parasitics refer to the tile by name.
+The decoder is delivered as one hard block, ``idu_top``, which contains
+eight instances of the hard decode tile ``idu_tile`` (``u_tile0`` to
+``u_tile7``). The integrator places ``idu_top`` in the core and connects
+its fetch, rename, APB, clock, reset, test and supply pins. The tile's
+views are delivered as well, because the top's netlist, parasitics and
+timing views refer to the tile by name and hold none of its contents. The
+top's GDS holds the tile as a cell.
 
 1 Views
 =======
 
-`make handoff` collects the views below into `build/handoff/`, one folder a
-level, with a SHA256SUMS file. The Liberty views are written one corner per
-session from constraints without the clock port's driving cell, so that
-each view holds its own corner's clock-to-output.
+1.1 Contents
+------------
 
-========================= ===================================================
-View                      Files
-========================= ===================================================
-GDS                       idu_tile.gds, idu_top.gds (the tile as a cell)
-Abstract                  idu_tile.lef, idu_top.lef
-Liberty                   slow (SS, 0.63 V, 100 C), typical and fast, each level
-Netlist                   idu_tile.v, idu_top.v (tiles as instances)
-Parasitics                idu_tile.spef, idu_top.spef (top wires only)
-Constraints               idu_tile_func.sdc, idu_tile_shift.sdc,
-                          idu_top_func.sdc, idu_top_shift.sdc
-========================= ===================================================
+``make handoff`` writes the views of both levels from their final layouts
+into ``build/handoff/``, one folder a level, with a SHA256SUMS file. None of
+them is kept in the repository. The views of one level are listed in the
+following table, with LEVEL standing for ``idu_tile`` or ``idu_top``.
 
-For flat timing, read both netlists, link `idu_top`, read the top's SPEF
-and the tile's SPEF once for each instance (`read_spef -path u_tileN`). The
-project's own script does this (`make flat-timing`).
+=================== =============== ============================================== ==================
+File                Corner or mode  Use                                            Run
+=================== =============== ============================================== ==================
+LEVEL.gds           none            merged layout with the kit's cells, top cell   ``make handoff``
+                                    named LEVEL
+LEVEL.lef           none            abstract for floorplanning and routing         ``make handoff``
+LEVEL_slow.lib      slow            timing model for setup                         ``make handoff``
+LEVEL_typical.lib   typical         timing model for power and typical timing      ``make handoff``
+LEVEL_fast.lib      fast            timing model for hold                          ``make handoff``
+LEVEL.v             none            netlist without physical-only cells, for       ``make handoff``
+                                    simulation and timing
+LEVEL_physical.v    none            netlist with taps, fill and decaps and their   ``make handoff``
+                                    supply pins, for LVS and power
+LEVEL_slow.spef     slow            parasitics of the level's own wires            ``make handoff``
+LEVEL_typical.spef  typical         as above                                       ``make handoff``
+LEVEL_fast.spef     fast            as above                                       ``make handoff``
+LEVEL_func.sdc      func            constraints of the functional mode             ``make handoff``
+LEVEL_shift.sdc     shift           constraints of the scan shift mode             ``make handoff``
+=================== =============== ============================================== ==================
+
+The slow and fast corners are those of Specification, section 1.2, and
+the typical views use the kit's TT corner. The run column names the make
+target that writes each view, and the run of the release is entered there
+when the block is released. The views and every figure that they give
+come from the final run.
+
+1.2 How the views are written
+-----------------------------
+
+Each Liberty view is written in a session that loads only its own corner,
+from the block's constraints without the input driving cells. A session
+with several corners loaded would give the fast view the slow corner's
+clock-to-output and hide hold misses at the level above, and a driving
+cell on the clock port would be counted into every arc.
+
+The constraints are the committed ones of each mode, read against the
+final netlist with the clock tree propagated and written out flat. They
+hold the port drivers and loads with which the layout was timed, and their
+port delays refer to the mean clock arrival at the port registers
+(Interface, section 1).
+
+The kit's extraction rules hold one set of RC figures, so the three SPEF
+files of a level hold the same parasitics. The top's SPEF covers the top's
+own wires only. For flat timing, read both netlists, link ``idu_top``, read
+the top's SPEF and then the tile's SPEF once for each instance with
+``read_spef -path u_tileN``. The project's flat timing run
+(``make flat-timing``) does this.
+
+In the merged GDS of the top, the tile's own via cells carry the prefix
+``idu_tile_``, so that no name is taken twice.
+
+1.3 Checks
+----------
+
+``make handoff`` ends with a check of both folders, which fails when a view
+is missing, empty or lacks its level's name, when a GDS cell name contains
+``$``, or when a GDS top cell is not named after its level. It also fails
+when a tile pin lies off M4 and M6 or off the west edge, and when the
+tile's abstract or Liberty differs from the file that the top's layout was
+built and timed from. The top's synthesis reads the tile's slow view, its
+layout stages read the tile abstract at the floorplan and the slow and
+fast views at every stage, and its sign-off reads all three corners.
 
 2 Outline and pins
 ==================
 
-The outlines were frozen at RTL freeze (Specification, sections 7 and 8).
+2.1 Outline
+-----------
 
-=================== =========================== ===================================
-Level               Size                        Pins
-=================== =========================== ===================================
-idu_tile            38.070 by 57.240 um         west edge, M4 and M6
-idu_top             137.268 by 276.750 um       fetch and `clk` on the north edge,
-                                                rename and `scan_out` on the south
-                                                edge, APB, `pclk` and `presetn` on
-                                                the west edge
-=================== =========================== ===================================
+The outlines of both levels are given in Specification, section 1.4, and
+the die is derived from the tile outline in Specification, section 8.1. The
+tile routes up to M6. The top routes signals up to M7, and M8 and M9 carry
+only the supply grid, so the integrator's routing may cross the block on
+M8 and above only where it leaves the grid's straps clear.
 
-The top routes signals up to M7. M8 and M9 carry only the supply grid, and
-the integrator's routing may cross the block on M8 and above only where it
-leaves the grid's straps alone.
+2.2 Top pins
+------------
 
-3 Supply
-========
+The top's pins lie on its tracks, on M5 and M7 at the north and south
+edges and on M4 and M6 at the west edge. The east edge has no pins. The
+pins are grouped by interface as in the following table (Specification,
+section 8.3).
 
-The block has one supply, VDD and VSS. It is fed from a bump array at a
-50 um pitch over the block, bump (i, j) at (25 + 50i, 25 + 50j) um from the
-block's south-west corner, VDD where i + j is even and VSS otherwise. Each
-bump feeds the M9 straps under its pad. The static drop limit is 3% of the
-supply per rail at 1.25 times the power of the peak workload, shared as
-0.8% in the tile and 1.6% in the top at the workload's power (Specification,
-section 8). The per-instance drop map is written by `make top-ir-map`.
+=================== ========= ======== ===============================================
+Interface           Edge      Layers   Ports
+=================== ========= ======== ===============================================
+Core clock          north     M7       ``clk``, over the spine centre
+Core reset          north     M5, M7   ``rst_n``
+Fetch               north     M5, M7   ``fetch_valid``, ``fetch_ready``,
+                                       ``fetch_instr``, ``fetch_pc``,
+                                       ``fetch_slot_valid``
+Test, inputs        north     M5, M7   ``scan_in``, ``scan_en``, ``test_mode``
+Rename              south     M5, M7   ``rename_valid``, ``rename_ready``,
+                                       ``rename_slot_valid``, ``rename_uop``
+Test, outputs       south     M5, M7   ``scan_out``
+APB                 west      M4, M6   ``pclk``, ``presetn``, ``apb_*``
+=================== ========= ======== ===============================================
 
-4 Clocks, resets and timing
-===========================
+2.3 Tile pins
+-------------
 
-`clk` (1.176 ns) and `pclk` (10 ns) are asynchronous to each other. Both
-resets are asserted asynchronously and released inside the block, and both
-clocks must run during either reset. Each reset's minimum length and the
-time from `rst_n` high to `fetch_ready` high are given in Specification,
-section 5. The port budgets of Interface, section 1 count from the mean
-clock arrival at the port registers, and every port has its own buffer.
-The block's constraints include 5% on-chip variation and the
-specification's uncertainties.
+Every tile pin lies on the west edge, on M4 and M6 tracks. The east column
+of the top uses the tile as drawn and the west column mirrors it (MY), so
+the pins of every instance face the spine. The groups, from north to
+south, are the broadcast, the resolver, the clock, the take loop, the
+candidates and the test pins (Specification, section 7.2). The tile's
+supply pins are its M6 straps, which the top joins from its M7 straps.
 
-5 Test
-======
+3 Supply and bumps
+==================
 
-In `shift` mode `test_mode` is held high and `clk` shifts every chain at
-10 ns, the APB-domain flops included through the test clock mux. The top
-has 32 chains (`scan_in[31:0]` to `scan_out[31:0]`), each a tile chain
-followed by a share of the top's flops. The chains invert, because the
-kit's scan flop has only an inverted output. The four asynchronous-clear
-stages of the two reset synchronizers are not scanned (Specification,
-section 5.4).
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps,
+fed from a bump array at a 50 um pitch over the block. Bump (i, j) lies at
+(25 + 50i, 25 + 50j) um from the block's south-west corner, VDD where
+i + j is even and VSS otherwise, and feeds the M9 straps under its pad. The
+number of bumps follows the die (Specification, section 8.5). The static
+drop limit is 3% of the supply per rail at 1.25 times the power of the
+peak workload, in every tile instance, and its shares between the levels
+are given in Specification, section 8.5. ``make top-ir-map`` writes the drop
+of each instance.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The clocks are given in the following table. ``clk`` and ``pclk`` are
+asynchronous to each other.
+
+=========== ========= ==================== ===========================================
+Clock       Port      Period               Domain
+=========== ========= ==================== ===========================================
+Core        ``clk``   1.176 ns (func)      decode pipeline, queues, compaction, flow
+                      10 ns (shift)        control, and every flop in shift
+APB         ``pclk``  10 ns                APB slave and registers, in func only
+=========== ========= ==================== ===========================================
+
+The ``clk`` root enters over the spine centre. The top's tree reaches each
+tile's ``clk`` pin earlier than the top's own flops by the tile's insertion
+delay, and the top's Liberty views hold the block's own insertion delay
+from the ``clk`` port. The port budgets of Interface, section 1 count from
+the mean clock arrival at the port registers.
+
+4.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the block, and both clocks must run during either
+reset. The minimum low times are given in the following table
+(Specification, section 5.3.4).
+
+=========== ========== ================= ==================================
+Reset       Domain     Minimum low time  Notes
+=========== ========== ================= ==================================
+``rst_n``   core       40 ns             ``fetch_ready`` stays low until the
+                                         core copies of the APB registers
+                                         are reloaded
+``presetn`` APB        40 ns             does not lower ``fetch_ready``
+=========== ========== ================= ==================================
+
+The time from ``rst_n`` high to ``fetch_ready`` high is given in
+Specification, section 5.3.5.
+
+5 Test access
+=============
+
+The block has full scan in 32 chains, from ``scan_in[31:0]`` to
+``scan_out[31:0]``. Each chain is one of the tiles' four chains followed
+by a share of the top's own flops, and the chains are balanced to within
+one flop. The chains invert, because the kit's scan flop has only an
+inverted output. The four asynchronous-clear stages of the two reset
+synchronizers are left out (Specification, section 5.4.2). The test pins
+are used as in the following table.
+
+=============== ========================================================
+Pin             Use
+=============== ========================================================
+``test_mode``   static, high in test, where ``clk`` clocks the APB flops
+                and both reset synchronizers pass their pins through
+``scan_en``     high to shift and low to capture, opens every clock gate
+``scan_in``     chain inputs, sampled on ``clk``
+``scan_out``    chain outputs, each from a flop of the core clock
+=============== ========================================================
+
+In the ``shift`` mode ``clk`` runs at 10 ns. During capture both domains
+capture on ``clk`` (Specification, section 5.4.1).
 
 6 Known limitations
 ===================
 
-The integrator should note the limitations below. Each stands in the
-project's pending list with its figure.
+The block is not signed off. The items below that concern the integrator
+stand in the project's pending list with their figures, and the README
+lists what was run.
 
-* The 8-cycle latency bound is not guaranteed for every sequence of rows,
-  and rows with writeback pair forms under CRACK_MODE 0x3 drain at three to
-  five micro-ops per cycle (Specification, section 3.7).
-* The block is about 65,000 cells against the requirements' estimate of
-  210,000 (Specification, section 1).
-* The block is not signed off. The README lists what was run and what
-  remains open.
+* The 8-cycle latency bound holds only within the scope of Specification,
+  section 3.7. Rows with writeback pair forms under CRACK_MODE 0x3 drain
+  at fewer than eight micro-ops per cycle.
+* The block is about a third of the requirements' cell estimate, with
+  nothing padded (Specification, section 1).
+* The flat timing run of both levels fails, because some loaded drivers of
+  the top read no parasitics in that session.
+
+The views have limits of their own. The Liberty views leave out path
+exceptions given with ``-through`` or ``-to``, so they can be tighter than
+the block's own timing. The three SPEF files of a level are one extraction
+(section 1.2).
