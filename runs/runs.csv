@@ -12,3 +12,4 @@ power-1,tile,58b56e6,power per instance,--,--,--,--,--,--,--,power-1.rst
 top-2,top,58b56e6,sign-off OPEN (latency goal),+0.0104,0,+0.0123,0,0 (stock markers only),14436,3657,top-2.rst
 check-1,both,7bc3ab1,own checks,+0.0060 (flat),--,+0.0087 (flat),--,--,--,--,check-1.rst
 ci-2,both,7bc3ab1,CI entry point in a fresh clone,--,--,--,--,--,--,--,ci-1.rst
+timing-1,both,58b56e6,flat timing and clock tree,+0.0060 (flat),0,+0.0087 (flat),--,--,--,--,timing-1.rst
