@@ -140,7 +140,14 @@ endef
 handoff-check:
 	$(check_handoff)
 
+# Files of an earlier run that this one does not write are removed first.
 handoff: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+	@for file in $$(find $(TILE_HANDOFF) $(TOP_HANDOFF) -type f); do \
+	  case " $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) " in \
+	    *" $$file "*) ;; \
+	    *) echo "handoff: removing $$file"; rm -f $$file ;; \
+	  esac; \
+	done
 	$(check_handoff)
 	cd $(HANDOFF_DIR) && find idu_tile idu_top -type f | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF_DIR) && find idu_tile idu_top -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
