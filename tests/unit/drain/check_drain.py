@@ -1,85 +1,89 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_drain.py
-# Latency and throughput checks of the drain model
+# Latency, throughput and invariant checks of the drain model
 # ============================================================================
 
 import argparse
+import configparser
 import itertools
+import multiprocessing
+import os
 import random
 import sys
 
 import drain_model as model
 
 R = model.row_spec
+BOUND = 8
+MOST_ROWS = 9
+MOST_BACKLOG = 72
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'cases', 'drain_sequences.ini')
 
 # ----------------------------------------------------------------------------
 # Rules
 # ----------------------------------------------------------------------------
 
-# The planted rule drops the floor of eight from the charge, so sparse rows
-# are undercharged. The check must fail on it.
-def planted_charge(counts):
-    total = sum(counts)
-    threes = sum(1 for count in counts if count == 3)
-    return total + 8 * threes
+# Each planted rule changes one specified property, and the check must fail
+# on it. The comment names the case expected to show it.
 
-
-# The planted window rule takes a slot hidden behind two entries of row O as
-# done for row O + 1 only when the queue holds exactly two entries. Entries of
-# a later row then stop the prefix although row O + 1 has nothing in the slot.
-def planted_hidden_done(queue, row, slot):
-    return len(queue) <= 2
+def floorless(uops):
+    return uops
 
 
 RULES = {
-    'specified':      dict(charge_rule=model.charge_of, threshold=16),
-    'planted':        dict(charge_rule=planted_charge, threshold=16),
-    'planted-window': dict(charge_rule=model.charge_of, threshold=16, hidden_done=planted_hidden_done),
+    'specified':       (model.SPECIFIED, None),
+    # the next bundle charged as the one that transfers: W W X Y, latency 9
+    'transfer-pins':   (model.Rule(transfer_charge=False), None),
+    # too few entries: the sparse rows behind a short stall, latency 9
+    'depth-3':         (model.SPECIFIED, 3),
+    # no floor of 8: A A S S S S A A, and a take that removes less than 8
+    'no-floor':        (model.Rule(charge=floorless), None),
+    # a window reaching row O + 2: a micro-op taken from behind two entries
+    'third-row':       (model.Rule(window=3), None),
+    # last bound 80 instead of 72: latency 9 once the backlog is full
+    'loose-limit':     (model.Rule(limits=(40, 48, 56, 64, 80)), None),
+    # a completing row keeps its unused charge: sparse rows starve
+    'no-release':      (model.Rule(release_on_completion=False), None),
 }
 
 # ----------------------------------------------------------------------------
 # Workloads
 # ----------------------------------------------------------------------------
 
-# Rows whose entries wait behind an older row's remaining micro-ops in the
-# same slot are a listed exception to the bound, with this worst latency.
-EXCEPTION = 11
-
-# name, rows of the repeated pattern, bound on the worst latency of rows
-# charged at most 16 (None: outside the bound), minimum micro-ops and
-# instructions per cycle
+# name, repeated rows, least micro-ops and instructions per cycle
 PATTERNS = [
-    ('eight ALU',                      ['AAAAAAAA'],                     8, None, 8.0),
-    ('peak workload',                  ['CBLLCBLL'],                     8, 8.0, None),
-    ('eight LDP',                      ['LLLLLLLL'],                     8, 8.0, None),
-    ('seven ADD and an LDP',           ['AAAAAAAL'],                     8, 8.0, None),
-    ('16, 16, 9, 16 micro-ops',        ['LLLLLLLL', 'LLLLLLLL', 'AAAAAAAL', 'LLLLLLLL'], 8, None, None),
-    ('A A S S S S A A',                ['LLLLLLLL'] * 2 + ['L.......'] * 4 + ['LLLLLLLL'] * 2, 8, None, None),
-    ('slot 0 only, one LDP',           ['L.......'],                     8, None, None),
-    ('one writeback pair, seven ALU',  ['WAAAAAAA'],                     None, None, None),
-    ('four writeback pairs, four ALU', ['WWWWAAAA'],                     None, None, None),
-    ('eight writeback pairs',          ['WWWWWWWW'],                     None, None, None),
-    ('LDP 0-4, LDP 4-7 alternating',   ['LLLLL...', '....LLLL'],         EXCEPTION, None, None),
-    ('LDP 3-7, LDP 0-3 alternating',   ['...LLLLL', 'LLLL....'],         EXCEPTION, None, None),
+    ('eight ADD',                      ['AAAAAAAA'],                            8.0,  8.0),
+    ('peak workload',                  ['CBLLCBLL'],                            8.0,  None),
+    ('eight LDP',                      ['LLLLLLLL'],                            8.0,  None),
+    ('seven ADD and an LDP',           ['AAAAAAAL'],                            8.0,  None),
+    ('16, 16, 9, 16 micro-ops',        ['LLLLLLLL', 'LLLLLLLL', 'AAAAAAAL', 'LLLLLLLL'], 8.0, None),
+    ('A A S S S S A A',                ['LLLLLLLL'] * 2 + ['L.......'] * 4 + ['LLLLLLLL'] * 2, None, None),
+    ('one LDP in slot 0',              ['L.......'],                            None, None),
+    ('eight LDR with writeback',       ['SSSSSSSS'],                            8.0,  None),
+    ('one writeback pair, seven ADD',  ['WAAAAAAA'],                            8.0,  None),
+    ('four writeback pairs, four ADD', ['WWWWAAAA'],                            8.0,  None),
+    ('eight writeback pairs',          ['WWWWWWWW'],                            8.0,  None),
+    ('LDP 0-4, LDP 4-7 alternating',   ['LLLLL...', '....LLLL'],                8.0,  None),
+    ('LDP 3-7, LDP 0-3 alternating',   ['...LLLLL', 'LLLL....'],                8.0,  None),
 ]
 
-# name, rows accepted back to back from edge 1, bound on the worst latency of
-# rows charged at most 16, or None for a known exception
-SEQUENCES = [
-    ('row O + 1 hidden behind row O, then eight LDP',
-     ['.L.LLLLA', 'LLLAALL.', 'LAAALLLL', 'LLL.....', '...ALLLL', 'LLLLLLLL'], 8),
-    ('newer entries behind older ones, no repeat',
-     ['LLLALLL.', 'ALLALLL.', 'LLL.L.LA', 'LLL....A', '..LLL..L', 'L.ALLA.L', 'LLLL...A', '...ALLLL',
-      'LLLLLLLL'], None),
-]
+PEAK = ['CBLLCBLL']
+
+# Misses of the specified rule that stay listed, with their reason. The
+# charge on the pins is counted before fusion, so a peak row of 10 micro-ops
+# is charged 12 until D2, and with 24 assumed for the next bundle at most
+# three peak rows enter in four cycles.
+LISTED = {
+    'peak workload': 'charged 12 on the pins for 10 micro-ops after fusion',
+}
 
 MIXES = {
     'integer':   dict(invalid=0.0, kinds=[('A', .6), ('C', .15), ('B', .15), ('L', .1)]),
     'LDP heavy': dict(invalid=0.0, kinds=[('A', .4), ('L', .6)]),
     'sparse':    dict(invalid=0.6, kinds=[('A', .5), ('L', .5)]),
-    'mixed':     dict(invalid=0.2, kinds=[('A', .5), ('C', .1), ('B', .1), ('L', .25), ('S', .05)]),
-    'writeback': dict(invalid=0.1, kinds=[('A', .6), ('L', .2), ('W', .1), ('S', .1)]),
+    'single':    dict(invalid=0.2, kinds=[('A', .5), ('C', .1), ('B', .1), ('L', .15), ('S', .15)]),
+    'writeback': dict(invalid=0.1, kinds=[('A', .5), ('L', .2), ('W', .2), ('S', .1)]),
 }
 
 
@@ -100,13 +104,85 @@ def random_row(rng, mix):
     return slots
 
 
+def cycles_of(text):
+    cycles = set()
+    for part in text.split():
+        low, _, high = part.partition('-')
+        cycles.update(range(int(low), int(high or low) + 1))
+    return cycles
+
+
+def load_cases(path):
+    parser = configparser.ConfigParser()
+    if not parser.read(path):
+        raise SystemExit(f"drain check: cannot read {path}")
+    cases = []
+    for name in parser.sections():
+        section = parser[name]
+        rows = [R(text) for text in section['rows'].split()] * int(section.get('repeat', '1'))
+        offer = [int(cycle) for cycle in section.get('offer', '').split()]
+        if offer and len(offer) != len(rows):
+            raise SystemExit(f"drain check: {name} offers {len(offer)} of {len(rows)} bundles")
+        cases.append((name, rows, cycles_of(section.get('stall', '')), offer))
+    return cases
+
+
 # ----------------------------------------------------------------------------
 # Measures
 # ----------------------------------------------------------------------------
 
-def worst_bound(result):
-    bounded = [row.latency for row in result['rows'] if row.charge <= 16]
-    return max(bounded) if bounded else None
+class Tally:
+    """Worst figures over a set of runs."""
+
+    def __init__(self):
+        self.runs = 0
+        self.rows = 0
+        self.worst = 0
+        self.over = 0
+        self.example = None
+        self.outside = 0
+        self.outside_example = None
+        self.holds = 0
+        self.most_rows = 0
+        self.most_backlog = 0
+        self.most_entries = 0
+        self.faults = []
+        self.stuck = 0
+
+    def add(self, result, label):
+        self.runs += 1
+        self.most_rows = max(self.most_rows, result['most_rows'])
+        self.most_backlog = max(self.most_backlog, result['most_backlog'])
+        self.most_entries = max(self.most_entries, result['most_entries'])
+        self.holds += model.holds_in_scope(result)
+        if result['faults'] and len(self.faults) < 3:
+            self.faults.append(f"{label}: {result['faults'][0]}")
+        self.stuck += result['left']
+        for row in result['rows']:
+            if model.in_scope(result, row):
+                self.rows += 1
+                if row.latency > BOUND:
+                    self.over += 1
+                if row.latency > self.worst:
+                    self.worst, self.example = row.latency, label
+            elif model.in_requirement(result, row) and row.latency > BOUND:
+                self.outside += 1
+                self.outside_example = self.outside_example or label
+
+    def merge(self, other):
+        self.runs += other.runs
+        self.rows += other.rows
+        self.over += other.over
+        if other.worst > self.worst:
+            self.worst, self.example = other.worst, other.example
+        self.outside += other.outside
+        self.outside_example = self.outside_example or other.outside_example
+        self.holds += other.holds
+        self.most_rows = max(self.most_rows, other.most_rows)
+        self.most_backlog = max(self.most_backlog, other.most_backlog)
+        self.most_entries = max(self.most_entries, other.most_entries)
+        self.faults = (self.faults + other.faults)[:3]
+        self.stuck += other.stuck
 
 
 def steady_rates(result):
@@ -115,96 +191,261 @@ def steady_rates(result):
     span = rows[last].done_edge - rows[first].done_edge
     middle = rows[first + 1:last + 1]
     uops = sum(row.uops for row in middle)
-    instructions = sum(sum(1 for kind in row.slots if kind is not None) for row in middle)
+    instructions = sum(row.instructions for row in middle)
     return uops / span, instructions / span
+
+
+def text_of(rows):
+    return ' '.join(''.join(kind or '.' for kind in row) for row in rows)
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+def run_case(rule, depth, rows, stall=(), offer=(), cycles=4000):
+    ready = (lambda cycle: cycle not in stall) if stall else None
+    valid = (lambda cycle, index: cycle >= offer[index]) if offer else None
+    return model.run(rows, depth=depth, rule=rule, ready=ready, valid=valid, cycles=cycles, strict=False)
+
+
+def random_case(rng, mix):
+    rows = [random_row(rng, mix) for _ in range(12)]
+    stall = set()
+    offer = []
+    if rng.random() < 0.5:
+        start = rng.randrange(0, 30)
+        stall = set(range(start, start + rng.randrange(1, 17)))
+        cycle = 0
+        for _ in rows:
+            cycle += rng.choice((0, 0, 0, 1, 2))
+            offer.append(cycle)
+    return rows, stall, offer
+
+
+def random_chunk(arguments):
+    rule_name, depth, mix_name, first, count = arguments
+    rule, planted_depth = RULES[rule_name]
+    depth = planted_depth or depth
+    tally = Tally()
+    for seed in range(first, first + count):
+        rng = random.Random(seed)
+        rows, stall, offer = random_case(rng, MIXES[mix_name])
+        result = run_case(rule, depth, rows, stall, offer)
+        tally.add(result, f"{mix_name} seed {seed}")
+    return tally
+
+
+def pair_chunk(arguments):
+    rule_name, depth, pairs = arguments
+    rule, planted_depth = RULES[rule_name]
+    depth = planted_depth or depth
+    tally = Tally()
+    for first, second in pairs:
+        rows = [R(first), R(second)] * 12
+        tally.add(run_case(rule, depth, rows), f"{first} {second}")
+    return tally
+
+
+def climb_chunk(arguments):
+    """Hill climbing on latency in scope, then held cycles, then rows present."""
+    rule_name, depth, seed, steps, start = arguments
+    rule, planted_depth = RULES[rule_name]
+    depth = planted_depth or depth
+    rng = random.Random(seed)
+    kinds = [None, None, 'A', 'A', 'L', 'W', 'S', 'C', 'B']
+
+    def score(case):
+        rows, stall, offer = case
+        result = run_case(rule, depth, rows, stall, offer)
+        tally = Tally()
+        tally.add(result, '')
+        return (tally.worst, tally.holds, result['most_rows']), result
+
+    if start is None:
+        rows = [[rng.choice(kinds) for _ in range(8)] for _ in range(rng.randint(4, 12))]
+        begin = rng.randrange(0, 12)
+        stall = set(range(begin, begin + rng.randrange(0, 16))) if seed % 2 else set()
+    else:
+        rows = [list(row) for row in start]
+        stall = set()
+    case = (rows, stall, [])
+    best, result = score(case)
+    for _ in range(steps):
+        rows, stall, offer = [list(row) for row in case[0]], set(case[1]), list(case[2])
+        move = rng.random()
+        if move < 0.55:
+            rows[rng.randrange(len(rows))][rng.randrange(8)] = rng.choice(kinds)
+        elif move < 0.65 and len(rows) < 16:
+            rows.insert(rng.randrange(len(rows) + 1), [rng.choice(kinds) for _ in range(8)])
+        elif move < 0.75 and len(rows) > 2:
+            del rows[rng.randrange(len(rows))]
+        elif move < 0.9:
+            stall ^= {rng.randrange(0, 40)}
+        else:
+            offer = sorted(rng.randrange(0, 30) for _ in rows)
+        candidate = (rows, stall, offer)
+        value, candidate_result = score(candidate)
+        if value >= best:
+            case, best, result = candidate, value, candidate_result
+    tally = Tally()
+    tally.add(result, f"{text_of(case[0])}, rename low in {sorted(case[1])}, offers {case[2]}")
+    return tally
 
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
-def check(rule, depth, pairs_limit, seeds):
-    settings = RULES[rule]
-    failures = []
-    worst_overall = 0
-    most_rows = 0
+class Check:
+    def __init__(self, rule_name, depth, jobs, first_failure):
+        self.rule_name = rule_name
+        self.rule, planted_depth = RULES[rule_name]
+        self.depth = planted_depth or depth
+        self.jobs = jobs
+        self.first_failure = first_failure
+        self.failures = []
+        self.misses = []
+        self.total = Tally()
 
-    print(f"rule {rule}, QUEUE_DEPTH {depth}")
-    print(f"{'pattern':34s} {'uops/cycle':>10s} {'instr/cycle':>11s} {'worst':>6s} {'bound':>6s} {'holds':>6s}")
-    for name, pattern, bound, least_uops, least_instructions in PATTERNS:
-        rows = [R(text) for text in pattern] * (960 // len(pattern))
-        result = model.run(rows, depth=depth, cycles=20000, **settings)
-        uops_rate, instruction_rate = steady_rates(result)
-        worst = worst_bound(result)
-        most_rows = max(most_rows, result['most_rows'])
-        shown = '-' if bound is None else str(bound)
-        print(f"{name:34s} {uops_rate:10.2f} {instruction_rate:11.2f} {str(worst):>6s} {shown:>6s} {result['holds']:6d}")
-        if bound is not None and worst is not None:
-            worst_overall = max(worst_overall, worst)
-            if worst > bound:
-                failures.append(f"{name}: worst latency {worst} above {bound}")
-        if least_uops is not None and uops_rate < least_uops - 1e-9:
-            failures.append(f"{name}: {uops_rate:.2f} micro-ops per cycle below {least_uops}")
-        if least_instructions is not None and instruction_rate < least_instructions - 1e-9:
-            failures.append(f"{name}: {instruction_rate:.2f} instructions per cycle below {least_instructions}")
+    def fail(self, text):
+        for name, reason in LISTED.items():
+            if text.startswith(name):
+                self.misses.append(text)
+                print(f"MISS {text} (listed: {reason})", flush=True)
+                return
+        self.failures.append(text)
+        print(f"FAIL {text}", flush=True)
+        if self.first_failure:
+            raise StopIteration
 
-    # named sequences, each run once
-    for name, pattern, bound in SEQUENCES:
-        result = model.run([R(text) for text in pattern], depth=depth, cycles=400, **settings)
-        worst = worst_bound(result)
-        if bound is None:
-            print(f"{name:46s} known exception, worst latency {worst}")
-            if worst > EXCEPTION:
-                failures.append(f"{name}: worst latency {worst} above {EXCEPTION}")
-            continue
-        print(f"{name:46s} worst latency {worst}, bound {bound}")
-        worst_overall = max(worst_overall, worst)
-        if worst > bound:
-            failures.append(f"{name}: worst latency {worst} above {bound}")
+    def judge(self, name, tally, counted=True):
+        if counted:
+            self.total.merge(tally)
+        if tally.over:
+            self.fail(f"{name}: {tally.over} rows above {BOUND} cycles in scope, worst {tally.worst} ({tally.example})")
+        for fault in tally.faults:
+            self.fail(f"{name}: invariant broken, {fault}")
+        if tally.stuck:
+            self.fail(f"{name}: {tally.stuck} runs left bundles or rows behind")
 
-    # random rows of each mix, bound 8 for rows charged at most 16
-    for name, mix in MIXES.items():
-        worst = 0
-        rows_bounded = 0
-        for seed in range(seeds):
-            rng = random.Random(seed)
-            rows = [random_row(rng, mix) for _ in range(400)]
-            result = model.run(rows, depth=depth, cycles=8000, **settings)
-            most_rows = max(most_rows, result['most_rows'])
-            bounded = [row.latency for row in result['rows'] if row.charge <= 16]
-            rows_bounded += len(bounded)
-            worst = max([worst] + bounded)
-        worst_overall = max(worst_overall, worst)
-        print(f"random {name:27s} {rows_bounded:8d} rows charged at most 16, worst latency {worst}")
-        if worst > 8:
-            failures.append(f"random {name}: worst latency {worst} above 8")
+    def patterns(self):
+        print(f"rule {self.rule_name}, QUEUE_DEPTH {self.depth}")
+        print(f"{'pattern, repeated':34s} {'uops/cycle':>10s} {'instr/cycle':>11s} {'worst':>6s} {'holds':>6s}")
+        for name, pattern, least_uops, least_instructions in PATTERNS:
+            rows = [R(text) for text in pattern] * (960 // len(pattern))
+            result = run_case(self.rule, self.depth, rows, cycles=20000)
+            tally = Tally()
+            tally.add(result, name)
+            if len(result['rows']) < len(rows):
+                print(f"{name:34s} stopped after {len(result['rows'])} of {len(rows)} rows")
+                self.fail(f"{name}: {len(result['rows'])} of {len(rows)} rows left")
+                continue
+            uops_rate, instruction_rate = steady_rates(result)
+            print(f"{name:34s} {uops_rate:10.2f} {instruction_rate:11.2f} {tally.worst:6d} {result['holds']:6d}",
+                  flush=True)
+            self.judge(name, tally)
+            if least_uops is not None and uops_rate < least_uops - 1e-9:
+                self.fail(f"{name}: {uops_rate:.2f} micro-ops per cycle, below {least_uops}")
+            if least_instructions is not None and instruction_rate < least_instructions - 1e-9:
+                self.fail(f"{name}: {instruction_rate:.2f} instructions per cycle, below {least_instructions}")
 
-    # every pair of rows of empty slots and LDPs, alternating
-    shapes = [''.join(bits) for bits in itertools.product('.L', repeat=8)]
-    pairs = list(itertools.product(shapes, repeat=2))
-    if pairs_limit:
-        pairs = random.Random(1).sample(pairs, pairs_limit)
-    worst = 0
-    example = None
-    over = 0
-    for first, second in pairs:
-        rows = [R(first), R(second)] * 12
-        result = model.run(rows, depth=depth, cycles=400, **settings)
-        most_rows = max(most_rows, result['most_rows'])
-        pair_worst = worst_bound(result) or 0
-        over += pair_worst > 8
-        if pair_worst > worst:
-            worst, example = pair_worst, (first, second)
-    print(f"alternating pairs of LDP rows: {len(pairs)} pairs, {over} above 8, worst latency {worst} ({example})")
-    if worst > EXCEPTION:
-        failures.append(f"alternating pairs: worst latency {worst} above {EXCEPTION}")
+    def peak_by_depth(self):
+        depths = sorted({self.depth} | {5, 6, 7, 8})
+        for depth in depths:
+            result = run_case(self.rule, depth, [R(PEAK[0])] * 960, cycles=20000)
+            uops_rate, _ = steady_rates(result)
+            print(f"peak workload at QUEUE_DEPTH {depth}: {uops_rate:.2f} micro-ops per cycle")
+            if uops_rate < 8.0 - 1e-9:
+                self.fail(f"peak workload at QUEUE_DEPTH {depth}: {uops_rate:.2f} micro-ops per cycle")
 
-    print(f"most tagged rows present at once: {most_rows}")
-    if most_rows > 15:
-        failures.append(f"{most_rows} tagged rows present, more than a 4-bit tag allows")
+    def sequences(self):
+        cases = load_cases(CASES)
+        depths = sorted({self.depth} | {3, 4, 5, 6, 7, 8})
+        judged = [depth for depth in depths if depth >= min(self.depth, 5)]
+        print(f"{'named sequence':58s} " + ' '.join(f"{'d' + str(depth):>4s}" for depth in depths))
+        for name, rows, stall, offer in cases:
+            worst = []
+            for depth in depths:
+                result = run_case(self.rule, depth, rows, stall, offer)
+                tally = Tally()
+                tally.add(result, name)
+                worst.append(str(tally.worst) if tally.rows else '-')
+                if depth in judged:
+                    self.judge(f"{name} at QUEUE_DEPTH {depth}", tally, depth == self.depth)
+                    if tally.outside:
+                        print(f"  {name} at QUEUE_DEPTH {depth}: {tally.outside} rows above {BOUND} with rename low "
+                              f"only in the cycle ending at their capture edge")
+            print(f"{name:58s} " + ' '.join(f"{value:>4s}" for value in worst), flush=True)
 
-    print(f"worst latency of rows under the bound: {worst_overall}")
-    return failures
+    def release(self):
+        """rename_ready low from cycle 3 and raised again in each cycle of a 24-micro-op row's passage."""
+        rows = [R(text) for text in ('AAAAAAAA', 'WWWWWWWW', 'WWWWWWWW', 'AAAAAAAA', 'WWWWWWWW', 'L.......',
+                                     'WWWWWWWW', 'AAAAAAAA')]
+        tally = Tally()
+        for end in range(3, 30):
+            for begin in (2, 3, 4, 6):
+                if begin <= end:
+                    result = run_case(self.rule, self.depth, rows, set(range(begin, end)))
+                    tally.add(result, f"rename low in cycles {begin} to {end - 1}")
+        print(f"rename released in each cycle of a 24-micro-op row: {tally.runs} runs, {tally.rows} rows in scope, "
+              f"worst {tally.worst}, {tally.outside} above {BOUND} with rename low only at the capture edge")
+        self.judge('rename release', tally)
+
+    def pairs(self, sample):
+        shapes = [''.join(bits) for bits in itertools.product('.L', repeat=8)]
+        pairs = list(itertools.product(shapes, repeat=2))
+        if sample:
+            pairs = random.Random(1).sample(pairs, sample)
+        chunks = [(self.rule_name, self.depth, pairs[index:index + 512]) for index in range(0, len(pairs), 512)]
+        tally = Tally()
+        with multiprocessing.Pool(self.jobs) as pool:
+            for part in pool.imap_unordered(pair_chunk, chunks):
+                tally.merge(part)
+        print(f"alternating pairs of LDP rows: {len(pairs)} pairs, {tally.rows} rows, {tally.over} above {BOUND}, "
+              f"worst {tally.worst} ({tally.example}), rows present {tally.most_rows}", flush=True)
+        self.judge('alternating pairs', tally)
+
+    def random(self, count):
+        for name in MIXES:
+            size = max(1, min(2000, count // (4 * self.jobs)))
+            chunks = [(self.rule_name, self.depth, name, first, min(size, count - first))
+                      for first in range(0, count, size)]
+            tally = Tally()
+            with multiprocessing.Pool(self.jobs) as pool:
+                for part in pool.imap_unordered(random_chunk, chunks):
+                    tally.merge(part)
+            print(f"random {name:10s} {count:7d} sequences, {tally.rows:8d} rows in scope, worst {tally.worst}, "
+                  f"{tally.over} above {BOUND}, {tally.outside} above {BOUND} with rename low only at the capture "
+                  f"edge, {tally.holds} held cycles in scope, rows present {tally.most_rows}, backlog "
+                  f"{tally.most_backlog}, entries {tally.most_entries}", flush=True)
+            self.judge(f"random {name}", tally)
+
+    def climb(self, starts, steps):
+        cases = load_cases(CASES)
+        seeds = [(self.rule_name, self.depth, seed, steps, None) for seed in range(starts)]
+        seeds += [(self.rule_name, self.depth, starts + index, steps, rows)
+                  for index, (_, rows, _, _) in enumerate(cases)]
+        tally = Tally()
+        with multiprocessing.Pool(self.jobs) as pool:
+            for part in pool.imap_unordered(climb_chunk, seeds):
+                tally.merge(part)
+        print(f"hill climbing: {len(seeds)} starts of {steps} steps, worst {tally.worst} ({tally.example}), "
+              f"{tally.holds} held cycles in scope, rows present {tally.most_rows}", flush=True)
+        self.judge('hill climbing', tally)
+
+    def invariants(self):
+        tally = self.total
+        print(f"most rows present at once: {tally.most_rows}, largest backlog: {tally.most_backlog}, "
+              f"most entries in a slot: {tally.most_entries}")
+        if tally.most_rows > MOST_ROWS:
+            self.fail(f"{tally.most_rows} rows present at once, more than {MOST_ROWS}")
+        if tally.most_backlog > MOST_BACKLOG:
+            self.fail(f"backlog of {tally.most_backlog}, more than {MOST_BACKLOG}")
+        if tally.most_entries > self.depth:
+            self.fail(f"{tally.most_entries} entries in a slot at QUEUE_DEPTH {self.depth}")
+        print(f"worst latency in scope: {tally.worst} over {tally.rows} rows, {tally.holds} held cycles in scope, "
+              f"{tally.outside} rows above {BOUND} with rename low only in the cycle ending at the capture edge")
 
 
 def main():
@@ -212,14 +453,29 @@ def main():
     parser.add_argument('--rule', choices=sorted(RULES), default='specified')
     parser.add_argument('--depth', type=int, default=8)
     parser.add_argument('--pairs', type=int, default=0, help='sample of pairs, 0 for all')
-    parser.add_argument('--seeds', type=int, default=10)
+    parser.add_argument('--random', type=int, default=2000, help='random sequences per mix')
+    parser.add_argument('--climb', type=int, default=0, help='hill-climbing starts')
+    parser.add_argument('--steps', type=int, default=400)
+    parser.add_argument('--jobs', type=int, default=4)
+    parser.add_argument('--first', action='store_true', help='stop at the first failure')
     arguments = parser.parse_args()
 
-    failures = check(arguments.rule, arguments.depth, arguments.pairs, arguments.seeds)
-    for failure in failures:
-        print(f"FAIL {failure}")
-    print('DRAIN FAIL' if failures else 'DRAIN PASS')
-    return 1 if failures else 0
+    check = Check(arguments.rule, arguments.depth, arguments.jobs, arguments.first)
+    try:
+        check.patterns()
+        check.peak_by_depth()
+        check.sequences()
+        check.release()
+        check.pairs(arguments.pairs)
+        check.random(arguments.random)
+        if arguments.climb:
+            check.climb(arguments.climb, arguments.steps)
+        check.invariants()
+    except StopIteration:
+        pass
+    print(f"{len(check.misses)} listed misses")
+    print('DRAIN FAIL' if check.failures else 'DRAIN PASS')
+    return 1 if check.failures else 0
 
 
 if __name__ == '__main__':

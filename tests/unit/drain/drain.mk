@@ -3,22 +3,35 @@
 # Cycle model check of admission and compaction
 # ============================================================================
 
-DRAIN_DIR ?= build/control/drain
+DRAIN_DIR    ?= build/control/drain-2
+DRAIN_JOBS   ?= 4
+DRAIN_CHECK  := python3 tests/unit/drain/check_drain.py --jobs $(DRAIN_JOBS)
+DRAIN_PLANTS := transfer-pins depth-3 no-floor third-row loose-limit no-release
 
-.PHONY: drain-check
+.PHONY: drain-check drain-search
 
 # The specified rule must pass and each planted rule must fail.
 drain-check:
 	mkdir -p $(DRAIN_DIR)
-	python3 tests/unit/drain/check_drain.py --rule specified > $(DRAIN_DIR)/specified.log 2>&1 \
+	$(DRAIN_CHECK) --rule specified --pairs 4096 --random 20000 > $(DRAIN_DIR)/specified.log 2>&1 \
 	  || { cat $(DRAIN_DIR)/specified.log; exit 1; }
 	cat $(DRAIN_DIR)/specified.log
-	for rule in planted planted-window; do \
-	  if python3 tests/unit/drain/check_drain.py --rule $$rule --pairs 500 --seeds 2 > $(DRAIN_DIR)/$$rule.log 2>&1; then \
-	    cat $(DRAIN_DIR)/$$rule.log; echo "drain check: the rule $$rule passed"; exit 1; \
+	for rule in $(DRAIN_PLANTS); do \
+	  if $(DRAIN_CHECK) --rule $$rule --pairs 4096 --random 20000 --first > $(DRAIN_DIR)/$$rule.log 2>&1; then \
+	    cat $(DRAIN_DIR)/$$rule.log; echo "drain check: the planted rule $$rule passed"; exit 1; \
 	  fi; \
-	  grep FAIL $(DRAIN_DIR)/$$rule.log | head -n 3; \
+	  grep -q '^FAIL' $(DRAIN_DIR)/$$rule.log || { cat $(DRAIN_DIR)/$$rule.log; exit 1; }; \
+	  echo "planted rule $$rule: $$(grep -m 1 '^FAIL' $(DRAIN_DIR)/$$rule.log)"; \
 	done
+
+# Full searches at the planned depth, the least depth and depth 4, run outside CI
+drain-search:
+	mkdir -p $(DRAIN_DIR)
+	for depth in 8 5 4; do \
+	  $(DRAIN_CHECK) --depth $$depth --random 200000 --climb 200 --steps 400 > $(DRAIN_DIR)/search_$$depth.log 2>&1; \
+	  echo "QUEUE_DEPTH $$depth: $$(tail -n 1 $(DRAIN_DIR)/search_$$depth.log)"; \
+	done
+	! grep -l 'DRAIN FAIL' $(DRAIN_DIR)/search_8.log $(DRAIN_DIR)/search_5.log
 
 # ----------------------------------------------------------------------------
 # Replay of the top's trace through the model

@@ -3,11 +3,11 @@
 # drain_model.py
 # Cycle model of admission, decode hold and compaction
 # ============================================================================
-"""Cycle model of Specification, sections 2 and 3, at the level of rows.
+"""Cycle model of the flow control and compaction, at the level of rows.
 
-A row is a list of eight slot kinds. Each kind gives the slot's micro-op
-count under CRACK_MODE 0x3 and whether it can fuse. Rename is always ready
-unless the caller passes its own ready function.
+Cycle t lies between edge t and edge t + 1. A bundle captured at edge e is
+in F0 in cycle e, in the R register in cycle e + 3, is written to the queues
+at edge e + 4 and can first be taken at edge e + 5.
 """
 
 # ----------------------------------------------------------------------------
@@ -18,25 +18,47 @@ unless the caller passes its own ready function.
 # writeback form, W writeback pair (three micro-ops), None an invalid slot
 COUNT = {'A': 1, 'C': 1, 'B': 1, 'L': 2, 'S': 2, 'W': 3, None: 0}
 
+LARGEST_CHARGE = 24
+LIMITS = (40, 48, 56, 64, 72)
+
 
 def row_spec(text):
     return [None if ch == '.' else ch for ch in text]
 
 
+def charge_of(uops):
+    return max(8, uops) if uops else 0
+
+
 # ----------------------------------------------------------------------------
-# Charges
+# Rules
 # ----------------------------------------------------------------------------
 
-def charge_of(counts):
-    total = sum(counts)
-    if total == 0:
-        return 0
-    threes = sum(1 for count in counts if count == 3)
-    return max(8, total) + 8 * threes
+class Rule:
+    """The specified rule, or one with a single change planted."""
 
+    def __init__(self, charge=charge_of, window=2, transfer_charge=True, limits=LIMITS,
+                 release_on_completion=True):
+        self.charge = charge
+        self.window = window
+        self.transfer_charge = transfer_charge
+        self.limits = limits
+        self.release_on_completion = release_on_completion
+
+
+SPECIFIED = Rule()
+
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
 
 class Row:
-    def __init__(self, slots, number, capture_edge, charge_rule):
+    __slots__ = ('slots', 'number', 'capture_edge', 'valid_slots', 'pin_counts', 'counts', 'pin_charge',
+                 'charge', 'uops', 'last', 'entry_slots', 'taken', 'remaining', 'write_edge', 'done_edge',
+                 'instructions')
+
+    def __init__(self, slots, number, capture_edge, charge):
         # a slot is a kind, or a pair (micro-op count, pair candidate)
         pair_candidates = None
         if any(isinstance(kind, tuple) for kind in slots):
@@ -45,223 +67,266 @@ class Row:
         self.slots = slots
         self.number = number
         self.capture_edge = capture_edge
+        self.valid_slots = [slot for slot in range(8) if slots[slot] is not None]
+        self.instructions = len(self.valid_slots)
         self.pin_counts = [kind if isinstance(kind, int) else COUNT[kind] for kind in slots]
-        self.valid = any(kind is not None for kind in slots)
 
         # greedy fusion from slot 0, the second slot of a pair writes nothing
-        self.counts = list(self.pin_counts)
+        counts = list(self.pin_counts)
         first = False
         for slot in range(8):
-            candidate = slot < 7 and slots[slot] == 'C' and slots[slot + 1] == 'B'
             if pair_candidates is not None:
                 candidate = pair_candidates[slot]
-            fuse = candidate and not first
+            else:
+                candidate = slot < 7 and slots[slot] == 'C' and slots[slot + 1] == 'B'
+            fuse = candidate and not first and slots[slot] is not None
             if first:
-                self.counts[slot] = 0
+                counts[slot] = 0
             first = fuse
+        self.counts = counts
 
-        self.pin_charge = charge_rule(self.pin_counts)
-        self.charge = charge_rule(self.counts)
-        self.uops = sum(self.counts)
-        self.left = self.uops
+        # position of each entry's last micro-op in program order
+        self.last = [-1] * 8
+        position = 0
+        for slot in range(8):
+            position += counts[slot]
+            if counts[slot]:
+                self.last[slot] = position - 1
+        self.entry_slots = [slot for slot in range(8) if counts[slot]]
+
+        self.pin_charge = charge(sum(self.pin_counts))
+        self.charge = charge(position)
+        self.uops = position
+        self.taken = 0
+        self.remaining = 0
+        self.write_edge = None
         self.done_edge = None
-
-    @property
-    def capture_charge(self):
-        """Charge seen by the admission decision made while on the pins."""
-        return self.pin_charge
 
     @property
     def latency(self):
         return self.done_edge - self.capture_edge
 
 
-ROW_CLASS = Row
-
-
-# ----------------------------------------------------------------------------
-# Compaction
-# ----------------------------------------------------------------------------
-
-def compaction(queues, present, hidden_done=None):
-    """Takes of one cycle: per-slot take counts and the rows that complete."""
-    rows = present[:2]
-    groups = []
-    row_done = []
-    oldest_visible = [0] * 8
-    for index, row in enumerate(rows):
-        all_done = True
-        visible_total = 0
-        for slot in range(8):
-            queue = queues[slot]
-            window = queue[:2]
-            if index == 0:
-                visible = [entry for entry in window if entry[0] is row]
-                oldest_visible[slot] = len(visible)
-                done = not visible or visible[-1][1]
-            elif oldest_visible[slot] == 2:
-                # the window shows only the oldest row, so the slot is done for
-                # the next row when that row wrote nothing here
-                visible = []
-                done = row.counts[slot] == 0 if hidden_done is None else hidden_done(queue, row, slot)
-            else:
-                visible = [entry for entry in window[oldest_visible[slot]:] if entry[0] is row]
-                done = not visible or visible[-1][1]
-            groups.append((index, slot, len(visible), done))
-            visible_total += len(visible)
-            all_done = all_done and done
-        row_done.append((all_done, visible_total))
-
-    takes = [0] * 8
-    taken = [0, 0]
+def charge_on_pins(slots, charge=charge_of):
     total = 0
-    for index, slot, visible, done in groups:
-        if index == 1 and not row_done[0][0]:
-            break
-        for _ in range(visible):
-            if total < 8:
-                takes[slot] += 1
-                taken[index] += 1
-                total += 1
-        if not done:
-            break
+    for kind in slots:
+        if isinstance(kind, tuple):
+            kind = None if kind is None else kind[0]
+        total += kind if isinstance(kind, int) else COUNT[kind]
+    return charge(total)
 
-    complete = []
-    if rows and row_done[0][0] and row_done[0][1] <= 8:
-        complete.append(rows[0])
-        if len(rows) > 1 and row_done[1][0] and row_done[0][1] + row_done[1][1] <= 8:
-            complete.append(rows[1])
-    return takes, taken, complete, total
+
+class ModelError(AssertionError):
+    pass
 
 
 # ----------------------------------------------------------------------------
-# Admission
+# Run
 # ----------------------------------------------------------------------------
 
-def backlog_found(queued, stages, drain=8):
-    """Backlog that the next bundle finds at its first leaving edge."""
-    backlog = queued
-    for charge in stages:
-        backlog = max(backlog - drain, 0) + charge
-    return max(backlog - drain, 0)
+def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, trace=None,
+        strict=True, fetch_ready=True):
+    """Runs the bundles of workload and returns the completed rows and the observed maxima.
 
-
-# ----------------------------------------------------------------------------
-# Pipeline
-# ----------------------------------------------------------------------------
-
-def run(workload, depth=8, cycles=4000, ready=None, charge_rule=charge_of, threshold=16, trace=None,
-        hidden_done=None, takes_trace=None):
-    """Runs the bundles of workload and returns the completed rows."""
+    ready(t) gives rename_ready in cycle t, and valid(t, k) whether fetch
+    offers bundle k (counted from 0) in cycle t. trace, when given, receives one tuple per cycle:
+    (fetch_ready, rename_ready, micro-ops taken, decode_hold). A broken
+    invariant raises ModelError when strict, and is otherwise returned.
+    """
     stage_f0 = stage_f1 = stage_d1 = stage_r = None
     hold = False
-    fetch_ready = False
-    queues = [[] for _ in range(8)]
-    pending = [None] * 8
+    occupancy = [0] * 8
     present = []
-    remaining = {}
-    queued = 0
+    backlog = 0
     rename_valid = False
     completed = []
     source = iter(workload)
     waiting = next(source, None)
     number = 0
-    most_rows = 0
-    holds = 0
-    uops_out = 0
+    charge = rule.charge
+    window = rule.window
+    limit_f0, limit_f1, limit_d1, limit_r, limit_all = rule.limits
 
+    ready_trace = []
+    hold_cycles = []
+    uops_out = 0
+    most_rows = 0
+    most_backlog = 0
+    most_entries = 0
+    faults = []
+
+    def fault(text):
+        if strict:
+            raise ModelError(text)
+        faults.append(text)
+
+    def pins(row):
+        return row.pin_charge if row is not None else 0
+
+    cycle = 0
     for cycle in range(cycles):
         edge = cycle + 1
-        if trace is not None:
-            trace.append(fetch_ready)
+        rename_ready = True if ready is None else bool(ready(cycle))
+        fetch_valid = waiting is not None and (valid is None or bool(valid(cycle, number)))
+        ready_trace.append(rename_ready)
+        if hold and fetch_ready:
+            fault(f"cycle {cycle}: fetch_ready high during a hold")
 
-        # take of this cycle
-        takes, taken, complete, total = compaction(queues, present, hidden_done)
-        load = (not rename_valid) or ready is None or ready(cycle)
-        if takes_trace is not None:
-            takes_trace.append(total if load else 0)
-        released = 0
-        if load:
-            for slot in range(8):
-                del queues[slot][:takes[slot]]
-            for index, row in enumerate(present[:2]):
-                row.left -= taken[index]
-                if row in complete:
-                    released += remaining.pop(row.number)
+        # take of this cycle, loaded at this edge
+        take_load = (not rename_valid) or rename_ready
+        backlog_before = backlog
+        taken_total = 0
+        release = 0
+        if take_load:
+            rows = present[:window]
+            starts = [row.taken for row in rows]
+            room = 8
+            finished = 0
+            for index, row in enumerate(rows):
+                if room == 0:
+                    break
+                start = starts[index]
+                amount = min(room, row.uops - start)
+                room -= amount
+                end = start + amount
+
+                # every micro-op taken must come from one of its slot's two oldest entries
+                for slot in row.entry_slots:
+                    if row.last[slot] < start:
+                        continue
+                    if row.last[slot] - row.counts[slot] + 1 >= end:
+                        break
+                    older = 0
+                    for ahead in range(index):
+                        if rows[ahead].counts[slot] and rows[ahead].last[slot] >= starts[ahead]:
+                            older += 1
+                    if older > 1:
+                        fault(f"cycle {cycle}: row {row.number} taken from slot {slot} behind {older} entries")
+                    if row.last[slot] < end:
+                        occupancy[slot] -= 1
+
+                row.taken = end
+                taken_total += amount
+                if end == row.uops:
                     row.done_edge = edge
-                    completed.append(row)
-                else:
-                    released += taken[index]
-                    remaining[row.number] -= taken[index]
-            for row in complete:
-                present.remove(row)
-            uops_out += total
-            rename_valid = total > 0
+                    finished += 1
+                    if rule.release_on_completion:
+                        release += row.remaining
+                        row.remaining = 0
+                        continue
+                release += amount
+                row.remaining -= amount
+                if end < row.uops:
+                    break
+            completed.extend(present[:finished])
+            del present[:finished]
+            backlog -= release
+            if backlog_before and release < min(8, backlog_before):
+                fault(f"cycle {cycle}: take released {release} of a backlog of {backlog_before}")
+            rename_valid = taken_total > 0
+            uops_out += taken_total
 
-        # queue writes: pending third micro-ops first, then the R row
-        for slot in range(8):
-            if pending[slot] is not None:
-                queues[slot].append(pending[slot])
-        next_pending = [None] * 8
-        if not hold and stage_r is not None and stage_r.valid:
-            for slot in range(8):
-                count = stage_r.counts[slot]
-                if count >= 1:
-                    queues[slot].append((stage_r, count == 1))
-                if count >= 2:
-                    queues[slot].append((stage_r, count == 2))
-                if count == 3:
-                    next_pending[slot] = (stage_r, True)
+        # queue write of the R row
+        written = 0
+        if not hold and stage_r is not None and stage_r.uops:
+            for slot in stage_r.entry_slots:
+                occupancy[slot] += 1
+            stage_r.remaining = stage_r.charge
+            stage_r.write_edge = edge
             present.append(stage_r)
-            remaining[stage_r.number] = stage_r.charge
-            queued += stage_r.charge
-        queued -= released
-        for slot in range(8):
-            if len(queues[slot]) > depth:
-                raise AssertionError(f"slot {slot} holds {len(queues[slot])} entries at edge {edge}")
+            backlog += stage_r.charge
+            written = stage_r.charge
+        entries = max(occupancy)
+        most_entries = max(most_entries, entries)
+        if entries > depth:
+            fault(f"edge {edge}: a slot holds {entries} entries")
 
         # bundle on the pins
         captured = None
-        if fetch_ready and waiting is not None:
+        if fetch_ready and fetch_valid:
             number += 1
-            captured = ROW_CLASS(waiting, number, edge, charge_rule)
+            captured = Row(waiting, number, edge, charge)
             waiting = next(source, None)
+
+        # admission for the next cycle
         if hold:
-            if captured is not None:
-                raise AssertionError(f"bundle accepted during a hold at edge {edge}")
-            next_stages = (stage_f0, stage_f1, stage_d1, stage_r)
+            queued = backlog_before - release
+            stages = (stage_r.charge if stage_r is not None else 0, pins(stage_d1), pins(stage_f1), pins(stage_f0))
         else:
-            next_stages = (captured, stage_f0, stage_f1, stage_d1)
-
-        # decode hold for the row that would be in D3 next cycle
-        entering = next_stages[3]
-        fits = True
-        if entering is not None and entering.valid:
-            for slot in range(8):
-                need = len(queues[slot]) + (next_pending[slot] is not None) + entering.counts[slot]
-                fits = fits and need <= depth
-        next_hold = not fits
-
-        # admission of the bundle after the one now captured
-        def pin(row):
-            return row.pin_charge if row is not None else 0
-        if hold:
-            stages = [stage_r.charge if stage_r is not None else 0, pin(stage_d1), pin(stage_f1), pin(stage_f0)]
+            queued = backlog_before - release + (stage_r.charge if stage_r is not None else 0)
+            stages = (pins(stage_d1), pins(stage_f1), pins(stage_f0), pins(captured))
+        if queued != backlog:
+            fault(f"cycle {cycle}: backlog {backlog} differs from Q - rel + A = {queued}")
+        if captured is not None:
+            incoming = LARGEST_CHARGE if rule.transfer_charge else captured.pin_charge
+        elif not fetch_valid:
+            incoming = LARGEST_CHARGE
         else:
-            stages = [pin(stage_d1), pin(stage_f1), pin(stage_f0),
-                      captured.capture_charge if captured is not None else 0]
-        next_ready = backlog_found(queued, stages) <= threshold and not next_hold
+            incoming = charge_on_pins(waiting, charge)
+        s1, s2, s3, s4 = stages
+        admitted = (s4 + incoming <= limit_f0
+                    and s3 + s4 + incoming <= limit_f1
+                    and s2 + s3 + s4 + incoming <= limit_d1
+                    and s1 + s2 + s3 + s4 + incoming <= limit_r
+                    and queued + s1 + s2 + s3 + s4 + incoming <= limit_all)
 
-        stage_f0, stage_f1, stage_d1, stage_r = next_stages
+        # pipeline advance
+        if not hold:
+            stage_r, stage_d1, stage_f1, stage_f0 = stage_d1, stage_f1, stage_f0, captured
+        elif captured is not None:
+            fault(f"edge {edge}: bundle accepted during a hold")
+
+        # decode hold for the row that will be in D3 next cycle
+        next_hold = False
+        if stage_r is not None:
+            for slot in stage_r.valid_slots:
+                if occupancy[slot] >= depth:
+                    next_hold = True
+                    break
+
+        if trace is not None:
+            trace.append((fetch_ready, rename_ready, taken_total, hold))
         hold = next_hold
-        holds += hold
-        fetch_ready = next_ready
-        pending = next_pending
-        most_rows = max(most_rows, len(present) + (stage_r is not None and stage_r.valid))
+        if hold:
+            hold_cycles.append(edge)
+        fetch_ready = admitted and not next_hold
+        most_backlog = max(most_backlog, backlog)
+        rows_now = len(present)
+        for stage in (stage_f0, stage_f1, stage_d1, stage_r):
+            if stage is not None and stage.valid_slots:
+                rows_now += 1
+        most_rows = max(most_rows, rows_now)
 
-        idle = all(stage is None for stage in (stage_f0, stage_f1, stage_d1, stage_r))
-        if waiting is None and not present and idle and not any(pending):
+        if waiting is None and not present and stage_f0 is None and stage_f1 is None and stage_d1 is None \
+                and stage_r is None:
             break
 
-    return dict(cycles=cycle + 1, rows=completed, holds=holds, most_rows=most_rows,
-                uops=uops_out, accepted=number)
+    return dict(cycles=cycle + 1, rows=completed, holds=len(hold_cycles), hold_cycles=hold_cycles, most_rows=most_rows, most_backlog=most_backlog,
+                most_entries=most_entries, uops=uops_out, accepted=number, left=waiting is not None or bool(present),
+                ready=ready_trace, faults=faults)
+
+
+# ----------------------------------------------------------------------------
+# Latency scope
+# ----------------------------------------------------------------------------
+
+def ready_through(result, row, first_cycle):
+    trace = result['ready']
+    return all(trace[cycle] for cycle in range(max(first_cycle, 0), row.done_edge))
+
+
+def in_scope(result, row):
+    """rename_ready high in every cycle from the one ending at the capture edge to the last take."""
+    return ready_through(result, row, row.capture_edge - 1)
+
+
+def in_requirement(result, row):
+    """rename_ready high in every cycle that the latency counts."""
+    return ready_through(result, row, row.capture_edge)
+
+
+def holds_in_scope(result):
+    """Hold cycles that fall between the capture and the write of a row in scope."""
+    rows = [row for row in result['rows'] if in_scope(result, row)]
+    return sum(1 for cycle in result['hold_cycles']
+               if any(row.capture_edge <= cycle < row.write_edge for row in rows))
