@@ -53,8 +53,10 @@ module idu_tb;
   localparam int  SC_F2      = 16;
   localparam int  SC_ALT     = 17;
   localparam int  SC_F3      = 18;
-  localparam int  SC_COPY    = 19;
+  localparam int  SC_MIX24   = 19;
   localparam int  SC_PROBE   = 20;
+  localparam int  SC_CONFIG  = 21;
+  localparam int  SC_HOLD    = 22;
 
   // ==========================================================================
   // Ports
@@ -164,9 +166,23 @@ module idu_tb;
     end
   endfunction
 
+  // Every run holds micro-ops to the latency bound. The workload's worst has a figure of its own,
+  // so that latency_cycles is first printed by the latency run.
   task automatic end_run();
+    if (over_uops > 0) begin
+      errors++;
+      $display("ERROR: %0d micro-ops of %0d bundles took more than %0d cycles with rename ready, worst %0d",
+               over_uops, over_bundles, LATENCY_BOUND, worst_held_latency);
+    end
     $display("run %s: %0d core cycles, %0d bundles, %0d micro-ops held to the latency bound, worst %0d, %0d errors",
-             test_name, cycle, accepted_count, bound_uops, worst_bound_latency, errors);
+             test_name, cycle, accepted_count, held_uops, worst_held_latency, errors);
+    if (capture_stall_uops > 0)
+      $display("run %s: %0d micro-ops with rename low at their capture edge only, not held, worst %0d",
+               test_name, capture_stall_uops, worst_capture_stall_latency);
+    if (held_uops > 0 && test_name == "workload")
+      $display("FIGURE workload_latency_cycles %0d", worst_held_latency);
+    else if (held_uops > 0)
+      $display("FIGURE latency_cycles %0d", worst_held_latency);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", errors);
     $finish;
@@ -191,7 +207,7 @@ module idu_tb;
   logic [1:0] reg_crack_mode;
   bit         cfg_write_active;
   idu_cfg_t   cfg_write_value;
-  realtime    last_cfg_write_ns;
+  realtime    last_cfg_start_ns;
 
   // configurations that rows may use, oldest first; a row never goes back to an older one
   idu_cfg_t   cfg_hist [$];
@@ -231,14 +247,12 @@ module idu_tb;
   class stim_item;
     idu_bundle_t bundle;
     int          gap;
-    bit          bound;
     int          scenario;
   endclass
 
   class accepted_item;
     idu_bundle_t bundle;
     longint      capture;
-    bit          bound;
     int          scenario;
     int          number;
     idu_row      rows [int];
@@ -250,13 +264,12 @@ module idu_tb;
   int        gap_left;
   bit        fetch_taken;
 
-  function automatic void send(input idu_bundle_t bundle, input int gap = 0, input bit bound = 1,
+  function automatic void send(input idu_bundle_t bundle, input int gap = 0,
                                input int scenario = SC_OTHER);
     stim_item item;
     item = new();
     item.bundle = bundle;
     item.gap = gap;
-    item.bound = bound;
     item.scenario = scenario;
     stim_q.push_back(item);
   endfunction
@@ -298,11 +311,12 @@ module idu_tb;
   // Rename side
   // ==========================================================================
 
-  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_PERIODIC, READY_ONE_LOW} ready_mode_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_LOW, READY_PERIODIC, READY_WINDOW} ready_mode_t;
 
   ready_mode_t ready_mode;
   int          ready_percent;
-  longint      low_edge;
+  longint      low_first;
+  longint      low_last;
 
   // the value set here is sampled at the next rising edge, which is cycle + 1
   always @(negedge clk) begin
@@ -310,7 +324,7 @@ module idu_tb;
       READY_ALWAYS:   rename_ready = 1'b1;
       READY_RANDOM:   rename_ready = ($urandom % 100) < ready_percent;
       READY_PERIODIC: rename_ready = (cycle % ready_percent) != 0;
-      READY_ONE_LOW:  rename_ready = (cycle + 1 != low_edge);
+      READY_WINDOW:   rename_ready = (cycle + 1 < low_first) || (cycle + 1 > low_last);
       default:        rename_ready = 1'b0;
     endcase
   end
@@ -322,6 +336,7 @@ module idu_tb;
   typedef struct {
     logic [111:0] uop;
     longint       load_edge;
+    longint       last_stall;
   } out_item_t;
 
   idu_model     model;
@@ -337,6 +352,7 @@ module idu_tb;
   logic [7:0]   out_slot_valid;
   logic [895:0] out_uop;
   longint       out_load_edge;
+  longint       out_last_stall;
 
   // counts of the model since the last counter clear, over retired bundles
   longint unsigned model_fused;
@@ -345,7 +361,6 @@ module idu_tb;
   // latency and rate figures
   int           worst_latency [SCENARIOS];
   longint       uops_by_scenario [SCENARIOS];
-  int           worst_bound_latency;
   bit           window_on;
   longint       window_cycles;
   longint       window_uops;
@@ -354,18 +369,22 @@ module idu_tb;
   realtime      window_end_ns;
   longint       slot_uops [8];
   longint       last_stall_cycle;
-  longint       bound_uops;
 
-  // requirement's latency, for micro-ops with rename ready in every cycle that it counts
-  bit           required_mode;
-  int           worst_ready_latency;
-  longint       ready_uops;
+  // micro-ops held to the latency bound, and those left out by a stall at the capture edge alone
+  longint       held_uops;
+  int           worst_held_latency;
   longint       over_uops;
   int           over_bundles;
-  int           bound_over_uops;
+  longint       capture_stall_uops;
+  int           worst_capture_stall_latency;
+
+  // per bundle, for the sequences
   int           bundle_latency [int];
+  int           bundle_held_latency [int];
+  int           bundle_held_uops [int];
   longint       bundle_capture [int];
   int           bundle_charge [int];
+  int           sequence_first;
 
   function automatic void init_scoreboard();
     model = new();
@@ -379,6 +398,7 @@ module idu_tb;
     out_slot_valid = '0;
     out_uop = '0;
     out_load_edge = 0;
+    out_last_stall = 0;
     model_fused = 0;
     model_cracked = 0;
     /* verilator unroll_disable */
@@ -386,7 +406,6 @@ module idu_tb;
       worst_latency[i] = -1;
       uops_by_scenario[i] = 0;
     end
-    worst_bound_latency = -1;
     window_on = 1'b0;
     window_cycles = 0;
     window_uops = 0;
@@ -396,15 +415,18 @@ module idu_tb;
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) slot_uops[i] = 0;
     last_stall_cycle = 0;
-    bound_uops = 0;
-    worst_ready_latency = -1;
-    ready_uops = 0;
+    held_uops = 0;
+    worst_held_latency = -1;
     over_uops = 0;
     over_bundles = 0;
-    bound_over_uops = 0;
+    capture_stall_uops = 0;
+    worst_capture_stall_latency = -1;
     bundle_latency.delete();
+    bundle_held_latency.delete();
+    bundle_held_uops.delete();
     bundle_capture.delete();
     bundle_charge.delete();
+    sequence_first = 0;
     history.delete();
     history_shown = 1'b0;
   endfunction
@@ -463,15 +485,10 @@ module idu_tb;
     end
   endfunction
 
-  // rows charged more than 16 are outside the bound
+  // admission charge of a row, at least one rename cycle
   function automatic int charge(input idu_row row);
-    int threes;
-    int total;
-    threes = 0;
-    /* verilator unroll_disable */
-    foreach (row.uops[i]) if (row.uops[i].index == 2) threes++;
-    total = (row.uops.size() > 8) ? row.uops.size() : 8;
-    return (row.uops.size() == 0) ? 0 : total + 8 * threes;
+    if (row.uops.size() == 0) return 0;
+    return (row.uops.size() > 8) ? row.uops.size() : 8;
   endfunction
 
   // recent bundles, printed with the first latency miss
@@ -486,17 +503,17 @@ module idu_tb;
     foreach (history[i]) $display("  %s", history[i]);
   endfunction
 
-  // The specification's bound needs rename ready from the cycle that ends in the capture edge and
-  // a charge of at most 16. The requirement needs it only in the cycles that the latency counts.
+  // A micro-op is held to the bound when rename_ready was high at every edge from its bundle's
+  // capture edge to the edge that loaded it into the rename output register. The capture edge
+  // counts because the admission was decided a cycle earlier on a take at that edge, so a refusal
+  // there delays every row ahead after the decision. Such micro-ops are counted apart.
   function automatic void retire(input accepted_item item, input idu_row row);
     int latency;
     int worst;
-    bit bound;
-    bit ready;
+    int held_worst;
+    int held;
     bit counted;
     string edges;
-    ready = last_stall_cycle <= item.capture;
-    bound = item.bound && charge(row) <= 16 && last_stall_cycle < item.capture;
     edges = "";
     /* verilator unroll_disable */
     for (int i = 0; i < row.uops.size() && i < out_q.size(); i++)
@@ -507,43 +524,42 @@ module idu_tb;
                                 bundle_text(item.bundle)));
     if (history.size() > 8) void'(history.pop_front());
     worst = -1;
+    held_worst = -1;
+    held = 0;
     counted = 1'b0;
     /* verilator unroll_disable */
     for (int i = 0; i < row.uops.size(); i++) begin
       latency = int'(out_q[0].load_edge - item.capture);
       if (latency > worst) worst = latency;
-      if (latency > worst_latency[item.scenario]) worst_latency[item.scenario] = latency;
-      uops_by_scenario[item.scenario]++;
-      if (required_mode && ready) begin
-        ready_uops++;
-        if (latency > worst_ready_latency) worst_ready_latency = latency;
+      if (out_q[0].last_stall < item.capture) begin
+        held++;
+        held_uops++;
+        uops_by_scenario[item.scenario]++;
+        if (latency > held_worst) held_worst = latency;
+        if (latency > worst_latency[item.scenario]) worst_latency[item.scenario] = latency;
+        if (latency > worst_held_latency) worst_held_latency = latency;
         if (latency > LATENCY_BOUND) begin
           over_uops++;
           if (!counted) begin
             counted = 1'b1;
             over_bundles++;
-            if (over_bundles <= OVER_SHOWN)
-              $display("LATENCY %0d over %0d: bundle %0d captured at cycle %0d, charge %0d, micro-op %0d (slot %0d), %s bound",
-                       latency, LATENCY_BOUND, item.number, item.capture, charge(row), i,
-                       row.uops[i].slot, bound ? "inside the specification's" : "outside the specification's");
+            if (over_bundles <= OVER_SHOWN) begin
+              show_history();
+              $display("ERROR %0t ps, cycle %0d: latency %0d over %0d: bundle %0d captured at cycle %0d, charge %0d, micro-op %0d (slot %0d), %s",
+                       $time, cycle, latency, LATENCY_BOUND, item.number, item.capture, charge(row), i,
+                       row.uops[i].slot, bundle_text(item.bundle));
+            end
           end
         end
-      end
-      if (bound) begin
-        bound_uops++;
-        if (latency > worst_bound_latency) worst_bound_latency = latency;
-        if (latency > LATENCY_BOUND) begin
-          show_history();
-          bound_over_uops++;
-          if (!required_mode)
-            fail($sformatf("latency %0d over %0d: bundle %0d micro-op %0d (slot %0d), %s", latency,
-                           LATENCY_BOUND, item.number, i, row.uops[i].slot,
-                           bundle_text(item.bundle)));
-        end
+      end else if (out_q[0].last_stall == item.capture) begin
+        capture_stall_uops++;
+        if (latency > worst_capture_stall_latency) worst_capture_stall_latency = latency;
       end
       void'(out_q.pop_front());
     end
     bundle_latency[item.number] = worst;
+    bundle_held_latency[item.number] = held_worst;
+    bundle_held_uops[item.number] = held;
     bundle_capture[item.number] = item.capture;
     bundle_charge[item.number] = charge(row);
     model_fused += row.fused;
@@ -712,18 +728,19 @@ module idu_tb;
                      accepted_count - 1, probe_expect));
   endfunction
 
-  // With only the probe rows in flight, the bounds left are D <= 24 for the first and
-  // C + D <= 32 for a second captured at the next edge.
+  // The bundle after a transfer is taken at charge 24 and first leaves 5 edges after its capture.
+  // With only the probe rows ahead, each draining 8 a cycle from its own first leaving edge, it
+  // finds X - 8 behind a row charged X, and X + Y - 16 behind two rows on consecutive edges.
   function automatic void probe_capture_seen(input accepted_item item);
     int value;
     value = charge(row_of(item, cfg_hist.size() - 1));
     if (item.number == probe_first) begin
       probe_charge = value;
       probe_capture = item.capture;
-      probe_expect = value <= 24;
+      probe_expect = value - 8 + 24 <= 32;
       probe_edge = cycle + 1;
     end else if (item.number == probe_first + 1 && item.capture == probe_capture + 1) begin
-      probe_expect = value <= 24 && probe_charge + value <= 32;
+      probe_expect = probe_charge + value - 16 + 24 <= 32;
       probe_edge = cycle + 1;
     end
   endfunction
@@ -739,7 +756,6 @@ module idu_tb;
       item = new();
       item.bundle = offer.bundle;
       item.capture = cycle;
-      item.bound = offer.bound;
       item.scenario = offer.scenario;
       item.number = accepted_count++;
       acc_q.push_back(item);
@@ -761,6 +777,7 @@ module idu_tb;
     if (rename_valid) begin
       if (!out_pending) begin
         out_load_edge = cycle - 1;
+        out_last_stall = last_stall_cycle;
         if (rename_slot_valid == 8'h00) fail("rename_valid high with no slot valid");
         if ((rename_slot_valid & (rename_slot_valid + 8'h01)) != 8'h00)
           fail($sformatf("rename slots not packed from slot 0: %08b", rename_slot_valid));
@@ -775,6 +792,7 @@ module idu_tb;
             out_item_t item;
             item.uop = rename_uop[112 * i +: 112];
             item.load_edge = out_load_edge;
+            item.last_stall = out_last_stall;
             out_q.push_back(item);
             slot_uops[i]++;
             if (window_on) window_uops++;
@@ -933,13 +951,19 @@ module idu_tb;
                      addr, result.rdata));
     if (!write || result.slverr) return;
     if (addr == REG_FUSE_EN || addr == REG_CRACK_MODE) begin
-      longint delay;
+      realtime start_ns;
       if (addr == REG_FUSE_EN) reg_fuse_en = wdata[3:0];
       else reg_crack_mode = wdata[1:0];
-      // lands within 3Tc when the channel is idle, 5Tp + 3Tc behind a transfer in flight
-      delay = ($realtime - last_cfg_write_ns < 6.0 * TP_NS) ? 48 : 4;
-      cfg_due[cfg_due.size() - 1] = cycle + delay;
-      last_cfg_write_ns = $realtime;
+      // A write lands within 3Tc of its completing edge, or within 5Tp + 3Tc behind a transfer in
+      // flight. A transfer is taken as in flight for 6Tp from its start, and a chain of writes
+      // counts from the latest start, so the bounds add up.
+      start_ns = $realtime;
+      if (start_ns < last_cfg_start_ns + 6.0 * TP_NS) begin
+        if (last_cfg_start_ns > start_ns) start_ns = last_cfg_start_ns;
+        start_ns += 5.0 * TP_NS;
+      end
+      last_cfg_start_ns = start_ns;
+      cfg_due[cfg_due.size() - 1] = cycle + longint'($ceil((start_ns - $realtime) / clk_period_ns)) + 4;
     end
     if (addr == REG_FUSED_PAIRS) model_fused = 0;
     if (addr == REG_CRACKED) model_cracked = 0;
@@ -1138,15 +1162,15 @@ module idu_tb;
     /* verilator unroll_disable */
     for (int i = 0; i < rows; i++) begin
       case (scenario)
-        SC_PEAK:    send(peak_row(), 0, 1, scenario);
-        SC_LDP8:    send(ldp8_row(), 0, 1, scenario);
-        SC_NINE:    send(nine_row(), 0, 1, scenario);
-        SC_PLAIN:   send(plain_row(), 0, 1, scenario);
-        SC_UNCRACK: send(ldp8_row(), 0, 1, scenario);
-        SC_COPY4:   send(copy_row(4), 0, 0, scenario);
-        SC_COPY8:   send(copy_row(8), 0, 0, scenario);
-        SC_WB1:     send(copy_row(1), 0, 0, scenario);
-        default:    send(plain_row(), 0, 1, scenario);
+        SC_PEAK:    send(peak_row(), 0, scenario);
+        SC_LDP8:    send(ldp8_row(), 0, scenario);
+        SC_NINE:    send(nine_row(), 0, scenario);
+        SC_PLAIN:   send(plain_row(), 0, scenario);
+        SC_UNCRACK: send(ldp8_row(), 0, scenario);
+        SC_COPY4:   send(copy_row(4), 0, scenario);
+        SC_COPY8:   send(copy_row(8), 0, scenario);
+        SC_WB1:     send(copy_row(1), 0, scenario);
+        default:    send(plain_row(), 0, scenario);
       endcase
     end
     wait_cycles(warm_up);
@@ -1158,55 +1182,96 @@ module idu_tb;
     drain();
   endtask
 
-  // rows from slot strings, offered back to back on an empty pipeline with rename ready; each
-  // row is printed with its capture edge, counted from 1, its charge and its worst latency
-  task automatic text_sequence(input string name, input string rows [$], input int scenario,
-                               input bit bound, input int repeats = 1);
-    int first;
-    int worst;
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  // bundles accepted from here on form one sequence
+  task automatic sequence_start();
     drain();
-    first = accepted_count;
+    sequence_first = accepted_count;
+  endtask
+
+  // the worst latency of the sequence's micro-ops held to the bound, and of all of them when
+  // rename was low for some
+  task automatic sequence_end(input string name);
+    int worst;
+    int all_worst;
+    longint held;
+    string text;
+    drain();
+    worst = -1;
+    all_worst = -1;
+    held = 0;
+    /* verilator unroll_disable */
+    for (int i = sequence_first; i < accepted_count; i++) begin
+      if (!bundle_latency.exists(i)) continue;
+      if (bundle_held_latency[i] > worst) worst = bundle_held_latency[i];
+      if (bundle_latency[i] > all_worst) all_worst = bundle_latency[i];
+      held += bundle_held_uops[i];
+    end
+    text = $sformatf("sequence %s: %0d rows, worst latency %0d over %0d micro-ops held to the bound", name,
+                     accepted_count - sequence_first, worst, held);
+    if (all_worst > worst) text = {text, $sformatf(", %0d with rename low", all_worst)};
+    $display("%s", text);
+  endtask
+
+  // Rows from slot strings, offered back to back from empty queues. Rename is low at edges
+  // low_from to low_to, counted from 1 at the first row's capture, and ready at every other.
+  task automatic offer_rows(input string rows [$], input int scenario, input int repeats,
+                            input int low_from, input int low_to);
+    sequence_start();
     /* verilator unroll_disable */
     repeat (repeats) begin
       /* verilator unroll_disable */
-      foreach (rows[i]) send(text_row(rows[i]), 0, bound, scenario);
+      foreach (rows[i]) send(text_row(rows[i]), 0, scenario);
     end
-    drain();
-    worst = -1;
-    /* verilator unroll_disable */
-    for (int i = 0; i < rows.size() * repeats; i++) begin
-      if (!bundle_latency.exists(first + i)) continue;
-      if (bundle_latency[first + i] > worst) worst = bundle_latency[first + i];
-      if (repeats == 1)
-        $display("sequence %s row %0d %s: edge %0d, charge %0d, latency %0d", name, i + 1, rows[i],
-                 bundle_capture[first + i] - bundle_capture[first] + 1, bundle_charge[first + i],
-                 bundle_latency[first + i]);
+    if (low_from > 0) begin
+      wait (accepted_count > sequence_first);
+      low_first = cycle + low_from - 1;
+      low_last = cycle + low_to - 1;
+      ready_mode = READY_WINDOW;
     end
-    $display("sequence %s: %0d rows, worst latency %0d", name, rows.size() * repeats, worst);
-  endtask
-
-  // rename low at one edge only, a given number of edges after the first row's capture
-  task automatic one_stall_sequence(input string name, input string rows [$], input int offset,
-                                    output bit placed);
-    int first;
-    int last;
-    longint stall;
-    drain();
-    first = accepted_count;
-    last = first + rows.size() - 1;
-    /* verilator unroll_disable */
-    foreach (rows[i]) send(text_row(rows[i]), 0, 1, SC_F3);
-    wait (accepted_count > first);
-    stall = cycle + offset;
-    low_edge = stall;
-    ready_mode = READY_ONE_LOW;
     drain();
     ready_mode = READY_ALWAYS;
-    placed = bundle_capture.exists(last) && bundle_capture[last] == stall;
-    $display("sequence %s, rename low at edge %0d: last row at edge %0d, charge %0d, latency %0d, %s",
-             name, stall - bundle_capture[first] + 1, bundle_capture[last] - bundle_capture[first] + 1,
-             bundle_charge[last], bundle_latency[last],
-             placed ? "rename low in the cycle before capture" : "rename low in another cycle");
+  endtask
+
+  function automatic string row_result(input int number);
+    string text;
+    if (!bundle_latency.exists(number)) return "not seen";
+    text = $sformatf("edge %0d, charge %0d, latency %0d", bundle_capture[number] -
+                     bundle_capture[sequence_first] + 1, bundle_charge[number], bundle_latency[number]);
+    if (bundle_held_uops[number] == 0) text = {text, ", not held"};
+    else if (bundle_held_latency[number] != bundle_latency[number])
+      text = {text, $sformatf(", %0d where held", bundle_held_latency[number])};
+    return text;
+  endfunction
+
+  // each row is printed with its capture edge, its charge and its worst latency
+  task automatic text_sequence(input string name, input string rows [$], input int scenario,
+                               input int repeats = 1, input int low_from = 0, input int low_to = 0);
+    offer_rows(rows, scenario, repeats, low_from, low_to);
+    /* verilator unroll_disable */
+    for (int i = 0; i < rows.size() && repeats == 1 && rows.size() <= 12; i++) begin
+      if (!bundle_latency.exists(sequence_first + i)) continue;
+      $display("sequence %s row %0d %s: %s", name, i + 1, rows[i], row_result(sequence_first + i));
+    end
+    sequence_end(name);
+  endtask
+
+  // rename low at one edge only; placed tells whether it was the last row's capture edge
+  task automatic one_stall_sequence(input string name, input string rows [$], input int stall_edge,
+                                    output bit placed);
+    int last;
+    string text;
+    offer_rows(rows, SC_F3, 1, stall_edge, stall_edge);
+    last = sequence_first + rows.size() - 1;
+    placed = bundle_capture.exists(last) &&
+             bundle_capture[last] - bundle_capture[sequence_first] + 1 == stall_edge;
+    text = row_result(last);
+    if (placed) text = {text, ", rename low at its capture edge"};
+    $display("sequence %s, rename low at edge %0d: last row %s", name, stall_edge, text);
+    sequence_end($sformatf("%s, rename low at edge %0d", name, stall_edge));
   endtask
 
   function automatic void report_latency(input string name, input int scenario);
@@ -1249,8 +1314,8 @@ module idu_tb;
     fetch_taken = 1'b0;
     ready_mode = READY_LOW;
     ready_percent = 100;
-    low_edge = -1;
-    required_mode = 1'b0;
+    low_first = -1;
+    low_last = -1;
     probe_edge = -1;
     probe_first = -1;
     probe_charge = 0;
@@ -1263,7 +1328,7 @@ module idu_tb;
     reg_crack_mode = 2'h3;
     cfg_write_active = 1'b0;
     cfg_write_value = '0;
-    last_cfg_write_ns = -1000.0;
+    last_cfg_start_ns = -1000.0;
     cfg_restart();
     init_scoreboard();
     init_resets();
@@ -1301,138 +1366,149 @@ module idu_tb;
   endtask
 
   // ==========================================================================
-  // Run: latency over every scenario where the bound applies
+  // Run: latency of row sequences with rename always ready
   // ==========================================================================
+
+  // a steady loop of one kind of row, its rate checked against eight micro-ops a cycle
+  task automatic rate_sequence(input string name, input int scenario, input int rows);
+    longint uops;
+    longint instructions;
+    sequence_start();
+    measure(scenario, rows, 40, 100, uops, instructions);
+    $display("%s: %0d micro-ops per 1000 cycles", name, uops);
+    if (uops < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("%s gave %0d micro-ops per 1000 cycles", name, uops));
+    sequence_end(name);
+  endtask
+
+  // 24- and 8-micro-op rows in a random order
+  function automatic void mixed_rows(input int count, output string rows [$]);
+    rows.delete();
+    /* verilator unroll_disable */
+    repeat (count) rows.push_back((rnd(0, 1) == 0) ? "WWWWWWWW" : "AAAAAAAA");
+  endfunction
 
   task automatic run_latency();
     longint uops;
     longint instructions;
-    cycle_limit = 8000;
-    required_mode = 1'b1;
+    string rows [$];
+    cycle_limit = 10000;
 
     // steady rows of each kind
-    measure(SC_PEAK, 250, 60, 150, uops, instructions);
-    measure(SC_LDP8, 250, 60, 150, uops, instructions);
-    $display("eight-LDP rows: %0d micro-ops per 1000 cycles", uops);
-    measure(SC_NINE, 250, 60, 150, uops, instructions);
-    $display("nine-micro-op rows: %0d micro-ops per 1000 cycles", uops);
+    rate_sequence("peak rows", SC_PEAK, 250);
+    rate_sequence("eight-LDP rows", SC_LDP8, 250);
+    rate_sequence("nine-micro-op rows", SC_NINE, 250);
+    sequence_start();
     measure(SC_PLAIN, 200, 40, 120, uops, instructions);
+    sequence_end("plain rows");
+
+    // copy loops under CRACK_MODE 0x3
+    rate_sequence("copy loop, eight writeback pairs", SC_COPY8, 120);
+    rate_sequence("four writeback pairs and four ALU", SC_COPY4, 160);
+    rate_sequence("one writeback pair and seven ALU", SC_WB1, 160);
 
     // 16, 16, 9 and 16 micro-ops back to back
+    sequence_start();
     /* verilator unroll_disable */
     for (int i = 0; i < 40; i++) begin
-      send(ldp8_row(), 0, 1, SC_MIX16);
-      send(ldp8_row(), 0, 1, SC_MIX16);
-      send(nine_row(), 0, 1, SC_MIX16);
-      send(ldp8_row(), 0, 1, SC_MIX16);
+      send(ldp8_row(), 0, SC_MIX16);
+      send(ldp8_row(), 0, SC_MIX16);
+      send(nine_row(), 0, SC_MIX16);
+      send(ldp8_row(), 0, SC_MIX16);
     end
-    drain();
+    sequence_end("16-16-9-16");
 
     // A A S S S S A A
+    sequence_start();
     /* verilator unroll_disable */
     for (int i = 0; i < 30; i++) begin
-      send(ldp8_row(), 0, 1, SC_AS);
-      send(ldp8_row(), 0, 1, SC_AS);
+      send(ldp8_row(), 0, SC_AS);
+      send(ldp8_row(), 0, SC_AS);
       /* verilator unroll_disable */
-      repeat (4) send(single_ldp_row(), 0, 1, SC_AS);
-      send(ldp8_row(), 0, 1, SC_AS);
-      send(ldp8_row(), 0, 1, SC_AS);
+      repeat (4) send(single_ldp_row(), 0, SC_AS);
+      send(ldp8_row(), 0, SC_AS);
+      send(ldp8_row(), 0, SC_AS);
     end
-    drain();
+    sequence_end("AASSSSAA");
 
-    // a writeback pair in each slot, then eight-LDP rows that must keep the bound
+    // row sequences written slot 0 first
+    text_sequence("LLLALLL", '{"LLLALLL-", "ALLALLL-", "LLL-L-LA", "LLL----A", "--LLL--L", "L-ALLA-L",
+                               "LLLL---A", "---ALLLL", "LLLLLLLL"}, SC_F2);
+    text_sequence("F1", '{"-L-LLLLA", "LLLAALL-", "LAAALLLL", "LLL-----", "---ALLLL", "LLLLLLLL"},
+                  SC_F1);
+    text_sequence("alternating 0-4, 4-7", '{"LLLLL---", "----LLLL"}, SC_ALT, 40);
+    text_sequence("alternating 3-7, 0-3", '{"---LLLLL", "LLLL----"}, SC_ALT, 40);
+
+    // W (24), X (8) and Y (24) on consecutive edges, and streams of 24 and 8
+    text_sequence("W X Y", '{"WWWWWWWW", "AAAAAAAA", "WWWWWWWW"}, SC_MIX24);
+    text_sequence("W X X Y", '{"WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "WWWWWWWW"}, SC_MIX24);
+    text_sequence("X W X Y X", '{"AAAAAAAA", "WWWWWWWW", "AAAAAAAA", "WWWWWWWW", "AAAAAAAA"},
+                  SC_MIX24);
+    mixed_rows(80, rows);
+    text_sequence("24 and 8 mixed", rows, SC_MIX24);
+    text_sequence("24 then 16", '{"WWWWWWWW", "LLLLLLLL", "WWWWWWWW", "LLLLLLLL"}, SC_MIX24, 10);
+
+    // a writeback pair in each slot, then eight-LDP rows
+    sequence_start();
     for (int at = 0; at < 8; at++) begin
       /* verilator unroll_disable */
       repeat (4) begin
-        send(writeback_pair_row(at), 0, 1, SC_BEHIND);
-        send(ldp8_row(), 0, 1, SC_BEHIND);
+        send(writeback_pair_row(at), 0, SC_BEHIND);
+        send(ldp8_row(), 0, SC_BEHIND);
       end
     end
-    drain();
+    sequence_end("writeback pair at each slot, then eight LDPs");
 
     // eight-LDP traffic with a row of seven LDPs and a writeback pair in each slot
+    sequence_start();
     for (int at = 0; at < 8; at++) begin
       /* verilator unroll_disable */
       repeat (3) begin
         /* verilator unroll_disable */
-        repeat (3) send(ldp8_row(), 0, 1, SC_BEHIND);
-        send(heavy_writeback_row(at), 0, 1, SC_BEHIND);
+        repeat (3) send(ldp8_row(), 0, SC_BEHIND);
+        send(heavy_writeback_row(at), 0, SC_BEHIND);
         /* verilator unroll_disable */
-        repeat (3) send(ldp8_row(), 0, 1, SC_BEHIND);
+        repeat (3) send(ldp8_row(), 0, SC_BEHIND);
       end
     end
-    drain();
+    sequence_end("seven LDPs and a writeback pair amid eight-LDP rows");
 
-    // single-slot bundles, fused rows and random rows without writeback pairs
+    // single-slot bundles, fused rows and random rows with gaps
+    sequence_start();
     /* verilator unroll_disable */
-    repeat (100) send(single_ldp_row(), 0, 1, SC_SINGLE);
-    drain();
+    repeat (100) send(single_ldp_row(), 0, SC_SINGLE);
+    sequence_end("single LDP in slot 0");
+    sequence_start();
     /* verilator unroll_disable */
-    repeat (150) send(fused_row(), 0, 1, SC_FUSED);
-    drain();
+    repeat (150) send(fused_row(), 0, SC_FUSED);
+    sequence_end("four fused pairs");
+    sequence_start();
     /* verilator unroll_disable */
-    repeat (300) send(bounded_random_row(), rnd(0, 1) * rnd(0, 2), 1, SC_RANDOM);
-    drain();
+    repeat (300) send(random_row(85), rnd(0, 1) * rnd(0, 2), SC_RANDOM);
+    sequence_end("random rows");
 
-    report_latency("peak", SC_PEAK);
-    report_latency("eight-LDP", SC_LDP8);
-    report_latency("nine", SC_NINE);
-    report_latency("plain", SC_PLAIN);
-    report_latency("16-16-9-16", SC_MIX16);
-    report_latency("AASSSSAA", SC_AS);
-    report_latency("single", SC_SINGLE);
-    report_latency("fused", SC_FUSED);
-    report_latency("random", SC_RANDOM);
-    // rows of the compaction's done rule and of the charge's blind spots, as listed in the
-    // specification's section on where the bound applies
-    text_sequence("F1", '{"-L-LLLLA", "LLLAALL-", "LAAALLLL", "LLL-----", "---ALLLL", "LLLLLLLL"},
-                  SC_F1, 1);
-    text_sequence("F2", '{"LLLALLL-", "ALLALLL-", "LLL-L-LA", "LLL----A", "--LLL--L", "L-ALLA-L",
-                          "LLLL---A", "---ALLLL", "LLLLLLLL"}, SC_F2, 0);
-    text_sequence("alternating 0-4, 4-7", '{"LLLLL---", "----LLLL"}, SC_ALT, 0, 40);
-    text_sequence("alternating 3-7, 0-3", '{"---LLLLL", "LLLL----"}, SC_ALT, 0, 40);
-
-    // one stall cycle in front of the fifth row
+    // one stall edge swept over the first rows; micro-ops that see it are not held
     begin
       bit placed;
       bit any_placed;
       any_placed = 1'b0;
       /* verilator unroll_disable */
-      for (int offset = 1; offset <= 7; offset++) begin
+      for (int stall_edge = 2; stall_edge <= 8; stall_edge++) begin
         one_stall_sequence("F3", '{"LLLLLLLA", "ALLLLLLL", "LLLLLLLA", "LLLLLLLL", "LLLLLLLA"},
-                           offset, placed);
+                           stall_edge, placed);
         any_placed |= placed;
       end
-      if (!any_placed) fail("no stall fell in the cycle before the capture of the fifth row of F3");
+      if (!any_placed) fail("no stall fell on the capture edge of the last row of F3");
     end
 
-    // copy loops, outside the specification's bound but inside the requirement's
-    /* verilator unroll_disable */
-    repeat (60) send(copy_row(4), 0, 0, SC_COPY);
-    /* verilator unroll_disable */
-    repeat (40) send(copy_row(8), 0, 0, SC_COPY);
-    drain();
-
-    report_latency("behind pairs", SC_BEHIND);
-    report_latency("F1", SC_F1);
-    report_latency("F2", SC_F2);
-    report_latency("alternating", SC_ALT);
-    report_latency("F3", SC_F3);
-    report_latency("copy loops", SC_COPY);
-    $display("worst latency where the specification's bound applies: %0d cycles over %0d micro-ops, %0d over %0d",
-             worst_bound_latency, bound_uops, bound_over_uops, LATENCY_BOUND);
-    $display("worst latency with rename ready: %0d cycles over %0d micro-ops", worst_ready_latency,
-             ready_uops);
-    // The run fails where the specification promises the bound. The requirement's worst case is
-    // the figure, which the specification's limit on latency_cycles judges, so that a miss there
-    // stays visible without stopping the runs that coverage and mutants need.
-    $display("FIGURE latency_cycles %0d", worst_ready_latency);
-    if (over_uops > 0)
-      $display("REQUIREMENT MISS: %0d micro-ops of %0d bundles took more than %0d cycles with rename ready, worst %0d",
-               over_uops, over_bundles, LATENCY_BOUND, worst_ready_latency);
-    if (bound_over_uops > 0)
-      fail($sformatf("%0d micro-ops took more than %0d cycles where the specification promises the bound, worst %0d",
-                     bound_over_uops, LATENCY_BOUND, worst_bound_latency));
+    report_latency("peak", SC_PEAK);
+    report_latency("eight-LDP", SC_LDP8);
+    report_latency("nine", SC_NINE);
+    report_latency("plain", SC_PLAIN);
+    report_latency("copy, eight", SC_COPY8);
+    report_latency("copy, four", SC_COPY4);
+    report_latency("one pair", SC_WB1);
+    report_latency("24 and 8", SC_MIX24);
     check_counters();
   endtask
 
@@ -1495,20 +1571,6 @@ module idu_tb;
     return bundle_of(slot, 8'hff);
   endfunction
 
-  // random classes, but no writeback pair forms
-  function automatic idu_bundle_t bounded_random_row();
-    /* verilator no_inline_task */
-    idu_bundle_t bundle;
-    bundle = random_row(85);
-    /* verilator unroll_disable */
-    for (int i = 0; i < 8; i++) begin
-      if (bundle.instr[i][29:27] == 3'b101 && bundle.instr[i][27] && !bundle.instr[i][25] &&
-          bundle.instr[i][23])
-        bundle.instr[i] = gen_plain();
-    end
-    return bundle;
-  endfunction
-
   // ==========================================================================
   // Run: plain decode over every class and configuration
   // ==========================================================================
@@ -1541,7 +1603,7 @@ module idu_tb;
           end
         endcase
       end
-      send(bundle_of(slot, (rnd(0, 3) == 0) ? 8'($urandom) : 8'hff), 0, 1);
+      send(bundle_of(slot, (rnd(0, 3) == 0) ? 8'($urandom) : 8'hff));
     end
   endtask
 
@@ -1562,10 +1624,10 @@ module idu_tb;
         word_t slot [8];
         /* verilator unroll_disable */
         for (int n = 0; n < 8; n++) slot[n] = gen_bitmask_space();
-        send(bundle_of(slot, 8'hff), 0, 1);
+        send(bundle_of(slot, 8'hff));
       end
       /* verilator unroll_disable */
-      repeat (90) send(random_row(rnd(50, 100)), (rnd(0, 3) == 0) ? rnd(1, 3) : 0, 0);
+      repeat (90) send(random_row(rnd(50, 100)), (rnd(0, 3) == 0) ? rnd(1, 3) : 0);
       drain();
       ready_mode = READY_ALWAYS;
       check_counters();
@@ -1670,7 +1732,7 @@ module idu_tb;
         /* verilator unroll_disable */
         for (int n = 0; n < 7; n++) begin
           gen_pair(p, first, second);
-          send(pair_row(n, first, second), 0, 1, SC_FUSED);
+          send(pair_row(n, first, second), 0, SC_FUSED);
         end
       end
 
@@ -1682,18 +1744,18 @@ module idu_tb;
         for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
         gen_pair(rnd(0, 3), slot[n], slot[n + 1]);
         gen_pair(rnd(0, 3), slot[n + 2], slot[n + 3 > 7 ? 7 : n + 3]);
-        send(bundle_of(slot, 8'hff), 0, 1, SC_FUSED);
+        send(bundle_of(slot, 8'hff), 0, SC_FUSED);
       end
       gen_pair(rnd(0, 3), first, second);
-      send(pair_row(7, first, second), 0, 1, SC_FUSED);
-      send(pair_row(0, second, gen_plain_nofuse()), 0, 1, SC_FUSED);
+      send(pair_row(7, first, second), 0, SC_FUSED);
+      send(pair_row(0, second, gen_plain_nofuse()), 0, SC_FUSED);
 
       // near misses and invalid partners
       if (e < 2 || e == 9) begin
         /* verilator unroll_disable */
         for (int kind = 0; kind < 14; kind++) begin
           near_miss(kind, first, second);
-          send(pair_row(rnd(0, 6), first, second), 0, 1, SC_FUSED);
+          send(pair_row(rnd(0, 6), first, second), 0, SC_FUSED);
         end
         /* verilator unroll_disable */
         for (int n = 0; n < 7; n++) begin
@@ -1702,7 +1764,7 @@ module idu_tb;
           valid = 8'hff;
           valid[n + 1] = 1'b0;
           if (n % 2) valid[n] = 1'b0;
-          send(pair_row(n, first, second, valid), 0, 1, SC_FUSED);
+          send(pair_row(n, first, second, valid), 0, SC_FUSED);
         end
       end
       drain();
@@ -1766,7 +1828,7 @@ module idu_tb;
         /* verilator unroll_disable */
         for (int i = 0; i < 8; i++) slot[i] = gen_plain_nofuse();
         slot[at] = crack_case(kind);
-        send(bundle_of(slot, 8'hff), 0, 1);
+        send(bundle_of(slot, 8'hff));
       end
       /* verilator unroll_disable */
       for (int i = 0; i < 40; i++) begin
@@ -1780,7 +1842,7 @@ module idu_tb;
             default: slot[n] = crack_case(rnd(0, 23));
           endcase
         end
-        send(bundle_of(slot, (i % 5 == 0) ? 8'($urandom) : 8'hff), 0, 1);
+        send(bundle_of(slot, (i % 5 == 0) ? 8'($urandom) : 8'hff));
       end
       drain();
       check_counters();
@@ -1789,12 +1851,18 @@ module idu_tb;
 
     // copy loops and one writeback pair per bundle under CRACK_MODE 0x3
     set_config(4'hf, 2'h3);
-    measure(SC_COPY4, 160, 30, 100, uops, instructions);
-    $display("FIGURE copy_uops_per_kilocycle %0d", uops);
     measure(SC_COPY8, 120, 30, 100, uops, instructions);
-    $display("eight writeback pairs a row: %0d micro-ops per 1000 cycles", uops);
+    $display("FIGURE copy_uops_per_kilocycle %0d", uops);
+    if (uops < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("the copy loop gave %0d micro-ops per 1000 cycles", uops));
+    measure(SC_COPY4, 160, 30, 100, uops, instructions);
+    $display("four writeback pairs a row: %0d micro-ops per 1000 cycles", uops);
+    if (uops < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("four writeback pairs a row gave %0d micro-ops per 1000 cycles", uops));
     measure(SC_WB1, 160, 30, 100, uops, instructions);
     $display("one writeback pair a row: %0d micro-ops per 1000 cycles", uops);
+    if (uops < 1000 * UOPS_PER_CYCLE)
+      fail($sformatf("one writeback pair a row gave %0d micro-ops per 1000 cycles", uops));
     report_latency("copy, four", SC_COPY4);
     report_latency("copy, eight", SC_COPY8);
     report_latency("one pair", SC_WB1);
@@ -1812,8 +1880,8 @@ module idu_tb;
   task automatic admission_probe(input string first, input string second);
     drain();
     probe_first = accepted_count;
-    send(text_row(first), 0, 1, SC_PROBE);
-    if (second != "") send(text_row(second), 0, 1, SC_PROBE);
+    send(text_row(first), 0, SC_PROBE);
+    if (second != "") send(text_row(second), 0, SC_PROBE);
     drain();
     probe_first = -1;
   endtask
@@ -1844,6 +1912,23 @@ module idu_tb;
     admission_probe("LLLLLLLL", "----WA--");
     admission_probe("LLLLLLLL", "WWA-----");
     admission_probe("AAAAAAAA", "AAAAAAAA");
+    admission_probe("LLLLLLLW", "");
+    admission_probe("WWWWWWWW", "");
+    admission_probe("AAAAAAAA", "LLLLLLLL");
+    admission_probe("AAAAAAAA", "LLLLLLLW");
+    admission_probe("LLLLLLLA", "AAAAAAAA");
+
+    // rows R0 to R5 with rename low for edges 3 to 16; R5 is held to the bound from its capture
+    text_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------", "WWWWWWWW"},
+                  SC_HOLD, 1, 3, 16);
+
+    // rename low from the edge after a 24-micro-op row's capture, ready again at edges 3 to 10
+    /* verilator unroll_disable */
+    for (int release_edge = 3; release_edge <= 10; release_edge++) begin
+      text_sequence($sformatf("24-micro-op row, rename ready again at edge %0d", release_edge),
+                    '{"WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "LLLLLLLL", "WWWWWWWW", "AAAAAAAA"}, SC_HOLD, 1,
+                    2, release_edge - 1);
+    end
 
     // random back-pressure
     /* verilator unroll_disable */
@@ -1851,9 +1936,9 @@ module idu_tb;
       ready_mode = READY_RANDOM;
       ready_percent = percents[k];
       /* verilator unroll_disable */
-      repeat (60) send(random_row(rnd(40, 100)), 0, 1);
+      repeat (60) send(random_row(rnd(40, 100)));
       /* verilator unroll_disable */
-      repeat (20) send(peak_row(), 0, 1);
+      repeat (20) send(peak_row());
       drain();
     end
 
@@ -1862,7 +1947,7 @@ module idu_tb;
     for (int k = 0; k < 2; k++) begin
       ready_mode = READY_LOW;
       /* verilator unroll_disable */
-      repeat (40) send((k == 0) ? peak_row() : ldp8_row(), 0, 1);
+      repeat (40) send((k == 0) ? peak_row() : ldp8_row());
       wait_cycles(200);
       ready_mode = READY_ALWAYS;
       drain();
@@ -1871,7 +1956,7 @@ module idu_tb;
     // only slot 0 valid while rename holds: nothing may be lost and fetch must close
     ready_mode = READY_LOW;
     /* verilator unroll_disable */
-    repeat (150) send(single_ldp_row(), 0, 1);
+    repeat (150) send(single_ldp_row());
     wait_cycles(200);
     /* verilator unroll_disable */
     for (int i = 0; i < 60; i++) begin
@@ -1884,27 +1969,27 @@ module idu_tb;
     ready_mode = READY_ALWAYS;
     drain();
 
-    // a decode hold with a row still in F0, then eight-LDP rows that must keep the bound
+    // a decode hold with a row still in F0, then eight-LDP rows
     foreach (hold_rows[k]) begin
       ready_mode = READY_LOW;
       /* verilator unroll_disable */
-      repeat (10) send(text_row(hold_rows[k]), 0, 1);
+      repeat (10) send(text_row(hold_rows[k]));
       wait_cycles(30);
       ready_mode = READY_ALWAYS;
       /* verilator unroll_disable */
-      repeat (12) send(ldp8_row(), 0, 1);
+      repeat (12) send(ldp8_row());
       drain();
     end
 
-    // one stall cycle in every 10 to 13, with heavy rows; bundles that see no stall keep the bound
+    // one stall cycle in every 10 to 13, with heavy rows
     ready_mode = READY_PERIODIC;
     for (int period = 10; period < 14; period++) begin
       /* verilator unroll_disable */
       ready_percent = period;
       repeat (25) begin
-        send(ldp8_row(), 0, 1);
-        send(nine_row(), 0, 1);
-        send(peak_row(), 0, 1);
+        send(ldp8_row());
+        send(nine_row());
+        send(peak_row());
       end
       drain();
     end
@@ -1913,15 +1998,47 @@ module idu_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     /* verilator unroll_disable */
-    repeat (60) send(ldp8_row(), 0, 1);
+    repeat (60) send(ldp8_row());
     drain();
     ready_mode = READY_ALWAYS;
+    report_latency("R0 to R5, release", SC_HOLD);
     check_counters();
   endtask
 
   // ==========================================================================
   // Run: registers, configuration in traffic and counters
   // ==========================================================================
+
+  // Rows of one kind without a gap while CRACK_MODE alternates between two values. A row takes
+  // the core copy at its capture, which the bench cannot see, so each row is matched against the
+  // configurations that the APB writes allow for its capture edge (section 9.2 of the
+  // specification) and its micro-ops are held to the latency bound whichever it took.
+  task automatic crack_mode_loop(input string name, input string row, input logic [1:0] first_mode,
+                                 input logic [1:0] second_mode);
+    bit writes_done;
+    set_config(4'hf, first_mode);
+    sequence_start();
+    writes_done = 1'b0;
+    fork
+      begin
+        while (!writes_done) begin
+          if (stim_q.size() < 4) send(text_row(row), 0, SC_CONFIG);
+          wait_cycles(1);
+        end
+      end
+      begin
+        /* verilator unroll_disable */
+        for (int k = 0; k < 6; k++) begin
+          wait_cycles(rnd(10, 40));
+          apb_write(REG_CRACK_MODE, {30'h0, (k % 2 == 0) ? second_mode : first_mode});
+        end
+        wait_cycles(30);
+        writes_done = 1'b1;
+      end
+    join
+    sequence_end(name);
+    wait_settled();
+  endtask
 
   task automatic run_config();
     apb_result_t result;
@@ -1974,7 +2091,7 @@ module idu_tb;
         /* verilator unroll_disable */
         for (int i = 0; i < 12; i++) begin
           /* verilator unroll_disable */
-          repeat (50) send((i % 3 == 0) ? peak_row() : random_row(90), 0, 1);
+          repeat (50) send((i % 3 == 0) ? peak_row() : random_row(90));
           wait (stim_q.size() < 10);
         end
         traffic_done = 1'b1;
@@ -1996,12 +2113,21 @@ module idu_tb;
     wait_settled();
     check_counters();
 
+    // CRACK_MODE changed under steady pair and writeback pair loops
+    crack_mode_loop("post-index LDP, CRACK_MODE 0 and 3", "WWWWWWWW", 2'h0, 2'h3);
+    crack_mode_loop("LDP, CRACK_MODE 0 and 1", "LLLLLLLL", 2'h0, 2'h1);
+    crack_mode_loop("post-index LDP, CRACK_MODE 0 and 1", "WWWWWWWW", 2'h0, 2'h1);
+    crack_mode_loop("post-index LDP, CRACK_MODE 2 and 3", "WWWWWWWW", 2'h2, 2'h3);
+    crack_mode_loop("LDP and post-index LDP, CRACK_MODE 0 and 3", "WLWLWLWL", 2'h0, 2'h3);
+    report_latency("crack mode loops", SC_CONFIG);
+    check_counters();
+
     // write clears, with rows between
     clear_counters();
     check_counters();
     set_config(4'hf, 2'h3);
     /* verilator unroll_disable */
-    repeat (30) send(peak_row(), 0, 1);
+    repeat (30) send(peak_row());
     drain();
     check_counters();
     apb_write(REG_CRACKED, 0);
@@ -2030,7 +2156,7 @@ module idu_tb;
     ready_mode = READY_RANDOM;
     ready_percent = rnd(30, 90);
     /* verilator unroll_disable */
-    repeat (rows) send(random_row(rnd(50, 100)), 0, 1);
+    repeat (rows) send(random_row(rnd(50, 100)));
     apb_write(REG_FUSE_EN, $urandom);
     apb_write(REG_CRACK_MODE, $urandom);
   endtask
@@ -2039,7 +2165,7 @@ module idu_tb;
   task automatic after_reset_check();
     ready_mode = READY_ALWAYS;
     /* verilator unroll_disable */
-    repeat (3) send(probe_row(), 0, 1);
+    repeat (3) send(probe_row());
     drain();
     check_counters();
   endtask
@@ -2048,7 +2174,7 @@ module idu_tb;
   // already, so only even steps read one, the two counters in turn.
   task automatic after_reset_step(input int step);
     ready_mode = READY_ALWAYS;
-    send(probe_row(), 0, 1);
+    send(probe_row());
     drain();
     if (step % 4 == 0) apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
     else if (step % 4 == 2 || step % 4 == -2) apb_expect(REG_CRACKED, 32'(model_cracked));
@@ -2095,11 +2221,11 @@ module idu_tb;
 
     // idle, with STATUS during and after, and a bundle and an access right after release
     /* verilator unroll_disable */
-    repeat (10) send(probe_row(), 0, 1);
+    repeat (10) send(probe_row());
     drain();
     apb_write(REG_FUSE_EN, 32'h5);
     wait_settled();
-    send(probe_row(), 0, 1);
+    send(probe_row());
     fork
       core_reset_pulse(RESET_MIN_NS);
       begin
@@ -2121,7 +2247,7 @@ module idu_tb;
     // the pipeline full and rename stalled: nothing stale may come out after release
     ready_mode = READY_LOW;
     /* verilator unroll_disable */
-    repeat (30) send(peak_row(), 0, 1);
+    repeat (30) send(peak_row());
     wait (fetch_ready === 1'b0);
     wait_cycles(20);
     #($urandom % 1000 * 0.001);
@@ -2136,7 +2262,7 @@ module idu_tb;
     fork
       core_reset_pulse(RESET_MIN_NS);
       /* verilator unroll_disable */
-      repeat (4) send(probe_row(), 0, 1);
+      repeat (4) send(probe_row());
     join
     after_reset_check();
     set_config(4'hf, 2'h3);
@@ -2171,7 +2297,7 @@ module idu_tb;
     // idle: registers return to their reset values, counters and fetch go on
     set_config(4'h6, 2'h1);
     /* verilator unroll_disable */
-    repeat (20) send(probe_row(), 0, 1);
+    repeat (20) send(probe_row());
     drain();
     fork
       apb_reset_pulse(RESET_MIN_NS);
@@ -2211,7 +2337,7 @@ module idu_tb;
       set_config(4'(rnd(0, 15)), 2'(rnd(0, 3)));
       ready_mode = READY_ALWAYS;
       /* verilator unroll_disable */
-      repeat (60) send(random_row(90), 0, 1);
+      repeat (60) send(random_row(90));
       wait_cycles(rnd(10, 60));
       apb_reset_pulse(RESET_MIN_NS + 20.0 * k);
       drain();
@@ -2261,7 +2387,7 @@ module idu_tb;
     /* verilator unroll_disable */
     for (int offset = -3; offset <= 7; offset++) begin
       longint count_before;
-      send(probe_row(), 0, 1);
+      send(probe_row());
       drain();
       count_before = model_fused;
       fork
@@ -2310,8 +2436,7 @@ module idu_tb;
       ready_mode = (rnd(0, 2) == 0) ? READY_ALWAYS : READY_RANDOM;
       ready_percent = rnd(20, 95);
       /* verilator unroll_disable */
-      repeat (80) send(random_row(rnd(30, 100)), (rnd(0, 4) == 0) ? rnd(1, 5) : 0,
-                       ready_mode == READY_ALWAYS);
+      repeat (80) send(random_row(rnd(30, 100)), (rnd(0, 4) == 0) ? rnd(1, 5) : 0);
       if (rnd(0, 1) == 0) begin
         wait_cycles(rnd(10, 100));
         apb_write(REG_FUSE_EN, $urandom);
