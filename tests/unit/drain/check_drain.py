@@ -43,6 +43,8 @@ RULES = {
     'third-row':       (model.Rule(window=3), None),
     # last bound 80 instead of 72: latency 9 once the backlog is full
     'loose-limit':     (model.Rule(limits=(40, 48, 56, 64, 80)), None),
+    # pins' charge without the pairs that surely fuse: peak workload at 7.5 per cycle
+    'no-sure-pairs':   (model.Rule(sure_pairs=False), None),
     # a completing row keeps its unused charge: sparse rows starve
     'no-release':      (model.Rule(release_on_completion=False), None),
 }
@@ -70,13 +72,8 @@ PATTERNS = [
 
 PEAK = ['CBLLCBLL']
 
-# Misses of the specified rule that stay listed, with their reason. The
-# charge on the pins is counted before fusion, so a peak row of 10 micro-ops
-# is charged 12 until D2, and with 24 assumed for the next bundle at most
-# three peak rows enter in four cycles.
-LISTED = {
-    'peak workload': 'charged 12 on the pins for 10 micro-ops after fusion',
-}
+# Misses of the specified rule that stay listed, with their reason
+LISTED = {}
 
 MIXES = {
     'integer':   dict(invalid=0.0, kinds=[('A', .6), ('C', .15), ('B', .15), ('L', .1)]),

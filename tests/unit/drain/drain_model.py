@@ -38,8 +38,9 @@ class Rule:
     """The specified rule, or one with a single change planted."""
 
     def __init__(self, charge=charge_of, window=2, transfer_charge=True, limits=LIMITS,
-                 release_on_completion=True):
+                 release_on_completion=True, sure_pairs=True):
         self.charge = charge
+        self.sure_pairs = sure_pairs
         self.window = window
         self.transfer_charge = transfer_charge
         self.limits = limits
@@ -58,7 +59,7 @@ class Row:
                  'charge', 'uops', 'last', 'entry_slots', 'taken', 'remaining', 'write_edge', 'done_edge',
                  'instructions')
 
-    def __init__(self, slots, number, capture_edge, charge):
+    def __init__(self, slots, number, capture_edge, charge, sure_pairs=True):
         # a slot is a kind, or a pair (micro-op count, pair candidate)
         pair_candidates = None
         if any(isinstance(kind, tuple) for kind in slots):
@@ -94,7 +95,7 @@ class Row:
                 self.last[slot] = position - 1
         self.entry_slots = [slot for slot in range(8) if counts[slot]]
 
-        self.pin_charge = charge(sum(self.pin_counts))
+        self.pin_charge = charge(sum(self.pin_counts) - (surely_fused(slots) if sure_pairs else 0))
         self.charge = charge(position)
         self.uops = position
         self.taken = 0
@@ -107,12 +108,19 @@ class Row:
         return self.done_edge - self.capture_edge
 
 
-def charge_on_pins(slots, charge=charge_of):
+def surely_fused(slots):
+    """Compare and branch pairs in slots 2k and 2k + 1, which fuse whatever the slots before them."""
+    return sum(1 for first in range(0, 8, 2) if slots[first] == 'C' and slots[first + 1] == 'B')
+
+
+def charge_on_pins(slots, charge=charge_of, sure_pairs=True):
     total = 0
     for kind in slots:
         if isinstance(kind, tuple):
             kind = None if kind is None else kind[0]
         total += kind if isinstance(kind, int) else COUNT[kind]
+    if sure_pairs:
+        total -= surely_fused(slots)
     return charge(total)
 
 
@@ -229,6 +237,9 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
         # queue write of the R row
         written = 0
         if not hold and stage_r is not None and stage_r.uops:
+            if stage_r.charge > stage_r.pin_charge:
+                fault(f"edge {edge}: row {stage_r.number} charged {stage_r.charge} after fusion, "
+                      f"{stage_r.pin_charge} on the pins")
             for slot in stage_r.entry_slots:
                 occupancy[slot] += 1
             stage_r.remaining = stage_r.charge
@@ -245,7 +256,7 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
         captured = None
         if fetch_ready and fetch_valid:
             number += 1
-            captured = Row(waiting, number, edge, charge)
+            captured = Row(waiting, number, edge, charge, rule.sure_pairs)
             waiting = next(source, None)
 
         # admission for the next cycle
@@ -262,7 +273,7 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
         elif not fetch_valid:
             incoming = LARGEST_CHARGE
         else:
-            incoming = charge_on_pins(waiting, charge)
+            incoming = charge_on_pins(waiting, charge, rule.sure_pairs)
         s1, s2, s3, s4 = stages
         admitted = (s4 + incoming <= limit_f0
                     and s3 + s4 + incoming <= limit_f1
