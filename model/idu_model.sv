@@ -929,7 +929,10 @@ package idu_model_pkg;
           dec.s = 1'b1;
         end
         if (group == 4) dec.rn = UNUSED;
-        if (group == 5) dec.s = 1'b1;
+        if (group == 5) begin
+          dec.rd = UNUSED;
+          dec.s = 1'b1;
+        end
         if (group == 5 || group == 7) dec.cond = instr[15:12];
         if (group == 5 || group == 6 || group == 7 || group == 8) dec.rm = vreg(instr[20:16]);
         if (group == 3 && !instr[3]) dec.rm = vreg(instr[20:16]);
@@ -975,9 +978,9 @@ package idu_model_pkg;
           else if (instr[18]) dec.size = 3'd2;
           else if (instr[19]) dec.size = 3'd3;
           else dec.size = 3'd4;
-          if (!instr[29] && (instr[14:11] == 4'b0001 || instr[14:11] == 4'b0011))
+          if (!scalar && !instr[29] && (instr[14:11] == 4'b0001 || instr[14:11] == 4'b0011))
             dec.rn = gpr(instr[9:5]);
-          if (!instr[29] && (instr[14:11] == 4'b0101 || instr[14:11] == 4'b0111))
+          if (!scalar && !instr[29] && (instr[14:11] == 4'b0101 || instr[14:11] == 4'b0111))
             dec.rd = gpr(instr[4:0]);
         end
         'h09: begin

@@ -435,14 +435,19 @@ Group                                               Fields
 CVT_INT, CVT_FIXED with opcode (instr[18:16]) 010,  rn in the general file
 011, or CVT_INT with opcode 111
 other CVT_INT and CVT_FIXED                         rd in the general file
-COPY with op 0 and imm4 0001 or 0011 (DUP, INS      rn in the general file
-from a general register)
-COPY with op 0 and imm4 0101 or 0111 (SMOV, UMOV)   rd in the general file
-COMPARE                                             rd unused; rm unused when instr[3] is 1
+vector COPY with op 0 and imm4 0001 or 0011 (DUP,  rn in the general file
+INS from a general register)
+vector COPY with op 0 and imm4 0101 or 0111         rd in the general file
+(SMOV, UMOV)
+scalar COPY, every op and imm4                      rd and rn in the SIMD file
+COMPARE                                             rd unused
+CCMP                                                rd unused (instr[3:0] holds nzcv)
 IMM, MODIMM                                         rn unused
+COMPARE with instr[3] = 0 (compare with a           rm = instr[20:16]
+register)
 DP2, CCMP, CSEL, DP3, THREE_SAME, THREE_DIFF,       rm = instr[20:16]
 TABLE, PERMUTE, EXTRACT, ELEMENT (and scalar)
-every other group                                   rm unused
+every other group, and COMPARE with instr[3] = 1    rm unused
 DP3                                                 ra = instr[14:10]
 every other group                                   ra unused
 =================================================== ====================================================

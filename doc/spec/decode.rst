@@ -288,6 +288,22 @@ other SIMD groups        instr[23:22]
 S is set for FP COMPARE and FP CCMP. cond is instr[15:12] for FP CCMP and
 FP CSEL. W and P are clear.
 
+The register fields of these groups (Interface, section 2.5) follow the
+A64 encoding, so that rename sees no dependency that the instruction does
+not have. Three groups need a rule of their own:
+
+* FP CCMP (FCCMP, FCCMPE) holds nzcv in instr[3:0] and writes no register,
+  so rd is unused. rn and rm are instr[9:5] and instr[20:16].
+* FP COMPARE (FCMP, FCMPE) compares with zero when instr[3] (bit 3 of its
+  opc field) is 1. rm is then unused, and otherwise it is instr[20:16]. rd
+  is unused in both forms.
+* The scalar COPY group allocates only DUP (element), with op 0 and imm4
+  0000. Its other encodings are not checked (section 4.1.1), and every
+  register field of the group stays in the SIMD file. The general-register
+  exceptions for imm4 0001, 0011, 0101 and 0111 belong to the vector COPY
+  group alone, where they encode DUP (general), INS (general), SMOV and
+  UMOV.
+
 4.2 Fusion
 ----------
 
@@ -295,7 +311,13 @@ Tile n compares its own instruction with that of slot n + 1 in D1 and
 raises `pair_cand` when the two form one of the patterns below, the
 pattern's FUSE_EN bit is set, the row is valid and both slots are valid.
 Slot 7 has no partner, so its `pair_cand` is always low. Both instructions
-must be allocated. The resolver in the top decides which candidates fuse
+must be allocated.
+
+The top ties the next-slot valid and instruction inputs of u_tile7 to 0,
+so the pair detector of that instance never raises `pair_cand` and its
+fused micro-op is never selected. No port of `idu_top` can show a fault in
+the pair compare of u_tile7 (u_tile7.u_pair), and a mutant there is never
+caught by the testbench. The same logic is tested in u_tile0 to u_tile6. The resolver in the top decides which candidates fuse
 (Specification, section 2), and the fused micro-op (Interface, section 2.6)
 is written by the first slot while the second writes nothing.
 

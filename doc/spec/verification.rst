@@ -304,14 +304,7 @@ The items below are not verified by this bench.
 9.7 Open points
 ---------------
 
-The points below are where this specification is silent or could be read
-two ways. The bench follows the reading given.
-
-1. FP CCMP has no Rd field, and Interface, section 2.5 lists no exception
-   for it, so the bench expects rd to hold instr[4:0] in the SIMD file.
-2. FP COMPARE is not among the groups with rm = instr[20:16], yet its
-   exception row says rm is unused only when instr[3] is 1. The bench
-   expects rm = instr[20:16] when instr[3] is 0.
-3. The COPY exceptions of Interface, section 2.5 (imm4 0001, 0011, 0101,
-   0111) do not say whether they apply to the scalar COPY group. The bench
-   applies them to both.
+No point is open. The register fields of FP CCMP, the rm rule of FP
+COMPARE and the COPY exceptions of the scalar COPY group are settled in
+Specification, section 4.1.5 and Interface, section 2.5, and the model and
+the classifier follow them.

@@ -32,17 +32,10 @@ module idu_tile_unit_tb;
   logic         crack;
   logic         fuse_first;
   logic         fuse_second;
-  logic [3:0]   row_tag;
-  logic [1:0]   take_count;
+  logic [1:0]   take_pop;
   logic         take_load;
-  logic         cand0_valid;
-  logic [3:0]   cand0_tag;
-  logic         cand0_last;
-  logic [111:0] cand0_uop;
-  logic         cand1_valid;
-  logic [3:0]   cand1_tag;
-  logic         cand1_last;
-  logic [111:0] cand1_uop;
+  logic [111:0] cand0_uop [3];
+  logic [111:0] cand1_uop [3];
   logic [3:0]   scan_out;
 
   idu_tile dut (
@@ -63,33 +56,35 @@ module idu_tile_unit_tb;
     .crack       (crack),
     .fuse_first  (fuse_first),
     .fuse_second (fuse_second),
-    .row_tag     (row_tag),
-    .take_count  (take_count),
+    .take_pop    (take_pop),
     .take_load   (take_load),
-    .cand0_valid (cand0_valid),
-    .cand0_tag   (cand0_tag),
-    .cand0_last  (cand0_last),
-    .cand0_uop   (cand0_uop),
-    .cand1_valid (cand1_valid),
-    .cand1_tag   (cand1_tag),
-    .cand1_last  (cand1_last),
-    .cand1_uop   (cand1_uop),
+    .cand0_uop0  (cand0_uop[0]),
+    .cand0_uop1  (cand0_uop[1]),
+    .cand0_uop2  (cand0_uop[2]),
+    .cand1_uop0  (cand1_uop[0]),
+    .cand1_uop1  (cand1_uop[1]),
+    .cand1_uop2  (cand1_uop[2]),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
     .scan_in     (4'h0),
     .scan_out    (scan_out)
   );
 
-  // take every candidate as it appears, oldest first
+  // Each row writes at most one entry, read from the head once D3 has
+  // passed and then popped. The entry's count field says how many of its
+  // three micro-ops are live.
   logic [111:0] taken [$];
 
-  assign take_load  = 1'b1;
-  assign take_count = {1'b0, cand0_valid} + {1'b0, cand1_valid};
+  assign take_load = 1'b1;
 
-  always @(posedge clk) begin
-    if (cand0_valid) taken.push_back(cand0_uop);
-    if (cand1_valid) taken.push_back(cand1_uop);
-  end
+  task automatic take_entry(input bit present);
+    taken.delete();
+    if (!present) return;
+    for (int k = 0; k < int'(cand0_uop[0][1:0]) && k < 3; k++) taken.push_back(cand0_uop[k]);
+    take_pop = 2'd1;
+    @(negedge clk);
+    take_pop = 2'd0;
+  endtask
 
   // ==========================================================================
   // Stimulus
@@ -135,28 +130,146 @@ module idu_tile_unit_tb;
   endtask
 
   // ==========================================================================
+  // Directed words
+  // ==========================================================================
+
+  // FP conditional compare (FCCMP, FCCMPE): nzcv in bits 3:0, no destination
+  function automatic logic [31:0] fp_ccmp_word();
+    return {3'b000, 5'b11110, 2'($urandom_range(0, 1)), 1'b1, 5'($urandom), 4'($urandom), 2'b01,
+            5'($urandom), 1'($urandom), 4'($urandom)};
+  endfunction
+
+  // FP compare (FCMP, FCMPE), with a register or with zero
+  function automatic logic [31:0] fp_compare_word(input bit with_zero);
+    return {3'b000, 5'b11110, 2'($urandom_range(0, 1)), 1'b1, with_zero ? 5'b00000 : 5'($urandom),
+            2'b00, 4'b1000, 5'($urandom), 1'($urandom), with_zero, 3'b000};
+  endfunction
+
+  // Advanced SIMD copy, vector or scalar form, with a chosen op and imm4
+  function automatic logic [31:0] copy_word(input bit scalar, input bit op, input logic [3:0] imm4);
+    logic [4:0] imm5;
+    imm5 = 5'(1 << $urandom_range(0, 3));
+    if (scalar) return {2'b01, op, 8'b11110000, imm5, 1'b0, imm4, 1'b1, 5'($urandom), 5'($urandom)};
+    return {1'b0, 1'($urandom), op, 8'b01110000, imm5, 1'b0, imm4, 1'b1, 5'($urandom), 5'($urandom)};
+  endfunction
+
+  // 64-bit logical immediate (AND, ORR or EOR) with N set and a chosen imms
+  function automatic logic [31:0] bitmask_word(input int imms);
+    return {1'b1, 2'($urandom_range(0, 2)), 6'b100100, 1'b1, 6'($urandom), 6'(imms), 5'($urandom),
+            5'($urandom)};
+  endfunction
+
+  logic [31:0] directed [$];
+  logic [3:0]  copy_imm4 [5] = '{4'b0000, 4'b0001, 4'b0011, 4'b0101, 4'b0111};
+
+  // Every open point of the register fields in both forms, and every imms with bit 1
+  // set in a 64-bit element, which reaches each run_end compare that bit 1 can change.
+  task automatic build_directed();
+    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+      directed.push_back(fp_ccmp_word());
+      directed.push_back(fp_compare_word(1'b0));
+      directed.push_back(fp_compare_word(1'b1));
+      foreach (copy_imm4[k]) begin
+        directed.push_back(copy_word(1'b0, 1'b0, copy_imm4[k]));
+        directed.push_back(copy_word(1'b1, 1'b0, copy_imm4[k]));
+        directed.push_back(copy_word(1'b1, 1'b1, copy_imm4[k]));
+      end
+    end
+    for (int imms = 2; imms < 63; imms += 4) begin
+      directed.push_back(bitmask_word(imms));
+      directed.push_back(bitmask_word(imms + 1));
+    end
+  endtask
+
+  // ==========================================================================
   // Checks
   // ==========================================================================
 
-  int checked;
-  int failures;
-  int fused;
-  int cracked;
+  idu_model model;
+  int       checked;
+  int       failures;
+  int       fused;
+  int       cracked;
 
   task automatic report_failure(input string text);
     failures++;
     if (failures <= 20) $display("FAIL %s", text);
   endtask
 
-  initial begin
-    idu_model    model;
+  // one slot and its neighbour through the tile, the rest of the bundle invalid
+  task automatic check_row(input logic [31:0] first, input logic [31:0] second, input int slot,
+                           input bit second_valid);
     idu_row      expected;
     idu_bundle_t bundle;
     idu_cfg_t    config_value;
-    int          seed;
-    int          rows;
     int          expected_count;
     bit          expected_cand;
+
+    instr      = first;
+    next_instr = second;
+    slot_index = 3'(slot);
+    bundle_pc  = {16'($urandom), $urandom} & 48'hFFFF_FFFF_FFFC;
+    fuse_en    = 4'($urandom) | 4'($urandom);
+    crack_mode = 2'($urandom);
+    next_valid = second_valid;
+
+    for (int index = 0; index < 8; index++) bundle.instr[index] = 32'hD503201F;
+    bundle.instr[slot_index]     = instr;
+    bundle.instr[slot_index + 1] = next_instr;
+    bundle.pc                    = bundle_pc;
+    bundle.slot_valid            = 8'h00;
+    bundle.slot_valid[slot_index]     = 1'b1;
+    bundle.slot_valid[slot_index + 1] = next_valid;
+    config_value.fuse_en    = fuse_en;
+    config_value.crack_mode = crack_mode;
+    expected = model.expand(bundle, config_value);
+
+    expected_count = 0;
+    foreach (expected.uops[k]) if (expected.uops[k].slot == slot_index) expected_count++;
+    expected_cand = (expected.fused > 0) && (expected.uops[0].slot == slot_index);
+
+    // F1, then D1 results
+    row_valid = 1'b1;
+    @(negedge clk);
+    row_valid = 1'b0;
+    @(negedge clk);
+    if (pair_cand !== expected_cand) report_failure($sformatf("pair_cand %08h %08h", instr, next_instr));
+    if (uop_count !== 2'(model.uop_count(model.decode(instr, 48'h0), crack_mode)))
+      report_failure($sformatf("uop_count %08h mode %0d", instr, crack_mode));
+
+    // the resolver's decision for D3, then drain
+    @(negedge clk);
+    fuse_first = expected_cand;
+    @(negedge clk);
+    fuse_first = 1'b0;
+    repeat (4) @(negedge clk);
+    take_entry(expected_count > 0);
+
+    if (taken.size() != expected_count)
+      report_failure($sformatf("%08h mode %0d: %0d micro-ops, expected %0d", instr, crack_mode, taken.size(), expected_count));
+    begin
+      int position;
+      position = 0;
+      foreach (expected.uops[k]) begin
+        if (expected.uops[k].slot == slot_index && position < taken.size()) begin
+          if (((taken[position] ^ expected.uops[k].uop) & expected.uops[k].care) != 112'h0)
+            report_failure($sformatf("%08h next %08h mode %0d index %0d: %028h, expected %028h",
+                                     instr, next_instr, crack_mode, position, taken[position], expected.uops[k].uop));
+          position++;
+        end
+      end
+    end
+
+    checked++;
+    if (expected_cand) fused++;
+    if (expected_count > 1) cracked++;
+  endtask
+
+  initial begin
+    logic [31:0] first;
+    logic [31:0] second;
+    int          seed;
+    int          rows;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("rows=%d", rows)) rows = 5000;
@@ -174,7 +287,7 @@ module idu_tile_unit_tb;
     decode_hold = 1'b0;
     fuse_first  = 1'b0;
     fuse_second = 1'b0;
-    row_tag     = 4'h0;
+    take_pop    = 2'd0;
     slot_index  = 3'd0;
     instr       = 32'h0;
     next_instr  = 32'h0;
@@ -186,67 +299,15 @@ module idu_tile_unit_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
+    // directed words in slot 0, followed by a NOP
+    build_directed();
+    foreach (directed[k]) check_row(directed[k], 32'hD503201F, 0, 1'b1);
+    $display("directed %0d, failures %0d", directed.size(), failures);
+
+    // random pairs
     for (int row = 0; row < rows; row++) begin
-
-      // one slot and its neighbour, the rest of the bundle invalid
-      pick_pair(instr, next_instr);
-      slot_index = 3'($urandom_range(0, 6));
-      bundle_pc  = {16'($urandom), $urandom} & 48'hFFFF_FFFF_FFFC;
-      fuse_en    = 4'($urandom) | 4'($urandom);
-      crack_mode = 2'($urandom);
-      next_valid = ($urandom % 8) != 0;
-      row_tag    = 4'(row);
-
-      for (int slot = 0; slot < 8; slot++) bundle.instr[slot] = 32'hD503201F;
-      bundle.instr[slot_index]     = instr;
-      bundle.instr[slot_index + 1] = next_instr;
-      bundle.pc                    = bundle_pc;
-      bundle.slot_valid            = 8'h00;
-      bundle.slot_valid[slot_index]     = 1'b1;
-      bundle.slot_valid[slot_index + 1] = next_valid;
-      config_value.fuse_en    = fuse_en;
-      config_value.crack_mode = crack_mode;
-      expected = model.expand(bundle, config_value);
-
-      expected_count = 0;
-      foreach (expected.uops[k]) if (expected.uops[k].slot == slot_index) expected_count++;
-      expected_cand = (expected.fused > 0) && (expected.uops[0].slot == slot_index);
-
-      // F1, then D1 results
-      taken.delete();
-      row_valid = 1'b1;
-      @(negedge clk);
-      row_valid = 1'b0;
-      @(negedge clk);
-      if (pair_cand !== expected_cand) report_failure($sformatf("pair_cand %08h %08h", instr, next_instr));
-      if (uop_count !== 2'(model.uop_count(model.decode(instr, 48'h0), crack_mode)))
-        report_failure($sformatf("uop_count %08h mode %0d", instr, crack_mode));
-
-      // the resolver's decision for D3, then drain
-      @(negedge clk);
-      fuse_first = expected_cand;
-      @(negedge clk);
-      fuse_first = 1'b0;
-      repeat (4) @(negedge clk);
-
-      if (taken.size() != expected_count)
-        report_failure($sformatf("%08h mode %0d: %0d micro-ops, expected %0d", instr, crack_mode, taken.size(), expected_count));
-      begin
-        int position;
-        position = 0;
-        foreach (expected.uops[k]) begin
-          if (expected.uops[k].slot == slot_index && position < taken.size()) begin
-            if (((taken[position] ^ expected.uops[k].uop) & expected.uops[k].care) != 112'h0)
-              report_failure($sformatf("%08h next %08h mode %0d index %0d: %028h, expected %028h",
-                                       instr, next_instr, crack_mode, position, taken[position], expected.uops[k].uop));
-            position++;
-          end
-        end
-      end
-
-      checked++;
-      if (expected_cand) fused++;
-      if (expected_count > 1) cracked++;
+      pick_pair(first, second);
+      check_row(first, second, $urandom_range(0, 6), ($urandom % 8) != 0);
     end
 
     $display("rows %0d, fused %0d, cracked %0d, failures %0d", checked, fused, cracked, failures);
