@@ -281,6 +281,8 @@ def climb_chunk(arguments):
             stall ^= {rng.randrange(0, 40)}
         else:
             offer = sorted(rng.randrange(0, 30) for _ in rows)
+        if offer and len(offer) != len(rows):
+            offer = sorted((offer * len(rows))[:len(rows)])
         candidate = (rows, stall, offer)
         value, candidate_result = score(candidate)
         if value >= best:
