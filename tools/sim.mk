@@ -82,4 +82,9 @@ unit-tile:
 	    && grep -q '^UNIT PASS' $$log \
 	    || { tail -n 20 $$log; echo "unit-tile: FAIL at seed $$seed"; exit 1; }; \
 	done
+	@log=build/unit/bitmask.log; \
+	  $(POPPY_SIM) --top idu_bitmask_unit_tb --seed 1 model/idu_model.sv tests/unit/decode/idu_bitmask_unit_tb.sv \
+	    rtl/idu_dec_bitmask.sv > $$log 2>&1 \
+	    && grep -q '^UNIT PASS' $$log \
+	    || { tail -n 20 $$log; echo "unit-tile: FAIL in the bitmask test"; exit 1; }
 	@echo "unit-tile: PASS"
