@@ -108,3 +108,30 @@ check-targets:
 	  --tile-limits signoff/idu_tile.limits.toml --top-netlist $(TOP_FINAL_NETLIST) --top-def $(TOP_FINAL_DEF) \
 	  --top-limits signoff/idu_top.limits.toml --top-config signoff/idu_top.toml \
 	  --tech-lef $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef --constraints constraints
+
+# ----------------------------------------------------------------------------
+# Per-instance drop map
+# ----------------------------------------------------------------------------
+
+.PHONY: top-ir-map
+
+IR_MAP_DIR     ?= $(CHECKS_DIR)/ir
+IR_MAP_IMAGES  ?= $(IR_MAP_DIR)
+IR_MAP_LABEL   ?= made at commit $(shell git rev-parse --short HEAD)
+IR_MAP_JOBS    ?= 4
+TILE_CONFIG    ?= signoff/idu_tile.toml
+TILE_FINAL_LEF ?= build/tile/idu_tile.lef
+TOP_BUMPS      ?= $(dir $(TOP_FINAL_DEF))bumps.tsv
+TOP_POWER      ?= signoff/idu_top_power.toml
+
+# The tile's share of each instance is the sign-off command's own power and
+# drop checks on the tile, run with that instance's activity in the workload.
+# A run that fails is left to the map, which fails on a report that it can't
+# read or that lacks a drop.
+top-ir-map:
+	scripts/ir_map prepare --config $(TILE_CONFIG) --count 8 --out $(IR_MAP_DIR)
+	printf 'u_tile%s\n' 0 1 2 3 4 5 6 7 | xargs -P $(IR_MAP_JOBS) -I@ sh -c \
+	  'signoff run $(IR_MAP_DIR)/idu_tile_@.toml --only power,ir -j 1 --out $(IR_MAP_DIR)/@ > $(IR_MAP_DIR)/@.log 2>&1 || true'
+	scripts/ir_map map --top-run $(SIGNOFF_OUT)/idu_top --tile-runs $(IR_MAP_DIR) \
+	  --top-def $(TOP_FINAL_DEF) --tile-lef $(TILE_FINAL_LEF) --bumps $(TOP_BUMPS) --sources $(TOP_POWER) \
+	  --count 8 --scale 1.25 --limit 3.0 --out $(IR_MAP_DIR) --images $(IR_MAP_IMAGES) --label "$(IR_MAP_LABEL)"

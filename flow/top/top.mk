@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan top-ir-map tile-check-floorplan
+.PHONY: top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -125,11 +125,6 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 top-check-floorplan: $(TOP_BUILD)/placed.def
 	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def $(addprefix --lef ,$(TOP_LEFS)) \
 	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32
-
-# The map reads both levels' sign-off results, so it runs after their runs.
-top-ir-map:
-	scripts/ir_map --top build/signoff/idu_top --tile build/signoff/idu_tile \
-	  --scale 1.25 --limit 3.0 --out $(TOP_BUILD)/ir_map.tsv
 
 # The tile is held to the same check, against its own settings and limits.
 TILE_CHECK_DEF ?= build/tile/2_place.def
