@@ -1259,6 +1259,29 @@ module idu_tb;
     sequence_end(name);
   endtask
 
+  // R0 to R4 back to back with rename low for edges 3 to 16, and R5 offered for capture at a
+  // given edge; R5 is held to the bound when that edge is 17 or later
+  task automatic late_row_sequence(input string name, input string rows [$], input string late_row,
+                                   input int late_edge);
+    longint first_edge;
+    int late;
+    sequence_start();
+    /* verilator unroll_disable */
+    foreach (rows[i]) send(text_row(rows[i]), 0, SC_HOLD);
+    wait (accepted_count > sequence_first);
+    first_edge = cycle;
+    low_first = first_edge + 2;
+    low_last = first_edge + 15;
+    ready_mode = READY_WINDOW;
+    wait (cycle >= first_edge + late_edge - 2);
+    send(text_row(late_row), 0, SC_HOLD);
+    drain();
+    ready_mode = READY_ALWAYS;
+    late = sequence_first + rows.size();
+    $display("sequence %s, %s offered for edge %0d: %s", name, late_row, late_edge, row_result(late));
+    sequence_end($sformatf("%s, last row offered for edge %0d", name, late_edge));
+  endtask
+
   // rename low at one edge only; placed tells whether it was the last row's capture edge
   task automatic one_stall_sequence(input string name, input string rows [$], input int stall_edge,
                                     output bit placed);
@@ -1918,9 +1941,13 @@ module idu_tb;
     admission_probe("AAAAAAAA", "LLLLLLLW");
     admission_probe("LLLLLLLA", "AAAAAAAA");
 
-    // rows R0 to R5 with rename low for edges 3 to 16; R5 is held to the bound from its capture
+    // rows R0 to R5 with rename low for edges 3 to 16, then R5 offered after the stall
     text_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------", "WWWWWWWW"},
                   SC_HOLD, 1, 3, 16);
+    /* verilator unroll_disable */
+    for (int late_edge = 15; late_edge <= 21; late_edge++)
+      late_row_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------"},
+                        "WWWWWWWW", late_edge);
 
     // rename low from the edge after a 24-micro-op row's capture, ready again at edges 3 to 10
     /* verilator unroll_disable */
