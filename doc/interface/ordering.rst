@@ -36,12 +36,25 @@ Writes to FUSE_EN and CRACK_MODE back to back      both copies end with the writ
                                                    one transfer or in two, so a row may see the new FUSE_EN with
                                                    the old CRACK_MODE; the order is free unless software waits
                                                    for STATUS.PENDING to read 0 between the writes
-Write and the rows in the pipeline                 a row keeps the copies that it sampled at F1; a change takes
-                                                   effect at a row boundary in every slot alike
+Write and the rows in flight                       each row takes the copies at its capture edge and keeps them in
+                                                   every slot; rows already captured are not changed
+First row that uses a write, channel idle          the copies change at the third `clk` edge after the completing
+                                                   edge of the write; rows captured at the first three edges use
+                                                   the old value, `fetch_ready` is low in the cycle after the
+                                                   copies change, so no row is captured at the fourth, and every
+                                                   row from the fifth edge on (4Tc to 5Tc after the completing
+                                                   edge) uses the new value; a late synchronizer adds one Tc
+First row that uses a write behind a transfer in   the copies change within 5Tp + 3Tc of the completing edge,
+flight                                             and every row captured from the second `clk` edge after that
+                                                   uses the new value
 STATUS read after a write                          PENDING reads 1 from the next transfer on, until the copies
                                                    hold the register values
 Write of the value already held                    starts a transfer like any other write
 Write of bits above the field                      ignored; they read 0
+Write to ID or STATUS                              no wait state, no error, read data 0; no register changes and
+                                                   no transfer starts
+Access to an unmapped or unaligned offset          no wait state, `apb_pslverr` high, read data 0; nothing changes,
+                                                   even at an offset inside a counter (0x011)
 ================================================== ================================================================
 
 4.1.2 Counters
@@ -57,9 +70,19 @@ Case                                               Outcome
 ================================================== ================================================================
 Read while the counter increments                  returns the count at the start of the `clk` cycle in which the
                                                    read acts, which holds the events of every cycle up to two
-                                                   before it; later events are counted after it
-Clear in a cycle that increments the counter       the counter takes the registered increment of that cycle (the
-                                                   events of the cycle before), so no event is lost
+                                                   before it; later events are counted after it. At the ports the
+                                                   value is the count of a whole number of rows since the last
+                                                   clear, with every row whose micro-ops left rename before the
+                                                   setup phase and no row captured after the completing edge
+Clear in a cycle that increments the counter       both act: the counter is loaded with the increment registered
+                                                   in that cycle, so the events of the clear's own cycle are
+                                                   counted after the clear and none is lost or counted twice. At
+                                                   the ports each row is counted wholly before or wholly after
+                                                   the clear, the boundary lying after every row whose micro-ops
+                                                   left rename before the setup phase and before every row
+                                                   captured after the completing edge
+Read or clear in the wait states of a counter      cannot occur, because the bus holds one transfer at a time;
+transfer                                           `apb_prdata` is 0 in every wait state
 Read in the cycle that a clear lands               cannot occur; a read after a clear in bus order returns the
                                                    events counted since the clear acted
 Clear of one counter and events of the other       the other counter is not affected
@@ -90,8 +113,11 @@ reset is seen                                      before the core leaves reset,
 Counter access in the first cycle after `rst_n`    ends with no wait state and an error until the core is seen
 rises                                              running, at most 3Tc + 3Tp after `rst_n` rises; from then on
                                                    ends normally and reads the events counted since the reset
+Register access during the core reset              ID, FUSE_EN, CRACK_MODE and STATUS answer with no wait state;
+                                                   STATUS reads 0x1 once the reset is seen
 Configuration write during the core reset          completes with no wait state and updates the register; the
-                                                   copies receive it with the reload
+                                                   copies receive it with the reload, and the first row captured
+                                                   after the reset uses it
 Configuration transfer in flight at reset entry    abandoned once the reset is seen; the copies take the reset
                                                    values and are reloaded from the registers after the reset
 Write that meets the reload after the reset        the reload carries the register values at the moment it is
@@ -122,15 +148,17 @@ Transfer in progress at reset entry                abandoned with no response; a
                                                    its register before the reset, which then takes its reset value
 Transfer started while the reset is active         no response while the reset is active; if `apb_psel` is still
                                                    high after it ends, the transfer is answered as if its setup
-                                                   phase were the first cycle after the reset
+                                                   phase ended on the first `pclk` edge after `presetn` rises,
+                                                   with `apb_pready` high at the fifth edge; a write then takes
+                                                   effect after the reset
 Counter clear in progress at reset entry           may or may not act in the core; the counters are otherwise not
                                                    affected
 Configuration transfer in progress at reset entry  may or may not load the copies; the core acknowledge falls
                                                    after the request, and the copies are then reloaded with the
                                                    reset values
 Transfer whose setup phase ends on the first,      answered normally after 3, 2 or 1 more wait states than usual
-second or third `pclk` edge after `presetn` rises  (Interface, section 3.1); a STATUS read then returns PENDING 1
-                                                   until the reload of the reset values has landed
+second or third `pclk` edge after `presetn` rises  (Interface, section 3.1); a STATUS read then returns 0x2
+                                                   (PENDING) until the reload of the reset values has landed
 Decode during and after the APB reset              not interrupted; `config_loaded` and `fetch_ready` stay high,
                                                    and the copies change to 0xF and 0x3 at a row boundary when the
                                                    reload lands

@@ -9,9 +9,9 @@
 The decoder is configured through an APB3 slave with a 32-bit data bus and
 a 12-bit byte address on `pclk`. It holds the fusion enables, the crack
 mode, a status register and two event counters. The configuration registers
-are copied into the core domain, where the tiles sample them once per row
-(Specification, section 4.4). The counters live in the core domain and are
-read through a holding register.
+are copied into the core domain, and each row takes the core copies when
+its bundle is captured and keeps them through decode. The counters live in
+the core domain and are read through a holding register.
 
 3.1 Transfers
 -------------
@@ -44,30 +44,40 @@ edges may come one later.
 
 The slave answers with `apb_pslverr` high at any offset that is not in
 the map below, including offsets that are not multiples of four, and for a
-counter access while the core domain is in reset. Such a transfer has no
-other effect. While the APB reset is active `apb_pready` is low and no
-transfer is taken.
+counter access while the core domain is in reset. Such a transfer takes no
+wait state, returns read data 0 and has no other effect. While the APB
+reset is active `apb_pready` is low and no transfer is taken.
+
+With `test_mode` high the slave runs on `clk` (Specification, section
+5.4.1), and a register or unmapped transfer then takes no wait state
+counted in `clk` cycles.
 
 3.2 Register map
 ----------------
 
 The registers are listed below. Offsets are byte addresses on
-`apb_paddr[11:0]`, and every bit not listed in section 3.3 reads 0 and
-ignores writes.
+`apb_paddr[11:0]`, and every bit not named in the fields column reads 0
+and ignores writes.
 
-======= ============ ================== ============ ==============================================
-Offset  Register     Access             Reset value  Content
-======= ============ ================== ============ ==============================================
-0x000   ID           RO                 0x49445501   design identification
-0x004   FUSE_EN      RW                 0x0000000F   fusion enable of each pattern
-0x008   CRACK_MODE   RW                 0x00000003   crack enable of each instruction form
-0x00C   STATUS       RO                 0x00000001   core reset and transfer status
-0x010   FUSED_PAIRS  RO, write clears   0x00000000   fused pairs written into the queues
-0x014   CRACKED      RO, write clears   0x00000000   cracked instructions written into the queues
-======= ============ ================== ============ ==============================================
+======= ============ ================ =========== =============================================
+Offset  Register     Access           Reset       Fields
+======= ============ ================ =========== =============================================
+0x000   ID           RO               0x49445501  31:8 NAME, 7:0 REV
+0x004   FUSE_EN      RW               0x0000000F  0 CMP_BCOND, 1 TST_BCOND, 2 ADRP_ADD,
+                                                  3 ADRP_LDR
+0x008   CRACK_MODE   RW               0x00000003  0 PAIR, 1 WRITEBACK
+0x00C   STATUS       RO               0x00000001  0 CORE_RESET, 1 PENDING
+0x010   FUSED_PAIRS  RO, write clears 0x00000000  31:0 COUNT, fused pairs written into the
+                                                  queues
+0x014   CRACKED      RO, write clears 0x00000000  31:0 COUNT, cracked instructions written
+                                                  into the queues
+======= ============ ================ =========== =============================================
 
-A write to ID or STATUS is ignored and answered without error. A write of
-any value to FUSED_PAIRS or CRACKED clears that counter.
+A write to ID or STATUS completes with no wait state and no error and
+changes nothing. A write of any value to FUSED_PAIRS or CRACKED clears that
+counter. The reset value of STATUS is the value read while the core domain
+is in reset. The counters are reset by the core reset, the other registers
+by the APB reset.
 
 3.3 Fields
 ----------
@@ -117,10 +127,9 @@ Bit    Field        Reset  Form cracked when set
 3.3.4 STATUS
 ~~~~~~~~~~~~
 
-STATUS shows whether the core domain is in reset and whether the core
-copies still differ from the registers. Both bits are taken through
-synchronizers, so they lag the core by up to three `pclk` cycles. The reset
-value is the value read while the core domain is in reset.
+STATUS shows whether the core domain is in reset and whether a
+configuration transfer is still open. Both bits are taken through
+synchronizers, so they lag the core by up to three `pclk` cycles.
 
 ====== ============ ====== ==============================================================
 Bit    Field        Reset  Meaning when set
@@ -129,9 +138,13 @@ Bit    Field        Reset  Meaning when set
 1      PENDING      0      a write or a reload has not yet reached the core copies
 ====== ============ ====== ==============================================================
 
-PENDING reads 0 while CORE_RESET reads 1, even though a reload will follow
-the core reset. Software that needs a write to be in effect waits until
-STATUS reads 0.
+PENDING reads 1 in every transfer after a write to FUSE_EN or CRACK_MODE
+until the APB side has seen the core acknowledge of the transfer that
+carries the last written values. The copies change up to 3Tp before
+PENDING falls. PENDING reads 0 while CORE_RESET reads 1, even though a
+reload will follow the core reset. Software that needs a write to be in
+effect waits until STATUS reads 0, after which every row captured uses the
+written values.
 
 3.3.5 FUSED_PAIRS and CRACKED
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

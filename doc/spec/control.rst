@@ -274,6 +274,12 @@ The AND-OR is glitch-free because its select never changes while the
 clocks run. Every clock gate takes `scan_en` on its test enable, which
 opens it during shift.
 
+With `test_mode` low no port shows the select of
+u_clock_reset.u_apb_clock_mux, because every transfer then runs on `pclk`
+as in normal operation. With `test_mode` high and `scan_en` low the APB
+port shows it: a register transfer is answered at the next `clk` edge
+whatever `pclk` does (Interface, section 3.1).
+
 During capture (`scan_en` low, `test_mode` high) both domains capture on
 `clk`. The crossings then become ordinary single-clock paths, a
 synchronizer being two flops in a row and held data a flop into an enabled
