@@ -96,7 +96,6 @@ module idu_top (
   // F0: predecode and bundle input register
   // ==========================================================================
 
-  logic [1:0]  pin_count [8];
   logic [3:0]  pin_valid_count;
   logic [4:0]  pin_split_count;
   logic [2:0]  pin_fused_count;
@@ -114,10 +113,8 @@ module idu_top (
   idu_top_predecode u_predecode (
     .fetch_instr      (fetch_instr),
     .fetch_slot_valid (fetch_slot_valid),
-    .capture          (capture),
     .crack_mode       (crack_mode),
     .fuse_en          (fuse_en),
-    .slot_count       (pin_count),
     .valid_count      (pin_valid_count),
     .split_count      (pin_split_count),
     .fused_count      (pin_fused_count)
@@ -504,7 +501,6 @@ module idu_top (
     .config_loaded     (config_loaded),
     .config_update     (config_update),
     .fetch_valid       (fetch_valid),
-    .pin_count         (pin_count),
     .pin_valid_count   (pin_valid_count),
     .pin_split_count   (pin_split_count),
     .pin_fused_count   (pin_fused_count),

@@ -13,7 +13,6 @@ module idu_top_flow #(
 
   // fetch side
   input  logic       fetch_valid,
-  input  logic [1:0] pin_count [8],
   input  logic [3:0] pin_valid_count,
   input  logic [4:0] pin_split_count,
   input  logic [2:0] pin_fused_count,
@@ -116,37 +115,28 @@ module idu_top_flow #(
   // Charges of the rows in F0, F1 and D1
   // ==========================================================================
 
-  // F0 keeps the bundle's slot counts, so the fetch pins meet no adder on
-  // their way to a register. Its charge is formed from them a cycle later.
-  logic [1:0] f0_count [8];
-  logic [4:0] f0_total;
+  // The captured bundle's charge is formed from the row sums of the pins,
+  // the same sums that the admission compares.
+  logic [4:0] pin_total;
+  logic [4:0] pin_charge;
   logic [4:0] f0_charge;
   logic [4:0] f1_charge;
   logic [4:0] d1_charge;
 
+  assign pin_total = {1'b0, pin_valid_count} + pin_split_count - {2'b00, pin_fused_count};
+
+  idu_top_charge u_pin_charge (
+    .total  (pin_total),
+    .charge (pin_charge)
+  );
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int n = 0; n < 8; n++) begin
-        f0_count[n] <= '0;
-      end
+      f0_charge <= '0;
     end else if (!decode_hold) begin
-      for (int n = 0; n < 8; n++) begin
-        f0_count[n] <= pin_count[n];
-      end
+      f0_charge <= capture ? pin_charge : 5'd0;
     end
   end
-
-  always_comb begin
-    f0_total = '0;
-    for (int n = 0; n < 8; n++) begin
-      f0_total = f0_total + {3'b000, f0_count[n]};
-    end
-  end
-
-  idu_top_charge u_f0_charge (
-    .total  (f0_total),
-    .charge (f0_charge)
-  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

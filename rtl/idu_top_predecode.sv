@@ -6,12 +6,8 @@
 module idu_top_predecode (
   input  logic [255:0] fetch_instr,
   input  logic [7:0]   fetch_slot_valid,
-  input  logic         capture,
   input  logic [1:0]   crack_mode,
   input  logic [3:0]   fuse_en,
-
-  // per slot, zero when nothing is captured
-  output logic [1:0]   slot_count [8],
 
   // row sums of the bundle on the pins, whether captured or not
   output logic [3:0]   valid_count,   // valid slots, 0 to 8
@@ -91,12 +87,6 @@ module idu_top_predecode (
 
     assign fused_second[2*k]   = 1'b0;
     assign fused_second[2*k+1] = certain;
-  end
-
-  // Slot counts of the captured bundle. A surely fused second slot is
-  // counted as none, like the fused second slot of the decode.
-  for (genvar n = 0; n < 8; n++) begin : g_count
-    assign slot_count[n] = (capture & ~fused_second[n]) ? ({1'b0, fetch_slot_valid[n]} + {1'b0, pair_split[n]} + {1'b0, writeback_split[n]}) : 2'd0;
   end
 
   // ==========================================================================

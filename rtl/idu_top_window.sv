@@ -37,12 +37,11 @@ module idu_top_window #(
   logic [3:0] rows;
   logic [4:0] used;
 
-  // this cycle's completions and the used count after the take
-  logic [1:0] complete;
+  // Rows that this cycle's take completes, one-hot over 0, 1 and 2, and the
+  // used count after the take. Both are flops, so the shift of the list is
+  // an AND-OR early in the cycle.
+  logic [2:0] shift;
   logic [4:0] used_after;
-  logic [1:0] shift;
-
-  assign shift = {1'b0, complete[0]} + {1'b0, complete[1]};
 
   logic [3:0] rows_kept;
   logic [3:0] rows_taken;
@@ -50,7 +49,9 @@ module idu_top_window #(
   logic [3:0] place_taken;
 
   assign place_kept  = rows;
-  assign place_taken = rows - {2'b00, shift};
+  assign place_taken = ({4{shift[0]}} & rows)
+                     | ({4{shift[1]}} & (rows - 4'd1))
+                     | ({4{shift[2]}} & (rows - 4'd2));
   assign rows_kept   = place_kept + {3'b000, write_row};
   assign rows_taken  = place_taken + {3'b000, write_row};
 
@@ -94,12 +95,12 @@ module idu_top_window #(
         end
       end else begin
         for (int m = 0; m < 3; m++) begin
-          if ((shift == 2'(m)) && (k + m < ROWS)) begin
-            taken_total[k]  = row_total[k + m];
-            taken_charge[k] = row_charge[k + m];
+          if (k + m < ROWS) begin
+            taken_total[k]  = taken_total[k] | ({5{shift[m]}} & row_total[k + m]);
+            taken_charge[k] = taken_charge[k] | ({5{shift[m]}} & row_charge[k + m]);
             for (int s = 0; s < 8; s++) begin
-              taken_count[k][s] = row_count[k + m][s];
-              taken_start[k][s] = row_start[k + m][s];
+              taken_count[k][s] = taken_count[k][s] | ({2{shift[m]}} & row_count[k + m][s]);
+              taken_start[k][s] = taken_start[k][s] | ({5{shift[m]}} & row_start[k + m][s]);
             end
           end
         end
@@ -165,6 +166,10 @@ module idu_top_window #(
     .used_after     (taken_used_after)
   );
 
+  function automatic logic [2:0] one_hot(input logic [1:0] complete);
+    return {complete[1], complete[0] & ~complete[1], ~complete[0]};
+  endfunction
+
   // ==========================================================================
   // Registers, take_load last
   // ==========================================================================
@@ -173,7 +178,7 @@ module idu_top_window #(
     if (!reset_n) begin
       rows         <= '0;
       used         <= '0;
-      complete     <= '0;
+      shift        <= 3'b001;
       used_after   <= '0;
       take_valid   <= '0;
       take_release <= '0;
@@ -186,7 +191,7 @@ module idu_top_window #(
     end else if (take_load) begin
       rows         <= rows_taken;
       used         <= used_after;
-      complete     <= taken_complete;
+      shift        <= one_hot(taken_complete);
       used_after   <= taken_used_after;
       take_valid   <= taken_valid;
       take_release <= taken_release;
@@ -194,7 +199,7 @@ module idu_top_window #(
       select       <= taken_select;
     end else begin
       rows         <= rows_kept;
-      complete     <= kept_complete;
+      shift        <= one_hot(kept_complete);
       used_after   <= kept_used_after;
       take_valid   <= kept_valid;
       take_release <= kept_release;
