@@ -2494,7 +2494,7 @@ module idu_tb;
     if ($test$plusargs("seed=")) void'($urandom(seed));
     case (test_name)
       "workload", "latency", "nocrack", "decode", "fusion", "crack", "stall", "config",
-      "reset_core", "reset_apb", "reset_both", "random": ;
+      "reset_core", "reset_apb", "reset_both", "random", "registers": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -2600,5 +2600,7 @@ module idu_tb;
       finish_run();
     end
   end
+
+  `include "tb/idu_tb_registers.svh"
 
 endmodule
