@@ -274,13 +274,26 @@ module idu_top_flow #(
   assign ready_kept  = config_loaded & ~config_update & ~hold_kept & fits_kept;
   assign ready_taken = config_loaded & ~config_update & ~hold_taken & fits_taken;
 
+  // Both outcomes are stored and a flop of take_load picks one after them,
+  // so rename_ready meets no logic on its way to this endpoint. The output
+  // budget absorbs the multiplexer.
+  logic took;
+  logic ready_if_kept;
+  logic ready_if_taken;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      fetch_ready <= 1'b0;
+      took           <= 1'b0;
+      ready_if_kept  <= 1'b0;
+      ready_if_taken <= 1'b0;
     end else begin
-      fetch_ready <= take_load ? ready_taken : ready_kept;
+      took           <= take_load;
+      ready_if_kept  <= ready_kept;
+      ready_if_taken <= ready_taken;
     end
   end
+
+  assign fetch_ready = took ? ready_if_taken : ready_if_kept;
 
   // ==========================================================================
   // Counter increments
