@@ -10,9 +10,10 @@ The decoder is verified at the top level by a self-checking testbench,
 `idu_tb`, and a reference model written from this specification. The bench
 drives `idu_top` at its ports only. It offers fetch bundles, takes rename
 slots, accesses the registers over APB and applies both resets, and it
-compares every micro-op that leaves with the model, in program order. It is
-run by the sign-off check on the RTL and on the netlists, once for each of
-the twelve runs of section 9.5.
+compares every micro-op that leaves with the model, in program order. It
+also holds every micro-op of every run to the latency bound of section 3
+while rename is ready. It is run by the sign-off check on the RTL and on
+the netlists, once for each of the twelve runs of section 9.5.
 
 9.1 Testbench
 -------------
@@ -26,8 +27,8 @@ Reference model     model/idu_model.sv           classifier, fusion, resolver an
                                                  Specification, section 4, micro-ops packed as in
                                                  Interface, section 2
 Encoders            tb/idu_asm.sv                A64 encodings of the instructions that the runs use
-Generators          tb/idu_stim.sv               random instructions of every class, pairs and the rows of
-                                                 the workloads of section 3.7
+Generators          tb/idu_stim.sv               random instructions of every class, pairs, the peak
+                                                 workload's rows and rows written as slot strings
 Bench               tb/idu_tb.sv                 clocks, resets, fetch driver, rename monitor, APB driver,
                                                  scoreboard, latency and rate counts, watchdog, runs
 =================== ============================ ============================================================
@@ -39,7 +40,8 @@ held for 45 ns from time 0, and nothing is judged before they end, so a
 run can start from any state. `scan_en` and `test_mode` are low in every
 run. The fetch driver keeps `fetch_valid` and its data steady until the
 bundle is taken. Rename is always ready, ready with a set probability in
-each cycle, or held off.
+each cycle, ready except in every n-th cycle, low over a window of edges
+counted from a sequence's first capture, or held off.
 
 9.2 Scoreboard
 --------------
@@ -58,15 +60,23 @@ every field          a load pair with Rt equal to Rt2, or with writeback and Rt 
                      is still compared
 ==================== ===================================================================
 
-The bench keeps every configuration that the rows may use, oldest first.
-A write to FUSE_EN or CRACK_MODE adds one when its setup phase starts, and
-after a core reset the list starts again from the register values. A
-bundle is matched against the newest configuration that is due for it and
-then against later ones, so a row never returns to an older configuration
-and no row mixes two. A configuration is due for every bundle captured
-more than 4 cycles after its write completes, or 48 cycles behind another
-configuration transfer (Specification, section 5.2.4), and for every bundle
-captured after a STATUS read of 0.
+A row takes FUSE_EN and CRACK_MODE from the core copies at its capture
+(section 2). The bench cannot see the copies, so it follows the APB side.
+It keeps every configuration that the rows may use, oldest first. A write
+to FUSE_EN or CRACK_MODE adds one when its setup phase starts, and after a
+core reset the list starts again from the register values. A bundle is
+matched against the newest configuration that is due for it and then
+against later ones, so a row never returns to an older configuration and
+no row mixes two. A configuration is due for every bundle captured after
+its due edge, and for every bundle captured after a STATUS read of 0.
+
+The due edge follows from the transfer times of section 5.2.4. A write
+lands within 3Tc of its completing edge when the channel is idle, and
+within 5Tp + 3Tc when a transfer is in flight. The bench takes a transfer
+as in flight for 6Tp from its start, and a write that completes in that
+time as starting 5Tp after the later of its completing edge and that
+start, so a chain of writes adds up. The due edge is one `clk` edge after
+the start plus 3Tc.
 
 The counters are checked against the model's fused pairs and cracked
 instructions, exactly when no bundle is open, and in traffic between the
@@ -79,9 +89,11 @@ bundles can add.
 The checks below are made in every cycle of every run, each with the
 section of this specification, or of the interface, that sets its rule. A
 run passes when its last line is BENCH PASS. It ends with BENCH FAIL at the
-fifth error, at its end with fewer, or at its watchdog. A clock edge in the
-same time step as the fall of a reset pin is not judged, because the design
-may take that edge either way.
+fifth error, at its end with fewer, or at its watchdog. Latency misses are
+counted to the end of the run and then count as one error, so every
+sequence still prints its worst latency. A clock edge in the same time step
+as the fall of a reset pin is not judged, because the design may take that
+edge either way.
 
 ================== ===================================================================================
 Rule               Check
@@ -90,9 +102,10 @@ Sections 2 and 4   micro-ops equal to the model, in program order, none left ove
                    when traffic drains
 Section 2.8        `rename_slot_valid` contiguous from slot 0 when `rename_valid` is high
 Handshake          slots steady while `rename_valid` is high and `rename_ready` is low
-Section 3.7        latency at most 8 where the bound applies (section 9.4)
+Section 3          latency at most 8 for every micro-op held to the bound (section 9.4)
 Section 3.3        `fetch_ready` after one or two rows on an empty pipeline, in the stall run
                    (section 9.4)
+Section 3.5        eight micro-ops per cycle in the steady copy loops, in the latency and crack runs
 Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` low from the
                    second `clk` edge of a core reset
 Section 5.3.5      `fetch_ready` rises 25.9 to 49.4 ns after a core reset alone and 32.4 to 55.9 ns
@@ -112,98 +125,114 @@ Watchdog           no output for 400 cycles with bundles open and rename ready, 
 ---------------------
 
 The latency of a micro-op is the number of `clk` edges from the edge at
-which its bundle is captured to the edge at which the micro-op is first
-loaded into the rename output register, that is the edge before the first
-rising edge at which the bench sees it with `rename_valid`.
+which its bundle is captured in the bundle input register to the edge at
+which the micro-op is loaded into the rename output register. The bench
+finds the load edge as the edge before the first rising edge at which it
+sees the micro-op with `rename_valid`.
 
-Two scopes are judged. The bound of Specification, section 3.7 is checked
-in every run for a bundle whose row is charged at most 16 after fusion
-(Specification, section 3.1) and for which `rename_ready` was high at every
-edge from its capture edge to the edge that takes its last micro-op. Rows
-charged more, and the sequences that the specification lists as exceptions
-(the nine-row sequence and the alternating rows below), are outside it. A
-miss in this scope fails the run at once.
+A micro-op is held to the bound of 8 when `rename_ready` was high at every
+edge from its bundle's capture edge to its own load edge, both included.
+These are the edges that the latency counts, and the capture edge. The
+capture edge is included because `fetch_ready` for it was decided a cycle
+earlier on the assumption of a take at that edge (section 3.3), so a
+refusal there delays every row ahead after the admission was decided.
+Edges after the load edge cannot change the latency and are not looked at.
+The held micro-ops have no other scope: every row, charge, configuration
+and run counts. Micro-ops left out only by a refusal at their capture edge
+are counted apart and their worst latency is printed at the end of the
+run. A core reset counts as a refusal.
 
-The requirement bounds the latency at 8 cycles while rename is ready, with
-no exclusion. The latency run holds every micro-op to it whose bundle saw
-`rename_ready` high at every edge after its capture edge, up to the edge
-that takes its last micro-op, whatever the row's charge. It counts the misses
-and prints them at its end, and its `latency_cycles` figure is the worst
-latency in this scope. The run itself fails only on a miss within the
-specification's bound. The requirement's scope is judged by the
-specification's limit on `latency_cycles` (at most 8), so that a miss there
-is reported as a failed goal with its figure while the other sign-off checks
-that need every run to pass (coverage, mutants and gate-level simulation)
-still run.
+Every miss is printed with the bundle, its charge and its recent history,
+and fails the run. Every run prints the worst latency of its held
+micro-ops as the figure `latency_cycles`, except the workload, which
+prints it as `workload_latency_cycles`. The sign-off command takes
+`bench_latency_cycles` from the first run in the list that prints it,
+which is the latency run, and `bench_max_latency_cycles` as the worst over
+the other eleven runs.
 
-The directed sequences of the latency run are listed below with the
-latencies seen on the current RTL. Rows are written slot 0 first (L an LDP,
-A an ADD, W an LDP with writeback, S a post-index LDR, a dash an invalid
-slot) and are offered back to back on an empty pipeline under CRACK_MODE
-0x3 with rename ready.
+The directed sequences are offered back to back from empty queues under
+CRACK_MODE 0x3, and each prints its worst latency over its held micro-ops.
+Rows are written slot 0 first: L an LDP, A an ADD, W an LDP with
+post-index writeback (three micro-ops), S a post-index LDR and a dash an
+invalid slot. The table below gives the latencies measured by the bench on
+the RTL of commit df654e0. Rename is always ready unless the row says
+otherwise.
 
-====================================== ========== ============== =================================
-Rows                                   Charges    Latency        Scope
-====================================== ========== ============== =================================
--L-LLLLA LLLAALL- LAAALLLL LLL-----    8 to 16    8, last row    specification's bound
----ALLLL LLLLLLLL
-LLLALLL- ALLALLL- LLL-L-LA LLL----A    8 to 16    9 on row 8,    requirement only (Specification,
---LLL--L L-ALLA-L LLLL---A ---ALLLL               10 on row 9    section 3.7 exception)
-LLLLLLLL
-LLLLL--- ----LLLL, 40 times            10, 8      10             requirement only
----LLLLL LLLL----, 40 times            10, 8      11             requirement only
-LLLLLLLA ALLLLLLL LLLLLLLA LLLLLLLL    15, 16     8, last row    specification's bound
-LLLLLLLA, `rename_ready` low at one
-edge from edge 2 to 6
-the same, low at the fifth row's       15, 16     9, last row    requirement only
-capture edge
-the same, low at edge 8                15, 16     9, last row    neither (stall after capture)
-copy loops of four and of eight        48, 88     13             requirement only
-writeback pairs
-====================================== ========== ============== =================================
+======================================================= ======= =============================================
+Sequence                                                Run     Worst latency
+======================================================= ======= =============================================
+A A S S S S A A (A eight LDPs, S one LDP in slot 0)     latency 7
+16, 16, 9 and 16 micro-ops                              latency 7
+LLLLL--- ----LLLL, 40 times                             latency 7
+---LLLLL LLLL----, 40 times                             latency 7
+LLLALLL- ALLALLL- LLL-L-LA LLL----A --LLL--L L-ALLA-L   latency 7 (row 9)
+LLLL---A ---ALLLL LLLLLLLL
+-L-LLLLA LLLAALL- LAAALLLL LLL----- ---ALLLL LLLLLLLL   latency 7
+copy loop, eight writeback pairs (LDP and STP, post-    latency 8, at 8,000 micro-ops per 1,000 cycles
+index, 24 micro-ops a row)
+four writeback pairs and four ALU                       latency 7, at 8,000
+one writeback pair and seven ALU                        latency 7, at 8,000
+W X Y (WWWWWWWW AAAAAAAA WWWWWWWW)                      latency 8 (Y captured at edge 4)
+W X X Y and X W X Y X                                   latency 8
+80 rows of W and X at random                            latency 8
+WWWWWWWW LLLLLLLL, 20 times                             latency 8
+a writeback pair in each slot, then eight LDPs          latency 7
+seven LDPs and a writeback pair amid eight-LDP rows     latency 8
+LLLLLLLA ALLLLLLL LLLLLLLA LLLLLLLL LLLLLLLA, rename    latency 8; the last row is captured at edge 8, and
+low at one edge from 2 to 8                                     is not held when rename is low there (8)
+CRACK_MODE between 0 and 3 on WWWWWWWW rows             config  8
+CRACK_MODE between 0 and 1 on LLLLLLLL rows             config  7
+CRACK_MODE between 0 and 1, and 2 and 3, on WWWWWWWW    config  7 and 8
+CRACK_MODE between 0 and 3 on WLWLWLWL rows             config  8
+R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   no row held: all are captured by edge 7
+WWWWWWWW), rename low for edges 3 to 16
+the same, R5 offered for capture at edge 15 to 21       stall   8 at edge 17, 7 from edge 18; not held at
+                                                                15 and 16 (10 and 9)
+WWWWWWWW WWWWWWWW AAAAAAAA LLLLLLLL WWWWWWWW            stall   8 for each release edge; the rows captured
+AAAAAAAA, rename low from edge 2, ready again at edge           while rename is low reach 11
+3 to 10 (one case each)
+======================================================= ======= =============================================
 
-The latency run therefore reports a worst latency of 13 against the
-requirement, and the goal on `latency_cycles` fails with that figure and is
-listed as a miss. Within the specification's bound its worst latency is 8,
-and the run passes.
-
-On an empty pipeline with rename ready, the admission of Specification,
-section 3.3 leaves only the bounds D <= 24 and C + D <= 32. After a row
-charged X is captured, `fetch_ready` must be high in the next cycle exactly
-when X <= 24, and after a second row charged Y is captured at the next edge,
-exactly when Y <= 24 and X + Y <= 32. The charges are those of the rows
-before fusion. The stall run checks both in the cycle after each capture,
-for rows with zero to three writeback pairs and with a post-index load in
-slot 4.
+On an empty pipeline with rename ready, the admission of section 3.3 takes
+the bundle after a transfer at charge 24, and the rows ahead drain eight
+charged positions a cycle, each from the edge at which it can first leave.
+After a row charged X is captured, `fetch_ready` must therefore be high in
+the next cycle exactly when X - 8 + 24 <= 32, that is X <= 16. After a
+second row charged Y is captured at the next edge, it must be high exactly
+when X + Y - 16 + 24 <= 32, that is X + Y <= 24. The stall run checks both
+in the cycle after each capture for 23 cases, with zero to eight writeback
+pairs, a post-index load in slot 4 or 7, and pairs of rows on either side
+of both limits. The probe rows have no fused pairs, so their charge before
+and after fusion is the same.
 
 A rate is counted over a window of whole cycles in the steady state, which
-opens once the queues have filled (40 to 150 cycles after the first bundle)
-and lasts 1,000 cycles in the peak workload and the no-crack run. Micro-ops
-are counted as they are taken by rename and instructions as valid slots of
-the bundles captured in the window. A figure per 1,000 cycles is the count
-times 1,000 divided by the window's cycles.
+opens once the queues have filled (30 to 150 cycles after the first
+bundle) and lasts 1,000 cycles in the peak workload and the no-crack run
+and 100 to 150 cycles elsewhere. Micro-ops are counted as they are taken by
+rename and instructions as valid slots of the bundles captured in the
+window. A figure per 1,000 cycles is the count times 1,000 divided by the
+window's cycles.
 
 9.5 Runs
 --------
 
 The runs are listed below with what each covers. The plusargs are those of
 the bench entry of the design description. Every run also makes the checks
-of section 9.3.
+of section 9.3, the latency check included.
 
 =========================== =================================================================================
 Run                         Covers
 =========================== =================================================================================
-`+test=workload`            the peak workload of Specification, section 3.7 (CMP, B.cond, LDP, LDP, twice,
+`+test=workload`            the peak workload of Specification, section 3.5 (CMP, B.cond, LDP, LDP, twice,
                             registers and immediates at random) for 1,300 rows, rename always ready; it
                             gives the activity for power; fails under 8 micro-ops per cycle; counters
-`+test=latency`             rename always ready: peak rows, eight-LDP rows, seven ADD and an LDP, plain rows,
-                            16, 16, 9 and 16 micro-ops back to back, A A S S S S A A (A eight LDPs, S one LDP
-                            in slot 0), rows with a writeback pair in each slot followed by eight-LDP rows,
-                            rows of seven LDPs and a writeback pair in each slot amid eight-LDP rows,
-                            single-slot rows, rows of four fused pairs, random rows without writeback pairs
-                            and with gaps, the directed sequences of section 9.4, the five-row sequence with
-                            one stall edge swept over seven edges, and copy loops; every micro-op held to the
-                            requirement (section 9.4); counters
+`+test=latency`             rename always ready: steady peak, eight-LDP, seven-ADD-and-an-LDP and plain rows,
+                            the three copy loops (each failing under 8 micro-ops per cycle), 16, 16, 9 and 16
+                            micro-ops, A A S S S S A A, the sequences of section 9.4 with rows of 24 and 8,
+                            rows with a writeback pair in each slot followed by eight-LDP rows, rows of seven
+                            LDPs and a writeback pair amid eight-LDP rows, single-slot rows, rows of four
+                            fused pairs, random rows of every class with gaps, and the five-row sequence with
+                            one low edge swept over edges 2 to 8; counters
 `+test=nocrack`             eight plain instructions per row for 1,100 rows, then eight-LDP rows under
                             CRACK_MODE 0; fails under eight instructions per cycle in either
 `+test=decode +seed=11`     rows of one class each (integer, branch, system, single load and store, writeback
@@ -221,17 +250,19 @@ Run                         Covers
 `+test=crack +seed=13`      CRACK_MODE 3, 2, 1 and 0 over the cases of Specification, section 4.5 (LDP X0, X1,
                             [X0] included) at rotating slots, LDNP, STNP, SIMD pairs of every size, LDPSW and
                             writeback singles of every size, and random rows of pair and writeback forms;
-                            then copy loops of four and of eight writeback pairs and one writeback pair per
-                            row under CRACK_MODE 3
-`+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 18
-                            cases), rename ready 50%, 15%, 90% and 70% with random and peak rows, two stalls
-                            of 200 cycles with rows arriving, rows of one LDP in slot 0 while rename holds
-                            (nothing lost, `fetch_ready` low for the last 60 cycles of the stall), a decode
-                            hold with a row of slot 4 still in F0 followed by eight-LDP rows that keep the
-                            bound, one stall cycle in every 10 to 13 with heavy rows, ready toggling
+                            then the copy loops of eight and of four writeback pairs and one writeback pair
+                            per row under CRACK_MODE 3, each failing under 8 micro-ops per cycle
+`+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 23
+                            cases), the R0 to R5 sequence and the release sweep of section 9.4, rename ready
+                            50%, 15%, 90% and 70% with random and peak rows, two stalls of 200 cycles with
+                            rows arriving, rows of one LDP in slot 0 while rename holds (nothing lost,
+                            `fetch_ready` low for the last 60 cycles of the stall), a decode hold with a row
+                            of slot 4 still in F0 followed by eight-LDP rows, one stall cycle in every 10 to
+                            13 with heavy rows, ready toggling
 `+test=config +seed=15`     reset values and the whole map, writes with bits above the fields, writes to ID
                             and STATUS, ten unmapped or unaligned offsets, back-to-back counter reads,
-                            configuration writes and counter reads during traffic, clear by write
+                            configuration writes and counter reads during traffic, CRACK_MODE written six
+                            times under steady LDP and post-index LDP loops (section 9.4), clear by write
 `+test=reset_core +seed=16` core reset idle with STATUS during and after it, a bundle and accesses in the
                             first cycle after it; with rename stalled and the pipeline full; after FUSE_EN 0
                             and CRACK_MODE 0, with fusible and crackable rows offered at release; in traffic
@@ -256,31 +287,50 @@ rows that fuse and crack, and checks that they use the register values
 (after an APB reset, 0xF and 0x3). The counters are read after every reset,
 except in the sweeps over the cycles of a transfer and around the release,
 where every other step reads one of them in turn and the steps between read
-FUSED_PAIRS across the reset itself. The three reset runs take 5,900,
-6,000 and 8,000 core cycles.
+FUSED_PAIRS across the reset itself.
+
+The results of the twelve runs on the RTL of commit df654e0 are listed
+below, from the sign-off command's bench check (every run BENCH PASS, 2.7 s
+of simulation for all twelve). Held micro-ops are those of section 9.4.
+
+=========================== ======== =========== =========== ====================================
+Run                         Cycles   Held        Worst       Not held for a refusal at the
+                                     micro-ops   latency     capture edge only (worst latency)
+=========================== ======== =========== =========== ====================================
+`+test=workload`            1,805    13,000      7           0
+`+test=latency`             5,146    32,481      8           61 (8)
+`+test=nocrack`             1,805    12,000      5           0
+`+test=decode +seed=11`     3,923    2,135       8           234 (8)
+`+test=fusion +seed=12`     3,603    3,090       6           0
+`+test=crack +seed=13`      2,730    9,773       8           0
+`+test=stall +seed=14`      4,008    4,433       8           480 (9)
+`+test=config +seed=15`     5,056    16,793      8           0
+`+test=reset_core +seed=16` 5,904    515         6           34 (6)
+`+test=reset_apb +seed=17`  6,034    1,723       6           0
+`+test=reset_both +seed=18` 7,972    760         7           55 (6)
+`+test=random +seed=19`     2,227    1,455       6           101 (6)
+=========================== ======== =========== =========== ====================================
 
 The figures that the runs print are listed below.
 
 ==================================== ================= =====================================================
 Figure                               Run               Value
 ==================================== ================= =====================================================
-uops_per_kilocycle                   workload          micro-ops out per 1,000 cycles in the window
+uops_per_kilocycle                   workload          micro-ops out per 1,000 cycles in the window (8,000)
 workload_start_ns, workload_end_ns   workload          the window, for the power activity
-latency_cycles                       latency           the worst latency of every micro-op with rename
-                                                       ready, over all its scenarios (section 9.4)
-instructions_per_kilocycle           nocrack           instructions in per 1,000 cycles, plain rows
-copy_uops_per_kilocycle              crack             micro-ops out per 1,000 cycles, four writeback pairs
-                                                       and four plain instructions a row
-copy_latency_cycles                  crack             the worst latency in the copy loops (outside the
-                                                       bound)
+workload_latency_cycles              workload          the worst latency of the held micro-ops (7)
+latency_cycles                       every other run   the worst latency of the run's held micro-ops; 8 in
+                                                       the latency run, 8 at most over the others
+instructions_per_kilocycle           nocrack           instructions in per 1,000 cycles, plain rows (8,000)
+copy_uops_per_kilocycle              crack             micro-ops out per 1,000 cycles, eight writeback pairs
+                                                       a row (8,000)
+copy_latency_cycles                  crack             the worst latency in the copy loops (8)
 ==================================== ================= =====================================================
 
-Each run also prints the worst latency of each of its scenarios and the
-rates of the eight-LDP, seven-ADD and writeback-pair rows. The latency run
-prints the capture edge, charge and latency of every row of its directed
-sequences, and the worst latency within the specification's bound. The latency
-run's figure reaches the sign-off report, where the goal on
-`latency_cycles` judges it.
+Each run also prints the worst latency of each of its scenarios and
+sequences. The latency and stall runs print the capture edge, charge and
+latency of every row of their short sequences, and mark the rows that are
+not held.
 
 9.6 Not covered
 ---------------
@@ -300,6 +350,12 @@ The items below are not verified by this bench.
 * `fetch_ready` in general. The bench has no cycle model of the admission
   or the compaction, so it checks `fetch_ready` exactly only on an empty
   pipeline, and otherwise through the latency of the rows that follow.
+* The latency of a micro-op whose bundle was captured at an edge at which
+  rename refused the output. Such a micro-op can take 9 cycles (R5 captured
+  at edge 16 in section 9.4). It is counted and printed, but not failed.
+* The edge at which the core copies change. The bench matches a row
+  captured before a write is due against either configuration, so a copy
+  that changes up to that due edge late or early is not seen.
 
 9.7 Open points
 ---------------
