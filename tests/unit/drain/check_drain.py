@@ -141,6 +141,7 @@ class Tally:
         self.outside_example = None
         self.holds = 0
         self.most_rows = 0
+        self.most_queued_rows = 0
         self.most_backlog = 0
         self.most_entries = 0
         self.faults = []
@@ -149,6 +150,7 @@ class Tally:
     def add(self, result, label):
         self.runs += 1
         self.most_rows = max(self.most_rows, result['most_rows'])
+        self.most_queued_rows = max(self.most_queued_rows, result['most_queued_rows'])
         self.most_backlog = max(self.most_backlog, result['most_backlog'])
         self.most_entries = max(self.most_entries, result['most_entries'])
         self.holds += model.holds_in_scope(result)
@@ -176,6 +178,7 @@ class Tally:
         self.outside_example = self.outside_example or other.outside_example
         self.holds += other.holds
         self.most_rows = max(self.most_rows, other.most_rows)
+        self.most_queued_rows = max(self.most_queued_rows, other.most_queued_rows)
         self.most_backlog = max(self.most_backlog, other.most_backlog)
         self.most_entries = max(self.most_entries, other.most_entries)
         self.faults = (self.faults + other.faults)[:3]
@@ -435,7 +438,8 @@ class Check:
 
     def invariants(self):
         tally = self.total
-        print(f"most rows present at once: {tally.most_rows}, largest backlog: {tally.most_backlog}, "
+        print(f"most rows present at once: {tally.most_rows} ({tally.most_queued_rows} in the queues), "
+              f"largest backlog: {tally.most_backlog}, "
               f"most entries in a slot: {tally.most_entries}")
         if tally.most_rows > MOST_ROWS:
             self.fail(f"{tally.most_rows} rows present at once, more than {MOST_ROWS}")

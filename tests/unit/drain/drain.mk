@@ -50,11 +50,14 @@ $(DRAIN_DIR)/replay/Vidu_replay_tb: $(REPLAY_RTL) tests/unit/drain/idu_replay_tb
 
 .PHONY: drain-replay
 
-# fetch_ready and the take of the top, with real tiles, must follow the model in every cycle
+# fetch_ready, the take and decode_hold of the top, with real tiles, must follow the model in every cycle
 drain-replay: $(DRAIN_DIR)/replay/Vidu_replay_tb
-	@for run in $(REPLAY_RUNS); do \
+	@failed=0; \
+	for run in $(REPLAY_RUNS); do \
 	  log=$(DRAIN_DIR)/replay_$$(echo $$run | tr ':=' '__').log; \
-	  $(DRAIN_DIR)/replay/Vidu_replay_tb $$(echo $$run | sed 's/^/+/; s/:/ +/g') > $$log 2>&1 || exit 1; \
-	  result=$$(cd tests/unit/drain && python3 replay.py ../../../$$log) || { echo "$$run: $$result"; exit 1; }; \
-	  echo "$$run: $$result" | tr '\n' ' '; echo; \
-	done
+	  $(DRAIN_DIR)/replay/Vidu_replay_tb $$(echo $$run | sed 's/^/+/; s/:/ +/g') > $$log 2>&1 \
+	    || { echo "$$run: the testbench stopped"; tail -n 5 $$log; failed=1; continue; }; \
+	  echo "$$run:"; \
+	  (cd tests/unit/drain && python3 replay.py ../../../$$log) || failed=1; \
+	done; \
+	exit $$failed

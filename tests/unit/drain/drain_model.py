@@ -159,6 +159,7 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
     hold_cycles = []
     uops_out = 0
     most_rows = 0
+    most_queued_rows = 0
     most_backlog = 0
     most_entries = 0
     faults = []
@@ -303,6 +304,7 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
         fetch_ready = admitted and not next_hold
         most_backlog = max(most_backlog, backlog)
         rows_now = len(present)
+        most_queued_rows = max(most_queued_rows, rows_now)
         for stage in (stage_f0, stage_f1, stage_d1, stage_r):
             if stage is not None and stage.valid_slots:
                 rows_now += 1
@@ -312,7 +314,8 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
                 and stage_r is None:
             break
 
-    return dict(cycles=cycle + 1, rows=completed, holds=len(hold_cycles), hold_cycles=hold_cycles, most_rows=most_rows, most_backlog=most_backlog,
+    return dict(cycles=cycle + 1, rows=completed, holds=len(hold_cycles), hold_cycles=hold_cycles, most_rows=most_rows, most_queued_rows=most_queued_rows,
+                most_backlog=most_backlog,
                 most_entries=most_entries, uops=uops_out, accepted=number, left=waiting is not None or bool(present),
                 ready=ready_trace, faults=faults)
 

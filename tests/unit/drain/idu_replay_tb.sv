@@ -109,14 +109,14 @@ module idu_replay_tb;
   int cycle;
   int taken;
 
-  assign taken = u_dut.take_load ? $countones(u_dut.slot_valid) : 0;
+  assign taken = u_dut.take_load ? $countones(u_dut.take_valid) : 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n && fetch_valid && fetch_ready) begin
       $display("C %0d %b %h", cycle, fetch_slot_valid, fetch_instr);
     end
-    $display("T %0d %b %b %0d", cycle, fetch_ready, rename_ready, taken);
+    $display("T %0d %b %b %0d %b", cycle, fetch_ready, rename_ready, taken, u_dut.decode_hold);
   end
 
   always @(negedge clk) begin

@@ -3,10 +3,10 @@
 # replay.py
 # Replay of captured bundles through the drain model
 # ============================================================================
-"""Reads the trace of idu_replay_tb and checks fetch_ready and the take in every cycle.
+"""Reads the trace of idu_replay_tb and checks fetch_ready, the take and decode_hold in every cycle.
 
 The bundles that the top captured are run through the drain model, with
-rename_ready as the trace gives it, from the first cycle in which each
+rename_ready as the trace gives it, from the first cycle in which the top
 raises fetch_ready.
 """
 
@@ -42,14 +42,15 @@ def crack_class(instr):
     return bool(pair_form), bool(writeback_form)
 
 
+SHOWN = 20
+
+
 def main():
     rows = []
-    ready = []
     traced = []
-    taken = []
     for line in open(sys.argv[1]):
         words = line.split()
-        if not words:
+        if not words or words[0] not in ('C', 'T'):
             continue
         if words[0] == 'C':
             valid = [words[2][7 - slot] == '1' for slot in range(8)]
@@ -62,37 +63,40 @@ def main():
                 pair_form, writeback_form = crack_class(field(bundle, 32 * slot + 31, 32 * slot))
                 slots.append((1 + pair_form + writeback_form, False))
             rows.append(slots)
-        elif words[0] == 'T':
-            traced.append(words[2] == '1')
-            ready.append(words[3] == '1')
-            taken.append(int(words[4]))
+        else:
+            if len(words) != 6:
+                print(f"REPLAY FAIL: unreadable trace line: {line.strip()}")
+                return 1
+            traced.append((words[2] == '1', words[3] == '1', int(words[4]), words[5] == '1'))
 
-    if not rows or True not in traced:
+    if not rows or not any(fetch_ready for fetch_ready, _, _, _ in traced):
         print("REPLAY FAIL: the trace holds no accepted bundle")
         return 1
 
-    # the model's cycle k is the trace's cycle k + shift
-    probe = []
-    model.run(rows[:1], cycles=40, trace=probe)
-    shift = traced.index(True) - probe.index(True)
+    # the model starts with fetch_ready high in its cycle 0, the trace's first such cycle
+    first = next(index for index, values in enumerate(traced) if values[0])
 
     def rename_ready(cycle):
-        index = cycle + shift
-        return ready[index] if 0 <= index < len(ready) else True
+        index = first + cycle
+        return traced[index][1] if index < len(traced) else True
 
     predicted = []
-    predicted_taken = []
-    model.run(rows, cycles=len(traced) + 50, trace=predicted, ready=rename_ready, takes_trace=predicted_taken)
+    model.run(rows, cycles=len(traced) - first, trace=predicted, ready=rename_ready)
 
-    # fetch_ready and the micro-ops taken in every cycle
-    first = traced.index(True)
-    compared = min(len(traced) - first, len(predicted) - (first - shift))
-    differ = [k for k in range(compared) if traced[first + k] != predicted[first - shift + k]]
-    differ_taken = [k for k in range(compared) if taken[first + k] != predicted_taken[first - shift + k]]
-    print(f"{len(rows)} bundles, {compared} cycles compared, {len(differ)} differ in fetch_ready, "
-          f"{len(differ_taken)} in the take")
-    if differ or differ_taken:
-        print(f"REPLAY FAIL: first difference in trace cycle {first + min(differ + differ_taken)}")
+    # fetch_ready, the micro-ops taken and decode_hold in every cycle
+    names = ('fetch_ready', 'take', 'decode_hold')
+    mismatches = []
+    for cycle, (expected, seen) in enumerate(zip(predicted, traced[first:])):
+        for name, model_value, rtl_value in zip(names, (expected[0], expected[2], expected[3]),
+                                                (seen[0], seen[2], seen[3])):
+            if model_value != rtl_value:
+                mismatches.append((first + cycle, name, int(model_value), int(rtl_value)))
+    compared = min(len(predicted), len(traced) - first)
+    print(f"{len(rows)} bundles, {compared} cycles compared from trace cycle {first}, {len(mismatches)} mismatches")
+    for cycle, name, model_value, rtl_value in mismatches[:SHOWN]:
+        print(f"  cycle {cycle}: {name} model {model_value}, RTL {rtl_value}")
+    if mismatches:
+        print("REPLAY FAIL")
         return 1
     print("REPLAY PASS")
     return 0
