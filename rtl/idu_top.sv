@@ -96,6 +96,7 @@ module idu_top (
   // F0: predecode and bundle input register
   // ==========================================================================
 
+  logic [1:0]  pin_count [8];
   logic [3:0]  pin_valid_count;
   logic [4:0]  pin_split_count;
   logic [2:0]  pin_fused_count;
@@ -115,6 +116,7 @@ module idu_top (
     .fetch_slot_valid (fetch_slot_valid),
     .crack_mode       (crack_mode),
     .fuse_en          (fuse_en),
+    .slot_count       (pin_count),
     .valid_count      (pin_valid_count),
     .split_count      (pin_split_count),
     .fused_count      (pin_fused_count)
@@ -501,6 +503,7 @@ module idu_top (
     .config_loaded     (config_loaded),
     .config_update     (config_update),
     .fetch_valid       (fetch_valid),
+    .pin_count         (pin_count),
     .pin_valid_count   (pin_valid_count),
     .pin_split_count   (pin_split_count),
     .pin_fused_count   (pin_fused_count),

@@ -13,6 +13,7 @@ module idu_top_flow #(
 
   // fetch side
   input  logic       fetch_valid,
+  input  logic [1:0] pin_count [8],
   input  logic [3:0] pin_valid_count,
   input  logic [4:0] pin_split_count,
   input  logic [2:0] pin_fused_count,
@@ -115,28 +116,38 @@ module idu_top_flow #(
   // Charges of the rows in F0, F1 and D1
   // ==========================================================================
 
-  // The captured bundle's charge is formed from the row sums of the pins,
-  // the same sums that the admission compares.
-  logic [4:0] pin_total;
-  logic [4:0] pin_charge;
+  // F0 keeps the bundle's slot counts, so the fetch pins meet no adder on
+  // their way to a register. Its charge is formed from them a cycle later,
+  // and enters the admission last.
+  logic [1:0] f0_count [8];
+  logic [4:0] f0_total;
   logic [4:0] f0_charge;
   logic [4:0] f1_charge;
   logic [4:0] d1_charge;
 
-  assign pin_total = {1'b0, pin_valid_count} + pin_split_count - {2'b00, pin_fused_count};
-
-  idu_top_charge u_pin_charge (
-    .total  (pin_total),
-    .charge (pin_charge)
-  );
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      f0_charge <= '0;
+      for (int n = 0; n < 8; n++) begin
+        f0_count[n] <= '0;
+      end
     end else if (!decode_hold) begin
-      f0_charge <= capture ? pin_charge : 5'd0;
+      for (int n = 0; n < 8; n++) begin
+        f0_count[n] <= capture ? pin_count[n] : 2'd0;
+      end
     end
   end
+
+  always_comb begin
+    f0_total = '0;
+    for (int n = 0; n < 8; n++) begin
+      f0_total = f0_total + {3'b000, f0_count[n]};
+    end
+  end
+
+  idu_top_charge u_f0_charge (
+    .total  (f0_total),
+    .charge (f0_charge)
+  );
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -177,43 +188,42 @@ module idu_top_flow #(
     return (a < b) ? a : b;
   endfunction
 
-  // stages ahead, without and with a hold
-  logic signed [8:0] stage1;
-  logic signed [8:0] stage2;
-  logic signed [8:0] stage3;
+  // The F0 row's charge is formed from its slot counts in this cycle, so
+  // every bound is written as a part from registers less that charge.
+  // Without a hold, the rows ahead are D1, F1, F0 and the captured bundle.
+  // Under a hold they are R, D1, F1 and F0, and nothing is captured.
   logic signed [8:0] queue_kept;
   logic signed [8:0] queue_taken;
+  logic signed [8:0] ahead_d1_f1;
+  logic signed [8:0] ahead_r_d1_f1;
 
-  assign stage1 = decode_hold ? r_value : d1_value;
-  assign stage2 = decode_hold ? d1_value : f1_value;
-  assign stage3 = decode_hold ? f1_value : f0_value;
+  assign queue_kept    = queue_value + (decode_hold ? 9'sd0 : r_value);
+  assign queue_taken   = queue_kept - release_value;
+  assign ahead_d1_f1   = d1_value + f1_value;
+  assign ahead_r_d1_f1 = r_value + d1_value + f1_value;
 
-  assign queue_kept  = queue_value + (decode_hold ? 9'sd0 : r_value);
-  assign queue_taken = queue_kept - release_value;
-
-  // Without a hold the fourth stage is the bundle captured at this edge, and
-  // the next bundle is then unknown and charged 24. Under a hold the fourth
-  // stage is the F0 row and nothing is captured.
-  logic signed [8:0] ahead3;
-  logic signed [8:0] ahead23;
-  logic signed [8:0] ahead123;
-  logic signed [8:0] fixed_limit;
-
-  assign ahead3   = stage3;
-  assign ahead23  = stage2 + stage3;
-  assign ahead123 = stage1 + stage2 + stage3;
+  logic signed [8:0] own_part;
+  logic signed [8:0] own_part_kept;
+  logic signed [8:0] own_part_taken;
+  logic signed [8:0] captured_part;
+  logic signed [8:0] captured_part_kept;
+  logic signed [8:0] captured_part_taken;
 
   always_comb begin
     if (decode_hold) begin
-      fixed_limit = smaller(9'sd40 - f0_value, 9'sd48 - f0_value - ahead3);
-      fixed_limit = smaller(fixed_limit, 9'sd56 - f0_value - ahead23);
-      fixed_limit = smaller(fixed_limit, 9'sd64 - f0_value - ahead123);
+      own_part = smaller(smaller(9'sd40, 9'sd48 - f1_value), smaller(9'sd56 - ahead_d1_f1, 9'sd64 - ahead_r_d1_f1));
+      own_part_kept  = smaller(own_part, 9'sd72 - queue_kept - ahead_r_d1_f1);
+      own_part_taken = smaller(own_part, 9'sd72 - queue_taken - ahead_r_d1_f1);
     end else begin
-      fixed_limit = smaller(9'sd40, 9'sd48 - ahead3);
-      fixed_limit = smaller(fixed_limit, 9'sd56 - ahead23);
-      fixed_limit = smaller(fixed_limit, 9'sd64 - ahead123);
+      own_part = smaller(smaller(9'sd48, 9'sd56 - f1_value), 9'sd64 - ahead_d1_f1);
+      own_part_kept  = smaller(own_part, 9'sd72 - queue_kept - ahead_d1_f1);
+      own_part_taken = smaller(own_part, 9'sd72 - queue_taken - ahead_d1_f1);
     end
   end
+
+  assign captured_part       = smaller(smaller(9'sd24, 9'sd32 - f1_value), 9'sd40 - ahead_d1_f1);
+  assign captured_part_kept  = smaller(captured_part, 9'sd48 - queue_kept - ahead_d1_f1);
+  assign captured_part_taken = smaller(captured_part, 9'sd48 - queue_taken - ahead_d1_f1);
 
   // limits on the bundle on the pins: its own charge when it is refused,
   // its charge as the fourth stage when it is captured
@@ -221,14 +231,11 @@ module idu_top_flow #(
   logic signed [8:0] own_taken;
   logic signed [8:0] captured_kept;
   logic signed [8:0] captured_taken;
-  logic signed [8:0] captured_fixed;
 
-  assign own_kept  = smaller(fixed_limit, 9'sd72 - queue_kept - ahead123 - (decode_hold ? f0_value : 9'sd0));
-  assign own_taken = smaller(fixed_limit, 9'sd72 - queue_taken - ahead123 - (decode_hold ? f0_value : 9'sd0));
-
-  assign captured_fixed = smaller(smaller(9'sd16, 9'sd24 - ahead3), smaller(9'sd32 - ahead23, 9'sd40 - ahead123));
-  assign captured_kept  = smaller(captured_fixed, 9'sd48 - queue_kept - ahead123);
-  assign captured_taken = smaller(captured_fixed, 9'sd48 - queue_taken - ahead123);
+  assign own_kept       = decode_hold ? (own_part_kept - f0_value) : smaller(9'sd40, own_part_kept - f0_value);
+  assign own_taken      = decode_hold ? (own_part_taken - f0_value) : smaller(9'sd40, own_part_taken - f0_value);
+  assign captured_kept  = smaller(9'sd16, captured_part_kept - f0_value);
+  assign captured_taken = smaller(9'sd16, captured_part_taken - f0_value);
 
   // The pins' charge is max(8, n + c - f), or 0 without a valid slot, where
   // f counts the pairs that surely fuse. The valid count n is early, so each

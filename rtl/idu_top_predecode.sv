@@ -9,6 +9,9 @@ module idu_top_predecode (
   input  logic [1:0]   crack_mode,
   input  logic [3:0]   fuse_en,
 
+  // per slot, a surely fused second slot counted as none
+  output logic [1:0]   slot_count [8],
+
   // row sums of the bundle on the pins, whether captured or not
   output logic [3:0]   valid_count,   // valid slots, 0 to 8
   output logic [4:0]   split_count,   // micro-ops added by cracks, 0 to 16
@@ -87,6 +90,11 @@ module idu_top_predecode (
 
     assign fused_second[2*k]   = 1'b0;
     assign fused_second[2*k+1] = certain;
+  end
+
+  for (genvar n = 0; n < 8; n++) begin : g_count
+    assign slot_count[n] = fused_second[n] ? 2'd0
+                         : ({1'b0, fetch_slot_valid[n]} + {1'b0, pair_split[n]} + {1'b0, writeback_split[n]});
   end
 
   // ==========================================================================

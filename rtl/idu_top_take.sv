@@ -75,7 +75,14 @@ module idu_top_take (
   // Row O's micro-op at row position x lands in rename slot x - used, and
   // row O + 1's at position y in slot rest + y. A slot's entry of row O,
   // while any of it is left, is the tile's cand0, so row O + 1's entry there
-  // is cand1, and otherwise cand0.
+  // is cand1, and otherwise cand0. Each compare is written against values
+  // ready early (used, and eight less the rest) instead of the amount.
+  logic       window_fits;
+  logic [5:0] second_room;
+
+  assign window_fits = (window <= 6'd8);
+  assign second_room = oldest_done ? (6'd8 - {1'b0, oldest_rest}) : 6'd0;
+
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic       oldest_left;
     logic [5:0] oldest_end;
@@ -84,29 +91,29 @@ module idu_top_take (
     logic       second_pop;
 
     assign oldest_end  = {1'b0, oldest_start[s]} + {4'b0000, oldest_count[s]};
-    assign second_end  = {1'b0, oldest_rest} + {1'b0, second_start[s]} + {4'b0000, second_count[s]};
+    assign second_end  = {1'b0, second_start[s]} + {4'b0000, second_count[s]};
     assign oldest_left = oldest_present & (oldest_count[s] != 2'd0) & (oldest_end > {1'b0, oldest_used});
-    assign oldest_pop  = oldest_left & (oldest_end <= {1'b0, oldest_used} + {2'b00, amount});
-    assign second_pop  = second_present & (second_count[s] != 2'd0) & (second_end <= {2'b00, amount});
+    assign oldest_pop  = oldest_left & (window_fits | (oldest_end <= {1'b0, oldest_used} + 6'd8));
+    assign second_pop  = second_present & (second_count[s] != 2'd0) & (window_fits | (second_end <= second_room));
     assign pop[s]      = {1'b0, oldest_pop} + {1'b0, second_pop};
 
     for (genvar i = 0; i < 3; i++) begin : g_index
-      logic [5:0] oldest_slot;
-      logic [5:0] second_slot;
+      logic [5:0] oldest_position;
+      logic [5:0] second_position;
       logic       oldest_has;
       logic       second_has;
 
-      assign oldest_has  = oldest_present & (oldest_count[s] > 2'(i));
-      assign second_has  = second_present & (second_count[s] > 2'(i));
-      assign oldest_slot = {1'b0, oldest_start[s]} + 6'(i) - {1'b0, oldest_used};
-      assign second_slot = {1'b0, oldest_rest} + {1'b0, second_start[s]} + 6'(i);
+      assign oldest_has      = oldest_present & (oldest_count[s] > 2'(i));
+      assign second_has      = second_present & (second_count[s] > 2'(i));
+      assign oldest_position = {1'b0, oldest_start[s]} + 6'(i);
+      assign second_position = {1'b0, second_start[s]} + 6'(i);
 
       for (genvar j = 0; j < 8; j++) begin : g_rename
         logic oldest_hit;
         logic second_hit;
 
-        assign oldest_hit = oldest_has & (oldest_slot == 6'(j));
-        assign second_hit = second_has & (second_slot == 6'(j));
+        assign oldest_hit = oldest_has & (oldest_position == {1'b0, oldest_used} + 6'(j));
+        assign second_hit = second_has & (second_position + {1'b0, oldest_rest} == 6'(j));
 
         assign select[j][s][i]     = oldest_hit | (second_hit & ~oldest_left);
         assign select[j][s][3 + i] = second_hit & oldest_left;

@@ -34,7 +34,7 @@ module idu_top_window #(
   logic [4:0] row_start [ROWS][8];
   logic [4:0] row_total [ROWS];
   logic [4:0] row_charge [ROWS];
-  logic [3:0] rows;
+  logic [ROWS:0] place;
   logic [4:0] used;
 
   // Rows that this cycle's take completes, one-hot over 0, 1 and 2, and the
@@ -43,17 +43,37 @@ module idu_top_window #(
   logic [2:0] shift;
   logic [4:0] used_after;
 
-  logic [3:0] rows_kept;
-  logic [3:0] rows_taken;
-  logic [3:0] place_kept;
-  logic [3:0] place_taken;
+  // The place of the next row is one-hot over 0 to ROWS, so the shift and
+  // the presence of rows O and O + 1 are AND-ORs of flops.
+  logic [ROWS:0] place_kept;
+  logic [ROWS:0] place_taken;
+  logic [ROWS:0] place_next_kept;
+  logic [ROWS:0] place_next_taken;
 
-  assign place_kept  = rows;
-  assign place_taken = ({4{shift[0]}} & rows)
-                     | ({4{shift[1]}} & (rows - 4'd1))
-                     | ({4{shift[2]}} & (rows - 4'd2));
-  assign rows_kept   = place_kept + {3'b000, write_row};
-  assign rows_taken  = place_taken + {3'b000, write_row};
+  assign place_kept = place;
+
+  for (genvar k = 0; k <= ROWS; k++) begin : g_place
+    if (k + 2 <= ROWS) begin : g_three
+      assign place_taken[k] = (shift[0] & place[k]) | (shift[1] & place[k + 1]) | (shift[2] & place[k + 2]);
+    end else if (k + 1 <= ROWS) begin : g_two
+      assign place_taken[k] = (shift[0] & place[k]) | (shift[1] & place[k + 1]);
+    end else begin : g_one
+      assign place_taken[k] = shift[0] & place[k];
+    end
+  end
+
+  assign place_next_kept  = write_row ? {place_kept[ROWS-1:0], 1'b0} : place_kept;
+  assign place_next_taken = write_row ? {place_taken[ROWS-1:0], 1'b0} : place_taken;
+
+  logic oldest_kept;
+  logic second_kept;
+  logic oldest_taken;
+  logic second_taken;
+
+  assign oldest_kept  = ~place_kept[0] | write_row;
+  assign second_kept  = ~place_kept[0] & (~place_kept[1] | write_row);
+  assign oldest_taken = ~place_taken[0] | write_row;
+  assign second_taken = ~place_taken[0] & (~place_taken[1] | write_row);
 
   // the list after this edge, for each value of take_load
   logic [1:0] kept_count [ROWS][8];
@@ -69,8 +89,8 @@ module idu_top_window #(
     logic write_kept;
     logic write_taken;
 
-    assign write_kept  = write_row & (place_kept == 4'(k));
-    assign write_taken = write_row & (place_taken == 4'(k));
+    assign write_kept  = write_row & place_kept[k];
+    assign write_taken = write_row & place_taken[k];
 
     always_comb begin
       kept_total[k]  = write_kept ? write_total : row_total[k];
@@ -120,13 +140,13 @@ module idu_top_window #(
   logic [4:0] kept_used_after;
 
   idu_top_take u_take_kept (
-    .oldest_present (rows_kept != 4'd0),
+    .oldest_present (oldest_kept),
     .oldest_count   (kept_count[0]),
     .oldest_start   (kept_start[0]),
     .oldest_total   (kept_total[0]),
     .oldest_charge  (kept_charge[0]),
     .oldest_used    (used),
-    .second_present (rows_kept > 4'd1),
+    .second_present (second_kept),
     .second_count   (kept_count[1]),
     .second_start   (kept_start[1]),
     .second_total   (kept_total[1]),
@@ -147,13 +167,13 @@ module idu_top_window #(
   logic [4:0] taken_used_after;
 
   idu_top_take u_take_taken (
-    .oldest_present (rows_taken != 4'd0),
+    .oldest_present (oldest_taken),
     .oldest_count   (taken_count[0]),
     .oldest_start   (taken_start[0]),
     .oldest_total   (taken_total[0]),
     .oldest_charge  (taken_charge[0]),
     .oldest_used    (used_after),
-    .second_present (rows_taken > 4'd1),
+    .second_present (second_taken),
     .second_count   (taken_count[1]),
     .second_start   (taken_start[1]),
     .second_total   (taken_total[1]),
@@ -176,7 +196,7 @@ module idu_top_window #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rows         <= '0;
+      place        <= {{ROWS{1'b0}}, 1'b1};
       used         <= '0;
       shift        <= 3'b001;
       used_after   <= '0;
@@ -189,7 +209,7 @@ module idu_top_window #(
         end
       end
     end else if (take_load) begin
-      rows         <= rows_taken;
+      place        <= place_next_taken;
       used         <= used_after;
       shift        <= one_hot(taken_complete);
       used_after   <= taken_used_after;
@@ -198,7 +218,7 @@ module idu_top_window #(
       take_pop     <= taken_pop;
       select       <= taken_select;
     end else begin
-      rows         <= rows_kept;
+      place        <= place_next_kept;
       shift        <= one_hot(kept_complete);
       used_after   <= kept_used_after;
       take_valid   <= kept_valid;
