@@ -40,8 +40,8 @@ set_output_delay {*}$outside -min 0   $d1_results
 # Candidates to the compaction network
 # ----------------------------------------------------------------------------
 
-set cand_uop [get_ports {cand0_uop0[*] cand0_uop1[*] cand0_uop2[*]
-                         cand1_uop0[*] cand1_uop1[*] cand1_uop2[*]}]
+set cand_uop [get_ports {cand0_uop0[*] cand0_uop1[*] cand0_base[*] cand0_increment[*]
+                         cand1_uop0[*] cand1_uop1[*] cand1_base[*] cand1_increment[*]}]
 set_output_delay {*}$outside -max 791 $cand_uop
 set_output_delay {*}$outside -min 0   $cand_uop
 

@@ -39,13 +39,16 @@ module idu_tile #(
   input  logic [1:0]   take_pop,
   input  logic         take_load,
 
-  // candidates: the two oldest instructions, three micro-ops each
+  // candidates: the two oldest instructions, each with two formed
+  // micro-ops and the base and increment of its base update
   output logic [111:0] cand0_uop0,
   output logic [111:0] cand0_uop1,
-  output logic [111:0] cand0_uop2,
+  output logic [4:0]   cand0_base,
+  output logic [11:0]  cand0_increment,
   output logic [111:0] cand1_uop0,
   output logic [111:0] cand1_uop1,
-  output logic [111:0] cand1_uop2,
+  output logic [4:0]   cand1_base,
+  output logic [11:0]  cand1_increment,
 
   // test
   input  logic         scan_en,
@@ -444,11 +447,6 @@ module idu_tile #(
   assign write_valid = d2_valid & ~decode_hold & ~fuse_second;
   assign write_uop0  = fuse_first ? d2_uop_b : d2_uop_a;
 
-  logic [4:0]  cand0_base;
-  logic [11:0] cand0_increment;
-  logic [4:0]  cand1_base;
-  logic [11:0] cand1_increment;
-
   idu_uop_queue #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_queue (
@@ -470,23 +468,6 @@ module idu_tile #(
     .cand1_uop1      (cand1_uop1),
     .cand1_base      (cand1_base),
     .cand1_increment (cand1_increment)
-  );
-
-  // base updates of writeback pairs, formed after the read
-  idu_dec_update u_update0 (
-    .base      (cand0_base),
-    .increment (cand0_increment),
-    .index     (2'd2),
-    .count     (2'd3),
-    .uop       (cand0_uop2)
-  );
-
-  idu_dec_update u_update1 (
-    .base      (cand1_base),
-    .increment (cand1_increment),
-    .index     (2'd2),
-    .count     (2'd3),
-    .uop       (cand1_uop2)
   );
 
 endmodule

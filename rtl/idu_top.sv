@@ -164,9 +164,13 @@ module idu_top (
   logic         take_load;
   logic [111:0] cand0_uop0 [8];
   logic [111:0] cand0_uop1 [8];
+  logic [4:0]   cand0_base [8];
+  logic [11:0]  cand0_increment [8];
   logic [111:0] cand0_uop2 [8];
   logic [111:0] cand1_uop0 [8];
   logic [111:0] cand1_uop1 [8];
+  logic [4:0]   cand1_base [8];
+  logic [11:0]  cand1_increment [8];
   logic [111:0] cand1_uop2 [8];
 
   idu_tile u_tile0 (
@@ -191,10 +195,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[0]),
     .cand0_uop1  (cand0_uop1[0]),
-    .cand0_uop2  (cand0_uop2[0]),
+    .cand0_base  (cand0_base[0]),
+    .cand0_increment (cand0_increment[0]),
     .cand1_uop0  (cand1_uop0[0]),
     .cand1_uop1  (cand1_uop1[0]),
-    .cand1_uop2  (cand1_uop2[0]),
+    .cand1_base  (cand1_base[0]),
+    .cand1_increment (cand1_increment[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -223,10 +229,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[1]),
     .cand0_uop1  (cand0_uop1[1]),
-    .cand0_uop2  (cand0_uop2[1]),
+    .cand0_base  (cand0_base[1]),
+    .cand0_increment (cand0_increment[1]),
     .cand1_uop0  (cand1_uop0[1]),
     .cand1_uop1  (cand1_uop1[1]),
-    .cand1_uop2  (cand1_uop2[1]),
+    .cand1_base  (cand1_base[1]),
+    .cand1_increment (cand1_increment[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -255,10 +263,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[2]),
     .cand0_uop1  (cand0_uop1[2]),
-    .cand0_uop2  (cand0_uop2[2]),
+    .cand0_base  (cand0_base[2]),
+    .cand0_increment (cand0_increment[2]),
     .cand1_uop0  (cand1_uop0[2]),
     .cand1_uop1  (cand1_uop1[2]),
-    .cand1_uop2  (cand1_uop2[2]),
+    .cand1_base  (cand1_base[2]),
+    .cand1_increment (cand1_increment[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -287,10 +297,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[3]),
     .cand0_uop1  (cand0_uop1[3]),
-    .cand0_uop2  (cand0_uop2[3]),
+    .cand0_base  (cand0_base[3]),
+    .cand0_increment (cand0_increment[3]),
     .cand1_uop0  (cand1_uop0[3]),
     .cand1_uop1  (cand1_uop1[3]),
-    .cand1_uop2  (cand1_uop2[3]),
+    .cand1_base  (cand1_base[3]),
+    .cand1_increment (cand1_increment[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -319,10 +331,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[4]),
     .cand0_uop1  (cand0_uop1[4]),
-    .cand0_uop2  (cand0_uop2[4]),
+    .cand0_base  (cand0_base[4]),
+    .cand0_increment (cand0_increment[4]),
     .cand1_uop0  (cand1_uop0[4]),
     .cand1_uop1  (cand1_uop1[4]),
-    .cand1_uop2  (cand1_uop2[4]),
+    .cand1_base  (cand1_base[4]),
+    .cand1_increment (cand1_increment[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -351,10 +365,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[5]),
     .cand0_uop1  (cand0_uop1[5]),
-    .cand0_uop2  (cand0_uop2[5]),
+    .cand0_base  (cand0_base[5]),
+    .cand0_increment (cand0_increment[5]),
     .cand1_uop0  (cand1_uop0[5]),
     .cand1_uop1  (cand1_uop1[5]),
-    .cand1_uop2  (cand1_uop2[5]),
+    .cand1_base  (cand1_base[5]),
+    .cand1_increment (cand1_increment[5]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -383,10 +399,12 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[6]),
     .cand0_uop1  (cand0_uop1[6]),
-    .cand0_uop2  (cand0_uop2[6]),
+    .cand0_base  (cand0_base[6]),
+    .cand0_increment (cand0_increment[6]),
     .cand1_uop0  (cand1_uop0[6]),
     .cand1_uop1  (cand1_uop1[6]),
-    .cand1_uop2  (cand1_uop2[6]),
+    .cand1_base  (cand1_base[6]),
+    .cand1_increment (cand1_increment[6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
@@ -415,15 +433,38 @@ module idu_top (
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop0[7]),
     .cand0_uop1  (cand0_uop1[7]),
-    .cand0_uop2  (cand0_uop2[7]),
+    .cand0_base  (cand0_base[7]),
+    .cand0_increment (cand0_increment[7]),
     .cand1_uop0  (cand1_uop0[7]),
     .cand1_uop1  (cand1_uop1[7]),
-    .cand1_uop2  (cand1_uop2[7]),
+    .cand1_base  (cand1_base[7]),
+    .cand1_increment (cand1_increment[7]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (4'h0),
     .scan_out    (tile_scan_out[31:28])
   );
+
+  // Base updates of writeback pairs. The tile sends only the base and the
+  // increment, since every other bit of the micro-op is fixed, so these are
+  // wires and constants at the inputs of the select network.
+  for (genvar n = 0; n < 8; n++) begin : g_update
+    idu_dec_update u_update0 (
+      .base      (cand0_base[n]),
+      .increment (cand0_increment[n]),
+      .index     (2'd2),
+      .count     (2'd3),
+      .uop       (cand0_uop2[n])
+    );
+
+    idu_dec_update u_update1 (
+      .base      (cand1_base[n]),
+      .increment (cand1_increment[n]),
+      .index     (2'd2),
+      .count     (2'd3),
+      .uop       (cand1_uop2[n])
+    );
+  end
 
   // ==========================================================================
   // Fusion resolver and R register

@@ -4,7 +4,7 @@
 # ============================================================================
 
 [[timing.port]]
-name = "cand*_uop*"
+name = "cand*"
 modes = ["func"]
 output_ns = [0, 0.791]
 driver = "BUFx2_ASAP7_75t_L"
@@ -95,7 +95,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "cand*_uop*"
+name = "cand*"
 modes = ["shift"]
 output_ns = [0, 0.791]
 driver = "BUFx2_ASAP7_75t_L"

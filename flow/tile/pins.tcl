@@ -14,8 +14,8 @@ set pin_groups {
     resolver   {decode_hold pair_cand uop_count[*] crack fuse_first fuse_second}
     clock      {clk}
     loop       {take_pop[*] take_load}
-    candidates {cand0_uop0[*] cand0_uop1[*] cand0_uop2[*]
-                cand1_uop0[*] cand1_uop1[*] cand1_uop2[*]}
+    candidates {cand0_uop0[*] cand0_uop1[*] cand0_base[*] cand0_increment[*]
+                cand1_uop0[*] cand1_uop1[*] cand1_base[*] cand1_increment[*]}
     test       {scan_en test_mode scan_in[*] scan_out[*]}
 }
 
