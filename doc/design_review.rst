@@ -10,7 +10,8 @@ Plan review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements found five more cases
-(R-1 to R-5). Each finding below has its failing case, its severity, the
+(R-1 to R-5), and the review of revision 2 of the plan found DR-12 to
+DR-16. Each finding below has its failing case, its severity, the
 fix now in the specification, and the test or run that covers it. The
 status column says whether that test or run has been carried out on the
 design as it stands and what it showed.
@@ -187,6 +188,63 @@ The findings are listed in the table below.
        paths, crossings included, are setup- and hold-checked on the muxed
        clock at both corners.
      - Sign-off timing of the `shift` mode at the slow and fast corners.
+   * - DR-12
+     - Revision 2 of the plan: rename ready, queues empty, fetch offers W
+       (eight writeback pairs, 24 micro-ops), X (eight plain, 8) and Y
+       (like W) on consecutive edges. `fetch_ready` for Y's transfer was
+       decided while the pins showed X, so Y finds 16 charged positions
+       ahead and takes 9 cycles, and later rows of 24 take 10.
+     - high
+     - While the next bundle is unknown (a bundle transfers in the deciding
+       cycle, or `fetch_valid` is low) it is charged 24. A refused bundle
+       is held stable by fetch and its predecoded charge decides
+       (Specification, section 3.3, and Interface, section 1).
+     - The bench's W X Y stream and a stream mixing 24- and 8-micro-op
+       rows, with every micro-op's latency checked; the same sequences in
+       the drain check, where charging the pins' bundle instead is a
+       planted rule that must fail.
+   * - DR-13
+     - A loop of post-index LDPs under CRACK_MODE 0, then an APB write of
+       3: rows charged 8 at F0 are decoded as 24, and the next rows reach
+       9 and 11 cycles. Setting bit 0 alone on an LDP loop gives 9.
+     - high
+     - FUSE_EN and CRACK_MODE are sampled once per row at capture and
+       travel with the row, so predecode and decode use one sample. A
+       refused bundle is never captured at the edge after the core copies
+       change, so its charge is never formed under an older CRACK_MODE
+       than its decode uses (Specification, section 3.3).
+     - Bench runs that change CRACK_MODE (both bits, and bit 0 alone) in
+       mid-traffic with the latency check on.
+   * - DR-14
+     - At QUEUE_DEPTH 4, rows R0 (one micro-op in slot 7), R1 (24), R2 and
+       R3 (8 each), R4 (one in slot 0), R5 (24) with `rename_ready` low for
+       edges 3 to 16: the hold rises again after the stall and R5 takes 9
+       cycles.
+     - medium
+     - QUEUE_DEPTH is at least 5, with the argument for the chosen depth in
+       Specification, section 3.6. The depth is 8.
+     - This sequence in the bench and in the drain check at depth 8, and
+       at depth 4 in the drain check, where it must fail.
+   * - DR-15
+     - 896 output bits each OR 48 terms: about 17,900 AND-OR cells and
+       1,900 select buffers, against 18,000 cells for the whole top.
+     - medium
+     - Candidates carry formed micro-ops, so cracking stays in the tile.
+       The top's planned size is taken from trial synthesis (Specification,
+       section 1).
+     - Trial synthesis counts of both levels in the run records (synth-2).
+   * - DR-16
+     - The one-hot selects grow from 32 to 96 per tile row and add up to
+       288 wires below tile row 0, against a 60 um spine, and a wider die
+       moves every tile instance against the bump array.
+     - medium
+     - The selects are registered in the top's window logic and the spine
+       is set from a global route of the synthesized top, M7 over the
+       tiles taken first. The per-instance IR analysis is redone on the
+       new die.
+     - The top's global route with its congestion picture and overflow,
+       and the per-instance IR map on the final die.
+
 
 2 Review of the admission rule
 ==============================
@@ -270,7 +328,78 @@ over about 320,000 random rows under random and bursty rename
 back-pressure, and the figures of the workloads listed in section 3.7 were
 reproduced.
 
-3 Status
+3 Review of the revision 2 specification
+=========================================
+
+Specification, sections 2 and 3.1 to 3.4 as rewritten for instruction
+entries and the two-row window were reviewed from the requirements, the
+plan and those sections alone, with an independent cycle model of the
+queues, the window, the row list, the charges, the admission, the hold and
+configuration changes. The findings are listed in the table below. W is a
+writeback pair under CRACK_MODE 0x3, X a CMP with an extended register and
+B a B.cond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - Rows of eight W offered back to back are captured at edges 0, 2, 5
+       and 8, and `rename_ready` is low only in the cycle that ends at edge
+       8. The decision for edge 8 assumed a take there, so the fourth row
+       takes 9 cycles although rename is ready from its capture edge on.
+     - high
+     - None in the admission rule without cost: assuming no take at the
+       capture edge meets the bound but drops the peak workload to 7.1
+       micro-ops per cycle. The bound is stated for every micro-op whose
+       capture edge and every later edge up to its take load the rename
+       output register (Specification, section 3), and the stall at the
+       capture edge itself stays outside it.
+     - The bench's latency check applies exactly that condition and counts
+       the micro-ops it leaves out.
+   * - B-2
+     - The plan's pattern list has no extended-register CMP, so a pair
+       counted at F0 but not fused by the tile would leave the F0 charge
+       below the charge after fusion (XBXBWWWW, XBXBXBWW, WWWWWWWW: the
+       third row takes 9 cycles).
+     - medium
+     - The F0 patterns use the tile's own encoding masks (Specification,
+       sections 3.1 and 4.2), register 31 included, so every pair counted
+       at F0 is a candidate of the tile.
+     - The drain check compares the F0 charge with the charge after fusion
+       for every row, and the bench's fusion run.
+   * - B-3
+     - The release was worded as the rest of a completing row only, which
+       read literally leaves the micro-ops taken from a row in the backlog
+       and drops the peak workload to 7.1 per cycle. The pins' charge had
+       no case for a bundle without a valid slot.
+     - low
+     - rel is defined as the whole fall of the backlog at the take, and the
+       pins' charge is 0 without a valid slot (section 3.3).
+     - The drain replay of the top against the model.
+   * - B-4
+     - Sections 3.5 to 3.7 still described the earlier design (two
+       candidates per micro-op, scoped bound, 4-bit tags) and contradicted
+       sections 2.4 and 2.5.
+     - low
+     - Sections 3.5 to 3.7 rewritten for revision 2, with the depth
+       argument.
+     - The drain check and its search.
+
+The review found sound the five bounds against the recurrence (2 million
+random value sets), the drain of at least min(8, Q) per take (about
+150,000 model takes with stalls and configuration changes), the F0 count
+against the greedy fusion over 5.76 million rows, the throughput of the
+peak workload, plain, eight-LDP and eight-W rows at 8 per cycle, the
+configuration-change condition, the hold at depth 8 and the row list bound
+of nine rows.
+
+4 Status
 ========
 
 The tests and runs named above were carried out on the frozen RTL. Every

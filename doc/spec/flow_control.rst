@@ -17,9 +17,12 @@ entry, which only happens under rename back-pressure.
 Latency is counted for every micro-op, from the edge at which its bundle is
 captured in the bundle input register to the edge at which the micro-op is
 captured in the rename output register. It is at most 8 for every micro-op
-of every row sequence while `rename_ready` is high. A row that finds the
-queues empty has latency 5, and its last micro-op leaves by edge 7 for a
-row of 24 micro-ops.
+of every row sequence whenever the rename output register loads
+(`take_load` is high) at every edge from the bundle's capture edge to the
+micro-op's own. A stall at the capture edge itself is not covered, because
+`fetch_ready` for that edge was decided a cycle earlier on the assumption
+of a take there. A row that finds the queues empty has latency 5, and its
+last micro-op leaves by edge 7 for a row of 24 micro-ops.
 
 3.1 Row charge
 --------------
@@ -41,7 +44,10 @@ section 4.3) and the row's CRACK_MODE. It also finds the pairs that surely
 fuse: a compare or test with a zero destination (CMP or CMN immediate,
 shifted or extended register, TST shifted register) followed by B.cond, and
 ADRP followed by ADD or LDR of the same register, each under its FUSE_EN
-bit, with both slots valid, in slots 2k and 2k + 1. Each such pair lowers
+bit, with both slots valid, in slots 2k and 2k + 1. Each pattern uses the
+encoding masks of the tile's pair detector (Specification, section 4.2),
+register 31 included, so a pair counted here is always a pair candidate of
+the tile. Each such pair lowers
 the count by one, since its first slot either fuses or is the second slot
 of a pair that does. Logical-immediate TST is not counted, because its
 encoding check needs the bitmask decoder. The F0 count is therefore never
@@ -90,7 +96,8 @@ The terms below are the values in cycle t.
 Term      Value
 ========= ===================================================================
 Q         charged backlog of the queues
-rel       charge released by the take at edge t + 1 (0 when `take_load` is low)
+rel       fall of Q at the take of edge t + 1, the micro-ops taken plus the
+          rest of each completing row's charge (0 when `take_load` is low)
 A         charge of the R row (after fusion)
 B, C, D   F0 charges of the rows in D1, F1 and F0
 P         F0 charge of the bundle on the pins when it is captured at edge
@@ -136,7 +143,7 @@ The pins meet the rule only through their charge. Every term but the
 pins' charge comes from registers, and rel is the registered release of
 the take prepared a cycle ahead (section 2.7), so the limits are formed for
 both values of `take_load` early in the cycle. The pins' charge is
-max(8, v + c - f), with v valid slots, c micro-ops added by cracks and f
+max(8, v + c - f), or 0 when v is 0, with v valid slots, c micro-ops added by cracks and f
 pairs that surely fuse, and each limit is lowered by the early v before the
 late c - f meets it. `take_load` then selects between the two results in
 front of the flop.

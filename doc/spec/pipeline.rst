@@ -99,15 +99,27 @@ slot, or the second slot of a fused pair) writes nothing, and no entry is
 ever written a cycle after the rest of its row.
 
 The queue shows its two oldest entries as `cand0` and `cand1`. Each
-candidate carries three formed 112-bit micro-ops (`uop0`, `uop1`, `uop2`),
-of which the first count are meaningful. The third, the base update, is
-formed after the read multiplexer from the stored base and increment, so
-every micro-op leaves the tile fully formed. When `take_load` is high the
-head advances by `take_pop` (0, 1 or 2). The entries carry no valid bit or
-row tag, because the top tracks the rows and each slot's occupancy. The
-one-hot head pointer is held in eight equal registers, each selecting one
-31-bit group of the entry, so that no head flop drives more than about 70
-read gates.
+candidate carries its first and second micro-ops formed (`uop0`, `uop1`,
+112 bits each) and the 5-bit base register and 12-bit increment of its base
+update. Every other bit of the base update is fixed (an ADD immediate to
+the base register, index 2 of 3), so the top forms it from these 17 wires
+and constants at the inputs of the select network, and no logic of the
+crack sequencer leaves the tile. Of the count micro-ops of a candidate,
+only the first count are meaningful. When `take_load` is high the head
+advances by `take_pop` (0, 1 or 2). The entries carry no valid bit or row
+tag, because the top tracks the rows and each slot's occupancy. The one-hot
+head pointer is held in eight equal registers, each selecting one 31-bit
+group of the entry, so that no head flop drives more than about 70 read
+gates.
+
+The first layout of the top with three 112-bit micro-ops per candidate
+(672 candidate pins per tile, 48 full sources per rename slot) overflowed
+its global route by about 343,000 tracks, with the worst spots at the
+tiles' pin edges (run top-groute-2). Sending the base update as its 17
+variable bits cuts the candidate pins to 482 per tile and the full sources
+to 32 per rename slot. A compact group expanded by a micro-op former in
+the top was not chosen, because it would move crack logic out of the tile
+and into the Q stage's path.
 
 The depth is 8. Trial synthesis of the tile gave 6,140, 6,367 and 7,470
 cells at depths 5, 6 and 8 (run synth-2), far below the planned 24,000, so
@@ -157,8 +169,9 @@ rename cycles), and a fused pair is one micro-op because its second slot
 writes nothing.
 
 Rename slot j is formed by an AND-OR network over the 48 sources (eight
-tiles, two candidates, three micro-ops). Each source's select is one flop,
-so the network sees 384 registered one-hot selects. The contributions of
+tiles, two candidates, three micro-ops, the third formed from wires and
+constants). Each source's select is one flop, so the network sees 384
+registered one-hot selects. The contributions of
 one tile row (slots 2k and 2k + 1, twelve sources) are ORed together, and
 the four tile-row sums are ORed down the spine to the rename output
 register in the south band.
