@@ -51,11 +51,11 @@ set_output_delay {*}$outside -min 0   $cand_uop
 
 # take_pop comes from a flop of the top's window, one spine crossing away.
 # take_load is rename_ready (530 ps outside the top) repeated up the spine
-# (380 ps), and leaves the tile 120 ps to its head flops plus their setup.
+# (365 ps), and leaves the tile 135 ps to its head flops plus their setup.
 # Both arrive at least 60 ps after the clock, because the top drives them
 # over the spine. The hold fix of these short paths then lies with the top
 # and takes no time from their setup inside the tile.
 set loop_inputs [get_ports {take_pop[*] take_load}]
 set_input_delay  {*}$outside -max 600 [get_ports take_pop[*]]
-set_input_delay  {*}$outside -max 990 [get_ports take_load]
+set_input_delay  {*}$outside -max 975 [get_ports take_load]
 set_input_delay  {*}$outside -min 60  $loop_inputs

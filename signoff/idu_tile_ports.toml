@@ -41,7 +41,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "take_load"
 modes = ["func"]
-input_ns = [0.06, 0.99]
+input_ns = [0.06, 0.975]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -132,7 +132,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "take_load"
 modes = ["shift"]
-input_ns = [0.06, 0.99]
+input_ns = [0.06, 0.975]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
