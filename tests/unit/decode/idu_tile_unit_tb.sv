@@ -36,6 +36,10 @@ module idu_tile_unit_tb;
   logic         take_load;
   logic [111:0] cand0_uop [3];
   logic [111:0] cand1_uop [3];
+  logic [4:0]   cand0_base;
+  logic [11:0]  cand0_increment;
+  logic [4:0]   cand1_base;
+  logic [11:0]  cand1_increment;
   logic [3:0]   scan_out;
 
   idu_tile dut (
@@ -60,14 +64,33 @@ module idu_tile_unit_tb;
     .take_load   (take_load),
     .cand0_uop0  (cand0_uop[0]),
     .cand0_uop1  (cand0_uop[1]),
-    .cand0_uop2  (cand0_uop[2]),
+    .cand0_base  (cand0_base),
+    .cand0_increment (cand0_increment),
     .cand1_uop0  (cand1_uop[0]),
     .cand1_uop1  (cand1_uop[1]),
-    .cand1_uop2  (cand1_uop[2]),
+    .cand1_base  (cand1_base),
+    .cand1_increment (cand1_increment),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
     .scan_in     (4'h0),
     .scan_out    (scan_out)
+  );
+
+  // base updates, formed as the top forms them
+  idu_dec_update u_update0 (
+    .base      (cand0_base),
+    .increment (cand0_increment),
+    .index     (2'd2),
+    .count     (2'd3),
+    .uop       (cand0_uop[2])
+  );
+
+  idu_dec_update u_update1 (
+    .base      (cand1_base),
+    .increment (cand1_increment),
+    .index     (2'd2),
+    .count     (2'd3),
+    .uop       (cand1_uop[2])
   );
 
   // Each row writes at most one entry, read from the head once D3 has
