@@ -40,7 +40,7 @@ drain-search:
 REPLAY_RTL   := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 REPLAY_CELLS := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 REPLAY_RUNS  := ready=100:valid=80 ready=70:valid=80 ready=90:valid=95:pair=50:writeback=25 \
-                ready=50:valid=60 ready=100:valid=30:pair=20:writeback=5
+                ready=50:valid=60 ready=100:valid=30:pair=20:writeback=5 ready=15:valid=90 ready=30:valid=20
 
 $(DRAIN_DIR)/replay/Vidu_replay_tb: $(REPLAY_RTL) tests/unit/drain/idu_replay_tb.sv
 	mkdir -p $(DRAIN_DIR)/replay

@@ -156,6 +156,7 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
     limit_f0, limit_f1, limit_d1, limit_r, limit_all = rule.limits
 
     ready_trace = []
+    load_trace = []
     hold_cycles = []
     uops_out = 0
     most_rows = 0
@@ -183,6 +184,7 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
 
         # take of this cycle, loaded at this edge
         take_load = (not rename_valid) or rename_ready
+        load_trace.append(take_load)
         backlog_before = backlog
         taken_total = 0
         release = 0
@@ -317,26 +319,25 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
     return dict(cycles=cycle + 1, rows=completed, holds=len(hold_cycles), hold_cycles=hold_cycles, most_rows=most_rows, most_queued_rows=most_queued_rows,
                 most_backlog=most_backlog,
                 most_entries=most_entries, uops=uops_out, accepted=number, left=waiting is not None or bool(present),
-                ready=ready_trace, faults=faults)
+                ready=ready_trace, load=load_trace, faults=faults)
 
 
 # ----------------------------------------------------------------------------
 # Latency scope
 # ----------------------------------------------------------------------------
 
-def ready_through(result, row, first_cycle):
-    trace = result['ready']
+def high_through(trace, row, first_cycle):
     return all(trace[cycle] for cycle in range(max(first_cycle, 0), row.done_edge))
 
 
 def in_scope(result, row):
-    """rename_ready high in every cycle from the one ending at the capture edge to the last take."""
-    return ready_through(result, row, row.capture_edge - 1)
+    """take_load high at every edge from the capture edge to the last take."""
+    return high_through(result['load'], row, row.capture_edge - 1)
 
 
 def in_requirement(result, row):
     """rename_ready high in every cycle that the latency counts."""
-    return ready_through(result, row, row.capture_edge)
+    return high_through(result['ready'], row, row.capture_edge)
 
 
 def holds_in_scope(result):

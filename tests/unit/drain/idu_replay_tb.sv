@@ -108,19 +108,23 @@ module idu_replay_tb;
   // register shows it only a cycle later and holds it while rename stalls.
   int cycle;
   int taken;
+  bit accepted;
 
   assign taken = u_dut.take_load ? $countones(u_dut.take_valid) : 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n && fetch_valid && fetch_ready) begin
+    accepted = rst_n && fetch_valid && fetch_ready;
+    if (accepted) begin
       $display("C %0d %b %h", cycle, fetch_slot_valid, fetch_instr);
     end
     $display("T %0d %b %b %0d %b", cycle, fetch_ready, rename_ready, taken, u_dut.decode_hold);
   end
 
+  // A refused bundle stays on the pins unchanged, so the next one is only
+  // offered after the edge that took the last.
   always @(negedge clk) begin
-    if (rst_n && fetch_valid && fetch_ready) begin
+    if (accepted) begin
       next_bundle();
     end
     rename_ready <= ($urandom_range(0, 99) < ready_percent);
