@@ -24,22 +24,23 @@ block with its crossing.
 
 The sizes are listed below. The requirements estimated about 24,000 cells
 per tile, 18,000 for the top's own logic and 210,000 in all. Trial
-synthesis of the complete RTL gave about a quarter of that at every queue
-depth, so `QUEUE_DEPTH` was set to 8, the depth nearest the estimate, and
-the planned sizes were corrected to the synthesized counts below. No logic
+synthesis of the complete RTL gave far less at every queue depth, so
+`QUEUE_DEPTH` was set to 8, the depth nearest the estimate, and the planned
+sizes were corrected to the synthesized counts below (run synth-2). No logic
 was added to reach a size and no function was removed. The counts of each
 synthesis run are kept in the run records.
 
 ============================ ============= ============ ===================================
 Part                         Estimate      Planned      Contents
 ============================ ============= ============ ===================================
-Decode tile, each of eight   24,000        6,500        classifier, operands, immediates,
+Decode tile, each of eight   24,000        7,400        classifier, operands, immediates,
                                                         pair detector, crack sequencer,
-                                                        micro-op queue of 8 entries
-Top, own logic               18,000        13,300       bundle register, predecode, fusion
-                                                        resolver, flow control, compaction,
-                                                        rename register, APB block
-Whole design                 210,000       65,300
+                                                        queue of 8 instruction entries
+Top, own logic               18,000        27,300       bundle register, predecode, fusion
+                                                        resolver, flow control, row list,
+                                                        select network, rename register,
+                                                        APB block
+Whole design                 210,000       86,500
 ============================ ============= ============ ===================================
 
 1.2 Operating point
@@ -66,19 +67,19 @@ Modes                       `func` and `shift`
 A bundle is accepted when `fetch_valid` and `fetch_ready` are both high at a
 rising edge of `clk`, and is captured in the bundle input register. Its
 instructions are broadcast to the tiles, decoded, fused and cracked in a
-pipeline whose stages advance in lockstep in every tile, and written into
-per-slot micro-op queues. Each cycle the top takes the longest prefix in
-program order, of at most eight micro-ops, from the queues' oldest entries
-into the rename output register. Program order holds across slots, a fused
-pair becomes one micro-op, and the micro-ops of a cracked instruction reach
-rename contiguous and in order.
+pipeline whose stages advance in lockstep in every tile, and each
+instruction's micro-op group is written as one entry of its slot's queue.
+Each cycle the top takes, in program order, the rest of the oldest row and
+then the next row, at most eight micro-ops, into the rename output
+register. Program order holds across slots, a fused pair becomes one
+micro-op, and the micro-ops of a cracked instruction reach rename
+contiguous and in order.
 
 Throughput is eight micro-ops out per cycle, sustained, and eight
-instructions in per cycle when none cracks. Latency is at most 8 cycles from
-the bundle input register to the rename output register while rename is
-ready, wherever Specification, section 3 states that the bound applies.
-Rows with several writeback pair forms are limited by the compaction's two
-candidates per slot, and Specification, section 3 gives their figures.
+instructions in per cycle when none cracks. Latency is at most 8 cycles
+from the bundle input register to the rename output register for every
+micro-op while rename is ready, under the exact condition of Specification,
+section 3.
 
 The APB3 slave on `pclk` holds the per-pattern fusion enables, the crack
 mode bits and the fused-pair and crack counters (Interface, section 3).
