@@ -176,110 +176,219 @@ A row of 24 micro-ops is admitted when the backlog it will find is at most 8.
 3.5 Throughput
 --------------
 
-Rows of eight plain instructions are charged 8, so every backlog term
-stays at or below its bound with one row accepted per cycle, and eight
-instructions enter per cycle. In the peak workload (CMP, B.cond, LDP, LDP,
-CMP, B.cond, LDP, LDP) every row has ten micro-ops after fusion, and eight
-leave per cycle at a `QUEUE_DEPTH` of 6 or more. At depth 4 or 5 slot 7
-holds too few rows and the workload drops to 6.25 micro-ops per cycle.
+A take removes eight charged positions whenever that many are present
+(section 3.1), and a row of n micro-ops, n of 8 or more, is charged exactly
+n. Rows of eight or more micro-ops therefore leave at eight micro-ops per
+cycle, one row of eight plain instructions enters per cycle, and a row of
+24 micro-ops (eight writeback pair forms under CRACK_MODE 0x3) enters every
+third cycle. In the peak workload (CMP, B.cond, LDP, LDP, twice) each row
+has ten micro-ops after fusion. Both compare and branch pairs lie in slots
+2k and 2k + 1 and surely fuse, so the pins' charge is also 10 and eight
+micro-ops leave per cycle. Without the pairs that surely fuse the pins'
+charge would be 12, and only three peak rows would enter in four cycles
+(7.50 micro-ops per cycle). A row of fewer than eight micro-ops is charged a
+whole rename cycle, so at most one such row enters per cycle.
 
-Rows with writeback pair forms under CRACK_MODE 0x3 are limited by the
-two candidates per slot, since each hidden third micro-op ends the prefix
-at its slot. Their figures are in section 3.7.
+The requirement's rates are compared below with the drain model at the
+least and the planned `QUEUE_DEPTH`, from ``make drain-search`` at commit
+c04668d.
 
-3.6 Row tags and depth
-----------------------
+======================================== ======= ============ ============
+Rate                                     Target  Depth 5      Depth 8
+======================================== ======= ============ ============
+Micro-ops out per cycle, peak workload   8       8.00         8.00
+Instructions in per cycle, eight ADD     8       8.00         8.00
+Micro-ops out per cycle, eight           8       8.00         8.00
+writeback pairs
+======================================== ======= ============ ============
 
-When a bundle is accepted, the in-flight charge ahead of it is at most 56.
-Only the oldest row can be partly taken, because the prefix reaches row
-O + 1 only in a cycle in which row O completes. Every other row is charged
-at least 8, so at most 1 + 6 rows are in flight, and 8 with the new one.
-Tags are taken at D3, so at most eight tags are in use at once and the
-4-bit tag is never reused by a present row. The argument rests on the
-admission alone and holds at any `QUEUE_DEPTH`. The accepted charge also
-bounds the counter: accepting a bundle needs 56 or less in flight, and the
-largest bundle adds 88, so the backlog never exceeds 144, which the 8-bit
-counter holds.
-
-3.7 Where the bound applies
----------------------------
-
-The latency bound of 8 cycles applies to rows whose charge after fusion is
-at most 16, while `rename_ready` is high in every cycle from the one that
-ends with the row's capture edge to the one in which its last micro-op is
-taken. A stall in the cycle that ends with the capture edge is not covered,
-because `fetch_ready` for that edge was decided a cycle earlier on the
-assumption of a take. Rows charged more than 16 (a row of more than 16
-micro-ops, two or more three-micro-op cracks, or one in a row of nine or
-more micro-ops) are outside the bound, and the rows behind them keep it.
-The testbench checks the bound in the workloads of the table below. The
-bound is met there, but not for every sequence of rows, as the end of this
-section explains.
-
-The figures below are those of the cycle model of this section and of
-section 2 (the drain check, ``make drain-check``), at `QUEUE_DEPTH` 8 with
-rename always ready, in the steady state of a repeated pattern. Random rows
-of five mixes (integer with compare-branch pairs, LDP-heavy, sparse with
-60% invalid slots, mixed with single-register writeback forms, and with
-writeback pairs) give a worst latency of 8 for every row charged at most
-16.
+The drain figures of repeated patterns at `QUEUE_DEPTH` 8, with rename
+always ready, are listed below (``make drain-check`` at commit a91a0e2).
+The worst latency is over every micro-op in the steady state. L is an LDP,
+A an ADD, S an LDR with writeback and a dot an invalid slot.
 
 =================================== ============ ============== ===============
 Pattern, repeated                   Micro-ops    Instructions   Worst latency
-                                    per cycle    per cycle      (charge <= 16)
+                                    per cycle    per cycle      (cycles)
 =================================== ============ ============== ===============
-eight ALU                           8.00         8.00           5
-peak (CMP B.cond LDP LDP, twice)    8.00         6.40           7
-eight LDP                           8.00         4.00           8
-seven ADD and an LDP                8.00         7.11           8
-16, 16, 9, 16 micro-ops             8.00         4.49           8
-A A S S S S A A                     6.00         3.00           8
-slot 0 only, one LDP                2.00         1.00           5
-one writeback pair, seven ALU       5.00         4.00           outside (7)
-four writeback pairs, four ALU      3.20         1.60           outside (9)
-eight writeback pairs               1.71         0.57           outside (13)
+eight ADD                           8.00         8.00           5
+peak workload                       8.00         6.40           7
+eight LDP                           8.00         4.00           7
+seven ADD and an LDP                8.00         7.11           7
+16, 16, 9, 16 micro-ops             8.00         4.49           7
+A A S S S S A A (A eight LDP,       6.55         3.27           7
+S one LDP in slot 0)
+one LDP in slot 0                   2.00         1.00           5
+eight LDR with writeback            8.00         4.00           7
+one writeback pair, seven ADD       8.00         6.40           7
+four writeback pairs, four ADD      8.00         4.00           7
+eight writeback pairs               8.00         2.67           8
+LDP in slots 0 to 4, then 4 to 7    8.00         4.00           7
+LDP in slots 3 to 7, then 0 to 3    8.00         4.00           7
 =================================== ============ ============== ===============
 
-The bound is not guaranteed for every sequence of rows, and this is a
-known limitation of the architecture against the latency requirement. The
-admission assumes that eight charged positions leave per cycle, but the
-compaction sees only the two oldest entries of each slot. When an older
-row's remaining micro-ops fill a slot's two visible places, the entries of
-a newer row in the same slot are hidden behind them, and the prefix stops
-at that slot although later slots hold micro-ops. A cycle then takes fewer
-than eight micro-ops while the charged backlog stays high, and the rows
-behind can exceed 8 cycles. Whether this happens depends on how the
-occupied slots of several consecutive rows line up, so it cannot be told
-from a row or a pair of rows, and the charge does not cover it. Showing
-more entries of each slot to the compaction would remove it, and is not
-part of this architecture.
+3.6 Queue depth
+---------------
 
-The sequences below, accepted back to back with rename always ready, are
-examples (L is an LDP, A an ADD and a dot an invalid slot). Each is also a
-named case of the drain check.
+A hold in cycle u needs `QUEUE_DEPTH` entries in one slot after edge u,
+each of a different row, so at least `QUEUE_DEPTH` rows are in the queues.
+Only row O can be partly taken, and every other row keeps its whole charge
+of at least 8, so k rows in the queues carry a backlog of at least
+8k - 7.
 
-================================================ ======== ===============
-Rows                                             Charges  Worst latency
-================================================ ======== ===============
-LDP in slots 0 to 4, then in slots 4 to 7,       10, 8    10
-repeated alternately
-LDP in slots 3 to 7, then in slots 0 to 3,       10, 8    11
-repeated alternately
-LLLALLL. ALLALLL. LLL.L.LA LLL....A ..LLL..L     8 to 16  10 (row 9,
-L.ALLA.L LLLL...A ...ALLLL LLLLLLLL                       charge 16)
-================================================ ======== ===============
+Take a bundle X decided in cycle t and captured at edge e = t + 2, with
+`rename_ready` high from cycle t + 1. The hold is low in cycle t + 1,
+because `fetch_ready` required it. The rows s2, s3 and s4 of section 3.3
+and X itself are in D3 in cycles t + 2 to t + 5. As long as no hold has
+delayed them, the backlog after each of these edges is at most the value
+of the recurrence, and the bounds of section 3.3 limit it as the table
+below shows for a row that is present (charge at least 8).
 
-The two alternating patterns drain at 6 micro-ops per cycle and raise the
-hold in about one cycle in six. The drain model was searched for the worst
-case as listed below. The worst latency found is 11, and no case was found
-above it, but the search is not exhaustive beyond pairs.
+=========== ============ ================ ============ ============
+D3 cycle    Row          Largest backlog  q = 24       q = 8
+=========== ============ ================ ============ ============
+t + 2       s2           56 - q           32 (4 rows)  48 (6 rows)
+t + 3       s3           48 - q           24 (3 rows)  40 (5 rows)
+t + 4       s4           40 - q           16 (2 rows)  32 (4 rows)
+t + 5       X            40 - q           16 (2 rows)  32 (4 rows)
+=========== ============ ================ ============ ============
 
-* Every ordered pair of rows made of LDPs and invalid slots, repeated
-  alternately (65,536 pairs): 368 pairs (0.56%) exceed 8 cycles, and none
-  exceeds 11.
-* 200,000 random sequences of 12 rows for each of three mixes of
-  uniformly drawn slots (invalid, ADD and LDP, then with writeback pairs,
-  then with compare-branch pairs): 2 of the 2.4 million rows charged at
-  most 16 exceed 8 cycles, both at 9, all in the first mix.
-* Hill climbing on sequences of 6 to 16 rows from random starts and from
-  the sequences above: no row charged at most 16 above 11.
+While bundles stream, or after fetch was idle, q is 24 and at most four
+rows are in the queues whenever a row ahead of X, or X, is in D3. At a
+depth of 5 or more the hold then cannot rise before X is written at edge
+e + 4, and section 3.4 gives the bound. A bundle refused once is decided on
+its own charge c, and a charge of 8 leaves room for six rows in the queues
+when s2 is in D3 (five for c = 16). At a depth of 7 or more the hold
+therefore never rises between the capture and the write of a bundle in
+scope, and the bound follows from section 3.4 for every sequence. At
+depths 5 and 6 the hold can rise behind a refused bundle of charge 8 or 16
+and delay it by a cycle. The drain search saw 36 such held cycles at
+depth 5 and 5 at depth 6, none of which took a micro-op past 8
+cycles, so at these depths that case rests on the search.
+
+At depth 4 the table allows four rows while bundles stream, so the hold
+can rise behind any bundle. The search at depth 4 saw 6,741 held
+cycles in scope and no micro-op above 8 cycles, so at depth 4 the bound
+rests on the search alone. At depth 3 the named sequence "sparse rows
+behind a short stall" (rows LWWAAWAL LLLAALAA WLAWWWWW, three rows of one
+ADD in slot 7 and LWAWAAWW, with `rename_ready` low in cycles 8 and 9)
+raises the hold twice behind its last row, which then takes 9 cycles.
+
+The stall sequence over a full slot 7 and slot 0 (a row of one micro-op in
+slot 7, 24, 8 and 8 micro-ops, one micro-op in slot 0 and 24, with
+`rename_ready` low for edges 3 to 16) no longer fails at depth 4. Under
+this admission its last row is accepted at edge 7, during the stall, and is
+outside the scope of the bound. Offered after the stall, it is accepted at
+edge 17 and takes 8 cycles at every depth from 4 to 8.
+
+`QUEUE_DEPTH` must therefore be at least 5. At the planned depth of 8 the
+bound rests on the argument alone.
+
+3.7 Row list and counters
+-------------------------
+
+When a bundle is captured, the rows in the queues and in F0 to D2 carry at
+most 72 - q charged positions, and q is at least 8 for a bundle with a
+valid slot. With row O at 1 or more and every other row at 8 or more, at
+most eight rows are ahead of the new one, so at most nine rows are present
+at once, in the queues and the pipeline together. Between captures rows
+only leave, and fusion only lowers a charge. The row list of the queues
+therefore needs nine places. The same bound keeps the charged backlog at
+or below 72, and the hold keeps every slot at or below `QUEUE_DEPTH`
+entries.
+
+The drain check reaches these maxima and no run exceeds them. At depth 8
+(``make drain-check`` at commit a91a0e2) it saw nine rows present, at one
+point all nine in the queues, a backlog of 72 and eight entries in a slot.
+
+3.8 Drain check
+---------------
+
+The cycle model of this section and of section 2 runs row by row, with
+the queues counted in entries, the two-row window, the charges, the
+admission bounds and the hold as specified. It also checks, in every
+cycle, that each micro-op taken comes from one of its slot's two oldest
+entries, that a take with rows present releases at least min(8, Q), that
+the backlog follows Q - rel + A, that no charge after fusion exceeds the
+pins' charge, and that `fetch_ready` is low during a hold. ``make
+drain-check`` runs the patterns of section 3.5, the named sequences at
+depths 3 to 8, a sample of the searches below and the planted rules.
+``make drain-search`` runs the searches in full.
+
+Section 3 leaves a stall at the capture edge itself outside the bound,
+because up to eight more charged positions can then be ahead of the bundle
+than the bounds allow. Judged by the requirement alone, with
+`rename_ready` high in every cycle that the latency counts, the search at
+depth 8 found 7,883 rows whose last micro-op took 9 cycles after a stall
+confined to the capture edge. Every row inside the scope of section 3 met
+8 cycles.
+
+The named sequences, run once from empty queues at depths 3 to 8, are
+listed below with their worst latency in scope at depths 4 and 8
+(``make drain-check`` at commit a91a0e2).
+
+========================================================== ======= =======
+Named sequence                                             Depth 4 Depth 8
+========================================================== ======= =======
+A A S S S S A A                                            7       7
+16, 16, 9, 16 micro-ops                                    7       7
+LDP in slots 0 to 4, then 4 to 7, twelve times each        7       7
+LDP in slots 3 to 7, then 0 to 3, twelve times each        7       7
+LLLALLL. ALLALLL. LLL.L.LA LLL....A ..LLL..L L.ALLA.L      7       7
+LLLL...A ...ALLLL LLLLLLLL
+W X Y (24, 8 and 24 micro-ops from empty queues)           8       8
+W W X Y                                                    8       8
+24 rows of 24 and 8 micro-ops, mixed                       8       8
+stall over a full slot 7 and slot 0                        5       5
+the same, last row offered after the stall                 8       8
+sparse rows behind a short stall                           7       7
+rename released in each cycle of a 24-micro-op row         8       8
+========================================================== ======= =======
+
+Each planted rule below changes one specified property, and the drain
+check fails unless every one of them fails.
+
+=============================================== ===================================================
+Planted rule                                    First failure seen
+=============================================== ===================================================
+next bundle charged as the bundle that          W W X Y and 16, 16, 9, 16 micro-ops repeated:
+transfers                                       latency 9
+`QUEUE_DEPTH` 3                                 sparse rows behind a short stall: latency 9
+charge without the floor of 8                   a take releases 2 of a backlog of 21
+window that reaches row O + 2                   a micro-op taken from behind two entries
+last bound 80 instead of 72                     eight writeback pairs: latency 9
+pins' charge without the pairs that surely      peak workload: 7.50 micro-ops per cycle
+fuse
+completing row keeps its unused charge          A A S S S S A A: rows left untaken
+=============================================== ===================================================
+
+The searches below were run with ``make drain-search`` at commit c04668d,
+and at depth 4 at commit 6939a9e, which only adds a count of the rows in
+the queues. These runs counted a row in scope when `rename_ready`, rather
+than `take_load`, was high at every edge from its capture edge on, which
+covers a subset of the rows of section 3. Half of the random sequences have a rename stall of 1 to 16
+cycles and fetch idle cycles between bundles. Hill climbing maximizes the
+worst latency in scope, then the held cycles in scope, then the rows
+present, over rows, stalls and fetch timing.
+
+=============================================== ===== ============= ======= =======
+Search                                          Depth Rows in scope Worst   Above 8
+=============================================== ===== ============= ======= =======
+Every ordered pair of rows of LDPs and invalid  8     1,566,720     7       0
+slots, alternated twelve times (65,536 pairs)
+200,000 random sequences of 12 rows, integer    8     2,002,424     8       0
+with compare and branch pairs
+the same, LDP-heavy                             8     2,009,825     8       0
+the same, sparse (60% invalid slots)            8     1,982,466     8       0
+the same, with LDR with writeback               8     2,012,416     8       0
+the same, with writeback pairs                  8     2,010,268     8       0
+Hill climbing, 211 starts of 400 steps          8     \-            8       0
+All of the above, with the patterns and named   8     11,597,526    8       0
+sequences
+the same                                        6     11,606,442    8       0
+the same                                        5     11,630,025    8       0
+the same                                        4     11,665,937    8       0
+=============================================== ===== ============= ======= =======
+
+The searches are not exhaustive beyond pairs of rows, and the cases of
+section 3.6 that rest on them are covered only as far as they reach.
