@@ -13,3 +13,5 @@ top-2,top,58b56e6,sign-off OPEN (latency goal),+0.0104,0,+0.0123,0,0 (stock mark
 check-1,both,7bc3ab1,own checks,+0.0060 (flat),--,+0.0087 (flat),--,--,--,--,check-1.rst
 ci-2,both,7bc3ab1,CI entry point in a fresh clone,--,--,--,--,--,--,--,ci-1.rst
 timing-1,both,58b56e6,flat timing and clock tree,+0.0060 (flat),0,+0.0087 (flat),--,--,--,--,timing-1.rst
+ir-1,both,58b56e6,per-instance drop map (worst 1.153% at 1.25 x peak),--,--,--,--,--,--,--,ir-1.rst
+drain-2,top,a91a0e2,drain model and RTL replay,--,--,--,--,--,--,--,drain-2.rst

@@ -8,6 +8,6 @@ Cells,about 210000 (tile about 24000 and top about 18000),65888 in all; tile 644
 SLVT share,at most 28% of cells,tile 5.8%; top 14.6%; design 8.6%,check-1,7bc3ab1
 Tile outline,1.5:1 at 62% utilization,38.070 x 57.240 um (1.504:1) at 62.3%,tile-2,58b56e6
 Channels,at most 10 um,4.968 um between tile rows,top-2,58b56e6
-Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.36%; top 0.57%; worst instance 1.12% at 1.25 x peak,tile-2 / top-2,58b56e6
+Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.36%; top 0.57%; worst instance 1.15% at 1.25 x peak,tile-2 / top-2 / ir-1,58b56e6
 DRC and LVS,no class of error beyond a stock block's,both levels pass,tile-2 / top-2,58b56e6
 Sign-off,SIGNOFF PASS at every level,tile PASS; top OPEN (latency goal only),tile-2 / top-2,08dd205

@@ -232,6 +232,71 @@ As in the table above, routed tile 37.962 x 56.97   0.9%                1.0%
 The east column lies farther from the bumps (the last bump column is at
 x = 125 um), so its tiles read more drop than the west column's on VDD.
 
+8.5.1 Per-instance drop map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile instance has its own activity in the peak workload, so its tile
+share is taken from the sign-off power and drop analysis of the tile run
+with that instance's activity, one run per instance. The top share is the
+top's sign-off drop at the instance's supply pins. In that analysis every
+tile draws the power of the tile's sign-off instance, the highest of the
+eight, so the top share is not lower than at the instance's own power. The
+map adds the two shares, scales the sum by 1.25, and places the tile's worst
+point on the die. The offset of an instance is its origin (the lower-left
+corner on the die) less the position of the nearest bump of the rail.
+
+``make top-ir-map`` runs the eight tile analyses and then the map
+(``scripts/ir_map``) on the final layouts and sign-off runs of both levels.
+It writes the table as ``ir_map.csv`` and one picture per rail into the
+build folder. It fails when an instance or a rail is missing, when a report
+line cannot be parsed, when the layouts, the bumps and the feed points are
+not those of the sign-off runs, when an instance draws more power than the
+top's analysis gives it, and when any instance is over 3% on either rail.
+
+The map of the previous build (run ir-1, layouts of commit 58b56e6) is given
+in the following table, in % of the 0.7 V supply. The top is to be rebuilt
+on a larger die, which moves every instance against the bump array, so the
+offsets and figures hold for the previous build only.
+
+=========  =====  =======  ==============  ==============  =======  =======
+Instance   Rail   Worst    Worst point     Offset          Tile     Top
+                  (%)      x, y (um)       dx, dy (um)     (%)      (%)
+=========  =====  =======  ==============  ==============  =======  =======
+u_tile0    VDD    0.995    34.1, 255.6     -24.5, -22.1    0.418    0.577
+u_tile1    VDD    0.970    103.2, 255.6    -26.3, -22.1    0.455    0.515
+u_tile2    VDD    1.153    34.1, 193.4     -24.5, +15.7    0.443    0.711
+u_tile3    VDD    1.076    103.2, 193.4    -26.3, +15.7    0.442    0.634
+u_tile4    VDD    1.064    34.1, 131.2     -24.5, -46.5    0.418    0.647
+u_tile5    VDD    1.036    103.2, 131.2    +23.7, +3.5     0.456    0.581
+u_tile6    VDD    1.066    34.1, 69.0      -24.5, -8.7     0.443    0.623
+u_tile7    VDD    0.986    103.2, 69.0     -26.3, -8.7     0.423    0.562
+u_tile0    VSS    0.867    34.1, 255.9     -24.5, +27.9    0.426    0.441
+u_tile1    VSS    1.024    103.2, 255.9    +23.7, -22.1    0.462    0.563
+u_tile2    VSS    0.755    34.1, 193.7     -24.5, -34.3    0.448    0.307
+u_tile3    VSS    0.935    103.2, 193.7    +23.7, +15.7    0.448    0.487
+u_tile4    VSS    0.791    34.1, 131.4     -24.5, +3.5     0.426    0.365
+u_tile5    VSS    1.005    103.2, 131.4    -26.3, +3.5     0.462    0.543
+u_tile6    VSS    0.898    34.1, 69.2      -24.5, -58.7    0.449    0.450
+u_tile7    VSS    1.015    103.2, 69.2     +23.7, -8.7     0.427    0.588
+=========  =====  =======  ==============  ==============  =======  =======
+
+The tile share is largest in ``u_tile1`` and ``u_tile5`` (up to 0.462%),
+which draw the least power (1.88 mW against 2.59 mW in ``u_tile4``), so the
+tile's sign-off instance does not bound the tile share. The top share is
+largest in ``u_tile2`` on VDD.
+
+.. image:: ../images/ir_map_vdd.png
+
+.. image:: ../images/ir_map_vss.png
+
+The map does not analyse dynamic drop, current density, corners other than
+the typical corner of the power analysis, glitch power (the activity comes
+from a simulation without cell delays), the resistance of the bumps and the
+package, or differences of the top's voltage between the supply pins of one
+tile. The top's analysis joins the pins of an instance in one node, and the
+tile's analysis feeds its pins as ideal sources. The two worst points are
+added even where they lie apart.
+
 8.6 Clock plan
 --------------
 
