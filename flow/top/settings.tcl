@@ -24,7 +24,7 @@ set track_step         0.192
 set channel_width      5.000
 set south_band         16.320
 set north_band_min     16.400
-set spine_width        72.036
+set spine_width        90.018
 set edge_gap           0.540
 set core_margin        0.540
 set channel_max        10.0
@@ -97,7 +97,7 @@ set estimate_volts     0.70
 # ----------------------------------------------------------------------------
 # Placement, scan and global route
 # ----------------------------------------------------------------------------
-set place_density      0.45
+set place_density      0.40
 set max_fanout         24
 set tile_scan_chains   4
 set scan_strip         3.0
