@@ -78,9 +78,10 @@ row that would be in D3 in that cycle has an instruction in a slot whose
 occupancy, after the edge that loads the hold, is `QUEUE_DEPTH`. That row
 is the R row while the hold stays, otherwise the D1 row with its counts
 after fusion. While the hold is high, F0 to D2 and the R register keep
-their rows and the row in D3 writes nothing. Section 3.6 shows that at a
-depth of 5 or more the hold never rises while `rename_ready` is high and
-the admission holds.
+their rows and the row in D3 writes nothing. Section 3.6 shows that at the
+depth of 8 the hold never rises between the capture and the write of a
+bundle within the latency bound's scope, so it acts only under rename
+back-pressure.
 
 3.3 Admission
 -------------
@@ -162,12 +163,12 @@ whole charge from the first edge at which it can leave and the drain is
 counted at its least. A stall of `rename_ready` only delays the takes, and
 the admission of later bundles reads the backlog that is really left.
 
-The next bundle must be charged 24 while it is unknown. In the stream W X Y
-of rows of 24, 8 and 24 micro-ops offered on consecutive edges from empty
-queues, a decision for Y taken on X's charge (16 ahead plus 8) admits Y
-with 16 charged positions ahead of it at its first leaving edge, and Y's
-last micro-op then takes 9 cycles. With q = 24 the rule refuses Y for one
-cycle, and every micro-op meets 8.
+The next bundle must be charged 24 while it is unknown, because the
+decision for it is taken a cycle before it reaches the pins. Deciding on
+the charge of the bundle then on the pins admits a large row behind rows
+that the decision never saw: the drain check plants that rule, and it gives
+9 cycles on the rows W W X Y (W eight writeback pairs, X eight plain
+instructions, Y like W) and on rows of 16, 16, 9 and 16 micro-ops.
 
 A stream of rows charged 8 is never held back: with one row captured per
 cycle, every term is 8 and the largest bound reads 8 + 4 x 8 + 24 = 64 <= 72.

@@ -124,7 +124,7 @@ and into the Q stage's path.
 The depth is 8. Trial synthesis of the tile gave 6,140, 6,367 and 7,470
 cells at depths 5, 6 and 8 (run synth-2), far below the planned 24,000, so
 the depth is the largest allowed. Section 3.6 shows why depth 5 or more is
-needed.
+needed and why at depth 8 the hold costs no micro-op its bound.
 
 2.5 Row list
 ------------
