@@ -223,8 +223,11 @@ The findings are listed in the table below.
      - medium
      - QUEUE_DEPTH is at least 5, with the argument for the chosen depth in
        Specification, section 3.6. The depth is 8.
-     - This sequence in the bench and in the drain check at depth 8, and
-       at depth 4 in the drain check, where it must fail.
+     - This sequence in the bench and in the drain check at depth 8. Under
+       the revision 2 admission it no longer fails at any depth from 4,
+       because its last row is refused until the stall ends, so the drain
+       check plants depth 3 instead, which fails on sparse rows behind a
+       short stall (Specification, section 3.6).
    * - DR-15
      - 896 output bits each OR 48 terms: about 17,900 AND-OR cells and
        1,900 select buffers, against 18,000 cells for the whole top.
