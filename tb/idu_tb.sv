@@ -177,7 +177,7 @@ module idu_tb;
     $display("run %s: %0d core cycles, %0d bundles, %0d micro-ops held to the latency bound, worst %0d, %0d errors",
              test_name, cycle, accepted_count, held_uops, worst_held_latency, errors);
     if (capture_stall_uops > 0)
-      $display("run %s: %0d micro-ops with rename low at their capture edge only, not held, worst %0d",
+      $display("run %s: %0d micro-ops refused a take at their capture edge only, not held, worst %0d",
                test_name, capture_stall_uops, worst_capture_stall_latency);
     if (held_uops > 0 && test_name == "workload")
       $display("FIGURE workload_latency_cycles %0d", worst_held_latency);
@@ -503,10 +503,11 @@ module idu_tb;
     foreach (history[i]) $display("  %s", history[i]);
   endfunction
 
-  // A micro-op is held to the bound when rename_ready was high at every edge from its bundle's
-  // capture edge to the edge that loaded it into the rename output register. The capture edge
-  // counts because the admission was decided a cycle earlier on a take at that edge, so a refusal
-  // there delays every row ahead after the decision. Such micro-ops are counted apart.
+  // A micro-op is held to the bound when the rename output register loaded (rename_ready high, or
+  // rename_valid low) at every edge from its bundle's capture edge to the edge that loaded the
+  // micro-op. The capture edge counts because the admission was decided a cycle earlier on a take
+  // at that edge, so a refusal there delays every row ahead after the decision. Micro-ops left out
+  // by that edge alone are counted apart.
   function automatic void retire(input accepted_item item, input idu_row row);
     int latency;
     int worst;
@@ -674,7 +675,7 @@ module idu_tb;
       probe_check();
       sample_fetch();
       sample_rename();
-      if (!rename_ready || !rst_n) last_stall_cycle = cycle;
+      if ((rename_valid && !rename_ready) || !rst_n) last_stall_cycle = cycle;
       scoreboard_step();
       if (window_on) window_cycles++;
       if (acc_q.size() == 0 || rename_valid || !rst_n) last_progress = cycle;
@@ -717,6 +718,7 @@ module idu_tb;
   longint probe_edge;
   bit     probe_expect;
   int     probe_first;
+  int     probe_pins;
   int     probe_charge;
   longint probe_capture;
 
@@ -734,6 +736,7 @@ module idu_tb;
   function automatic void probe_capture_seen(input accepted_item item);
     int value;
     value = charge(row_of(item, cfg_hist.size() - 1));
+    if (item.number == probe_first && probe_pins >= 0) value = probe_pins;
     if (item.number == probe_first) begin
       probe_charge = value;
       probe_capture = item.capture;
@@ -859,7 +862,7 @@ module idu_tb;
   end
 
   always @(posedge pclk) begin
-    if (monitor_on) begin
+    if (monitor_on && !test_mode) begin
       if (!presetn && apb_pready && $realtime > apb_reset_fall_ns)
         fail("apb_pready high at a pclk edge in APB reset");
       if (presetn && apb_pready && !apb_in_access) fail("apb_pready high outside an access phase");
@@ -1212,7 +1215,7 @@ module idu_tb;
     end
     text = $sformatf("sequence %s: %0d rows, worst latency %0d over %0d micro-ops held to the bound", name,
                      accepted_count - sequence_first, worst, held);
-    if (all_worst > worst) text = {text, $sformatf(", %0d with rename low", all_worst)};
+    if (all_worst > worst) text = {text, $sformatf(", %0d with a take refused", all_worst)};
     $display("%s", text);
   endtask
 
@@ -1341,6 +1344,7 @@ module idu_tb;
     low_last = -1;
     probe_edge = -1;
     probe_first = -1;
+    probe_pins = -1;
     probe_charge = 0;
     probe_capture = -1;
     apb_busy = 1'b0;
@@ -1630,6 +1634,35 @@ module idu_tb;
     end
   endtask
 
+  // every element size and run length of the logical immediates, each in every slot
+  task automatic bitmask_sweep();
+    word_t words [$];
+    /* verilator unroll_disable */
+    for (int sf = 0; sf < 2; sf++) begin
+      /* verilator unroll_disable */
+      for (int size_log = 1; size_log <= 5 + sf; size_log++) begin
+        /* verilator unroll_disable */
+        for (int ones = 1; ones < (1 << size_log); ones++) begin
+          int imms;
+          imms = (size_log == 6) ? ones - 1 : (((~((2 << size_log) - 1)) | (ones - 1)) & 6'h3f);
+          words.push_back(logic_imm(1'(sf), 2'(rnd(0, 3)), size_log == 6, rnd(0, (1 << size_log) - 1),
+                                    imms, rnd(0, 31), rnd(0, 31)));
+        end
+      end
+    end
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 8; pass++) begin
+      /* verilator unroll_disable */
+      for (int row = 0; row < (words.size() + 7) / 8; row++) begin
+        word_t slot [8];
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) slot[n] = words[(8 * row + (n + pass) % 8) % words.size()];
+        send(bundle_of(slot, 8'hff));
+      end
+    end
+    drain();
+  endtask
+
   task automatic run_decode();
     logic [3:0] fuse_values [5];
     logic [1:0] crack_values [5];
@@ -1657,6 +1690,7 @@ module idu_tb;
       clear_counters();
       check_counters();
     end
+    bitmask_sweep();
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) $display("rename slot %0d carried %0d micro-ops", i, slot_uops[i]);
   endtask
@@ -1909,10 +1943,97 @@ module idu_tb;
     probe_first = -1;
   endtask
 
+  // The first row's charge on the pins is given, and counts pairs that surely fuse once.
+  task automatic pins_probe(input idu_bundle_t bundle, input int pins_charge);
+    drain();
+    probe_first = accepted_count;
+    probe_pins = pins_charge;
+    send(bundle, 0, SC_PROBE);
+    drain();
+    probe_first = -1;
+    probe_pins = -1;
+  endtask
+
+  // Pairs for slots 2k and 2k + 1. Kinds 0 to 7 are counted on the pins as surely fusing, kind 8
+  // fuses but is not counted (TST with a logical immediate), and kinds 9 to 21 do not fuse.
+  function automatic void probe_pair(input int kind, output word_t first, output word_t second);
+    /* verilator no_inline_task */
+    bit sf;
+    bit n;
+    int immr;
+    int imms;
+    sf = rnd(0, 1);
+    second = b_cond(4'(rnd(0, 13)), rnd(-100, 100));
+    case (kind)
+      0: first = cmp_imm(sf, reg_any(), rnd(0, 4095));
+      1: first = cmn_imm(sf, reg_any(), rnd(0, 4095));
+      2: first = cmp_reg(sf, reg_any(), reg_any(), rnd(0, 2), sf ? rnd(0, 63) : rnd(0, 31));
+      3: first = cmn_reg(sf, reg_any(), reg_any(), rnd(0, 2), sf ? rnd(0, 63) : rnd(0, 31));
+      4: first = addsub_ext(sf, rnd(0, 1), 1'b1, reg_any(), rnd(0, 7), rnd(0, 4), reg_any(), 31);
+      5: first = tst_reg(sf, reg_any(), reg_any(), rnd(0, 3), sf ? rnd(0, 63) : rnd(0, 31));
+      6: gen_adrp_add_pair(first, second);
+      7: gen_adrp_ldr_pair(first, second);
+      8: begin
+        bitmask_fields(sf, n, immr, imms);
+        first = tst_imm(sf, reg_any(), n, immr, imms);
+      end
+      default: near_miss(kind - 9, first, second);
+    endcase
+  endfunction
+
+  // the pair among three writeback LDPs and three LDPs: 17 micro-ops before fusion
+  function automatic idu_bundle_t pair_probe_row(input int k, input word_t first, input word_t second);
+    /* verilator no_inline_task */
+    word_t slot [8];
+    int filled;
+    filled = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++) begin
+      if (i == 2 * k) begin
+        slot[i] = first;
+      end else if (i == 2 * k + 1) begin
+        slot[i] = second;
+      end else begin
+        slot[i] = (filled < 3) ? ldp_x_post(rnd(0, 14), rnd(15, 29), 30, rnd(-64, 63))
+                               : ldp_x(rnd(0, 14), rnd(15, 29), reg_any(), rnd(-64, 63));
+        filled++;
+      end
+    end
+    return bundle_of(slot, 8'hff);
+  endfunction
+
+  // every pair kind at slots 2k and 2k + 1; a counted pair brings the pins' charge to 16
+  task automatic pair_probes(input bit enabled);
+    word_t first;
+    word_t second;
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 22; kind++) begin
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) begin
+        probe_pair(kind, first, second);
+        pins_probe(pair_probe_row(k, first, second), (enabled && kind < 8) ? 16 : 17);
+      end
+    end
+  endtask
+
+  // capture edges that section 3.3 fixes for rows offered back to back from empty queues
+  task automatic capture_sequence(input string name, input string rows [$], input int low_from,
+                                  input int low_to, input int edges [$]);
+    text_sequence(name, rows, SC_HOLD, 1, low_from, low_to);
+    /* verilator unroll_disable */
+    foreach (edges[i]) begin
+      longint seen;
+      seen = bundle_capture.exists(sequence_first + i) ?
+             bundle_capture[sequence_first + i] - bundle_capture[sequence_first] + 1 : -1;
+      if (seen != edges[i])
+        fail($sformatf("%s: row %0d captured at edge %0d, expected %0d", name, i + 1, seen, edges[i]));
+    end
+  endtask
+
   task automatic run_stall();
     int percents [4];
     string hold_rows [4];
-    cycle_limit = 9000;
+    cycle_limit = 12000;
     percents = '{50, 15, 90, 70};
     hold_rows = '{"----L---", "----S---", "---LL---", "----W---"};
 
@@ -1940,6 +2061,18 @@ module idu_tb;
     admission_probe("AAAAAAAA", "LLLLLLLL");
     admission_probe("AAAAAAAA", "LLLLLLLW");
     admission_probe("LLLLLLLA", "AAAAAAAA");
+
+    // pairs that surely fuse, with fusion on and off
+    pair_probes(1'b1);
+    set_config(4'h0, 2'h3);
+    pair_probes(1'b0);
+    set_config(4'hf, 2'h3);
+
+    // Rename low from edge 7, with 8 micro-ops of the first row in the output register. The
+    // fourth row is refused behind the third's capture and then fits on its own charge (64 charged
+    // positions queued, 64 + 8 <= 72), so it is captured at edge 8 while rename is low.
+    capture_sequence("W W W X X X", '{"WWWWWWWW", "WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA",
+                                      "AAAAAAAA"}, 7, 60, '{1, 3, 6, 8});
 
     // rows R0 to R5 with rename low for edges 3 to 16, then R5 offered after the stall
     text_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------", "WWWWWWWW"},
@@ -2317,6 +2450,60 @@ module idu_tb;
   // Run: APB reset alone
   // ==========================================================================
 
+  // With test_mode high the APB flops run on clk and both reset pins pass straight through, so a
+  // register read is answered at the next clk edge whatever pclk does. The mode is changed only
+  // with presetn low, so that a short clock pulse at the switch acts on nothing.
+  task automatic test_mode_reads();
+    drain();
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    apb_active = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    presetn = 1'b0;
+    apb_reset_fall_ns = $realtime;
+    reg_fuse_en = 4'hf;
+    reg_crack_mode = 2'h3;
+    cfg_push(reg_cfg(), -1);
+    wait_cycles(4);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    presetn = 1'b1;
+    wait_cycles(4);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 6; i++) begin
+      logic [11:0] addr;
+      logic [31:0] expected;
+      addr = (i % 2 == 0) ? REG_ID : REG_CRACK_MODE;
+      expected = (i % 2 == 0) ? ID_VALUE : 32'h3;
+      apb_psel = 1'b1;
+      apb_pwrite = 1'b0;
+      apb_paddr = addr;
+      wait_cycles(1);
+      apb_penable = 1'b1;
+      @(posedge clk);
+      if (!apb_pready || apb_prdata != expected)
+        fail($sformatf("test mode read of %03h: pready %0b, data %08h at the next clk edge", addr,
+                       apb_pready, apb_prdata));
+      @(negedge clk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      wait_cycles(i);
+    end
+    presetn = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    apb_reset_fall_ns = $realtime;
+    #(RESET_MIN_NS);
+    presetn = 1'b1;
+    apb_reset_rise_ns = $realtime;
+    apb_active = 1'b0;
+    apb_busy = 1'b0;
+    wait_settled();
+    after_reset_check();
+  endtask
+
   task automatic run_reset_apb();
     apb_result_t result;
     cycle_limit = 20000;
@@ -2379,6 +2566,9 @@ module idu_tb;
       apb_expect(REG_FUSE_EN, 32'hf);
       after_reset_step(step);
     end
+
+    // register reads on clk in test mode
+    test_mode_reads();
   endtask
 
   // ==========================================================================
