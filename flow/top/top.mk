@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
+.PHONY: top top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -47,6 +47,9 @@ top-route: $(TOP_BUILD)/route.def
 top-eco:   $(TOP_BUILD)/eco.def
 top-final: $(TOP_BUILD)/final.def
 top-gds:   $(TOP_BUILD)/final.gds
+
+# every result that the top's sign-off and hand-off read
+top: $(TOP_BUILD)/final.gds $(foreach corner,slow typical fast,$(TOP_BUILD)/idu_top_$(corner).lib)
 
 $(TOP_BUILD)/cts.def: flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
 	$(call top_stage,cts)
