@@ -7,7 +7,9 @@ BENCH_DIR     ?= build/bench
 BENCH_JOBS    ?= 4
 BENCH_PERIOD  ?= 1.176
 BENCH_ARGS    ?= +test=workload
-BENCH_MODELS  ?=
+# The kit ships Verilog for its RVT cells only, so the LVT cells that the
+# wrappers instantiate take the models of the four-state reset simulation.
+BENCH_MODELS  ?= $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 
 BENCH_RTL     := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
