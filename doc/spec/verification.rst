@@ -105,6 +105,7 @@ Handshake          slots steady while `rename_valid` is high and `rename_ready` 
 Section 3          latency at most 8 for every micro-op held to the bound (section 9.4)
 Section 3.3        `fetch_ready` after one or two rows on an empty pipeline, in the stall run
                    (section 9.4)
+Section 3.3        capture edges of rows W W W X X X with rename low from edge 7, in the stall run
 Section 3.5        eight micro-ops per cycle in the steady copy loops, in the latency and crack runs
 Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` low from the
                    second `clk` edge of a core reset
@@ -117,6 +118,8 @@ Interface, 3.1     `apb_pslverr` at every unmapped or unaligned offset, never at
 Interface, 4.3     wait states at most 0 for ID, FUSE_EN, CRACK_MODE, STATUS and unmapped offsets and
                    6 for the counters, plus 3, 2 or 1 when the setup phase ends on the first, second
                    or third edge after an APB reset
+Section 5.4.1      with `test_mode` high, a register read answered at the next `clk` edge, in the
+                   reset_apb run
 Watchdog           no output for 400 cycles with bundles open and rename ready, and a cycle limit for
                    each run
 ================== ===================================================================================
@@ -130,17 +133,20 @@ which the micro-op is loaded into the rename output register. The bench
 finds the load edge as the edge before the first rising edge at which it
 sees the micro-op with `rename_valid`.
 
-A micro-op is held to the bound of 8 when `rename_ready` was high at every
-edge from its bundle's capture edge to its own load edge, both included.
-These are the edges that the latency counts, and the capture edge. The
-capture edge is included because `fetch_ready` for it was decided a cycle
-earlier on the assumption of a take at that edge (section 3.3), so a
-refusal there delays every row ahead after the admission was decided.
-Edges after the load edge cannot change the latency and are not looked at.
-The held micro-ops have no other scope: every row, charge, configuration
-and run counts. Micro-ops left out only by a refusal at their capture edge
-are counted apart and their worst latency is printed at the end of the
-run. A core reset counts as a refusal.
+A micro-op is held to the bound of 8 when the rename output register
+loaded (`take_load`, that is `rename_ready` high or `rename_valid` low) at
+every edge from its bundle's capture edge to its own load edge, both
+included, as section 3 states. These are the edges that the latency
+counts, and the capture edge. The capture edge is included because
+`fetch_ready` for it was decided a cycle earlier on the assumption of a
+take at that edge (section 3.3), so a refusal there delays every row ahead
+after the admission was decided. Edges after the load edge cannot change
+the latency and are not looked at. The held micro-ops have no other scope:
+every row, charge, configuration and run counts. Micro-ops left out only
+by a refusal at their capture edge are counted apart and their worst
+latency is printed at the end of the run. A core reset counts as a
+refusal. Rename low while `rename_valid` is low refuses nothing, so such
+an edge does not take a micro-op out of the check.
 
 Every miss is printed with the bundle, its charge and its recent history,
 and fails the run. Every run prints the worst latency of its held
@@ -154,8 +160,9 @@ The directed sequences are offered back to back from empty queues under
 CRACK_MODE 0x3, and each prints its worst latency over its held micro-ops.
 Rows are written slot 0 first: L an LDP, A an ADD, W an LDP with
 post-index writeback (three micro-ops), S a post-index LDR and a dash an
-invalid slot. The table below gives the latencies measured by the bench on
-the RTL of commit df654e0. Rename is always ready unless the row says
+invalid slot. The table below gives the latencies measured by the
+sign-off command's bench check with the testbench of commit cb82d94 on the
+RTL of commit 5cfd6d1. Rename is always ready unless the row says
 otherwise.
 
 ======================================================= ======= =============================================
@@ -184,8 +191,8 @@ CRACK_MODE between 0 and 3 on WWWWWWWW rows             config  8
 CRACK_MODE between 0 and 1 on LLLLLLLL rows             config  7
 CRACK_MODE between 0 and 1, and 2 and 3, on WWWWWWWW    config  7 and 8
 CRACK_MODE between 0 and 3 on WLWLWLWL rows             config  8
-R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   no row held: all are captured by edge 7
-WWWWWWWW), rename low for edges 3 to 16
+R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   5 for R0; R1 to R5 are captured by edge 7,
+WWWWWWWW), rename low for edges 3 to 16                         while rename is low, and are not held
 the same, R5 offered for capture at edge 15 to 21       stall   8 at edge 17, 7 from edge 18; not held at
                                                                 15 and 16 (10 and 9)
 WWWWWWWW WWWWWWWW AAAAAAAA LLLLLLLL WWWWWWWW            stall   8 for each release edge; the rows captured
@@ -196,14 +203,32 @@ AAAAAAAA, rename low from edge 2, ready again at edge           while rename is 
 On an empty pipeline with rename ready, the admission of section 3.3 takes
 the bundle after a transfer at charge 24, and the rows ahead drain eight
 charged positions a cycle, each from the edge at which it can first leave.
-After a row charged X is captured, `fetch_ready` must therefore be high in
-the next cycle exactly when X - 8 + 24 <= 32, that is X <= 16. After a
-second row charged Y is captured at the next edge, it must be high exactly
-when X + Y - 16 + 24 <= 32, that is X + Y <= 24. The stall run checks both
-in the cycle after each capture for 23 cases, with zero to eight writeback
-pairs, a post-index load in slot 4 or 7, and pairs of rows on either side
-of both limits. The probe rows have no fused pairs, so their charge before
-and after fusion is the same.
+After a row whose charge on the pins is X is captured, `fetch_ready` must
+therefore be high in the next cycle exactly when X - 8 + 24 <= 32, that is
+X <= 16. After a second row charged Y is captured at the next edge, it
+must be high exactly when X + Y - 16 + 24 <= 32, that is X + Y <= 24. The
+stall run checks both in the cycle after each capture for 23 cases, with
+zero to eight writeback pairs, a post-index load in slot 4 or 7, and pairs
+of rows on either side of both limits.
+
+The same probe checks the pairs that surely fuse (section 3.1). A pair is
+placed at slots 2k and 2k + 1, for each k, among three writeback LDPs and
+three LDPs, so that the row has 17 micro-ops before fusion. A counted pair
+brings the pins' charge to 16 and `fetch_ready` must stay high, any other
+pair leaves 17 and it must fall. The pairs are CMP and CMN (immediate,
+shifted and extended register) and TST (shifted register) with B.cond, and
+ADRP with ADD and with LDR, which are counted, TST with a logical
+immediate, which fuses but is not counted, and the thirteen near misses of
+the fusion run, which do not fuse. The 176 probes run with FUSE_EN 0xF and
+again with FUSE_EN 0, under which no pair is counted.
+
+One sequence checks the admission of a refused bundle on its own charge
+during a stall. Rows W W W X X X are offered from empty queues with rename
+low from edge 7 to edge 60, while the output register holds the first
+8 micro-ops. By section 3.3 the rows must be captured at edges 1, 3, 6 and
+8. At edge 8 the queues hold 64 charged positions, so X fits on its own
+charge (64 + 8 <= 72) but not at 24, and it is captured while rename is
+low.
 
 A rate is counted over a window of whole cycles in the steady state, which
 opens once the queues have filled (30 to 150 cycles after the first
@@ -241,7 +266,8 @@ Run                         Covers
                             random fields, and allocated encodings with one or two bits flipped), rows of
                             logical immediates only, and random rows with random slot
                             valid bits, under five configurations, rename ready 40% to 100%; counters checked
-                            and cleared after each; every rename slot
+                            and cleared after each; every rename slot; then every element size and run
+                            length of the logical immediates, 32-bit and 64-bit, each in every slot
 `+test=fusion +seed=12`     each pattern at every slot pair under ten FUSE_EN values, two pairs in one row, a
                             pair starting in slot 7, near misses (Rd not 31, BICS, unallocated first or
                             second, SUB to ZR, registers that differ, 32-bit ADD, ADDS, LDR of another
@@ -253,7 +279,8 @@ Run                         Covers
                             then the copy loops of eight and of four writeback pairs and one writeback pair
                             per row under CRACK_MODE 3, each failing under 8 micro-ops per cycle
 `+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 23
-                            cases), the R0 to R5 sequence and the release sweep of section 9.4, rename ready
+                            cases), the 176 pair probes, the capture edges of W W W X X X, the R0 to R5
+                            sequence and the release sweep of section 9.4, rename ready
                             50%, 15%, 90% and 70% with random and peak rows, two stalls of 200 cycles with
                             rows arriving, rows of one LDP in slot 0 while rename holds (nothing lost,
                             `fetch_ready` low for the last 60 cycles of the stall), a decode hold with a row
@@ -271,7 +298,8 @@ Run                         Covers
                             which puts two or more points in every cycle of both transfers
 `+test=reset_apb +seed=17`  APB reset idle with `fetch_ready` watched through it, a transfer held during it,
                             register values and counters after it; in traffic at 40, 60 and 80 ns; in each
-                            cycle of a configuration write and of a counter read, as for the core reset
+                            cycle of a configuration write and of a counter read, as for the core reset;
+                            then six register reads with `test_mode` high, entered and left under APB reset
 `+test=reset_both +seed=18` both resets at 40, 50 and 60 ns from a random start state (random rows, ready and
                             configuration); after the setup of a configuration write and of a counter read, as
                             for the core reset;
@@ -289,26 +317,26 @@ except in the sweeps over the cycles of a transfer and around the release,
 where every other step reads one of them in turn and the steps between read
 FUSED_PAIRS across the reset itself.
 
-The results of the twelve runs on the RTL of commit df654e0 are listed
-below, from the sign-off command's bench check (every run BENCH PASS, 2.7 s
-of simulation for all twelve). Held micro-ops are those of section 9.4.
+The results of the twelve runs are listed below, from the same sign-off
+bench check (every run BENCH PASS, 3.9 s of simulation for all twelve, the
+longest run 0.6 s). Held micro-ops are those of section 9.4.
 
 =========================== ======== =========== =========== ====================================
 Run                         Cycles   Held        Worst       Not held for a refusal at the
                                      micro-ops   latency     capture edge only (worst latency)
 =========================== ======== =========== =========== ====================================
 `+test=workload`            1,805    13,000      7           0
-`+test=latency`             5,146    32,481      8           61 (8)
+`+test=latency`             5,163    32,717      8           15 (8)
 `+test=nocrack`             1,805    12,000      5           0
-`+test=decode +seed=11`     3,923    2,135       8           234 (8)
+`+test=decode +seed=11`     4,118    3,913       8           221 (8)
 `+test=fusion +seed=12`     3,603    3,090       6           0
 `+test=crack +seed=13`      2,730    9,773       8           0
-`+test=stall +seed=14`      4,008    4,433       8           480 (9)
+`+test=stall +seed=14`      7,196    7,771       8           407 (9)
 `+test=config +seed=15`     5,056    16,793      8           0
-`+test=reset_core +seed=16` 5,904    515         6           34 (6)
-`+test=reset_apb +seed=17`  6,034    1,723       6           0
-`+test=reset_both +seed=18` 7,972    760         7           55 (6)
-`+test=random +seed=19`     2,227    1,455       6           101 (6)
+`+test=reset_core +seed=16` 5,904    543         6           34 (6)
+`+test=reset_apb +seed=17`  6,303    1,747       6           0
+`+test=reset_both +seed=18` 7,972    773         7           55 (6)
+`+test=random +seed=19`     2,227    1,754       6           113 (6)
 =========================== ======== =========== =========== ====================================
 
 The figures that the runs print are listed below.
@@ -332,7 +360,53 @@ sequences. The latency and stall runs print the capture edge, charge and
 latency of every row of their short sequences, and mark the rows that are
 not held.
 
-9.6 Not covered
+9.6 Coverage and mutants
+------------------------
+
+The sign-off command's coverage and mutant checks were run with the
+testbench of commit cb82d94 on the RTL of commit 5cfd6d1, with every run
+passing. The results are listed below.
+
+=============================== ================ ======================
+Check                           Result           Bar
+=============================== ================ ======================
+Lines                           591 of 591       90%
+Branches                        386 of 386       90%
+Mutants over all modules        28 of 30 caught  26 of 30
+Mutants in control logic        16 of 20 caught  14 of 20
+=============================== ================ ======================
+
+The pair probes, the capture edges of W W W X X X and the reads in test
+mode were added for three mutants that an earlier draw on the RTL of
+commit df654e0 left alive (TST with N set counted as a sure pair, a
+refused bundle never fitting on its own charge, and the APB clock select
+stuck at `pclk`), and each fails its run with that mutant on. The six
+mutants that survive are listed below. No port can show any of them.
+
+======================================================= ===============================================
+Mutant                                                  Reason no port shows it
+======================================================= ===============================================
+u_tile7.u_pair: addsub_shift stuck at 1, the ANDS test  tile 7 has no partner slot, so its next_valid
+of test_first stuck at 0, the first term of             is tied low and its pair candidate is 0
+compare_first stuck at 0                                whatever its first-slot decode gives
+u_tile0.u_immediate.u_bitmask.replicated: run_end[1]    for a bit position that is a multiple of 4, or
+stuck at 0 in one bit's compare                         63, no allocated logical immediate gives a
+                                                        different mask, and unallocated ones decode as
+                                                        UNDEF, whose immediate is the instruction word
+u_flow.f0_count: reset inverted                         capture is low from the first edge of a core
+                                                        reset, which lasts at least two edges inside
+                                                        the design, so the count is 0 by its next value
+u_tile1.u_queue.head_copy: reset inverted               the head's next value is one-hot 1 from the
+                                                        second edge of a reset; the first draw proved
+                                                        this mutant equivalent, the second left the
+                                                        proof undecided
+======================================================= ===============================================
+
+The bitmask sweep of the decode run puts every element size and run length
+of the logical immediates, 32-bit and 64-bit, in every slot, so every bit
+position at which the mutant can differ is reached in tile 0.
+
+9.7 Not covered
 ---------------
 
 The items below are not verified by this bench.
@@ -357,7 +431,7 @@ The items below are not verified by this bench.
   captured before a write is due against either configuration, so a copy
   that changes up to that due edge late or early is not seen.
 
-9.7 Open points
+9.8 Open points
 ---------------
 
 No point is open. The register fields of FP CCMP, the rm rule of FP
