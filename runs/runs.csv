@@ -16,6 +16,6 @@ timing-1,both,58b56e6,flat timing and clock tree,+0.0060 (flat),0,+0.0087 (flat)
 ir-1,both,58b56e6,per-instance drop map (worst 1.153% at 1.25 x peak),--,--,--,--,--,--,--,ir-1.rst
 drain-2,top,a91a0e2,drain model and RTL replay,--,--,--,--,--,--,--,drain-2.rst
 synth-2,both,4531cba,synthesis (tile depths 5/6/8; top with tile view),--,--,--,--,--,7470 (tile) / 30940 (top),1325 / 4476,synth-2.rst
-top-groute-2,top,5cfd6d1,global route (three micro-ops; 60 um spine),-0.3246,-23.7,--,342950,--,30940,--,top-groute-2.rst
-top-groute-3,top,7cb61b9,global route (base and increment; 72 um spine),-0.0870,-0.480,--,51669,--,27316,--,top-groute-2.rst
-top-groute-4,top,7cb61b9,global route (90.018 um spine; density 0.40),+0.0003,0,--,337,--,27316,--,top-groute-2.rst
+top-groute-2,top,4531cba,global route (three micro-ops; 60 um spine),-0.3246,-23.7,--,342950,--,30940,--,top-groute-2.rst
+top-groute-3,top,0af2f28,global route (base and increment; 72 um spine),-0.0870,-0.480,--,51669,--,27316,--,top-groute-2.rst
+top-groute-4,top,300a28e,global route (90.018 um spine; density 0.40),+0.0003,0,--,337,--,27316,--,top-groute-2.rst

@@ -33,7 +33,7 @@ and a density of 0.40 the route shows 337 overflowing tracks on 5.2% of
 the die, at most 107% of capacity, and the setup slack at global route is
 +0.27 ps with no negative endpoint. M7 over the tiles carries 26% of its
 tracks. The die is 178.038 by 308.880 um with a 70.272 um row pitch and
-4.932 um channels (commit 7cb61b9).
+4.932 um channels (commit 300a28e).
 
 The congestion map below (the placement of the 90 um run, drawn by
 `make top-pictures`) is hottest in the spine between tile rows 1 and 3,
