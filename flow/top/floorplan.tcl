@@ -127,8 +127,23 @@ set_io_pin_constraint -pin_names [port_names $south_ports] \
 set_io_pin_constraint -pin_names [port_names $west_ports] \
   -region left:$west_low-$west_high
 
+# The M7 straps run the full height and reach the north and south edges, so
+# no port may sit under one. Both nets share the pitch evenly.
+set strap_exclusions {}
+foreach {layer width spacing pitch offset} $grid_straps {
+  if {$layer ne "M7"} {
+    continue
+  }
+  set half [expr {$width / 2.0 + 0.2}]
+  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch / 2.0}]} {
+    set low  [expr {max(0.0, $x - $half)}]
+    set high [expr {min($die_width, $x + $half)}]
+    lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+  }
+}
+
 place_pins -hor_layers $pin_layers_we -ver_layers $pin_layers_ns \
-  -corner_avoidance $pin_corner_gap
+  -corner_avoidance $pin_corner_gap {*}$strap_exclusions
 
 source [file join $flow_dir pdn.tcl]
 
