@@ -176,6 +176,8 @@ module idu_tb;
     end
     $display("run %s: %0d core cycles, %0d bundles, %0d micro-ops held to the latency bound, worst %0d, %0d errors",
              test_name, cycle, accepted_count, held_uops, worst_held_latency, errors);
+    $display("run %s: fetch_ready and the take checked against the admission model in %0d cycles",
+             test_name, flow_checked);
     if (capture_stall_uops > 0)
       $display("run %s: %0d micro-ops refused a take at their capture edge only, not held, worst %0d",
                test_name, capture_stall_uops, worst_capture_stall_latency);
@@ -236,8 +238,11 @@ module idu_tb;
   endfunction
 
   // every row captured after this cycle uses the newest configuration
+  // STATUS falls when the acknowledge is seen, before the handshake has returned to zero, so the
+  // transfer still counts as in flight for the next write
   function automatic void cfg_settled();
     cfg_due[cfg_due.size() - 1] = cycle;
+    last_cfg_start_ns = $realtime;
   endfunction
 
   // ==========================================================================
@@ -646,6 +651,7 @@ module idu_tb;
   int      core_reset_edges;
   realtime core_reset_fall_ns;
   realtime core_reset_rise_ns;
+  longint  core_reset_rise_cycle;
   bit      fetch_open_pending;
   realtime fetch_open_low_ns;
   realtime fetch_open_high_ns;
@@ -657,11 +663,295 @@ module idu_tb;
     core_reset_edges = 0;
     core_reset_fall_ns = 0;
     core_reset_rise_ns = 0;
+    core_reset_rise_cycle = 0;
     fetch_open_pending = 1'b0;
     fetch_open_low_ns = 0;
     fetch_open_high_ns = 0;
     apb_reset_fall_ns = 0;
     apb_reset_rise_ns = -1000;
+  endfunction
+
+  // ==========================================================================
+  // Admission and take model
+  // ==========================================================================
+
+  localparam int QUEUE_DEPTH = 8;
+
+  // A row as the flow control sees it: slot counts after fusion, the charge on the pins and
+  // after fusion, and the position of each entry's last micro-op in program order.
+  class flow_row;
+    int pins_charge;
+    int charge;
+    int uops;
+    int counts [8];
+    int last [8];
+    bit valid [8];
+    int taken;
+    int remaining;
+  endclass
+
+  // The model runs from an empty pipeline under one settled configuration. It stops at any
+  // configuration write or reset and starts again once the design is empty and settled.
+  bit      flow_on;
+  bit      flow_ready;
+  bit      flow_hold;
+  bit      flow_rename_valid;
+  int      flow_backlog;
+  int      flow_occupancy [8];
+  flow_row flow_present [$];
+  flow_row flow_f0;
+  flow_row flow_f1;
+  flow_row flow_d1;
+  flow_row flow_r;
+  bit      flow_compare_take;
+  int      flow_taken;
+  longint  flow_checked;
+
+  function automatic int flow_charge_of(input int uops);
+    if (uops == 0) return 0;
+    return (uops > 8) ? uops : 8;
+  endfunction
+
+  // pairs in slots 2k and 2k + 1 that the pins count as surely fusing (Specification, section 3.1)
+  function automatic int sure_pairs(input idu_bundle_t bundle, input idu_cfg_t cfg);
+    int count;
+    count = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      int kind;
+      if (!bundle.slot_valid[2 * k] || !bundle.slot_valid[2 * k + 1]) continue;
+      kind = idu_model::pattern(bundle.instr[2 * k], bundle.instr[2 * k + 1],
+                                idu_model::decode(bundle.instr[2 * k], 48'h0),
+                                idu_model::decode(bundle.instr[2 * k + 1], 48'h0));
+      if (kind < 0 || !cfg.fuse_en[kind]) continue;
+      if (kind == 1 && bundle.instr[2 * k][28:23] == 6'b100100) continue;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic flow_row flow_row_of(input idu_bundle_t bundle, input idu_cfg_t cfg);
+    flow_row flow;
+    idu_row  row;
+    int      position;
+    flow = new();
+    row = model.expand(bundle, cfg);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      flow.counts[n] = 0;
+      flow.last[n] = -1;
+      flow.valid[n] = bundle.slot_valid[n];
+    end
+    /* verilator unroll_disable */
+    foreach (row.uops[i]) flow.counts[row.uops[i].slot]++;
+    position = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      position += flow.counts[n];
+      if (flow.counts[n] > 0) flow.last[n] = position - 1;
+    end
+    flow.uops = position;
+    flow.charge = flow_charge_of(position);
+    flow.pins_charge = (bundle.slot_valid == 8'h00) ? 0 :
+                       flow_charge_of(model.bundle_count(bundle, cfg) - sure_pairs(bundle, cfg));
+    flow.taken = 0;
+    flow.remaining = 0;
+    return flow;
+  endfunction
+
+  function automatic int pins_of(input flow_row flow);
+    if (flow == null) return 0;
+    return flow.pins_charge;
+  endfunction
+
+  function automatic int charge_after(input flow_row flow);
+    if (flow == null) return 0;
+    return flow.charge;
+  endfunction
+
+  // the configuration is settled when no write is in flight and the newest one is due
+  function automatic bit flow_settled();
+    bit due;
+    due = cfg_hist.size() == 1 || (cfg_due[cfg_due.size() - 1] >= 0 && cfg_due[cfg_due.size() - 1] < cycle);
+    return due && !cfg_write_active && rst_n && presetn && !test_mode && !fetch_open_pending &&
+           cycle > core_reset_rise_cycle + 8 && $realtime > last_cfg_start_ns + 6.0 * TP_NS;
+  endfunction
+
+  string flow_state;
+
+  function automatic void flow_start();
+    flow_on = 1'b1;
+    flow_ready = fetch_ready;
+    flow_hold = 1'b0;
+    flow_rename_valid = 1'b0;
+    flow_backlog = 0;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) flow_occupancy[n] = 0;
+    flow_present.delete();
+    flow_f0 = null;
+    flow_f1 = null;
+    flow_d1 = null;
+    flow_r = null;
+    flow_compare_take = 1'b0;
+  endfunction
+
+  // One edge, from the values sampled in the cycle that it ends. The rules are those of
+  // Specification, sections 2.6 and 3.1 to 3.3.
+  function automatic void flow_step();
+    bit      take_load;
+    int      backlog_before;
+    int      release_value;
+    int      room;
+    int      finished;
+    int      queued;
+    int      stage [4];
+    int      incoming;
+    bit      admitted;
+    flow_row captured;
+    bit      capture_now;
+    int      captured_pins;
+    int      r_charge;
+    int      d1_pins;
+    int      f1_pins;
+    int      f0_pins;
+    idu_cfg_t cfg;
+
+    if (!flow_settled()) begin
+      flow_on = 1'b0;
+      return;
+    end
+    if (!flow_on) begin
+      if (acc_q.size() > 0 || rename_valid || !fetch_ready) return;
+      flow_start();
+    end
+    cfg = cfg_hist[cfg_hist.size() - 1];
+
+    // the output register as the previous take left it
+    if (flow_compare_take) begin
+      int loaded;
+      loaded = rename_valid ? $countones(rename_slot_valid) : 0;
+      if (loaded != flow_taken)
+        fail($sformatf("rename output register loaded %0d micro-ops, the two-row window gives %0d",
+                       loaded, flow_taken));
+    end
+    if (fetch_ready !== flow_ready) begin
+      fail($sformatf("fetch_ready %0b, the admission rule gives %0b (%s)", fetch_ready, flow_ready,
+                     flow_state));
+      flow_on = 1'b0;
+      return;
+    end
+    flow_checked++;
+
+    // take at this edge
+    take_load = !rename_valid || rename_ready;
+    backlog_before = flow_backlog;
+    release_value = 0;
+    flow_taken = 0;
+    flow_compare_take = take_load;
+    if (take_load) begin
+      room = 8;
+      finished = 0;
+      /* verilator unroll_disable */
+      for (int index = 0; index < 2 && index < flow_present.size(); index++) begin
+        flow_row row;
+        int start;
+        int amount;
+        int finish;
+        if (room == 0) break;
+        row = flow_present[index];
+        start = row.taken;
+        amount = (row.uops - start < room) ? row.uops - start : room;
+        room -= amount;
+        finish = start + amount;
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) begin
+          if (row.counts[n] == 0 || row.last[n] < start) continue;
+          if (row.last[n] - row.counts[n] + 1 >= finish) break;
+          if (row.last[n] < finish) flow_occupancy[n]--;
+        end
+        row.taken = finish;
+        flow_taken += amount;
+        if (finish == row.uops) begin
+          finished++;
+          release_value += row.remaining;
+          row.remaining = 0;
+          continue;
+        end
+        release_value += amount;
+        row.remaining -= amount;
+        break;
+      end
+      /* verilator unroll_disable */
+      repeat (finished) void'(flow_present.pop_front());
+      flow_backlog -= release_value;
+      flow_rename_valid = flow_taken > 0;
+    end
+
+    // queue write of the R row
+    if (!flow_hold && flow_r != null) begin
+      if (flow_r.uops > 0) begin
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) if (flow_r.counts[n] > 0) flow_occupancy[n]++;
+        flow_r.remaining = flow_r.charge;
+        flow_present.push_back(flow_r);
+        flow_backlog += flow_r.charge;
+      end
+    end
+
+    // bundle captured at this edge
+    capture_now = fetch_valid && fetch_ready;
+    captured = null;
+    captured_pins = 0;
+    if (capture_now) begin
+      captured = flow_row_of(offer.bundle, cfg);
+      captured_pins = captured.pins_charge;
+    end
+
+    // admission for the next cycle
+    // one call per statement, since the simulator shares a function's result between calls in one
+    // expression
+    r_charge = charge_after(flow_r);
+    d1_pins = pins_of(flow_d1);
+    f1_pins = pins_of(flow_f1);
+    f0_pins = pins_of(flow_f0);
+    if (flow_hold) begin
+      queued = backlog_before - release_value;
+      stage[0] = r_charge;
+      stage[1] = d1_pins;
+      stage[2] = f1_pins;
+      stage[3] = f0_pins;
+    end else begin
+      queued = backlog_before - release_value + r_charge;
+      stage[0] = d1_pins;
+      stage[1] = f1_pins;
+      stage[2] = f0_pins;
+      stage[3] = captured_pins;
+    end
+    if (capture_now || !fetch_valid) incoming = 24;
+    else incoming = flow_row_of(offer.bundle, cfg).pins_charge;
+    admitted = stage[3] + incoming <= 40 &&
+               stage[2] + stage[3] + incoming <= 48 &&
+               stage[1] + stage[2] + stage[3] + incoming <= 56 &&
+               stage[0] + stage[1] + stage[2] + stage[3] + incoming <= 64 &&
+               queued + stage[0] + stage[1] + stage[2] + stage[3] + incoming <= 72;
+
+    // pipeline and decode hold
+    if (!flow_hold) begin
+      flow_r = flow_d1;
+      flow_d1 = flow_f1;
+      flow_f1 = flow_f0;
+      flow_f0 = captured;
+    end
+    flow_hold = 1'b0;
+    if (flow_r != null) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++) if (flow_r.valid[n] && flow_occupancy[n] >= QUEUE_DEPTH) flow_hold = 1'b1;
+    end
+    flow_ready = admitted && !flow_hold;
+    flow_state = $sformatf("Q' %0d, stages %0d %0d %0d %0d, q %0d, hold %0b, occupancy %0d %0d %0d %0d %0d %0d %0d %0d",
+                           queued, stage[0], stage[1], stage[2], stage[3], incoming, flow_hold,
+                           flow_occupancy[0], flow_occupancy[1], flow_occupancy[2], flow_occupancy[3],
+                           flow_occupancy[4], flow_occupancy[5], flow_occupancy[6], flow_occupancy[7]);
   endfunction
 
   // ==========================================================================
@@ -673,6 +963,7 @@ module idu_tb;
     if (monitor_on) begin
       sample_core_reset();
       probe_check();
+      flow_step();
       sample_fetch();
       sample_rename();
       if ((rename_valid && !rename_ready) || !rst_n) last_stall_cycle = cycle;
@@ -706,6 +997,7 @@ module idu_tb;
       realtime opened;
       opened = $realtime - core_reset_rise_ns;
       fetch_open_pending = 1'b0;
+      last_cfg_start_ns = $realtime;
       if (opened < fetch_open_low_ns || opened > fetch_open_high_ns)
         fail($sformatf("fetch_ready rose %.1f ns after reset release, outside %.1f to %.1f ns",
                        opened, fetch_open_low_ns, fetch_open_high_ns));
@@ -1048,6 +1340,7 @@ module idu_tb;
     apb_write(REG_FUSE_EN, {28'h0, fuse_en});
     apb_write(REG_CRACK_MODE, {30'h0, crack_mode});
     wait_settled();
+    #(6.0 * TP_NS);
   endtask
 
   task automatic check_counters();
@@ -1089,6 +1382,7 @@ module idu_tb;
     #(length_ns);
     rst_n = 1'b1;
     core_reset_rise_ns = $realtime;
+    core_reset_rise_cycle = cycle;
     fetch_open_pending = 1'b1;
     fetch_open_low_ns = 5.0 * TC_NS + 2.0 * TP_NS;
     fetch_open_high_ns = 8.0 * TC_NS + 4.0 * TP_NS;
@@ -1104,6 +1398,7 @@ module idu_tb;
     #(length_ns);
     presetn = 1'b1;
     apb_reset_rise_ns = $realtime;
+    last_cfg_start_ns = $realtime + 4.0 * TP_NS;
   endtask
 
   task automatic both_reset_pulse(input realtime length_ns);
@@ -1359,6 +1654,8 @@ module idu_tb;
     cfg_restart();
     init_scoreboard();
     init_resets();
+    flow_on = 1'b0;
+    flow_checked = 0;
   endtask
 
   // both resets from time 0; nothing is judged before they have acted
@@ -1368,9 +1665,15 @@ module idu_tb;
     rst_n = 1'b1;
     apb_reset_rise_ns = $realtime;
     core_reset_rise_ns = $realtime;
+    core_reset_rise_cycle = cycle;
     monitor_on = 1'b1;
     ready_mode = READY_ALWAYS;
     wait (fetch_ready === 1'b1);
+    last_cfg_start_ns = $realtime;
+
+    // the reload's handshake returns to zero before traffic starts, so the admission model runs
+    // from the first row
+    #(6.0 * TP_NS);
     wait_cycles(2);
   endtask
 
@@ -2498,6 +2801,7 @@ module idu_tb;
     #(RESET_MIN_NS);
     presetn = 1'b1;
     apb_reset_rise_ns = $realtime;
+    last_cfg_start_ns = $realtime + 4.0 * TP_NS;
     apb_active = 1'b0;
     apb_busy = 1'b0;
     wait_settled();
