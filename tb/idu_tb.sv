@@ -2377,6 +2377,14 @@ module idu_tb;
     capture_sequence("W W W X X X", '{"WWWWWWWW", "WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA",
                                       "AAAAAAAA"}, 7, 60, '{1, 3, 6, 8});
 
+    // A refused take leaves the next one to the selects prepared for no take. Rows of four ADDs
+    // and of a writeback pair in slot 3 put that pair's third micro-op in row O + 1 of every take.
+    /* verilator unroll_disable */
+    for (int stall_edge = 6; stall_edge <= 13; stall_edge++) begin
+      offer_rows('{"AAAA----", "---W----"}, SC_HOLD, 10, stall_edge, stall_edge);
+      sequence_end($sformatf("AAAA---- ---W----, rename low at edge %0d", stall_edge));
+    end
+
     // rows R0 to R5 with rename low for edges 3 to 16, then R5 offered after the stall
     text_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------", "WWWWWWWW"},
                   SC_HOLD, 1, 3, 16);
