@@ -76,7 +76,13 @@ within 5Tp + 3Tc when a transfer is in flight. The bench takes a transfer
 as in flight for 6Tp from its start, and a write that completes in that
 time as starting 5Tp after the later of its completing edge and that
 start, so a chain of writes adds up. The due edge is one `clk` edge after
-the start plus 3Tc.
+the start plus 3Tc. The reload after a core reset counts as a transfer
+started when `fetch_ready` rises, the reload after an APB reset as one
+started 4Tp after `presetn` rises, and a STATUS read of 0 as the start of
+one, because STATUS falls when the acknowledge is seen and the handshake
+still returns to zero after it. Without these, a write shortly after a
+reset or a STATUS poll was taken as landing on an idle channel, and the
+copies were seen to change up to one Tp later than the due edge.
 
 The counters are checked against the model's fused pairs and cracked
 instructions, exactly when no bundle is open, and in traffic between the
@@ -105,6 +111,8 @@ Handshake          slots steady while `rename_valid` is high and `rename_ready` 
 Section 3          latency at most 8 for every micro-op held to the bound (section 9.4)
 Section 3.3        `fetch_ready` after one or two rows on an empty pipeline, in the stall run
                    (section 9.4)
+Sections 2.6, 3    `fetch_ready` in every cycle, and the micro-ops loaded at every take, equal to the
+                   admission and take model while it runs (section 9.4)
 Section 3.3        capture edges of rows W W W X X X with rename low from edge 7, in the stall run
 Section 3.5        eight micro-ops per cycle in the steady copy loops, in the latency and crack runs
 Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` low from the
@@ -154,14 +162,14 @@ micro-ops as the figure `latency_cycles`, except the workload, which
 prints it as `workload_latency_cycles`. The sign-off command takes
 `bench_latency_cycles` from the first run in the list that prints it,
 which is the latency run, and `bench_max_latency_cycles` as the worst over
-the other eleven runs.
+the eleven runs that print it.
 
 The directed sequences are offered back to back from empty queues under
 CRACK_MODE 0x3, and each prints its worst latency over its held micro-ops.
 Rows are written slot 0 first: L an LDP, A an ADD, W an LDP with
 post-index writeback (three micro-ops), S a post-index LDR and a dash an
 invalid slot. The table below gives the latencies measured by the
-sign-off command's bench check with the testbench of commit cb82d94 on the
+sign-off command's bench check with the testbench of commit b6c913f on the
 RTL of commit 5cfd6d1. Rename is always ready unless the row says
 otherwise.
 
@@ -191,6 +199,8 @@ CRACK_MODE between 0 and 3 on WWWWWWWW rows             config  8
 CRACK_MODE between 0 and 1 on LLLLLLLL rows             config  7
 CRACK_MODE between 0 and 1, and 2 and 3, on WWWWWWWW    config  7 and 8
 CRACK_MODE between 0 and 3 on WLWLWLWL rows             config  8
+AAAA---- ---W----, 10 times, rename low at one edge     stall   5
+from 6 to 13 (one case each)
 R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   5 for R0; R1 to R5 are captured by edge 7,
 WWWWWWWW), rename low for edges 3 to 16                         while rename is low, and are not held
 the same, R5 offered for capture at edge 15 to 21       stall   8 at edge 17, 7 from edge 18; not held at
@@ -229,6 +239,22 @@ low from edge 7 to edge 60, while the output register holds the first
 8. At edge 8 the queues hold 64 charged positions, so X fits on its own
 charge (64 + 8 <= 72) but not at 24, and it is captured while rename is
 low.
+
+The bench also runs a model of the admission, the decode hold and the take
+at the level of rows, written from sections 2.6 and 3.1 to 3.3. For every
+captured row it keeps the charge on the pins (the count before fusion less
+the pairs that surely fuse), the charge after fusion, the slot counts after
+fusion and the position of each entry's last micro-op. At each edge it
+takes at most eight micro-ops from rows O and O + 1 when the output
+register loads, pops the entries that the take completes, releases the
+charges, writes the R row unless the hold is high, applies the five bounds
+with q as section 3.3 gives it, and forms the hold from the occupancy in
+entries at `QUEUE_DEPTH` 8. `fetch_ready` must equal the model's value in
+every cycle, and the number of micro-ops loaded at each take must equal
+the model's take. The model starts from empty queues under a configuration
+that is due and not in flight, stops at any configuration write and at any
+reset, and starts again once every bundle has left. The share of cycles in
+which it ran is given with the results of section 9.5.
 
 A rate is counted over a window of whole cycles in the steady state, which
 opens once the queues have filled (30 to 150 cycles after the first
@@ -279,8 +305,9 @@ Run                         Covers
                             then the copy loops of eight and of four writeback pairs and one writeback pair
                             per row under CRACK_MODE 3, each failing under 8 micro-ops per cycle
 `+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 23
-                            cases), the 176 pair probes, the capture edges of W W W X X X, the R0 to R5
-                            sequence and the release sweep of section 9.4, rename ready
+                            cases), the 176 pair probes, the capture edges of W W W X X X, one refused take
+                            swept over rows AAAA---- ---W----, the R0 to R5 sequence and the release sweep
+                            of section 9.4, rename ready
                             50%, 15%, 90% and 70% with random and peak rows, two stalls of 200 cycles with
                             rows arriving, rows of one LDP in slot 0 while rename holds (nothing lost,
                             `fetch_ready` low for the last 60 cycles of the stall), a decode hold with a row
@@ -317,27 +344,30 @@ except in the sweeps over the cycles of a transfer and around the release,
 where every other step reads one of them in turn and the steps between read
 FUSED_PAIRS across the reset itself.
 
-The results of the twelve runs are listed below, from the same sign-off
-bench check (every run BENCH PASS, 3.9 s of simulation for all twelve, the
-longest run 0.6 s). Held micro-ops are those of section 9.4.
+The results of the twelve runs are listed below, from the sign-off
+command's bench check with the testbench of commit b6c913f on the RTL of
+commit 5cfd6d1 (every run BENCH PASS, under 1 s for each run). Held
+micro-ops are those of section 9.4. The admission model checks few cycles
+in the reset runs, because it stops at every reset and configuration
+write.
 
-=========================== ======== =========== =========== ====================================
-Run                         Cycles   Held        Worst       Not held for a refusal at the
-                                     micro-ops   latency     capture edge only (worst latency)
-=========================== ======== =========== =========== ====================================
-`+test=workload`            1,805    13,000      7           0
-`+test=latency`             5,163    32,717      8           15 (8)
-`+test=nocrack`             1,805    12,000      5           0
-`+test=decode +seed=11`     4,118    3,913       8           221 (8)
-`+test=fusion +seed=12`     3,603    3,090       6           0
-`+test=crack +seed=13`      2,730    9,773       8           0
-`+test=stall +seed=14`      7,196    7,771       8           407 (9)
-`+test=config +seed=15`     5,056    16,793      8           0
-`+test=reset_core +seed=16` 5,904    543         6           34 (6)
-`+test=reset_apb +seed=17`  6,303    1,747       6           0
-`+test=reset_both +seed=18` 7,972    773         7           55 (6)
-`+test=random +seed=19`     2,227    1,754       6           113 (6)
-=========================== ======== =========== =========== ====================================
+=========================== ======== =========== ======== ====================== ================
+Run                         Cycles   Held        Worst    Refused at the capture Cycles checked by
+                                     micro-ops   latency  edge only (worst)      the model
+=========================== ======== =========== ======== ====================== ================
+`+test=workload`            1,856    13,000      7        0                      1,735 (93%)
+`+test=latency`             5,215    32,791      8        15 (8)                 5,094 (98%)
+`+test=nocrack`             1,907    12,000      5        0                      1,621 (85%)
+`+test=decode +seed=11`     4,356    3,772       6        246 (8)                3,570 (82%)
+`+test=fusion +seed=12`     4,113    3,084       6        0                      2,495 (61%)
+`+test=crack +seed=13`      2,985    9,793       8        0                      2,202 (74%)
+`+test=stall +seed=14`      7,571    8,226       8        424 (9)                7,118 (94%)
+`+test=config +seed=15`     5,456    17,189      8        0                      1,639 (30%)
+`+test=reset_core +seed=16` 6,084    772         6        53 (6)                 836 (14%)
+`+test=reset_apb +seed=17`  6,550    1,793       6        0                      990 (15%)
+`+test=reset_both +seed=18` 8,049    768         6        35 (7)                 1,202 (15%)
+`+test=random +seed=19`     2,227    1,533       6        149 (6)                1,218 (55%)
+=========================== ======== =========== ======== ====================== ================
 
 The figures that the runs print are listed below.
 
@@ -364,24 +394,27 @@ not held.
 ------------------------
 
 The sign-off command's coverage and mutant checks were run with the
-testbench of commit cb82d94 on the RTL of commit 5cfd6d1, with every run
+testbench of commit b6c913f on the RTL of commit 5cfd6d1, with every run
 passing. The results are listed below.
 
 =============================== ================ ======================
 Check                           Result           Bar
 =============================== ================ ======================
-Lines                           591 of 591       90%
-Branches                        386 of 386       90%
+Lines                           607 of 607       90%
+Branches                        392 of 392       90%
 Mutants over all modules        28 of 30 caught  26 of 30
-Mutants in control logic        16 of 20 caught  14 of 20
+Mutants in control logic        17 of 20 caught  14 of 20 (1 set aside)
 =============================== ================ ======================
 
-The pair probes, the capture edges of W W W X X X and the reads in test
-mode were added for three mutants that an earlier draw on the RTL of
-commit df654e0 left alive (TST with N set counted as a sure pair, a
-refused bundle never fitting on its own charge, and the APB clock select
-stuck at `pclk`), and each fails its run with that mutant on. The six
-mutants that survive are listed below. No port can show any of them.
+Four tests were added for mutants that earlier draws left alive: the pair
+probes (TST with N set counted as a sure pair), the capture edges of
+W W W X X X (a refused bundle never fitting on its own charge), the reads
+in test mode (the APB clock select stuck at `pclk`) and the refused take
+over rows AAAA---- ---W---- (the third micro-op of a writeback pair in
+row O + 1 missing from the selects prepared for no take). Each fails its
+run with its mutant on. The admission model fails the stall run for 25 of
+the 150 mutants of the same draw. The five mutants that survive are listed
+below. No port can show any of them.
 
 ======================================================= ===============================================
 Mutant                                                  Reason no port shows it
@@ -396,10 +429,6 @@ stuck at 0 in one bit's compare                         63, no allocated logical
 u_flow.f0_count: reset inverted                         capture is low from the first edge of a core
                                                         reset, which lasts at least two edges inside
                                                         the design, so the count is 0 by its next value
-u_tile1.u_queue.head_copy: reset inverted               the head's next value is one-hot 1 from the
-                                                        second edge of a reset; the first draw proved
-                                                        this mutant equivalent, the second left the
-                                                        proof undecided
 ======================================================= ===============================================
 
 The bitmask sweep of the decode run puts every element size and run length
@@ -421,9 +450,10 @@ The items below are not verified by this bench.
   instruction is both the first and the second of a pattern, so no row
   at the ports has overlapping candidates.
 * Counter wrap past 0xFFFFFFFF, which needs 2\ :sup:`32` events.
-* `fetch_ready` in general. The bench has no cycle model of the admission
-  or the compaction, so it checks `fetch_ready` exactly only on an empty
-  pipeline, and otherwise through the latency of the rows that follow.
+* `fetch_ready` and the take while a configuration transfer may be in
+  flight, within 6Tp of one, and after a reset until the design is empty
+  again. The admission model stops there, and the bench checks those
+  cycles only through the latency and the micro-ops of the rows.
 * The latency of a micro-op whose bundle was captured at an edge at which
   rename refused the output. Such a micro-op can take 9 cycles (R5 captured
   at edge 16 in section 9.4). It is counted and printed, but not failed.
