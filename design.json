@@ -9,7 +9,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "idu_tb",
-            "files": ["model/idu_model.sv", "tb/idu_asm.sv", "tb/idu_stim.sv", "tb/idu_tb.sv"],
+            "files": ["model/idu_model.sv", "tb/idu_asm.sv", "tb/idu_stim.sv", "tb/idu_tb.sv", "tb/idu_tb_registers.svh"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=latency", "+test=nocrack",
                          "+test=decode +seed=11", "+test=fusion +seed=12", "+test=crack +seed=13",

@@ -9,7 +9,7 @@
   "bench": {"top": "idu_tb",
             "files": ["rtl/idu_top*.sv", "rtl/idu_config*.sv", "rtl/idu_apb*.sv", "rtl/idu_clock_reset.sv",
                       "rtl/idu_reset_sync.sv", "rtl/idu_sync.sv", "rtl/idu_clock_mux.sv",
-                      "model/idu_model.sv", "tb/idu_asm.sv", "tb/idu_stim.sv", "tb/idu_tb.sv"],
+                      "model/idu_model.sv", "tb/idu_asm.sv", "tb/idu_stim.sv", "tb/idu_tb.sv", "tb/idu_tb_registers.svh"],
             "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
             "instance": "dut.u_tile4",
             "plusargs": ["+test=workload", "+test=latency", "+test=nocrack", "+test=decode +seed=11", "+test=fusion +seed=12", "+test=crack +seed=13", "+test=stall +seed=14", "+test=config +seed=15", "+test=reset_core +seed=16", "+test=reset_apb +seed=17", "+test=reset_both +seed=18", "+test=random +seed=19"]},

@@ -2959,7 +2959,7 @@ module idu_tb;
   // ==========================================================================
 
   task automatic run_random();
-    cycle_limit = 12000;
+    cycle_limit = cycle + 12000;
     /* verilator unroll_disable */
     for (int k = 0; k < 8; k++) begin
       ready_mode = (rnd(0, 2) == 0) ? READY_ALWAYS : READY_RANDOM;
@@ -2996,7 +2996,7 @@ module idu_tb;
     if ($test$plusargs("seed=")) void'($urandom(seed));
     case (test_name)
       "workload", "latency", "nocrack", "decode", "fusion", "crack", "stall", "config",
-      "reset_core", "reset_apb", "reset_both", "random", "registers": ;
+      "reset_core", "reset_apb", "reset_both", "random": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -3097,7 +3097,10 @@ module idu_tb;
 
   initial begin
     wait (started);
+    // The register map runs first, from the reset values, because the bench
+    // holds twelve runs at most.
     if (test_name == "random") begin
+      run_registers();
       run_random();
       finish_run();
     end

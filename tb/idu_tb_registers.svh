@@ -755,12 +755,4 @@
     $display("registers: %0d transfer and window checks", reg_checks);
   endtask
 
-  initial begin
-    wait (started);
-    if (test_name == "registers") begin
-      run_registers();
-      finish_run();
-    end
-  end
-
 `endif
