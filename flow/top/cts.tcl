@@ -32,16 +32,20 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 # input register clocked at the mean needs about 36 ps of hold delay on every
 # input at the fast corner (the derates on the insertion delay and the hold
 # uncertainty). The tree builder pads the bundle clock gate's branch with a
-# chain of single-load buffers to reach that mean. The chain is removed and
-# the gate takes its clock from the first shared net above it, so the
-# register clocks early. Its paths from the pins are short, and the tile
-# input paths it launches keep more than 60 ps of hold margin today.
+# chain of single-load buffers to reach that mean. The lowest of them are
+# removed and the gate takes its clock from the net above, so the register
+# clocks early. Each buffer is about 30 ps at the slow corner, and a port
+# register may sit at most 58.8 ps from the mean (the sign-off's port skew
+# bar), hence bundle_clock_lift. The register's paths from the pins are
+# short, and the tile input paths that it launches had more than 60 ps of
+# hold margin with it at the mean.
 set block        [ord::get_db_block]
 set bundle_gate  [$block findInst u_bundle.u_clock_gate.u_icg]
 set gate_clock   [$bundle_gate findITerm CLK]
 set clock_net    [$gate_clock getNet]
 set padding      {}
-while {[llength [$clock_net getITerms]] == 2 && [llength [$clock_net getBTerms]] == 0} {
+while {[llength $padding] < $bundle_clock_lift
+       && [llength [$clock_net getITerms]] == 2 && [llength [$clock_net getBTerms]] == 0} {
   foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
