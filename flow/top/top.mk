@@ -8,7 +8,7 @@ TOP_NETLIST  ?= build/synth/idu_top/synth.v
 TILE_LEF     ?= build/tile/idu_tile.lef
 TILE_VIEWS   ?= build/tile/idu_tile
 TOP_SDC      ?= constraints/idu_top_func.sdc
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export TOP_BUILD TOP_NETLIST TILE_LEF TILE_VIEWS TOP_SDC TOP_THREADS PLATFORM_DIR FLOW_HOME
