@@ -47,6 +47,13 @@ scan_in            in    32     clk     Scan chain inputs
 scan_out           out   32     clk     Scan chain outputs
 ================== ===== ====== ======= =====================================================
 
+A bundle is transferred at a rising edge of `clk` at which `fetch_valid`
+and `fetch_ready` are both high. Once offered, a bundle must be held, with
+`fetch_valid` high and every fetch input unchanged, until it is
+transferred, because the decision to accept it is taken a cycle ahead from
+the predecoded charge of the bundle on the pins (Specification, section
+3.3). Fetch may withdraw nothing it has offered.
+
 1.2 Decode tile
 ---------------
 
@@ -68,25 +75,24 @@ instr_valid        in    1      Slot n valid
 next_instr         in    32     Instruction of slot n+1 (pair detection)
 next_valid         in    1      Slot n+1 valid, low for slot 7
 bundle_pc          in    48     PC of slot 0 of the bundle
-fuse_en            in    4      Core copy of FUSE_EN
-crack_mode         in    2      Core copy of CRACK_MODE
+fuse_en            in    4      FUSE_EN of the row, sampled at its capture
+crack_mode         in    2      CRACK_MODE of the row, sampled at its capture
 decode_hold        in    1      Stops F1 to D2 and the row's entry into D3
 pair_cand          out   1      Slot n and n+1 form a fusible pair (D1)
 uop_count          out   2      Micro-ops of slot n before fusion, 0 when invalid (D1)
 crack              out   1      Slot n cracks into more than one micro-op (D1)
 fuse_first         in    1      Slot n is the first of a fused pair (R register)
 fuse_second        in    1      Slot n is the second of a fused pair (R register)
-row_tag            in    4      Row tag of the row entering the queue (R register)
-take_count         in    2      Candidates taken this cycle, 0 to 2
+take_pop           in    2      Oldest entries popped this cycle, 0 to 2 (window flop)
 take_load          in    1      The rename output register loads this cycle
-cand0_valid        out   1      Oldest queue entry valid
-cand0_tag          out   4      Its row tag
-cand0_last         out   1      It is the slot's last micro-op of its row
-cand0_uop          out   112    Its micro-op
-cand1_valid        out   1      Second oldest queue entry valid
-cand1_tag          out   4      Its row tag
-cand1_last         out   1      It is the slot's last micro-op of its row
-cand1_uop          out   112    Its micro-op
+cand0_uop0         out   112    First micro-op of the oldest entry
+cand0_uop1         out   112    Its second micro-op
+cand0_base         out   5      Base register of its base update
+cand0_increment    out   12     Increment of its base update
+cand1_uop0         out   112    First micro-op of the second oldest entry
+cand1_uop1         out   112    Its second micro-op
+cand1_base         out   5      Base register of its base update
+cand1_increment    out   12     Increment of its base update
 scan_en            in    1      Scan shift enable
 test_mode          in    1      Test mode
 scan_in            in    4      Scan chain inputs
