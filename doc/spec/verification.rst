@@ -332,8 +332,11 @@ Run                         Covers
                             for the core reset;
                             counter reads started in each `pclk` cycle from three before to seven after
                             `rst_n` falls and from four before to six after it rises
-`+test=random +seed=19`     random rows of every class with gaps, random ready, configuration writes and a
-                            core reset in traffic, counters after each step
+`+test=random +seed=19`     first the register cases of Interface, sections 3 and 4 from the reset values
+                            (the map, writes without effect, counter reads and clears in traffic, FUSE_EN
+                            and CRACK_MODE writes with rows in flight, accesses around each reset, test
+                            mode), then random rows of every class with gaps, random ready, configuration
+                            writes and a core reset in traffic, counters after each step
 =========================== =================================================================================
 
 Every reset above lasts the minimum length of Specification, section 5.3.4
