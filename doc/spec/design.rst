@@ -87,14 +87,15 @@ mode bits and the fused-pair and crack counters (Interface, section 3).
 1.4 RTL freeze
 --------------
 
-The RTL is frozen at this revision of the specification. The outlines
-below are fixed from here on, and a later RTL change needs a reason from a
-report, a review or a failing test, and goes through the same review as
-the plan.
+The RTL is frozen at this revision of the specification, after the change
+to instruction entries and the two-row window that the latency requirement
+called for. The outlines below are fixed from here on, and a later RTL
+change needs a reason from a report, a review or a failing test, and goes
+through the same review as the plan.
 
-=================== ==================================================
+=================== ==================================================================
 Level               Outline
-=================== ==================================================
-Decode tile         38.070 by 57.240 um (705 sites by 212 rows), 1.504:1
-Top                 137.268 by 276.750 um, spine 60.048 um
-=================== ==================================================
+=================== ==================================================================
+Decode tile         43.470 by 65.340 um (805 sites by 242 rows), 1.503:1
+Top                 178.038 by 308.880 um, spine 90.018 um, row pitch 70.272 um
+=================== ==================================================================
