@@ -27,50 +27,6 @@ detailed_placement
 # a sink with the insertion delay of the tile's timing view, so the tree
 # reaches it earlier than the top's flops by that delay.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
-
-# The fetch pins' earliest change is the mean clock arrival, so a bundle
-# input register clocked at the mean needs about 36 ps of hold delay on every
-# input at the fast corner (the derates on the insertion delay and the hold
-# uncertainty). The tree builder pads the bundle clock gate's branch with a
-# chain of single-load buffers to reach that mean. The lowest of them are
-# removed and the gate takes its clock from the net above, so the register
-# clocks early. Each buffer is about 30 ps at the slow corner, and a port
-# register may sit at most 58.8 ps from the mean (the sign-off's port skew
-# bar), hence bundle_clock_lift. The register's paths from the pins are
-# short, and the tile input paths that it launches had more than 60 ps of
-# hold margin with it at the mean.
-set block        [ord::get_db_block]
-set bundle_gate  [$block findInst u_bundle.u_clock_gate.u_icg]
-set gate_clock   [$bundle_gate findITerm CLK]
-set clock_net    [$gate_clock getNet]
-set padding      {}
-while {[llength $padding] < $bundle_clock_lift
-       && [llength [$clock_net getITerms]] == 2 && [llength [$clock_net getBTerms]] == 0} {
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  lappend padding $driver
-  set clock_net [[$driver findITerm A] getNet]
-}
-$gate_clock disconnect
-$gate_clock connect $clock_net
-foreach buffer $padding {
-  set nets {}
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $buffer
-  foreach net $nets {
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
-}
-puts "bundle clock: [llength $padding] padding buffers removed, gate clocked from [$clock_net getName]"
 detailed_placement
 
 # Port budgets now count from the registers' mean clock arrival.

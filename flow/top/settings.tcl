@@ -116,7 +116,6 @@ set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_*
 # Clock tree, repair and fill
 # ----------------------------------------------------------------------------
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
-set bundle_clock_lift  1
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set setup_margin       0
 set hold_margin        10
