@@ -405,12 +405,16 @@ of nine rows.
 4 Status
 ========
 
-The tests and runs named above were carried out on the frozen RTL. Every
-bench run passes, including the cases of DR-5, DR-6, DR-7 and R-1 to R-4,
-and the peak workload sustains 8,000 micro-ops per kilocycle. The first top
-global route set the spine at 60 um (DR-8). The project's floorplan check
-passes on both levels (DR-10, DR-11), and the sign-off runs of both levels
-meet setup and hold in both modes at both corners (DR-4, DR-9, R-5). The
-latency bound is met within the specification's scope, while A-2 and the
-writeback pair rows stay open against the requirement, with their figures
-in the pending list.
+The tests and runs named above were carried out on the RTL frozen after the
+change to instruction entries and the two-row window. Every bench run
+passes with every micro-op held to 8 cycles under the condition of
+Specification, section 3, including the sequences of DR-12 to DR-14, A-1
+to A-3 and B-1, and the peak workload, the copy loop of writeback pairs
+and the no-crack run each sustain 8,000 per kilocycle. The drain check and
+its search found no micro-op over 8 cycles within that condition, and the
+drain replay matched the top cycle by cycle. The trial synthesis counts
+are in run synth-2 (DR-15). The top's global route set the spine at
+90.018 um, with its congestion map in run top-groute-2 (DR-16), and the
+per-instance drop map was made on the final die. A-2 and the writeback
+pair rows, open against the earlier design, are closed by revision 2. B-1
+stays outside the bound and is listed in the pending list.
