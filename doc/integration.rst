@@ -217,17 +217,20 @@ capture on ``clk`` (Specification, section 5.4.1).
 6 Known limitations
 ===================
 
-The block is not signed off. The items below that concern the integrator
-stand in the project's pending list with their figures, and the README
-lists what was run.
+The items below concern the integrator. Each stands in the project's
+pending list with its figure, and the README gives the sign-off verdicts
+and what was run.
 
-* The 8-cycle latency bound holds only within the scope of Specification,
-  section 3.7. Rows with writeback pair forms under CRACK_MODE 0x3 drain
-  at fewer than eight micro-ops per cycle.
-* The block is about a third of the requirements' cell estimate, with
-  nothing padded (Specification, section 1).
-* The flat timing run of both levels fails, because some loaded drivers of
-  the top read no parasitics in that session.
+* The 8-cycle latency bound counts from the bundle's capture edge with the
+  rename output register loading at every edge up to the micro-op's own
+  (Specification, section 3). A rename stall at the capture edge itself can
+  take that bundle to 9 cycles.
+* Fetch must hold an offered bundle, with `fetch_valid`, unchanged until it
+  is accepted (Interface, section 1.1).
+* The block is about 41% of the requirements' cell estimate (86,000 cells
+  against 210,000), with nothing padded (Specification, section 1).
+* The fetch inputs carry about 860 hold buffers at the top, because their
+  earliest change is the mean clock arrival (Specification, section 8).
 
 The views have limits of their own. The Liberty views leave out path
 exceptions given with ``-through`` or ``-to``, so they can be tighter than
