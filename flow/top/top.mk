@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: top top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
+.PHONY: tile-picture-routed top-picture-tile top top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -120,6 +120,13 @@ top-pictures: $(TOP_BUILD)/groute.def
 
 top-picture-routed: $(TOP_BUILD)/final.def
 	$(call top_picture,routed,$(TOP_BUILD)/final.def,top_layout,600)
+
+# the routed tile, drawn by the same script into the tile's build folder
+tile-picture-routed: build/tile/idu_tile.def
+	$(MAKE) --no-print-directory top-picture-tile TOP_BUILD=build/tile
+
+top-picture-tile:
+	$(call top_picture,routed,$(TOP_BUILD)/idu_tile.def,tile_layout,400)
 
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
