@@ -108,13 +108,13 @@ Ports                                    Dir.   Max (ps)   Min (ps)   Top (ps)  
 ``next_valid``, ``bundle_pc``,
 ``fuse_en``, ``crack_mode``
 ``decode_hold``, ``fuse_first``,         in     400        0          400         741
-``fuse_second``, ``row_tag``
-``take_count``                           in     850        60         850         291
-``take_load``                            in     990        60         910 + 80    151
+``fuse_second``
+``take_pop``                             in     600        60         600         541
+``take_load``                            in     975        60         895 + 80    166
 ``pair_cand``, ``uop_count``, ``crack``  out    941        0          941         200
-``cand0_valid``, ``cand0_tag``,          out    891        0          891         250
-``cand0_last`` and the same of cand1
-``cand0_uop``, ``cand1_uop``             out    791        0          791         350
+``cand0_uop0``, ``cand0_uop1``,          out    791        0          791         350
+``cand0_base``, ``cand0_increment``
+and the same of cand1
 ``scan_en``, ``scan_in`` (func)          in     600        0          600         541
 ``scan_out`` (func)                      out    600        0          600         541
 ``scan_en``, ``scan_in`` (shift)         in     5000       0          5000        4965
@@ -123,65 +123,74 @@ Ports                                    Dir.   Max (ps)   Min (ps)   Top (ps)  
 
 The shares are derived as follows.
 
-* **F1 broadcast.** The bundle input register lies in the north band. Its
-  path to the pins of tile row 3 runs about 420 um down the spine, about
-  300 ps repeated, plus about 60 ps of clock-to-output and 40 ps of fanout,
-  420 ps derated. The top's 700 ps leave it 280 ps in reserve. The tile
-  captures the broadcast in its input register, which the placer keeps near
-  the pins, within 441 ps.
+* **F1 broadcast.** The bundle input register is planned in the north band,
+  the place farthest from tile row 3. From there, on the frozen die, the
+  path to the broadcast pins of tile row 3 runs about 220 um down the spine
+  and 45 um across it. Estimated at about 300 ps repeated, plus about 60 ps
+  of clock-to-output and 40 ps of fanout, it takes 420 ps derated, so the
+  top's 700 ps leave at least 280 ps in reserve. The tile captures the broadcast in its input register, which the
+  placer keeps near the pins, within 441 ps.
 * **Resolver results and hold.** ``decode_hold`` and the R register lie in the
   spine, at most about 250 um from any tile pin, about 250 ps derated against
-  400 ps. The tile takes 741 ps to form the micro-ops of D3, write its queue
-  and enable the clock gates of F0 to D2.
+  400 ps. The tile takes 741 ps to form the micro-op group of D3, write its
+  queue entry and enable the clock gates of F1 to D2.
 * **D1 results.** ``pair_cand``, ``uop_count`` and ``crack`` leave from the D1
   register, 200 ps including clock-to-output. The top keeps 941 ps for the
   greedy chain of ``fuse_first`` over eight slots and the R register.
-* **Candidates.** The valid, tag and last bits leave from the occupancy flops
-  or the read-pointer mux behind the head flops, 250 ps. The top's prefix,
-  one-hot select and AND-OR into the rename output register take about
-  650 ps, so the compaction path is about 900 ps flop to flop and the top
-  keeps 241 ps in reserve. The micro-op bits are needed only at the AND-OR,
-  after the select, so they get 350 ps in the tile.
-* **Take count.** ``take_count`` comes from the prefix over all sixteen
-  candidates: the tile's 250 ps, about 120 ps of spine each way and the
-  prefix logic fit in 850 ps. The tile has 291 ps to select the next head and
-  occupancy for each take.
+* **Candidates.** The candidate bits leave the queue entries through the
+  read multiplexer that the head flops steer, 350 ps including
+  clock-to-output. The one-hot selects are registered a cycle ahead
+  (Specification, section 2.6), so the candidate bits meet them at the first
+  AND of the network, and the top keeps 791 ps for the AND-OR down the spine
+  into the rename output register.
+* **Take pop.** ``take_pop`` leaves a flop of the top's window, one spine
+  crossing from the tile, within 600 ps. The tile then has 541 ps to select
+  the next head, of which only the last gate waits for ``take_load``.
 * **Take load.** ``rename_ready`` arrives 530 ps after the clock. The top
-  repeats it about 370 um up the spine in 380 ps, and the tile has 120 ps,
-  derated, from its pin to the D pin of every head and occupancy flop. The
-  two shares make the loop's 500 ps. The 80 ps of the loop's reserve are held
-  in the top, so the tile's own share, setup included, is 151 ps.
-* **Minimum arrivals.** ``take_count`` and ``take_load`` come over the spine,
+  repeats it up the spine in 365 ps, and the tile has 135 ps, derated, from
+  its pin to the D pin of every head flop. The two shares make the loop's
+  500 ps. The loop's 80 ps of reserve are held in the top, so the tile's own
+  share, setup included, is 166 ps. The first tile layout of the redesign
+  had 120 ps inside the tile (a delay of 990 ps) and missed by 1.9 ps at the
+  end of its flow, so 15 ps were moved to the tile (run tile-3).
+* **Minimum arrivals.** ``take_pop`` and ``take_load`` come over the spine,
   so they arrive no earlier than 60 ps after the clock, and the hold fix of
   their short paths lies with the top. Every other tile input may arrive at
   the clock edge, so the tile carries its own hold margin there.
 
-Each tile output leaves from a flop, or from the read-pointer mux behind the
+Each tile output leaves from a flop, or from the read multiplexer behind the
 head flops.
 
 6.5 Measured tile paths
 -----------------------
 
-The following table gives the worst path of each group on the routed tile at
-QUEUE_DEPTH 6, timed from extracted parasitics at the slow corner alone, with
-propagated clocks. These figures follow the RTL and are not final.
+The following table gives the worst path of each group in the sign-off of
+run tile-3, timed from extracted parasitics at the slow corner alone, with
+propagated clocks, in ``func``. Each endpoint is listed under the group of
+the path that is worst there, so ``take_pop``, whose endpoints are the head
+flops behind ``take_load``, has no row of its own and was not timed apart.
 
-================================  =============================  ===========
-Group                             Worst endpoint                 Slack (ps)
-================================  =============================  ===========
-``take_load``                     head flop                      1.6
-``take_count``                    occupancy flop                 61.5
-F1 broadcast                      tile input register            278.8
-``decode_hold``                   occupancy flop                 119.8
-``fuse_first``                    queue entry                    244.8
-``cand0_uop``                     output                         35.2
-``cand0_valid``                   output                         60.3
-``pair_cand``                     output                         66.4
-================================  =============================  ===========
+================================  ========================================  ===========
+Group                             Worst endpoint                            Slack (ps)
+================================  ========================================  ===========
+``take_load``                     head flop                                 8.4
+candidate outputs                 ``cand1_uop1[58]``, from a head flop      58.7
+D1 outputs                        ``pair_cand``                             63.5
+register to register              D2 register, from the D1 register         73.7
+F1 broadcast                      tile input register (``fuse_en[2]``)      227.4
+``fuse_first``                    queue entry                               316.0
+``decode_hold``                   clock gate of a queue entry               336.3
+================================  ========================================  ===========
 
-Timed with the slow and fast corners in one session, as the layout flow
-does, the occupancy flops behind ``take_load`` miss by up to 7.3 ps, because
-the reference register of the port delays is then chosen over both corners.
-Synthesis merges the last mux into the occupancy update, so ``take_load`` is
-not the last gate there, and the capturing flops get their clock about 35 ps
-before the mean arrival from which the budget counts.
+The ``take_load`` path runs from the pin through the port buffer, an AND2
+of fanout 12, an inverter and an AO221 into the head flop in 90 ps, and the
+head flop's setup takes 34 ps. The clock takes another 34 ps, because the
+port delay counts from the late arrival at the reference register
+(214.6 ps), while the head flop captures on its early arrival (180.7 ps).
+That leaves 8.4 ps of the tile's 166 ps. The layout flow, which times the
+slow and fast corners in one session, reads 3.0 ps more slack on the same
+path (section 7.6).
+
+The worst hold path of the tile is a scan shift path between two queue
+entries, +8.0 ps at the fast corner. The ``take_load`` inputs keep 50.8 ps
+of hold slack at the slow corner with their minimum delay of 60 ps.
