@@ -11,15 +11,16 @@ either side of a north-south spine. The fetch bundle enters at the north edge,
 runs down the spine to the tiles, and the candidates of every tile come back
 into the spine, where the compaction network carries them south to the rename
 output register and the rename pins. The bundle input register and the APB
-block sit in a band along the north edge, the last compaction stage and the
-rename output register in a band along the south edge. The top routes on M2
-to M7, and M8 and M9 carry power only.
+block are planned in a band along the north edge, the last compaction stage
+and the rename output register in a band along the south edge. The top
+routes on M2 to M7, and M8 and M9 carry power only.
 
 The layout stages are ``flow/top/floorplan.tcl`` (with ``pdn.tcl``),
 ``place.tcl``, ``cts.tcl``, ``route.tcl``, ``eco.tcl`` (once a mode),
 ``finish.tcl`` and ``views.tcl``, with their settings in
 ``flow/top/settings.tcl``. Every size below is derived there from the tile
-abstract, so the top follows the tile outline until it is frozen.
+abstract. Figures in this section come from run top-3, the layout of commit
+ce07d2c on the tile of run tile-3, unless another run is named.
 
 8.1 Die and tile array
 ----------------------
@@ -40,23 +41,30 @@ is the multiple nearest the tile height plus a 5 um channel. The die is
 derived as follows, with tile width w and height h.
 
 =====================  ==================================================  ====================
-Size                   Rule                                                Current value
+Size                   Rule                                                Value
 =====================  ==================================================  ====================
-Tile                   from the tile abstract                              38.070 by 57.240 um
-Row pitch p            0.192 um x round((h + 5) / 0.192)                   62.208 um
-Channel                p - h, at most 10 um                                4.968 um
-Spine S                from the wires that cross it (section 8.2)          60.048 um
+Tile                   from the tile abstract                              43.470 by 65.340 um
+Row pitch p            0.192 um x round((h + 5) / 0.192)                   70.272 um
+Channel                p - h, at most 10 um                                4.932 um
+Spine S                from the global route of the top (section 8.2)      90.018 um
 Edge gap               die edge to the outer tile edge                     0.540 um
-Die width              2 x 0.540 + 2w + S                                  137.268 um
+Die width              2 x 0.540 + 2w + S                                  178.038 um
 South band             tile row 3 origin, multiple of 0.192 um             16.320 um
-North band             at least 16.4 um, die height in whole rows          16.566 um
-Die height             south band + 3p + h + north band                    276.750 um
-Core                   die less 0.540 um on every side                     136.188 by 275.670 um
+North band             at least 16.4 um, die height in whole rows          16.404 um
+Die height             south band + 3p + h + north band                    308.880 um
+Core                   die less 0.540 um on every side                     176.958 by 307.800 um
 =====================  ==================================================  ====================
 
-The plan's first tile estimate of 56.7 by 85.05 um gives a row pitch of
-90.048 um, channels of 4.998 um and a die of 174.528 by 387.990 um with the
-same spine.
+The tile origins are given in the following table.
+
+==========  =======================  =======================  ===========
+Tile row    West column              East column              Origin y
+==========  =======================  =======================  ===========
+0           ``u_tile0``, x 0.540     ``u_tile1``, x 134.028   227.136 um
+1           ``u_tile2``, x 0.540     ``u_tile3``, x 134.028   156.864 um
+2           ``u_tile4``, x 0.540     ``u_tile5``, x 134.028   86.592 um
+3           ``u_tile6``, x 0.540     ``u_tile7``, x 134.028   16.320 um
+==========  =======================  =======================  ===========
 
 Standard-cell rows are kept 1.08 um from the spine-facing tile edges, which
 leaves room for the tile pins' escape, and 2.7 um from the north and south
@@ -68,10 +76,9 @@ every 25 um in every remaining row.
 8.2 Spine and bands
 -------------------
 
-About 1,220 wires cross the spine below tile row 0: 896 partial sums of the
-compaction network, 246 fetch broadcast wires and about 80 control wires.
-They run vertically on M5 and M7. The usable vertical tracks per micrometre
-of spine width are derived in the following table.
+The wires that run the length of the spine use M5 and M7. The usable
+vertical tracks per micrometre of spine width are derived in the following
+table.
 
 ========  ==============  ====================  ======================  =================
 Layer     Tracks per um   Taken by straps       Global route reserve    Usable per um
@@ -81,69 +88,70 @@ M7        15.6            11.3% (10.752 um)     20%                     11.1
 Together                                                                26.7
 ========  ==============  ====================  ======================  =================
 
-The wires alone need 1,220 / 26.7 = 46 um. The spine also holds the
-compaction network and the resolver, whose local wiring uses M2 to M5. The
-plan therefore set about 50 um, to be confirmed by the first global route of
-the synthesized top.
+The spine also holds the window, the 384 registered selects and the AND-OR
+network, whose local wiring uses M2 to M5, so its width was set by global
+routes of the synthesized top with the frozen tile outline (runs
+top-groute-2 to top-groute-4). They are given in the following table.
 
-That route was run on the synthesized top (13,375 cells) with three tile
-outlines: an early floorplan abstract of the tile, the routed tile's abstract
-with its slow and fast timing views, and the plan's outline. The results are
-given in the following table. The overflow lay in the spine between tile rows
-2 and 3, where the compaction network is placed. A keep-out of 3 um at the
-tile pin edges instead of 1.08 um did not lower it (12 overflowing edges at
-60 um on the floorplan abstract). The spine is set to 60.048 um (1,112
-sites), the narrowest width without overflow on the routed tile. Its most
-crowded gcell is at 97% of what detailed routing can fill, the same as at
-65 um.
+================================  =========  =========  ===========  ==========  ==============
+Top netlist                       Spine um   Density    Overflow     WNS ps      Top own cells
+================================  =========  =========  ===========  ==========  ==============
+three formed micro-ops            60.048     0.60       342,950      -324.6      30,940
+base update as base, increment    72.036     0.45       51,669       -87.0       27,316
+same, wider spine                 90.018     0.40       337          +0.3        27,316
+================================  =========  =========  ===========  ==========  ==============
 
-=======================  ============  ======================  =================================
-Tile outline             Spine (um)    Overflowing gcell       Die area above routing capacity
-                                       edges
-=======================  ============  ======================  =================================
-35.1 x 52.65, floorplan  50.004        936                     3.8%
-35.1 x 52.65, floorplan  60.048        5                       0.7%
-35.1 x 52.65, floorplan  64.962        1                       0.2%
-35.1 x 52.65, floorplan  70.038        0                       0.2%
-37.962 x 56.97, routed   50.004        27                      0.2%
-37.962 x 56.97, routed   60.048        0                       0.0%
-37.962 x 56.97, routed   64.962        0                       0.0%
-56.7 x 85.05, plan       50.004        306                     1.5%
-56.7 x 85.05, plan       60.048        35                      0.5%
-=======================  ============  ======================  =================================
+The spine is set to 90.018 um (1,667 sites) and the top is placed at a
+density of 0.40. The overflow of the last route lay between tile rows 1
+and 3, where the placer puts the window logic, the select flops and the
+AND-OR sums of the middle rows, and M7 over the tiles carried 26% of its
+tracks. On the layout of top-3 the global route after the clock tree and
+repair leaves 423 tracks over the adjusted capacity on 422 gcell edges, each
+of which still has free tracks. On 4.6% of the die the route asks for more
+than detailed routing can fill, by at most 9%, and detailed routing then
+finishes with no violation.
 
-M7 over the tiles is open to the top's long buses. It was 16% used with the
-routed tile at 64.962 um, so there is room to move long spine wires up if the
-netlist grows.
+The plan puts the bundle input register (318 flops), the crack predecode
+and the flow control in the north band, with the APB block, the
+configuration crossing and the reset synchronizers at its west end, and the
+last stage of the compaction network and the rename output register
+(905 flops) in the south band. The bands are 16.404 and 16.320 um tall,
+which leaves about 13.2 and 13.1 um of rows after the core margin and the
+keep-outs. They are sized by their pins and by the spreading of the rename
+bus from the spine to its pins.
 
-The plan puts the bundle input register (313 flops), the crack predecode and
-the flow control in the north band, with the APB block, the configuration
-crossing and the reset synchronizers at its west end, and the last stage of
-the compaction network and the rename output register (905 flops) in the
-south band. The bands are 16.3 and 16.6 um tall, which leaves about 13.1 and
-13.4 um of rows after the core margin and the keep-outs. They are sized by
-their pins and by the spreading of the rename bus from the spine to its pins.
+The timing-driven placer does not follow that split, because the longest
+paths of the top run through the window and the select network in the
+spine. The placed flops are counted in the following table.
 
-The timing-driven placer does not follow that split. With the routed tile's
-views it placed all 905 rename register flops and 297 of the 318 bundle
-register flops in the spine, next to the compaction network between tile
-rows 2 and 3 and along the broadcast, because the paths from the tile
-candidates through the compaction network are the longest in the top. Only
-the APB block (171 flops) and the reset synchronizers stay in the north band.
-From there the outputs keep 196 ps of slack at placement (``fetch_ready``
-and the rename outputs) and ``rename_ready`` 66 ps into the tiles'
-``take_load``, while the fetch inputs miss by 289 ps through the crack
-predecode into ``fetch_ready`` (section 8.8). No region holds the registers
-in the bands, because that would lengthen the failing paths.
+===============================  =======  ==========  =======  ==========
+Block                            Flops    North band  Spine    South band
+===============================  =======  ==========  =======  ==========
+Bundle input register            318      35          283      0
+Window and selects               1,031    0           1,031    0
+Rename output register           905      0           445      460
+APB block and crossing           179      177         2        0
+Fusion resolver                  90       0           90       0
+Flow control                     69       0           69       0
+Reset synchronizers              4        4           0        0
+===============================  =======  ==========  =======  ==========
+
+No region holds the registers in the bands, because that would lengthen the
+paths that set the top's slack.
 
 8.3 Pins
 --------
 
-Every port lies on the top's tracks, on vertical layers (M5, M7) at the north
-and south edges and on horizontal layers (M4, M6) at the west edge. Pins keep
-2 um from the die corners and at least two tracks from each other. The east
-edge has no pins, because the tiles and channels fill it. The sides are given
-in the following table.
+The top has 1,370 ports. Every port lies on the top's tracks, on vertical
+layers (M5, M7) at the north and south edges and on horizontal layers (M4,
+M6) at the west edge. Pins keep 2 um from the die corners and at least two
+tracks from each other. The M7 supply straps run the full height of the die
+and reach the north and south edges, so no port may sit under one. The
+floorplan stage excludes every M7 strap position, the strap width and
+0.2 um either side, from pin placement at both edges. Without that rule six
+fetch ports fell under a strap when the die widened, and had no access point
+for the router (run top-3). The east edge has no pins, because the tiles and
+channels fill it. The sides are given in the following table.
 
 ==============  ========================================  =========  ==========================================
 Edge            Ports                                     Layers     Reason
@@ -195,16 +203,18 @@ rules there. M9 also forms the supply pins of the top.
 
 The bumps lie on a 50 um checkerboard over the die. Bump (i, j) is at
 (25 + 50i, 25 + 50j) um from the south-west corner, VDD where i + j is even
-and VSS otherwise. The current die holds 18 bumps (three columns of six),
-nine for each net. The top row of bumps, at 275 um, lies 1.75 um inside the
-north edge, so only part of its pads over the die feeds the grid. A pad is taken as 16 um square. The M9 pitch
-of 6.25 um divides the bump pitch, so each pad covers three M9 straps of its
-own net at every bump. Each bump feeds those straps at points 2.5 um apart
-under the pad, 21 points a bump and 12 at the top row. The floorplan stage writes these points as
-the sign-off power sources (layer, x and y in micrometres) into
-``signoff/idu_top_power.toml``, which the top's sign-off configuration
-includes, and a table of the bumps into the build folder. The file is
-committed with the die that it belongs to.
+and VSS otherwise. The die holds 24 bumps (four columns of six), twelve for
+each net. The east column, at x = 175 um, lies 3.038 um inside the east
+edge, so only part of its pads lies over the die. A pad is taken as 16 um
+square. The M9 pitch of 6.25 um divides the bump pitch, so each pad covers
+three M9 straps of its own net. Each bump feeds those straps at points
+2.5 um apart under the pad, 21 points a bump and 14 in the east column,
+where one of the three straps lies beyond the die, which gives 231 points
+for each net. The floorplan stage writes these points as the sign-off power
+sources (layer, x and y in micrometres) into ``signoff/idu_top_power.toml``,
+which the top's sign-off configuration includes, and a table of the bumps
+into the build folder. The file is committed with the die that it belongs
+to.
 
 The drop limit is 3% of the supply per rail at 1.25 times the peak workload
 power. Static drop is linear in current, so the drop at the workload power
@@ -213,24 +223,20 @@ top. The per-instance map adds the tile's own drop to the top's drop at the
 pins of each of the eight instances and scales the sum by 1.25, because one
 tile abstract sits at eight offsets to the bump array.
 
-Before the workload's power is known, the grid was sized by an estimate on
-the placed top with the bump feed points and the sheet and cut resistances
-of the sign-off analysis (M5 0.463, M6 0.380, M7 to M9 0.401 ohm a square).
-It takes 6 mW for each tile, 20 mW for the top's own cells shared by area,
-and 0.70 V. These powers are planning figures, not results. The estimate is
-given in the following table, with the grid as first drawn for comparison.
+The top's sign-off analysis ran at the peak workload's power of 39.3 mW,
+24.8 mW of it in the tiles, each of which draws the 3.10 mW of the tile's
+own sign-off run. It gave the drops in the following table, in % of the
+0.7 V supply at the workload power, and the tile's own sign-off read 0.27%
+(section 7.3).
 
-==================================================  ==================  ==================
-Grid and tile outline                               Worst top cell      Worst tile pins
-==================================================  ==================  ==================
-M5 and M6 at 10.8 um alternate, M8 and M9 1.6 um    3.6%                1.8%
-at 10 um, floorplan abstract 35.1 x 52.65
-As in the table above, same abstract                1.2%                1.1%
-As in the table above, routed tile 37.962 x 56.97   0.9%                1.0%
-==================================================  ==================  ==================
+=====  ==========  ====================================  ==========
+Rail   Drop (%)    Worst point                           Limit (%)
+=====  ==========  ====================================  ==========
+VDD    0.49        ``u_tile5``, at (155.776, 117.216)    1.6
+VSS    0.53        ``u_tile4``, at (22.275, 116.832)     1.6
+=====  ==========  ====================================  ==========
 
-The east column lies farther from the bumps (the last bump column is at
-x = 125 um), so its tiles read more drop than the west column's on VDD.
+The map of section 8.5.1 has not yet been made on this die.
 
 8.5.1 Per-instance drop map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,17 +306,37 @@ added even where they lie apart.
 8.6 Clock plan
 --------------
 
-The ``clk`` root is at the north edge over the centre of the spine. A trunk
-runs down the spine centre on the upper layers, and at each tile row it
-feeds the two tiles' ``clk`` pins, which sit near the middle of their
-spine-facing edges, and the top's own flops nearby. The bands are fed from
-the ends of the trunk. The tiles' flops are reached through each tile's own
-tree, whose insertion delay is taken from the tile's timing views (written
-from constraints without a clock driving cell, one corner per view). The
-top's tree delivers the clock to each tile's ``clk`` pin earlier than to the
-top's own flops by that insertion delay, so that the flops of both levels are
-clocked together. The balance is to be confirmed by flat timing of both
-levels' netlists and parasitics at both corners.
+The ``clk`` root is at the north edge over the centre of the spine
+(x = 89.04 um). The tree runs down the spine and feeds the tiles' ``clk``
+pins, which sit about 14 um below the north edge of each tile on its
+spine-facing edge, and the top's own flops. The tiles' flops are reached
+through each tile's own tree, whose insertion delay is taken from the
+tile's timing views (written from constraints without a clock driving cell,
+one corner per view). The top's tree delivers the clock to each tile's
+``clk`` pin earlier than to the top's own flops by that insertion delay, so
+that the flops of both levels are clocked together.
+
+The tree has 2,604 sinks, the eight tile ``clk`` pins among them, 215
+buffers and 4 to 10 levels. Its insertion delay was read on the
+final layout by the project's clock tree script, with the netlists and
+extracted parasitics of both levels and without the derates. The figures
+are given in the following table, in ps, for ``func``.
+
+===================  ======================  ======================
+Sinks                Slow corner (ps)        Fast corner (ps)
+===================  ======================  ======================
+Top's own flops      379.6 (369.4 to 393.0)  217.6 (210.0 to 230.9)
+Tile flops, means    367.6 to 382.6          211.3 to 221.9
+All flops, mean      375.5                   216.1
+Global skew          29.9                    23.3
+===================  ======================  ======================
+
+Sign-off of the top read a clock latency of 380 ps at the slow corner and a
+skew of 23.5 ps, and its port registers lie within 13.4 ps of their mean
+arrival, against the port skew bar of 58.8 ps. The tree builder pads the
+branch of the bundle input register's clock gate with three single-load
+buffers. They put the register at the mean arrival (217.0 ps against
+216.1 ps at the fast corner) and are kept (section 8.8).
 
 ``pclk`` has a small tree of its own in the north-west corner, where the APB
 block is placed. In the ``shift`` mode ``test_mode`` selects ``clk`` for the
@@ -346,46 +372,75 @@ Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
 8.8 What has run
 ----------------
 
-Every stage has run on the synthesized top of the current RTL (QUEUE_DEPTH
-8, 14,436 cells before scan) with the routed tile's abstract, GDS and
-timing views: floorplan, placement with port buffers and scan stitching,
-clock tree, routing, the timing ECO in both modes, extraction, the GDS merge
-and the hand-off views. The 32 chains hold a tile chain and 57 or 58 top
-flops each, and every chain ends on a flop of the core clock. The figures
-are given in the following table, at the slow corner for setup and the fast
-corner for hold, in the ``func`` mode unless stated.
+Every stage has run on the synthesized top of the frozen RTL (26,961 cells
+and 2,596 flops before scan) with the abstract, GDS and timing views of the
+routed tile of run tile-3: floorplan, placement with port buffers and scan
+stitching, clock tree, routing, the timing ECO in both modes, extraction,
+the GDS merge and the hand-off views. The 32 chains hold a tile chain and
+81 top flops each, and every chain ends on a flop of the core clock. The
+four release flops of the reset synchronizers stay out of the chains. The
+figures are given in the following table, at the slow corner for setup and
+the fast corner for hold, in the ``func`` mode unless stated.
 
 ==========================================  ======================================
 Item                                        Result
 ==========================================  ======================================
-Die                                         137.268 by 276.750 um
-Cell and tile area over the core            56%
-Setup slack at placement, ideal clocks      -163 ps (TNS -29.9 ns)
-Clock tree                                  1,862 sinks, 144 buffers
-Setup, hold after the tree                  +11.9 ps, +9.3 ps
-Global route overflow                       25 gcell edges, 0 after detailed
-                                            routing
+Die                                         178.038 by 308.880 um
+Placed cells of the top                     55,352, of which about 23,000 repair
+                                            buffers and 2,865 hold buffers
+Cell and tile area over the core            54.3%
+Setup slack at placement, ideal clocks      -118.6 ps (TNS -343.7 ps)
+Clock tree                                  2,604 sinks, 215 buffers
+Setup, hold after the tree                  +17.5 ps, +9.9 ps
+Global route overflow                       423 tracks on 422 gcell edges, 0
+                                            after detailed routing
 Detailed route violations                   0
-Wire                                        465 mm (M5 118 mm, M7 76 mm)
-ECO, ``func`` (extracted)                   setup +14.8 ps before repair, 31
-                                            input ports buffered again
-ECO, ``shift`` (extracted)                  hold -60.7 ps (``presetn``
-                                            removal) repaired
-Hold buffers, all stages                    1,867
-Setup slack, extracted                      0.0 ps
-Hold slack, extracted                       +12.9 ps
+Wire                                        1,011 mm (M5 233 mm, M7 148 mm)
+ECO, ``func`` (extracted)                   setup +28.5 ps, hold +11.8 ps before
+                                            repair, 30 input ports buffered
+                                            again, 402 hold buffers
+ECO, ``shift`` (extracted)                  hold -72.1 ps (TNS -266.6 ps)
+                                            repaired with 120 hold buffers
+Setup, hold at the finish stage             +11.8 ps, +13.5 ps, both corners in
+                                            one session
+Setup slack, sign-off                       +18.1 ps
+Hold slack, sign-off                        +12.9 ps
+Setup, hold, flat with both levels          +21.4 ps, +7.9 ps
+Power, peak workload                        39.3 mW (24.8 mW in the tiles)
 ==========================================  ======================================
 
-The worst endpoint is ``u_flow.ready_if_taken``, reached from the fetch
-pins through the crack predecode (20 logic stages after the 470 ps input
-delay). It has no margin left, so the next change of the flow control RTL
-must be checked at placement. The hold repair of the ``shift`` pass is not
-timed against the ``func`` setup, so the finish stage's ``func`` timing is
-the figure to read after it. The fetch inputs need
-most of the hold buffers, because their input delays count from the mean
-clock arrival (about 330 ps at the slow corner) and the 5% derates on that
-latency take about 33 ps of hold margin. The top's own flops and the tiles'
-internal flops are clocked within about 25 ps of each other, the tiles'
-``clk`` pins about 160 ps earlier (the tiles' insertion delay).
+The repair buffers are mostly on the 384 select lines, each of which drives
+112 AND gates. The worst setup endpoint is ``u_flow.ready_if_kept``,
+reached from ``fetch_slot_valid[2]`` through the crack predecode. The ECO
+of ``func`` buffers the input ports again after the router, and adds hold
+buffers where coupling and variation leave too narrow a margin. The hold
+repair of the ``shift`` pass is not timed against the ``func`` setup, so
+the finish stage times ``func`` again after it. Sign-off times each corner
+alone, which gives 6.3 ps more setup slack than the finish stage on the same
+endpoint.
 
-The project's floorplan check passed on the placed layout.
+Of the 2,865 hold buffers, 858 sit on the fetch inputs, 1,359 on scan shift
+paths (Q to SI, repaired because ``scan_en`` is free in the flow), 489 on
+internal D pins and the rest on other pins. The fetch inputs need theirs
+because their earliest change is the mean clock arrival, the minimum input
+delay of 0 (Timing budgets, section 6.2). At the fast corner the 5% derate
+on about 217 ps of insertion, the 8 ps of hold uncertainty and the flop's
+hold time ask for about 36 ps of data delay, about six buffers on each
+input. The bundle input register clocks at the mean (217.0 ps against a
+mean of 216.1 ps at the fast corner), so neither its placement nor its
+branch of the tree is the cause. Clocking the register early was tried by
+removing the padding buffers of its clock gate's branch. Removing all three
+cut the fetch inputs' hold buffers from 858 to 44 but put the register
+89 ps before the mean at the slow corner, over the port skew bar. Removing
+one cut them to 487, but about 740 hold buffers appeared at the tile inputs
+that the register launches into. The register was put back at the mean,
+and the fetch inputs keep their 858 buffers (run top-3).
+
+Sign-off passed every check of the layout, timing, crossings, drop, DRC,
+LVS, bench, coverage, mutants and equivalence. Its DRC deck ran on 112 of
+the die's 558 windows. It failed three checks that do not concern the
+layout: levels, because the tile's own report then failed its record check,
+goals, because the latency goal now passes and its entry in the list of
+open items had to be removed, and record, because the new figures were not
+yet recorded. The project's floorplan check and the per-instance drop map
+are not part of run top-3.
