@@ -15,63 +15,83 @@ The flow stages are ``flow/tile/floorplan.tcl``, ``place.tcl``, ``cts.tcl``,
 ``route.tcl``, ``finish.tcl`` and ``views.tcl``, with their settings in
 ``flow/tile/settings.tcl``. ``tools/`` says which tool runs each stage.
 
+Every figure in this section comes from run tile-3, the layout of the frozen
+RTL built with the flow of commit 30d033a, unless another run is named.
+
 7.1 Outline
 -----------
 
 The outline is derived from the synthesized netlist. Every flop is counted
 as SDFHx1 (0.3645 um2, against 0.2916 um2 for DFFHQNx1), because every flop
 becomes a scan flop after the floorplan. A further 10% of that area is kept
-for clock, repair and hold buffers, and the taps of every row are added. The
-sum is 62% of the core. The core lies 10 sites (0.54 um) inside the die on
-the east and west and 2 rows (0.54 um) on the north and south. The die width
-is a whole number of 0.054 um sites, its height a whole number of 0.27 um
-rows, and the height is the first whole row at or above 1.5 times the width.
+for clock, repair and hold buffers, and the tap and end cells of every row
+are added. The sum must be 62% of the core. The core lies 10 sites
+(0.54 um) inside the die on the east and west and 2 rows (0.54 um) on the
+north and south. The die width is a whole number of 0.054 um sites, its
+height a whole number of 0.27 um rows, and the height is the first whole
+row at or above 1.5 times the width.
 
-The figures of the current RTL at QUEUE_DEPTH 8 are given in the following
-table. The outline is not frozen yet. Once the RTL is frozen, its site and row
-counts are written into ``tile_sites`` and ``tile_rows``, which then take the
-place of the derivation.
+The outline was frozen with the RTL (Specification, section 1.4), so its
+site and row counts now stand in ``tile_sites`` and ``tile_rows`` and take
+the place of the derivation. The derivation on the netlist of tile-3 is
+given in the following table, and still fits the frozen outline.
 
 ===========================================  ==============================
 Item                                         Value
 ===========================================  ==============================
-Synthesized cells, flops                     6,443 instances, 1,616 flops
-Cell area with every flop as SDFHx1          1,148.7 um2
-With 10% for buffers and 521 taps            about 1,288 um2
-Outline                                      705 sites by 212 rows
-Die                                          38.070 by 57.240 um (1.504:1)
-Core                                         2,077.4 um2
-Utilization before buffers (scan, taps)      56.1%
-Utilization after routing                    62.3%
+Synthesized cells, flops                     7,380 instances, 2,599 flops
+Cell area as synthesized                     1,318.2 um2
+Cell area with every flop as SDFHx1          1,505.7 um2
+With 10% for buffers and 596 tap and end     1,673.7 um2
+cells
+Outline                                      805 sites by 242 rows
+Die                                          43.470 by 65.340 um (1.503:1)
+Core                                         2,724.0 um2
+Utilization planned (sum over core)          61.4%
+Utilization before buffers (scan, taps)      56.0%
+Utilization after routing                    63.1%
 ===========================================  ==============================
 
-The plan's first estimate of 56.7 by 85.05 um rested on 24,000 cells per
-tile. The RTL gives about a quarter of that, so the outline is smaller by the
-same factor. The row pitch of the tiles in the top is derived in Top
-floorplan, power and clock (section 8).
+The routed tile holds 9,467 placed cells, fill excluded. Its cells fill
+63.1% of the core, 1.1 points over the 62% target, because the clock,
+repair and hold buffers and the resizing of repair added 7.1% of the core
+against the 5.5% allowed for them. The row pitch of the tiles in the top
+is derived in Top floorplan, power and clock (section 8).
 
 7.2 Pins
 --------
 
-Every pin lies on the west edge on an M4 or M6 track, on alternate layers, so
-that pins on one layer are at least two tracks apart. M6 pins keep clear of
-the M6 supply straps. The groups run from north to south in the order of the
-top's data flow, with the buses in descending bit order and a gap of two pin
-steps between groups. They are given in the following table.
+The tile has 628 signal pins, all on the west edge on M4 or M6 tracks. The
+groups run from north to south in the order of the top's data flow, with
+the buses in descending bit order and a gap of three pin steps between
+groups. The pin step is the edge length less 1 um at each end, divided by
+the pins and the gaps, which gives 0.0985 um. Each pin takes the layer, M4
+or M6, whose next free track lies highest, and pins on one layer stay at
+least two tracks apart (``flow/tile/pins.tcl``). M6 pins also keep clear of
+the M6 supply straps, so M4 takes 402 pins and M6 takes 226. The groups are
+given in the following table, with the span of each group measured from the
+south edge of the tile abstract.
 
-==============  ======  ========================================================
-Group           Pins    Ports
-==============  ======  ========================================================
-broadcast       125     ``instr``, ``next_instr``, ``bundle_pc``, ``fuse_en``,
-                        ``crack_mode``, ``row_valid``, ``instr_valid``,
-                        ``next_valid``, ``slot_index``, ``rst_n``
-resolver        11      ``decode_hold``, ``pair_cand``, ``uop_count``,
-                        ``crack``, ``fuse_first``, ``fuse_second``, ``row_tag``
-clock           1       ``clk``, near the middle of the edge
-loop            3       ``take_count``, ``take_load``
-candidates      236     ``cand0_*`` and ``cand1_*``
-test            10      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-==============  ======  ========================================================
+==============  ======  ================  ====================================================
+Group           Pins    Span (um)         Ports
+==============  ======  ================  ====================================================
+broadcast       125     52.1 to 64.3      ``instr``, ``next_instr``, ``bundle_pc``,
+                                          ``fuse_en``, ``crack_mode``, ``row_valid``,
+                                          ``instr_valid``, ``next_valid``, ``slot_index``,
+                                          ``rst_n``
+resolver        7       51.2 to 51.8      ``decode_hold``, ``pair_cand``, ``uop_count``,
+                                          ``crack``, ``fuse_first``, ``fuse_second``
+clock           1       50.9              ``clk``
+loop            3       50.4 to 50.6      ``take_pop[1:0]``, ``take_load``
+candidates      482     2.6 to 50.1       ``cand0_uop0``, ``cand0_uop1``, ``cand0_base``,
+                                          ``cand0_increment`` and the same of ``cand1``
+test            10      1.5 to 2.4        ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+                                          ``scan_out[3:0]``
+==============  ======  ================  ====================================================
+
+The candidates take three quarters of the edge. The loop pins and ``clk``
+therefore sit at the north end of the candidates, about 15 um below the
+north edge, and not near the middle of the edge.
 
 7.3 Power grid
 --------------
@@ -91,43 +111,47 @@ M6       horizontal   0.288       10.8        2.7          straps and pins, pair
 =======  ===========  ==========  ==========  ===========  ======================
 
 The tile's share of the static drop is 0.8% of the supply at the workload's
-power. The drop is set mainly by the M1 and M2 rails between the M5 straps,
-and grows with the square of the M5 pitch. It was estimated on the placed
-tile with the flow's grid analysis at the typical corner, fed at the M6
-pins, at 5.9 mW (inputs toggling at 20% of clock edges, as no workload
-activity was available). The results are given in the following table.
+power (section 8.5). The drop is set mainly by the M1 and M2 rails between
+the M5 straps, and grows with the square of the M5 pitch, so the M5 pitch
+was chosen at 3.6 um with M6 at 10.8 um. The straps take about 11% of the
+M5 tracks and 7% of the M6 tracks.
 
-=====================  =====================  ==========
-M5 pitch (um)          M6 pitch (um)          Drop (%)
-=====================  =====================  ==========
-10.8                   10.8                   2.39
-5.4                    10.8                   0.79
-4.32                   10.8                   0.60
-3.6                    10.8                   0.48
-2.7                    10.8                   0.34
-5.4                    5.4                    0.58
-=====================  =====================  ==========
-
-An M5 pitch of 3.6 um with M6 at 10.8 um was chosen. It keeps 40% of the
-share in reserve for a workload that draws more than the estimate (up to
-about 9.8 mW), and takes about 11% of the M5 tracks and 7% of the M6 tracks.
-Sign-off read 0.34% at the peak workload's activity (2.48 mW for slot 7),
-well within the share.
+Sign-off read a static drop of 0.26% on VSS and 0.25% on VDD at the peak
+workload's power of 3.04 mW, a third of the share, with the supply fed at
+the six M6 pin shapes of each net as ideal sources. The worst point lies by
+a leaf buffer of the clock tree near the north-west corner.
 
 7.4 Clock tree
 --------------
 
 The tree is built after setup repair on the legal placement, from BUFx4,
 BUFx8 and BUFx12f (the root buffer) in RVT, on M4 to M6, with sink
-clustering. Wire delay is estimated with the M5 resistance, since the kit's
-average clock wire figure is about 2.7 times that of M5. The tile's clock
-gates (one per F1, D1 and D2 register group and one per queue entry) are
-sinks of the top-level tree, and their gated branches are buffered behind
-them. The tree of the current RTL has 78 buffers and, extracted at the slow
-corner, a mean register latency of 161 ps with 12 ps of skew. After the tree
-the constraints are read again with ``clock_tree_built`` set, so that the
-port budgets count from the registers' mean clock arrival, and setup and hold
+clustering. The root sits at the ``clk`` pin on the west edge. Wire delay is
+estimated with the M5 resistance, since the kit's average clock wire figure
+is about 2.7 times that of M5. The tile's clock gates (one each for the F1,
+D1 and D2 registers and one per queue entry) are sinks of the tree, and
+their gated branches are buffered behind them. After the tree the
+constraints are read again with ``clock_tree_built`` set, so that the port
+budgets count from the registers' mean clock arrival, and setup and hold
 are repaired at the slow and fast corners together.
+
+The tree is described in the following table.
+
+=========================================  ==============================
+Item                                       Value
+=========================================  ==============================
+Sinks                                      2,599
+Buffers                                    110, of which 94 drive leaves
+Levels                                     5 to 6
+Latency, tree builder's estimate           207.0 to 216.0 ps
+Mean latency, sign-off, slow corner        194.7 ps
+Skew, sign-off                             8.2 ps
+Port registers from their mean, sign-off   4.5 ps (bar 58.8 ps)
+=========================================  ==============================
+
+Timed flat in the top, the eight instances show 7.7 to 8.3 ps of skew
+between their own flops at either corner. The derates still cost the
+``take_load`` paths 34 ps of clock (Timing budgets, section 6.5).
 
 7.5 Scan chains
 ---------------
@@ -142,29 +166,34 @@ After the first global placement the flops are cut into four horizontal bands
 of equal count (chain 0 at the south), and each band is walked as a
 serpentine of 3 um strips that starts and ends at the west edge.
 ``scan_in[i]`` feeds the first flop of chain i, and the last flop drives
-``scan_out[i]`` through the buffer that held the RTL's tie-off. The current
-chains hold 404 flops each. A fanout limit of 24 in the flow
-makes repair build a buffer tree for ``scan_en``. The tile has no
-synchronizer, so no chain ends on a synchronizer's first stage.
+``scan_out[i]`` through the buffer that held the RTL's tie-off. The chains
+hold 649, 650, 650 and 650 flops. A fanout limit of 24 in the flow makes
+repair build a buffer tree for ``scan_en``. The tile has no synchronizer, so
+no chain ends on a synchronizer's first stage.
 
 7.6 Results
 -----------
 
-The figures of the current RTL at each stage are given in the following
-table (slow corner, 5% derates, scan flops and clock gates in).
+The figures at each stage are given in the following table (slow corner,
+5% derates, scan flops and clock gates in).
 
-===================  ==========  ==========  ==========  =========================
+===================  ==========  ==========  ==========  ================================
 Stage                WNS (ps)    TNS (ps)    Hold (ps)   Note
-===================  ==========  ==========  ==========  =========================
-placement            −76.6       −5,839.3    −3.2        ideal clock, before repair
-clock tree           +16.8       0           +10.0       propagated clock
-global route         +14.5       0           +10.2       overflow 0
-routed, extracted    +24.5       0           +0.7        0 router violations
-sign-off             +17.3       0           +8.7        each corner alone
-===================  ==========  ==========  ==========  =========================
+===================  ==========  ==========  ==========  ================================
+placement            −77.7       −10,232.1   −3.1        ideal clock, before repair
+clock tree           +7.0        0           +10.0       propagated clock, 699 hold
+                                                         buffers
+global route         +7.0        0           +9.8        overflow 0
+routed, extracted    +11.4       0           +8.9        0 router violations
+sign-off             +8.4        0           +8.0        each corner alone
+===================  ==========  ==========  ==========  ================================
 
 The flow times the slow and fast corners in one session, and sign-off times
 one corner at a time, which gives the last row. The worst setup path runs
-from ``take_load`` to the occupancy flops of the queue (Timing budgets,
-section 6.5). Sign-off passed every layout, timing, electrical, drop, DRC
-and LVS check of the tile, with a static drop of 0.34% at 2.48 mW.
+from ``take_load`` to the head flops of the queue (Timing budgets, section
+6.5), and the worst hold path is a scan shift path at the fast corner.
+Detailed routing left 58.4 mm of wire and no violation. Sign-off passed
+every check of the tile, the testbench, gate-level simulation, coverage,
+mutants and equivalence included, and gave SIGNOFF PASS. It ran in the mode
+that writes its figures to the project's record of sign-off figures, so the
+record check was not applied.
