@@ -224,10 +224,10 @@ pins of each of the eight instances and scales the sum by 1.25, because one
 tile abstract sits at eight offsets to the bump array.
 
 The top's sign-off analysis ran at the peak workload's power of 39.3 mW,
-24.8 mW of it in the tiles, each of which draws the 3.10 mW of the tile's
-own sign-off run. It gave the drops in the following table, in % of the
-0.7 V supply at the workload power, and the tile's own sign-off read 0.27%
-(section 7.3).
+24.8 mW of it in the tiles. Each tile draws 3.10 mW there, the power of an
+earlier sign-off run of the same tile layout, against 3.04 mW in the last
+one. The drops are given in the following table, in % of the 0.7 V supply
+at the workload power. The tile's own sign-off read 0.26% (section 7.3).
 
 =====  ==========  ====================================  ==========
 Rail   Drop (%)    Worst point                           Limit (%)
