@@ -19,3 +19,5 @@ synth-2,both,4531cba,synthesis (tile depths 5/6/8; top with tile view),--,--,--,
 top-groute-2,top,4531cba,global route (three micro-ops; 60 um spine),-0.3246,-23.7,--,342950,--,30940,--,top-groute-2.rst
 top-groute-3,top,0af2f28,global route (base and increment; 72 um spine),-0.0870,-0.480,--,51669,--,27316,--,top-groute-2.rst
 top-groute-4,top,300a28e,global route (90.018 um spine; density 0.40),+0.0003,0,--,337,--,27316,--,top-groute-2.rst
+tile-3,tile,30d033a,sign-off PASS,+0.0084,0,+0.0080,0,0 (stock markers only),7380,1701,tile-3.rst
+top-3,top,ce07d2c,sign-off FAIL (levels/goals/record),+0.0181,0,+0.0129,423 (global route),0 (stock markers only),26961,6737,top-3.rst
