@@ -64,8 +64,10 @@ endpoint of the single-cycle loop, 1176 − 530 − 35 = 611 ps remain, less
 of every endpoint, which leaves 79 ps in reserve. The fetch inputs leave
 1176 − 470 − 35 − 32 = 639 ps, of which 560 ps, derated, are given to the
 paths from the pins into the north band registers, the predecode into
-``fetch_ready`` included. Outputs leave from flops in the north and south
-bands, so 551 ps remain for clock-to-output and the wire to the pin.
+``fetch_ready`` included. Outputs leave from flops, so 551 ps remain for
+clock-to-output and the wire to the pin. The rename output register is
+placed in the south band and the southern end of the spine (about half of
+its 905 flops in each), and ``fetch_ready`` in the north band.
 
 In ``shift`` the core ports keep the same delays against the 10 ns ``clk``.
 The APB ports, the scan ports and both resets take 4000 ps, because the
