@@ -67,7 +67,7 @@ paths from the pins into the north band registers, the predecode into
 ``fetch_ready`` included. Outputs leave from flops, so 551 ps remain for
 clock-to-output and the wire to the pin. The rename output register is
 placed in the south band and the southern end of the spine (about half of
-its 905 flops in each), and ``fetch_ready`` in the north band.
+its 905 flops in each).
 
 In ``shift`` the core ports keep the same delays against the 10 ns ``clk``.
 The APB ports, the scan ports and both resets take 4000 ps, because the
