@@ -97,7 +97,7 @@ clock-tree: flat-timing-runs
 timing-datasheet:
 	@test -n "$(TIMING_BUILD)" || { echo "timing-datasheet: set TIMING_BUILD to the commit of the layouts"; exit 1; }
 	@test -n "$(TIMING_RUN)" || { echo "timing-datasheet: set TIMING_RUN to the name of the run"; exit 1; }
-	scripts/timing_datasheet --signoff $(SIGNOFF_OUT) --flat $(FLAT_TOP_DIR) --build $(TIMING_BUILD) --run $(TIMING_RUN) \
+	scripts/timing_datasheet --signoff $(SIGNOFF_OUT) --flat $(FLAT_TOP_DIR) --build $(TIMING_BUILD) --run "$(TIMING_RUN)" \
 	  --out doc/spec/timing.rst
 
 # ----------------------------------------------------------------------------
