@@ -45,6 +45,11 @@ $(TILE_BUILD)/4_route.odb: $(TILE_BUILD)/3_cts.odb flow/tile/route.tcl $(TILE_CO
 $(TILE_BUILD)/idu_tile.odb: $(TILE_BUILD)/4_route.odb flow/tile/finish.tcl flow/common/checks.tcl $(TILE_COMMON)
 	$(call tile_stage,finish,5_finish)
 
+# The views stage writes the routed tile's abstract, which replaces the
+# floorplan's copy, so the top reads the routed tile.
+$(TILE_BUILD)/idu_tile.lef: $(TILE_BUILD)/idu_tile_slow.lib $(TILE_BUILD)/idu_tile_typical.lib $(TILE_BUILD)/idu_tile_fast.lib
+	test -s $@ && touch $@
+
 # one session per corner
 $(TILE_BUILD)/idu_tile_%.lib: $(TILE_BUILD)/idu_tile.odb flow/tile/views.tcl $(TILE_COMMON)
 	VIEW_CORNER=$* $(PNR_RUN) flow/tile/views.tcl > $(TILE_BUILD)/6_views_$*.log 2>&1 \

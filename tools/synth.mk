@@ -19,19 +19,26 @@ TOP_SDC_FILES  := constraints/idu_top_func.sdc constraints/idu_common.sdc
 # with guessed timing.
 TILE_VIEW_SLOW ?= build/tile/idu_tile_slow.lib
 
-# $(1) top module, $(2) constraints, $(3) black boxes, $(4) their views, $(5) RTL
+# $(1) top module, $(2) constraints, $(3) black boxes, $(4) their views, $(5) RTL,
+# $(6) output folder under SYNTH_DIR
 define synthesize
-	mkdir -p $(SYNTH_DIR)/$(1)
-	rm -rf $(SYNTH_DIR)/$(1)/stages
-	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(1) SYNTH_SDC=$(2) SYNTH_RTL="$(5)" \
+	mkdir -p $(SYNTH_DIR)/$(6)
+	rm -rf $(SYNTH_DIR)/$(6)/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(SYNTH_DIR)/$(6) SYNTH_SDC=$(2) SYNTH_RTL="$(5)" \
 	SYNTH_BLACKBOX="$(3)" SYNTH_BLACKBOX_LIBS="$(4)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/$(1)/synth.log 2>&1 \
-	  || { tail -n 30 $(SYNTH_DIR)/$(1)/synth.log; exit 1; }
-	cat $(SYNTH_DIR)/$(1)/cells.txt
+	  $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/$(6)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/$(6)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/$(6)/cells.txt
 endef
 
 $(SYNTH_DIR)/idu_tile/synth.v: $(TILE_RTL_FILES) $(TILE_SDC_FILES) tools/synth.tcl
-	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(TILE_RTL_FILES))
+	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(TILE_RTL_FILES),idu_tile)
 
-$(SYNTH_DIR)/idu_top/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(wildcard $(TILE_VIEW_SLOW))
-	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(wildcard $(TILE_VIEW_SLOW)),$(RTL_FILES))
+# The layout's top is synthesized against the routed tile's slow view, so the
+# tile is built first. The early check of continuous integration takes a top
+# synthesized with the tiles as boxes of guessed timing instead.
+$(SYNTH_DIR)/idu_top/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl $(TILE_VIEW_SLOW)
+	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(TILE_VIEW_SLOW),$(RTL_FILES),idu_top)
+
+$(SYNTH_DIR)/idu_top_boxed/synth.v: $(RTL_FILES) $(TOP_SDC_FILES) tools/synth.tcl
+	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,,$(RTL_FILES),idu_top_boxed)
