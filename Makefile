@@ -65,8 +65,8 @@ CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 ci-function:
 	signoff run signoff/idu_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
 
-ci-top-early: build/synth/idu_top/synth.v
-	signoff run signoff/idu_top.toml --early build/synth/idu_top/synth.v --out $(CI_DIR)/top-early
+ci-top-early: build/synth/idu_top_boxed/synth.v
+	signoff run signoff/idu_top.toml --early build/synth/idu_top_boxed/synth.v --out $(CI_DIR)/top-early
 
 ci-floorplan: build/tile/2_place.odb
 	$(MAKE) --no-print-directory tile-check-floorplan TILE_CHECK_DEF=build/tile/2_place.def
