@@ -21,3 +21,4 @@ top-groute-3,top,0af2f28,global route (base and increment; 72 um spine),-0.0870,
 top-groute-4,top,300a28e,global route (90.018 um spine; density 0.40),+0.0003,0,--,337,--,27316,--,top-groute-2.rst
 tile-3,tile,30d033a,sign-off PASS,+0.0084,0,+0.0080,0,0 (stock markers only),7380,1701,tile-3.rst
 top-3,top,ce07d2c,sign-off FAIL (levels/goals/record),+0.0181,0,+0.0129,423 (global route),0 (stock markers only),26961,6737,top-3.rst
+timing-2,both,24210d3,flat timing and clock tree,+0.0214 (flat),0,+0.0079 (flat),--,--,--,--,timing-2.rst
