@@ -433,16 +433,17 @@ D1     slot PC (bundle PC + 4 x slot), classifier, register fields, crack classe
        count, swap, pair candidate; `pair_cand`, `uop_count` and `crack` leave from the
        D1 register
 D2     immediates, addresses and targets, fused micro-op, cracked offsets; the top's R
-       register receives `fuse_first`, `fuse_second` and `row_tag` for the row
-D3     selects plain, fused or cracked micro-ops from the D2 register and writes up to
-       two into the queue with the row tag; a third is written in the next cycle
+       register receives `fuse_first` and `fuse_second` for the row
+D3     selects the plain or fused first micro-op and writes the instruction's whole
+       group as one queue entry: two micro-ops, and the base and increment of the
+       base update of a writeback pair
 ====== ==================================================================================
 
 The D2 register holds two complete micro-ops. The first is the plain
 micro-op or the first micro-op of a crack, and the second is the fused
 micro-op or the second micro-op of a crack. D3 only selects between them, so
 `fuse_first`, `fuse_second` and `decode_hold`, which arrive late from the top,
-drive no more than the write selects and valids.
+drive no more than the write select and valid.
 
 `uop_count` is 0 for an invalid slot and the count of section 4.3.1
 otherwise, before fusion. `crack` is high when that count is above 1. A
