@@ -450,22 +450,20 @@ otherwise, before fusion. `crack` is high when that count is above 1. A
 slot with `fuse_second` writes nothing, and a slot with `fuse_first`
 writes its fused micro-op. When `decode_hold` is high the F1, D1 and D2
 registers keep their rows and the row in the D2 register does not enter
-D3. The third micro-op of a three-micro-op crack (always the base update)
-is held in a tile register and written on the queue's third port in the
-cycle after its row entered, whatever the hold.
+D3. The queue entry of a slot in D3 is listed below. The base update of a
+three-micro-op crack is stored as its base register and increment, and is
+formed as micro-op index 2 where the entry is read (Specification, section
+2.4).
 
-The queue write of a slot in D3 is listed below. `last` marks the last
-micro-op of the slot in the row.
-
-=================== =============== ============== =================================
-Slot in the row     write0          write1         write2, next cycle
-=================== =============== ============== =================================
-invalid or fused    --              --             --
+=================== ================ ================ ======================
+Slot in the row     First micro-op   Second micro-op  Base and increment
+=================== ================ ================ ======================
+invalid or fused    no entry
 second
-one micro-op        micro-op, last  --             --
-two micro-ops       index 0         index 1, last  --
-three micro-ops     index 0         index 1        index 2 (always last)
-=================== =============== ============== =================================
+one micro-op        the micro-op     unused           unused
+two micro-ops       index 0          index 1          unused
+three micro-ops     index 0          index 1          index 2
+=================== ================ ================ ======================
 
 4.5 Cases for verification
 --------------------------
