@@ -25,3 +25,15 @@ folder; CI runs it against the lock.
 A second run in a fresh clone of commit 7bc3ab1, after RTL freeze and with
 the latency goal change, took 13 minutes 27 seconds and ended the same way
 (10 passed, 0 failed).
+
+After the change to instruction entries, the entry point ran in fresh
+clones of commits 011cc1d and 8124dae,
+with the machine loaded by a sign-off run (load average about 17). It took
+13 minutes 31 seconds and ended::
+
+    ci: failed steps: none
+    10 passed, 0 failed
+
+The early check of the top now reads the top synthesized with the tiles as
+boxes (build/synth/idu_top_boxed), so continuous integration needs no tile
+layout, while the layout's top is synthesized against the routed tile.
