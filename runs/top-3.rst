@@ -101,8 +101,8 @@ Utilization                        54.3%
 Setup and hold slack               +18.1 ps, +12.9 ps
 Setup and hold, flat               +21.4 ps, +7.9 ps
 Clock latency and skew             380 ps, 23.5 ps
-Power, peak workload               39.3 mW (24.8 mW in tiles)
-Static drop of the top             0.53% (limit 1.6%)
+Power, peak workload               38.5 mW (24.3 mW in tiles)
+Static drop of the top             0.52% (limit 1.6%)
 Latency, worst in the bench        8 cycles
 Wire                               1,011 mm
 Router violations                  0

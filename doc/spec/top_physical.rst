@@ -223,17 +223,17 @@ top. The per-instance map adds the tile's own drop to the top's drop at the
 pins of each of the eight instances and scales the sum by 1.25, because one
 tile abstract sits at eight offsets to the bump array.
 
-The top's sign-off analysis ran at the peak workload's power of 39.3 mW,
-24.8 mW of it in the tiles. Each tile draws 3.10 mW there, the power of an
-earlier sign-off run of the same tile layout, against 3.04 mW in the last
-one. The drops are given in the following table, in % of the 0.7 V supply
-at the workload power. The tile's own sign-off read 0.26% (section 7.3).
+The top's sign-off analysis (run release-1) ran at the peak workload's
+power of 38.5 mW, 24.3 mW of it in the tiles, each of which counts with the
+3.04 mW of the tile's own sign-off run. The drops are given in the
+following table, in % of the 0.7 V supply at the workload power. The
+tile's own sign-off read 0.26% (section 7.3).
 
 =====  ==========  ====================================  ==========
 Rail   Drop (%)    Worst point                           Limit (%)
 =====  ==========  ====================================  ==========
-VDD    0.49        ``u_tile5``, at (155.776, 117.216)    1.6
-VSS    0.53        ``u_tile4``, at (22.275, 116.832)     1.6
+VDD    0.48        ``u_tile5``, at (155.776, 117.216)    1.6
+VSS    0.52        ``u_tile4``, at (22.275, 116.832)     1.6
 =====  ==========  ====================================  ==========
 
 The map of section 8.5.1 has not yet been made on this die.
@@ -406,7 +406,7 @@ Setup, hold at the finish stage             +11.8 ps, +13.5 ps, both corners in
 Setup slack, sign-off                       +18.1 ps
 Hold slack, sign-off                        +12.9 ps
 Setup, hold, flat with both levels          +21.4 ps, +7.9 ps
-Power, peak workload                        39.3 mW (24.8 mW in the tiles)
+Power, peak workload                        38.5 mW (24.3 mW in the tiles)
 ==========================================  ======================================
 
 The repair buffers are mostly on the 384 select lines, each of which drives
