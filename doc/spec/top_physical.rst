@@ -236,7 +236,6 @@ VDD    0.48        ``u_tile5``, at (155.776, 117.216)    1.6
 VSS    0.52        ``u_tile4``, at (22.275, 116.832)     1.6
 =====  ==========  ====================================  ==========
 
-The map of section 8.5.1 has not yet been made on this die.
 
 8.5.1 Per-instance drop map
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,49 +258,38 @@ line cannot be parsed, when the layouts, the bumps and the feed points are
 not those of the sign-off runs, when an instance draws more power than the
 top's analysis gives it, and when any instance is over 3% on either rail.
 
-The map of the previous build (run ir-1, layouts of commit 58b56e6) is given
-in the following table, in % of the 0.7 V supply. The top is to be rebuilt
-on a larger die, which moves every instance against the bump array, so the
-offsets and figures hold for the previous build only.
+The map of run release-1 (layouts of commit 8124dae) is given in the
+following table, in % of the 0.7 V supply at 1.25 times the peak
+workload. Every instance is within 1% on both rails, against the limit of
+3%. The worst is u_tile4 on VSS at 0.979%. One picture per rail is in
+doc/images (ir_map_vdd.png and ir_map_vss.png).
 
-=========  =====  =======  ==============  ==============  =======  =======
-Instance   Rail   Worst    Worst point     Offset          Tile     Top
-                  (%)      x, y (um)       dx, dy (um)     (%)      (%)
-=========  =====  =======  ==============  ==============  =======  =======
-u_tile0    VDD    0.995    34.1, 255.6     -24.5, -22.1    0.418    0.577
-u_tile1    VDD    0.970    103.2, 255.6    -26.3, -22.1    0.455    0.515
-u_tile2    VDD    1.153    34.1, 193.4     -24.5, +15.7    0.443    0.711
-u_tile3    VDD    1.076    103.2, 193.4    -26.3, +15.7    0.442    0.634
-u_tile4    VDD    1.064    34.1, 131.2     -24.5, -46.5    0.418    0.647
-u_tile5    VDD    1.036    103.2, 131.2    +23.7, +3.5     0.456    0.581
-u_tile6    VDD    1.066    34.1, 69.0      -24.5, -8.7     0.443    0.623
-u_tile7    VDD    0.986    103.2, 69.0     -26.3, -8.7     0.423    0.562
-u_tile0    VSS    0.867    34.1, 255.9     -24.5, +27.9    0.426    0.441
-u_tile1    VSS    1.024    103.2, 255.9    +23.7, -22.1    0.462    0.563
-u_tile2    VSS    0.755    34.1, 193.7     -24.5, -34.3    0.448    0.307
-u_tile3    VSS    0.935    103.2, 193.7    +23.7, +15.7    0.448    0.487
-u_tile4    VSS    0.791    34.1, 131.4     -24.5, +3.5     0.426    0.365
-u_tile5    VSS    1.005    103.2, 131.4    -26.3, +3.5     0.462    0.543
-u_tile6    VSS    0.898    34.1, 69.2      -24.5, -58.7    0.449    0.450
-u_tile7    VSS    1.015    103.2, 69.2     +23.7, -8.7     0.427    0.588
-=========  =====  =======  ==============  ==============  =======  =======
+=========  =====  =======  ==============  ==============  =======  =======  ========
+Instance   Rail   Worst    Worst point     Offset          Tile     Top      Power
+                  (%)      x, y (um)       dx, dy (um)     (%)      (%)      (mW)
+=========  =====  =======  ==============  ==============  =======  =======  ========
+u_tile0    VDD    0.815    38.1, 288.4     -24.5, +2.1     0.308    0.507    2.989
+u_tile1    VDD    0.856    139.9, 288.4    +9.0, +2.1      0.323    0.534    1.916
+u_tile2    VDD    0.828    38.1, 218.2     -24.5, +31.9    0.323    0.505    2.743
+u_tile3    VDD    0.879    139.9, 218.2    +9.0, +31.9     0.320    0.559    2.755
+u_tile4    VDD    0.735    38.1, 147.9     -24.5, -38.4    0.307    0.428    3.039
+u_tile5    VDD    0.923    139.9, 147.9    +9.0, -38.4     0.322    0.601    1.916
+u_tile6    VDD    0.764    38.1, 77.6      -24.5, -8.7     0.323    0.441    2.760
+u_tile7    VDD    0.855    139.9, 77.6     +9.0, -8.7      0.285    0.570    2.690
+u_tile0    VSS    0.907    38.1, 288.2     -24.5, -47.9    0.331    0.576    2.989
+u_tile1    VSS    0.942    139.9, 288.2    -41.0, +2.1     0.343    0.600    1.916
+u_tile2    VSS    0.899    38.1, 217.9     -24.5, -18.1    0.339    0.560    2.743
+u_tile3    VSS    0.945    139.9, 217.9    +9.0, -18.1     0.335    0.610    2.755
+u_tile4    VSS    0.979    38.1, 147.6     -24.5, +11.6    0.330    0.649    3.039
+u_tile5    VSS    0.935    139.9, 147.6    +9.0, +11.6     0.342    0.593    1.916
+u_tile6    VSS    0.969    38.1, 77.3      -24.5, -58.7    0.339    0.630    2.760
+u_tile7    VSS    0.904    139.9, 77.3     -41.0, -8.7     0.304    0.601    2.690
+=========  =====  =======  ==============  ==============  =======  =======  ========
 
-The tile share is largest in ``u_tile1`` and ``u_tile5`` (up to 0.462%),
-which draw the least power (1.88 mW against 2.59 mW in ``u_tile4``), so the
-tile's sign-off instance does not bound the tile share. The top share is
-largest in ``u_tile2`` on VDD.
-
-.. image:: ../images/ir_map_vdd.png
-
-.. image:: ../images/ir_map_vss.png
-
-The map does not analyse dynamic drop, current density, corners other than
-the typical corner of the power analysis, glitch power (the activity comes
-from a simulation without cell delays), the resistance of the bumps and the
-package, or differences of the top's voltage between the supply pins of one
-tile. The top's analysis joins the pins of an instance in one node, and the
-tile's analysis feeds its pins as ideal sources. The two worst points are
-added even where they lie apart.
+The top share follows the instance's place against the bump array more than
+its power: u_tile1 and u_tile5 draw the least (1.92 mW against 3.04 mW in
+u_tile4) but see top shares of 0.53 to 0.60%, while u_tile4's VDD top
+share is 0.43%. The tile share varies only from 0.29% to 0.34%.
 
 8.6 Clock plan
 --------------
