@@ -88,6 +88,28 @@ M7        15.6            11.3% (10.752 um)     20%                     11.1
 Together                                                                26.7
 ========  ==============  ====================  ======================  =================
 
+The signals that cross the spine below tile row 0, towards rows 1 to 3 and
+the south band, are counted in the following table from the RTL. The
+counts are derived, not read from the routed layout.
+
+===============================  =======  ===============================================
+Group                            Wires    Derivation
+===============================  =======  ===============================================
+Select network sums              896      one partial sum per rename bit (8 x 112),
+                                          ORed down the spine row by row
+Fetch broadcast                  252      instructions of slots 2 to 7 (6 x 32), PC 48,
+                                          valid bits 6, configuration 6
+Registered selects               288      96 one-hot selects per tile row for rows 1 to 3
+Control                          about 80 pops, take_load, hold, fusion results, D1
+                                          results to the resolver
+Total                            about
+                                 1,516
+===============================  =======  ===============================================
+
+At 26.7 usable tracks per um, the 90.018 um spine offers about 2,400
+tracks on M5 and M7 for them. The tile's candidate pins add 482 per tile
+(Specification, section 7.2), which enter the spine sideways on M4 and M6.
+
 The spine also holds the window, the 384 registered selects and the AND-OR
 network, whose local wiring uses M2 to M5, so its width was set by global
 routes of the synthesized top with the frozen tile outline (runs
