@@ -145,7 +145,9 @@ sign-off timing reports are in runs/excerpts: the worst setup and hold path
 of each level in ``func`` (top-func-ss-setup, top-func-ff-hold,
 tile-func-ss-setup, tile-func-ff-hold), the crossing bound above
 (top-func-ss-path-delay), and the parasitics items of both reports
-(parasitics.txt, rewritten from the JSON as one line an item).
+(parasitics.txt, rewritten from the JSON as one line an item). They now
+hold the excerpts of run release-1, and the datasheet was regenerated from
+the re-frozen layouts (run timing-2).
 
 Not checked
 -----------
