@@ -42,8 +42,12 @@ two decimals, and called it higher. The compare now allows half the last
 printed digit of the note (commit 27116e4), and still fails when the note reads
 2.990 mW. The map step was then run again on the same eight tile runs and
 the same top run, and passed. So ``make signoff`` of commit 8124dae ended
-with one own check failed by that script fault, and a clean ``make
-signoff`` of a later commit has not been run.
+with one own check failed by that script fault. A second clean clone, of
+commit 435539e (run release-2, the same build inputs and the fixed
+script), ran ``make signoff`` whole, which ended with exit 0: SIGNOFF PASS
+for the tile (27 checks) and the top (30 checks), and every own script
+passed, the drop map with a worst of 0.979% at u_tile4 on VSS. The release
+runs were not repeated for it.
 
 Both levels meet setup and hold in both modes at both corners (tile +8.4
 and +8.0 ps, top +18.1 and +12.9 ps), their static drops are 0.26% and
