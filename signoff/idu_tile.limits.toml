@@ -23,3 +23,7 @@ ir_drop_pct = 0.8              # tile share of 2.4% at workload power (3% at 1.2
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen at RTL freeze: 43.470 x 65.340 um, 1.5:1 at 62% utilization
+max = 2840.33

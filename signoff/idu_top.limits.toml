@@ -66,3 +66,7 @@ min = 8000
 [[goal]]
 figure = "bench_latency_cycles"              # bundle input register to rename output register
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                      # die frozen at RTL freeze: 178.038 x 308.880 um
+max = 54992.38
