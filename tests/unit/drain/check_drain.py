@@ -16,8 +16,8 @@ import drain_model as model
 
 R = model.row_spec
 BOUND = 8
-MOST_ROWS = 9
-MOST_BACKLOG = 72
+MOST_ROWS = 8
+MOST_BACKLOG = 64
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'cases', 'drain_sequences.ini')
 
 # ----------------------------------------------------------------------------
@@ -35,14 +35,14 @@ RULES = {
     'specified':       (model.SPECIFIED, None),
     # the next bundle charged as the one that transfers: W W X Y, latency 9
     'transfer-pins':   (model.Rule(transfer_charge=False), None),
-    # too few entries: the sparse rows behind a short stall, latency 9
-    'depth-3':         (model.SPECIFIED, 3),
+    # one entry too few: eight rows of eight behind a stall, an entry written into a full queue
+    'depth-7':         (model.SPECIFIED, 7),
     # no floor of 8: A A S S S S A A, and a take that removes less than 8
     'no-floor':        (model.Rule(charge=floorless), None),
     # a window reaching row O + 2: a micro-op taken from behind two entries
     'third-row':       (model.Rule(window=3), None),
-    # last bound 80 instead of 72: latency 9 once the backlog is full
-    'loose-limit':     (model.Rule(limits=(40, 48, 56, 64, 80)), None),
+    # the take at the capture edge drained (last bound 72): a stall at that edge alone, latency 9
+    'capture-drain':   (model.Rule(limits=(40, 48, 56, 64, 72)), None),
     # pins' charge without the pairs that surely fuse: peak workload at 7.5 per cycle
     'no-sure-pairs':   (model.Rule(sure_pairs=False), None),
     # a completing row keeps its unused charge: sparse rows starve
@@ -137,9 +137,7 @@ class Tally:
         self.worst = 0
         self.over = 0
         self.example = None
-        self.outside = 0
-        self.outside_example = None
-        self.holds = 0
+        self.full_writes = 0
         self.most_rows = 0
         self.most_queued_rows = 0
         self.most_backlog = 0
@@ -153,7 +151,7 @@ class Tally:
         self.most_queued_rows = max(self.most_queued_rows, result['most_queued_rows'])
         self.most_backlog = max(self.most_backlog, result['most_backlog'])
         self.most_entries = max(self.most_entries, result['most_entries'])
-        self.holds += model.holds_in_scope(result)
+        self.full_writes += len(result['full_writes'])
         if result['faults'] and len(self.faults) < 3:
             self.faults.append(f"{label}: {result['faults'][0]}")
         self.stuck += result['left']
@@ -164,9 +162,6 @@ class Tally:
                     self.over += 1
                 if row.latency > self.worst:
                     self.worst, self.example = row.latency, label
-            elif model.in_requirement(result, row) and row.latency > BOUND:
-                self.outside += 1
-                self.outside_example = self.outside_example or label
 
     def merge(self, other):
         self.runs += other.runs
@@ -174,9 +169,7 @@ class Tally:
         self.over += other.over
         if other.worst > self.worst:
             self.worst, self.example = other.worst, other.example
-        self.outside += other.outside
-        self.outside_example = self.outside_example or other.outside_example
-        self.holds += other.holds
+        self.full_writes += other.full_writes
         self.most_rows = max(self.most_rows, other.most_rows)
         self.most_queued_rows = max(self.most_queued_rows, other.most_queued_rows)
         self.most_backlog = max(self.most_backlog, other.most_backlog)
@@ -248,7 +241,7 @@ def pair_chunk(arguments):
 
 
 def climb_chunk(arguments):
-    """Hill climbing on latency in scope, then held cycles, then rows present."""
+    """Hill climbing on latency in scope, then writes into a full queue, then rows present."""
     rule_name, depth, seed, steps, start = arguments
     rule, planted_depth = RULES[rule_name]
     depth = planted_depth or depth
@@ -260,7 +253,7 @@ def climb_chunk(arguments):
         result = run_case(rule, depth, rows, stall, offer)
         tally = Tally()
         tally.add(result, '')
-        return (tally.worst, tally.holds, result['most_rows']), result
+        return (tally.worst, tally.full_writes, result['most_rows']), result
 
     if start is None:
         rows = [[rng.choice(kinds) for _ in range(8)] for _ in range(rng.randint(4, 12))]
@@ -333,7 +326,7 @@ class Check:
 
     def patterns(self):
         print(f"rule {self.rule_name}, QUEUE_DEPTH {self.depth}")
-        print(f"{'pattern, repeated':34s} {'uops/cycle':>10s} {'instr/cycle':>11s} {'worst':>6s} {'holds':>6s}")
+        print(f"{'pattern, repeated':34s} {'uops/cycle':>10s} {'instr/cycle':>11s} {'worst':>6s} {'rows':>6s}")
         for name, pattern, least_uops, least_instructions in PATTERNS:
             rows = [R(text) for text in pattern] * (960 // len(pattern))
             result = run_case(self.rule, self.depth, rows, cycles=20000)
@@ -344,7 +337,7 @@ class Check:
                 self.fail(f"{name}: {len(result['rows'])} of {len(rows)} rows left")
                 continue
             uops_rate, instruction_rate = steady_rates(result)
-            print(f"{name:34s} {uops_rate:10.2f} {instruction_rate:11.2f} {tally.worst:6d} {result['holds']:6d}",
+            print(f"{name:34s} {uops_rate:10.2f} {instruction_rate:11.2f} {tally.worst:6d} {result['most_rows']:6d}",
                   flush=True)
             self.judge(name, tally)
             if least_uops is not None and uops_rate < least_uops - 1e-9:
@@ -353,7 +346,7 @@ class Check:
                 self.fail(f"{name}: {instruction_rate:.2f} instructions per cycle, below {least_instructions}")
 
     def peak_by_depth(self):
-        depths = sorted({self.depth} | {5, 6, 7, 8})
+        depths = sorted({self.depth} | {7, 8})
         for depth in depths:
             result = run_case(self.rule, depth, [R(PEAK[0])] * 960, cycles=20000)
             uops_rate, _ = steady_rates(result)
@@ -363,8 +356,9 @@ class Check:
 
     def sequences(self):
         cases = load_cases(CASES)
-        depths = sorted({self.depth} | {3, 4, 5, 6, 7, 8})
-        judged = [depth for depth in depths if depth >= min(self.depth, 5)]
+        # Worst latency at each depth, marked * where an entry was written
+        # into a full queue. Only the checked depth is judged.
+        depths = sorted({self.depth} | {6, 7, 8})
         print(f"{'named sequence':58s} " + ' '.join(f"{'d' + str(depth):>4s}" for depth in depths))
         for name, rows, stall, offer in cases:
             worst = []
@@ -372,12 +366,9 @@ class Check:
                 result = run_case(self.rule, depth, rows, stall, offer)
                 tally = Tally()
                 tally.add(result, name)
-                worst.append(str(tally.worst) if tally.rows else '-')
-                if depth in judged:
-                    self.judge(f"{name} at QUEUE_DEPTH {depth}", tally, depth == self.depth)
-                    if tally.outside:
-                        print(f"  {name} at QUEUE_DEPTH {depth}: {tally.outside} rows above {BOUND} with rename low "
-                              f"only in the cycle ending at their capture edge")
+                worst.append((str(tally.worst) if tally.rows else '-') + ('*' if tally.full_writes else ''))
+                if depth == self.depth:
+                    self.judge(f"{name} at QUEUE_DEPTH {depth}", tally)
             print(f"{name:58s} " + ' '.join(f"{value:>4s}" for value in worst), flush=True)
 
     def release(self):
@@ -391,7 +382,7 @@ class Check:
                     result = run_case(self.rule, self.depth, rows, set(range(begin, end)))
                     tally.add(result, f"rename low in cycles {begin} to {end - 1}")
         print(f"rename released in each cycle of a 24-micro-op row: {tally.runs} runs, {tally.rows} rows in scope, "
-              f"worst {tally.worst}, {tally.outside} above {BOUND} with rename low only at the capture edge")
+              f"worst {tally.worst}")
         self.judge('rename release', tally)
 
     def pairs(self, sample):
@@ -418,8 +409,7 @@ class Check:
                 for part in pool.imap_unordered(random_chunk, chunks):
                     tally.merge(part)
             print(f"random {name:10s} {count:7d} sequences, {tally.rows:8d} rows in scope, worst {tally.worst}, "
-                  f"{tally.over} above {BOUND}, {tally.outside} above {BOUND} with rename low only at the capture "
-                  f"edge, {tally.holds} held cycles in scope, rows present {tally.most_rows}, backlog "
+                  f"{tally.over} above {BOUND}, rows present {tally.most_rows}, backlog "
                   f"{tally.most_backlog}, entries {tally.most_entries}", flush=True)
             self.judge(f"random {name}", tally)
 
@@ -433,7 +423,7 @@ class Check:
             for part in pool.imap_unordered(climb_chunk, seeds):
                 tally.merge(part)
         print(f"hill climbing: {len(seeds)} starts of {steps} steps, worst {tally.worst} ({tally.example}), "
-              f"{tally.holds} held cycles in scope, rows present {tally.most_rows}", flush=True)
+              f"rows present {tally.most_rows}", flush=True)
         self.judge('hill climbing', tally)
 
     def invariants(self):
@@ -447,8 +437,8 @@ class Check:
             self.fail(f"backlog of {tally.most_backlog}, more than {MOST_BACKLOG}")
         if tally.most_entries > self.depth:
             self.fail(f"{tally.most_entries} entries in a slot at QUEUE_DEPTH {self.depth}")
-        print(f"worst latency in scope: {tally.worst} over {tally.rows} rows, {tally.holds} held cycles in scope, "
-              f"{tally.outside} rows above {BOUND} with rename low only in the cycle ending at the capture edge")
+        print(f"worst latency in scope: {tally.worst} over {tally.rows} rows, "
+              f"{tally.full_writes} entries written into a full queue")
 
 
 def main():

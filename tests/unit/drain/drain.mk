@@ -3,10 +3,10 @@
 # Cycle model check of admission and compaction
 # ============================================================================
 
-DRAIN_DIR    ?= build/control/drain-2
+DRAIN_DIR    ?= build/control/drain-3
 DRAIN_JOBS   ?= 4
 DRAIN_CHECK  := python3 tests/unit/drain/check_drain.py --jobs $(DRAIN_JOBS)
-DRAIN_PLANTS := transfer-pins depth-3 no-floor third-row loose-limit no-sure-pairs no-release
+DRAIN_PLANTS := transfer-pins depth-7 no-floor third-row capture-drain no-sure-pairs no-release
 
 .PHONY: drain-check drain-search
 
@@ -24,14 +24,16 @@ drain-check:
 	  echo "planted rule $$rule: $$(grep -m 1 '^FAIL' $(DRAIN_DIR)/$$rule.log)"; \
 	done
 
-# Full searches at the planned depth, down to depth 4, run outside CI
+# Full searches at the built depth and one entry less, run outside CI. At
+# QUEUE_DEPTH 7 an entry must be written into a full queue.
 drain-search:
 	mkdir -p $(DRAIN_DIR)
-	for depth in 8 6 5 4; do \
+	for depth in 8 7; do \
 	  $(DRAIN_CHECK) --depth $$depth --random 200000 --climb 200 --steps 400 > $(DRAIN_DIR)/search_$$depth.log 2>&1; \
 	  echo "QUEUE_DEPTH $$depth: $$(tail -n 1 $(DRAIN_DIR)/search_$$depth.log)"; \
 	done
-	! grep -l 'DRAIN FAIL' $(DRAIN_DIR)/search_8.log $(DRAIN_DIR)/search_6.log $(DRAIN_DIR)/search_5.log
+	grep -q 'DRAIN PASS' $(DRAIN_DIR)/search_8.log
+	grep -q 'written into the full queue' $(DRAIN_DIR)/search_7.log
 
 # ----------------------------------------------------------------------------
 # Replay of the top's trace through the model

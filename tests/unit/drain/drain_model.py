@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 # ============================================================================
 # drain_model.py
-# Cycle model of admission, decode hold and compaction
+# Cycle model of admission and compaction
 # ============================================================================
 """Cycle model of the flow control and compaction, at the level of rows.
 
-Cycle t lies between edge t and edge t + 1. A bundle captured at edge e is
-in F0 in cycle e, in the R register in cycle e + 3, is written to the queues
-at edge e + 4 and can first be taken at edge e + 5.
+Cycle t lies between edge t and edge t + 1. A bundle captured in the tile
+input registers at edge e is in F0 in cycle e, in the R register in cycle
+e + 2, is written to the queues at edge e + 3 and can first be taken at
+edge e + 4.
 """
 
 # ----------------------------------------------------------------------------
@@ -19,7 +20,11 @@ at edge e + 4 and can first be taken at edge e + 5.
 COUNT = {'A': 1, 'C': 1, 'B': 1, 'L': 2, 'S': 2, 'W': 3, None: 0}
 
 LARGEST_CHARGE = 24
-LIMITS = (40, 48, 56, 64, 72)
+
+# Bounds on the charges that can first leave at edges e + 4, e + 3, e + 2
+# and e + 1 or later, and on every row present, for a bundle captured at
+# edge e. No take at edge e is counted, so the last two bounds are equal.
+LIMITS = (40, 48, 56, 64, 64)
 
 
 def row_spec(text):
@@ -138,11 +143,12 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
 
     ready(t) gives rename_ready in cycle t, and valid(t, k) whether fetch
     offers bundle k (counted from 0) in cycle t. trace, when given, receives one tuple per cycle:
-    (fetch_ready, rename_ready, micro-ops taken, decode_hold). A broken
-    invariant raises ModelError when strict, and is otherwise returned.
+    (fetch_ready, rename_ready, micro-ops taken). A broken invariant
+    raises ModelError when strict, and is otherwise returned. No hold stops
+    the pipeline: a row is written to the queues at D3 whatever they hold,
+    and an entry written into a full queue is a broken invariant.
     """
-    stage_f0 = stage_f1 = stage_d1 = stage_r = None
-    hold = False
+    stage_f0 = stage_d1 = stage_r = None
     occupancy = [0] * 8
     present = []
     backlog = 0
@@ -153,11 +159,11 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
     number = 0
     charge = rule.charge
     window = rule.window
-    limit_f0, limit_f1, limit_d1, limit_r, limit_all = rule.limits
+    limit_own, limit_f0, limit_d1, limit_r, limit_all = rule.limits
 
     ready_trace = []
     load_trace = []
-    hold_cycles = []
+    full_writes = []
     uops_out = 0
     most_rows = 0
     most_queued_rows = 0
@@ -179,8 +185,6 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
         rename_ready = True if ready is None else bool(ready(cycle))
         fetch_valid = waiting is not None and (valid is None or bool(valid(cycle, number)))
         ready_trace.append(rename_ready)
-        if hold and fetch_ready:
-            fault(f"cycle {cycle}: fetch_ready high during a hold")
 
         # take of this cycle, loaded at this edge
         take_load = (not rename_valid) or rename_ready
@@ -239,11 +243,14 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
 
         # queue write of the R row
         written = 0
-        if not hold and stage_r is not None and stage_r.uops:
+        if stage_r is not None and stage_r.uops:
             if stage_r.charge > stage_r.pin_charge:
                 fault(f"edge {edge}: row {stage_r.number} charged {stage_r.charge} after fusion, "
                       f"{stage_r.pin_charge} on the pins")
             for slot in stage_r.entry_slots:
+                if occupancy[slot] >= depth:
+                    full_writes.append(edge)
+                    fault(f"edge {edge}: row {stage_r.number} written into the full queue of slot {slot}")
                 occupancy[slot] += 1
             stage_r.remaining = stage_r.charge
             stage_r.write_edge = edge
@@ -262,13 +269,11 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
             captured = Row(waiting, number, edge, charge, rule.sure_pairs)
             waiting = next(source, None)
 
-        # admission for the next cycle
-        if hold:
-            queued = backlog_before - release
-            stages = (stage_r.charge if stage_r is not None else 0, pins(stage_d1), pins(stage_f1), pins(stage_f0))
-        else:
-            queued = backlog_before - release + (stage_r.charge if stage_r is not None else 0)
-            stages = (pins(stage_d1), pins(stage_f1), pins(stage_f0), pins(captured))
+        # Admission for the next cycle. After this edge the rows ahead of the
+        # next bundle are the queues, R, D1 and F0, which first leave at
+        # the next edge, and one, two and three edges after it.
+        queued = backlog_before - release + (stage_r.charge if stage_r is not None else 0)
+        stages = (pins(stage_d1), pins(stage_f0), pins(captured))
         if queued != backlog:
             fault(f"cycle {cycle}: backlog {backlog} differs from Q - rel + A = {queued}")
         if captured is not None:
@@ -277,46 +282,31 @@ def run(workload, depth=8, rule=SPECIFIED, ready=None, valid=None, cycles=4000, 
             incoming = LARGEST_CHARGE
         else:
             incoming = charge_on_pins(waiting, charge, rule.sure_pairs)
-        s1, s2, s3, s4 = stages
-        admitted = (s4 + incoming <= limit_f0
-                    and s3 + s4 + incoming <= limit_f1
-                    and s2 + s3 + s4 + incoming <= limit_d1
-                    and s1 + s2 + s3 + s4 + incoming <= limit_r
-                    and queued + s1 + s2 + s3 + s4 + incoming <= limit_all)
+        s1, s2, s3 = stages
+        admitted = (incoming <= limit_own
+                    and s3 + incoming <= limit_f0
+                    and s2 + s3 + incoming <= limit_d1
+                    and s1 + s2 + s3 + incoming <= limit_r
+                    and queued + s1 + s2 + s3 + incoming <= limit_all)
 
         # pipeline advance
-        if not hold:
-            stage_r, stage_d1, stage_f1, stage_f0 = stage_d1, stage_f1, stage_f0, captured
-        elif captured is not None:
-            fault(f"edge {edge}: bundle accepted during a hold")
-
-        # decode hold for the row that will be in D3 next cycle
-        next_hold = False
-        if stage_r is not None:
-            for slot in stage_r.valid_slots:
-                if occupancy[slot] >= depth:
-                    next_hold = True
-                    break
+        stage_r, stage_d1, stage_f0 = stage_d1, stage_f0, captured
 
         if trace is not None:
-            trace.append((fetch_ready, rename_ready, taken_total, hold))
-        hold = next_hold
-        if hold:
-            hold_cycles.append(edge)
-        fetch_ready = admitted and not next_hold
+            trace.append((fetch_ready, rename_ready, taken_total))
+        fetch_ready = admitted
         most_backlog = max(most_backlog, backlog)
         rows_now = len(present)
         most_queued_rows = max(most_queued_rows, rows_now)
-        for stage in (stage_f0, stage_f1, stage_d1, stage_r):
+        for stage in (stage_f0, stage_d1, stage_r):
             if stage is not None and stage.valid_slots:
                 rows_now += 1
         most_rows = max(most_rows, rows_now)
 
-        if waiting is None and not present and stage_f0 is None and stage_f1 is None and stage_d1 is None \
-                and stage_r is None:
+        if waiting is None and not present and stage_f0 is None and stage_d1 is None and stage_r is None:
             break
 
-    return dict(cycles=cycle + 1, rows=completed, holds=len(hold_cycles), hold_cycles=hold_cycles, most_rows=most_rows, most_queued_rows=most_queued_rows,
+    return dict(cycles=cycle + 1, rows=completed, full_writes=full_writes, most_rows=most_rows, most_queued_rows=most_queued_rows,
                 most_backlog=most_backlog,
                 most_entries=most_entries, uops=uops_out, accepted=number, left=waiting is not None or bool(present),
                 ready=ready_trace, load=load_trace, faults=faults)
@@ -331,17 +321,5 @@ def high_through(trace, row, first_cycle):
 
 
 def in_scope(result, row):
-    """take_load high at every edge from the capture edge to the last take."""
-    return high_through(result['load'], row, row.capture_edge - 1)
-
-
-def in_requirement(result, row):
-    """rename_ready high in every cycle that the latency counts."""
+    """rename_ready high in every cycle that the latency counts, whose takes are at edges e + 1 on."""
     return high_through(result['ready'], row, row.capture_edge)
-
-
-def holds_in_scope(result):
-    """Hold cycles that fall between the capture and the write of a row in scope."""
-    rows = [row for row in result['rows'] if in_scope(result, row)]
-    return sum(1 for cycle in result['hold_cycles']
-               if any(row.capture_edge <= cycle < row.write_edge for row in rows))
