@@ -13,8 +13,7 @@ module idu_tile #(
   // slot number, tied at the top
   input  logic [2:0]   slot_index,
 
-  // F1 broadcast
-  input  logic         row_valid,
+  // F0 broadcast from the fetch pins
   input  logic [31:0]  instr,
   input  logic         instr_valid,
   input  logic [31:0]  next_instr,
@@ -22,9 +21,6 @@ module idu_tile #(
   input  logic [47:0]  bundle_pc,
   input  logic [3:0]   fuse_en,
   input  logic [1:0]   crack_mode,
-
-  // pipeline hold
-  input  logic         decode_hold,
 
   // D1 results to the resolver
   output logic         pair_cand,
@@ -67,7 +63,7 @@ module idu_tile #(
   assign scan_out    = 4'h0;
 
   // ==========================================================================
-  // Reset and clock gates
+  // Reset
   // ==========================================================================
 
   logic reset_n_q;
@@ -79,69 +75,36 @@ module idu_tile #(
 
   assign reset_active = ~reset_n_q;
 
-  // The gates are forced open in reset so that a row frozen by the hold is
-  // still cleared.
-  logic stage_enable;
-  logic f1_clk;
-  logic d1_clk;
-  logic d2_clk;
-
-  assign stage_enable = ~decode_hold | reset_active;
-
-  idu_clock_gate u_gate_f1 (
-    .clk         (clk),
-    .enable      (stage_enable),
-    .test_enable (scan_en),
-    .gated_clk   (f1_clk)
-  );
-
-  idu_clock_gate u_gate_d1 (
-    .clk         (clk),
-    .enable      (stage_enable),
-    .test_enable (scan_en),
-    .gated_clk   (d1_clk)
-  );
-
-  idu_clock_gate u_gate_d2 (
-    .clk         (clk),
-    .enable      (stage_enable),
-    .test_enable (scan_en),
-    .gated_clk   (d2_clk)
-  );
-
   // ==========================================================================
-  // F1: tile input register
+  // F0: tile input register, this slot's part of the bundle input register
   // ==========================================================================
 
-  logic        f1_row_valid;
-  logic        f1_instr_valid;
-  logic        f1_next_valid;
-  logic [31:0] f1_instr;
-  logic [31:0] f1_next_instr;
-  logic [47:0] f1_bundle_pc;
-  logic [3:0]  f1_fuse_en;
-  logic [1:0]  f1_crack_mode;
-  logic [2:0]  f1_slot_index;
+  logic        f0_instr_valid;
+  logic        f0_next_valid;
+  logic [31:0] f0_instr;
+  logic [31:0] f0_next_instr;
+  logic [47:0] f0_bundle_pc;
+  logic [3:0]  f0_fuse_en;
+  logic [1:0]  f0_crack_mode;
+  logic [2:0]  f0_slot_index;
 
-  always_ff @(posedge f1_clk) begin
+  always_ff @(posedge clk) begin
     if (reset_active) begin
-      f1_row_valid   <= 1'b0;
-      f1_instr_valid <= 1'b0;
-      f1_next_valid  <= 1'b0;
+      f0_instr_valid <= 1'b0;
+      f0_next_valid  <= 1'b0;
     end else begin
-      f1_row_valid   <= row_valid;
-      f1_instr_valid <= instr_valid;
-      f1_next_valid  <= next_valid;
+      f0_instr_valid <= instr_valid;
+      f0_next_valid  <= next_valid;
     end
   end
 
-  always_ff @(posedge f1_clk) begin
-    f1_instr      <= instr;
-    f1_next_instr <= next_instr;
-    f1_bundle_pc  <= bundle_pc;
-    f1_fuse_en    <= fuse_en;
-    f1_crack_mode <= crack_mode;
-    f1_slot_index <= slot_index;
+  always_ff @(posedge clk) begin
+    f0_instr      <= instr;
+    f0_next_instr <= next_instr;
+    f0_bundle_pc  <= bundle_pc;
+    f0_fuse_en    <= fuse_en;
+    f0_crack_mode <= crack_mode;
+    f0_slot_index <= slot_index;
   end
 
   // ==========================================================================
@@ -152,9 +115,9 @@ module idu_tile #(
   logic        pair_valid;
   logic [47:0] slot_pc;
 
-  assign slot_valid = f1_row_valid & f1_instr_valid;
-  assign pair_valid = slot_valid & f1_next_valid;
-  assign slot_pc    = f1_bundle_pc + {43'h0, f1_slot_index, 2'b00};
+  assign slot_valid = f0_instr_valid;
+  assign pair_valid = slot_valid & f0_next_valid;
+  assign slot_pc    = f0_bundle_pc + {43'h0, f0_slot_index, 2'b00};
 
   logic       undefined;
   logic [3:0] uop_class;
@@ -172,7 +135,7 @@ module idu_tile #(
   logic [19:0] imm_select;
 
   idu_dec_classify u_classify (
-    .instr        (f1_instr),
+    .instr        (f0_instr),
     .undefined    (undefined),
     .uop_class    (uop_class),
     .opcode       (opcode),
@@ -217,23 +180,23 @@ module idu_tile #(
   logic       swap;
 
   idu_crack_class u_crack_class (
-    .instr          (f1_instr),
+    .instr          (f0_instr),
     .pair_form      (pair_form),
     .writeback_form (writeback_form)
   );
 
-  assign pair_split      = pair_form & f1_crack_mode[0];
-  assign writeback_split = writeback_form & f1_crack_mode[1];
+  assign pair_split      = pair_form & f0_crack_mode[0];
+  assign writeback_split = writeback_form & f0_crack_mode[1];
   assign count           = 2'd1 + {1'b0, pair_split} + {1'b0, writeback_split};
 
   // a general-register load pair whose Rt is its base issues the Rt2 access first
-  assign swap = pair_split & f1_instr[22] & ~f1_instr[26] & (f1_instr[4:0] == f1_instr[9:5]) & (f1_instr[9:5] != 5'b11111);
+  assign swap = pair_split & f0_instr[22] & ~f0_instr[26] & (f0_instr[4:0] == f0_instr[9:5]) & (f0_instr[9:5] != 5'b11111);
 
   // PC-relative offset, chosen early to shorten the D2 sum
   logic [33:0] pcrel_offset;
 
   idu_dec_offset u_offset (
-    .instr  (f1_instr),
+    .instr  (f0_instr),
     .offset (pcrel_offset)
   );
 
@@ -244,11 +207,11 @@ module idu_tile #(
   logic [5:0] fused_opcode;
 
   idu_dec_pair u_pair (
-    .instr           (f1_instr),
-    .next_instr      (f1_next_instr),
+    .instr           (f0_instr),
+    .next_instr      (f0_next_instr),
     .instr_undefined (undefined),
     .pair_valid      (pair_valid),
-    .fuse_en         (f1_fuse_en),
+    .fuse_en         (f0_fuse_en),
     .pair_cand       (pair_detected),
     .fuse_compare    (fuse_compare),
     .fused_class     (fused_class),
@@ -287,7 +250,7 @@ module idu_tile #(
   logic [3:0]  d1_fused_class;
   logic [5:0]  d1_fused_opcode;
 
-  always_ff @(posedge d1_clk) begin
+  always_ff @(posedge clk) begin
     if (reset_active) begin
       d1_valid  <= 1'b0;
       pair_cand <= 1'b0;
@@ -301,10 +264,10 @@ module idu_tile #(
     end
   end
 
-  always_ff @(posedge d1_clk) begin
-    d1_instr           <= f1_instr;
-    d1_next_fields     <= f1_next_instr[23:5];
-    d1_next_cond       <= f1_next_instr[3:0];
+  always_ff @(posedge clk) begin
+    d1_instr           <= f0_instr;
+    d1_next_fields     <= f0_next_instr[23:5];
+    d1_next_cond       <= f0_next_instr[3:0];
     d1_pc              <= slot_pc;
     d1_pcrel_offset    <= pcrel_offset;
     d1_class           <= uop_class;
@@ -420,7 +383,7 @@ module idu_tile #(
   logic [4:0]   d2_base;
   logic [11:0]  d2_increment;
 
-  always_ff @(posedge d2_clk) begin
+  always_ff @(posedge clk) begin
     if (reset_active) begin
       d2_valid <= 1'b0;
     end else begin
@@ -428,7 +391,7 @@ module idu_tile #(
     end
   end
 
-  always_ff @(posedge d2_clk) begin
+  always_ff @(posedge clk) begin
     d2_uop_a     <= uop_a;
     d2_uop_b     <= uop_b;
     d2_base      <= d1_rn[4:0];
@@ -444,7 +407,7 @@ module idu_tile #(
   logic         write_valid;
   logic [111:0] write_uop0;
 
-  assign write_valid = d2_valid & ~decode_hold & ~fuse_second;
+  assign write_valid = d2_valid & ~fuse_second;
   assign write_uop0  = fuse_first ? d2_uop_b : d2_uop_a;
 
   idu_uop_queue #(

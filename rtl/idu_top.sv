@@ -40,10 +40,6 @@ module idu_top (
   output logic [31:0]  scan_out
 );
 
-  // Must equal the tile's own QUEUE_DEPTH: the tile is a hardened block and
-  // is instantiated without a parameter override.
-  localparam int QUEUE_DEPTH = 8;
-
   // ==========================================================================
   // Clocks, resets and configuration
   // ==========================================================================
@@ -93,7 +89,7 @@ module idu_top (
   );
 
   // ==========================================================================
-  // F0: predecode and bundle input register
+  // F0: predecode and broadcast
   // ==========================================================================
 
   logic [1:0]  pin_count [8];
@@ -101,15 +97,10 @@ module idu_top (
   logic [4:0]  pin_split_count;
   logic [2:0]  pin_fused_count;
   logic        capture;
-  logic        decode_hold;
-  logic        row_valid;
   logic [31:0] instr [8];
   logic [7:0]  instr_valid;
   logic [31:0] next_instr [8];
   logic [7:0]  next_valid;
-  logic [47:0] bundle_pc;
-  logic [3:0]  row_fuse_en;
-  logic [1:0]  row_crack_mode;
 
   idu_top_predecode u_predecode (
     .fetch_instr      (fetch_instr),
@@ -122,26 +113,21 @@ module idu_top (
     .fused_count      (pin_fused_count)
   );
 
-  idu_top_bundle u_bundle (
-    .clk              (clk),
-    .reset_n          (core_reset_n),
-    .scan_en          (scan_en),
-    .decode_hold      (decode_hold),
-    .capture          (capture),
-    .fetch_instr      (fetch_instr),
-    .fetch_pc         (fetch_pc),
-    .fetch_slot_valid (fetch_slot_valid),
-    .fuse_en          (fuse_en),
-    .crack_mode       (crack_mode),
-    .row_valid        (row_valid),
-    .instr            (instr),
-    .instr_valid      (instr_valid),
-    .next_instr       (next_instr),
-    .next_valid       (next_valid),
-    .bundle_pc        (bundle_pc),
-    .row_fuse_en      (row_fuse_en),
-    .row_crack_mode   (row_crack_mode)
-  );
+  // The tile input registers are the bundle input register. Each slot
+  // valid bit passes one gate on its way there, so a refused or absent
+  // bundle is taken as a bubble.
+  assign capture     = fetch_valid & fetch_ready;
+  assign instr_valid = fetch_slot_valid & {8{capture}};
+  assign next_valid  = {1'b0, instr_valid[7:1]};
+
+  for (genvar n = 0; n < 8; n++) begin : g_broadcast
+    assign instr[n] = fetch_instr[32*n +: 32];
+    if (n < 7) begin : g_next
+      assign next_instr[n] = fetch_instr[32*(n+1) +: 32];
+    end else begin : g_last
+      assign next_instr[n] = 32'h0;
+    end
+  end
 
   // ==========================================================================
   // Decode tiles
@@ -177,15 +163,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd0),
-    .row_valid   (row_valid),
     .instr       (instr[0]),
     .instr_valid (instr_valid[0]),
     .next_instr  (next_instr[0]),
     .next_valid  (next_valid[0]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[0]),
     .uop_count   (uop_count[0]),
     .crack       (crack[0]),
@@ -211,15 +195,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd1),
-    .row_valid   (row_valid),
     .instr       (instr[1]),
     .instr_valid (instr_valid[1]),
     .next_instr  (next_instr[1]),
     .next_valid  (next_valid[1]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[1]),
     .uop_count   (uop_count[1]),
     .crack       (crack[1]),
@@ -245,15 +227,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd2),
-    .row_valid   (row_valid),
     .instr       (instr[2]),
     .instr_valid (instr_valid[2]),
     .next_instr  (next_instr[2]),
     .next_valid  (next_valid[2]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[2]),
     .uop_count   (uop_count[2]),
     .crack       (crack[2]),
@@ -279,15 +259,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd3),
-    .row_valid   (row_valid),
     .instr       (instr[3]),
     .instr_valid (instr_valid[3]),
     .next_instr  (next_instr[3]),
     .next_valid  (next_valid[3]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[3]),
     .uop_count   (uop_count[3]),
     .crack       (crack[3]),
@@ -313,15 +291,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd4),
-    .row_valid   (row_valid),
     .instr       (instr[4]),
     .instr_valid (instr_valid[4]),
     .next_instr  (next_instr[4]),
     .next_valid  (next_valid[4]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[4]),
     .uop_count   (uop_count[4]),
     .crack       (crack[4]),
@@ -347,15 +323,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd5),
-    .row_valid   (row_valid),
     .instr       (instr[5]),
     .instr_valid (instr_valid[5]),
     .next_instr  (next_instr[5]),
     .next_valid  (next_valid[5]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[5]),
     .uop_count   (uop_count[5]),
     .crack       (crack[5]),
@@ -381,15 +355,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd6),
-    .row_valid   (row_valid),
     .instr       (instr[6]),
     .instr_valid (instr_valid[6]),
     .next_instr  (next_instr[6]),
     .next_valid  (next_valid[6]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[6]),
     .uop_count   (uop_count[6]),
     .crack       (crack[6]),
@@ -415,15 +387,13 @@ module idu_top (
     .clk         (clk),
     .rst_n       (core_reset_n),
     .slot_index  (3'd7),
-    .row_valid   (row_valid),
     .instr       (instr[7]),
     .instr_valid (instr_valid[7]),
     .next_instr  (next_instr[7]),
     .next_valid  (next_valid[7]),
-    .bundle_pc   (bundle_pc),
-    .fuse_en     (row_fuse_en),
-    .crack_mode  (row_crack_mode),
-    .decode_hold (decode_hold),
+    .bundle_pc   (fetch_pc),
+    .fuse_en     (fuse_en),
+    .crack_mode  (crack_mode),
     .pair_cand   (pair_cand[7]),
     .uop_count   (uop_count[7]),
     .crack       (crack[7]),
@@ -470,7 +440,6 @@ module idu_top (
   // Fusion resolver and R register
   // ==========================================================================
 
-  logic [1:0] d1_count [8];
   logic [1:0] r_count [8];
   logic [4:0] r_start [8];
   logic [4:0] r_total;
@@ -480,11 +449,9 @@ module idu_top (
   idu_top_resolver u_resolver (
     .clk         (clk),
     .reset_n     (core_reset_n),
-    .decode_hold (decode_hold),
     .pair_cand   (pair_cand),
     .uop_count   (uop_count),
     .crack       (crack),
-    .d1_count    (d1_count),
     .fuse_first  (fuse_first),
     .fuse_second (fuse_second),
     .r_count     (r_count),
@@ -538,7 +505,7 @@ module idu_top (
 
   logic fetch_ready_flop;
 
-  idu_top_flow #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_flow (
+  idu_top_flow u_flow (
     .clk               (clk),
     .reset_n           (core_reset_n),
     .config_loaded     (config_loaded),
@@ -549,17 +516,12 @@ module idu_top (
     .pin_split_count   (pin_split_count),
     .pin_fused_count   (pin_fused_count),
     .fetch_ready       (fetch_ready_flop),
-    .capture           (capture),
-    .r_count           (r_count),
     .r_total           (r_total),
     .r_charge          (r_charge),
     .fuse_first        (fuse_first),
     .r_crack           (r_crack),
-    .d1_count          (d1_count),
     .take_load         (take_load),
-    .take_pop          (take_pop),
     .take_release      (take_release),
-    .decode_hold       (decode_hold),
     .write_row         (write_row),
     .fused_increment   (fused_increment),
     .cracked_increment (cracked_increment)

@@ -1,11 +1,9 @@
 // ============================================================================
 // idu_top_flow.sv
-// Admission, decode hold and occupancy mirror
+// Admission and charged backlog
 // ============================================================================
 
-module idu_top_flow #(
-  parameter int QUEUE_DEPTH = 8
-) (
+module idu_top_flow (
   input  logic       clk,
   input  logic       reset_n,
   input  logic       config_loaded,
@@ -18,23 +16,18 @@ module idu_top_flow #(
   input  logic [4:0] pin_split_count,
   input  logic [2:0] pin_fused_count,
   output logic       fetch_ready,
-  output logic       capture,
 
-  // R register and the resolved D1 row
-  input  logic [1:0] r_count [8],
+  // R register
   input  logic [4:0] r_total,
   input  logic [4:0] r_charge,
   input  logic [7:0] fuse_first,
   input  logic [7:0] r_crack,
-  input  logic [1:0] d1_count [8],
 
   // this cycle's take, take_load last
   input  logic       take_load,
-  input  logic [1:0] take_pop [8],
   input  logic [5:0] take_release,
 
-  // state seen by the tiles and the window
-  output logic       decode_hold,
+  // row written to the queues at this edge
   output logic       write_row,
 
   // counter increments for the row written this cycle
@@ -42,56 +35,10 @@ module idu_top_flow #(
   output logic [3:0] cracked_increment
 );
 
-  localparam logic [3:0] DEPTH = 4'(QUEUE_DEPTH);
+  logic capture;
 
   assign capture   = fetch_valid & fetch_ready;
-  assign write_row = ~decode_hold & (r_total != 5'd0);
-
-  // ==========================================================================
-  // Occupancy mirror and decode hold
-  // ==========================================================================
-
-  // The row in D3 next cycle is the R row while the hold stays, otherwise
-  // the D1 row. Each of its slots with an instruction needs a free entry.
-  logic [3:0] occupancy [8];
-  logic [3:0] occupancy_kept [8];
-  logic [3:0] occupancy_taken [8];
-  logic [7:0] full_kept;
-  logic [7:0] full_taken;
-
-  for (genvar s = 0; s < 8; s++) begin : g_slot
-    logic [3:0] written;
-    logic       entering;
-
-    assign written  = occupancy[s] + {3'b000, write_row & (r_count[s] != 2'd0)};
-    assign entering = decode_hold ? (r_count[s] != 2'd0) : (d1_count[s] != 2'd0);
-
-    assign occupancy_kept[s]  = written;
-    assign occupancy_taken[s] = written - {2'b00, take_pop[s]};
-    assign full_kept[s]       = entering & (occupancy_kept[s] == DEPTH);
-    assign full_taken[s]      = entering & (occupancy_taken[s] == DEPTH);
-  end
-
-  logic hold_kept;
-  logic hold_taken;
-
-  assign hold_kept  = |full_kept;
-  assign hold_taken = |full_taken;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      decode_hold <= 1'b0;
-      for (int s = 0; s < 8; s++) begin
-        occupancy[s] <= '0;
-      end
-    end else if (take_load) begin
-      decode_hold <= hold_taken;
-      occupancy   <= occupancy_taken;
-    end else begin
-      decode_hold <= hold_kept;
-      occupancy   <= occupancy_kept;
-    end
-  end
+  assign write_row = (r_total != 5'd0);
 
   // ==========================================================================
   // Charged backlog of the queues
@@ -113,7 +60,7 @@ module idu_top_flow #(
   end
 
   // ==========================================================================
-  // Charges of the rows in F0, F1 and D1
+  // Charges of the rows in F0 and D1
   // ==========================================================================
 
   // F0 keeps the bundle's slot counts, so the fetch pins meet no adder on
@@ -122,7 +69,6 @@ module idu_top_flow #(
   logic [1:0] f0_count [8];
   logic [4:0] f0_total;
   logic [4:0] f0_charge;
-  logic [4:0] f1_charge;
   logic [4:0] d1_charge;
 
   always_ff @(posedge clk) begin
@@ -130,7 +76,7 @@ module idu_top_flow #(
       for (int n = 0; n < 8; n++) begin
         f0_count[n] <= '0;
       end
-    end else if (!decode_hold) begin
+    end else begin
       for (int n = 0; n < 8; n++) begin
         f0_count[n] <= capture ? pin_count[n] : 2'd0;
       end
@@ -151,11 +97,9 @@ module idu_top_flow #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      f1_charge <= '0;
       d1_charge <= '0;
-    end else if (!decode_hold) begin
-      f1_charge <= f0_charge;
-      d1_charge <= f1_charge;
+    end else begin
+      d1_charge <= f0_charge;
     end
   end
 
@@ -163,25 +107,25 @@ module idu_top_flow #(
   // Admission
   // ==========================================================================
 
-  // The next bundle may first leave four edges after the rows now in D1, F1
-  // and F0 and the bundle captured at this edge, or, under a hold, after the
-  // rows now in R, D1, F1 and F0. Each row ahead is drained at eight charged
-  // positions per edge from the edge at which it could first leave, and the
-  // bundle is admitted when the backlog it finds plus its own charge is at
-  // most 32. Each limit below is the largest own charge, or with a capture
-  // the largest charge of the captured bundle, that every term allows.
+  // fetch_ready loaded at edge e-1 allows a transfer at edge e. After edge
+  // e-1 the rows ahead of that bundle are the queues with the R row written
+  // at e-1, the D1 row, the F0 row and the bundle captured at e-1, which can
+  // first leave at edges e, e+1, e+2 and e+3. No take at edge e is counted,
+  // because it is decided before the bundle's latency starts. Draining eight
+  // charged positions per edge from e+1, the bundle is admitted when every
+  // row that can first leave at or after edge k, itself included, holds at
+  // most 8 * (e + 9 - k) positions: 40 from e+4, 48 from e+3, 56 from e+2
+  // and 64 from e+1, which also bounds every row present.
   logic signed [8:0] queue_value;
   logic signed [8:0] release_value;
   logic signed [8:0] r_value;
   logic signed [8:0] d1_value;
-  logic signed [8:0] f1_value;
   logic signed [8:0] f0_value;
 
   assign queue_value   = $signed({2'b00, backlog});
   assign release_value = $signed({3'b000, take_release});
   assign r_value       = $signed({4'b0000, r_charge});
   assign d1_value      = $signed({4'b0000, d1_charge});
-  assign f1_value      = $signed({4'b0000, f1_charge});
   assign f0_value      = $signed({4'b0000, f0_charge});
 
   function automatic logic signed [8:0] smaller(input logic signed [8:0] a, input logic signed [8:0] b);
@@ -190,52 +134,26 @@ module idu_top_flow #(
 
   // The F0 row's charge is formed from its slot counts in this cycle, so
   // every bound is written as a part from registers less that charge.
-  // Without a hold, the rows ahead are D1, F1, F0 and the captured bundle.
-  // Under a hold they are R, D1, F1 and F0, and nothing is captured.
+  // queue_taken counts the take at edge e-1, whose outcome comes last.
   logic signed [8:0] queue_kept;
   logic signed [8:0] queue_taken;
-  logic signed [8:0] ahead_d1_f1;
-  logic signed [8:0] ahead_r_d1_f1;
 
-  assign queue_kept    = queue_value + (decode_hold ? 9'sd0 : r_value);
-  assign queue_taken   = queue_kept - release_value;
-  assign ahead_d1_f1   = d1_value + f1_value;
-  assign ahead_r_d1_f1 = r_value + d1_value + f1_value;
+  assign queue_kept  = queue_value + r_value;
+  assign queue_taken = queue_kept - release_value;
 
-  logic signed [8:0] own_part;
-  logic signed [8:0] own_part_kept;
-  logic signed [8:0] own_part_taken;
-  logic signed [8:0] captured_part;
-  logic signed [8:0] captured_part_kept;
-  logic signed [8:0] captured_part_taken;
-
-  always_comb begin
-    if (decode_hold) begin
-      own_part = smaller(smaller(9'sd40, 9'sd48 - f1_value), smaller(9'sd56 - ahead_d1_f1, 9'sd64 - ahead_r_d1_f1));
-      own_part_kept  = smaller(own_part, 9'sd72 - queue_kept - ahead_r_d1_f1);
-      own_part_taken = smaller(own_part, 9'sd72 - queue_taken - ahead_r_d1_f1);
-    end else begin
-      own_part = smaller(smaller(9'sd48, 9'sd56 - f1_value), 9'sd64 - ahead_d1_f1);
-      own_part_kept  = smaller(own_part, 9'sd72 - queue_kept - ahead_d1_f1);
-      own_part_taken = smaller(own_part, 9'sd72 - queue_taken - ahead_d1_f1);
-    end
-  end
-
-  assign captured_part       = smaller(smaller(9'sd24, 9'sd32 - f1_value), 9'sd40 - ahead_d1_f1);
-  assign captured_part_kept  = smaller(captured_part, 9'sd48 - queue_kept - ahead_d1_f1);
-  assign captured_part_taken = smaller(captured_part, 9'sd48 - queue_taken - ahead_d1_f1);
-
-  // limits on the bundle on the pins: its own charge when it is refused,
-  // its charge as the fourth stage when it is captured
+  // Refused or absent bundle: its own charge behind F0, D1 and the queues.
   logic signed [8:0] own_kept;
   logic signed [8:0] own_taken;
+
+  assign own_kept  = smaller(9'sd40, smaller(9'sd56, 9'sd64 - queue_kept - d1_value) - f0_value);
+  assign own_taken = smaller(9'sd40, smaller(9'sd56, 9'sd64 - queue_taken - d1_value) - f0_value);
+
+  // Captured bundle: its charge with the next bundle, unknown, at 24 behind it.
   logic signed [8:0] captured_kept;
   logic signed [8:0] captured_taken;
 
-  assign own_kept       = decode_hold ? (own_part_kept - f0_value) : smaller(9'sd40, own_part_kept - f0_value);
-  assign own_taken      = decode_hold ? (own_part_taken - f0_value) : smaller(9'sd40, own_part_taken - f0_value);
-  assign captured_kept  = smaller(9'sd16, captured_part_kept - f0_value);
-  assign captured_taken = smaller(9'sd16, captured_part_taken - f0_value);
+  assign captured_kept  = smaller(9'sd24, smaller(9'sd32, 9'sd40 - queue_kept - d1_value) - f0_value);
+  assign captured_taken = smaller(9'sd24, smaller(9'sd32, 9'sd40 - queue_taken - d1_value) - f0_value);
 
   // The pins' charge is max(8, n + c - f), or 0 without a valid slot, where
   // f counts the pairs that surely fuse. The valid count n is early, so each
@@ -278,8 +196,8 @@ module idu_top_flow #(
   logic ready_kept;
   logic ready_taken;
 
-  assign ready_kept  = config_loaded & ~config_update & ~hold_kept & fits_kept;
-  assign ready_taken = config_loaded & ~config_update & ~hold_taken & fits_taken;
+  assign ready_kept  = config_loaded & ~config_update & fits_kept;
+  assign ready_taken = config_loaded & ~config_update & fits_taken;
 
   // Both outcomes are stored and a flop of take_load picks one after them,
   // so rename_ready meets no logic on its way to this endpoint. The output
@@ -310,8 +228,8 @@ module idu_top_flow #(
     fused_increment   = '0;
     cracked_increment = '0;
     for (int s = 0; s < 8; s++) begin
-      fused_increment   = fused_increment + {2'b00, fuse_first[s] & ~decode_hold};
-      cracked_increment = cracked_increment + {3'b000, r_crack[s] & ~decode_hold};
+      fused_increment   = fused_increment + {2'b00, fuse_first[s]};
+      cracked_increment = cracked_increment + {3'b000, r_crack[s]};
     end
   end
 

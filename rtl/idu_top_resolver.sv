@@ -6,15 +6,11 @@
 module idu_top_resolver (
   input  logic       clk,
   input  logic       reset_n,
-  input  logic       decode_hold,
 
   // D1 results of the eight tiles
   input  logic [7:0] pair_cand,
   input  logic [1:0] uop_count [8],
   input  logic [7:0] crack,
-
-  // resolved counts of the row in D1, for the hold
-  output logic [1:0] d1_count [8],
 
   // R register, the row in D3
   output logic [7:0] fuse_first,
@@ -49,6 +45,7 @@ module idu_top_resolver (
   // Counts after fusion
   // ==========================================================================
 
+  logic [1:0] d1_count [8];
   logic [4:0] start [8];
   logic [4:0] total;
   logic [4:0] charge;
@@ -82,7 +79,7 @@ module idu_top_resolver (
         r_count[n] <= '0;
         r_start[n] <= '0;
       end
-    end else if (!decode_hold) begin
+    end else begin
       fuse_first  <= first;
       fuse_second <= second;
       r_crack     <= crack & ~second;

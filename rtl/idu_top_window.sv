@@ -4,7 +4,7 @@
 // ============================================================================
 
 module idu_top_window #(
-  parameter int ROWS = 9
+  parameter int ROWS = 8
 ) (
   input  logic       clk,
   input  logic       reset_n,
