@@ -10,8 +10,8 @@
 
 set pin_groups {
     broadcast  {instr[*] next_instr[*] bundle_pc[*] fuse_en[*] crack_mode[*]
-                row_valid instr_valid next_valid slot_index[*] rst_n}
-    resolver   {decode_hold pair_cand uop_count[*] crack fuse_first fuse_second}
+                instr_valid next_valid slot_index[*] rst_n}
+    resolver   {pair_cand uop_count[*] crack fuse_first fuse_second}
     clock      {clk}
     loop       {take_pop[*] take_load}
     candidates {cand0_uop0[*] cand0_uop1[*] cand0_base[*] cand0_increment[*]
