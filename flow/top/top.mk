@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: tile-picture-routed top-picture-tile top top-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
+.PHONY: tile-picture-routed top-picture-tile top top-paths top-fetch-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -97,6 +97,13 @@ export PATHS_STAGE
 top-paths:
 	$(PNR_RUN) flow/top/paths.tcl > $(TOP_BUILD)/paths.log 2>&1 || { tail -n 30 $(TOP_BUILD)/paths.log; exit 1; }
 	head -n 40 $(TOP_BUILD)/PATHS.txt
+
+# Fetch pins to the tile input registers at the slow corner, and the hold
+# buffers on the fetch inputs, on a stage (placed, cts, route or final)
+top-fetch-paths:
+	$(PNR_RUN) flow/top/fetch_paths.tcl > $(TOP_BUILD)/fetch_paths_$(PATHS_STAGE).log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/fetch_paths_$(PATHS_STAGE).log; exit 1; }
+	cat $(TOP_BUILD)/FETCH_PATHS.txt
 
 # The drop estimate sizes the grid before the workload's power is known.
 top-grid-ir: $(TOP_BUILD)/placed.def
