@@ -30,7 +30,7 @@ module idu_tb;
 
   localparam int  STALL_LIMIT       = 400;
   localparam int  MAX_ERRORS        = 5;
-  localparam int  SCENARIOS         = 24;
+  localparam int  SCENARIOS         = 25;
   localparam int  OVER_SHOWN        = 12;
 
   // latency scenarios
@@ -56,7 +56,9 @@ module idu_tb;
   localparam int  SC_MIX24   = 19;
   localparam int  SC_PROBE   = 20;
   localparam int  SC_CONFIG  = 21;
-  localparam int  SC_HOLD    = 22;
+  localparam int  SC_STALL   = 22;
+  localparam int  SC_CAPTURE = 23;
+  localparam int  SC_FILL    = 24;
 
   // ==========================================================================
   // Ports
@@ -178,9 +180,9 @@ module idu_tb;
              test_name, cycle, accepted_count, held_uops, worst_held_latency, errors);
     $display("run %s: fetch_ready and the take checked against the admission model in %0d cycles",
              test_name, flow_checked);
-    if (capture_stall_uops > 0)
-      $display("run %s: %0d micro-ops refused a take at their capture edge only, not held, worst %0d",
-               test_name, capture_stall_uops, worst_capture_stall_latency);
+    if (flow_most_entries >= 0)
+      $display("run %s: at most %0d entries in one queue, %0d writes checked against a full queue",
+               test_name, flow_most_entries, flow_writes);
     if (held_uops > 0 && test_name == "workload")
       $display("FIGURE workload_latency_cycles %0d", worst_held_latency);
     else if (held_uops > 0)
@@ -341,7 +343,6 @@ module idu_tb;
   typedef struct {
     logic [111:0] uop;
     longint       load_edge;
-    longint       last_stall;
   } out_item_t;
 
   idu_model     model;
@@ -357,7 +358,6 @@ module idu_tb;
   logic [7:0]   out_slot_valid;
   logic [895:0] out_uop;
   longint       out_load_edge;
-  longint       out_last_stall;
 
   // counts of the model since the last counter clear, over retired bundles
   longint unsigned model_fused;
@@ -373,15 +373,16 @@ module idu_tb;
   realtime      window_start_ns;
   realtime      window_end_ns;
   longint       slot_uops [8];
-  longint       last_stall_cycle;
 
-  // micro-ops held to the latency bound, and those left out by a stall at the capture edge alone
+  // refused loads of the rename output register at edges up to each cycle, indexed by cycle
+  int           refused_through [$];
+  int           refused_total;
+
+  // micro-ops held to the latency bound
   longint       held_uops;
   int           worst_held_latency;
   longint       over_uops;
   int           over_bundles;
-  longint       capture_stall_uops;
-  int           worst_capture_stall_latency;
 
   // per bundle, for the sequences
   int           bundle_latency [int];
@@ -403,7 +404,6 @@ module idu_tb;
     out_slot_valid = '0;
     out_uop = '0;
     out_load_edge = 0;
-    out_last_stall = 0;
     model_fused = 0;
     model_cracked = 0;
     /* verilator unroll_disable */
@@ -419,19 +419,19 @@ module idu_tb;
     window_end_ns = 0;
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) slot_uops[i] = 0;
-    last_stall_cycle = 0;
     held_uops = 0;
     worst_held_latency = -1;
     over_uops = 0;
     over_bundles = 0;
-    capture_stall_uops = 0;
-    worst_capture_stall_latency = -1;
     bundle_latency.delete();
     bundle_held_latency.delete();
     bundle_held_uops.delete();
     bundle_capture.delete();
     bundle_charge.delete();
     sequence_first = 0;
+    refused_through.delete();
+    refused_through.push_back(0);
+    refused_total = 0;
     history.delete();
     history_shown = 1'b0;
   endfunction
@@ -508,11 +508,19 @@ module idu_tb;
     foreach (history[i]) $display("  %s", history[i]);
   endfunction
 
+  // loads refused at the edges after the capture edge, up to a micro-op's load edge or to the
+  // last edge that the bound allows, whichever comes first
+  function automatic int refused_after(input longint capture, input longint load_edge);
+    longint last;
+    last = (load_edge < capture + LATENCY_BOUND) ? load_edge : capture + LATENCY_BOUND;
+    if (last <= capture) return 0;
+    return refused_through[last] - refused_through[capture];
+  endfunction
+
   // A micro-op is held to the bound when the rename output register loaded (rename_ready high, or
-  // rename_valid low) at every edge from its bundle's capture edge to the edge that loaded the
-  // micro-op. The capture edge counts because the admission was decided a cycle earlier on a take
-  // at that edge, so a refusal there delays every row ahead after the decision. Micro-ops left out
-  // by that edge alone are counted apart.
+  // rename_valid low) at every edge that its latency counts, from the edge after its bundle's
+  // capture to its own load. A refusal at the capture edge itself does not release it. Nor does
+  // one after the eighth edge, by which the micro-op should have left.
   function automatic void retire(input accepted_item item, input idu_row row);
     int latency;
     int worst;
@@ -537,7 +545,7 @@ module idu_tb;
     for (int i = 0; i < row.uops.size(); i++) begin
       latency = int'(out_q[0].load_edge - item.capture);
       if (latency > worst) worst = latency;
-      if (out_q[0].last_stall < item.capture) begin
+      if (refused_after(item.capture, out_q[0].load_edge) == 0) begin
         held++;
         held_uops++;
         uops_by_scenario[item.scenario]++;
@@ -557,9 +565,6 @@ module idu_tb;
             end
           end
         end
-      end else if (out_q[0].last_stall == item.capture) begin
-        capture_stall_uops++;
-        if (latency > worst_capture_stall_latency) worst_capture_stall_latency = latency;
       end
       void'(out_q.pop_front());
     end
@@ -691,21 +696,24 @@ module idu_tb;
   endclass
 
   // The model runs from an empty pipeline under one settled configuration. It stops at any
-  // configuration write or reset and starts again once the design is empty and settled.
+  // configuration write or reset and starts again once the design is empty and settled. The
+  // bundle captured at an edge is in F0 (the tile input registers) in the next cycle, in D1, then
+  // in R, is written to the queues three edges after its capture and can first leave at the fourth.
   bit      flow_on;
   bit      flow_ready;
-  bit      flow_hold;
   bit      flow_rename_valid;
   int      flow_backlog;
   int      flow_occupancy [8];
   flow_row flow_present [$];
   flow_row flow_f0;
-  flow_row flow_f1;
   flow_row flow_d1;
   flow_row flow_r;
   bit      flow_compare_take;
   int      flow_taken;
   longint  flow_checked;
+  longint  flow_writes;
+  int      flow_most_entries;
+  int      sequence_entries;
 
   function automatic int flow_charge_of(input int uops);
     if (uops == 0) return 0;
@@ -782,14 +790,12 @@ module idu_tb;
   function automatic void flow_start();
     flow_on = 1'b1;
     flow_ready = fetch_ready;
-    flow_hold = 1'b0;
     flow_rename_valid = 1'b0;
     flow_backlog = 0;
     /* verilator unroll_disable */
     for (int n = 0; n < 8; n++) flow_occupancy[n] = 0;
     flow_present.delete();
     flow_f0 = null;
-    flow_f1 = null;
     flow_d1 = null;
     flow_r = null;
     flow_compare_take = 1'b0;
@@ -804,7 +810,6 @@ module idu_tb;
     int      room;
     int      finished;
     int      queued;
-    int      stage [4];
     int      incoming;
     bit      admitted;
     flow_row captured;
@@ -812,7 +817,6 @@ module idu_tb;
     int      captured_pins;
     int      r_charge;
     int      d1_pins;
-    int      f1_pins;
     int      f0_pins;
     idu_cfg_t cfg;
 
@@ -887,15 +891,23 @@ module idu_tb;
       flow_rename_valid = flow_taken > 0;
     end
 
-    // queue write of the R row
-    if (!flow_hold && flow_r != null) begin
-      if (flow_r.uops > 0) begin
-        /* verilator unroll_disable */
-        for (int n = 0; n < 8; n++) if (flow_r.counts[n] > 0) flow_occupancy[n]++;
-        flow_r.remaining = flow_r.charge;
-        flow_present.push_back(flow_r);
-        flow_backlog += flow_r.charge;
+    // Queue write of the R row, after this edge's pops. No hold protects a full queue, so a
+    // write into one would overwrite the oldest entry.
+    if (flow_r != null && flow_r.uops > 0) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++) begin
+        if (flow_r.counts[n] == 0) continue;
+        flow_writes++;
+        if (flow_occupancy[n] >= QUEUE_DEPTH)
+          fail($sformatf("an entry written into the full queue of slot %0d (%0d entries)", n,
+                         flow_occupancy[n]));
+        flow_occupancy[n]++;
+        if (flow_occupancy[n] > flow_most_entries) flow_most_entries = flow_occupancy[n];
+        if (flow_occupancy[n] > sequence_entries) sequence_entries = flow_occupancy[n];
       end
+      flow_r.remaining = flow_r.charge;
+      flow_present.push_back(flow_r);
+      flow_backlog += flow_r.charge;
     end
 
     // bundle captured at this edge
@@ -907,49 +919,30 @@ module idu_tb;
       captured_pins = captured.pins_charge;
     end
 
-    // admission for the next cycle
+    // Admission for the next cycle. Nothing is drained at the next bundle's own capture edge, and
+    // eight charged positions per edge from the one after it: the queues, R, D1, F0 and the bundle
+    // itself can first leave at edges 1 to 4 after its capture.
     // one call per statement, since the simulator shares a function's result between calls in one
     // expression
     r_charge = charge_after(flow_r);
     d1_pins = pins_of(flow_d1);
-    f1_pins = pins_of(flow_f1);
     f0_pins = pins_of(flow_f0);
-    if (flow_hold) begin
-      queued = backlog_before - release_value;
-      stage[0] = r_charge;
-      stage[1] = d1_pins;
-      stage[2] = f1_pins;
-      stage[3] = f0_pins;
-    end else begin
-      queued = backlog_before - release_value + r_charge;
-      stage[0] = d1_pins;
-      stage[1] = f1_pins;
-      stage[2] = f0_pins;
-      stage[3] = captured_pins;
-    end
+    queued = backlog_before - release_value + r_charge;
     if (capture_now || !fetch_valid) incoming = 24;
     else incoming = flow_row_of(offer.bundle, cfg).pins_charge;
-    admitted = stage[3] + incoming <= 40 &&
-               stage[2] + stage[3] + incoming <= 48 &&
-               stage[1] + stage[2] + stage[3] + incoming <= 56 &&
-               stage[0] + stage[1] + stage[2] + stage[3] + incoming <= 64 &&
-               queued + stage[0] + stage[1] + stage[2] + stage[3] + incoming <= 72;
+    admitted = incoming <= 40 &&
+               captured_pins + incoming <= 48 &&
+               f0_pins + captured_pins + incoming <= 56 &&
+               d1_pins + f0_pins + captured_pins + incoming <= 64 &&
+               queued + d1_pins + f0_pins + captured_pins + incoming <= 64;
 
-    // pipeline and decode hold
-    if (!flow_hold) begin
-      flow_r = flow_d1;
-      flow_d1 = flow_f1;
-      flow_f1 = flow_f0;
-      flow_f0 = captured;
-    end
-    flow_hold = 1'b0;
-    if (flow_r != null) begin
-      /* verilator unroll_disable */
-      for (int n = 0; n < 8; n++) if (flow_r.valid[n] && flow_occupancy[n] >= QUEUE_DEPTH) flow_hold = 1'b1;
-    end
-    flow_ready = admitted && !flow_hold;
-    flow_state = $sformatf("Q' %0d, stages %0d %0d %0d %0d, q %0d, hold %0b, occupancy %0d %0d %0d %0d %0d %0d %0d %0d",
-                           queued, stage[0], stage[1], stage[2], stage[3], incoming, flow_hold,
+    // pipeline
+    flow_r = flow_d1;
+    flow_d1 = flow_f0;
+    flow_f0 = captured;
+    flow_ready = admitted;
+    flow_state = $sformatf("Q' %0d, stages %0d %0d %0d, q %0d, occupancy %0d %0d %0d %0d %0d %0d %0d %0d",
+                           queued, d1_pins, f0_pins, captured_pins, incoming,
                            flow_occupancy[0], flow_occupancy[1], flow_occupancy[2], flow_occupancy[3],
                            flow_occupancy[4], flow_occupancy[5], flow_occupancy[6], flow_occupancy[7]);
   endfunction
@@ -960,13 +953,14 @@ module idu_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    if (monitor_on && ((rename_valid && !rename_ready) || !rst_n)) refused_total++;
+    refused_through.push_back(refused_total);
     if (monitor_on) begin
       sample_core_reset();
       probe_check();
       flow_step();
       sample_fetch();
       sample_rename();
-      if ((rename_valid && !rename_ready) || !rst_n) last_stall_cycle = cycle;
       scoreboard_step();
       if (window_on) window_cycles++;
       if (acc_q.size() == 0 || rename_valid || !rst_n) last_progress = cycle;
@@ -1010,6 +1004,7 @@ module idu_tb;
   longint probe_edge;
   bit     probe_expect;
   int     probe_first;
+  int     probe_pinned;
   int     probe_pins;
   int     probe_charge;
   longint probe_capture;
@@ -1022,21 +1017,24 @@ module idu_tb;
                      accepted_count - 1, probe_expect));
   endfunction
 
-  // The bundle after a transfer is taken at charge 24 and first leaves 5 edges after its capture.
-  // With only the probe rows ahead, each draining 8 a cycle from its own first leaving edge, it
-  // finds X - 8 behind a row charged X, and X + Y - 16 behind two rows on consecutive edges.
+  // The bundle after a transfer is taken at charge 24 and first leaves 4 edges after its capture,
+  // so 40 positions may lie ahead of it and in it at that edge. With only the probe rows ahead,
+  // each draining 8 a cycle from its own first leaving edge, it finds X - 8 behind a row charged
+  // X, and X + Y - 16 behind two rows on consecutive edges.
   function automatic void probe_capture_seen(input accepted_item item);
     int value;
     value = charge(row_of(item, cfg_hist.size() - 1));
-    if (item.number == probe_first && probe_pins >= 0) value = probe_pins;
+    if (item.number == probe_pinned && probe_pins >= 0) value = probe_pins;
     if (item.number == probe_first) begin
       probe_charge = value;
       probe_capture = item.capture;
-      probe_expect = value - 8 + 24 <= 32;
+      probe_expect = value - 8 + 24 <= 40;
       probe_edge = cycle + 1;
     end else if (item.number == probe_first + 1 && item.capture == probe_capture + 1) begin
-      probe_expect = probe_charge + value - 16 + 24 <= 32;
+      probe_expect = probe_charge + value - 16 + 24 <= 40;
       probe_edge = cycle + 1;
+    end else if (item.number == probe_first + 1) begin
+      fail($sformatf("second probe row captured %0d edges after the first", item.capture - probe_capture));
     end
   endfunction
 
@@ -1072,7 +1070,6 @@ module idu_tb;
     if (rename_valid) begin
       if (!out_pending) begin
         out_load_edge = cycle - 1;
-        out_last_stall = last_stall_cycle;
         if (rename_slot_valid == 8'h00) fail("rename_valid high with no slot valid");
         if ((rename_slot_valid & (rename_slot_valid + 8'h01)) != 8'h00)
           fail($sformatf("rename slots not packed from slot 0: %08b", rename_slot_valid));
@@ -1087,7 +1084,6 @@ module idu_tb;
             out_item_t item;
             item.uop = rename_uop[112 * i +: 112];
             item.load_edge = out_load_edge;
-            item.last_stall = out_last_stall;
             out_q.push_back(item);
             slot_uops[i]++;
             if (window_on) window_uops++;
@@ -1488,6 +1484,7 @@ module idu_tb;
   task automatic sequence_start();
     drain();
     sequence_first = accepted_count;
+    sequence_entries = 0;
   endtask
 
   // the worst latency of the sequence's micro-ops held to the bound, and of all of them when
@@ -1558,21 +1555,21 @@ module idu_tb;
   endtask
 
   // R0 to R4 back to back with rename low for edges 3 to 16, and R5 offered for capture at a
-  // given edge; R5 is held to the bound when that edge is 17 or later
+  // given edge; R5 is held to the bound when that edge is 16 or later
   task automatic late_row_sequence(input string name, input string rows [$], input string late_row,
                                    input int late_edge);
     longint first_edge;
     int late;
     sequence_start();
     /* verilator unroll_disable */
-    foreach (rows[i]) send(text_row(rows[i]), 0, SC_HOLD);
+    foreach (rows[i]) send(text_row(rows[i]), 0, SC_STALL);
     wait (accepted_count > sequence_first);
     first_edge = cycle;
     low_first = first_edge + 2;
     low_last = first_edge + 15;
     ready_mode = READY_WINDOW;
     wait (cycle >= first_edge + late_edge - 2);
-    send(text_row(late_row), 0, SC_HOLD);
+    send(text_row(late_row), 0, SC_STALL);
     drain();
     ready_mode = READY_ALWAYS;
     late = sequence_first + rows.size();
@@ -1593,6 +1590,47 @@ module idu_tb;
     if (placed) text = {text, ", rename low at its capture edge"};
     $display("sequence %s, rename low at edge %0d: last row %s", name, stall_edge, text);
     sequence_end($sformatf("%s, rename low at edge %0d", name, stall_edge));
+  endtask
+
+  function automatic int capture_edge_of(input int number);
+    if (!bundle_capture.exists(number)) return -1;
+    return int'(bundle_capture[number] - bundle_capture[sequence_first]) + 1;
+  endfunction
+
+  // Rename low only in the cycle that ends at one row's capture edge, for each row in turn. A
+  // refusal cannot move the capture at its own edge, so the edges come from a pass without one.
+  // Rename low at edge 1 meets an empty output register and refuses nothing, so the sweep starts
+  // at the second row. The row named by stalled must see its take refused. Release 1.0 captured
+  // that row at edge 7, so the same rows with rename low there are run too.
+  task automatic capture_stall_sweep(input string name, input string rows [$], input int stalled);
+    int edges [$];
+    bit refused;
+    text_sequence(name, rows, SC_CAPTURE);
+    /* verilator unroll_disable */
+    foreach (rows[i]) edges.push_back(capture_edge_of(sequence_first + i));
+    /* verilator unroll_disable */
+    for (int k = 1; k < rows.size(); k++) begin
+      int row;
+      string text;
+      offer_rows(rows, SC_CAPTURE, 1, edges[k], edges[k]);
+      row = sequence_first + k;
+      refused = 1'b0;
+      if (bundle_capture.exists(row))
+        refused = refused_through[bundle_capture[row]] != refused_through[bundle_capture[row] - 1];
+      text = row_result(row);
+      text = {text, refused ? ", its take refused" : ", nothing in the output register to refuse"};
+      $display("sequence %s, rename low at edge %0d: row %0d %s", name, edges[k], k + 1, text);
+      if (capture_edge_of(row) != edges[k])
+        fail($sformatf("%s: row %0d captured at edge %0d with rename low there, %0d without", name,
+                       k + 1, capture_edge_of(row), edges[k]));
+      else if (!bundle_held_uops.exists(row) || bundle_held_uops[row] == 0)
+        fail($sformatf("%s: row %0d with rename low at its capture edge was not held to the bound",
+                       name, k + 1));
+      if (k + 1 == stalled && !refused)
+        fail($sformatf("%s: rename low at the capture edge of row %0d refused no take", name, k + 1));
+      sequence_end($sformatf("%s, rename low at the capture edge of row %0d", name, k + 1));
+    end
+    text_sequence($sformatf("%s, rename low at edge 7", name), rows, SC_CAPTURE, 1, 7, 7);
   endtask
 
   function automatic void report_latency(input string name, input int scenario);
@@ -1639,6 +1677,7 @@ module idu_tb;
     low_last = -1;
     probe_edge = -1;
     probe_first = -1;
+    probe_pinned = -1;
     probe_pins = -1;
     probe_charge = 0;
     probe_capture = -1;
@@ -1656,6 +1695,9 @@ module idu_tb;
     init_resets();
     flow_on = 1'b0;
     flow_checked = 0;
+    flow_writes = 0;
+    flow_most_entries = -1;
+    sequence_entries = -1;
   endtask
 
   // both resets from time 0; nothing is judged before they have acted
@@ -1817,7 +1859,8 @@ module idu_tb;
     repeat (300) send(random_row(85), rnd(0, 1) * rnd(0, 2), SC_RANDOM);
     sequence_end("random rows");
 
-    // one stall edge swept over the first rows; micro-ops that see it are not held
+    // One stall edge swept over the first rows. Micro-ops whose latency counts that edge are not
+    // held, and the last row, captured at edge 7, is held when the stall falls on its capture edge.
     begin
       bit placed;
       bit any_placed;
@@ -1830,6 +1873,12 @@ module idu_tb;
       end
       if (!any_placed) fail("no stall fell on the capture edge of the last row of F3");
     end
+
+    // rename low at the capture edge of each row in turn
+    capture_stall_sweep("stall at the capture edge of a row of 24",
+                        '{"AAAAAAAA", "WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "WWWWWWWW", "L-------",
+                          "WWWWWWWW", "AAAAAAAA"}, 5);
+    report_latency("capture edge", SC_CAPTURE);
 
     report_latency("peak", SC_PEAK);
     report_latency("eight-LDP", SC_LDP8);
@@ -2246,14 +2295,18 @@ module idu_tb;
     probe_first = -1;
   endtask
 
-  // The first row's charge on the pins is given, and counts pairs that surely fuse once.
+  // The row behind a row of eight LDPs has its charge on the pins given, which counts pairs that
+  // surely fuse once. One row alone never closes fetch, so only the second can show the charge.
   task automatic pins_probe(input idu_bundle_t bundle, input int pins_charge);
     drain();
     probe_first = accepted_count;
+    probe_pinned = probe_first + 1;
     probe_pins = pins_charge;
+    send(ldp8_row(), 0, SC_PROBE);
     send(bundle, 0, SC_PROBE);
     drain();
     probe_first = -1;
+    probe_pinned = -1;
     probe_pins = -1;
   endtask
 
@@ -2305,7 +2358,8 @@ module idu_tb;
     return bundle_of(slot, 8'hff);
   endfunction
 
-  // every pair kind at slots 2k and 2k + 1; a counted pair brings the pins' charge to 16
+  // every pair kind at slots 2k and 2k + 1; a counted pair brings the pins' charge to 16, which
+  // fits behind 16 (16 + 16 - 16 + 24 <= 40), and 17 does not
   task automatic pair_probes(input bit enabled);
     word_t first;
     word_t second;
@@ -2322,7 +2376,7 @@ module idu_tb;
   // capture edges that section 3.3 fixes for rows offered back to back from empty queues
   task automatic capture_sequence(input string name, input string rows [$], input int low_from,
                                   input int low_to, input int edges [$]);
-    text_sequence(name, rows, SC_HOLD, 1, low_from, low_to);
+    text_sequence(name, rows, SC_STALL, 1, low_from, low_to);
     /* verilator unroll_disable */
     foreach (edges[i]) begin
       longint seen;
@@ -2335,32 +2389,40 @@ module idu_tb;
 
   task automatic run_stall();
     int percents [4];
-    string hold_rows [4];
+    string fill_rows [4];
+    string eights [$];
     cycle_limit = 12000;
     percents = '{50, 15, 90, 70};
-    hold_rows = '{"----L---", "----S---", "---LL---", "----W---"};
+    fill_rows = '{"----L---", "----S---", "---LL---", "----W---"};
 
-    // fetch_ready after one and two rows of every number of three-micro-op cracks
+    // fetch_ready after one and two rows; two rows fit when their charges add to 32 or less, so
+    // each second row is tried at its charge's limit, with every number of three-micro-op cracks
     admission_probe("--------", "");
-    admission_probe("W-------", "");
-    admission_probe("----W---", "");
-    admission_probe("WW------", "");
-    admission_probe("---WW---", "");
-    admission_probe("WWW-----", "");
-    admission_probe("LLLLWLLL", "");
-    admission_probe("LLLLSLLL", "");
+    admission_probe("WWWWWWWW", "");
+    admission_probe("WWWWWWWW", "W-------");
+    admission_probe("WWWWWWWW", "----W---");
+    admission_probe("WWWWWWWW", "WW------");
+    admission_probe("WWWWWWWW", "---WW---");
+    admission_probe("WWWWWWWW", "WWW-----");
+    admission_probe("WWWWWWWL", "WWW-----");
+    admission_probe("WWWWWWWL", "WWWA----");
+    admission_probe("LLLLLLLA", "LLLLWLLL");
+    admission_probe("LLLLLLLL", "LLLLWLLL");
+    admission_probe("LLLLLLLA", "LLLLSLLL");
     admission_probe("LLLLLLLL", "LLLLLLLL");
     admission_probe("LLLLLLLL", "LLLLSLLL");
     admission_probe("LLLLLLLL", "LLLLLLLS");
     admission_probe("LLLLLLLA", "LLLLLLLL");
+    admission_probe("LLLLLLLW", "LLLLLLLA");
+    admission_probe("LLLLLLLW", "LLLLLLLL");
     admission_probe("AAAAAAAA", "LLLLWLLL");
     admission_probe("AAAAAAAA", "W---W---");
     admission_probe("LLLLLLLL", "WA------");
     admission_probe("LLLLLLLL", "----WA--");
     admission_probe("LLLLLLLL", "WWA-----");
     admission_probe("AAAAAAAA", "AAAAAAAA");
-    admission_probe("LLLLLLLW", "");
-    admission_probe("WWWWWWWW", "");
+    admission_probe("AAAAAAAA", "WWWWWWWW");
+    admission_probe("LLLLLLLL", "WWWWWWWW");
     admission_probe("AAAAAAAA", "LLLLLLLL");
     admission_probe("AAAAAAAA", "LLLLLLLW");
     admission_probe("LLLLLLLA", "AAAAAAAA");
@@ -2372,32 +2434,43 @@ module idu_tb;
     set_config(4'hf, 2'h3);
 
     // Rename low from edge 7, with 8 micro-ops of the first row in the output register. The
-    // fourth row is refused behind the third's capture and then fits on its own charge (64 charged
-    // positions queued, 64 + 8 <= 72), so it is captured at edge 8 while rename is low.
+    // fourth row is refused behind the third's capture and then fits on its own charge (32 charged
+    // positions queued and 24 in F0, 32 + 24 + 8 <= 64), so it is captured at edge 8 while rename
+    // is low.
     capture_sequence("W W W X X X", '{"WWWWWWWW", "WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA",
-                                      "AAAAAAAA"}, 7, 60, '{1, 3, 6, 8});
+                                      "AAAAAAAA"}, 7, 60, '{1, 2, 6, 8});
 
     // A refused take leaves the next one to the selects prepared for no take. Rows of four ADDs
     // and of a writeback pair in slot 3 put that pair's third micro-op in row O + 1 of every take.
     /* verilator unroll_disable */
     for (int stall_edge = 6; stall_edge <= 13; stall_edge++) begin
-      offer_rows('{"AAAA----", "---W----"}, SC_HOLD, 10, stall_edge, stall_edge);
+      offer_rows('{"AAAA----", "---W----"}, SC_STALL, 10, stall_edge, stall_edge);
       sequence_end($sformatf("AAAA---- ---W----, rename low at edge %0d", stall_edge));
     end
 
     // rows R0 to R5 with rename low for edges 3 to 16, then R5 offered after the stall
     text_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------", "WWWWWWWW"},
-                  SC_HOLD, 1, 3, 16);
+                  SC_STALL, 1, 3, 16);
     /* verilator unroll_disable */
     for (int late_edge = 15; late_edge <= 21; late_edge++)
       late_row_sequence("R0 to R5", '{"-------A", "WWWWWWWW", "AAAAAAAA", "AAAAAAAA", "A-------"},
                         "WWWWWWWW", late_edge);
 
+    // Twelve rows of eight ADDs with rename low for edges 3 to 21. Eight rows are admitted while
+    // rename is low, so every queue holds eight entries, and one entry less would be overwritten.
+    /* verilator unroll_disable */
+    repeat (12) eights.push_back("AAAAAAAA");
+    text_sequence("eight rows of eight behind a stall", eights, SC_FILL, 1, 3, 21);
+    $display("sequence eight rows of eight behind a stall: at most %0d entries in a queue", sequence_entries);
+    if (sequence_entries != QUEUE_DEPTH)
+      fail($sformatf("eight rows of eight behind a stall reached %0d entries in a queue, expected %0d",
+                     sequence_entries, QUEUE_DEPTH));
+
     // rename low from the edge after a 24-micro-op row's capture, ready again at edges 3 to 10
     /* verilator unroll_disable */
     for (int release_edge = 3; release_edge <= 10; release_edge++) begin
       text_sequence($sformatf("24-micro-op row, rename ready again at edge %0d", release_edge),
-                    '{"WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "LLLLLLLL", "WWWWWWWW", "AAAAAAAA"}, SC_HOLD, 1,
+                    '{"WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "LLLLLLLL", "WWWWWWWW", "AAAAAAAA"}, SC_STALL, 1,
                     2, release_edge - 1);
     end
 
@@ -2440,16 +2513,20 @@ module idu_tb;
     ready_mode = READY_ALWAYS;
     drain();
 
-    // a decode hold with a row still in F0, then eight-LDP rows
-    foreach (hold_rows[k]) begin
+    // rows of one or two slots fill their queues under a stall, then eight-LDP rows
+    foreach (fill_rows[k]) begin
+      sequence_start();
       ready_mode = READY_LOW;
       /* verilator unroll_disable */
-      repeat (10) send(text_row(hold_rows[k]));
+      repeat (10) send(text_row(fill_rows[k]));
       wait_cycles(30);
       ready_mode = READY_ALWAYS;
       /* verilator unroll_disable */
       repeat (12) send(ldp8_row());
       drain();
+      if (sequence_entries != QUEUE_DEPTH)
+        fail($sformatf("rows %s under a stall left at most %0d entries in a queue, expected %0d",
+                       fill_rows[k], sequence_entries, QUEUE_DEPTH));
     end
 
     // one stall cycle in every 10 to 13, with heavy rows
@@ -2472,7 +2549,7 @@ module idu_tb;
     repeat (60) send(ldp8_row());
     drain();
     ready_mode = READY_ALWAYS;
-    report_latency("R0 to R5, release", SC_HOLD);
+    report_latency("R0 to R5, release", SC_STALL);
     check_counters();
   endtask
 
