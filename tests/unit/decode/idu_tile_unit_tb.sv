@@ -18,7 +18,6 @@ module idu_tile_unit_tb;
 
   logic         rst_n;
   logic [2:0]   slot_index;
-  logic         row_valid;
   logic [31:0]  instr;
   logic         instr_valid;
   logic [31:0]  next_instr;
@@ -26,7 +25,6 @@ module idu_tile_unit_tb;
   logic [47:0]  bundle_pc;
   logic [3:0]   fuse_en;
   logic [1:0]   crack_mode;
-  logic         decode_hold;
   logic         pair_cand;
   logic [1:0]   uop_count;
   logic         crack;
@@ -46,7 +44,6 @@ module idu_tile_unit_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .slot_index  (slot_index),
-    .row_valid   (row_valid),
     .instr       (instr),
     .instr_valid (instr_valid),
     .next_instr  (next_instr),
@@ -54,7 +51,6 @@ module idu_tile_unit_tb;
     .bundle_pc   (bundle_pc),
     .fuse_en     (fuse_en),
     .crack_mode  (crack_mode),
-    .decode_hold (decode_hold),
     .pair_cand   (pair_cand),
     .uop_count   (uop_count),
     .crack       (crack),
@@ -234,7 +230,6 @@ module idu_tile_unit_tb;
     bundle_pc  = {16'($urandom), $urandom} & 48'hFFFF_FFFF_FFFC;
     fuse_en    = 4'($urandom) | 4'($urandom);
     crack_mode = 2'($urandom);
-    next_valid = second_valid;
 
     for (int index = 0; index < 8; index++) bundle.instr[index] = 32'hD503201F;
     bundle.instr[slot_index]     = instr;
@@ -242,7 +237,7 @@ module idu_tile_unit_tb;
     bundle.pc                    = bundle_pc;
     bundle.slot_valid            = 8'h00;
     bundle.slot_valid[slot_index]     = 1'b1;
-    bundle.slot_valid[slot_index + 1] = next_valid;
+    bundle.slot_valid[slot_index + 1] = second_valid;
     config_value.fuse_en    = fuse_en;
     config_value.crack_mode = crack_mode;
     expected = model.expand(bundle, config_value);
@@ -251,10 +246,12 @@ module idu_tile_unit_tb;
     foreach (expected.uops[k]) if (expected.uops[k].slot == slot_index) expected_count++;
     expected_cand = (expected.fused > 0) && (expected.uops[0].slot == slot_index);
 
-    // F1, then D1 results
-    row_valid = 1'b1;
+    // valid bits for one cycle, as the top gates them with the transfer, then D1 results
+    instr_valid = 1'b1;
+    next_valid  = second_valid;
     @(negedge clk);
-    row_valid = 1'b0;
+    instr_valid = 1'b0;
+    next_valid  = 1'b0;
     @(negedge clk);
     if (pair_cand !== expected_cand) report_failure($sformatf("pair_cand %08h %08h", instr, next_instr));
     if (uop_count !== 2'(model.uop_count(model.decode(instr, 48'h0), crack_mode)))
@@ -304,10 +301,8 @@ module idu_tile_unit_tb;
     fused       = 0;
     cracked     = 0;
     rst_n       = 1'b0;
-    row_valid   = 1'b0;
-    instr_valid = 1'b1;
+    instr_valid = 1'b0;
     next_valid  = 1'b0;
-    decode_hold = 1'b0;
     fuse_first  = 1'b0;
     fuse_second = 1'b0;
     take_pop    = 2'd0;
