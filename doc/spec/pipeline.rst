@@ -8,10 +8,11 @@
 
 Every stage takes one core cycle, and the stages of all eight tiles advance
 together, so each accepted bundle forms one row from the bundle input
-register to the queues. A row carries its own copy of FUSE_EN and
-CRACK_MODE, taken from the core copies when the bundle is accepted. The
-predecode on the fetch pins, the tile classifier and the micro-op count all
-use that copy.
+register to the queues. No stage is ever stopped. A row carries its own
+copy of FUSE_EN and CRACK_MODE, which each tile's input register takes from
+the core copies at the capture edge. The predecode on the fetch pins uses
+the same values in the cycle before that edge, so the charge, the tile
+classifier and the micro-op count all use one sample.
 
 2.1 Stages
 ----------
@@ -21,9 +22,9 @@ The stages and the register at the end of each are listed below.
 ====== ============ ======================================================= ===================================
 Stage  Place        Work                                                    Register at its end
 ====== ============ ======================================================= ===================================
-F0     top, north   accept on `fetch_valid` and `fetch_ready`, count the    bundle input register, slot counts
-                    bundle's micro-ops on the pins (section 3.1)
-F1     spine, tile  broadcast to the tiles                                  tile input register
+F0     pins, spine, accept on `fetch_valid` and `fetch_ready`, broadcast    bundle input register (the eight
+       tile         from the fetch pins to the tiles; in the top, count     tile input registers), slot-count
+                    the bundle's micro-ops on the pins (section 3.1)        register of the top
 D1     tile         classify, count, pair candidate                         D1 register
 D2     tile, top    immediates and both micro-op forms; fusion resolver,    D2 register, R register
                     counts after fusion and start positions
@@ -33,37 +34,47 @@ Q      top, south   take from the two-row window through the registered     rena
                     selects
 ====== ============ ======================================================= ===================================
 
-A bundle accepted at edge e is in the queues after edge e + 4, and its
-micro-ops can first enter the rename output register at edge e + 5.
+A bundle accepted at edge e is in the D1 register after edge e + 1, in the
+D2 and R registers after edge e + 2 and in the queues after edge e + 3,
+and its micro-ops can first enter the rename output register at edge
+e + 4. Release 1.0 had a bundle register in the north band (F0) and a
+separate broadcast stage (F1), so its micro-ops first entered at e + 5.
 
 2.2 Bundle input register and broadcast
 ---------------------------------------
 
 The bundle is captured when `fetch_valid` and `fetch_ready` are both high.
-`fetch_ready` is only high in cycles in which `decode_hold` is low, so an
-accepted bundle is never dropped. In a cycle without an accepted bundle the
-register holds a bubble (every slot valid bit low). A bundle whose slot
-valid bits are all low is accepted and treated as a bubble. The valid bits
-may have any pattern, and program order is slot order among the valid
-slots. A bundle that is offered and refused must be held, with
-`fetch_valid`, unchanged until it is accepted (Interface, section 1).
+The fetch pins drive the broadcast down the spine straight into the tile
+input registers, which together form the bundle input register. Each slot
+valid bit passes one AND with `fetch_valid` and `fetch_ready` in the top on
+its way to its tile, so in a cycle without an accepted bundle the register
+holds a bubble (every slot valid bit low), and no wider gate lies on the
+pin path. Nothing stops the pipeline, so an accepted bundle is never
+dropped. A bundle whose slot valid bits are all low is accepted and treated
+as a bubble. The valid bits may have any pattern, and program order is slot
+order among the valid slots. A bundle that is offered and refused must be
+held, with `fetch_valid`, unchanged until it is accepted (Interface,
+section 1).
 
-Tile n (instance `u_tile<n>`) receives the signals listed below from the
-bundle input register.
+Tile n (instance `u_tile<n>`) receives the signals listed below, and
+registers each of them at every edge. Only the two valid bits are cleared
+by reset.
 
 ================ ============================================================
 Tile input       Value
 ================ ============================================================
 `slot_index`     n, tied
-`row_valid`      any slot valid bit of the row is set
-`instr`          instruction of slot n
-`instr_valid`    slot valid bit n
+`instr`          `fetch_instr` bits 32n + 31 to 32n
+`instr_valid`    `fetch_slot_valid[n]` AND `fetch_valid` AND `fetch_ready`
 `next_instr`     instruction of slot n + 1, zero for tile 7
-`next_valid`     slot valid bit n + 1, low for tile 7
-`bundle_pc`      `fetch_pc` of the bundle
-`fuse_en`        FUSE_EN of the row
-`crack_mode`     CRACK_MODE of the row
+`next_valid`     the gated valid bit of slot n + 1, low for tile 7
+`bundle_pc`      `fetch_pc`
+`fuse_en`        core copy of FUSE_EN
+`crack_mode`     core copy of CRACK_MODE
 ================ ============================================================
+
+The top's slot-count register captures, at the same edge, the eight slot
+counts of the predecode, or zeros without a transfer (section 3.1).
 
 2.3 Fusion resolver
 -------------------
@@ -83,8 +94,7 @@ and at slots 2 and 3. The R register holds, for the row in D3,
 a second slot and for an invalid slot, otherwise `uop_count`), each slot's
 start position in the row (the sum of the counts of the slots before it),
 the row's micro-op count n, the slots that crack, and the row's charge
-after fusion (section 3.1). The R register and the D1 to D2 pipeline stop
-together under `decode_hold`.
+after fusion (section 3.1).
 
 2.4 Micro-op queues
 -------------------
@@ -107,7 +117,7 @@ and constants at the inputs of the select network, and no logic of the
 crack sequencer leaves the tile. Of the count micro-ops of a candidate,
 only the first count are meaningful. When `take_load` is high the head
 advances by `take_pop` (0, 1 or 2). The entries carry no valid bit or row
-tag, because the top tracks the rows and each slot's occupancy. The one-hot
+tag, because the top tracks the rows in its row list (section 2.5). The one-hot
 head pointer is held in eight equal registers, each selecting one 31-bit
 group of the entry, so that no head flop drives more than about 70 read
 gates.
@@ -123,20 +133,22 @@ and into the Q stage's path.
 
 The depth is 8. Trial synthesis of the tile gave 6,140, 6,367 and 7,470
 cells at depths 5, 6 and 8 (run synth-2), far below the planned 24,000, so
-the depth is the largest allowed. Section 3.6 shows why depth 5 or more is
-needed and why at depth 8 the hold costs no micro-op its bound.
+the depth is the largest allowed. Section 3.6 shows that at depth 8 no
+queue is ever full when a row is written, so no hold is needed, and that
+depth 7 is not enough.
 
 2.5 Row list
 ------------
 
 The top keeps the rows present in the queues as an ordered list of up to
-nine row descriptors. Entry 0 is row O, the oldest row present. A
+eight row descriptors. Entry 0 is row O, the oldest row present. A
 descriptor holds each slot's count and start position, the row's count n
 and its charge. A row is appended when it enters the queues (a row of
 micro-op count 0 writes nothing and is not appended), and leaves from the
 front when its last micro-op is taken. The register `used` holds p, the
 number of row O's micro-ops already taken. Section 3.6 shows that at most
-nine rows are present at once.
+eight rows are present at once, in the queues and the pipeline together,
+and section 3.7 that the list needs no more places.
 
 2.6 Compaction
 --------------
@@ -187,8 +199,8 @@ edge left, once for each value of that edge's `take_load`, and registered
 through a multiplexer whose select is `take_load`. In the cycle of the
 take every quantity is therefore a flop, and `take_load` is the last gate
 in front of the tiles' head flops, the rename register's valid bits and
-clock gate enables, the row list, p, the occupancy mirror, the charged
-backlog, `decode_hold`, `fetch_ready` and the next cycle's selects.
+clock gate enables, the row list, p, the charged backlog, `fetch_ready`
+and the next cycle's selects.
 
 2.8 Rename output register
 --------------------------
