@@ -25,3 +25,4 @@ timing-2,both,24210d3,flat timing and clock tree,+0.0214 (flat),0,+0.0079 (flat)
 ci-3,both,8124dae,CI entry point in a fresh clone (13 min 31 s),--,--,--,--,--,--,--,ci-1.rst
 release-1,both,8124dae,make signoff and --release: tile PASS; top PASS,+0.0084 / +0.0181,0,+0.0080 / +0.0129,0,0,7375 / 26961,--,release-1.rst
 release-2,both,435539e,make signoff from a clean clone: tile PASS; top PASS; own scripts PASS,+0.0084 / +0.0181,0,+0.0080 / +0.0129,0,0,7375 / 26961,--,release-1.rst
+drain-3,top,61cd30e,drain model of revision 3 (depth 8 PASS; depth 7 full-queue writes as required) and replay of 2747315,--,--,--,--,--,--,--,drain-3.rst
