@@ -12,7 +12,7 @@ if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
 read_constraints
-if {$stage eq "placed"} {
+if {$stage in {placed cts}} {
   estimate_parasitics -placement
 } elseif {$stage eq "final"} {
   foreach corner $::flow_corners {
