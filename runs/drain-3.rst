@@ -22,8 +22,8 @@ drain-search``, logs in build/control/drain-3).
 Release 1.0 decided `fetch_ready` for edge e on the assumption of a take at
 edge e. With `rename_ready` low only in the cycle that ends at the capture
 edge, 7,883 rows of its depth-8 search took 9 cycles (run drain-2), and the
-named sequence "stall at the capture edge of a row of 24" reproduces one of
-them. Counting no take at edge e in that pipeline dropped the peak workload
+named sequence "stall at the capture edge of a row of 24" is one such
+case. Counting no take at edge e in that pipeline dropped the peak workload
 to 7.1 micro-ops per cycle (review finding B-1), because one more row was
 in flight and not yet takeable. Merging the bundle register and the
 broadcast removes that row, and the model now takes the sequence to 7
