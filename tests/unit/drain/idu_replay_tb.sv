@@ -1,6 +1,6 @@
 // ============================================================================
 // idu_replay_tb.sv
-// Top-level trace of fetch_ready for the drain model replay
+// Top-level trace of admission and queues for the drain replay
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -118,8 +118,64 @@ module idu_replay_tb;
     if (accepted) begin
       $display("C %0d %b %h", cycle, fetch_slot_valid, fetch_instr);
     end
-    $display("T %0d %b %b %0d %b", cycle, fetch_ready, rename_ready, taken, u_dut.decode_hold);
+    $display("T %0d %b %b %0d", cycle, fetch_ready, rename_ready, taken);
   end
+
+  // ==========================================================================
+  // Queue occupancy
+  // ==========================================================================
+
+  // Each tile's queue is counted from its writes and pops, after the pops of
+  // the same edge. No hold guards the queues any more, so a write into a full
+  // one would overwrite its oldest entry. +queue_depth lowers the judged
+  // depth below the built one, where a full write must then be seen.
+  logic [7:0] queue_write;
+  logic [1:0] queue_pop [8];
+  int         queue_depth;
+  int         occupancy [8];
+  int         most_entries;
+  int         full_writes;
+
+  assign queue_write[0] = u_dut.u_tile0.u_queue.write_valid;
+  assign queue_write[1] = u_dut.u_tile1.u_queue.write_valid;
+  assign queue_write[2] = u_dut.u_tile2.u_queue.write_valid;
+  assign queue_write[3] = u_dut.u_tile3.u_queue.write_valid;
+  assign queue_write[4] = u_dut.u_tile4.u_queue.write_valid;
+  assign queue_write[5] = u_dut.u_tile5.u_queue.write_valid;
+  assign queue_write[6] = u_dut.u_tile6.u_queue.write_valid;
+  assign queue_write[7] = u_dut.u_tile7.u_queue.write_valid;
+
+  assign queue_pop[0] = u_dut.u_tile0.u_queue.take_load ? u_dut.u_tile0.u_queue.take_pop : 2'd0;
+  assign queue_pop[1] = u_dut.u_tile1.u_queue.take_load ? u_dut.u_tile1.u_queue.take_pop : 2'd0;
+  assign queue_pop[2] = u_dut.u_tile2.u_queue.take_load ? u_dut.u_tile2.u_queue.take_pop : 2'd0;
+  assign queue_pop[3] = u_dut.u_tile3.u_queue.take_load ? u_dut.u_tile3.u_queue.take_pop : 2'd0;
+  assign queue_pop[4] = u_dut.u_tile4.u_queue.take_load ? u_dut.u_tile4.u_queue.take_pop : 2'd0;
+  assign queue_pop[5] = u_dut.u_tile5.u_queue.take_load ? u_dut.u_tile5.u_queue.take_pop : 2'd0;
+  assign queue_pop[6] = u_dut.u_tile6.u_queue.take_load ? u_dut.u_tile6.u_queue.take_pop : 2'd0;
+  assign queue_pop[7] = u_dut.u_tile7.u_queue.take_load ? u_dut.u_tile7.u_queue.take_pop : 2'd0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int n = 0; n < 8; n++) begin
+        if (int'(queue_pop[n]) > occupancy[n]) begin
+          $display("U %0d %0d %0d %0d", cycle, n, occupancy[n], queue_pop[n]);
+          occupancy[n] = 0;
+        end else begin
+          occupancy[n] -= int'(queue_pop[n]);
+        end
+        if (queue_write[n]) begin
+          if (occupancy[n] >= queue_depth) begin
+            $display("F %0d %0d %0d", cycle, n, occupancy[n]);
+            full_writes++;
+          end
+          occupancy[n]++;
+        end
+        if (occupancy[n] > most_entries) most_entries = occupancy[n];
+      end
+    end
+  end
+
+  final $display("Q %0d %0d %0d", queue_depth, most_entries, full_writes);
 
   // A refused bundle stays on the pins unchanged, so the next one is only
   // offered after the edge that took the last.
@@ -137,6 +193,10 @@ module idu_replay_tb;
     if (!$value$plusargs("pair=%d", pair_percent)) pair_percent = 40;
     if (!$value$plusargs("writeback=%d", writeback_percent)) writeback_percent = 10;
     if (!$value$plusargs("single=%d", single_percent)) single_percent = 10;
+    if (!$value$plusargs("queue_depth=%d", queue_depth)) queue_depth = u_dut.u_tile0.QUEUE_DEPTH;
+    most_entries = 0;
+    full_writes  = 0;
+    for (int n = 0; n < 8; n++) occupancy[n] = 0;
 
     cycle            = 0;
     rst_n            = 1'b0;

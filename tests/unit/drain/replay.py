@@ -3,11 +3,12 @@
 # replay.py
 # Replay of captured bundles through the drain model
 # ============================================================================
-"""Reads the trace of idu_replay_tb and checks fetch_ready, the take and decode_hold in every cycle.
+"""Reads the trace of idu_replay_tb and checks fetch_ready and the take in every cycle.
 
 The bundles that the top captured are run through the drain model, with
 rename_ready as the trace gives it, from the first cycle in which the top
-raises fetch_ready.
+raises fetch_ready. The trace also counts each tile's queue, which must
+never take a write while full.
 """
 
 import sys
@@ -48,9 +49,21 @@ SHOWN = 20
 def main():
     rows = []
     traced = []
+    full = []
+    empty = []
+    queues = None
     for line in open(sys.argv[1]):
         words = line.split()
-        if not words or words[0] not in ('C', 'T'):
+        if not words or words[0] not in ('C', 'T', 'F', 'U', 'Q'):
+            continue
+        if words[0] == 'F':
+            full.append(line.strip())
+            continue
+        if words[0] == 'U':
+            empty.append(line.strip())
+            continue
+        if words[0] == 'Q':
+            queues = [int(word) for word in words[1:4]]
             continue
         if words[0] == 'C':
             valid = [words[2][7 - slot] == '1' for slot in range(8)]
@@ -64,12 +77,12 @@ def main():
                 slots.append((1 + pair_form + writeback_form, False))
             rows.append(slots)
         else:
-            if len(words) != 6:
+            if len(words) != 5:
                 print(f"REPLAY FAIL: unreadable trace line: {line.strip()}")
                 return 1
-            traced.append((words[2] == '1', words[3] == '1', int(words[4]), words[5] == '1'))
+            traced.append((words[2] == '1', words[3] == '1', int(words[4])))
 
-    if not rows or not any(fetch_ready for fetch_ready, _, _, _ in traced):
+    if not rows or not any(fetch_ready for fetch_ready, _, _ in traced):
         print("REPLAY FAIL: the trace holds no accepted bundle")
         return 1
 
@@ -83,19 +96,29 @@ def main():
     predicted = []
     model.run(rows, cycles=len(traced) - first, trace=predicted, ready=rename_ready)
 
-    # fetch_ready, the micro-ops taken and decode_hold in every cycle
-    names = ('fetch_ready', 'take', 'decode_hold')
+    # fetch_ready and the micro-ops taken in every cycle
+    names = ('fetch_ready', 'take')
     mismatches = []
     for cycle, (expected, seen) in enumerate(zip(predicted, traced[first:])):
-        for name, model_value, rtl_value in zip(names, (expected[0], expected[2], expected[3]),
-                                                (seen[0], seen[2], seen[3])):
+        for name, model_value, rtl_value in zip(names, (expected[0], expected[2]), (seen[0], seen[2])):
             if model_value != rtl_value:
                 mismatches.append((first + cycle, name, int(model_value), int(rtl_value)))
     compared = min(len(predicted), len(traced) - first)
     print(f"{len(rows)} bundles, {compared} cycles compared from trace cycle {first}, {len(mismatches)} mismatches")
     for cycle, name, model_value, rtl_value in mismatches[:SHOWN]:
         print(f"  cycle {cycle}: {name} model {model_value}, RTL {rtl_value}")
-    if mismatches:
+
+    # queue writes against the depth, counted by the testbench in the tiles
+    if queues is None:
+        print("REPLAY FAIL: the trace holds no queue count")
+        return 1
+    depth, most, writes = queues
+    print(f"queues judged at depth {depth}: at most {most} entries, {writes} writes into a full queue")
+    for text in (full + empty)[:SHOWN]:
+        kind = 'write into a full queue' if text.startswith('F') else 'pop from an empty queue'
+        cycle, slot, entries = text.split()[1:4]
+        print(f"  cycle {cycle}: {kind} of slot {slot} holding {entries}")
+    if mismatches or full or empty:
         print("REPLAY FAIL")
         return 1
     print("REPLAY PASS")
