@@ -10,8 +10,9 @@ Plan review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements found five more cases
-(R-1 to R-5), and the review of revision 2 of the plan found DR-12 to
-DR-16. Each finding below has its failing case, its severity, the
+(R-1 to R-5), the review of revision 2 of the plan found DR-12 to
+DR-16, and the review of revision 3 (the bundle input register in the
+tiles) found DR-17 to DR-19. Each finding below has its failing case, its severity, the
 fix now in the specification, and the test or run that covers it. The
 status column says whether that test or run has been carried out on the
 design as it stands and what it showed.
@@ -38,8 +39,8 @@ The findings are listed in the table below.
      - high
      - Admission at the fetch port, counted exactly from capture by a
        count-only crack predecode on the fetch pins (Specification, section
-       3). The hold stays as a backstop. No pipeline cycle is held in
-       reserve.
+       3). No pipeline cycle is held in reserve. The hold that first
+       stayed as a backstop was removed in revision 3 (DR-17).
      - Bench runs of the peak workload, eight-LDP bundles and plain
        bundles, with every micro-op's latency checked, and the figures
        latency_cycles and uops_per_kilocycle.
@@ -68,9 +69,11 @@ The findings are listed in the table below.
        entries in slot 7 of the peak workload at depth 6 and holds, so the
        run settles at 7.5 micro-ops per cycle.
      - medium
-     - The hold, the occupancy mirror, the oldest-row register and the
-       in-flight count are endpoints of the single-cycle loop, with their
-       next state prepared for each take and `take_load` as the last gate.
+     - The row list, p, the charged backlog and `fetch_ready` are
+       endpoints of the single-cycle loop, with their next state prepared
+       for each take and `take_load` as the last gate. The hold and the
+       occupancy mirror were endpoints too until revision 3 removed them
+       (DR-17).
      - The peak workload throughput figure, and placed timing of the
        `rename_ready` and take paths at the slow corner.
    * - DR-5
@@ -155,9 +158,9 @@ The findings are listed in the table below.
        `fetch_ready` stays high and an accepted bundle is lost in the
        stopped F0 register.
      - high
-     - The next state of `decode_hold` enters the next state of
-       `fetch_ready`, so `fetch_ready` is low in every cycle in which F0 is
-       stopped (Specification, section 3).
+     - Release 1.0 kept `fetch_ready` low in every cycle in which F0 was
+       stopped. Since revision 3 no stage is ever stopped, so an accepted
+       bundle always enters the pipeline (Specification, section 2.2).
      - A directed bench run of single-slot bundles under a long rename
        stall, checking that no accepted bundle is lost.
    * - R-3
@@ -221,13 +224,14 @@ The findings are listed in the table below.
        edges 3 to 16: the hold rises again after the stall and R5 takes 9
        cycles.
      - medium
-     - QUEUE_DEPTH is at least 5, with the argument for the chosen depth in
-       Specification, section 3.6. The depth is 8.
-     - This sequence in the bench and in the drain check at depth 8. Under
-       the revision 2 admission it no longer fails at any depth from 4,
-       because its last row is refused until the stall ends, so the drain
-       check plants depth 3 instead, which fails on sparse rows behind a
-       short stall (Specification, section 3.6).
+     - The depth is 8. Under the revision 3 admission no queue of 8
+       entries is ever full when a row is written, so the hold that this
+       case raised is gone (Specification, section 3.6, and DR-17).
+     - This sequence in the bench and in the drain check, where it takes 7
+       cycles at depth 8, with its last row offered during or after the
+       stall (run drain-3). Depth 4 is no longer a candidate, and the
+       drain check plants depth 7 instead, which must fail on an entry
+       written into a full queue (DR-17).
    * - DR-15
      - 896 output bits each OR 48 terms: about 17,900 AND-OR cells and
        1,900 select buffers, against 18,000 cells for the whole top.
@@ -247,6 +251,58 @@ The findings are listed in the table below.
        new die.
      - The top's global route with its congestion picture and overflow,
        and the per-instance IR map on the final die.
+   * - DR-17
+     - Revision 3 of the plan: at each decision the bundle's own charge is
+       at least 8, so the rows ahead hold at most 56 positions, row O at
+       least 1 and every other row at least 8. At most seven rows are ahead
+       and eight present, and a hold at depth 8 needs nine. The hold, the
+       occupancy mirror and their clock enables become logic that no
+       sequence reaches, and the nine-row list, the backlog of 72 and the
+       depth argument are stale.
+     - medium
+     - The hold, the occupancy mirror, the tiles' `decode_hold` and
+       `row_valid` ports and their three stage clock gates are removed,
+       and the row list holds eight rows. Specification, sections 3.6 and
+       3.7 give the depth argument and the row count. The drain model and
+       the testbench assert that no entry is written into a full queue.
+     - The drain check and search at depths 8 and 7 (run drain-3): no
+       write into a full queue at depth 8, and at depth 7 eight rows of
+       eight behind a stall write into a full queue, as planted. The
+       testbench's full-queue assertion.
+   * - DR-18
+     - The fetch pins now drive the tile input registers, which leaves
+       1,176 - 470 - 35 = 671 ps. The spine run takes about 360 ps and the tile's path to
+       its register 214 ps (release 1.0), which leaves about 80 to 97 ps.
+       A `row_valid` formed by an eight-input OR of the slot valid bits
+       and an AND with `fetch_valid` and `fetch_ready` costs about 50 to
+       60 ps, and the top tree's derate and early tile clocks 10 to 20 ps
+       more, so the far tile row's valid path ends near zero slack.
+     - medium
+     - Each slot valid bit passes one AND of `fetch_valid` and
+       `fetch_ready` in the top, and `row_valid` is dropped (Specification,
+       section 2.2). The fetch pins stay on the north edge over the spine,
+       and the budget counts the gate and the clock terms.
+     - Slow-corner timing of the fetch pins to the tile input registers,
+       far tile row included, on the placed top before routing, recorded
+       in run top-4.
+   * - DR-19
+     - The tile's broadcast inputs had a top share of 700 ps from a top
+       flop. Driven from the pins, the far tile row's share is about
+       470 + 378 + 50, about 900 ps, which leaves about 240 ps in the tile
+       against the 214 ps measured. The tile is one view placed eight
+       times, so the tighter budget holds for every instance. The plan put
+       the broadcast's hold fix on the top's nets while the specification
+       gave the tile its own margin at a minimum arrival of 0.
+     - medium
+     - The tile's broadcast port group is split into the pin-driven data
+       (instructions, valid bits, PC) and the flop-driven configuration
+       bits and `rst_n`. The data group's budget comes from the far tile
+       row's sum, the tile is constrained again and signed off again in
+       its frozen outline, and the specification names one owner of the
+       broadcast's hold fix with its figures.
+     - The tile's sign-off with the new port budgets, and the top's hold
+       buffer count on the broadcast nets and the fetch inputs against
+       release 1.0's 858, recorded in run tile-4.
 
 
 2 Review of the admission rule
@@ -299,9 +355,11 @@ consecutive edges with rename always ready.
        `fetch_ready` was decided assuming a take that did not happen, and
        the captured row reaches latency 9.
      - medium
-     - The bound's scope is stated as rename ready from the cycle before
-       the capture.
-     - A directed case in the bench's latency run.
+     - First by scope, stated as rename ready from the cycle before the
+       capture. Since revision 3 the admission counts no take at the
+       capture edge, and the scope has no such exception (B-1).
+     - A directed case in the bench's latency run, and the drain check's
+       capture-edge sequence (run drain-3).
    * - A-4
      - The list of rows charged above 16 left out rows with two or more
        three-micro-op cracks and at most eight micro-ops (`WW------`).
@@ -357,14 +415,19 @@ B a B.cond.
        8. The decision for edge 8 assumed a take there, so the fourth row
        takes 9 cycles although rename is ready from its capture edge on.
      - high
-     - None in the admission rule without cost: assuming no take at the
-       capture edge meets the bound but drops the peak workload to 7.1
-       micro-ops per cycle. The bound is stated for every micro-op whose
-       capture edge and every later edge up to its take load the rename
-       output register (Specification, section 3), and the stall at the
-       capture edge itself stays outside it.
-     - The bench's latency check applies exactly that condition and counts
-       the micro-ops it leaves out.
+     - In release 1.0 none without cost: assuming no take at the capture
+       edge met the bound but dropped the peak workload to 7.1 micro-ops
+       per cycle, and the stall at the capture edge stayed outside the
+       bound. Revision 3 merges the bundle register and the broadcast,
+       which removes one row in flight, so the admission counts no take at
+       the capture edge and the peak workload stays at 8 per cycle. Every
+       micro-op with `rename_ready` high in every cycle that its latency
+       counts is held to 8 (Specification, section 3).
+     - The drain check's sequence "stall at the capture edge of a row of
+       24" (9 cycles under the release 1.0 rule, 7 now, and 9 again with
+       the take at the capture edge planted) and its depth-8 search (run
+       drain-3). The bench counts every micro-op and adds a directed case
+       with a stall confined to the capture edge.
    * - B-2
      - The plan's pattern list has no extended-register CMP, so a pair
        counted at F0 but not fused by the tile would leave the F0 charge
@@ -405,16 +468,24 @@ of nine rows.
 4 Status
 ========
 
-The tests and runs named above were carried out on the RTL frozen after the
-change to instruction entries and the two-row window. Every bench run
-passes with every micro-op held to 8 cycles under the condition of
-Specification, section 3, including the sequences of DR-12 to DR-14, A-1
-to A-3 and B-1, and the peak workload, the copy loop of writeback pairs
-and the no-crack run each sustain 8,000 per kilocycle. The drain check and
-its search found no micro-op over 8 cycles within that condition, and the
-drain replay matched the top cycle by cycle. The trial synthesis counts
-are in run synth-2 (DR-15). The top's global route set the spine at
+The tests and runs named above were carried out on the release 1.0 RTL,
+frozen after the change to instruction entries and the two-row window.
+Every bench run passed with every micro-op held to 8 cycles under the
+release 1.0 scope, including the sequences of DR-12 to DR-14, A-1 to A-3
+and B-1, and the peak workload, the copy loop of writeback pairs and the
+no-crack run each sustained 8,000 per kilocycle. The trial synthesis
+counts are in run synth-2 (DR-15). The top's global route set the spine at
 90.018 um, with its congestion map in run top-groute-2 (DR-16), and the
-per-instance drop map was made on the final die. A-2 and the writeback
-pair rows, open against the earlier design, are closed by revision 2. B-1
-stays outside the bound and is listed in the pending list.
+per-instance drop map was made on the final die.
+
+For revision 3, the drain check and its search ran at depths 8 and 7 (run
+drain-3). At depth 8 no micro-op in scope took more than 8 cycles, the
+capture-edge sequence of B-1 took 7, the peak workload ran at 8.00
+micro-ops per cycle and no entry was written into a full queue. At depth 7
+the search wrote entries into a full queue, as DR-17 requires. The top RTL
+of revision 3 matched the drain model in `fetch_ready` and the take in
+seven replays. The testbench's runs on the revision 3 RTL, with its
+full-queue assertion and the capture-edge case, the placed top's timing of
+DR-18 (run top-4) and the tile's sign-off of DR-19 (run tile-4) have not
+been run yet. B-1 stays in the pending list until the bench and the drain
+search both show it closed.
