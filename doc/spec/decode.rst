@@ -421,14 +421,16 @@ not check their results.
 -----------------
 
 The decode stages of the tile are listed below. The row enters the tile
-register at F1, together with its FUSE_EN and CRACK_MODE, which are used
+input register at F0, the capture edge, straight from the fetch pins,
+together with the core copies of FUSE_EN and CRACK_MODE, which are used
 for that row alone.
 
 ====== ==================================================================================
 Stage  Work
 ====== ==================================================================================
-F1     tile input register: row valid, instruction, next instruction, both valid bits,
-       bundle PC, FUSE_EN, CRACK_MODE and the slot number
+F0     tile input register, the tile's part of the bundle input register: instruction,
+       next instruction, both valid bits, bundle PC, FUSE_EN, CRACK_MODE and the slot
+       number
 D1     slot PC (bundle PC + 4 x slot), classifier, register fields, crack classes and
        count, swap, pair candidate; `pair_cand`, `uop_count` and `crack` leave from the
        D1 register
@@ -442,15 +444,16 @@ D3     selects the plain or fused first micro-op and writes the instruction's wh
 The D2 register holds two complete micro-ops. The first is the plain
 micro-op or the first micro-op of a crack, and the second is the fused
 micro-op or the second micro-op of a crack. D3 only selects between them, so
-`fuse_first`, `fuse_second` and `decode_hold`, which arrive late from the top,
-drive no more than the write select and valid.
+`fuse_first` and `fuse_second`, which arrive late from the top, drive no
+more than the write select and valid.
 
 `uop_count` is 0 for an invalid slot and the count of section 4.3.1
 otherwise, before fusion. `crack` is high when that count is above 1. A
 slot with `fuse_second` writes nothing, and a slot with `fuse_first`
-writes its fused micro-op. When `decode_hold` is high the F1, D1 and D2
-registers keep their rows and the row in the D2 register does not enter
-D3. The queue entry of a slot in D3 is listed below. The base update of a
+writes its fused micro-op. The F0, D1 and D2 registers have no enable and
+no clock gate, so a row moves one stage per cycle and its entry is always
+written at the end of D3 (Specification, section 3.2). The queue entry of a slot in D3 is
+listed below. The base update of a
 three-micro-op crack is stored as its base register and increment, and is
 formed as micro-op index 2 where the entry is read (Specification, section
 2.4).
