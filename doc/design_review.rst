@@ -487,5 +487,5 @@ of revision 3 matched the drain model in `fetch_ready` and the take in
 seven replays. The testbench's runs on the revision 3 RTL, with its
 full-queue assertion and the capture-edge case, the placed top's timing of
 DR-18 (run top-4) and the tile's sign-off of DR-19 (run tile-4) have not
-been run yet. B-1 stays in the pending list until the bench and the drain
-search both show it closed.
+been run yet. The capture-edge stall of B-1 stays in the pending list
+until the bench and the drain search both show it closed.
