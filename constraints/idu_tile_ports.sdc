@@ -11,20 +11,34 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # ----------------------------------------------------------------------------
-# F1 broadcast into the tile input register
+# F0 broadcast data from the fetch pins
 # ----------------------------------------------------------------------------
 
-set broadcast [get_ports {rst_n slot_index[*] row_valid instr[*] instr_valid
-                          next_instr[*] next_valid bundle_pc[*] fuse_en[*]
-                          crack_mode[*]}]
-set_input_delay  {*}$outside -max 700 $broadcast
-set_input_delay  {*}$outside -min 0   $broadcast
+# The fetch pins drive these straight down the spine, so the top's share is
+# the far tile row's sum of the 470 ps pin delay, the run to row 3, the slot
+# valid AND and the top tree's clock terms (Specification, section 6.4).
+# Their hold fix lies with the top's nets, not with this view, which every
+# instance shares and whose far row could not pay for hold buffers. The top
+# pads the near rows until each pin meets this view's hold arcs with its own
+# 10 ps margin, and the minimum here is the arrival that leaves.
+set fetch_data [get_ports {instr[*] instr_valid next_instr[*] next_valid bundle_pc[*]}]
+set_input_delay  {*}$outside -max 910 $fetch_data
+set_input_delay  {*}$outside -min 30  $fetch_data
 
 # ----------------------------------------------------------------------------
-# Top registers into D3 and the clock gates
+# F0 configuration and reset from top flops
 # ----------------------------------------------------------------------------
 
-set resolved [get_ports {decode_hold fuse_first fuse_second}]
+# slot_index is tied at the top and has no path there.
+set configuration [get_ports {fuse_en[*] crack_mode[*] rst_n slot_index[*]}]
+set_input_delay  {*}$outside -max 700 $configuration
+set_input_delay  {*}$outside -min 0   $configuration
+
+# ----------------------------------------------------------------------------
+# Resolver results into D3
+# ----------------------------------------------------------------------------
+
+set resolved [get_ports {fuse_first fuse_second}]
 set_input_delay  {*}$outside -max 400 $resolved
 set_input_delay  {*}$outside -min 0   $resolved
 

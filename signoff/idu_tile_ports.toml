@@ -46,9 +46,23 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "decode_hold"
+name = "instr*"
 modes = ["func"]
-input_ns = [0, 0.4]
+input_ns = [0.03, 0.91]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "next_*"
+modes = ["func"]
+input_ns = [0.03, 0.91]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "bundle_pc*"
+modes = ["func"]
+input_ns = [0.03, 0.91]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -137,9 +151,23 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = "decode_hold"
+name = "instr*"
 modes = ["shift"]
-input_ns = [0, 0.4]
+input_ns = [0.03, 0.91]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "next_*"
+modes = ["shift"]
+input_ns = [0.03, 0.91]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "bundle_pc*"
+modes = ["shift"]
+input_ns = [0.03, 0.91]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
