@@ -14,6 +14,15 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Clock transition
+# ----------------------------------------------------------------------------
+
+# The limit applies at every corner and to every pin of the tree, buffers,
+# gates and muxes as well as the register clock pins (Specification, section
+# 6.1). The tree builder and repair read it from here.
+set_max_transition -clock_path 80 [all_clocks]
+
+# ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------
 
