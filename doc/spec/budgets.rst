@@ -33,6 +33,43 @@ setup and 8 ps of hold uncertainty, and every cell and net delay a derate of
 setup window of 1141 ps, of which the capturing flop's setup time (about
 32 ps for SDFHx1 at the slow corner) is part.
 
+The slew at every pin of the clock tree (buffer, gate and mux pins and the
+register clock pins) is limited to 80 ps, at every corner, in both modes and
+at both levels. The limit is derived from SDFHx1, the scan flop of most
+registers, at the slow corner. A clock edge that reaches a launching flop
+slowly delays its output, and one that reaches a capturing flop slowly raises
+its hold time, so a spread of clock slews across the tree acts as skew. The
+kit's tables for the flop's clock-to-output, setup and hold are
+characterized for clock slews from 5 to 320 ps, and are given at the table
+points in the following table (clock-to-output at 1.44 fF, setup and hold
+with 20 ps at D, all in ps).
+
+===========  ===============  =====  ======
+Clock slew   Clock-to-output  Setup  Hold
+===========  ===============  =====  ======
+20           84.0             36.1   -17.0
+40           90.9             26.6   -14.6
+80           101.5            21.2   -10.4
+160          116.5            14.0   -3.6
+===========  ===============  =====  ======
+
+The tree's leaf buffers give about 20 ps. The registers at ports must lie
+within 58.8 ps (5% of the period) of their mean arrival, and release 1.0
+spent 29.9 ps of it as the global skew of the tree (flat, ``func``, slow
+corner), which leaves 28.9 ps for the slew. A path launched at 80 ps and
+captured at 20 ps loses 17.5 ps of setup, and one launched at 20 ps and
+captured at 80 ps loses 6.6 ps of hold. At 160 ps the setup loss would be
+32.5 ps, over the remainder, so 80 ps is the limit. It is a table point, so
+no figure inside it rests on extrapolation. The limit stands as
+``set_max_transition -clock_path`` in the common constraints, where the tree
+builder and repair read it, and the project's clock tree script fails on any
+tree pin over it.
+
+The release 1.0 layouts of run release-2, timed flat by that script, give
+a worst slew of 73.7 ps at the slow corner and 65.5 ps at the fast corner
+on ``clk`` (25,710 tree pins in ``func``, 25,776 in ``shift``), both at the
+input of the first branch buffer below the root, and 42.2 ps on ``pclk``.
+
 Every input is driven by BUFx2_ASAP7_75t_L and every output carries 4 fF.
 Port delays count from the mean clock arrival at the level's registers, so
 that a budget stays fixed while the clock tree grows. Before the tree they
@@ -104,13 +141,12 @@ window less that delay.
 =======================================  =====  =========  =========  ==========  =========
 Ports                                    Dir.   Max (ps)   Min (ps)   Top (ps)    Tile (ps)
 =======================================  =====  =========  =========  ==========  =========
-``rst_n``, ``slot_index``,               in     700        0          700         441
-``row_valid``, ``instr``,
-``instr_valid``, ``next_instr``,
-``next_valid``, ``bundle_pc``,
-``fuse_en``, ``crack_mode``
-``decode_hold``, ``fuse_first``,         in     400        0          400         741
-``fuse_second``
+``instr``, ``instr_valid``,              in     910        30         910         231
+``next_instr``, ``next_valid``,
+``bundle_pc``
+``fuse_en``, ``crack_mode``, ``rst_n``,  in     700        0          700         441
+``slot_index``
+``fuse_first``, ``fuse_second``          in     400        0          400         741
 ``take_pop``                             in     600        60         600         541
 ``take_load``                            in     975        60         895 + 80    166
 ``pair_cand``, ``uop_count``, ``crack``  out    941        0          941         200
@@ -125,17 +161,49 @@ and the same of cand1
 
 The shares are derived as follows.
 
-* **F1 broadcast.** The bundle input register is planned in the north band,
-  the place farthest from tile row 3. From there, on the frozen die, the
-  path to the broadcast pins of tile row 3 runs about 220 um down the spine
-  and 45 um across it. Estimated at about 300 ps repeated, plus about 60 ps
-  of clock-to-output and 40 ps of fanout, it takes 420 ps derated, so the
-  top's 700 ps leave at least 280 ps in reserve. The tile captures the broadcast in its input register, which the
-  placer keeps near the pins, within 441 ps.
-* **Resolver results and hold.** ``decode_hold`` and the R register lie in the
-  spine, at most about 250 um from any tile pin, about 250 ps derated against
-  400 ps. The tile takes 741 ps to form the micro-op group of D3, write its
-  queue entry and enable the clock gates of F1 to D2.
+* **F0 broadcast data.** The fetch pins on the north edge drive each
+  tile's input register directly, so the top's share is the sum of the far
+  tile row (row 3), given in the following table for the slow corner with
+  the late derate.
+
+  ============================================  ==========  =============================================
+  Term                                          Delay (ps)  Source
+  ============================================  ==========  =============================================
+  Fetch input delay                             470         the requirements
+  Pin to the row 3 tile pin                     372         release 1.0 layout, ``u_tile6/next_valid``
+  Slot valid AND3                               50          AND3x1 table, 40 ps in, 1.44 fF
+  Clock terms                                   10          flat insertion of release 1.0
+  Sum                                           902         budget 910
+  ============================================  ==========  =============================================
+
+  The pin-to-pin run was read on the release 1.0 layouts of run release-2,
+  where the bundle register sat at the north end of the spine and drove the
+  same spine wires to the tiles. The timer read the final database with the
+  sign-off command's parasitics, the top's constraints with propagated
+  clocks and the tile's slow view, and each run is the arrival at the tile
+  pin less that at the register's output, plus the fetch pin's own port
+  buffer. For the 96 instruction bits of row 3 it is 290 to 557 ps
+  (median 384 ps), and for the valid bits of ``u_tile6`` 369 and 372 ps.
+  The slowest bits (``u_tile7/instr[29]`` at 557 ps, ``bundle_pc`` up to
+  511 ps, ``u_tile7/instr_valid`` at 496 ps) were repaired against a share
+  of 700 ps from a flop and kept their slack, so the top must bring them to
+  the figure above, as the shortest bits of the same length show it can.
+  The clock terms are the top's mean arrival against that of the row 3
+  tiles (``u_tile7`` is 0.7 ps earlier) and the 5% early derate on the
+  184 ps of the top's tree ahead of the tile's own tree. The tile captures
+  the broadcast in its input register within the remaining 231 ps. Timed at these budgets,
+  the release 1.0 tile keeps +20.2 ps on these ports (``next_instr[13]``)
+  with the hold buffers that the last item below moves out of it still in
+  place.
+* **F0 configuration and reset.** ``fuse_en`` and ``crack_mode`` leave the
+  top's core configuration copies, and ``rst_n`` the reset pipeline flop,
+  so they keep the share of 700 ps from a flop. On the release 1.0 layout
+  these runs to row 3 took at most 492 ps after the register's output
+  (``u_tile7/fuse_en[1]``) and about 100 ps of clock-to-output. ``slot_index``
+  is tied at the top.
+* **Resolver results.** The R register lies in the spine, at most about
+  250 um from any tile pin, about 250 ps derated against 400 ps. The tile
+  takes 741 ps to form the micro-op group of D3 and write its queue entry.
 * **D1 results.** ``pair_cand``, ``uop_count`` and ``crack`` leave from the D1
   register, 200 ps including clock-to-output. The top keeps 941 ps for the
   greedy chain of ``fuse_first`` over eight slots and the R register.
@@ -157,8 +225,28 @@ The shares are derived as follows.
   end of its flow, so 15 ps were moved to the tile (run tile-3).
 * **Minimum arrivals.** ``take_pop`` and ``take_load`` come over the spine,
   so they arrive no earlier than 60 ps after the clock, and the hold fix of
-  their short paths lies with the top. Every other tile input may arrive at
-  the clock edge, so the tile carries its own hold margin there.
+  their short paths lies with the top. The configuration group, the resolver
+  results and the scan ports may arrive at the clock edge, so the tile
+  carries its own hold margin there.
+* **Hold of the broadcast data.** The top's nets own the hold fix of the
+  broadcast data. The tile is one view placed eight times, so a hold buffer
+  inside it delays the far row as much as the near one. At a minimum
+  arrival of 0 the release 1.0 tile needed 19.0 ps more data delay at the
+  fast corner (``instr[8]``, whose register is clocked 19.3 ps after the
+  tile's mean arrival). Its repair met that with 256 hold buffers on 112 of
+  the 114 data ports, and the two on ``instr[8]`` take 83 ps at the slow
+  corner. The top's runs to rows 0 and 1 take at most 203 ps at the slow
+  corner against 372 ps to row 3, so hold buffers there cost no path its
+  budget. The tile's minimum is therefore 30 ps, its need and its own
+  10 ps repair margin, so its layout adds no hold buffer on these ports. On
+  the release 1.0 layout a bit could reach the nearest row about 20 ps
+  after the pins at the fast corner (a port buffer of about 12 ps and 8 ps
+  from the bundle register's place to ``u_tile0``), so the top pads the
+  near rows by about 10 ps. The top's hold repair reads the tile's need
+  from the tile's timing view, whose hold arcs include the tile's own clock
+  tree, and meets it with its own 10 ps margin, which gives about 30 ps at
+  the pin that binds. The flat timing of both levels checks it at the fast
+  corner.
 
 Each tile output leaves from a flop, or from the read multiplexer behind the
 head flops.
@@ -167,8 +255,12 @@ head flops.
 -----------------------
 
 The following table gives the worst path of each group in the sign-off of
-run tile-3, timed from extracted parasitics at the slow corner alone, with
-propagated clocks, in ``func``. Each endpoint is listed under the group of
+run tile-3 (release 1.0), timed from extracted parasitics at the slow corner
+alone, with propagated clocks, in ``func``. It was timed with the earlier
+port groups, in which the whole broadcast had 700 ps from a flop and
+``decode_hold`` still entered the tile, so its broadcast row is that of the
+configuration group. The re-constrained tile is signed off again, and its
+run replaces this table. Each endpoint is listed under the group of
 the path that is worst there, so ``take_pop``, whose endpoints are the head
 flops behind ``take_load``, has no row of its own and was not timed apart.
 
@@ -192,6 +284,12 @@ port delay counts from the late arrival at the reference register
 That leaves 8.4 ps of the tile's 166 ps. The layout flow, which times the
 slow and fast corners in one session, reads 3.0 ps more slack on the same
 path (section 7.6).
+
+Timed with the constraints of section 6.4, the release 1.0 layout of run
+release-2 keeps +20.2 ps of setup on the broadcast data at the slow corner
+(``next_instr[13]``) and +14.5 ps of hold at the fast corner with a minimum
+arrival of 0 (``instr[8]``), the latter through two hold buffers of 33.5 ps
+that the minimum of 30 ps makes unnecessary.
 
 The worst hold path of the tile is a scan shift path between two queue
 entries, +8.0 ps at the fast corner. The ``take_load`` inputs keep 50.8 ps
