@@ -17,10 +17,11 @@ every core.
 ----------
 
 The design is built in ASAP7 as two hardened levels with no memory macros.
-The decode tile `idu_tile` decodes one slot and is placed eight times. The
-top `idu_top` holds the bundle input register, the fusion resolver, the flow
-control, the compaction network, the rename output register, and the APB
-block with its crossing.
+The decode tile `idu_tile` decodes one slot and is placed eight times, and
+its input register is its share of the bundle input register. The top
+`idu_top` holds the fetch predecode and admission, the fusion resolver, the
+flow control, the compaction network, the rename output register, and the
+APB block with its crossing.
 
 The sizes are listed below. The requirements estimated about 24,000 cells
 per tile, 18,000 for the top's own logic and 210,000 in all. Trial
@@ -36,12 +37,17 @@ Part                         Estimate      Planned      Contents
 Decode tile, each of eight   24,000        7,400        classifier, operands, immediates,
                                                         pair detector, crack sequencer,
                                                         queue of 8 instruction entries
-Top, own logic               18,000        27,300       bundle register, predecode, fusion
+Top, own logic               18,000        27,300       predecode, slot counts, fusion
                                                         resolver, flow control, row list,
                                                         select network, rename register,
                                                         APB block
 Whole design                 210,000       86,500
 ============================ ============= ============ ===================================
+
+The planned sizes are the counts of the release 1.0 RTL. Revision 3
+removes the top's bundle register, the decode hold and its occupancy
+mirror, and the tiles' three stage clock gates, and no synthesis of it is
+recorded yet.
 
 1.2 Operating point
 -------------------
@@ -65,9 +71,10 @@ Modes                       `func` and `shift`
 -------------
 
 A bundle is accepted when `fetch_valid` and `fetch_ready` are both high at a
-rising edge of `clk`, and is captured in the bundle input register. Its
-instructions are broadcast to the tiles, decoded, fused and cracked in a
-pipeline whose stages advance in lockstep in every tile, and each
+rising edge of `clk`, and is captured from the fetch pins in the bundle
+input register, which is formed by the eight tiles' input registers. Its
+instructions are decoded, fused and cracked in a pipeline whose stages
+advance in lockstep in every tile, and each
 instruction's micro-op group is written as one entry of its slot's queue.
 Each cycle the top takes, in program order, the rest of the oldest row and
 then the next row, at most eight micro-ops, into the rename output
@@ -78,8 +85,9 @@ contiguous and in order.
 Throughput is eight micro-ops out per cycle, sustained, and eight
 instructions in per cycle when none cracks. Latency is at most 8 cycles
 from the bundle input register to the rename output register for every
-micro-op while rename is ready, under the exact condition of Specification,
-section 3.
+micro-op while `rename_ready` is high in every cycle that the latency
+counts (Specification, section 3). A bundle that finds the queues empty
+reaches the rename output register 4 cycles after its capture.
 
 The APB3 slave on `pclk` holds the per-pattern fusion enables, the crack
 mode bits and the fused-pair and crack counters (Interface, section 3).
@@ -99,3 +107,9 @@ Level               Outline
 Decode tile         43.470 by 65.340 um (805 sites by 242 rows), 1.503:1
 Top                 178.038 by 308.880 um, spine 90.018 um, row pitch 70.272 um
 =================== ==================================================================
+
+Revision 3 (release 1.1) changed the RTL inside the same outlines, because
+release 1.0 left a rename stall at a bundle's own capture edge outside the
+latency bound, which the requirements do not allow. It merges the bundle
+register and the broadcast into one stage and removes the decode hold
+(Specification, sections 2 and 3, and the plan review, DR-17 to DR-19).
