@@ -49,11 +49,21 @@ depth 7 runs the same sequences and must fail on that write, which it did.
    worst latency in scope: 8 over 11903735 rows, 10705 entries written into a full queue
    DRAIN FAIL
 
-The top RTL of commit 2747315 was replayed through the model in seven runs,
-with the decode hold column removed from the replay harness, and each run
-matched `fetch_ready` and the take in each of its 7,964 cycles. The
-harness as committed at 61cd30e still traces `decode_hold`, so the replay
-is not repeatable from that commit, and its logs are not kept here.
+The top RTL of commit 2747315 was replayed through the model in seven runs
+(``make drain-replay`` with the replay testbench of commit 7185230, which
+traces `fetch_ready`, `rename_ready` and the take without `decode_hold` and
+counts each tile's queue from its writes and pops). Each run matched the
+model in each of its 7,964 cycles, with at most 7 entries in a queue and no
+write into a full queue. The replay with `rename_ready` high in 15% of
+cycles, judged at depth 6, failed on one write into a full queue of slot 7
+at cycle 7498, as it should, and judged at depth 7 it passed. Its lines at
+depth 8 are given below (logs in build/bench-r3/drain).
+
+.. code-block:: text
+
+   791 bundles, 7964 cycles compared from trace cycle 76, 0 mismatches
+   queues judged at depth 8: at most 7 entries, 0 writes into a full queue
+   REPLAY PASS
 
 The figures before and after are listed below. The searches count rows in
 scope under each release's own scope, so their row counts differ. The
@@ -76,6 +86,7 @@ Most entries in a slot, depth 8                     8            8
 Entries written into a full queue, depth 8          (hold)       0
 Entries written into a full queue, depth 7          (hold)       10,705
 Replays matching in every cycle                     7 of 7       7 of 7
+Most entries in a queue, replays                    \-           7
 =================================================== ============ ============
 
 Each planted rule failed. Their first failing lines are given below, one
