@@ -54,14 +54,32 @@ transferred, because the decision to accept it is taken a cycle ahead from
 the predecoded charge of the bundle on the pins (Specification, section
 3.3). Fetch may withdraw nothing it has offered.
 
+`fetch_ready` leaves from flops and is decided in the cycle before it is
+seen. It is low in core reset and until the core copies of the APB
+registers are reloaded after it (Specification, section 5.3.5), low in the
+cycle after the core copies change, and otherwise high exactly when the
+admission bounds of Specification, section 3.3 hold. With rename always
+ready, bundles of eight plain instructions are accepted in every cycle.
+Nothing inside the block stops an accepted bundle.
+
+A bundle transferred at edge e reaches the rename output register at edge
+e + 4 at the earliest, so with the queues empty its first micro-ops are
+shown with `rename_valid` in the cycle after that edge. A bundle of 16
+micro-ops then completes at edge e + 5 and one of 24 at edge e + 6. Every
+micro-op is loaded into the rename output register by edge e + 8 whenever
+`rename_ready` is high in every cycle from edge e to its load
+(Specification, section 3).
+
 1.2 Decode tile
 ---------------
 
 The ports of `idu_tile` are listed below. The tile is placed eight times
 (instances `u_tile0` to `u_tile7`, instance n decodes slot n), so its slot
-number is an input tied at the top. Every input comes from a top flop and
-every output leaves from a tile flop or the queue's read-pointer mux behind
-one. The boundary budgets are given in Specification, section 6.
+number is an input tied at the top. The broadcast inputs come from the
+fetch pins, each slot valid bit through one AND in the top, and the tile's
+input register is its share of the bundle input register. Every other
+input comes from a top flop, and every output leaves from a tile flop or
+the queue's read-pointer mux behind one. The boundary budgets are given in Specification, section 6.
 
 ================== ===== ====== =====================================================
 Port               Dir   Width  Description
@@ -69,15 +87,13 @@ Port               Dir   Width  Description
 clk                in    1      Core clock
 rst_n              in    1      Core reset, synchronous, active low, pipelined once in the tile
 slot_index         in    3      Slot number n, tied at the top
-row_valid          in    1      A bundle stands in the bundle input register
-instr              in    32     Instruction of slot n
-instr_valid        in    1      Slot n valid
+instr              in    32     Instruction of slot n, from the fetch pins
+instr_valid        in    1      Slot n valid, low without a transfer
 next_instr         in    32     Instruction of slot n+1 (pair detection)
 next_valid         in    1      Slot n+1 valid, low for slot 7
-bundle_pc          in    48     PC of slot 0 of the bundle
-fuse_en            in    4      FUSE_EN of the row, sampled at its capture
-crack_mode         in    2      CRACK_MODE of the row, sampled at its capture
-decode_hold        in    1      Stops F1 to D2 and the row's entry into D3
+bundle_pc          in    48     PC of slot 0 of the bundle, from the fetch pins
+fuse_en            in    4      Core copy of FUSE_EN, registered with the row
+crack_mode         in    2      Core copy of CRACK_MODE, registered with the row
 pair_cand          out   1      Slot n and n+1 form a fusible pair (D1)
 uop_count          out   2      Micro-ops of slot n before fusion, 0 when invalid (D1)
 crack              out   1      Slot n cracks into more than one micro-op (D1)
