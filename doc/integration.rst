@@ -134,6 +134,25 @@ south, are the broadcast, the resolver, the clock, the take loop, the
 candidates and the test pins (Specification, section 7.2). The tile's
 supply pins are its M6 straps, which the top joins from its M7 straps.
 
+2.4 Fetch and rename timing
+---------------------------
+
+The fetch pins drive the tiles' input registers, which form the bundle
+input register, through the spine with one AND on each slot valid bit, so
+every fetch input must meet its input delay of 470 ps (Interface, section
+1.1). A bundle transferred at edge e reaches the rename output register at
+edge e + 4 at the earliest, which is its latency when the queues are
+empty, and every micro-op of it by edge e + 8 while `rename_ready` is high
+in every cycle that its latency counts. The admission behind `fetch_ready`
+limits the charged micro-op positions that can first leave from edges
+e + 4, e + 3, e + 2 and e + 1 to 40, 48, 56 and 64, and charges an unknown
+next bundle 24, so after a transfer `fetch_ready` stays high only while the
+predicted backlog is at most 16 (Specification, section 3.3). Bundles of
+eight plain instructions are accepted in every cycle while rename is
+ready. No internal hold stops the pipeline, so `fetch_ready` falls only on
+the admission, a core reset, the reload after it, or a change of the core
+copies of the APB registers.
+
 3 Supply and bumps
 ==================
 
@@ -221,16 +240,16 @@ The items below concern the integrator. Each stands in the project's
 pending list with its figure, and the README gives the sign-off verdicts
 and what was run.
 
-* The 8-cycle latency bound counts from the bundle's capture edge with the
-  rename output register loading at every edge up to the micro-op's own
-  (Specification, section 3). A rename stall at the capture edge itself can
-  take that bundle to 9 cycles.
 * Fetch must hold an offered bundle, with `fetch_valid`, unchanged until it
   is accepted (Interface, section 1.1).
 * The block is about 41% of the requirements' cell estimate (86,000 cells
-  against 210,000), with nothing padded (Specification, section 1).
-* The fetch inputs carry about 860 hold buffers at the top, because their
-  earliest change is the mean clock arrival (Specification, section 8).
+  in release 1.0 against 210,000), with nothing padded (Specification,
+  section 1).
+* The fetch inputs carried 858 hold buffers at the top in release 1.0,
+  because their earliest change is the mean clock arrival (Specification,
+  section 8). They now drive the tile input registers, and the top's nets
+  own the hold fix of the broadcast (Specification, section 6). The count
+  for this layout is not yet measured.
 
 The views have limits of their own. The Liberty views leave out path
 exceptions given with ``-through`` or ``-to``, so they can be tighter than
