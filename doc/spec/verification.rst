@@ -113,7 +113,10 @@ Section 3.3        `fetch_ready` after one or two rows on an empty pipeline, in 
                    (section 9.4)
 Sections 2.6, 3    `fetch_ready` in every cycle, and the micro-ops loaded at every take, equal to the
                    admission and take model while it runs (section 9.4)
+Section 3.2        no entry written into a full queue of 8, in the same model
 Section 3.3        capture edges of rows W W W X X X with rename low from edge 7, in the stall run
+Section 3.6        eight entries in a queue after eight rows of eight, and after each of the four
+                   rows of one or two slots, behind a stall, in the stall run
 Section 3.5        eight micro-ops per cycle in the steady copy loops, in the latency and crack runs
 Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` low from the
                    second `clk` edge of a core reset
@@ -143,18 +146,14 @@ sees the micro-op with `rename_valid`.
 
 A micro-op is held to the bound of 8 when the rename output register
 loaded (`take_load`, that is `rename_ready` high or `rename_valid` low) at
-every edge from its bundle's capture edge to its own load edge, both
-included, as section 3 states. These are the edges that the latency
-counts, and the capture edge. The capture edge is included because
-`fetch_ready` for it was decided a cycle earlier on the assumption of a
-take at that edge (section 3.3), so a refusal there delays every row ahead
-after the admission was decided. Edges after the load edge cannot change
-the latency and are not looked at. The held micro-ops have no other scope:
-every row, charge, configuration and run counts. Micro-ops left out only
-by a refusal at their capture edge are counted apart and their worst
-latency is printed at the end of the run. A core reset counts as a
-refusal. Rename low while `rename_valid` is low refuses nothing, so such
-an edge does not take a micro-op out of the check.
+every edge that its latency counts, from the edge after its bundle's
+capture to its own load edge, or to the eighth edge after the capture if
+it is loaded later, as section 3 states. A refusal at the capture edge
+itself does not release it. The held micro-ops have no other scope: every
+row, charge, configuration and run counts, and no micro-op is counted
+apart. A core reset counts as a refusal. Rename low while `rename_valid` is
+low refuses nothing, so such an edge does not take a micro-op out of the
+check.
 
 Every miss is printed with the bundle, its charge and its recent history,
 and fails the run. Every run prints the worst latency of its held
@@ -169,63 +168,73 @@ CRACK_MODE 0x3, and each prints its worst latency over its held micro-ops.
 Rows are written slot 0 first: L an LDP, A an ADD, W an LDP with
 post-index writeback (three micro-ops), S a post-index LDR and a dash an
 invalid slot. The table below gives the latencies measured by the
-sign-off command's bench check with the testbench of commit b6c913f on the
-RTL of commit 5cfd6d1. Rename is always ready unless the row says
-otherwise.
+sign-off command's bench check with the testbench of commit 5570389 on the
+RTL of commit 2747315 (build/bench-r3). Rename is always ready unless the
+row says otherwise. The worst latency of rows with a take refused in the
+cycles that their latency counts is given in parentheses.
 
 ======================================================= ======= =============================================
 Sequence                                                Run     Worst latency
 ======================================================= ======= =============================================
-A A S S S S A A (A eight LDPs, S one LDP in slot 0)     latency 7
+A A S S S S A A (A eight LDPs, S one LDP in slot 0)     latency 6
 16, 16, 9 and 16 micro-ops                              latency 7
-LLLLL--- ----LLLL, 40 times                             latency 7
----LLLLL LLLL----, 40 times                             latency 7
-LLLALLL- ALLALLL- LLL-L-LA LLL----A --LLL--L L-ALLA-L   latency 7 (row 9)
+LLLLL--- ----LLLL, 40 times                             latency 6
+---LLLLL LLLL----, 40 times                             latency 6
+LLLALLL- ALLALLL- LLL-L-LA LLL----A --LLL--L L-ALLA-L   latency 6
 LLLL---A ---ALLLL LLLLLLLL
--L-LLLLA LLLAALL- LAAALLLL LLL----- ---ALLLL LLLLLLLL   latency 7
+-L-LLLLA LLLAALL- LAAALLLL LLL----- ---ALLLL LLLLLLLL   latency 6
 copy loop, eight writeback pairs (LDP and STP, post-    latency 8, at 8,000 micro-ops per 1,000 cycles
 index, 24 micro-ops a row)
 four writeback pairs and four ALU                       latency 7, at 8,000
-one writeback pair and seven ALU                        latency 7, at 8,000
-W X Y (WWWWWWWW AAAAAAAA WWWWWWWW)                      latency 8 (Y captured at edge 4)
+one writeback pair and seven ALU                        latency 6, at 8,000
+W X Y (WWWWWWWW AAAAAAAA WWWWWWWW)                      latency 8
 W X X Y and X W X Y X                                   latency 8
-80 rows of W and X at random                            latency 8
+80 rows of W and X at random                            latency 7
 WWWWWWWW LLLLLLLL, 20 times                             latency 8
 a writeback pair in each slot, then eight LDPs          latency 7
-seven LDPs and a writeback pair amid eight-LDP rows     latency 8
-LLLLLLLA ALLLLLLL LLLLLLLA LLLLLLLL LLLLLLLA, rename    latency 8; the last row is captured at edge 8, and
-low at one edge from 2 to 8                                     is not held when rename is low there (8)
+seven LDPs and a writeback pair amid eight-LDP rows     latency 7
+LLLLLLLA ALLLLLLL LLLLLLLA LLLLLLLL LLLLLLLA, rename    latency 8; the last row is captured at edge 7, and
+low at one edge from 2 to 8                                     takes 8 with rename low there
+AAAAAAAA WWWWWWWW WWWWWWWW AAAAAAAA WWWWWWWW L-------   latency 7 or 8 in each case (9)
+WWWWWWWW AAAAAAAA, rename low at the capture edge of
+one row, for rows 2 to 8, and at edge 7
 CRACK_MODE between 0 and 3 on WWWWWWWW rows             config  8
 CRACK_MODE between 0 and 1 on LLLLLLLL rows             config  7
-CRACK_MODE between 0 and 1, and 2 and 3, on WWWWWWWW    config  7 and 8
+CRACK_MODE between 0 and 1, and 2 and 3, on WWWWWWWW    config  7 and 7
 CRACK_MODE between 0 and 3 on WLWLWLWL rows             config  8
-AAAA---- ---W----, 10 times, rename low at one edge     stall   5
+AAAA---- ---W----, 10 times, rename low at one edge     stall   4 (5)
 from 6 to 13 (one case each)
-R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   5 for R0; R1 to R5 are captured by edge 7,
-WWWWWWWW), rename low for edges 3 to 16                         while rename is low, and are not held
-the same, R5 offered for capture at edge 15 to 21       stall   8 at edge 17, 7 from edge 18; not held at
-                                                                15 and 16 (10 and 9)
-WWWWWWWW WWWWWWWW AAAAAAAA LLLLLLLL WWWWWWWW            stall   8 for each release edge; the rows captured
-AAAAAAAA, rename low from edge 2, ready again at edge           while rename is low reach 11
+R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   4 for R0, 7 for R5 (17); the takes of R1
+WWWWWWWW), rename low for edges 3 to 16                         to R4 meet the stall
+the same, R5 offered for capture at edge 15 to 21       stall   7 when captured at edge 18, 6 from edge 19
+twelve rows of AAAAAAAA, rename low for edges 3 to 21   stall   7 (20), eight entries in every queue
+WWWWWWWW WWWWWWWW AAAAAAAA LLLLLLLL WWWWWWWW            stall   7 or 8 for each release edge; the rows
+AAAAAAAA, rename low from edge 2, ready again at edge           whose latency counts a refused take reach 12
 3 to 10 (one case each)
 ======================================================= ======= =============================================
+
+The capture-edge sequence is the one whose fifth row took 9 cycles in
+release 1.0 with rename low only at its capture edge (edge 7 there). With
+rename low at the capture edge of its fifth row (edge 8) the row is held
+and takes 8 cycles.
 
 On an empty pipeline with rename ready, the admission of section 3.3 takes
 the bundle after a transfer at charge 24, and the rows ahead drain eight
 charged positions a cycle, each from the edge at which it can first leave.
 After a row whose charge on the pins is X is captured, `fetch_ready` must
-therefore be high in the next cycle exactly when X - 8 + 24 <= 32, that is
-X <= 16. After a second row charged Y is captured at the next edge, it
-must be high exactly when X + Y - 16 + 24 <= 32, that is X + Y <= 24. The
-stall run checks both in the cycle after each capture for 23 cases, with
-zero to eight writeback pairs, a post-index load in slot 4 or 7, and pairs
-of rows on either side of both limits.
+therefore be high in the next cycle exactly when X - 8 + 24 <= 40, which
+holds for every row. After a second row charged Y is captured at the next
+edge, it must be high exactly when X + Y - 16 + 24 <= 40, that is
+X + Y <= 32. The stall run checks both in the cycle after each capture for
+29 cases, with zero to eight writeback pairs, a post-index load in slot 4
+or 7, and pairs of rows on either side of the limit.
 
 The same probe checks the pairs that surely fuse (section 3.1). A pair is
 placed at slots 2k and 2k + 1, for each k, among three writeback LDPs and
-three LDPs, so that the row has 17 micro-ops before fusion. A counted pair
-brings the pins' charge to 16 and `fetch_ready` must stay high, any other
-pair leaves 17 and it must fall. The pairs are CMP and CMN (immediate,
+three LDPs, so that the row has 17 micro-ops before fusion, and the row is
+offered behind a row of eight LDPs (charge 16). A counted pair brings the
+pins' charge to 16 and `fetch_ready` must stay high, any other pair leaves
+17 and it must fall. The pairs are CMP and CMN (immediate,
 shifted and extended register) and TST (shifted register) with B.cond, and
 ADRP with ADD and with LDR, which are counted, TST with a logical
 immediate, which fuses but is not counted, and the thirteen near misses of
@@ -234,22 +243,23 @@ again with FUSE_EN 0, under which no pair is counted.
 
 One sequence checks the admission of a refused bundle on its own charge
 during a stall. Rows W W W X X X are offered from empty queues with rename
-low from edge 7 to edge 60, while the output register holds the first
-8 micro-ops. By section 3.3 the rows must be captured at edges 1, 3, 6 and
-8. At edge 8 the queues hold 64 charged positions, so X fits on its own
-charge (64 + 8 <= 72) but not at 24, and it is captured while rename is
+low from edge 7 to edge 60, while the output register holds micro-ops of
+the first row. By section 3.3 the rows must be captured at edges 1, 2, 6
+and 8. When the decision for edge 8 is taken, the queues hold 32 charged
+positions after edge 7 and the third W 24 more in F0, so X fits on its own
+charge (32 + 24 + 8 = 64) but not at 24, and it is captured while rename is
 low.
 
-The bench also runs a model of the admission, the decode hold and the take
-at the level of rows, written from sections 2.6 and 3.1 to 3.3. For every
+The bench also runs a model of the admission and the take at the level of
+rows, written from sections 2.6 and 3.1 to 3.3. For every
 captured row it keeps the charge on the pins (the count before fusion less
 the pairs that surely fuse), the charge after fusion, the slot counts after
 fusion and the position of each entry's last micro-op. At each edge it
 takes at most eight micro-ops from rows O and O + 1 when the output
 register loads, pops the entries that the take completes, releases the
-charges, writes the R row unless the hold is high, applies the five bounds
-with q as section 3.3 gives it, and forms the hold from the occupancy in
-entries at `QUEUE_DEPTH` 8. `fetch_ready` must equal the model's value in
+charges, writes the R row, counts each slot's entries and fails any entry
+written into a full queue of `QUEUE_DEPTH` 8, and applies the bounds with
+q as section 3.3 gives it. `fetch_ready` must equal the model's value in
 every cycle, and the number of micro-ops loaded at each take must equal
 the model's take. The model starts from empty queues under a configuration
 that is due and not in flight, stops at any configuration write and at any
@@ -282,8 +292,9 @@ Run                         Covers
                             micro-ops, A A S S S S A A, the sequences of section 9.4 with rows of 24 and 8,
                             rows with a writeback pair in each slot followed by eight-LDP rows, rows of seven
                             LDPs and a writeback pair amid eight-LDP rows, single-slot rows, rows of four
-                            fused pairs, random rows of every class with gaps, and the five-row sequence with
-                            one low edge swept over edges 2 to 8; counters
+                            fused pairs, random rows of every class with gaps, the five-row sequence with
+                            one low edge swept over edges 2 to 8, and the capture-edge sequence with rename
+                            low at the capture edge of each row in turn; counters
 `+test=nocrack`             eight plain instructions per row for 1,100 rows, then eight-LDP rows under
                             CRACK_MODE 0; fails under eight instructions per cycle in either
 `+test=decode +seed=11`     rows of one class each (integer, branch, system, single load and store, writeback
@@ -304,15 +315,15 @@ Run                         Covers
                             writeback singles of every size, and random rows of pair and writeback forms;
                             then the copy loops of eight and of four writeback pairs and one writeback pair
                             per row under CRACK_MODE 3, each failing under 8 micro-ops per cycle
-`+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 23
+`+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 29
                             cases), the 176 pair probes, the capture edges of W W W X X X, one refused take
-                            swept over rows AAAA---- ---W----, the R0 to R5 sequence and the release sweep
-                            of section 9.4, rename ready
+                            swept over rows AAAA---- ---W----, the R0 to R5 sequence, twelve rows of eight
+                            behind a stall and the release sweep of section 9.4, rename ready
                             50%, 15%, 90% and 70% with random and peak rows, two stalls of 200 cycles with
                             rows arriving, rows of one LDP in slot 0 while rename holds (nothing lost,
-                            `fetch_ready` low for the last 60 cycles of the stall), a decode hold with a row
-                            of slot 4 still in F0 followed by eight-LDP rows, one stall cycle in every 10 to
-                            13 with heavy rows, ready toggling
+                            `fetch_ready` low for the last 60 cycles of the stall), rows of one or two slots
+                            that fill their queues to eight entries under a stall followed by eight-LDP
+                            rows, one stall cycle in every 10 to 13 with heavy rows, ready toggling
 `+test=config +seed=15`     reset values and the whole map, writes with bits above the fields, writes to ID
                             and STATUS, ten unmapped or unaligned offsets, back-to-back counter reads,
                             configuration writes and counter reads during traffic, CRACK_MODE written six
@@ -348,29 +359,30 @@ where every other step reads one of them in turn and the steps between read
 FUSED_PAIRS across the reset itself.
 
 The results of the twelve runs are listed below, from the sign-off
-command's bench check with the testbench of commit b6c913f on the RTL of
-commit 5cfd6d1 (every run BENCH PASS, under 1 s for each run). Held
-micro-ops are those of section 9.4. The admission model checks few cycles
-in the reset runs, because it stops at every reset and configuration
-write.
+command's bench check with the testbench of commit 5570389 on the RTL of
+commit 2747315 (build/bench-r3, every run BENCH PASS). Held micro-ops are
+those of section 9.4, and the last column gives the most entries that the
+admission model counted in one queue. The admission model checks few
+cycles in the reset runs, because it stops at every reset and
+configuration write.
 
-=========================== ======== =========== ======== ====================== ================
-Run                         Cycles   Held        Worst    Refused at the capture Cycles checked by
-                                     micro-ops   latency  edge only (worst)      the model
-=========================== ======== =========== ======== ====================== ================
-`+test=workload`            1,856    13,000      7        0                      1,735 (93%)
-`+test=latency`             5,215    32,791      8        15 (8)                 5,094 (98%)
-`+test=nocrack`             1,907    12,000      5        0                      1,621 (85%)
-`+test=decode +seed=11`     4,356    3,772       6        246 (8)                3,570 (82%)
-`+test=fusion +seed=12`     4,113    3,084       6        0                      2,495 (61%)
-`+test=crack +seed=13`      2,985    9,793       8        0                      2,202 (74%)
-`+test=stall +seed=14`      7,571    8,226       8        424 (9)                7,118 (94%)
-`+test=config +seed=15`     5,456    17,189      8        0                      1,639 (30%)
-`+test=reset_core +seed=16` 6,084    772         6        53 (6)                 836 (14%)
-`+test=reset_apb +seed=17`  6,550    1,793       6        0                      990 (15%)
-`+test=reset_both +seed=18` 8,049    768         6        35 (7)                 1,202 (15%)
-`+test=random +seed=19`     2,227    1,533       6        149 (6)                1,218 (55%)
-=========================== ======== =========== ======== ====================== ================
+=========================== ======== =========== ======== ================ ===========
+Run                         Cycles   Held        Worst    Cycles checked   Most
+                                     micro-ops   latency  by the model     entries
+=========================== ======== =========== ======== ================ ===========
+`+test=workload`            1,856    13,000      6        1,735 (93%)      2
+`+test=latency`             5,478    33,561      8        5,357 (98%)      3
+`+test=nocrack`             1,907    12,000      4        1,621 (85%)      1
+`+test=decode +seed=11`     4,381    4,375       7        3,594 (82%)      8
+`+test=fusion +seed=12`     4,113    3,084       5        2,495 (61%)      2
+`+test=crack +seed=13`      2,985    9,793       8        2,202 (74%)      2
+`+test=stall +seed=14`      8,064    12,341      8        7,610 (94%)      8
+`+test=config +seed=15`     5,507    17,369      8        1,631 (30%)      2
+`+test=reset_core +seed=16` 6,107    603         5        819 (13%)        7
+`+test=reset_apb +seed=17`  6,456    1,870       6        896 (14%)        2
+`+test=reset_both +seed=18` 8,032    526         6        1,205 (15%)      3
+`+test=random +seed=19`     12,031   25,680      6        6,022 (50%)      8
+=========================== ======== =========== ======== ================ ===========
 
 The figures that the runs print are listed below.
 
@@ -379,7 +391,7 @@ Figure                               Run               Value
 ==================================== ================= =====================================================
 uops_per_kilocycle                   workload          micro-ops out per 1,000 cycles in the window (8,000)
 workload_start_ns, workload_end_ns   workload          the window, for the power activity
-workload_latency_cycles              workload          the worst latency of the held micro-ops (7)
+workload_latency_cycles              workload          the worst latency of the held micro-ops (6)
 latency_cycles                       every other run   the worst latency of the run's held micro-ops; 8 in
                                                        the latency run, 8 at most over the others
 instructions_per_kilocycle           nocrack           instructions in per 1,000 cycles, plain rows (8,000)
@@ -396,9 +408,13 @@ not held.
 9.6 Coverage and mutants
 ------------------------
 
-The sign-off command's coverage and mutant checks were run with the
+On the revision 3 RTL (commit 2747315) the sign-off command's coverage
+check passed with the testbench of commit 5570389, all three of its items,
+with no uncovered point listed (build/bench-r3/cov). Its line and branch
+counts were not written to that log, and the mutant check of revision 3
+has no result yet. The figures below are those of release 1.0, from the
 testbench of commit b6c913f on the RTL of commit 5cfd6d1, with every run
-passing. The results are listed below.
+passing.
 
 =============================== ================ ======================
 Check                           Result           Bar
@@ -457,9 +473,6 @@ The items below are not verified by this bench.
   flight, within 6Tp of one, and after a reset until the design is empty
   again. The admission model stops there, and the bench checks those
   cycles only through the latency and the micro-ops of the rows.
-* The latency of a micro-op whose bundle was captured at an edge at which
-  rename refused the output. Such a micro-op can take 9 cycles (R5 captured
-  at edge 16 in section 9.4). It is counted and printed, but not failed.
 * The edge at which the core copies change. The bench matches a row
   captured before a write is due against either configuration, so a copy
   that changes up to that due edge late or early is not seen.
