@@ -484,8 +484,12 @@ capture-edge sequence of B-1 took 7, the peak workload ran at 8.00
 micro-ops per cycle and no entry was written into a full queue. At depth 7
 the search wrote entries into a full queue, as DR-17 requires. The top RTL
 of revision 3 matched the drain model in `fetch_ready` and the take in
-seven replays. The testbench's runs on the revision 3 RTL, with its
-full-queue assertion and the capture-edge case, the placed top's timing of
-DR-18 (run top-4) and the tile's sign-off of DR-19 (run tile-4) have not
-been run yet. The capture-edge stall of B-1 stays in the pending list
+seven replays. The sign-off command's bench check of the testbench of
+commit 5570389 on the revision 3 RTL passed all twelve runs, with every
+micro-op held to the bound from the edge after its capture, a worst
+latency of 8, the capture-edge sequence at 8 or less with rename low at
+each row's capture edge, and no entry written into a full queue
+(Specification, section 9.5). The mutant check of revision 3, the placed
+top's timing of DR-18 (run top-4) and the tile's sign-off of DR-19 (run
+tile-4) have not been run yet. The capture-edge stall of B-1 stays in the pending list
 until the bench and the drain search both show it closed.
