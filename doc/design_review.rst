@@ -298,8 +298,8 @@ The findings are listed in the table below.
        (instructions, valid bits, PC) and the flop-driven configuration
        bits and `rst_n`. The data group's budget comes from the far tile
        row's sum, the tile is constrained again and signed off again in
-       its frozen outline, and the specification names one owner of the
-       broadcast's hold fix with its figures.
+       its frozen outline. The top's nets own the broadcast's hold fix
+       (Specification, section 6).
      - The tile's sign-off with the new port budgets, and the top's hold
        buffer count on the broadcast nets and the fetch inputs against
        release 1.0's 858, recorded in run tile-4.
