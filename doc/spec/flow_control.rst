@@ -21,10 +21,12 @@ is captured in the rename output register. It is at most 8 for every
 micro-op of every row sequence whenever `rename_ready` is high in every
 cycle that the latency counts, that is, in cycles e to the cycle before the
 micro-op's own capture, so that the rename output register loads at every
-edge from e + 1 to that capture. A stall that ends at edge e lies outside
-those cycles and is covered by the bound like any other row sequence. A
-row that finds the queues empty has latency 4, a row of 16 micro-ops leaves
-by edge e + 5, and a row of 24 micro-ops by edge e + 6.
+edge from e + 1 to that capture. A stall confined to edge e (`rename_ready`
+low in cycle e - 1 only) lies outside those cycles, so the bound covers
+that row like any other. A row that finds the queues empty reaches the
+rename output register at edge e + 4 (latency 4), and its last micro-op
+leaves by edge e + 5 for a row of 16 micro-ops and by edge e + 6 for a row
+of 24.
 
 3.1 Row charge
 --------------
