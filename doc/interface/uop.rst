@@ -435,8 +435,8 @@ Group                                               Fields
 CVT_INT, CVT_FIXED with opcode (instr[18:16]) 010,  rn in the general file
 011, or CVT_INT with opcode 111
 other CVT_INT and CVT_FIXED                         rd in the general file
-vector COPY with op 0 and imm4 0001 or 0011 (DUP,  rn in the general file
-INS from a general register)
+vector COPY with op 0 and imm4 0001 or 0011         rn in the general file
+(DUP, INS from a general register)
 vector COPY with op 0 and imm4 0101 or 0111         rd in the general file
 (SMOV, UMOV)
 scalar COPY, every op and imm4                      rd and rn in the SIMD file
