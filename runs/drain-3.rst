@@ -39,7 +39,8 @@ cycles with the peak workload at 8.00 per cycle. The search lines at depth
    worst latency in scope: 8 over 11903735 rows, 0 entries written into a full queue
    DRAIN PASS
 
-The star marks a write into a full queue at depths 6 and 7. The search at
+The three columns are depths 6, 7 and 8, and the star marks a write into a
+full queue. The search at
 depth 7 runs the same sequences and must fail on that write, which it did.
 
 .. code-block:: text
@@ -69,7 +70,8 @@ The figures before and after are listed below. The searches count rows in
 scope under each release's own scope, so their row counts differ. The
 capture-edge sequence was not among the named sequences of drain-2, and
 its figure before is the one recorded with the sequence for the release
-1.0 rule.
+1.0 rule. Release 1.0 stopped the pipeline with its hold instead of
+writing into a full queue, so drain-2 counted no such writes.
 
 =================================================== ============ ============
 Figure                                              drain-2      drain-3
@@ -83,8 +85,8 @@ Stall at the capture edge of a row of 24            9            7
 Rows present at once, most                          9            8
 Largest charged backlog                             72           64
 Most entries in a slot, depth 8                     8            8
-Entries written into a full queue, depth 8          (hold)       0
-Entries written into a full queue, depth 7          (hold)       10,705
+Entries written into a full queue, depth 8          \-           0
+Entries written into a full queue, depth 7          \-           10,705
 Replays matching in every cycle                     7 of 7       7 of 7
 Most entries in a queue, replays                    \-           7
 =================================================== ============ ============
@@ -107,5 +109,6 @@ drain-2.
 The searches are not exhaustive beyond pairs of rows, and the depth and
 the bound rest on the arguments of Specification, sections 3.4 and 3.6.
 The testbench's own check that no entry is written into a full queue, and
-its directed case with a stall confined to the capture edge, were not
-part of this run.
+its directed case with a stall confined to the capture edge, were not part
+of this run. They ran in the sign-off command's bench check of the
+testbench of commit 5570389 (Specification, section 9.5).
