@@ -207,7 +207,7 @@ from 6 to 13 (one case each)
 R0 to R5 (-------A WWWWWWWW AAAAAAAA AAAAAAAA A-------  stall   4 for R0, 7 for R5 (17); the takes of R1
 WWWWWWWW), rename low for edges 3 to 16                         to R4 meet the stall
 the same, R5 offered for capture at edge 15 to 21       stall   7 when captured at edge 18, 6 from edge 19
-twelve rows of AAAAAAAA, rename low for edges 3 to 21   stall   7 (20), eight entries in every queue
+twelve rows of AAAAAAAA, rename low for edges 3 to 21   stall   7 (20), eight entries in a queue
 WWWWWWWW WWWWWWWW AAAAAAAA LLLLLLLL WWWWWWWW            stall   7 or 8 for each release edge; the rows
 AAAAAAAA, rename low from edge 2, ready again at edge           whose latency counts a refused take reach 12
 3 to 10 (one case each)
