@@ -67,8 +67,8 @@ e + 4 at the earliest, so with the queues empty its first micro-ops are
 shown with `rename_valid` in the cycle after that edge. A bundle of 16
 micro-ops then completes at edge e + 5 and one of 24 at edge e + 6. Every
 micro-op is loaded into the rename output register by edge e + 8 whenever
-`rename_ready` is high in every cycle from edge e to its load
-(Specification, section 3).
+`rename_ready` is high in every cycle from edge e up to the edge that loads
+it (Specification, section 3).
 
 1.2 Decode tile
 ---------------
