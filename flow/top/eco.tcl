@@ -41,7 +41,8 @@ report_tns -min -digits 1
 # Repair can split an input port's loads and leave logic on the pin. Such a
 # port gets one buffer again, at its pin, in front of all its loads. This
 # runs ahead of the repair, so that setup repair sizes the new buffers, and
-# again after it.
+# again after it. A port that nothing reads (apb_penable and the upper
+# apb_pwdata bits) gets no buffer, which would drive nothing.
 proc buffer_split_ports {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -55,6 +56,9 @@ proc buffer_split_ports {} {
       continue
     }
     set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
     if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
