@@ -16,8 +16,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Setup repair on the placement
 # ----------------------------------------------------------------------------
+# Setup repair rebuilds cones of logic and leaves the cells that fed the old
+# cone behind with nothing on their outputs, so those are removed after it.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+eliminate_dead_logic
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -39,6 +42,7 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+eliminate_dead_logic
 detailed_placement
 check_placement -verbose
 check_supplies

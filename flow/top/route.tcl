@@ -23,6 +23,7 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+eliminate_dead_logic
 detailed_placement
 check_placement -verbose
 global_route -congestion_iterations 50 -verbose \
