@@ -161,6 +161,47 @@ Reset synchronizers              4        4           0        0
 No region holds the registers in the bands, because that would lengthen the
 paths that set the top's slack.
 
+The rename output register is placed freely, and about half of it lies at
+the south end of the spine, just above the band. On the released layout (run
+release-2), 443 of the 896 micro-op flops lie in the south band and 408 at
+the spine end, within 19 um of the band. The slack of their paths,
+extracted, at the slow corner (run top-4), is given in the following table
+in ps. An input path runs from the AND-OR network to the flop, an output
+path from the flop to its rename port with the output delay of 590 ps.
+
+====================  =====  ========  =================  =================
+Flops                 Count  Median y  Input slack        Output slack
+                             (um)      worst / median     worst / median
+====================  =====  ========  =================  =================
+Micro-op, south band  443    11.5      118.1 / 186.3      305.3 / 349.7
+Micro-op, spine end   408    20.7      113.9 / 188.3      277.0 / 338.0
+Micro-op, higher up   45     83.0      155.8 / 239.5      154.5 / 238.2
+Valid flops           9      191.8     169.5 / 193.9      111.0 / 120.4
+====================  =====  ========  =================  =================
+
+A flop at the spine end is within 4.2 ps of the band's worst input path and
+keeps at least 277 ps on its output path, so the band buys nothing there.
+Holding the register in the band costs the rest of the top. A placement
+region over the band during global placement was tried on the release
+netlist (run top-4), and the results at global route are given in the
+following table.
+
+==============================  ========  ===========  ==========
+Cells held in the band          WNS (ps)  TNS (ps)     Overflow
+==============================  ========  ===========  ==========
+none                            -93.5     -1,408.6     448
+896 micro-op flops              -141.0    -7,058.0     7,300
+all 913 (with gates and valid)  -182.6    -41,202.1    662
+==============================  ========  ===========  ==========
+
+With the micro-op flops held, the last stage of the AND-OR network
+followed them south, and the window's select and ``take_pop`` flops failed
+by up to 141 ps through buffer trees stretched over the network. With the
+valid flops held too, ``rename_valid``, from which ``take_load`` is
+formed, left the take logic near tile row 1, and the single-cycle loop
+failed by up to 183 ps. The south band therefore holds the half of the
+register nearest the rename pins, and the rest stays at the spine end.
+
 8.3 Pins
 --------
 
