@@ -481,7 +481,7 @@ package idu_stim_pkg;
   endfunction
 
   // one row from a slot string, slot 0 first: L an LDP, A an ADD, W an LDP with writeback,
-  // S a post-index LDR, - an invalid slot
+  // V a writeback pair on a base register below X16, S a post-index LDR, - an invalid slot
   function automatic idu_bundle_t text_row(input string text);
     /* verilator no_inline_task */
     word_t slot [8];
@@ -492,6 +492,8 @@ package idu_stim_pkg;
         "L":     slot[i] = ldp_x(rnd(0, 14), rnd(15, 29), reg_any(), rnd(-64, 63));
         "A":     slot[i] = add_imm(reg_any(), reg_any(), rnd(0, 4095));
         "W":     slot[i] = ldp_x_post(rnd(0, 14), rnd(15, 29), 30, rnd(-64, 63));
+        "V":     slot[i] = (rnd(0, 1) == 0) ? ldp_x_post(rnd(16, 22), rnd(23, 29), rnd(0, 15), rnd(-64, 63))
+                                            : stp_x_post(rnd(16, 29), rnd(16, 29), rnd(0, 15), rnd(-64, 63));
         "S":     slot[i] = ldr_x_post(rnd(0, 29), 30, rnd(-256, 255));
         default: valid[i] = 1'b0;
       endcase

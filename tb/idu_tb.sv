@@ -1820,6 +1820,12 @@ module idu_tb;
     text_sequence("24 and 8 mixed", rows, SC_MIX24);
     text_sequence("24 then 16", '{"WWWWWWWW", "LLLLLLLL", "WWWWWWWW", "LLLLLLLL"}, SC_MIX24, 10);
 
+    // Rows that leave 2 and 7 micro-ops to the next take put the base update of the writeback
+    // pair in slot 6, then slot 7, into rename slot 6. Their base registers lie below X16, so the
+    // register field's upper bit is 0 there.
+    text_sequence("10 then 24", '{"LLAAAAAA", "VVVVVVVV"}, SC_MIX24, 3);
+    text_sequence("15 then 24", '{"LLLLLLLA", "VVVVVVVV"}, SC_MIX24, 3);
+
     // a writeback pair in each slot, then eight-LDP rows
     sequence_start();
     for (int at = 0; at < 8; at++) begin
@@ -2166,14 +2172,23 @@ module idu_tb;
           near_miss(kind, first, second);
           send(pair_row(rnd(0, 6), first, second), 0, SC_FUSED);
         end
+        // The pair's words stay on the pins of an invalid slot, so a tile that ignored the
+        // valid bit of either slot would fuse.
         /* verilator unroll_disable */
         for (int n = 0; n < 7; n++) begin
-          logic [7:0] valid;
-          gen_pair(n % 4, first, second);
-          valid = 8'hff;
-          valid[n + 1] = 1'b0;
-          if (n % 2) valid[n] = 1'b0;
-          send(pair_row(n, first, second, valid), 0, SC_FUSED);
+          /* verilator unroll_disable */
+          for (int missing = 0; missing < 3; missing++) begin
+            logic [7:0] valid;
+            idu_bundle_t bundle;
+            gen_pair((n + missing) % 4, first, second);
+            valid = 8'hff;
+            if (missing != 1) valid[n + 1] = 1'b0;
+            if (missing != 0) valid[n] = 1'b0;
+            bundle = pair_row(n, first, second, valid);
+            bundle.instr[n] = first;
+            bundle.instr[n + 1] = second;
+            send(bundle, 0, SC_FUSED);
+          end
         end
       end
       drain();
