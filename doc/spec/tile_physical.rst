@@ -15,8 +15,11 @@ The flow stages are ``flow/tile/floorplan.tcl``, ``place.tcl``, ``cts.tcl``,
 ``route.tcl``, ``finish.tcl`` and ``views.tcl``, with their settings in
 ``flow/tile/settings.tcl``. ``tools/`` says which tool runs each stage.
 
-Every figure in this section comes from run tile-3, the layout of the frozen
-RTL built with the flow of commit 30d033a, unless another run is named.
+Every figure in this section is release 1.0's, from run tile-3, the layout
+of the frozen RTL built with the flow of commit 30d033a, unless another run
+is named. That tile still had the ``row_valid`` and ``decode_hold`` ports
+and the clock gates of its input, D1 and D2 registers, which revision 3
+removed. The revision 3 tile is built in the same outline.
 
 7.1 Outline
 -----------
@@ -33,8 +36,8 @@ row at or above 1.5 times the width.
 
 The outline was frozen with the RTL (Specification, section 1.4), so its
 site and row counts now stand in ``tile_sites`` and ``tile_rows`` and take
-the place of the derivation. The derivation on the netlist of tile-3 is
-given in the following table, and still fits the frozen outline.
+the place of the derivation. The derivation on the release 1.0 netlist of
+run tile-3 is given in the following table.
 
 ===========================================  ==============================
 Item                                         Value
@@ -61,37 +64,41 @@ is derived in Top floorplan, power and clock (section 8).
 7.2 Pins
 --------
 
-The tile has 628 signal pins, all on the west edge on M4 or M6 tracks. The
+The tile has 626 signal pins, all on the west edge on M4 or M6 tracks. The
 groups run from north to south in the order of the top's data flow, with
 the buses in descending bit order and a gap of three pin steps between
 groups. The pin step is the edge length less 1 um at each end, divided by
-the pins and the gaps, which gives 0.0985 um. Each pin takes the layer, M4
+the pins and the gaps, which gives 0.0988 um. Each pin takes the layer, M4
 or M6, whose next free track lies highest, and pins on one layer stay at
 least two tracks apart (``flow/tile/pins.tcl``). M6 pins also keep clear of
-the M6 supply straps, so M4 takes 402 pins and M6 takes 226. The groups are
-given in the following table, with the span of each group measured from the
-south edge of the tile abstract.
+the M6 supply straps, so M4 takes most of the pins. The groups are given in
+the following table. The span of each group is measured from the south
+edge of the release 1.0 abstract, whose broadcast and resolver groups each
+held one more pin (``row_valid`` and ``decode_hold``). On that abstract M4
+took 402 pins and M6 took 226.
 
-==============  ======  ================  ====================================================
-Group           Pins    Span (um)         Ports
-==============  ======  ================  ====================================================
-broadcast       125     52.1 to 64.3      ``instr``, ``next_instr``, ``bundle_pc``,
-                                          ``fuse_en``, ``crack_mode``, ``row_valid``,
-                                          ``instr_valid``, ``next_valid``, ``slot_index``,
-                                          ``rst_n``
-resolver        7       51.2 to 51.8      ``decode_hold``, ``pair_cand``, ``uop_count``,
-                                          ``crack``, ``fuse_first``, ``fuse_second``
-clock           1       50.9              ``clk``
-loop            3       50.4 to 50.6      ``take_pop[1:0]``, ``take_load``
-candidates      482     2.6 to 50.1       ``cand0_uop0``, ``cand0_uop1``, ``cand0_base``,
-                                          ``cand0_increment`` and the same of ``cand1``
-test            10      1.5 to 2.4        ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
-                                          ``scan_out[3:0]``
-==============  ======  ================  ====================================================
+==============  ======  ==================  ====================================================
+Group           Pins    Span, release       Ports
+                        1.0 (um)
+==============  ======  ==================  ====================================================
+broadcast       124     52.1 to 64.3        ``instr``, ``next_instr``, ``bundle_pc``,
+                                            ``fuse_en``, ``crack_mode``, ``instr_valid``,
+                                            ``next_valid``, ``slot_index``, ``rst_n``
+resolver        6       51.2 to 51.8        ``pair_cand``, ``uop_count``, ``crack``,
+                                            ``fuse_first``, ``fuse_second``
+clock           1       50.9                ``clk``
+loop            3       50.4 to 50.6        ``take_pop[1:0]``, ``take_load``
+candidates      482     2.6 to 50.1         ``cand0_uop0``, ``cand0_uop1``, ``cand0_base``,
+                                            ``cand0_increment`` and the same of ``cand1``
+test            10      1.5 to 2.4          ``scan_en``, ``test_mode``, ``scan_in[3:0]``,
+                                            ``scan_out[3:0]``
+==============  ======  ==================  ====================================================
 
 The candidates take three quarters of the edge. The loop pins and ``clk``
 therefore sit at the north end of the candidates, about 15 um below the
-north edge, and not near the middle of the edge.
+north edge, and not near the middle of the edge. The broadcast group holds
+the pin-driven data and the flop-driven configuration and ``rst_n``
+together, although their budgets differ (section 6.4).
 
 7.3 Power grid
 --------------
@@ -128,14 +135,17 @@ The tree is built after setup repair on the legal placement, from BUFx4,
 BUFx8 and BUFx12f (the root buffer) in RVT, on M4 to M6, with sink
 clustering. The root sits at the ``clk`` pin on the west edge. Wire delay is
 estimated with the M5 resistance, since the kit's average clock wire figure
-is about 2.7 times that of M5. The tile's clock gates (one each for the F1,
-D1 and D2 registers and one per queue entry) are sinks of the tree, and
-their gated branches are buffered behind them. After the tree the
-constraints are read again with ``clock_tree_built`` set, so that the port
-budgets count from the registers' mean clock arrival, and setup and hold
-are repaired at the slow and fast corners together.
+is about 2.7 times that of M5. The only clock gates of the tile are those of
+the queue entries, one per entry. They are sinks of the tree, and their
+gated branches are buffered behind them. The input, D1 and D2 registers have
+no gate and load at every edge. The tree is built to the clock slew limit of
+80 ps (section 6.1). After the tree the constraints are read again with
+``clock_tree_built`` set, so that the port budgets count from the registers'
+mean clock arrival, and setup and hold are repaired at the slow and fast
+corners together.
 
-The tree is described in the following table.
+The release 1.0 tree, which still served the three stage gates, is
+described in the following table.
 
 =========================================  ==============================
 Item                                       Value
