@@ -92,19 +92,19 @@ The signals that cross the spine below tile row 0, towards rows 1 to 3 and
 the south band, are counted in the following table from the RTL. The
 counts are derived, not read from the routed layout.
 
-===============================  =======  ===============================================
-Group                            Wires    Derivation
-===============================  =======  ===============================================
-Select network sums              896      one partial sum per rename bit (8 x 112),
-                                          ORed down the spine row by row
-Fetch broadcast                  252      instructions of slots 2 to 7 (6 x 32), PC 48,
-                                          valid bits 6, configuration 6
-Registered selects               288      96 one-hot selects per tile row for rows 1 to 3
-Control                          about 80 pops, take_load, hold, fusion results, D1
-                                          results to the resolver
-Total                            about
-                                 1,516
-===============================  =======  ===============================================
+===============================  ===========  ============================================
+Group                            Wires        Derivation
+===============================  ===========  ============================================
+Select network sums              896          one partial sum per rename bit (8 x 112),
+                                              ORed down the spine row by row
+Fetch broadcast                  252          instructions of slots 2 to 7 (6 x 32),
+                                              PC 48, valid bits 6, configuration 6
+Registered selects               288          96 one-hot selects per tile row for rows
+                                              1 to 3
+Control                          about 80     pops, take_load, fusion results, D1 results
+                                              to the resolver
+Total                            about 1,516
+===============================  ===========  ============================================
 
 At 26.7 usable tracks per um, the 90.018 um spine offers about 2,400
 tracks on M5 and M7 for them. The tile's candidate pins add 482 per tile
