@@ -7,20 +7,24 @@
 ================================
 
 The top ``idu_top`` places the eight decode tiles in two columns of four
-either side of a north-south spine. The fetch bundle enters at the north edge,
-runs down the spine to the tiles, and the candidates of every tile come back
-into the spine, where the compaction network carries them south to the rename
-output register and the rename pins. The bundle input register and the APB
-block are planned in a band along the north edge, the last compaction stage
-and the rename output register in a band along the south edge. The top
-routes on M2 to M7, and M8 and M9 carry power only.
+either side of a north-south spine. The fetch bundle enters at the north edge
+and runs down the spine straight into the tiles' input registers, which form
+the bundle input register. The candidates of every tile come back into the
+spine, where the compaction network carries them south to the rename output
+register and the rename pins. The crack predecode, the slot-count register,
+the ``fetch_ready`` flops and the APB block are planned in a band along the
+north edge, the last compaction stage and the rename output register in a
+band along the south edge. The top routes on M2 to M7, and M8 and M9 carry
+power only.
 
 The layout stages are ``flow/top/floorplan.tcl`` (with ``pdn.tcl``),
 ``place.tcl``, ``cts.tcl``, ``route.tcl``, ``eco.tcl`` (once a mode),
 ``finish.tcl`` and ``views.tcl``, with their settings in
 ``flow/top/settings.tcl``. Every size below is derived there from the tile
-abstract. Figures in this section come from run top-3, the layout of commit
-ce07d2c on the tile of run tile-3, unless another run is named.
+abstract. Figures in this section are release 1.0's, from run top-3, the
+layout of commit ce07d2c on the tile of run tile-3, unless another run is
+named. That top still had a bundle register (318 flops) in the north band
+and the spine, which revision 3 removed.
 
 8.1 Die and tile array
 ----------------------
@@ -133,8 +137,8 @@ of which still has free tracks. On 4.6% of the die the route asks for more
 than detailed routing can fill, by at most 9%, and detailed routing then
 finishes with no violation.
 
-The plan puts the bundle input register (318 flops), the crack predecode
-and the flow control in the north band, with the APB block, the
+The plan puts the crack predecode, the slot-count register and the
+``fetch_ready`` flops in the north band, with the APB block, the
 configuration crossing and the reset synchronizers at its west end, and the
 last stage of the compaction network and the rename output register
 (905 flops) in the south band. The bands are 16.404 and 16.320 um tall,
@@ -144,12 +148,13 @@ bus from the spine to its pins.
 
 The timing-driven placer does not follow that split, because the longest
 paths of the top run through the window and the select network in the
-spine. The placed flops are counted in the following table.
+spine. The placed flops of the release 1.0 layout are counted in the
+following table, without its bundle register. Its flow control still held
+the decode hold and the occupancy mirror.
 
 ===============================  =======  ==========  =======  ==========
 Block                            Flops    North band  Spine    South band
 ===============================  =======  ==========  =======  ==========
-Bundle input register            318      35          283      0
 Window and selects               1,031    0           1,031    0
 Rename output register           905      0           445      460
 APB block and crossing           179      177         2        0
@@ -221,7 +226,8 @@ Edge            Ports                                     Layers     Reason
 ==============  ========================================  =========  ==========================================
 North           ``clk``                                   M7         root of the core clock over the spine
                                                                      centre, fixed
-North           ``fetch_*``                               M5, M7     bundle input register in the north band
+North           ``fetch_*``                               M5, M7     broadcast down the spine, predecode in
+                                                                     the north band
 North           ``rst_n``                                 M5, M7     core reset synchronizer in the north band,
                                                                      beside the clock root
 North           ``scan_in[31:0]``, ``scan_en``,           M5, M7     every chain starts with a tile chain, fed
@@ -384,10 +390,9 @@ Global skew          29.9                    23.3
 
 Sign-off of the top read a clock latency of 380 ps at the slow corner and a
 skew of 23.5 ps, and its port registers lie within 13.4 ps of their mean
-arrival, against the port skew bar of 58.8 ps. The tree builder pads the
-branch of the bundle input register's clock gate with three single-load
-buffers. They put the register at the mean arrival (217.0 ps against
-216.1 ps at the fast corner) and are kept (section 8.8).
+arrival, against the port skew bar of 58.8 ps. The tree is built to the
+clock slew limit of 80 ps (section 6.1), and the project's clock tree
+script fails on any pin of it over the limit.
 
 ``pclk`` has a small tree of its own in the north-west corner, where the APB
 block is placed. In the ``shift`` mode ``test_mode`` selects ``clk`` for the
@@ -423,15 +428,15 @@ Scan                   32 chains from ``scan_in`` to ``scan_out``, each a tile
 8.8 What has run
 ----------------
 
-Every stage has run on the synthesized top of the frozen RTL (26,961 cells
-and 2,596 flops before scan) with the abstract, GDS and timing views of the
-routed tile of run tile-3: floorplan, placement with port buffers and scan
-stitching, clock tree, routing, the timing ECO in both modes, extraction,
-the GDS merge and the hand-off views. The 32 chains hold a tile chain and
-81 top flops each, and every chain ends on a flop of the core clock. The
-four release flops of the reset synchronizers stay out of the chains. The
-figures are given in the following table, at the slow corner for setup and
-the fast corner for hold, in the ``func`` mode unless stated.
+Every stage has run on the synthesized top of the release 1.0 RTL (26,961
+cells and 2,596 flops before scan) with the abstract, GDS and timing views
+of the routed tile of run tile-3: floorplan, placement with port buffers and
+scan stitching, clock tree, routing, the timing ECO in both modes,
+extraction, the GDS merge and the hand-off views. The 32 chains hold a tile
+chain and 81 top flops each, and every chain ends on a flop of the core
+clock. The four release flops of the reset synchronizers stay out of the
+chains. The figures are given in the following table, at the slow corner for
+setup and the fast corner for hold, in the ``func`` mode unless stated.
 
 ==========================================  ======================================
 Item                                        Result
@@ -448,8 +453,7 @@ Global route overflow                       423 tracks on 422 gcell edges, 0
 Detailed route violations                   0
 Wire                                        1,011 mm (M5 233 mm, M7 148 mm)
 ECO, ``func`` (extracted)                   setup +28.5 ps, hold +11.8 ps before
-                                            repair, 30 input ports buffered
-                                            again, 402 hold buffers
+                                            repair, 402 hold buffers
 ECO, ``shift`` (extracted)                  hold -72.1 ps (TNS -266.6 ps)
                                             repaired with 120 hold buffers
 Setup, hold at the finish stage             +11.8 ps, +13.5 ps, both corners in
@@ -461,31 +465,33 @@ Power, peak workload                        38.5 mW (24.3 mW in the tiles)
 ==========================================  ======================================
 
 The repair buffers are mostly on the 384 select lines, each of which drives
-112 AND gates. The worst setup endpoint is ``u_flow.ready_if_kept``,
-reached from ``fetch_slot_valid[2]`` through the crack predecode. The ECO
-of ``func`` buffers the input ports again after the router, and adds hold
-buffers where coupling and variation leave too narrow a margin. The hold
-repair of the ``shift`` pass is not timed against the ``func`` setup, so
-the finish stage times ``func`` again after it. Sign-off times each corner
-alone, which gives 6.3 ps more setup slack than the finish stage on the same
-endpoint.
+112 AND gates. The worst setup endpoint is ``u_flow.ready_if_kept``, reached
+from ``fetch_slot_valid[2]`` through the crack predecode. After the router
+the ECO of ``func`` buffers again every input port that has a load and whose
+net does not end in one buffer, and adds hold buffers where coupling and
+variation leave too narrow a margin. The hold repair of the ``shift`` pass
+is not timed against the ``func`` setup, so the finish stage times ``func``
+again after it. Sign-off times each corner alone, which gives 6.3 ps more
+setup slack than the finish stage on the same endpoint.
 
-Of the 2,865 hold buffers, 858 sit on the fetch inputs, 1,359 on scan shift
+A port that nothing reads gets no ECO buffer, and the clock tree and routing
+stages remove any logic that a timing repair leaves without a load. On the
+release 1.0 netlist the ECO of the present flow buffers 1 input port again,
+where release 1.0's flow buffered 30, 29 of them unread APB inputs, and the
+clock tree stage removes 5 full adders (run top-4).
+
+Of the 2,865 hold buffers, 858 sat on the fetch inputs, 1,359 on scan shift
 paths (Q to SI, repaired because ``scan_en`` is free in the flow), 489 on
-internal D pins and the rest on other pins. The fetch inputs need theirs
+internal D pins and the rest on other pins. The fetch inputs needed theirs
 because their earliest change is the mean clock arrival, the minimum input
-delay of 0 (Timing budgets, section 6.2). At the fast corner the 5% derate
-on about 217 ps of insertion, the 8 ps of hold uncertainty and the flop's
-hold time ask for about 36 ps of data delay, about six buffers on each
-input. The bundle input register clocks at the mean (217.0 ps against a
-mean of 216.1 ps at the fast corner), so neither its placement nor its
-branch of the tree is the cause. Clocking the register early was tried by
-removing the padding buffers of its clock gate's branch. Removing all three
-cut the fetch inputs' hold buffers from 858 to 44 but put the register
-89 ps before the mean at the slow corner, over the port skew bar. Removing
-one cut them to 487, but about 740 hold buffers appeared at the tile inputs
-that the register launches into. The register was put back at the mean,
-and the fetch inputs keep their 858 buffers (run top-3).
+delay of 0 (Timing budgets, section 6.2), and release 1.0's bundle register
+was clocked at the mean. At the fast corner the 5% derate on about 217 ps
+of insertion, the 8 ps of hold uncertainty and the flop's hold time asked
+for about 36 ps of data delay, about six buffers on each input. Clocking
+that register earlier removed fetch input buffers only by breaking the port
+skew bar or by moving the buffers to the tile inputs (run top-3). In
+revision 3 the fetch pins drive the tile input registers, and the top's
+nets own the hold fix of the broadcast (Timing budgets, section 6.4).
 
 Sign-off passed every check of the layout, timing, crossings, drop, DRC,
 LVS, bench, coverage, mutants and equivalence. Its DRC deck ran on 112 of
