@@ -98,13 +98,27 @@ Ports                                                  Direction  Clock    Delay
 The internal budgets follow from these. From ``rename_ready`` to every
 endpoint of the single-cycle loop, 1176 − 530 − 35 = 611 ps remain, less
 32 ps of setup. The loop is given 500 ps, derated, from the pin to the D pin
-of every endpoint, which leaves 79 ps in reserve. The fetch inputs leave
-1176 − 470 − 35 − 32 = 639 ps, of which 560 ps, derated, are given to the
-paths from the pins into the north band registers, the predecode into
-``fetch_ready`` included. Outputs leave from flops, so 551 ps remain for
-clock-to-output and the wire to the pin. The rename output register is
-placed in the south band and the southern end of the spine (about half of
-its 905 flops in each).
+of every endpoint, which leaves 79 ps in reserve.
+
+The fetch inputs leave 1176 − 470 − 35 = 671 ps, less the setup of the
+capturing flop, for the derated path from the pins to every tile input
+register, to the top's slot-count register and to its ``fetch_ready`` flops.
+The longest path into the top's own flops runs through the crack predecode
+into ``fetch_ready`` and has 671 − 32 = 639 ps. A path to a tile input
+register runs down the spine, and its budget also pays for the AND of each
+slot valid bit with ``fetch_valid`` and ``fetch_ready``, for the top tree's
+clock terms (the early derate on the top's tree ahead of the tile's own
+tree, and a tile clocked earlier than the top's mean) and for the tile's own
+path from its pin to the register. The far tile row sets the split at the
+tile pin, 910 − 470 = 440 ps to the top with the AND and the clock terms,
+and 1141 − 910 = 231 ps to the tile with its setup (section 6.4). That row
+keeps 8 ps of the top's share, so the valid bits pass no gate other than the
+one AND, and no OR of the eight valid bits lies on the pin path.
+
+Outputs leave from flops, so 551 ps remain for clock-to-output and the wire
+to the pin. The rename output register is placed in the south band and the
+southern end of the spine (about half of its 905 flops in each, section
+8.2).
 
 In ``shift`` the core ports keep the same delays against the 10 ns ``clk``.
 The APB ports, the scan ports and both resets take 4000 ps, because the
@@ -264,17 +278,18 @@ run replaces this table. Each endpoint is listed under the group of
 the path that is worst there, so ``take_pop``, whose endpoints are the head
 flops behind ``take_load``, has no row of its own and was not timed apart.
 
-================================  ========================================  ===========
-Group                             Worst endpoint                            Slack (ps)
-================================  ========================================  ===========
-``take_load``                     head flop                                 8.4
-candidate outputs                 ``cand1_uop1[58]``, from a head flop      58.7
-D1 outputs                        ``pair_cand``                             63.5
-register to register              D2 register, from the D1 register         73.7
-F1 broadcast                      tile input register (``fuse_en[2]``)      227.4
-``fuse_first``                    queue entry                               316.0
-``decode_hold``                   clock gate of a queue entry               336.3
-================================  ========================================  ===========
+=====================================  ========================================  ===========
+Group, release 1.0 (run tile-3)        Worst endpoint                            Slack (ps)
+=====================================  ========================================  ===========
+``take_load``                          head flop                                 8.4
+candidate outputs                      ``cand1_uop1[58]``, from a head flop      58.7
+D1 outputs                             ``pair_cand``                             63.5
+register to register                   D2 register, from the D1 register         73.7
+broadcast, all at 700 ps               tile input register (``fuse_en[2]``)      227.4
+``fuse_first``                         queue entry                               316.0
+``decode_hold``, removed in            clock gate of a queue entry               336.3
+revision 3
+=====================================  ========================================  ===========
 
 The ``take_load`` path runs from the pin through the port buffer, an AND2
 of fanout 12, an inverter and an AO221 into the head flop in 90 ps, and the
