@@ -52,7 +52,8 @@ $(DRAIN_DIR)/replay/Vidu_replay_tb: $(REPLAY_RTL) tests/unit/drain/idu_replay_tb
 
 .PHONY: drain-replay
 
-# fetch_ready, the take and decode_hold of the top, with real tiles, must follow the model in every cycle
+# fetch_ready and the take of the top, with real tiles, must follow the model
+# in every cycle, and no tile's queue may take a write while full.
 drain-replay: $(DRAIN_DIR)/replay/Vidu_replay_tb
 	@failed=0; \
 	for run in $(REPLAY_RUNS); do \
