@@ -92,12 +92,26 @@ module idu_replay_tb;
     return 32'h9100_0000 | ({20'b0, 12'($urandom)} << 10) | (32'd5 << 5) | 32'd4;
   endfunction
 
+  // The first twelve bundles are eight ADDs each, offered behind a stall of
+  // rename in cycles 2 to 20 after the first capture, so that every queue
+  // fills to eight entries before the random traffic starts.
+  localparam int FILL_ROWS = 12;
+
+  int sent;
+  int first_capture;
+
   task automatic next_bundle();
     for (int slot = 0; slot < 8; slot++) begin
-      fetch_instr[32*slot +: 32] = instruction();
-      fetch_slot_valid[slot]     = ($urandom_range(0, 99) < valid_percent);
+      if (sent < FILL_ROWS) begin
+        fetch_instr[32*slot +: 32] = 32'h9100_0000 | ({20'b0, 12'($urandom)} << 10) | (32'd5 << 5) | 32'd4;
+        fetch_slot_valid[slot]     = 1'b1;
+      end else begin
+        fetch_instr[32*slot +: 32] = instruction();
+        fetch_slot_valid[slot]     = ($urandom_range(0, 99) < valid_percent);
+      end
     end
     fetch_pc = fetch_pc + 48'd32;
+    sent++;
   endtask
 
   // ==========================================================================
@@ -115,6 +129,7 @@ module idu_replay_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     accepted = rst_n && fetch_valid && fetch_ready;
+    if (accepted && first_capture < 0) first_capture = cycle;
     if (accepted) begin
       $display("C %0d %b %h", cycle, fetch_slot_valid, fetch_instr);
     end
@@ -183,7 +198,11 @@ module idu_replay_tb;
     if (accepted) begin
       next_bundle();
     end
-    rename_ready <= ($urandom_range(0, 99) < ready_percent);
+    if (first_capture >= 0 && cycle >= first_capture + 2 && cycle <= first_capture + 20) begin
+      rename_ready <= 1'b0;
+    end else begin
+      rename_ready <= ($urandom_range(0, 99) < ready_percent);
+    end
   end
 
   initial begin
@@ -199,6 +218,8 @@ module idu_replay_tb;
     for (int n = 0; n < 8; n++) occupancy[n] = 0;
 
     cycle            = 0;
+    sent             = 0;
+    first_capture    = -1;
     rst_n            = 1'b0;
     presetn          = 1'b0;
     fetch_valid      = 1'b0;
