@@ -27,3 +27,4 @@ release-1,both,8124dae,make signoff and --release: tile PASS; top PASS,+0.0084 /
 release-2,both,435539e,make signoff from a clean clone: tile PASS; top PASS; own scripts PASS,+0.0084 / +0.0181,0,+0.0080 / +0.0129,0,0,7375 / 26961,--,release-1.rst
 drain-3,top,61cd30e,drain model of revision 3 (depth 8 PASS; depth 7 full-queue writes as required) and replay of 2747315,--,--,--,--,--,--,--,drain-3.rst
 top-4,top,fb8ccd1,global route of the release netlist (rename register free / 896 flops held / 913 cells held); ECO with the changed flow,-0.0935 / -0.1410 / -0.1826,-1.409 / -7.058 / -41.202,+0.0121 (ECO before repair),448 / 7300 / 662,0,59448 (ECO),--,top-4.rst
+tile-4,tile,391b151,GDS and sign-off (SIGNOFF PASS),+0.0146,0,+0.0065,0,0,7102,2840.3,tile-4.rst
