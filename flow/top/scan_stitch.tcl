@@ -4,11 +4,12 @@
 # ============================================================================
 
 # Chain 4n+k enters at scan_in[4n+k], runs through chain k of tile n, and
-# then through one 32nd of the top's scan flops before scan_out[4n+k]. The
+# then through a share of the top's scan flops before scan_out[4n+k]. The
 # flops are ordered as a serpentine of horizontal strips from the north edge
-# down, and cut into equal shares in the order of the slots, so the chains of
-# the northern tile rows take the northern flops. SDFH drives QN only, so
-# every stage inverts.
+# down, and cut into shares in the order of the slots, so the chains of the
+# northern tile rows take the northern flops. Each share tops its tile chain
+# up to a 32nd of all the scan flops, so the whole chains differ by one flop
+# at most. SDFH drives QN only, so every stage inverts.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -36,6 +37,25 @@ set flop_count [llength $flops]
 set chain_count [expr {2 * $tile_rows * $tile_scan_chains}]
 if {$flop_count < $chain_count} {
   error "scan stitch: $flop_count top scan flops for $chain_count chains"
+}
+
+# last index of each chain's share in the order below
+set total [expr {2 * $tile_rows * $tile_scan_flops + $flop_count}]
+set share_ends {}
+set taken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set tile_chain [expr {$chain % $tile_scan_chains}]
+  set tile_length [expr {($tile_chain + 1) * $tile_scan_flops / $tile_scan_chains - $tile_chain * $tile_scan_flops / $tile_scan_chains}]
+  set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  set share [expr {$length - $tile_length}]
+  if {$share < 1} {
+    error "scan stitch: chain $chain would take $share top flops"
+  }
+  incr taken $share
+  lappend share_ends [expr {$taken - 1}]
+}
+if {$taken != $flop_count} {
+  error "scan stitch: the shares hold $taken of $flop_count top flops"
 }
 
 set strip [expr {round($scan_strip * $dbu)}]
@@ -89,7 +109,7 @@ proc poor_end {flop} {
 
 set moved 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set last [lindex $share_ends $chain]
   if {![poor_end [lindex $serpentine $last]]} {
     continue
   }
@@ -135,8 +155,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The last flop must not be a synchronizer's first stage, whose output
   # would then leave the block unsynchronized in the capture mode.
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set first [expr {$chain ? [lindex $share_ends [expr {$chain - 1}]] + 1 : 0}]
+  set last  [lindex $share_ends $chain]
   set share [lrange $serpentine $first $last]
   if {[string match *first_stage* [[lindex $share end 0] getName]]} {
     set share [linsert [lrange $share 0 end-2] end [lindex $share end] [lindex $share end-1]]

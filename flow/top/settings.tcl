@@ -100,6 +100,10 @@ set estimate_volts     0.70
 set place_density      0.40
 set max_fanout         24
 set tile_scan_chains   4
+# The tile's scan flops (run tile-4). The tile cuts them into chains of
+# equal share, and the top's shares make every whole chain within one flop
+# of the others. The target check traces the chains and judges the balance.
+set tile_scan_flops    2598
 set scan_strip         3.0
 set scan_buffer        BUFx2_ASAP7_75t_R
 set layer_adjustment   {M2 0.50 M3 0.30 M4 0.25 M5 0.20 M6 0.20 M7 0.20}

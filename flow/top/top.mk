@@ -36,7 +36,7 @@ top-groute:    $(TOP_BUILD)/groute.def
 $(TOP_BUILD)/floorplan.def: flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TILE_LEF)
 	$(call top_stage,floorplan)
 
-$(TOP_BUILD)/placed.def: flow/top/place.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorplan.def
+$(TOP_BUILD)/placed.def: flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorplan.def
 	$(call top_stage,place)
 
 $(TOP_BUILD)/groute.def: flow/top/groute.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
