@@ -46,6 +46,7 @@ set taken 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tile_chain [expr {$chain % $tile_scan_chains}]
   set tile_length [expr {($tile_chain + 1) * $tile_scan_flops / $tile_scan_chains - $tile_chain * $tile_scan_flops / $tile_scan_chains}]
+  set tile_length_of($tile_chain) $tile_length
   set length [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
   set share [expr {$length - $tile_length}]
   if {$share < 1} {
@@ -132,6 +133,7 @@ puts "scan stitch: $moved chain ends moved onto core flops"
 # ----------------------------------------------------------------------------
 set tiles [lsort -dictionary [lmap inst [tile_instances] { $inst getName }]]
 set lengths {}
+set chain_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tile [$block findInst [lindex $tiles [expr {$chain / $tile_scan_chains}]]]
   set tile_chain [expr {$chain % $tile_scan_chains}]
@@ -185,6 +187,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $out_net
   lappend lengths [llength $share]
+  lappend chain_lengths [expr {[llength $share] + $tile_length_of($tile_chain)}]
 }
 
 # ----------------------------------------------------------------------------
@@ -209,7 +212,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan stitch: $chain_count chains, each a tile chain and [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] top flops"
-if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  error "scan stitch: the top's shares differ by more than one flop"
+puts "scan stitch: $chain_count chains, each a tile chain and [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] top flops, [tcl::mathfunc::min {*}$chain_lengths] to [tcl::mathfunc::max {*}$chain_lengths] flops a chain"
+if {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
+  error "scan stitch: the chains differ by more than one flop"
 }
