@@ -141,7 +141,7 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 top-check-floorplan: $(TOP_BUILD)/placed.def
 	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def $(addprefix --lef ,$(TOP_LEFS)) \
-	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32
+	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32 --pending signoff/pending
 
 # The tile is held to the same check, against its own settings and limits.
 TILE_CHECK_DEF ?= build/tile/2_place.def
@@ -149,4 +149,4 @@ TILE_CHECK_DEF ?= build/tile/2_place.def
 tile-check-floorplan: $(TILE_CHECK_DEF)
 	scripts/check_floorplan --level tile --def $(TILE_CHECK_DEF) $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_LEFS))) \
 	  --settings flow/common/setup.tcl --settings flow/tile/settings.tcl \
-	  --limits signoff/idu_tile.limits.toml --chains 4
+	  --limits signoff/idu_tile.limits.toml --chains 4 --pending signoff/pending
