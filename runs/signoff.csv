@@ -27,16 +27,16 @@ idu_top,bench_uops_per_kilocycle,8000
 idu_top,bench_workload_end_ns,1496
 idu_top,bench_workload_latency_cycles,6
 idu_top,bench_workload_start_ns,320
-idu_top,cell_area_um2,6143.52
+idu_top,cell_area_um2,6250.59
 idu_top,core_area_um2,54467.7
 idu_top,die_area_um2,54992.4
 idu_top,excepted_endpoints,194
 idu_top,exceptions,9
-idu_top,hold_slack_ns,0.013301
+idu_top,hold_slack_ns,0.013951
 idu_top,max_delays_ns,1.176
 idu_top,period_ns,1.176
-idu_top,power_mw,36.786
-idu_top,setup_slack_ns,0.048174
+idu_top,power_mw,36.993
+idu_top,setup_slack_ns,0.029955
 idu_top,synth_cells,25849
 idu_top,timed_endpoints,14784
-idu_top,wire_length_um,997232
+idu_top,wire_length_um,998729
