@@ -408,22 +408,26 @@ not held.
 9.6 Coverage and mutants
 ------------------------
 
-On the revision 3 RTL (commit 2747315) the sign-off command's coverage
-check passed with the testbench of commit 5570389, all three of its items,
-with no uncovered point listed (build/bench-r3/cov). Its line and branch
-counts were not written to that log, and the mutant check of revision 3
-has no result yet. The figures below are those of release 1.0, from the
-testbench of commit b6c913f on the RTL of commit 5cfd6d1, with every run
-passing.
+The sign-off command's coverage and mutant checks ran on the revision 3
+RTL in the sign-off of the top (run top-5, testbench of commit a186f29),
+with every run passing. The results are given in the following table,
+with release 1.0's for comparison.
 
-=============================== ================ ======================
-Check                           Result           Bar
-=============================== ================ ======================
-Lines                           607 of 607       90%
-Branches                        392 of 392       90%
-Mutants over all modules        28 of 30 caught  26 of 30
-Mutants in control logic        17 of 20 caught  14 of 20 (1 set aside)
-=============================== ================ ======================
+=============================== ================ ================ ======================
+Check                           Revision 3       Release 1.0      Bar
+=============================== ================ ================ ======================
+Lines                           569 of 569       607 of 607       90%
+Branches                        373 of 373       392 of 392       90%
+Mutants over all modules        29 of 30 caught  28 of 30 caught  26 of 30
+Mutants in control logic        16 of 20 caught  17 of 20 caught  14 of 20
+=============================== ================ ================ ======================
+
+Two tests were added for mutants of the revision 3 draw: pairs whose words
+stay on the pins with the first, the second or both slots invalid (tile 0's
+registered next-slot valid bit stuck at 1), and rows of 10 or 15 micro-ops
+ahead of writeback pairs on X0 to X15, which put a base update into rename
+slot 6 (bit 30 of that update stuck at 1). Each fails its run with its
+mutant on.
 
 Four tests were added for mutants that earlier draws left alive: the pair
 probes (TST with N set counted as a sure pair), the capture edges of
@@ -435,19 +439,23 @@ run with its mutant on. The admission model fails the stall run for 25 of
 the 150 mutants of the same draw. The five mutants that survive are listed
 below. No port can show any of them.
 
+The mutants that survive in run top-5 are listed below. No port can show
+any of them.
+
 ======================================================= ===============================================
 Mutant                                                  Reason no port shows it
 ======================================================= ===============================================
 u_tile7.u_pair: addsub_shift stuck at 1, the ANDS test  tile 7 has no partner slot, so its next_valid
 of test_first stuck at 0, the first term of             is tied low and its pair candidate is 0
-compare_first stuck at 0                                whatever its first-slot decode gives
+compare_first stuck at 0 (three mutants)                whatever its first-slot decode gives
 u_tile0.u_immediate.u_bitmask.replicated: run_end[1]    for a bit position that is a multiple of 4, or
 stuck at 0 in one bit's compare                         63, no allocated logical immediate gives a
                                                         different mask, and unallocated ones decode as
                                                         UNDEF, whose immediate is the instruction word
-u_flow.f0_count: reset inverted                         capture is low from the first edge of a core
-                                                        reset, which lasts at least two edges inside
-                                                        the design, so the count is 0 by its next value
+u_tile1.u_queue.head_copy: reset inverted               the copy reloads from the reset head at the
+                                                        first edge after reset, so it differs only
+                                                        while the queue is empty, the selects are
+                                                        reset and nothing is read
 ======================================================= ===============================================
 
 The bitmask sweep of the decode run puts every element size and run length
