@@ -409,7 +409,7 @@ not held.
 ------------------------
 
 The sign-off command's coverage and mutant checks ran on the revision 3
-RTL in the sign-off of the top (run top-5, testbench of commit a186f29),
+RTL in the sign-off of the top (run top-5, testbench of commit b8f8696),
 with every run passing. The results are given in the following table,
 with release 1.0's for comparison.
 
