@@ -242,14 +242,14 @@ and what was run.
 
 * Fetch must hold an offered bundle, with `fetch_valid`, unchanged until it
   is accepted (Interface, section 1.1).
-* The block is about 41% of the requirements' cell estimate (86,000 cells
-  in release 1.0 against 210,000), with nothing padded (Specification,
+* The block is about 39% of the requirements' cell estimate (82,665 cells
+  in revision 3 against 210,000), with nothing padded (Specification,
   section 1).
 * The fetch inputs carried 858 hold buffers at the top in release 1.0,
   because their earliest change is the mean clock arrival (Specification,
   section 8). They now drive the tile input registers, and the top's nets
-  own the hold fix of the broadcast (Specification, section 6). The count
-  for this layout is not yet measured.
+  own the hold fix of the broadcast (Specification, section 6). The
+  revision 3 layout needs 116 hold buffers on the fetch inputs (run top-5).
 
 The views have limits of their own. The Liberty views leave out path
 exceptions given with ``-through`` or ``-to``, so they can be tighter than

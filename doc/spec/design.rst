@@ -46,8 +46,9 @@ Whole design                 210,000       86,500
 
 The planned sizes are the counts of the release 1.0 RTL. Revision 3
 removes the top's bundle register, the decode hold and its occupancy
-mirror, and the tiles' three stage clock gates, and no synthesis of it is
-recorded yet.
+mirror, and the tiles' three stage clock gates. Its synthesis gives 7,102
+cells per tile and 25,849 for the top's own logic, 82,665 in all (runs
+tile-4 and top-5).
 
 1.2 Operating point
 -------------------
