@@ -29,3 +29,4 @@ drain-3,top,61cd30e,drain model of revision 3 (depth 8 PASS; depth 7 full-queue 
 top-4,top,fb8ccd1,global route of the release netlist (rename register free / 896 flops held / 913 cells held); ECO with the changed flow,-0.0935 / -0.1410 / -0.1826,-1.409 / -7.058 / -41.202,+0.0121 (ECO before repair),448 / 7300 / 662,0,59448 (ECO),--,top-4.rst
 tile-4,tile,391b151,GDS and sign-off (SIGNOFF PASS),+0.0146,0,+0.0065,0,0,7102,2840.3,tile-4.rst
 top-5,top,9653418,GDS and sign-off (SIGNOFF PASS; first layout of 391b151 at +0.0482 / +0.0133 failed the scan balance),+0.0300,0,+0.0140,431 (global route),0,25849 + 8 tiles,54992,top-5.rst
+drc-1,top,9914af2,DRC of the released top: default draw and --seed 1 (163 of 558 windows; pass),--,--,--,--,0,--,--,drc-1.rst
