@@ -30,3 +30,4 @@ top-4,top,fb8ccd1,global route of the release netlist (rename register free / 89
 tile-4,tile,391b151,GDS and sign-off (SIGNOFF PASS),+0.0146,0,+0.0065,0,0,7102,2840.3,tile-4.rst
 top-5,top,9653418,GDS and sign-off (SIGNOFF PASS; first layout of 391b151 at +0.0482 / +0.0133 failed the scan balance),+0.0300,0,+0.0140,431 (global route),0,25849 + 8 tiles,54992,top-5.rst
 drc-1,top,9914af2,DRC of the released top: default draw and --seed 1 (163 of 558 windows; pass),--,--,--,--,0,--,--,drc-1.rst
+release-3,both,9914af2,make signoff from a clean clone and --release: tile PASS; top PASS; own scripts PASS,+0.0146 / +0.0300,0,+0.0065 / +0.0140,0,0,7102 / 25849,2840.3 / 54992,release-3.rst

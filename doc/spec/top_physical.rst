@@ -327,38 +327,39 @@ line cannot be parsed, when the layouts, the bumps and the feed points are
 not those of the sign-off runs, when an instance draws more power than the
 top's analysis gives it, and when any instance is over 3% on either rail.
 
-The map of run release-1 (layouts of commit 8124dae) is given in the
+The map of run release-3 (layouts of commit 9914af2) is given in the
 following table, in % of the 0.7 V supply at 1.25 times the peak
 workload. Every instance is within 1% on both rails, against the limit of
-3%. The worst is u_tile4 on VSS at 0.979%. One picture per rail is in
+3%. The worst is u_tile4 on VSS at 0.928%. One picture per rail is in
 doc/images (ir_map_vdd.png and ir_map_vss.png).
 
 =========  =====  =======  ==============  ==============  =======  =======  ========
 Instance   Rail   Worst    Worst point     Offset          Tile     Top      Power
                   (%)      x, y (um)       dx, dy (um)     (%)      (%)      (mW)
 =========  =====  =======  ==============  ==============  =======  =======  ========
-u_tile0    VDD    0.815    38.1, 288.4     -24.5, +2.1     0.308    0.507    2.989
-u_tile1    VDD    0.856    139.9, 288.4    +9.0, +2.1      0.323    0.534    1.916
-u_tile2    VDD    0.828    38.1, 218.2     -24.5, +31.9    0.323    0.505    2.743
-u_tile3    VDD    0.879    139.9, 218.2    +9.0, +31.9     0.320    0.559    2.755
-u_tile4    VDD    0.735    38.1, 147.9     -24.5, -38.4    0.307    0.428    3.039
-u_tile5    VDD    0.923    139.9, 147.9    +9.0, -38.4     0.322    0.601    1.916
-u_tile6    VDD    0.764    38.1, 77.6      -24.5, -8.7     0.323    0.441    2.760
-u_tile7    VDD    0.855    139.9, 77.6     +9.0, -8.7      0.285    0.570    2.690
-u_tile0    VSS    0.907    38.1, 288.2     -24.5, -47.9    0.331    0.576    2.989
-u_tile1    VSS    0.942    139.9, 288.2    -41.0, +2.1     0.343    0.600    1.916
-u_tile2    VSS    0.899    38.1, 217.9     -24.5, -18.1    0.339    0.560    2.743
-u_tile3    VSS    0.945    139.9, 217.9    +9.0, -18.1     0.335    0.610    2.755
-u_tile4    VSS    0.979    38.1, 147.6     -24.5, +11.6    0.330    0.649    3.039
-u_tile5    VSS    0.935    139.9, 147.6    +9.0, +11.6     0.342    0.593    1.916
-u_tile6    VSS    0.969    38.1, 77.3      -24.5, -58.7    0.339    0.630    2.760
-u_tile7    VSS    0.904    139.9, 77.3     -41.0, -8.7     0.304    0.601    2.690
+u_tile0    VDD    0.773    43.2, 281.9     -24.5, +2.1     0.287    0.486    2.914   
+u_tile1    VDD    0.804    140.9, 290.6    +9.0, +2.1      0.284    0.520    1.864   
+u_tile2    VDD    0.778    43.2, 218.7     -24.5, +31.9    0.284    0.494    2.671   
+u_tile3    VDD    0.828    134.8, 211.7    +9.0, +31.9     0.284    0.544    2.676   
+u_tile4    VDD    0.708    43.2, 141.4     -24.5, -38.4    0.290    0.418    2.965   
+u_tile5    VDD    0.869    140.9, 150.0    +9.0, -38.4     0.284    0.585    1.867   
+u_tile6    VDD    0.716    43.2, 71.1      -24.5, -8.7     0.285    0.431    2.685   
+u_tile7    VDD    0.835    134.8, 71.1     +9.0, -8.7      0.281    0.554    2.614   
+u_tile0    VSS    0.853    40.4, 287.6     -24.5, -47.9    0.293    0.559    2.914   
+u_tile1    VSS    0.882    137.6, 287.6    -41.0, +2.1     0.297    0.585    1.864   
+u_tile2    VSS    0.845    40.4, 217.3     -24.5, -18.1    0.299    0.546    2.671   
+u_tile3    VSS    0.891    137.6, 217.3    +9.0, -18.1     0.296    0.595    2.676   
+u_tile4    VSS    0.928    40.4, 147.1     -24.5, +11.6    0.293    0.635    2.965   
+u_tile5    VSS    0.874    137.6, 147.1    +9.0, +11.6     0.296    0.578    1.867   
+u_tile6    VSS    0.916    40.4, 76.8      -24.5, -58.7    0.299    0.617    2.685   
+u_tile7    VSS    0.852    134.8, 78.4     -41.0, -8.7     0.267    0.585    2.614   
 =========  =====  =======  ==============  ==============  =======  =======  ========
 
 The top share follows the instance's place against the bump array more than
-its power: u_tile1 and u_tile5 draw the least (1.92 mW against 3.04 mW in
-u_tile4) but see top shares of 0.53 to 0.60%, while u_tile4's VDD top
-share is 0.43%. The tile share varies only from 0.29% to 0.34%.
+its power: u_tile1 and u_tile5 draw the least (1.86 mW against 2.97 mW in
+u_tile4) but see top shares of 0.52 to 0.59%, while u_tile4's VDD top
+share is 0.42%. The tile share varies only from 0.27% to 0.30%. Release
+1.0's worst was 0.979%, also at u_tile4 on VSS.
 
 8.6 Clock plan
 --------------
