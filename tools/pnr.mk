@@ -54,3 +54,5 @@ $(TILE_BUILD)/idu_tile.lef: $(TILE_BUILD)/idu_tile_slow.lib $(TILE_BUILD)/idu_ti
 $(TILE_BUILD)/idu_tile_%.lib: $(TILE_BUILD)/idu_tile.odb flow/tile/views.tcl $(TILE_COMMON)
 	VIEW_CORNER=$* $(PNR_RUN) flow/tile/views.tcl > $(TILE_BUILD)/6_views_$*.log 2>&1 \
 	  || { tail -n 40 $(TILE_BUILD)/6_views_$*.log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TILE_BUILD)/6_views_$*.log \
+	  || { echo "6_views_$*: a constraint matches nothing"; rm -f $@; exit 1; }
