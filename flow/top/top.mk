@@ -89,6 +89,8 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TILE_GDS) flow/common/def2gds.p
 $(TOP_BUILD)/idu_top_%.lib: $(TOP_BUILD)/final.def flow/top/views.tcl $(TOP_SCRIPTS)
 	VIEW_CORNER=$* $(PNR_RUN) flow/top/views.tcl > $(TOP_BUILD)/views_$*.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/views_$*.log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(TOP_BUILD)/views_$*.log \
+	  || { echo "views_$*: a constraint matches nothing"; rm -f $@; exit 1; }
 
 # Failing setup paths of a stage (placed, cts or route), for RTL work
 PATHS_STAGE ?= cts
