@@ -436,11 +436,8 @@ in test mode (the APB clock select stuck at `pclk`) and the refused take
 over rows AAAA---- ---W---- (the third micro-op of a writeback pair in
 row O + 1 missing from the selects prepared for no take). Each fails its
 run with its mutant on. The admission model fails the stall run for 25 of
-the 150 mutants of the same draw. The five mutants that survive are listed
-below. No port can show any of them.
-
-The mutants that survive in run top-5 are listed below. No port can show
-any of them.
+the 150 mutants of the same draw. The five mutants that survive in run
+top-5 are listed below. No port can show any of them.
 
 ======================================================= ===============================================
 Mutant                                                  Reason no port shows it
@@ -461,6 +458,36 @@ u_tile1.u_queue.head_copy: reset inverted               the copy reloads from th
 The bitmask sweep of the decode run puts every element size and run length
 of the logical immediates, 32-bit and 64-bit, in every slot, so every bit
 position at which the mutant can differ is reached in tile 0.
+
+The tile's own sign-off of release 1.1 (run release-3, the same testbench)
+caught 28 of its 30 mutants over all modules, with one more proved
+equivalent, and 20 of 20 in control logic. Its two survivors are listed
+below. Neither is a weakness of the bench. In a simulation without delays
+no sequence at the ports can tell either mutant from the RTL.
+
+======================================================= ===============================================
+Mutant                                                  Reason no port shows it
+======================================================= ===============================================
+u_queue.g_entry[7].u_clock_gate: clock inverted at      entry 7 then loads at the falling edge of the
+pin CLK of u_icg                                        write cycle instead of the rising edge that
+                                                        ends it. Its write data and enable come from
+                                                        flops of clk (D2 and the resolver), so it loads
+                                                        the same values, and it is never live while it
+                                                        is written (a full queue is never written,
+                                                        section 3.2), so nothing reads it in that half
+                                                        cycle
+u_queue.head_copy: address of the reset write of        group 0's head copy is not reset, while group
+group 0 with bit 2 inverted                             4's is reset twice. The copy reloads from the
+                                                        reset head at the first edge after reset, so it
+                                                        differs only while the queue is empty and
+                                                        nothing is read
+======================================================= ===============================================
+
+The first survivor is a real change of the clock structure. It leaves the
+paths into entry 7 half a cycle to settle, and in scan shift it would make
+entry 7's flops shift half a cycle early. The RTL has no scan chain, so
+only timing and the scan shift simulation of the netlist could show it,
+and neither runs on mutants.
 
 9.7 Not covered
 ---------------
