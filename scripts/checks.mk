@@ -85,7 +85,8 @@ flat-timing: flat-timing-top
 # ----------------------------------------------------------------------------
 
 clock-tree: flat-timing-runs
-	scripts/clock_tree_report --dir $(FLAT_TOP_DIR) --instances 8 --summary $(FLAT_TOP_DIR)/clock_summary.tsv
+	scripts/clock_tree_report --dir $(FLAT_TOP_DIR) --instances 8 --max-skew slow=30 fast=25 \
+	  --summary $(FLAT_TOP_DIR)/clock_summary.tsv
 
 # ----------------------------------------------------------------------------
 # Timing datasheet
@@ -136,3 +137,22 @@ top-ir-map:
 	scripts/ir_map map --top-run $(SIGNOFF_OUT)/idu_top --tile-run $(SIGNOFF_OUT)/idu_tile --tile-runs $(IR_MAP_DIR) \
 	  --top-def $(TOP_FINAL_DEF) --tile-lef $(TILE_FINAL_LEF) --bumps $(TOP_BUMPS) --sources $(TOP_POWER) \
 	  --count 8 --scale 1.25 --limit 3.0 --out $(IR_MAP_DIR) --images $(IR_MAP_IMAGES) --label "$(IR_MAP_LABEL)"
+
+# ----------------------------------------------------------------------------
+# Repair buffers and power by group
+# ----------------------------------------------------------------------------
+
+.PHONY: top-breakdown
+
+TOP_BREAKDOWN_BUILD   ?= build/top
+TOP_BREAKDOWN_SIGNOFF ?= build/signoff/idu_top
+
+# The per-instance tile powers come from the drop map's runs.
+top-breakdown:
+	scripts/top_breakdown --netlist $(TOP_BREAKDOWN_BUILD)/final.v --def $(TOP_BREAKDOWN_BUILD)/final.def \
+	  --tile-netlist $(TILE_FINAL_NETLIST) \
+	  --cell-lef $(CHECKS_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  --cell-lef $(CHECKS_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --cell-lef $(CHECKS_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  --power $(TOP_BREAKDOWN_SIGNOFF)/power/instances.tsv --report $(TOP_BREAKDOWN_SIGNOFF)/report.json \
+	  --tile-runs $(IR_MAP_DIR) --out $(CHECKS_DIR)/breakdown
