@@ -1,6 +1,6 @@
 # ============================================================================
 # equiv.mk
-# Equivalence of the placed tile netlist with the RTL
+# Equivalence of netlists with the RTL
 # ============================================================================
 
 EQUIV_TOOL ?= eqcheck
@@ -41,3 +41,54 @@ tile-equiv: build/tile/2_place.odb build/synth/idu_tile/synth.v
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
 	  tail -n 5 equiv.log; test $$status -eq 0 || { echo "tile-equiv: FAIL (exit $$status)"; exit 1; }
 	@echo "tile-equiv: PASS"
+
+# ----------------------------------------------------------------------------
+# Units of the top against their own synthesized netlists
+# ----------------------------------------------------------------------------
+
+UNIT_EQUIV_DIR        ?= build/equiv/units
+UNIT_EQUIV_UNITS      ?= idu_top_window idu_top_compaction idu_top_compaction_row idu_top
+UNIT_EQUIV_THREADS    ?= 4
+UNIT_EQUIV_PARAMETERS ?=
+
+UNIT_EQUIV_CLOCKS_idu_top        := clk pclk
+UNIT_EQUIV_CLOCKS_idu_top_window := clk
+
+.PHONY: unit-equiv $(addprefix unit-equiv-,$(UNIT_EQUIV_UNITS))
+
+unit-equiv: $(addprefix unit-equiv-,$(UNIT_EQUIV_UNITS))
+
+# Each unit is synthesized on its own with the top's constraints, whose lines
+# for absent ports are skipped, and the tiles stay boxes. A unit with both
+# clocks leaves its crossings to sign-off.
+$(addprefix unit-equiv-,$(UNIT_EQUIV_UNITS)): unit-equiv-%:
+	rm -rf $(UNIT_EQUIV_DIR)/$*
+	mkdir -p $(UNIT_EQUIV_DIR)/$*/ref $(UNIT_EQUIV_DIR)/$*/net
+	SYNTH_TOP=$* SYNTH_OUT=$(UNIT_EQUIV_DIR)/$*/net SYNTH_SDC=constraints/idu_top_func.sdc \
+	SYNTH_RTL="$(RTL_FILES)" SYNTH_BLACKBOX=idu_tile SYNTH_THREADS=$(UNIT_EQUIV_THREADS) \
+	SYNTH_PARAMETERS="$(UNIT_EQUIV_PARAMETERS)" \
+	  $(SYNTH_TOOL) tools/synth.tcl > $(UNIT_EQUIV_DIR)/$*/synth.log 2>&1 \
+	  || { tail -n 20 $(UNIT_EQUIV_DIR)/$*/synth.log; exit 1; }
+	gatesyn ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox idu_tile \
+	  $(addprefix -G ,$(UNIT_EQUIV_PARAMETERS)) \
+	  --findings $(UNIT_EQUIV_DIR)/$*/ref/findings.txt -o $(UNIT_EQUIV_DIR)/$*/ref/ref.v $(RTL_FILES) \
+	  > $(UNIT_EQUIV_DIR)/$*/ref.log 2>&1 || { tail -n 20 $(UNIT_EQUIV_DIR)/$*/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
+	  echo "  - ['net/synth.v', 'ref/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$$(echo $(EQUIV_LIBS) | sed 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  clocks="$(UNIT_EQUIV_CLOCKS_$*)"; \
+	  if [ -n "$$clocks" ]; then echo "clock: [$$(printf "'%s', " $$clocks | sed 's/, $$//')]"; fi; \
+	  if [ $$(echo $$clocks | wc -w) -gt 1 ]; then echo "control_rule: off"; fi; \
+	  echo "hints: ['net/stages']"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(UNIT_EQUIV_THREADS)"; } > $(UNIT_EQUIV_DIR)/$*/job.yaml
+	cd $$(realpath $(UNIT_EQUIV_DIR)/$*) && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1; status=$$?; \
+	  tail -n 5 equiv.log; test $$status -eq 0 || { echo "unit-equiv $*: FAIL (exit $$status)"; exit 1; }
+	@echo "unit-equiv $*: PASS"

@@ -7,7 +7,7 @@
 # the router's own, so they stay in this folder.
 
 # Setup repair goes on closing the ends within reach after the worst one
-# stops improving, because the top's worst paths wait on RTL work and the
-# rest must not wait with them. The top has room (56% of its core), so a
-# point of the period is priced at ten points of area.
-set_opt_config -close_reachable 1 -area_per_period 10 -effort high
+# stops improving, so that a path that waits on other work does not hold
+# the rest back. Area is priced at the router's default, because the top's
+# repair buffers are a third of its cell area and count against its goals.
+set_opt_config -close_reachable 1 -effort high

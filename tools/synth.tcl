@@ -48,6 +48,12 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The select network keeps one module per tile row, so that the layout can
+# hold each row's gates in the spine beside its tiles.
+if {$top eq "idu_top"} {
+    set_keep_hierarchy {idu_top_compaction_row idu_top_compaction_terms}
+}
+
 set read_options [list -top $top]
 foreach box $boxes {
     lappend read_options -blackbox $box
