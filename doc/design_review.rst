@@ -12,7 +12,9 @@ requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements found five more cases
 (R-1 to R-5), the review of revision 2 of the plan found DR-12 to
 DR-16, and the review of revision 3 (the bundle input register in the
-tiles) found DR-17 to DR-19. Each finding below has its failing case, its severity, the
+tiles) found DR-17 to DR-19, and the review of revision 4 (the select
+network as codes and one module per tile row), by a reader who had only the
+requirements and the changed plan section, found DR-20 to DR-26. Each finding below has its failing case, its severity, the
 fix now in the specification, and the test or run that covers it. The
 status column says whether that test or run has been carried out on the
 design as it stands and what it showed.
@@ -304,6 +306,74 @@ The findings are listed in the table below.
        top's hold buffer count on the broadcast nets and the fetch inputs
        against release 1.0's 858 (run top-5).
 
+   * - DR-20
+     - Revision 4 places each tile row's network in two strips of the
+       spine along its tiles' pins. The OR that merges the row's terms
+       into the sum from the north would then sit in a strip too, and the
+       896 sum wires per row boundary would run down 15 um columns that
+       hold about 960 vertical tracks each, 47% to 93% of them before the
+       strips' own wiring.
+     - medium
+     - The row's AND-OR terms are a module of their own
+       (``idu_top_compaction_terms``). Only the terms are held in the
+       strips, and the merging ORs are placed freely in the middle of the
+       spine (Specification, sections 2.6 and 8.2).
+     - The top's global route at each spine width, with its overflow
+       (run top-groute-3).
+   * - DR-21
+     - The peak workload repeats one bundle, so the entries of a tile that
+       a take reads can hold the same instruction. A wrong code, a stuck
+       code bit or a swapped decode between cand0 and cand1 can then give
+       the same ``rename_uop`` bits, and the base-update micro-op differs
+       from its neighbours in only 17 bits.
+     - medium
+     - None in the testbench, which is locked for this release. The random
+       and crack runs compare every bit of every valid rename slot with
+       the model on rows that differ, and the mutant check covers the
+       decoder. The gap is listed in Specification section 9.6.
+     - The sign-off bench, coverage and mutant checks of the revision 4
+       RTL.
+   * - DR-22
+     - The top's candidate budget of 791 ps is 1,176 - 350 - 35 and leaves
+       out the setup time and the 5% derate, which bring it to about
+       722 ps.
+     - low
+     - The budget is restated in Specification section 6. Row 0's worst
+       bit was estimated at about 477 ps, which leaves about 245 ps.
+     - Slow-corner sign-off of the top.
+   * - DR-23
+     - The candidate pins of a tile lie word by word, so the sources of one
+       AND-OR cell lie up to about 44 um apart along the edge, and "within
+       about 15 um of the pins" holds only for each word.
+     - low
+     - None. The tile's pin order is frozen with its abstract, and the
+       strips span the tile's whole height.
+     - The wire and buffer counts of run top-6.
+   * - DR-24
+     - The strip width of 15 um was not derived, and the strips' density
+       was not bounded.
+     - low
+     - The width is set from the placed cell area of the terms modules
+       (Specification, section 8.2).
+     - The placed density of the strips in run top-6.
+   * - DR-25
+     - Some code values of a (rename slot, tile) pair can never occur (for
+       example cand1 never reaches rename slot 0, and code 7 never
+       occurs), so their AND terms serve no function and their mutants
+       cannot be caught.
+     - low
+     - None. The network stays general, as in revision 3, so that the take
+       logic alone decides the selects. Such mutants are listed as
+       survivors with their reason.
+     - The mutant check of the revision 4 RTL.
+   * - DR-26
+     - Random window states reached 335 of the 336 possible (rename slot,
+       tile, code) combinations, so one decode term may go unexercised by
+       the testbench.
+     - low
+     - None in the testbench, which is locked. The line and toggle coverage
+       of the sign-off command is the measure.
+     - The sign-off coverage check of the revision 4 RTL.
 
 2 Review of the admission rule
 ==============================

@@ -466,7 +466,7 @@ module idu_top (
   // ==========================================================================
 
   logic         write_row;
-  logic [5:0]   select [8][8];
+  logic [2:0]   select_code [8][8];
   logic [7:0]   take_valid;
   logic [5:0]   take_release;
   logic [111:0] slot_uop [8];
@@ -480,21 +480,21 @@ module idu_top (
     .write_start  (r_start),
     .write_total  (r_total),
     .write_charge (r_charge),
-    .select       (select),
+    .select_code  (select_code),
     .take_pop     (take_pop),
     .take_valid   (take_valid),
     .take_release (take_release)
   );
 
   idu_top_compaction u_compaction (
-    .select     (select),
-    .cand0_uop0 (cand0_uop0),
-    .cand0_uop1 (cand0_uop1),
-    .cand0_uop2 (cand0_uop2),
-    .cand1_uop0 (cand1_uop0),
-    .cand1_uop1 (cand1_uop1),
-    .cand1_uop2 (cand1_uop2),
-    .slot_uop   (slot_uop)
+    .select_code (select_code),
+    .cand0_uop0  (cand0_uop0),
+    .cand0_uop1  (cand0_uop1),
+    .cand0_uop2  (cand0_uop2),
+    .cand1_uop0  (cand1_uop0),
+    .cand1_uop1  (cand1_uop1),
+    .cand1_uop2  (cand1_uop2),
+    .slot_uop    (slot_uop)
   );
 
   // ==========================================================================

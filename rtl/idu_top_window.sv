@@ -18,7 +18,7 @@ module idu_top_window #(
   input  logic [4:0] write_charge,
 
   // this cycle's take, all from flops
-  output logic [5:0] select [8][8],
+  output logic [2:0] select_code [8][8],
   output logic [1:0] take_pop [8],
   output logic [7:0] take_valid,
   output logic [5:0] take_release
@@ -190,6 +190,26 @@ module idu_top_window #(
     return {complete[1], complete[0] & ~complete[1], ~complete[0]};
   endfunction
 
+  // Each rename slot takes at most one of a tile's six sources, so its
+  // one-hot select is held as a code: 0 for none, 1 to 6 for the source.
+  function automatic logic [2:0] code_of(input logic [5:0] select);
+    return {select[3] | select[4] | select[5],
+            select[1] | select[2] | select[5],
+            select[0] | select[2] | select[4]};
+  endfunction
+
+  logic [2:0] kept_code [8][8];
+  logic [2:0] taken_code [8][8];
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      for (int s = 0; s < 8; s++) begin
+        kept_code[j][s]  = code_of(kept_select[j][s]);
+        taken_code[j][s] = code_of(taken_select[j][s]);
+      end
+    end
+  end
+
   // ==========================================================================
   // Registers, take_load last
   // ==========================================================================
@@ -205,7 +225,7 @@ module idu_top_window #(
       for (int s = 0; s < 8; s++) begin
         take_pop[s] <= '0;
         for (int j = 0; j < 8; j++) begin
-          select[j][s] <= '0;
+          select_code[j][s] <= '0;
         end
       end
     end else if (take_load) begin
@@ -216,7 +236,7 @@ module idu_top_window #(
       take_valid   <= taken_valid;
       take_release <= taken_release;
       take_pop     <= taken_pop;
-      select       <= taken_select;
+      select_code  <= taken_code;
     end else begin
       place        <= place_next_kept;
       shift        <= one_hot(kept_complete);
@@ -224,7 +244,7 @@ module idu_top_window #(
       take_valid   <= kept_valid;
       take_release <= kept_release;
       take_pop     <= kept_pop;
-      select       <= kept_select;
+      select_code  <= kept_code;
     end
   end
 

@@ -223,10 +223,12 @@ The shares are derived as follows.
   greedy chain of ``fuse_first`` over eight slots and the R register.
 * **Candidates.** The candidate bits leave the queue entries through the
   read multiplexer that the head flops steer, 350 ps including
-  clock-to-output. The one-hot selects are registered a cycle ahead
-  (Specification, section 2.6), so the candidate bits meet them at the first
-  AND of the network, and the top keeps 791 ps for the AND-OR down the spine
-  into the rename output register.
+  clock-to-output. The select codes are registered a cycle ahead
+  (Specification, section 2.6) and decoded beside the tile row, so the
+  decoded selects are ready before the candidate bits reach the first AND of
+  the network. The top keeps 791 ps for the AND-OR of the row and the row
+  sums down the spine into the rename output register. Row 0's sum passes
+  three more ORs on its way south, one at each row.
 * **Take pop.** ``take_pop`` leaves a flop of the top's window, one spine
   crossing from the tile, within 600 ps. The tile then has 541 ps to select
   the next head, of which only the last gate waits for ``take_load``.

@@ -182,11 +182,19 @@ writes nothing.
 
 Rename slot j is formed by an AND-OR network over the 48 sources (eight
 tiles, two candidates, three micro-ops, the third formed from wires and
-constants). Each source's select is one flop, so the network sees 384
-registered one-hot selects. The contributions of
-one tile row (slots 2k and 2k + 1, twelve sources) are ORed together, and
-the four tile-row sums are ORed down the spine to the rename output
-register in the south band.
+constants). A rename slot takes at most one source of each tile, so the
+window holds the select of rename slot j from tile s as a 3-bit code, 0 for
+none and 1 to 6 for cand0 uop0 to cand1 uop2. The 64 codes take 192 flops
+and are loaded a cycle ahead, like the rest of the take (section 2.7).
+
+The network is built as one module per tile row (``idu_top_compaction_row``),
+which synthesis keeps. It decodes the codes of its two tiles, ANDs each
+decoded select with the 112 bits of its source, and ORs the twelve terms
+into the sum of the rows to the north. The sum runs from tile row 0 south
+through rows 1 to 3 into the rename output register. Each row's module is
+placed in the spine beside that row's candidate pins (section 8.2), so a
+decoded select drives its 112 AND gates within the row, and only the codes
+and the row sums run along the spine.
 
 2.7 Single-cycle loop
 ---------------------
