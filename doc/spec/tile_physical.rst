@@ -19,7 +19,8 @@ Every figure in this section is release 1.0's, from run tile-3, the layout
 of the frozen RTL built with the flow of commit 30d033a, unless another run
 is named. That tile still had the ``row_valid`` and ``decode_hold`` ports
 and the clock gates of its input, D1 and D2 registers, which revision 3
-removed. The revision 3 tile is built in the same outline.
+removed. Release 1.2 builds the revision 3 tile in the outline of
+section 7.1, derived again at 62% placed utilization.
 
 7.1 Outline
 -----------
@@ -34,32 +35,32 @@ north and south. The die width is a whole number of 0.054 um sites, its
 height a whole number of 0.27 um rows, and the height is the first whole
 row at or above 1.5 times the width.
 
-The outline was frozen with the RTL (Specification, section 1.4), so its
-site and row counts now stand in ``tile_sites`` and ``tile_rows`` and take
-the place of the derivation. The derivation on the release 1.0 netlist of
-run tile-3 is given in the following table.
+The outline of release 1.0 (805 sites by 242 rows) was frozen with the RTL
+(Specification, section 1.4). The revision 3 tile has about 280 cells fewer,
+so it filled only 58.5% of that core at placement (run tile-4). Release 1.2
+derives the outline again from the placed cell area of the revision 3
+netlist, which is what the 62% of the requirements measures, and freezes the
+new site and row counts in ``tile_sites`` and ``tile_rows``. The derivation
+is given in the following table.
 
 ===========================================  ==============================
 Item                                         Value
 ===========================================  ==============================
-Synthesized cells, flops                     7,380 instances, 2,599 flops
-Cell area as synthesized                     1,318.2 um2
-Cell area with every flop as SDFHx1          1,505.7 um2
-With 10% for buffers and 596 tap and end     1,673.7 um2
-cells
-Outline                                      805 sites by 242 rows
-Die                                          43.470 by 65.340 um (1.503:1)
-Core                                         2,724.0 um2
-Utilization planned (sum over core)          61.4%
-Utilization before buffers (scan, taps)      56.0%
-Utilization after routing                    63.1%
+Synthesized cells, flops                     7,102 instances, 2,598 flops
+Placed cell area, taps included (tile-4)     1,593.1 um2
+Core for 62% placed                          2,569.5 um2
+Die, with the 0.54 um core margin            42.282 by 63.450 um (1.501:1)
+Outline                                      783 sites by 235 rows
+Core                                         2,569.8 um2
+Utilization at placement (run tile-5)        62.0%
+Utilization after routing (run tile-5)       63.7%
 ===========================================  ==============================
 
-The routed tile holds 9,467 placed cells, fill excluded. Its cells fill
-63.1% of the core, 1.1 points over the 62% target, because the clock,
-repair and hold buffers and the resizing of repair added 7.1% of the core
-against the 5.5% allowed for them. The row pitch of the tiles in the top
-is derived in Top floorplan, power and clock (section 8).
+The release 1.0 derivation, from the synthesized netlist with every flop
+counted as SDFHx1 and 10% kept for buffers, gave 61.4% planned and 56.0%
+before buffers on that netlist, and 63.1% after routing. The row pitch of
+the tiles in the top is derived in Top floorplan, power and clock
+(section 8).
 
 7.2 Pins
 --------

@@ -17,8 +17,8 @@ if {[info exists ::env(TILE_NETLIST)]} {
 
 # With tile_sites and tile_rows at 0 the outline is derived from the netlist.
 # They hold the frozen outline once the RTL is frozen.
-set tile_sites          805
-set tile_rows           242
+set tile_sites          783
+set tile_rows           235
 set target_utilization  0.62
 set aspect_ratio        1.5
 set buffer_allowance    0.10

@@ -29,7 +29,7 @@ detailed_placement
 # The root buffer goes to the clk pin over the spine. Each tile's clk pin is
 # a sink with the insertion delay of the tile's timing view, so the tree
 # reaches it earlier than the top's flops by that delay.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 detailed_placement
 
 # Port budgets now count from the registers' mean clock arrival.

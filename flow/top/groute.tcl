@@ -13,7 +13,7 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # The route is kept when it overflows, so that the congestion map shows where.
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -congestion_iterations 50 -verbose \
   -congestion_report_file [file join $build_dir groute_congestion.rpt] \
   -guide_file [file join $build_dir groute.guide]
 

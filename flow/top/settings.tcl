@@ -24,7 +24,10 @@ set track_step         0.192
 set channel_width      5.000
 set south_band         16.320
 set north_band_min     16.400
-set spine_width        90.018
+set spine_width        72.036
+if {[info exists ::env(TOP_SPINE_WIDTH)] && $::env(TOP_SPINE_WIDTH) ne ""} {
+  set spine_width $::env(TOP_SPINE_WIDTH)
+}
 set edge_gap           0.540
 set core_margin        0.540
 set channel_max        10.0
@@ -98,6 +101,11 @@ set estimate_volts     0.70
 # Placement, scan and global route
 # ----------------------------------------------------------------------------
 set place_density      0.40
+set spine_bus_pins     cand*
+set spine_bus_ports    {fetch_instr* fetch_pc* fetch_slot_valid* fetch_valid}
+set spine_bus_layers   M4-M7
+set row_terms_cells    {u_compaction.g_row\[%d\].u_row/u_terms/}
+set row_terms_strip    15.0
 set max_fanout         24
 set tile_scan_chains   4
 # The tile's scan flops (run tile-4). The tile cuts them into chains of
@@ -121,6 +129,7 @@ set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_*
 # ----------------------------------------------------------------------------
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_max_skew     15
 set setup_margin       0
 set hold_margin        10
 set fill_cells {
