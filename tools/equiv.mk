@@ -47,7 +47,7 @@ tile-equiv: build/tile/2_place.odb build/synth/idu_tile/synth.v
 # ----------------------------------------------------------------------------
 
 UNIT_EQUIV_DIR        ?= build/equiv/units
-UNIT_EQUIV_UNITS      ?= idu_top_window idu_top_compaction idu_top_compaction_row idu_top
+UNIT_EQUIV_UNITS      ?= idu_top_window idu_top_compaction idu_top_compaction_row idu_top_compaction_terms idu_top
 UNIT_EQUIV_THREADS    ?= 4
 UNIT_EQUIV_PARAMETERS ?=
 

@@ -12,6 +12,8 @@ export FLOW_HOME
 # Repair settings of the router, read by each layout stage
 LAYOUT_TOOL_SETTINGS ?= tools/pnr_settings.tcl
 export LAYOUT_TOOL_SETTINGS
+TILE_TOOL_SETTINGS   ?= tools/pnr_tile_settings.tcl
+export TILE_TOOL_SETTINGS
 
 TILE_SDC_FILES ?= constraints/idu_tile_func.sdc constraints/idu_tile_ports.sdc constraints/idu_common.sdc
 TILE_COMMON    := flow/tile/settings.tcl flow/common/setup.tcl $(TILE_SDC_FILES)
@@ -28,7 +30,7 @@ define tile_stage
 endef
 
 $(TILE_BUILD)/1_floorplan.odb: build/synth/idu_tile/synth.v flow/tile/floorplan.tcl flow/tile/pins.tcl \
-                               flow/tile/pdn.tcl flow/common/scan_swap.tcl $(TILE_COMMON)
+                               flow/tile/pdn.tcl flow/common/scan_swap.tcl $(TILE_COMMON) $(TILE_TOOL_SETTINGS)
 	$(call tile_stage,floorplan,1_floorplan)
 	cp $(TILE_BUILD)/idu_tile_floorplan.lef $(TILE_BUILD)/idu_tile.lef
 
