@@ -8,6 +8,9 @@ source flow/common/setup.tcl
 
 read_verilog $netlist
 link_design $tile_top
+if {[info exists ::env(TILE_TOOL_SETTINGS)] && $::env(TILE_TOOL_SETTINGS) ne ""} {
+    source $::env(TILE_TOOL_SETTINGS)
+}
 
 set ::idu_scan_free 1
 read_sdc constraints/idu_tile_func.sdc
