@@ -489,6 +489,21 @@ entry 7's flops shift half a cycle early. The RTL has no scan chain, so
 only timing and the scan shift simulation of the netlist could show it,
 and neither runs on mutants.
 
+The revision 4 RTL (select codes and one network module per tile row) ran
+the same checks with the testbench unchanged (run top-6). Lines and
+branches were all covered (578 of 578 and 373 of 373), and 29 of 30 and 16
+of 20 mutants were caught. The five survivors are the five listed above, so
+no mutant of the new select logic survived that draw.
+
+The review of revision 4 named two weaknesses of the testbench for the
+select network, which is locked for this release (DR-21 and DR-26). In the
+peak workload consecutive queue entries of a tile can hold the same
+instruction, so a wrong code between cand0 and cand1 can give the same
+micro-op bits there. Only the decode, random and crack runs, whose rows
+differ, can show such a fault. Random window states also reached 335 of
+the 336 possible (rename slot, tile, code) combinations, so one decode
+term may go unexercised.
+
 9.7 Not covered
 ---------------
 
