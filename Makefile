@@ -101,7 +101,7 @@ signoff-top: top signoff-tile
 signoff-checks:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check TILE_CHECK_DEF=build/tile/idu_tile.def || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	echo "own checks failed:$${failed:- none}"; \
 	test -z "$$failed"

@@ -105,12 +105,23 @@ through the same review as the plan.
 =================== ==================================================================
 Level               Outline
 =================== ==================================================================
-Decode tile         43.470 by 65.340 um (805 sites by 242 rows), 1.503:1
-Top                 178.038 by 308.880 um, spine 90.018 um, row pitch 70.272 um
+Decode tile         42.282 by 63.450 um (783 sites by 235 rows), 1.501:1
+Top                 157.680 by 301.860 um, spine 72.036 um, row pitch 68.544 um
 =================== ==================================================================
+
+The table gives the outlines frozen for release 1.2. Releases 1.0 and 1.1
+used a tile of 43.470 by 65.340 um (805 sites by 242 rows) and a top of
+178.038 by 308.880 um with a spine of 90.018 um, the ceilings of the
+die area goals. The revision 3 tile filled only 58.5% of its outline at
+placement, so release 1.2 derives the tile outline again at 62%
+(section 7.1) and the die from it (section 8.1).
 
 Revision 3 (release 1.1) changed the RTL inside the same outlines, because
 release 1.0 left a rename stall at a bundle's own capture edge outside the
 latency bound, which the requirements do not allow. It merges the bundle
 register and the broadcast into one stage and removes the decode hold
 (Specification, sections 2 and 3, and the plan review, DR-17 to DR-19).
+Revision 4 (release 1.2) holds the select network's selects as codes and
+builds the network as one module per tile row, because run measure-1
+showed half of the top's repair buffers on candidate wires of about
+127 um (section 2.6 and the plan review, DR-20 to DR-26).

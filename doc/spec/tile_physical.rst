@@ -52,8 +52,8 @@ Core for 62% placed                          2,569.5 um2
 Die, with the 0.54 um core margin            42.282 by 63.450 um (1.501:1)
 Outline                                      783 sites by 235 rows
 Core                                         2,569.8 um2
-Utilization at placement (run tile-5)        62.0%
-Utilization after routing (run tile-5)       63.7%
+Utilization at placement (run tile-5)        61.9%
+Utilization after routing (run tile-5)       63.9%
 ===========================================  ==============================
 
 The release 1.0 derivation, from the synthesized netlist with every flop

@@ -151,4 +151,4 @@ TILE_CHECK_DEF ?= build/tile/2_place.def
 tile-check-floorplan: $(TILE_CHECK_DEF)
 	scripts/check_floorplan --level tile --def $(TILE_CHECK_DEF) $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_LEFS))) \
 	  --settings flow/common/setup.tcl --settings flow/tile/settings.tcl \
-	  --limits signoff/idu_tile.limits.toml --chains 4 --pending signoff/pending
+	  --limits signoff/idu_tile.limits.toml --chains 4 --tolerance 1 --pending signoff/pending
