@@ -7,18 +7,18 @@ idu_tile,bench_uops_per_kilocycle,8000
 idu_tile,bench_workload_end_ns,1496
 idu_tile,bench_workload_latency_cycles,6
 idu_tile,bench_workload_start_ns,320
-idu_tile,cell_area_um2,1624.24
-idu_tile,core_area_um2,2723.98
-idu_tile,die_area_um2,2840.33
+idu_tile,cell_area_um2,1625.82
+idu_tile,core_area_um2,2569.77
+idu_tile,die_area_um2,2682.79
 idu_tile,excepted_endpoints,0
 idu_tile,exceptions,3
-idu_tile,hold_slack_ns,0.006463
+idu_tile,hold_slack_ns,0.008626
 idu_tile,period_ns,1.176
-idu_tile,power_mw,2.96471
-idu_tile,setup_slack_ns,0.01456
+idu_tile,power_mw,2.92125
+idu_tile,setup_slack_ns,0.0157
 idu_tile,synth_cells,7102
 idu_tile,timed_endpoints,13982
-idu_tile,wire_length_um,56868.1
+idu_tile,wire_length_um,56413.8
 idu_top,bench_copy_latency_cycles,8
 idu_top,bench_copy_uops_per_kilocycle,8000
 idu_top,bench_instructions_per_kilocycle,8000
@@ -27,16 +27,16 @@ idu_top,bench_uops_per_kilocycle,8000
 idu_top,bench_workload_end_ns,1496
 idu_top,bench_workload_latency_cycles,6
 idu_top,bench_workload_start_ns,320
-idu_top,cell_area_um2,6250.59
-idu_top,core_area_um2,54467.7
-idu_top,die_area_um2,54992.4
-idu_top,excepted_endpoints,194
+idu_top,cell_area_um2,6245.82
+idu_top,core_area_um2,47102.1
+idu_top,die_area_um2,47597.3
+idu_top,excepted_endpoints,166
 idu_top,exceptions,9
-idu_top,hold_slack_ns,0.013951
+idu_top,hold_slack_ns,0.015656
 idu_top,max_delays_ns,1.176
 idu_top,period_ns,1.176
-idu_top,power_mw,36.993
-idu_top,setup_slack_ns,0.029955
-idu_top,synth_cells,25849
-idu_top,timed_endpoints,14784
-idu_top,wire_length_um,998729
+idu_top,power_mw,36.5532
+idu_top,setup_slack_ns,0.046694
+idu_top,synth_cells,31980
+idu_top,timed_endpoints,13856
+idu_top,wire_length_um,930701

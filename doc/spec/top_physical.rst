@@ -21,7 +21,9 @@ The layout stages are ``flow/top/floorplan.tcl`` (with ``pdn.tcl``),
 ``place.tcl``, ``cts.tcl``, ``route.tcl``, ``eco.tcl`` (once a mode),
 ``finish.tcl`` and ``views.tcl``, with their settings in
 ``flow/top/settings.tcl``. Every size below is derived there from the tile
-abstract. Figures in this section are release 1.0's, from run top-3, the
+abstract. The sizes of sections 8.1 and 8.5 are those of release 1.2
+(run top-6), derived from the tile outline of section 7.1 and the spine
+width of section 8.2. Other figures are release 1.0's, from run top-3, the
 layout of commit ce07d2c on the tile of run tile-3, unless another run is
 named. That top still had a bundle register (318 flops) in the north band
 and the spine, which revision 3 removed.
@@ -47,16 +49,16 @@ derived as follows, with tile width w and height h.
 =====================  ==================================================  ====================
 Size                   Rule                                                Value
 =====================  ==================================================  ====================
-Tile                   from the tile abstract                              43.470 by 65.340 um
-Row pitch p            0.192 um x round((h + 5) / 0.192)                   70.272 um
-Channel                p - h, at most 10 um                                4.932 um
-Spine S                from the global route of the top (section 8.2)      90.018 um
+Tile                   from the tile abstract                              42.282 by 63.450 um
+Row pitch p            0.192 um x round((h + 5) / 0.192)                   68.544 um
+Channel                p - h, at most 10 um                                5.094 um
+Spine S                from the global route of the top (section 8.2)      72.036 um
 Edge gap               die edge to the outer tile edge                     0.540 um
-Die width              2 x 0.540 + 2w + S                                  178.038 um
+Die width              2 x 0.540 + 2w + S                                  157.680 um
 South band             tile row 3 origin, multiple of 0.192 um             16.320 um
-North band             at least 16.4 um, die height in whole rows          16.404 um
-Die height             south band + 3p + h + north band                    308.880 um
-Core                   die less 0.540 um on every side                     176.958 by 307.800 um
+North band             at least 16.4 um, die height in whole rows          16.458 um
+Die height             south band + 3p + h + north band                    301.860 um
+Core                   die less 0.540 um on every side                     156.600 by 300.780 um
 =====================  ==================================================  ====================
 
 The tile origins are given in the following table.
@@ -64,10 +66,10 @@ The tile origins are given in the following table.
 ==========  =======================  =======================  ===========
 Tile row    West column              East column              Origin y
 ==========  =======================  =======================  ===========
-0           ``u_tile0``, x 0.540     ``u_tile1``, x 134.028   227.136 um
-1           ``u_tile2``, x 0.540     ``u_tile3``, x 134.028   156.864 um
-2           ``u_tile4``, x 0.540     ``u_tile5``, x 134.028   86.592 um
-3           ``u_tile6``, x 0.540     ``u_tile7``, x 134.028   16.320 um
+0           ``u_tile0``, x 0.540     ``u_tile1``, x 114.858   221.952 um
+1           ``u_tile2``, x 0.540     ``u_tile3``, x 114.858   153.408 um
+2           ``u_tile4``, x 0.540     ``u_tile5``, x 114.858   84.864 um
+3           ``u_tile6``, x 0.540     ``u_tile7``, x 114.858   16.320 um
 ==========  =======================  =======================  ===========
 
 Standard-cell rows are kept 1.08 um from the spine-facing tile edges, which
@@ -100,42 +102,56 @@ counts are derived, not read from the routed layout.
 Group                            Wires        Derivation
 ===============================  ===========  ============================================
 Select network sums              896          one partial sum per rename bit (8 x 112),
-                                              ORed down the spine row by row
+                                              passed south one OR in each row
 Fetch broadcast                  252          instructions of slots 2 to 7 (6 x 32),
                                               PC 48, valid bits 6, configuration 6
-Registered selects               288          96 one-hot selects per tile row for rows
+Select codes                     144          48 codes of 3 bits per tile row for rows
                                               1 to 3
 Control                          about 80     pops, take_load, fusion results, D1 results
                                               to the resolver
-Total                            about 1,516
+Total                            about 1,372
 ===============================  ===========  ============================================
 
-At 26.7 usable tracks per um, the 90.018 um spine offers about 2,400
+At 26.7 usable tracks per um, the 72.036 um spine offers about 1,920
 tracks on M5 and M7 for them. The tile's candidate pins add 482 per tile
 (Specification, section 7.2), which enter the spine sideways on M4 and M6.
 
-The spine also holds the window, the 384 registered selects and the AND-OR
-network, whose local wiring uses M2 to M5, so its width was set by global
-routes of the synthesized top with the frozen tile outline (runs
-top-groute-2 to top-groute-4). They are given in the following table.
+Each tile row's AND-OR terms (``idu_top_compaction_terms``) are held in two
+strips of the spine, 15 um wide, along the candidate pins of the row's west
+and east tile over the tile's height, by a placement region that the place
+stage builds from the tile instances. The strips hold 4,424 cells a row.
+The ORs that pass the row sums south, the select code flops, the window
+and the flow control are placed freely in the middle of the spine. The
+candidate buses and the fetch broadcast are routed on M4 to M7, whose
+resistance is a third to a half of that of M2 and M3. Release 1.1 placed
+the network freely, and the placer gathered it near the middle of the
+spine, so each candidate bit ran about 127 um to its eight loads and took
+2.9 repair buffers (run measure-1).
 
-================================  =========  =========  ===========  ==========  ==============
-Top netlist                       Spine um   Density    Overflow     WNS ps      Top own cells
-================================  =========  =========  ===========  ==========  ==============
-three formed micro-ops            60.048     0.60       342,950      -324.6      30,940
-base update as base, increment    72.036     0.45       51,669       -87.0       27,316
-same, wider spine                 90.018     0.40       337          +0.3        27,316
-================================  =========  =========  ===========  ==========  ==============
+The spine width is set by global routes of the synthesized top with the
+tile of section 7.1, taken at five widths (run top-groute-3). They are
+given in the following table, with placement slack by ideal clocks.
 
-The spine is set to 90.018 um (1,667 sites) and the top is placed at a
-density of 0.40. The overflow of the last route lay between tile rows 1
-and 3, where the placer puts the window logic, the select flops and the
-AND-OR sums of the middle rows, and M7 over the tiles carried 26% of its
-tracks. On the layout of top-3 the global route after the clock tree and
-repair leaves 423 tracks over the adjusted capacity on 422 gcell edges, each
-of which still has free tracks. On 4.6% of the die the route asks for more
-than detailed routing can fill, by at most 9%, and detailed routing then
-finishes with no violation.
+=========  ============  ============  ===========  ==========
+Spine um   Placed WNS    Placed TNS    Overflow     Route WNS
+           (ps)          (ps)          (tracks)     (ps)
+=========  ============  ============  ===========  ==========
+90.018     -49.9         -73.8         6            -59.7
+84.024     -67.6         -1,056.1      5            -69.3
+78.030     -69.8         -215.0        21           -83.1
+72.036     -54.8         -72.3         24           -82.1
+66.042     -91.6         -1,288.7      174          -142.6
+=========  ============  ============  ===========  ==========
+
+No width routed without overflow. From 72.036 to 90.018 um each route left
+under 25 tracks, one track over capacity on single gcell edges beside the
+strips, which detailed routing clears, and at 66.042 um 174. The spine is
+set to 72.036 um (1,334 sites), the narrowest width whose placement is
+within 5% of the period (58.8 ps) and whose route leaves under 25 tracks
+of overflow, and the top is placed at a density of 0.40. Release 1.1's
+spine was 90.018 um, set with the revision 3 network placed freely (runs
+top-groute-2 to top-groute-4), which overflowed by 51,669 tracks at
+72.036 um.
 
 The plan puts the crack predecode, the slot-count register and the
 ``fetch_ready`` flops in the north band, with the APB block, the
@@ -272,18 +288,18 @@ rules there. M9 also forms the supply pins of the top.
 
 The bumps lie on a 50 um checkerboard over the die. Bump (i, j) is at
 (25 + 50i, 25 + 50j) um from the south-west corner, VDD where i + j is even
-and VSS otherwise. The die holds 24 bumps (four columns of six), twelve for
-each net. The east column, at x = 175 um, lies 3.038 um inside the east
-edge, so only part of its pads lies over the die. A pad is taken as 16 um
+and VSS otherwise. The release 1.2 die (157.680 by 301.860 um) holds 18
+bumps (three columns of six), nine for each net, and the east tile column
+reaches 32.1 um east of the last bump column (x = 125 um). A pad is taken as 16 um
 square. The M9 pitch of 6.25 um divides the bump pitch, so each pad covers
 three M9 straps of its own net. Each bump feeds those straps at points
-2.5 um apart under the pad, 21 points a bump and 14 in the east column,
-where one of the three straps lies beyond the die, which gives 231 points
-for each net. The floorplan stage writes these points as the sign-off power
+2.5 um apart under the pad, 21 points a bump, which gives 189 points for
+each net. The floorplan stage writes these points as the sign-off power
 sources (layer, x and y in micrometres) into ``signoff/idu_top_power.toml``,
 which the top's sign-off configuration includes, and a table of the bumps
 into the build folder. The file is committed with the die that it belongs
-to.
+to. Release 1.1's die (178.038 by 308.880 um) held 24 bumps, four columns of
+six, the east one partly beyond the die.
 
 The drop limit is 3% of the supply per rail at 1.25 times the peak workload
 power. Static drop is linear in current, so the drop at the workload power
@@ -365,7 +381,7 @@ share is 0.42%. The tile share varies only from 0.27% to 0.30%. Release
 --------------
 
 The ``clk`` root is at the north edge over the centre of the spine
-(x = 89.04 um). The tree runs down the spine and feeds the tiles' ``clk``
+(x = 78.84 um on the release 1.2 die). The tree runs down the spine and feeds the tiles' ``clk``
 pins, which sit about 14 um below the north edge of each tile on its
 spine-facing edge, and the top's own flops. The tiles' flops are reached
 through each tile's own tree, whose insertion delay is taken from the
@@ -394,6 +410,27 @@ skew of 23.5 ps, and its port registers lie within 13.4 ps of their mean
 arrival, against the port skew bar of 58.8 ps. The tree is built to the
 clock slew limit of 80 ps (section 6.1), and the project's clock tree
 script fails on any pin of it over the limit.
+
+The global skew over every register of both levels is limited to 30 ps at
+the slow corner and 25 ps at the fast corner, and the project's clock tree
+script fails over either. The fast limit follows from the shortest path
+between two registers, a scan shift from QN to SI with no cell between.
+SDFHx1's clock-to-output at the fast corner is 33.3 ps at its smallest
+load, 31.6 ps with the 5% derate, and its hold time is about -2 ps, so
+with the 8 ps of hold uncertainty such a path meets hold without a buffer
+up to a skew of about 25 ps. The slow limit is release 1.0's measured
+29.9 ps, with which the port budgets and the tile's margins were closed.
+
+The top's tree is built with a skew limit of 15 ps, the tree's own and a
+reserve for routing, so that the tree builder spends no skew on purpose.
+The tile's own tree spreads its registers by about 10 ps, which leaves the
+rest of the global limit. Release 1.1 built the tree without a limit, and
+the builder then clocked the tiles as it saw fit for their paths: the tile
+``clk`` pins were reached from 185 to 244 ps at the slow corner, the
+tiles' registers from 335 to 397 ps and the top's from 370 to 420 ps, and
+the global skew grew to 85.2 ps (56.5 ps at the fast corner). That top
+held 1,653 hold buffers, 883 of them between the rename output register and
+the ``rename_uop`` pins (run measure-1).
 
 ``pclk`` has a small tree of its own in the north-west corner, where the APB
 block is placed. In the ``shift`` mode ``test_mode`` selects ``clk`` for the
@@ -465,8 +502,9 @@ Setup, hold, flat with both levels          +21.4 ps, +7.9 ps
 Power, peak workload                        38.5 mW (24.3 mW in the tiles)
 ==========================================  ======================================
 
-The repair buffers are mostly on the 384 select lines, each of which drives
-112 AND gates. The worst setup endpoint is ``u_flow.ready_if_kept``, reached
+Run measure-1 later traced release 1.1's repair buffers to the nets they
+serve: about a quarter sat on the 384 select lines and half on the
+candidate wires (section 8.2). The worst setup endpoint is ``u_flow.ready_if_kept``, reached
 from ``fetch_slot_valid[2]`` through the crack predecode. After the router
 the ECO of ``func`` buffers again every input port that has a load and whose
 net does not end in one buffer, and adds hold buffers where coupling and
