@@ -125,3 +125,41 @@ Revision 4 (release 1.2) holds the select network's selects as codes and
 builds the network as one module per tile row, because run measure-1
 showed half of the top's repair buffers on candidate wires of about
 127 um (section 2.6 and the plan review, DR-20 to DR-26).
+
+1.5 Aims of release 1.2
+-----------------------
+
+Release 1.2 recovers area and power on the release 1.1 design without a
+change of function or of margin. Run measure-1 traced the top's repair
+buffers to long wires: the candidate bits ran about 127 um to their loads
+because the placer gathered the select network mid-spine, and the 384
+select lines reached their 112 loads 75 um from their flops. The global
+skew had grown because the clock tree was built without a limit and spent
+skew on the data paths (section 8.6). The aims and the figures of both
+releases are given in the following table (runs top-5, tile-4, top-6 and
+tile-5).
+
+=================================  ===============  ===============  ================
+Item                               Release 1.1      Release 1.2      Aim
+=================================  ===============  ===============  ================
+Top repair buffers                 22,074           19,100           at most 11,000
+(named rebuffer)
+Top cell area (sign-off)           6,250.6 um2      6,245.8 um2      at most 5,300 um2
+Top hold buffers                   1,653            705              at most 800
+Top's own power, peak workload     13.27 mW         13.19 mW         at most 11.3 mW
+Tile power (own run)               2.965 mW         2.921 mW         no higher
+Global skew, func, SS / FF         85.2 / 56.5 ps   22.9 / 17.6 ps   at most 30 / 25 ps
+Tile placed utilization            58.5%            61.9%            62% within 1
+Die area                           54,992 um2       47,597 um2       lower
+Setup / hold, tile                 +14.6 / +6.5 ps  +15.7 / +8.6 ps  at least +10 / +5
+Setup / hold, top                  +30.0 / +14.0    +46.7 / +15.7    at least +10 / +5
+Setup / hold, flat                 +51.2 / +6.5     +31.7 / +8.7     at least +10 / +5
+=================================  ===============  ===============  ================
+
+Three aims are missed and stand in signoff/pending: the repair buffers,
+the top's cell area and its own power. Four changes were tried against
+them (run top-groute-3): the router's default price of area, repair after
+global placement instead of during it, the spine buses on M4 to M7, and
+revision 4 of the select network held beside the tile rows. The last cut
+the repair buffers by about 3,000, but its per-row modules added about
+4,000 logic cells, so the top's area and power stayed where they were.
