@@ -31,3 +31,8 @@ tile-4,tile,391b151,GDS and sign-off (SIGNOFF PASS),+0.0146,0,+0.0065,0,0,7102,2
 top-5,top,9653418,GDS and sign-off (SIGNOFF PASS; first layout of 391b151 at +0.0482 / +0.0133 failed the scan balance),+0.0300,0,+0.0140,431 (global route),0,25849 + 8 tiles,54992,top-5.rst
 drc-1,top,9914af2,DRC of the released top: default draw and --seed 1 (163 of 558 windows; pass),--,--,--,--,0,--,--,drc-1.rst
 release-3,both,9914af2,make signoff from a clean clone and --release: tile PASS; top PASS; own scripts PASS,+0.0146 / +0.0300,0,+0.0065 / +0.0140,0,0,7102 / 25849,2840.3 / 54992,release-3.rst
+measure-1,top,9914af2,breakdown of the released top's repair buffers and power (22215 repair buffers; 13.275 mW own),--,--,--,--,--,51892,6250.6,measure-1.rst
+unloaded-1,both,9914af2,unloaded drivers of the released flat design by cause (25 full adders with one output of two read),--,--,--,--,--,--,--,unloaded-1.rst
+top-groute-3,top,a42a095,repair trials to the clock tree stage (revision 3) and global route at five spine widths (revision 4),-0.0499 to -0.0916 (placement),-0.072 to -1.289,--,5 to 174,--,31871 (synthesis),--,top-groute-3.rst
+tile-5,tile,1cb2ff4,GDS and sign-off in the release 1.2 outline (SIGNOFF PASS),+0.0157,0,+0.0086,0,0,7102,2682.8,tile-5.rst
+top-6,top,1cb2ff4,GDS and sign-off of revision 4 (SIGNOFF PASS; figures recorded at 0fbb85b),+0.0467,0,+0.0157,24 (global route trial),0,31980 + 8 tiles,47597,top-6.rst
