@@ -242,9 +242,13 @@ and what was run.
 
 * Fetch must hold an offered bundle, with `fetch_valid`, unchanged until it
   is accepted (Interface, section 1.1).
-* The block is about 39% of the requirements' cell estimate (82,665 cells
-  in revision 3 against 210,000), with nothing padded (Specification,
+* The block is about 42% of the requirements' cell estimate (88,796 cells
+  in release 1.2 against 210,000), with nothing padded (Specification,
   section 1).
+* Release 1.2 misses three of its own aims, the top's repair buffers, cell
+  area and power (Specification, section 1.5). Its top draws 13.19 mW of
+  its own at the peak workload, and each tile 2.921 mW (runs top-6 and
+  tile-5).
 * The fetch inputs carried 858 hold buffers at the top in release 1.0,
   because their earliest change is the mean clock arrival (Specification,
   section 8). They now drive the tile input registers, and the top's nets
