@@ -343,39 +343,39 @@ line cannot be parsed, when the layouts, the bumps and the feed points are
 not those of the sign-off runs, when an instance draws more power than the
 top's analysis gives it, and when any instance is over 3% on either rail.
 
-The map of run release-3 (layouts of commit 9914af2) is given in the
+The map of run release-4 (layouts of commit 0fbb85b) is given in the
 following table, in % of the 0.7 V supply at 1.25 times the peak
-workload. Every instance is within 1% on both rails, against the limit of
-3%. The worst is u_tile4 on VSS at 0.928%. One picture per rail is in
+workload. Every instance is within 1.1% on both rails, against the limit
+of 3%. The worst is u_tile3 on VDD at 1.021%. One picture per rail is in
 doc/images (ir_map_vdd.png and ir_map_vss.png).
 
 =========  =====  =======  ==============  ==============  =======  =======  ========
 Instance   Rail   Worst    Worst point     Offset          Tile     Top      Power
                   (%)      x, y (um)       dx, dy (um)     (%)      (%)      (mW)
 =========  =====  =======  ==============  ==============  =======  =======  ========
-u_tile0    VDD    0.773    43.2, 281.9     -24.5, +2.1     0.287    0.486    2.914   
-u_tile1    VDD    0.804    140.9, 290.6    +9.0, +2.1      0.284    0.520    1.864   
-u_tile2    VDD    0.778    43.2, 218.7     -24.5, +31.9    0.284    0.494    2.671   
-u_tile3    VDD    0.828    134.8, 211.7    +9.0, +31.9     0.284    0.544    2.676   
-u_tile4    VDD    0.708    43.2, 141.4     -24.5, -38.4    0.290    0.418    2.965   
-u_tile5    VDD    0.869    140.9, 150.0    +9.0, -38.4     0.284    0.585    1.867   
-u_tile6    VDD    0.716    43.2, 71.1      -24.5, -8.7     0.285    0.431    2.685   
-u_tile7    VDD    0.835    134.8, 71.1     +9.0, -8.7      0.281    0.554    2.614   
-u_tile0    VSS    0.853    40.4, 287.6     -24.5, -47.9    0.293    0.559    2.914   
-u_tile1    VSS    0.882    137.6, 287.6    -41.0, +2.1     0.297    0.585    1.864   
-u_tile2    VSS    0.845    40.4, 217.3     -24.5, -18.1    0.299    0.546    2.671   
-u_tile3    VSS    0.891    137.6, 217.3    +9.0, -18.1     0.296    0.595    2.676   
-u_tile4    VSS    0.928    40.4, 147.1     -24.5, +11.6    0.293    0.635    2.965   
-u_tile5    VSS    0.874    137.6, 147.1    +9.0, +11.6     0.296    0.578    1.867   
-u_tile6    VSS    0.916    40.4, 76.8      -24.5, -58.7    0.299    0.617    2.685   
-u_tile7    VSS    0.852    134.8, 78.4     -41.0, -8.7     0.267    0.585    2.614   
+u_tile0    VDD    0.829    42.0, 282.7     -24.5, -3.0     0.313    0.516    2.870   
+u_tile1    VDD    0.980    115.6, 282.7    -10.1, -3.0     0.323    0.657    1.821   
+u_tile2    VDD    0.876    42.0, 214.2     -24.5, +28.4    0.320    0.555    2.623   
+u_tile3    VDD    1.021    115.6, 214.2    -10.1, +28.4    0.319    0.702    2.629   
+u_tile4    VDD    0.782    42.0, 145.6     -24.5, -40.1    0.313    0.470    2.921   
+u_tile5    VDD    0.946    115.6, 145.6    +39.9, +9.9     0.322    0.625    1.824   
+u_tile6    VDD    0.808    42.0, 77.1      -24.5, -8.7     0.321    0.488    2.637   
+u_tile7    VDD    0.943    115.6, 77.1     -10.1, -8.7     0.312    0.631    2.570   
+u_tile0    VSS    0.866    42.0, 283.0     -24.5, +47.0    0.328    0.538    2.870   
+u_tile1    VSS    0.744    115.6, 283.0    +39.9, -3.0     0.339    0.405    1.821   
+u_tile2    VSS    0.852    42.0, 214.4     -24.5, -21.6    0.336    0.516    2.623   
+u_tile3    VSS    0.726    115.6, 214.4    -10.1, -21.6    0.335    0.391    2.629   
+u_tile4    VSS    0.933    42.0, 145.9     -24.5, +9.9     0.327    0.606    2.921   
+u_tile5    VSS    0.812    115.6, 145.9    -10.1, +9.9     0.338    0.474    1.824   
+u_tile6    VSS    0.934    42.0, 77.3      -24.5, -58.7    0.336    0.598    2.637   
+u_tile7    VSS    0.806    115.6, 77.3     +39.9, -8.7     0.327    0.479    2.570   
 =========  =====  =======  ==============  ==============  =======  =======  ========
 
 The top share follows the instance's place against the bump array more than
-its power: u_tile1 and u_tile5 draw the least (1.86 mW against 2.97 mW in
-u_tile4) but see top shares of 0.52 to 0.59%, while u_tile4's VDD top
-share is 0.42%. The tile share varies only from 0.27% to 0.30%. Release
-1.0's worst was 0.979%, also at u_tile4 on VSS.
+its power: u_tile1 and u_tile5 draw the least (1.82 mW against 2.92 mW in
+u_tile4) but see VDD top shares of 0.66 and 0.62%. The tile share varies
+only from 0.31% to 0.34%. Release 1.1's worst, on its die of 24 bumps, was
+0.928%, at u_tile4 on VSS (run release-3).
 
 8.6 Clock plan
 --------------
