@@ -246,7 +246,7 @@ and what was run.
   in release 1.2 against 210,000), with nothing padded (Specification,
   section 1).
 * Release 1.2 misses three of its own aims, the top's repair buffers, cell
-  area and power (Specification, section 1.5). Its top draws 13.19 mW of
+  area and power (Specification, section 1.5). Its top draws 13.18 mW of
   its own at the peak workload, and each tile 2.921 mW (runs top-6 and
   tile-5).
 * The fetch inputs carried 858 hold buffers at the top in release 1.0,

@@ -60,7 +60,7 @@ Cell area (um2)                6,250.6              6,245.8
 Wire (mm)                      998.7                930.7
 Power, peak workload (mW)      36.993               36.553
 Tile power (mW)                2.965                2.921
-Top's own power (mW)           13.275               13.185
+Top's own power (mW)           13.275               13.183
 Global skew, SS / FF (ps)      85.2 / 56.5          22.9 / 17.6
 Top registers' spread, SS      49.8                 14.2
 (ps)
@@ -74,7 +74,7 @@ area and its own power hardly moved: the repair buffers fell by about
 2,500, but the row modules and the chained sums added about 4,000 logic
 cells, because synthesis builds each row's twelve-term AND-OR and its
 merging OR apart, where the flat network of release 1.1 shared its OR
-trees across rows. The top's own power of 13.185 mW misses the aim of
+trees across rows. The top's own power of 13.183 mW misses the aim of
 11.3 mW. The repair trials of run top-groute-3 (price of area, repair after
 placement, upper layers for the spine buses) and revision 4 were the
 attempts at the aims of repair buffers, cell area and power, and each

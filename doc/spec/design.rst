@@ -146,7 +146,7 @@ Top repair buffers                 22,074           19,100           at most 11,
 (named rebuffer)
 Top cell area (sign-off)           6,250.6 um2      6,245.8 um2      at most 5,300 um2
 Top hold buffers                   1,653            705              at most 800
-Top's own power, peak workload     13.27 mW         13.19 mW         at most 11.3 mW
+Top's own power, peak workload     13.27 mW         13.18 mW         at most 11.3 mW
 Tile power (own run)               2.965 mW         2.921 mW         no higher
 Global skew, func, SS / FF         85.2 / 56.5 ps   22.9 / 17.6 ps   at most 30 / 25 ps
 Tile placed utilization            58.5%            61.9%            62% within 1
