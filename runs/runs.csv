@@ -36,6 +36,6 @@ unloaded-1,both,9914af2,unloaded drivers of the released flat design by cause (2
 top-groute-3,top,a42a095,repair trials to the clock tree stage (revision 3) and global route at five spine widths (revision 4),-0.0499 to -0.0916 (placement),-0.072 to -1.289,--,5 to 174,--,31871 (synthesis),--,top-groute-3.rst
 tile-5,tile,1cb2ff4,GDS and sign-off in the release 1.2 outline (SIGNOFF PASS),+0.0157,0,+0.0086,0,0,7102,2682.8,tile-5.rst
 top-6,top,1cb2ff4,GDS and sign-off of revision 4 (SIGNOFF PASS; figures recorded at 0fbb85b),+0.0467,0,+0.0157,24 (global route trial),0,31980 + 8 tiles,47597,top-6.rst
-drc-2,top,0fbb85b,DRC of the release 1.2 top: default draw and --seed 1 to 4 (219 of 496 windows; spine 179 of 216; pass),--,--,--,--,0,--,--,drc-2.rst
+drc-2,top,0fbb85b,DRC of the release 1.2 top: default draw and --seed 1 to 8 (253 of 496 windows; spine 197 of 216; pass),--,--,--,--,0,--,--,drc-2.rst
 release-4,both,0fbb85b,make signoff from a clean clone and --release: tile PASS; top PASS; own scripts PASS; make handoff PASS,+0.0157 / +0.0467,0,+0.0086 / +0.0157,0,0,7102 / 31980,2682.8 / 47597,release-4.rst
 ci-2,both,7b7c892,continuous integration entry point in a fresh clone (10 of 10 steps in 14 min 53 s),--,--,--,--,--,--,--,release-4.rst

@@ -10,5 +10,5 @@ Channels,at most 10 um,5.094 um between tile rows,top-6,0fbb85b
 Clock transition,80 ps at every tree pin (Specification 6.1),worst 72.5 ps (clk at SS),top-6,0fbb85b
 Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),22.9 ps at SS; 17.6 ps at FF,top-6,0fbb85b
 Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.26%; top 0.56%; worst instance 1.021% (u_tile3 VDD) at 1.25 x peak,release-4,0fbb85b
-DRC and LVS,no class of error beyond a stock block's,both levels pass; top DRC windows of the default draw 100 of 496 (others pending),top-6 / drc-2,0fbb85b
+DRC and LVS,no class of error beyond a stock block's,both levels pass; top DRC windows 253 of 496 checked over nine draws (others pending),top-6 / drc-2,0fbb85b
 Sign-off,SIGNOFF PASS at every level,tile PASS; top PASS; make signoff from a clean clone and the release runs PASS at both levels,release-4,0fbb85b
