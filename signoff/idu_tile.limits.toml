@@ -25,5 +25,5 @@ top_layer = "M6"
 top_supply_layer = "M6"
 
 [[goal]]
-figure = "die_area_um2"        # outline frozen at RTL freeze: 43.470 x 65.340 um, 1.5:1 at 62% utilization
-max = 2840.33
+figure = "die_area_um2"        # outline of release 1.2: 42.282 x 63.450 um, 1.5:1 at 62% placed utilization
+max = 2682.80

@@ -68,5 +68,5 @@ figure = "bench_latency_cycles"              # bundle input register to rename o
 max = 8
 
 [[goal]]
-figure = "die_area_um2"                      # die frozen at RTL freeze: 178.038 x 308.880 um
-max = 54992.38
+figure = "die_area_um2"                      # die of release 1.2: 157.680 x 301.860 um
+max = 47597.30
