@@ -11,6 +11,7 @@ include flow/handoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include tests/unit/drain/drain.mk
+-include flow/eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
