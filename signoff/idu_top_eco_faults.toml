@@ -1,0 +1,4 @@
+# ============================================================================
+# idu_top_eco_faults.toml
+# Faults planted in the release 1.3 top
+# ============================================================================
