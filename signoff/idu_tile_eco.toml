@@ -38,7 +38,7 @@ start  = "build/tile/idu_tile.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "E1 is an all-layer ECO on the frozen tile: new cells go into free sites and no cell of release 1.2 moves"
 
-# ECO targets (Specification, section 10.3)
+# ECO targets (Specification, section 11.3)
 [[goal]]
 figure = "cells_added"
 max    = 50

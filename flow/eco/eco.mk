@@ -30,3 +30,94 @@ $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
 	  echo "$$patch" >> $@.part; \
 	done
 	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Resynthesized patched RTL, the reference of the ECO netlists
+# ----------------------------------------------------------------------------
+
+ECO_SYNTH    := $(ECO_BUILD)/synth
+ECO_TILE     := $(ECO_BUILD)/tile
+ECO_TOP      := $(ECO_BUILD)/top
+ECO_TILE_RTL  = $(addprefix $(ECO_SRC)/,$(TILE_RTL_FILES))
+ECO_TOP_RTL   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-synth eco-tile eco-top eco
+
+eco-synth: $(ECO_SYNTH)/idu_tile/synth.v $(ECO_SYNTH)/idu_top/synth.v
+
+$(ECO_SYNTH)/idu_tile/synth.v: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_SYNTH)/idu_tile/synth.v: $(ECO_SRC)/applied.txt $(TILE_SDC_FILES) tools/synth.tcl
+	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(ECO_TILE_RTL),idu_tile)
+
+# The top is synthesized against the ECO tile's slow view, as release 1.2's
+# was against its routed tile's.
+$(ECO_SYNTH)/idu_top/synth.v: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_SYNTH)/idu_top/synth.v: $(ECO_SRC)/applied.txt $(TOP_SDC_FILES) tools/synth.tcl $(ECO_TILE)/idu_tile_slow.lib
+	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(ECO_TILE)/idu_tile_slow.lib,$(ECO_TOP_RTL),idu_top)
+
+# ----------------------------------------------------------------------------
+# Tile ECO on release 1.2's routed tile
+# ----------------------------------------------------------------------------
+
+ECO_SCRIPTS := flow/eco/eco_common.tcl
+
+# $(1) folder, $(2) log name, $(3) environment and script
+define eco_stage
+	mkdir -p $(1)
+	$(3) > $(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }
+	! grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(1)/$(2).log \
+	  || { echo "$(2): a constraint matches nothing"; exit 1; }
+	grep -E '^eco|^worst slack|^tns|DRT-0199.*violations = [0-9]+' $(1)/$(2).log | tail -n 16
+endef
+
+eco-tile: $(ECO_TILE)/idu_tile.gds $(ECO_TILE)/idu_tile.lef
+
+$(ECO_TILE)/idu_tile.odb: $(TILE_BUILD)/idu_tile.odb flow/eco/tile_eco.tcl $(ECO_SCRIPTS) $(TILE_COMMON)
+	$(call eco_stage,$(ECO_TILE),eco,ECO_START=$(TILE_BUILD)/idu_tile ECO_DIR=$(ECO_TILE) $(PNR_RUN) flow/eco/tile_eco.tcl)
+	last=$$(grep 'DRT-0199' $(ECO_TILE)/eco.log | tail -n 1); \
+	  test -n "$$last" || { echo "eco-tile: no route result in the log"; exit 1; }; \
+	  ! grep -q 'violations = [1-9]' <<< "$$last" || { echo "eco-tile: the route ends with violations"; exit 1; }
+
+# one session per corner, by the tile's own view script
+$(ECO_TILE)/idu_tile_%.lib: $(ECO_TILE)/idu_tile.odb flow/tile/views.tcl $(TILE_COMMON)
+	$(call eco_stage,$(ECO_TILE),views_$*,VIEW_CORNER=$* VIEW_FINAL=$(ECO_TILE)/idu_tile VIEW_DIR=$(ECO_TILE) $(PNR_RUN) flow/tile/views.tcl)
+
+$(ECO_TILE)/idu_tile.lef: $(ECO_TILE)/idu_tile_slow.lib $(ECO_TILE)/idu_tile_typical.lib $(ECO_TILE)/idu_tile_fast.lib
+	test -s $@ && touch $@
+
+$(ECO_TILE)/idu_tile.gds: $(ECO_TILE)/idu_tile.odb flow/common/def2gds.py
+	klayout -zz -rd def_file=$(ECO_TILE)/idu_tile.def -rd gds=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -r flow/common/def2gds.py > $(ECO_TILE)/gds.log 2>&1 \
+	  || { cat $(ECO_TILE)/gds.log; exit 1; }
+
+# The top's routing over and beside the tiles was made for release 1.2's
+# abstract, so the ECO tile must keep its size, pins and obstructions.
+.PHONY: eco-check-lef
+eco-check-lef: $(ECO_TILE)/idu_tile.lef
+	scripts/check_lef_frozen --start $(TILE_BUILD)/idu_tile.lef --eco $(ECO_TILE)/idu_tile.lef
+
+# ----------------------------------------------------------------------------
+# Top ECO on release 1.2's routed top, with the ECO tile's views
+# ----------------------------------------------------------------------------
+
+eco-top: $(ECO_TOP)/final.gds $(foreach corner,slow typical fast,$(ECO_TOP)/idu_top_$(corner).lib)
+
+$(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb flow/eco/top_eco.tcl $(ECO_SCRIPTS) $(TOP_SCRIPTS) \
+                      $(foreach corner,slow typical fast,$(ECO_TILE)/idu_tile_$(corner).lib) | eco-check-lef
+	$(call eco_stage,$(ECO_TOP),eco,TOP_BUILD=$(ECO_TOP) TILE_VIEWS=$(ECO_TILE)/idu_tile ECO_START=$(TOP_BUILD)/final \
+	  $(PNR_RUN) flow/eco/top_eco.tcl)
+	last=$$(grep 'DRT-0199' $(ECO_TOP)/eco.log | tail -n 1); \
+	  test -n "$$last" || { echo "eco-top: no route result in the log"; exit 1; }; \
+	  ! grep -q 'violations = [1-9]' <<< "$$last" || { echo "eco-top: the route ends with violations"; exit 1; }
+
+$(ECO_TOP)/idu_top_%.lib: $(ECO_TOP)/final.odb flow/top/views.tcl $(TOP_SCRIPTS)
+	$(call eco_stage,$(ECO_TOP),views_$*,VIEW_CORNER=$* TOP_BUILD=$(ECO_TOP) TILE_VIEWS=$(ECO_TILE)/idu_tile \
+	  $(PNR_RUN) flow/top/views.tcl)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_TILE)/idu_tile.gds flow/common/def2gds.py
+	klayout -zz -rd def_file=$(ECO_TOP)/final.def -rd gds=$@ -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(filter-out $(TILE_LEF),$(TOP_LEFS)) $(ECO_TILE)/idu_tile.lef)" \
+	  -rd cells="$(abspath $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(ECO_TILE)/idu_tile.gds)" \
+	  -r flow/common/def2gds.py > $(ECO_TOP)/gds.log 2>&1 || { tail -n 30 $(ECO_TOP)/gds.log; exit 1; }
+
+eco: eco-tile eco-top
