@@ -15,7 +15,7 @@ SIM_CELLS      := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 
 POPPY_SIM      := $(POPPY) sim --threads $(POPPY_THREADS) --timescale 1ps/1ps
 
-.PHONY: xprop unit-config unit-tile
+.PHONY: xprop unit-config unit-tile eco-unit-config
 
 # ============================================================================
 # Four-state reset simulation of idu_top
@@ -64,6 +64,39 @@ unit-config:
 	  echo "unit-config: random start $$seed: $$(grep 'longest wait' $$log)"; \
 	done
 	@echo "unit-config: PASS"
+
+# ============================================================================
+# Unit test of the configuration block on the release 1.3 sources
+# ============================================================================
+
+# Same clock pairs and random starts as unit-config. The patched bench adds
+# the counter saturation test, whose own pass line is checked as well.
+ECO_UNIT_SRC   ?= build/eco/src
+ECO_UNIT_BUILD ?= build/eco/unit
+
+ECO_UNIT_CONFIG_FILES = $(addprefix $(ECO_UNIT_SRC)/,rtl/idu_sync.sv rtl/idu_reset_sync.sv rtl/idu_clock_mux.sv \
+                          rtl/idu_clock_reset.sv rtl/idu_clock_gate.sv rtl/idu_config_counter.sv \
+                          rtl/idu_config_core.sv rtl/idu_apb_slave.sv rtl/idu_config.sv) \
+                        $(SIM_CELLS) $(ECO_UNIT_SRC)/tests/unit/config/idu_config_tb.sv
+
+eco-unit-config: $(ECO_UNIT_SRC)/applied.txt
+	@mkdir -p $(ECO_UNIT_BUILD)
+	@for run in $(UNIT_CONFIG_RUNS) $(foreach seed,$(UNIT_CONFIG_RANDOM_SEEDS),random:$(seed)); do \
+	  clk=$${run%%:*}; rest=$${run#*:}; pclk=$${rest%%:*}; seed=$${rest#*:}; \
+	  if [ $$clk = random ]; then \
+	    name="random start $$seed"; log=$(ECO_UNIT_BUILD)/unit_random_$$seed.log; \
+	    options="$(UNIT_CONFIG_RANDOM)"; \
+	  else \
+	    name="clk $$clk ps, pclk $$pclk ps"; log=$(ECO_UNIT_BUILD)/unit_$${clk}_$${pclk}_$${seed}.log; \
+	    options="+clk_ps=$$clk +pclk_ps=$$pclk"; \
+	  fi; \
+	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $$options $(ECO_UNIT_CONFIG_FILES) +seed=$$seed > $$log 2>&1 \
+	    && grep -q '^UNIT PASS' $$log && grep -q '^saturation: PASS' $$log \
+	    || { grep -m 10 '^FAIL' $$log; grep '^saturation:' $$log; tail -n 5 $$log; \
+	         echo "eco-unit-config: FAIL at $$name, log $$log"; exit 1; }; \
+	  echo "eco-unit-config: $$name: $$(grep '^saturation:' $$log), $$(grep 'longest wait' $$log)"; \
+	done
+	@echo "eco-unit-config: PASS"
 
 # ============================================================================
 # Unit test of the decode tile against the reference model
