@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.3 top ECO
 # ============================================================================
 
-include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_top_eco_faults.toml"]
+include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_top_eco_faults.toml", "signoff/idu_top_eco_counter.toml"]
 design  = "designs/idu_top_eco.json"
 
 [files]
@@ -69,7 +69,7 @@ start  = "build/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "E2 and E3 are an all-layer ECO on the frozen top: new cells go into free sites and no cell of release 1.2 moves"
 
-# ECO targets (Specification, section 10.3)
+# ECO targets (Specification, section 11.3)
 [[goal]]
 figure = "cells_added"
 max    = 130
