@@ -86,12 +86,24 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
-# The tile's run must pass before the top's, which reads its report. Each own
-# check runs even when an earlier one fails, and the target fails if any did.
+# Release 1.2 is rebuilt and signed off at both levels, then the release 1.3
+# ECO of each level is made on its routed database and signed off by its own
+# configuration. A level's tile run must pass before its top's, which reads
+# its report. The own checks run on the release 1.3 design, and each runs
+# even when an earlier one fails; the target fails if any did.
 
-SIGNOFF_CHECKS ?= scan-sim flat-timing clock-tree check-targets tile-check-floorplan top-check-floorplan top-ir-map
+SIGNOFF_CHECKS ?= scan-sim flat-timing clock-tree check-targets tile-check-floorplan eco-tile-check-floorplan \
+                  top-check-floorplan top-ir-map eco-check-lef
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+# the release 1.3 design in the own checks
+ECO_CHECK_VARS := TILE_FINAL_NETLIST=$(ECO_TILE)/idu_tile.v TILE_FINAL_DEF=$(ECO_TILE)/idu_tile.def \
+                  TILE_FINAL_LEF=$(ECO_TILE)/idu_tile.lef TILE_CONFIG=signoff/idu_tile_eco.toml \
+                  TOP_FINAL_NETLIST=$(ECO_TOP)/final.v TOP_FINAL_DEF=$(ECO_TOP)/final.def \
+                  TOP_BUMPS=$(TOP_BUILD)/bumps.tsv TOP_CONFIG=signoff/idu_top_eco.toml \
+                  SIGNOFF_TILE=build/signoff/idu_tile_eco SIGNOFF_TOP=build/signoff/idu_top_eco \
+                  TOP_CHECK_DEF=$(ECO_TOP)/final.def CHECKS_DIR=build/checks-1.3
+
+.PHONY: signoff signoff-tile signoff-top signoff-eco-tile signoff-eco-top signoff-checks
 
 signoff-tile: tile
 	signoff run signoff/idu_tile.toml
@@ -99,13 +111,19 @@ signoff-tile: tile
 signoff-top: top signoff-tile
 	signoff run signoff/idu_top.toml
 
+signoff-eco-tile: eco-tile eco-check-lef $(ECO_SYNTH)/idu_tile/synth.v signoff-tile
+	signoff run signoff/idu_tile_eco.toml
+
+signoff-eco-top: eco-top $(ECO_SYNTH)/idu_top/synth.v signoff-top signoff-eco-tile
+	signoff run signoff/idu_top_eco.toml
+
 signoff-checks:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
 	done; \
 	echo "own checks failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-signoff: signoff-top
+signoff: signoff-eco-top
 	$(MAKE) --no-print-directory signoff-checks

@@ -5,6 +5,9 @@
 
 CHECKS_DIR         ?= build/checks
 SIGNOFF_OUT        ?= build/signoff
+SIGNOFF_TILE       ?= $(SIGNOFF_OUT)/idu_tile
+SIGNOFF_TOP        ?= $(SIGNOFF_OUT)/idu_top
+TOP_CONFIG         ?= signoff/idu_top.toml
 TILE_FINAL_NETLIST ?= build/tile/idu_tile.v
 TILE_FINAL_DEF     ?= build/tile/idu_tile.def
 TOP_FINAL_NETLIST  ?= build/top/final.v
@@ -49,7 +52,7 @@ flat-timing-tile:
 	  mode=$${run%:*}; corner=$${run#*:}; rc=$$(test $$corner = slow && echo SS || echo FF); \
 	  stem=$(CHECKS_DIR)/flat/tile/$${mode}_$$corner; \
 	  FLAT_TOP=idu_tile FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(TILE_FINAL_NETLIST)" \
-	  FLAT_SDC=constraints/idu_tile_$$mode.sdc FLAT_TOP_SPEF=$(SIGNOFF_OUT)/idu_tile/parasitics/$$rc.spef \
+	  FLAT_SDC=constraints/idu_tile_$$mode.sdc FLAT_TOP_SPEF=$(SIGNOFF_TILE)/parasitics/$$rc.spef \
 	  FLAT_OUT=$$stem.tsv $(call flat_time,$$stem); \
 	done
 	scripts/flat_timing_report --level tile --dir $(CHECKS_DIR)/flat/tile
@@ -70,8 +73,8 @@ flat-timing-runs:
 	  stem=$(FLAT_TOP_DIR)/$${mode}_$$corner; \
 	  FLAT_TOP=idu_top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_NETLISTS="$(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
 	  FLAT_SDC=constraints/idu_top_$$mode.sdc FLAT_BLOCK=idu_tile \
-	  FLAT_BLOCK_SPEF=$(SIGNOFF_OUT)/idu_tile/parasitics/$$rc.spef \
-	  FLAT_TOP_SPEF=$(SIGNOFF_OUT)/idu_top/parasitics/$$rc.spef \
+	  FLAT_BLOCK_SPEF=$(SIGNOFF_TILE)/parasitics/$$rc.spef \
+	  FLAT_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$$rc.spef \
 	  FLAT_OUT=$$stem.tsv $(call flat_time,$$stem); \
 	done
 
@@ -108,7 +111,7 @@ timing-datasheet:
 check-targets:
 	scripts/check_targets --tile-netlist $(TILE_FINAL_NETLIST) --tile-def $(TILE_FINAL_DEF) \
 	  --tile-limits signoff/idu_tile.limits.toml --top-netlist $(TOP_FINAL_NETLIST) --top-def $(TOP_FINAL_DEF) \
-	  --top-limits signoff/idu_top.limits.toml --top-config signoff/idu_top.toml \
+	  --top-limits signoff/idu_top.limits.toml --top-config $(TOP_CONFIG) \
 	  --tech-lef $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef --constraints constraints
 
 # ----------------------------------------------------------------------------
@@ -134,7 +137,7 @@ top-ir-map:
 	scripts/ir_map prepare --config $(TILE_CONFIG) --count 8 --out $(IR_MAP_DIR)
 	printf 'u_tile%s\n' 0 1 2 3 4 5 6 7 | xargs -P $(IR_MAP_JOBS) -I@ sh -c \
 	  'signoff run $(IR_MAP_DIR)/idu_tile_@.toml --only power,ir -j 1 --out $(IR_MAP_DIR)/@ > $(IR_MAP_DIR)/@.log 2>&1 || true'
-	scripts/ir_map map --top-run $(SIGNOFF_OUT)/idu_top --tile-run $(SIGNOFF_OUT)/idu_tile --tile-runs $(IR_MAP_DIR) \
+	scripts/ir_map map --top-run $(SIGNOFF_TOP) --tile-run $(SIGNOFF_TILE) --tile-runs $(IR_MAP_DIR) \
 	  --top-def $(TOP_FINAL_DEF) --tile-lef $(TILE_FINAL_LEF) --bumps $(TOP_BUMPS) --sources $(TOP_POWER) \
 	  --count 8 --scale 1.25 --limit 3.0 --out $(IR_MAP_DIR) --images $(IR_MAP_IMAGES) --label "$(IR_MAP_LABEL)"
 

@@ -90,6 +90,16 @@ $(ECO_TILE)/idu_tile.gds: $(ECO_TILE)/idu_tile.odb flow/common/def2gds.py
 	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -r flow/common/def2gds.py > $(ECO_TILE)/gds.log 2>&1 \
 	  || { cat $(ECO_TILE)/gds.log; exit 1; }
 
+# The ECO tile stays on the frozen outline, pins and keep-outs, at release
+# 1.2's routed utilization (Specification, section 11.3) plus its listed
+# cells. The 62% target is judged on release 1.2's placed tile.
+.PHONY: eco-tile-check-floorplan
+eco-tile-check-floorplan: $(ECO_TILE)/idu_tile.odb
+	scripts/check_floorplan --level tile --def $(ECO_TILE)/idu_tile.def $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_LEFS))) \
+	  --settings flow/common/setup.tcl --settings flow/tile/settings.tcl --limits signoff/idu_tile.limits.toml --chains 4 \
+	  --pending signoff/pending --frozen-def $(TILE_BUILD)/idu_tile.def --eco-cells $(ECO_TILE)/eco_cells.tsv \
+	  --frozen-utilization 63.9
+
 # The top's routing over and beside the tiles was made for release 1.2's
 # abstract, so the ECO tile must keep its size, pins and obstructions.
 .PHONY: eco-check-lef

@@ -141,8 +141,10 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(TILE_LEF)
 
-top-check-floorplan: $(TOP_BUILD)/placed.def
-	scripts/check_floorplan --level top --def $(TOP_BUILD)/placed.def $(addprefix --lef ,$(TOP_LEFS)) \
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+
+top-check-floorplan: $(TOP_CHECK_DEF)
+	scripts/check_floorplan --level top --def $(TOP_CHECK_DEF) $(addprefix --lef ,$(TOP_LEFS)) \
 	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32 --pending signoff/pending
 
 # The tile is held to the same check, against its own settings and limits.
