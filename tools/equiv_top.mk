@@ -8,6 +8,9 @@ EQUIV_TOP_NETLIST ?= build/synth/idu_top/synth.v
 EQUIV_TOP_RTL     ?= $(RTL_FILES)
 EQUIV_TOP_THREADS ?= 4
 EQUIV_TOP_BUDGET  ?= 3600
+# A routed netlist drives the tiles' scan inputs from the top's chains,
+# where the RTL ties them low; with 1 the netlist copy ties them low too.
+EQUIV_TOP_TILE_SCAN_TIED ?= 0
 
 .PHONY: top-equiv
 
@@ -28,6 +31,10 @@ top-equiv: $(EQUIV_TOP_NETLIST)
 	  $(EQUIV_TOP_NETLIST) > $(EQUIV_TOP_DIR)/net/idu_top.v
 	! grep -qE '^\s*output(\s+\[[^]]*\])?\s+scan_out;' $(EQUIV_TOP_DIR)/net/idu_top.v \
 	  || { echo "top-equiv: scan_out is still a port of the netlist copy"; exit 1; }
+	if [ "$(EQUIV_TOP_TILE_SCAN_TIED)" = 1 ]; then \
+	  tied=$$(perl -0pi -e '$$n += s/\.scan_in\(\{[^}]*\}\)/.scan_in(4\x27b0000)/g; END { print $$n + 0 }' $(EQUIV_TOP_DIR)/net/idu_top.v); \
+	  test "$$tied" = 8 || { echo "top-equiv: tied the scan inputs of $$tied tiles, not 8"; exit 1; }; \
+	fi
 	{ echo "input_paths:"; \
 	  echo "  - ['ref/ref.v', 'ref/ref.v.boxes']"; \
 	  echo "  - ['net/idu_top.v', 'ref/ref.v.boxes']"; \
