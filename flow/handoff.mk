@@ -47,7 +47,7 @@ define handoff_gds
 	  -r flow/common/def2gds.py)
 endef
 
-.PHONY: handoff handoff-tile handoff-top handoff-check
+.PHONY: handoff-views handoff-tile handoff-top handoff-check
 
 # ----------------------------------------------------------------------------
 # Decode tile
@@ -97,6 +97,7 @@ $(TOP_HANDOFF)/idu_top.gds: $(TOP_FINAL).def $(TILE_HANDOFF)/idu_tile.gds $(TILE
 
 $(TOP_HANDOFF)/idu_top_%.lib: $(TOP_FINAL).def $(TILE_HANDOFF)/idu_tile_%.lib flow/top/views.tcl flow/top/load.tcl
 	$(call handoff_session,idu_top_$*,VIEW_CORNER=$* VIEW_DIR=$(@D) TILE_VIEWS=$(TILE_HANDOFF)/idu_tile \
+	  TOP_BUILD=$(patsubst %/,%,$(dir $(TOP_FINAL))) \
 	  TOP_SDC=$(HANDOFF_SDC_DIR)/idu_top_func.sdc \
 	  TOP_THREADS=$(HANDOFF_THREADS) FLOW_THREADS=$(HANDOFF_THREADS) $(PNR_RUN) flow/top/views.tcl)
 
@@ -141,7 +142,7 @@ handoff-check:
 	$(check_handoff)
 
 # Files of an earlier run that this one does not write are removed first.
-handoff: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
+handoff-views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	@for file in $$(find $(TILE_HANDOFF) $(TOP_HANDOFF) -type f); do \
 	  case " $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) " in \
 	    *" $$file "*) ;; \

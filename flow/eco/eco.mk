@@ -131,3 +131,36 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_TILE)/idu_tile.gds flow/common/
 	  -r flow/common/def2gds.py > $(ECO_TOP)/gds.log 2>&1 || { tail -n 30 $(ECO_TOP)/gds.log; exit 1; }
 
 eco: eco-tile eco-top
+
+# ----------------------------------------------------------------------------
+# Full proof of the top ECO netlist
+# ----------------------------------------------------------------------------
+# Sign-off's comparison leaves two flow-control registers to random cycles,
+# so the routed ECO netlist is proved whole against the patched RTL by the
+# top's own equivalence run (the plan review, DR-30). The proof holds the
+# tiles' scan inputs low, as sign-off's comparison does.
+.PHONY: eco-top-equiv
+eco-top-equiv: $(ECO_TOP)/final.odb $(ECO_SRC)/applied.txt
+	$(MAKE) --no-print-directory top-equiv EQUIV_TOP_DIR=$(ECO_BUILD)/equiv/idu_top \
+	  EQUIV_TOP_NETLIST=$(ECO_TOP)/final.v EQUIV_TOP_RTL="$(ECO_TOP_RTL)" EQUIV_TOP_TILE_SCAN_TIED=1
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make handoff writes release 1.3's views from the ECO databases, and
+# make handoff-1.2 writes release 1.2's from its own, each into a folder of
+# its own. Only the final databases are named, so that no layout stage of
+# the top runs again.
+.PHONY: handoff handoff-1.2
+
+handoff: eco-tile eco-top
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff TILE_FINAL=$(ECO_TILE)/idu_tile \
+	  TOP_FINAL=$(ECO_TOP)/final TILE_LEF=$(ECO_TILE)/idu_tile.lef TILE_VIEWS=$(ECO_TILE)/idu_tile
+
+handoff-1.2: tile top
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff-1.2
+
+# the tile's ECO cells, highlighted on its placed cells
+.PHONY: eco-picture-tile
+eco-picture-tile: $(ECO_TILE)/idu_tile.odb
+	$(MAKE) --no-print-directory top-picture-tile-eco TOP_BUILD=$(ECO_TILE)

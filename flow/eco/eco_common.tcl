@@ -284,4 +284,17 @@ proc eco_finish {out_dir stem fill_cells} {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
   report_design_area
+  eco_check_margins
+}
+
+# The ECO keeps the margins of release 1.2 (Specification, section 11.3).
+# Below them the stage stops, so that the patch point is moved or the cause
+# sized before anything is signed off.
+proc eco_check_margins {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "eco margins: setup %.1f ps, hold %.1f ps, against +10 and +5" $setup $hold]
+  if {$setup < 10.0 || $hold < 5.0} {
+    error "eco: the extracted slack is below the margins"
+  }
 }

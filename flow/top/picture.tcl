@@ -42,6 +42,16 @@ if {$::env(PICTURE_KIND) eq "routed"} {
   save_image -area $area -resolution $scale $image
 }
 
+# The cells that an ECO added, highlighted on the placed cells without wires
+if {$::env(PICTURE_KIND) eq "eco"} {
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -type Inst -name eco_* -highlight 0
+  save_image -area $area -resolution $scale $image
+}
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------

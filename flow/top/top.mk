@@ -137,6 +137,9 @@ tile-picture-routed: build/tile/idu_tile.def
 top-picture-tile:
 	$(call top_picture,routed,$(TOP_BUILD)/idu_tile.def,tile_layout,400)
 
+top-picture-tile-eco:
+	$(call top_picture,eco,$(TOP_BUILD)/idu_tile.def,tile_eco_cells,600)
+
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(TILE_LEF)
