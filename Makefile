@@ -54,17 +54,24 @@ tile: build/tile/idu_tile.gds build/tile/idu_tile_slow.lib build/tile/idu_tile_t
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench and the lock through the sign-off command, the tile through global
+# The bench and the lock through the sign-off command, the release 1.3
+# sources' design and bench, the unit tests, the tile through global
 # placement with the flow's own checks, the placed netlist against the RTL,
 # early sign-off of both levels, and the floorplan check on the placed tile.
 
 CI_DIR       ?= build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-top-early ci-floorplan
+.PHONY: ci ci-function ci-eco ci-top-early ci-floorplan
 
 ci-function:
 	signoff run signoff/idu_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
+
+# The release 1.3 sources: design and bench at both levels. The rest of the
+# ECO's checks need its layouts and are left to make signoff.
+ci-eco: eco-src
+	signoff run signoff/idu_top_eco.toml --only design,bench --out $(CI_DIR)/eco-top
+	signoff run signoff/idu_tile_eco.toml --only design,bench --out $(CI_DIR)/eco-tile
 
 ci-top-early: build/synth/idu_top_boxed/synth.v
 	signoff run signoff/idu_top.toml --early build/synth/idu_top_boxed/synth.v --out $(CI_DIR)/top-early
@@ -74,7 +81,8 @@ ci-floorplan: build/tile/2_place.odb
 
 ci:
 	@passed=0; failed=0; missed=""; \
-	for step in ci-function unit-tile unit-config xprop drain-check tile-place tile-equiv tile-early ci-top-early ci-floorplan; do \
+	for step in ci-function ci-eco unit-tile unit-config eco-unit-config xprop drain-check tile-place tile-equiv tile-early \
+	            ci-top-early ci-floorplan; do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \

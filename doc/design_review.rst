@@ -10,14 +10,18 @@ Plan review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A
 second reading of the plan and the requirements found five more cases
-(R-1 to R-5), the review of revision 2 of the plan found DR-12 to
-DR-16, and the review of revision 3 (the bundle input register in the
-tiles) found DR-17 to DR-19, and the review of revision 4 (the select
-network as codes and one module per tile row), by a reader who had only the
-requirements and the changed plan section, found DR-20 to DR-26. Each finding below has its failing case, its severity, the
-fix now in the specification, and the test or run that covers it. The
-status column says whether that test or run has been carried out on the
-design as it stands and what it showed.
+(R-1 to R-5). The review of revision 2 of the plan found DR-12 to DR-16,
+and the review of revision 3 (the bundle input register in the tiles)
+found DR-17 to DR-19. The review of revision 4 (the select network as
+codes and one module per tile row), by a reader who had only the
+requirements and the changed plan section, found DR-20 to DR-26. The
+review of plan section 16 (release 1.3, a functional ECO on the release
+1.2 layouts), by a reader who had the requirements, the plan and the
+release 1.2 specification and run records, found DR-27 to DR-30 (section
+4). Each finding has its failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Section 5 says which
+of those tests and runs have been carried out on the design as it stands
+and what they showed. Those of DR-27 to DR-30 have not been run yet.
 
 1 Findings
 ==========
@@ -330,9 +334,12 @@ The findings are listed in the table below.
      - None in the testbench, which is locked for this release. The random
        and crack runs compare every bit of every valid rename slot with
        the model on rows that differ, and the mutant check covers the
-       decoder. The gap is listed in Specification section 9.6.
+       decoder. The gap is listed in Specification section 9.6. Release
+       1.3's patched bench is planned to close it with rows whose
+       consecutive entries differ (Specification, section 9.9).
      - The sign-off bench, coverage and mutant checks of the revision 4
-       RTL.
+       RTL, and, planned, the release 1.3 bench with a planted swap of
+       cand0 and cand1.
    * - DR-22
      - The top's candidate budget of 791 ps is 1,176 - 350 - 35 and leaves
        out the setup time and the 5% derate, which bring it to about
@@ -372,8 +379,11 @@ The findings are listed in the table below.
        the testbench.
      - low
      - None in the testbench, which is locked. The line and toggle coverage
-       of the sign-off command is the measure.
-     - The sign-off coverage check of the revision 4 RTL.
+       of the sign-off command is the measure. Release 1.3's patched bench
+       is planned to close it with a window state that reaches the missing
+       combination (Specification, section 9.9).
+     - The sign-off coverage check of the revision 4 RTL, and, planned, the
+       release 1.3 bench with that decode term planted as a fault.
 
 2 Review of the admission rule
 ==============================
@@ -535,18 +545,94 @@ peak workload, plain, eight-LDP and eight-W rows at 8 per cycle, the
 configuration-change condition, the hold at depth 8 and the row list bound
 of nine rows.
 
-4 Status
+4 Review of the release 1.3 ECO
+===============================
+
+Plan section 16 makes release 1.3 as a functional ECO on the routed
+layouts of release 1.2 (Specification, section 11). It was reviewed from
+the requirements, the plan and the release 1.2 specification and run
+records, with the three changes worked through the design. The encodings
+of E1 held. Every prefetch form carries its type in instr[4:3], a prefetch
+of type 11 is a no-operation in the architecture, and a PRFM (opc 10)
+cannot match the LDR of the ADRP and LDR pattern (opc 01). No change adds
+a flop, so the chain balance holds, and E2 needs only the adder's carry
+out. The findings are listed in the table below. None of the tests and
+runs that cover them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - A counter changes only by a clear, a reset or its events.
+       FUSED_PAIRS gains at most 4 a cycle and CRACKED about 4 sustained,
+       so 0xFFFFFFFF takes about 2\ :sup:`30` cycles, about a month of
+       simulation at the bench's rate. A preset by a backdoor works on the
+       RTL but not on the netlists that sign-off also runs the bench on,
+       where the counter is SDFH flops with only QN.
+     - medium
+     - Saturation is tested in the configuration unit bench, where the
+       count can be preset. The top bench keeps the ID read and the order
+       of clears and reads, and lists saturation as not covered
+       (Specification, sections 9.7 and 9.9).
+     - The unit bench's saturation test (``make eco-unit-config``) and its
+       planted fault, a saturation decision off by one. Not yet run.
+   * - DR-28
+     - The tile is at 61.9% placed and 63.9% routed, hold buffers included
+       (run tile-5). The ECO starts from the routed database and adds
+       cells, so a floorplan check of the ECO database reads over 63% and
+       fails the 62% within one point.
+     - medium
+     - The 62% is a target of the frozen outline and is judged on release
+       1.2's placed layout. The ECO database is held to the frozen
+       outline, pins and keep-outs and to 63.9% plus the area of its listed
+       cells, which is one of the ECO's targets (Specification, section
+       11.3).
+     - The floorplan checks in ``make signoff`` on both databases, and the
+       ECO targets in the release 1.3 sign-off configurations. Not yet run.
+   * - DR-29
+     - The worst flat path of release 1.2 runs from ``u_tile5/d1_pc[5]``
+       to ``u_tile5/d2_uop_a[96]`` (imm[48]) at +31.7 ps. Forcing the
+       HINT's immediate to 0 or to instr[20:5] puts an AND2 of about 29 ps
+       at the slow corner in front of imm[63:16] of a PRFM literal, which
+       leaves about +2 ps against the +10 ps margin.
+     - medium
+     - Only the fields formed in D1 change. The HINT keeps the immediate
+       that D2 forms for the encoding, and the interface states it
+       (Specification, section 11.2, and Interface, section 2.10).
+     - Flat timing of release 1.3 and the tile's sign-off, with the worst
+       paths in the ECO run record. Not yet run.
+   * - DR-30
+     - Sign-off's equivalence check left ``u_flow.ready_if_kept`` and
+       ``u_flow.ready_if_taken`` to 20,000 random cycles in release 1.2,
+       and the full proof ran on the synthesized top only (run top-6). The
+       ECO netlist is the routed netlist with E2 and E3 patched in, so that
+       proof does not carry over.
+     - low
+     - The two registers are proved on the release 1.3 top netlist itself,
+       or listed as resting on random cycles (Specification, section
+       11.5).
+     - The project's top equivalence run on the release 1.3 netlist,
+       recorded in the ECO run record. Not yet run.
+
+5 Status
 ========
 
-The tests and runs named above were carried out on the release 1.0 RTL,
-frozen after the change to instruction entries and the two-row window.
-Every bench run passed with every micro-op held to 8 cycles under the
-release 1.0 scope, including the sequences of DR-12 to DR-14, A-1 to A-3
-and B-1, and the peak workload, the copy loop of writeback pairs and the
-no-crack run each sustained 8,000 per kilocycle. The trial synthesis
-counts are in run synth-2 (DR-15). The top's global route set the spine at
-90.018 um, with its congestion map in run top-groute-2 (DR-16), and the
-per-instance drop map was made on the final die.
+The tests and runs named in sections 1 to 3 were carried out on the
+release 1.0 RTL, frozen after the change to instruction entries and the
+two-row window. Every bench run passed with every micro-op held to 8
+cycles under the release 1.0 scope, including the sequences of DR-12 to
+DR-14, A-1 to A-3 and B-1, and the peak workload, the copy loop of
+writeback pairs and the no-crack run each sustained 8,000 per kilocycle.
+The trial synthesis counts are in run synth-2 (DR-15). The top's global
+route set the spine at 90.018 um, with its congestion map in run
+top-groute-2 (DR-16), and the per-instance drop map was made on the final
+die.
 
 For revision 3, the drain check and its search ran at depths 8 and 7 (run
 drain-3). At depth 8 no micro-op in scope took more than 8 cycles, the
@@ -567,3 +653,7 @@ layout, and the fetch inputs took 104 hold buffers against release 1.0's
 setup and +6.5 ps hold (run tile-4). The capture-edge stall of B-1 has
 left the pending list, since the bench and the drain search both show it
 closed.
+
+The tests and runs that cover DR-27 to DR-30 have not been run on release
+1.3, and the closing of DR-21 and DR-26 by the patched bench of release
+1.3 is planned with them.

@@ -259,3 +259,138 @@ The views have limits of their own. The Liberty views leave out path
 exceptions given with ``-through`` or ``-to``, so they can be tighter than
 the block's own timing. The three SPEF files of a level are one extraction
 (section 1.2).
+
+7 Release 1.3
+=============
+
+Release 1.3 is a functional ECO on the routed layouts of release 1.2
+(Specification, section 11). It is delivered as the same two hard blocks
+with the same views, written again from the ECO databases.
+
+7.1 Changes seen by software and the core
+-----------------------------------------
+
+The changes that software and the units around the decoder see are given
+in the following table.
+
+=============================== ================================ ==============================================
+Item                            Release 1.2                      Release 1.3
+=============================== ================================ ==============================================
+ID (APB offset 0x000)           0x49445501, REV 0x01             0x49445502, REV 0x02
+FUSED_PAIRS and CRACKED         count modulo 2\ :sup:`32`        saturate at 0xFFFFFFFF until a clear or a core
+                                                                 reset
+Prefetch of type 11             LOAD micro-op of kind PRFM,      SYSTEM micro-op of opcode HINT that names no
+(instr[4:3])                    sent to the load unit            register, so the load unit never sees it
+Prefetch of type 00, 01 or 10   LOAD micro-op of kind PRFM       unchanged
+=============================== ================================ ==============================================
+
+Software tells the releases apart by ID.REV. In release 1.3 a counter that
+reads 0xFFFFFFFF has counted at least that many events since its last
+clear, and a write to the counter clears it as before (Interface, section
+3.3.5). The decoder's ports, its timing budgets, the micro-op format and
+every other register are unchanged.
+
+The HINT of a prefetch carries the prefetch's immediate, not a hint
+number, and no field of the micro-op tells it from a HINT instruction
+(Interface, section 2.10). An execution unit that decodes a HINT from the
+whole of imm[63:0] finds the imm of a HINT instruction only in a literal
+prefetch whose address lies from 0x1900 to 0x197C, and of those only the
+address 0x1904 reads as an Armv8.0 hint other than NOP (SEV). A unit that
+reads only CRm and op2 (imm[6:0]) would execute some prefetches of type 11
+as YIELD, WFE, WFI, SEV or SEVL.
+
+7.2 Views, pins and outline
+---------------------------
+
+The tile's release 1.3 LEF holds the outline, pins and obstructions of
+release 1.2, and ``make signoff`` fails if it does not, so the top's
+routing over and beside the tiles stays legal. The top keeps its pins,
+outline, supply pins and bumps (sections 2 and 3). No flop is added at
+either level, so the scan chains, their order and their balance stay as
+in section 5. The GDS, Liberty, netlists and SPEF of both levels change
+with the ECO's cells and must be taken from release 1.3 as a set, because
+the top's views refer to the tile's by name (section 1).
+
+7.3 Spare cells for the next full build
+---------------------------------------
+
+Release 1.2 has no spare cells, so every gate of release 1.3 is a new cell
+on all layers, and release 1.3 adds no spare cells. The next full build is
+planned to carry spare cells, so that a later change of similar size can
+be made in metal alone. The cells are taken from the kit's RVT library,
+whose LEF sizes give the areas below (width times the 0.27 um row height).
+
+============ ============ ==============
+Cell         Width (um)   Area (um2)
+============ ============ ==============
+NAND2xp5     0.216        0.05832
+NOR2xp33     0.216        0.05832
+INVx1        0.162        0.04374
+AO22x1       0.486        0.13122
+BUFx2        0.270        0.07290
+SDFHx1       1.350        0.36450
+TIEHIx1      0.162        0.04374
+TIELOx1      0.162        0.04374
+============ ============ ==============
+
+The cells are placed in groups. A tile group holds 4 NAND2xp5, 4 NOR2xp33,
+4 INVx1, 6 AO22x1, one SDFHx1 and one each of TIEHIx1 and TIELOx1, 21
+cells. A top group holds 8 NAND2xp5, 8 NOR2xp33, 8 INVx1, 12 AO22x1,
+4 BUFx2, two SDFHx1 and one each of TIEHIx1 and TIELOx1, 44 cells. The
+AO22 serves as the gate in front of a register input, because with inputs
+tied high or low it makes the AND or the OR of two signals, which clears
+or sets a register bit. The placement of the
+groups is given in the following table.
+
+========== ======= ===================================================================
+Level      Groups  Placement
+========== ======= ===================================================================
+Tile       6       one at the centre of each of six regions of about 21 by 21 um
+                   (two columns by three rows of the core)
+Top        8       along the north band, one every 19.6 um (156.6 um of core width
+                   divided by 8), from the APB block at the west end to the east end
+========== ======= ===================================================================
+
+The spine and the south band hold the select network and the rename output
+register and get no spare cells in this plan. A change there still needs an
+all-layer ECO.
+
+The area of the spare cells is worked out in the following table.
+
+============================================ =============================================== ==============
+Item                                         Arithmetic                                      Area (um2)
+============================================ =============================================== ==============
+Tile group                                   4 x 0.05832 + 4 x 0.05832 + 4 x 0.04374         1.88082
+                                             + 6 x 0.13122 + 0.36450 + 2 x 0.04374
+Tile, 126 cells                              6 x 1.88082                                     11.285
+Top group                                    8 x 0.05832 + 8 x 0.05832 + 8 x 0.04374         3.96576
+                                             + 12 x 0.13122 + 4 x 0.07290 + 2 x 0.36450
+                                             + 2 x 0.04374
+Top north band, 352 cells                    8 x 3.96576                                     31.726
+Whole block                                  8 x 11.285 + 31.726                             122.01
+============================================ =============================================== ==============
+
+Against the cell area of release 1.2 in sign-off, the tile's spare cells
+are 11.285 / 1,625.8 = 0.69% of the tile (run tile-5), and the top's are
+31.726 / 6,245.8 = 0.51% of the top's own cells (run top-6). The whole
+block carries 122.01 / 19,252.2 = 0.63% more cell area (8 x 1,625.8 +
+6,245.8 = 19,252.2 um2). In the tile's core of 2,569.8 um2 the spare cells
+take 0.44 points of utilization, so release 1.2's placed 61.9% would
+become about 62.3%, still within one point of 62%.
+
+The set in a tile covers a change of E1's size, whose 21 register gates
+would take 21 of the tile's 36 AO22 cells and whose detector of about 12
+gates would come from its 72 NAND2, NOR2 and inverters. The north band's
+96 AO22 cells and 32 buffers cover E2 and E3 (66 register gates and two
+fan-outs of 32), although the two counters would draw on the groups nearest
+to them, and the wires to the farther groups are long.
+
+Every input of a spare cell, the flop's clock, scan enable and scan input
+included, is tied low through the group's TIELOx1, so no input floats and
+the cells stay static. The flows keep the spare cells and their tie cells
+by name through synthesis, repair and the removal of cells without a load,
+and the floorplan places and fixes each group before global placement, so
+that the logic is placed around it. The spare flops are on no scan chain
+and are listed with the scan exclusions of Specification, section 5.4.2.
+A spare flop that is put to use needs a connection to a leaf of its
+clock's tree and a place in the shortest chain.

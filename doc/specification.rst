@@ -17,3 +17,4 @@ Plecotus-IDU specification
 .. include:: spec/top_physical.rst
 .. include:: spec/verification.rst
 .. include:: spec/timing.rst
+.. include:: spec/eco.rst

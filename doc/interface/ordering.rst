@@ -86,7 +86,11 @@ transfer                                           `apb_prdata` is 0 in every wa
 Read in the cycle that a clear lands               cannot occur; a read after a clear in bus order returns the
                                                    events counted since the clear acted
 Clear of one counter and events of the other       the other counter is not affected
-Count past 0xFFFFFFFF                              wraps to the remainder modulo 2\ :sup:`32`; no status is kept
+Count past 0xFFFFFFFF                              in release 1.2 wraps to the remainder modulo 2\ :sup:`32`. In
+                                                   release 1.3 stays at 0xFFFFFFFF until a clear or a core reset.
+                                                   No status is kept in either
+Clear at saturation, or in the cycle in which the  in release 1.3 the clear acts as in any cycle that increments
+count would pass 0xFFFFFFFF                        the counter, and loads the increment registered in that cycle
 Read returns                                       the count captured into the holding register, which stays
                                                    unchanged until the next read acts
 ================================================== ================================================================

@@ -59,19 +59,22 @@ The registers are listed below. Offsets are byte addresses on
 `apb_paddr[11:0]`, and every bit not named in the fields column reads 0
 and ignores writes.
 
-======= ============ ================ =========== =============================================
-Offset  Register     Access           Reset       Fields
-======= ============ ================ =========== =============================================
-0x000   ID           RO               0x49445501  31:8 NAME, 7:0 REV
-0x004   FUSE_EN      RW               0x0000000F  0 CMP_BCOND, 1 TST_BCOND, 2 ADRP_ADD,
-                                                  3 ADRP_LDR
-0x008   CRACK_MODE   RW               0x00000003  0 PAIR, 1 WRITEBACK
-0x00C   STATUS       RO               0x00000001  0 CORE_RESET, 1 PENDING
-0x010   FUSED_PAIRS  RO, write clears 0x00000000  31:0 COUNT, fused pairs written into the
-                                                  queues
-0x014   CRACKED      RO, write clears 0x00000000  31:0 COUNT, cracked instructions written
-                                                  into the queues
-======= ============ ================ =========== =============================================
+======= ============ ================ ================= =============================================
+Offset  Register     Access           Reset             Fields
+======= ============ ================ ================= =============================================
+0x000   ID           RO               0x49445501 in     31:8 NAME, 7:0 REV
+                                      release 1.2,
+                                      0x49445502 in
+                                      release 1.3
+0x004   FUSE_EN      RW               0x0000000F        0 CMP_BCOND, 1 TST_BCOND, 2 ADRP_ADD,
+                                                        3 ADRP_LDR
+0x008   CRACK_MODE   RW               0x00000003        0 PAIR, 1 WRITEBACK
+0x00C   STATUS       RO               0x00000001        0 CORE_RESET, 1 PENDING
+0x010   FUSED_PAIRS  RO, write clears 0x00000000        31:0 COUNT, fused pairs written into the
+                                                        queues
+0x014   CRACKED      RO, write clears 0x00000000        31:0 COUNT, cracked instructions written
+                                                        into the queues
+======= ============ ================ ================= =============================================
 
 A write to ID or STATUS completes with no wait state and no error and
 changes nothing. A write of any value to FUSED_PAIRS or CRACKED clears that
@@ -86,13 +89,15 @@ by the APB reset.
 ~~~~~~~~
 
 ID holds a fixed value that identifies the design and its register map.
+REV is 0x01 in release 1.2 and 0x02 in release 1.3, whose counters
+saturate (section 3.3.5). The map is otherwise the same in both.
 
-====== ======= ============ ==========================================
-Bits   Field   Value        Meaning
-====== ======= ============ ==========================================
-31:8   NAME    0x494455     the characters "IDU"
-7:0    REV     0x01         register map revision
-====== ======= ============ ==========================================
+====== ======= =============== ==========================================
+Bits   Field   Value           Meaning
+====== ======= =============== ==========================================
+31:8   NAME    0x494455        the characters "IDU"
+7:0    REV     0x01 or 0x02    register map revision, by release
+====== ======= =============== ==========================================
 
 3.3.2 FUSE_EN
 ~~~~~~~~~~~~~
@@ -149,16 +154,24 @@ written values.
 3.3.5 FUSED_PAIRS and CRACKED
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counter is 32 bits wide, counts modulo 2\ :sup:`32` and is cleared by
-the core reset. FUSED_PAIRS adds the number of fused pairs and CRACKED the
-number of cracked instructions written into the queues in each `clk`
-cycle, as the control logic reports them. The events of one cycle are
-added two cycles later, because the increment is registered first. A read
-returns the count at the start of the `clk` cycle in which the core
-executes it.
+Each counter is 32 bits wide and is cleared by the core reset. FUSED_PAIRS
+adds the number of fused pairs and CRACKED the number of cracked
+instructions written into the queues in each `clk` cycle, as the control
+logic reports them. The events of one cycle are added two cycles later,
+because the increment is registered first. A read returns the count at the
+start of the `clk` cycle in which the core executes it.
+
+In release 1.2 a counter counts modulo 2\ :sup:`32`. In release 1.3 it
+saturates. An addition that would pass 0xFFFFFFFF leaves it at 0xFFFFFFFF,
+and it stays there until a clear or a core reset. A read of 0xFFFFFFFF in
+release 1.3 therefore means at least 2\ :sup:`32` - 1 events since the last
+clear. In both releases a clear loads the counter with the increment of
+its own cycle, so the events of that cycle are counted after the clear, and
+a clear at saturation restarts the count from that increment.
 
 ====== ========== ====== ==============================================================
 Bits   Field      Reset  Meaning
 ====== ========== ====== ==============================================================
-31:0   COUNT      0      events counted since the last clear or core reset
+31:0   COUNT      0      events counted since the last clear or core reset, held at
+                          0xFFFFFFFF in release 1.3
 ====== ========== ====== ==============================================================

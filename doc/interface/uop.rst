@@ -59,9 +59,11 @@ Code   Class     Instructions
                  conditional, ADR and ADRP, base updates of cracked forms
 0x1    MULDIV    integer multiply and divide
 0x2    BRANCH    branches, and fused compare-and-branch pairs
-0x3    LOAD      general-register loads and prefetches
+0x3    LOAD      general-register loads and prefetches (in release 1.3 only
+                 prefetches of types 00, 01 and 10)
 0x4    STORE     general-register stores
-0x5    SYSTEM    hints, barriers, system register and exception instructions
+0x5    SYSTEM    hints, barriers, system register and exception instructions,
+                 and in release 1.3 prefetches of type 11 (section 2.10)
 0x6    FP        scalar floating point and conversions
 0x7    SIMD      Advanced SIMD data processing
 0x8    FPLOAD    SIMD and floating-point register loads
@@ -207,7 +209,8 @@ Kind   Name        Instructions
 4      LDTSX       LDTRSB, LDTRSH to X, LDTRSW
 5      LDTSW       LDTRSB, LDTRSH to W
 6      PRFM        PRFM, PRFUM, PRFM (literal); rd holds the Rt field (prfop)
-                   and names no register
+                   and names no register. In release 1.3 only types 00, 01
+                   and 10 (instr[4:3]), and type 11 gives a HINT (section 2.10)
 7      LDXR        LDXR, LDXRB, LDXRH
 8      LDAXR       LDAXR, LDAXRB, LDAXRH
 9      LDAR        LDAR, LDARB, LDARH
@@ -247,7 +250,8 @@ The opcodes of class SYSTEM are listed below.
 ======= =========== ===================================================
 Code    Name        Instructions
 ======= =========== ===================================================
-0x00    HINT        NOP, YIELD, WFE, WFI, SEV, SEVL and every other hint
+0x00    HINT        NOP, YIELD, WFE, WFI, SEV, SEVL and every other hint, and
+                    in release 1.3 a prefetch of type 11 (section 2.10)
 0x01    CLREX       CLREX
 0x02    DSB         DSB
 0x03    DMB         DMB
@@ -340,7 +344,8 @@ memory mode 1                            imm[3:0] = {option, S}
 memory mode 2, ADRLDR                    the address: PC + SignExtend(imm19) * 4, or for ADRLDR the
                                          ADRP value + imm12 * 8
 memory mode 3                            imm[31:0] = the instruction
-SYSTEM                                   imm[15:0] = instr[20:5]
+SYSTEM                                   imm[15:0] = instr[20:5], except the HINT of a prefetch
+                                         in release 1.3 (section 2.10)
 FP, SIMD                                 imm[31:0] = the instruction
 UNDEF                                    imm[31:0] = the instruction
 ======================================== ==============================================================
@@ -369,6 +374,7 @@ Case                                    Roles
 ======================================= =============================================================
 LOAD, FPLOAD                            ra is written (second register of a pair); rd is not a
                                         register for PRFM
+HINT of a prefetch, release 1.3         no field names a register (section 2.10)
 STORE, FPSTORE                          rd and ra are read (the data registers)
 STXR, STLXR, STXP, STLXP                rm is written (the status register Ws)
 W set                                   rn is also written
@@ -425,6 +431,10 @@ literal (mode 2)                                    Rt      --      --      --
 structure, no offset or immediate post-index        Rt      Rn      --      --
 structure, register post-index (Rm not 31)          Rt      Rn      Rm      --
 =================================================== ======= ======= ======= =======
+
+A prefetch fills its fields as a single register in release 1.2 for every
+type, and in release 1.3 for types 00, 01 and 10. A prefetch of type 11 in
+release 1.3 fills none of them (section 2.10).
 
 For classes FP and SIMD the fields are Rd, Rn, Rm and Ra of the instruction
 in the SIMD file, with the exceptions listed below.
@@ -514,3 +524,47 @@ writeback: W is set and imm = {I, offset of that access}.
 An unallocated encoding gives one micro-op with class 0xF, opcode 0, every
 register field 0b011111, cond 0, size 0, flags clear, index 0, count 1 and
 imm = {32'b0, instruction}. It is never fused or cracked.
+
+2.10 Prefetch hint micro-op
+---------------------------
+
+In release 1.3 a prefetch whose type field instr[4:3] is 11 (Specification,
+section 4.1.4) gives one micro-op with the fields listed below. Release
+1.2 gives a LOAD micro-op of kind PRFM for it (section 2.3.3). The
+micro-op is never fused or cracked and requests no memory access.
+
+================ ==================================================
+Field            Value
+================ ==================================================
+class            0x5, SYSTEM
+opcode           0x00, HINT
+rd, rn, rm, ra   0b011111 each
+cond             0
+size             0
+W, P, S          clear
+index, count     0 and 1
+imm              by form, as listed below
+================ ==================================================
+
+The imm field holds the value that the decoder forms for the prefetch's
+encoding with a size of 0, as listed below. Every bit not named is 0. The
+unsigned offset is therefore not scaled by 8, as it is in the PRFM
+micro-op of release 1.2.
+
+================================ ==========================================
+Form                             imm
+================================ ==========================================
+PRFM, unsigned offset            imm[11:0] = imm12
+PRFUM                            imm[31:0] = SignExtend(imm9)
+PRFM, register offset            imm[3:0] = {option, S}
+PRFM literal                     PC + SignExtend(imm19) * 4
+================================ ==========================================
+
+The imm field is not a hint number, and no other field tells this
+micro-op from a HINT instruction. A HINT instruction has imm[63:16] zero
+and imm[15:0] from 0x1900 to 0x197F, with CRm and op2 in imm[6:0]. This
+micro-op has the same imm only for a literal prefetch whose address lies
+from 0x1900 to 0x197C, which reads as NOP (0x1900), SEV (0x1904) or a hint
+that Armv8.0 does not allocate. Its imm[6:0] alone can take any value, so
+an execution unit that takes the hint from CRm and op2 alone would read
+some prefetches of type 11 as YIELD, WFE, WFI, SEV or SEVL.

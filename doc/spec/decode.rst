@@ -155,9 +155,10 @@ SIMD single structure        instr[31] = 0, instr[29:23] =  see the single-struc
                              (post-index)
 exclusive and ordered        instr[29:24] = 001000          see the exclusive rules below               see the exclusive rules below
 literal                      instr[29:27] = 011,            instr[31:30] = 11 with V = 1                mode 2. V 0: 00 LD size 2, 01 LD size
-                             instr[25:24] = 00                                                          3, 10 LDSX size 2, 11 PRFM size 3.
-                                                                                                        V 1: 00, 01, 10 LD size 2, 3, 4
-                                                                                                        (by instr[31:30])
+                             instr[25:24] = 00                                                          3, 10 LDSX size 2, 11 PRFM size 3
+                                                                                                        (in release 1.3 HINT when instr[4:3]
+                                                                                                        is 11). V 1: 00, 01, 10 LD size 2, 3,
+                                                                                                        4 (by instr[31:30])
 pair                         instr[29:27] = 101             see the pair rules below                    mode 0, P set, see the pair rules
 unsigned offset              instr[29:27] = 111,            size and opc rules below                    mode 0, offset imm12 scaled by size
                              instr[25:24] = 01
@@ -180,13 +181,43 @@ V        opc            size (instr[31:30])                           Kind and s
 0        00             any                                           ST, size
 0        01             any                                           LD, size
 0        10             00, 01, 10                                    LDSX, size
-0        10             11                                            PRFM, size 3
+0        10             11                                            PRFM, size 3, or in release 1.3
+                                                                      HINT when instr[4:3] is 11
 0        11             00, 01                                        LDSW, size
 0        11             10, 11                                        unallocated
 1        00, 01         any                                           ST (00) or LD (01), size
 1        10, 11         00                                            ST (10) or LD (11), size 4
 1        10, 11         01, 10, 11                                    unallocated
 ======== ============== ============================================= ================================
+
+A prefetch carries its type in instr[4:3] (00 load, 01 instruction, 10
+store) and its target and policy in instr[2:0]. Release 1.2 decodes every
+allocated prefetch as a LOAD micro-op of kind PRFM, whatever its type. In
+release 1.3 a prefetch of type 11, which the architecture leaves reserved
+and executes as a no-operation, gives the HINT micro-op of Interface,
+section 2.10 in its place. This applies to PRFM with an unsigned offset,
+PRFUM (the 9-bit immediate form with instr[11:10] = 00), PRFM with a
+register offset and PRFM literal. A prefetch encoding that the rows above
+make unallocated stays UNDEF in both releases, such as a 9-bit immediate
+form with instr[11:10] other than 00 or a register offset with instr[14] =
+0. Examples of each release are given below, with Rt written in binary.
+
+========================================= ================================ ===================================
+Instruction                               Release 1.2                      Release 1.3
+========================================= ================================ ===================================
+PRFM, unsigned offset, Rt 00000, [X1,     LOAD, opcode 0x06, rd 0b000000,  as release 1.2
+#64]                                      rn X1, imm 64, size 3
+PRFM, unsigned offset, Rt 11000, [X1,     LOAD, opcode 0x06, rd 0b011000,  HINT, imm 8 (imm12 unscaled)
+#64]                                      rn X1, imm 64, size 3
+PRFUM, Rt 11010, [X2, #-8]                LOAD, opcode 0x06, rd 0b011010,  HINT, imm[31:0] = 0xFFFFFFF8
+                                          rn X2, imm[31:0] = 0xFFFFFFF8
+PRFM, register, Rt 11111, [X3, X4, LSL    LOAD, opcode 0x16, rn X3, rm X4, HINT, imm[3:0] = 0b0111
+#3]                                       imm[3:0] = 0b0111
+PRFM literal, Rt 11001                    LOAD, opcode 0x26, imm the       HINT, imm the address
+                                          address
+PRFM, 9-bit immediate, pre-index, Rt      UNDEF                            UNDEF
+11000
+========================================= ================================ ===================================
 
 The pair group has opc = instr[31:30] and the addressing form in
 instr[24:23]: 00 no-allocate offset, 01 post-index, 10 offset, 11

@@ -502,7 +502,8 @@ instruction, so a wrong code between cand0 and cand1 can give the same
 micro-op bits there. Only the decode, random and crack runs, whose rows
 differ, can show such a fault. Random window states also reached 335 of
 the 336 possible (rename slot, tile, code) combinations, so one decode
-term may go unexercised.
+term may go unexercised. The patched bench of release 1.3 is planned to
+close both gaps (section 9.9).
 
 9.7 Not covered
 ---------------
@@ -518,7 +519,12 @@ The items below are not verified by this bench.
 * The greedy choice of the fusion resolver between overlapping pairs. No
   instruction is both the first and the second of a pattern, so no row
   at the ports has overlapping candidates.
-* Counter wrap past 0xFFFFFFFF, which needs 2\ :sup:`32` events.
+* Counter wrap past 0xFFFFFFFF in release 1.2, and saturation at
+  0xFFFFFFFF in release 1.3. A counter gains at most 4 events a cycle
+  (FUSED_PAIRS) or about 4 sustained (CRACKED), so either takes about
+  2\ :sup:`30` cycles, far beyond a bench run, and the netlists that the
+  bench also runs on have no path to preset a count. The configuration
+  unit bench tests saturation instead (section 9.9).
 * `fetch_ready` and the take while a configuration transfer may be in
   flight, within 6Tp of one, and after a reset until the design is empty
   again. The admission model stops there, and the bench checks those
@@ -534,3 +540,54 @@ No point is open. The register fields of FP CCMP, the rm rule of FP
 COMPARE and the COPY exceptions of the scalar COPY group are settled in
 Specification, section 4.1.5 and Interface, section 2.5, and the model and
 the classifier follow them.
+
+9.9 Release 1.3 tests
+---------------------
+
+The bench and the model of release 1.3 are those of release 1.2 with the
+patches of ``eco/`` applied (section 11). The patched bench is planned to
+add the cases below within the twelve runs of section 9.5, with the checks
+of section 9.3 in every run, and the sign-off command runs it on the
+release 1.3 RTL and netlists. None of these tests has been run yet.
+
+================================================== =====================================================
+Case                                               Expected
+================================================== =====================================================
+every prefetch form with type 11 (PRFM with an     the HINT micro-op of Interface, section 2.10
+unsigned offset, PRFUM, PRFM literal, PRFM with a
+register offset) in every slot and under each
+CRACK_MODE
+a prefetch of type 11 right after an ADRP to the   no fusion, the ADR micro-op and then the HINT
+same register
+a prefetch of type 11 between a compare and a      no fusion, three micro-ops
+B.cond
+prefetches of types 00, 01 and 10 in every form    LOAD micro-ops of kind PRFM, as in release 1.2
+ID read                                            0x49445502
+counter clears and reads around these rows         counts as in release 1.2 below saturation
+rows whose consecutive entries in a tile hold      every bit of ``rename_uop`` equal to the model, so
+different instructions (DR-21)                     that a wrong code between cand0 and cand1 shows
+a window state that reaches the one (rename slot,  every bit of ``rename_uop`` equal to the model
+tile, code) combination that random states missed
+(DR-26)
+================================================== =====================================================
+
+The top bench cannot bring a counter to saturation (section 9.7). The
+patched configuration unit bench (``make eco-unit-config``) presets the
+count and is planned to test every increment size from 1 to the largest
+that one cycle gives (4 for FUSED_PAIRS, 8 for CRACKED) across 0xFFFFFFFF,
+a clear at saturation and in the cycle before it, a core reset at
+saturation, and a read captured at saturation.
+
+The faults below are planned for the sign-off command's faults check. Each
+is planted in a copy of the project and must fail the test named, which
+passes without it.
+
+=================================== ======= ===============================================
+Fault                               Level   Test that must fail
+=================================== ======= ===============================================
+a prefetch type bit inverted        tile    patched bench, prefetches of every type
+a wrong ID bit                      top     patched bench, ID read
+saturation decision off by one      top     unit bench, saturation test
+DR-21 swap of cand0 and cand1       top     patched bench, DR-21 rows
+DR-26 decode term                   top     patched bench, DR-26 window state
+=================================== ======= ===============================================
