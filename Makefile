@@ -113,17 +113,20 @@ ECO_CHECK_VARS := TILE_FINAL_NETLIST=$(ECO_TILE)/idu_tile.v TILE_FINAL_DEF=$(ECO
 
 .PHONY: signoff signoff-tile signoff-top signoff-eco-tile signoff-eco-top signoff-checks
 
+# --release for a release, whose bars leave nothing open
+SIGNOFF_ARGS ?=
+
 signoff-tile: tile
-	signoff run signoff/idu_tile.toml
+	signoff run signoff/idu_tile.toml $(SIGNOFF_ARGS)
 
 signoff-top: top signoff-tile
-	signoff run signoff/idu_top.toml
+	signoff run signoff/idu_top.toml $(SIGNOFF_ARGS)
 
 signoff-eco-tile: eco-tile eco-check-lef $(ECO_SYNTH)/idu_tile/synth.v signoff-tile
-	signoff run signoff/idu_tile_eco.toml
+	signoff run signoff/idu_tile_eco.toml $(SIGNOFF_ARGS)
 
 signoff-eco-top: eco-top $(ECO_SYNTH)/idu_top/synth.v signoff-top signoff-eco-tile
-	signoff run signoff/idu_top_eco.toml
+	signoff run signoff/idu_top_eco.toml $(SIGNOFF_ARGS)
 
 signoff-checks:
 	@failed=""; \
