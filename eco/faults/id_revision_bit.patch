@@ -1,0 +1,14 @@
+deliberate test bug: a wrong ID bit. ID reads 0x49445503 in place of
+0x49445502 (bit 0 set).
+
+--- a/build/eco/src/rtl/idu_apb_slave.sv
++++ b/build/eco/src/rtl/idu_apb_slave.sv
+@@ -53,7 +53,7 @@
+   localparam logic [11:0] OFFSET_CRACKED     = 12'h014;
+ 
+   // "IDU" and revision 2
+-  localparam logic [31:0] ID_VALUE           = 32'h4944_5502;
++  localparam logic [31:0] ID_VALUE           = 32'h4944_5503;
+ 
+   localparam logic [3:0]  FUSE_EN_RESET      = 4'hF;
+   localparam logic [1:0]  CRACK_MODE_RESET   = 2'h3;
