@@ -19,6 +19,26 @@ idu_tile,setup_slack_ns,0.0157
 idu_tile,synth_cells,7102
 idu_tile,timed_endpoints,13982
 idu_tile,wire_length_um,56413.8
+idu_tile_eco,bench_copy_latency_cycles,8
+idu_tile_eco,bench_copy_uops_per_kilocycle,8000
+idu_tile_eco,bench_instructions_per_kilocycle,8000
+idu_tile_eco,bench_latency_cycles,8
+idu_tile_eco,bench_uops_per_kilocycle,8000
+idu_tile_eco,bench_workload_end_ns,1496
+idu_tile_eco,bench_workload_latency_cycles,6
+idu_tile_eco,bench_workload_start_ns,320
+idu_tile_eco,cell_area_um2,1629.17
+idu_tile_eco,core_area_um2,2569.77
+idu_tile_eco,die_area_um2,2682.79
+idu_tile_eco,excepted_endpoints,0
+idu_tile_eco,exceptions,3
+idu_tile_eco,hold_slack_ns,0.008639
+idu_tile_eco,period_ns,1.176
+idu_tile_eco,power_mw,2.92429
+idu_tile_eco,setup_slack_ns,0.017445
+idu_tile_eco,synth_cells,7130
+idu_tile_eco,timed_endpoints,13982
+idu_tile_eco,wire_length_um,56564.3
 idu_top,bench_copy_latency_cycles,8
 idu_top,bench_copy_uops_per_kilocycle,8000
 idu_top,bench_instructions_per_kilocycle,8000
@@ -40,3 +60,24 @@ idu_top,setup_slack_ns,0.046694
 idu_top,synth_cells,31980
 idu_top,timed_endpoints,13856
 idu_top,wire_length_um,930701
+idu_top_eco,bench_copy_latency_cycles,8
+idu_top_eco,bench_copy_uops_per_kilocycle,8000
+idu_top_eco,bench_instructions_per_kilocycle,8000
+idu_top_eco,bench_latency_cycles,8
+idu_top_eco,bench_uops_per_kilocycle,8000
+idu_top_eco,bench_workload_end_ns,1496
+idu_top_eco,bench_workload_latency_cycles,6
+idu_top_eco,bench_workload_start_ns,320
+idu_top_eco,cell_area_um2,6255.55
+idu_top_eco,core_area_um2,47102.1
+idu_top_eco,die_area_um2,47597.3
+idu_top_eco,excepted_endpoints,166
+idu_top_eco,exceptions,9
+idu_top_eco,hold_slack_ns,0.015656
+idu_top_eco,max_delays_ns,1.176
+idu_top_eco,period_ns,1.176
+idu_top_eco,power_mw,36.5837
+idu_top_eco,setup_slack_ns,0.046616
+idu_top_eco,synth_cells,31960
+idu_top_eco,timed_endpoints,13856
+idu_top_eco,wire_length_um,931396
