@@ -112,7 +112,7 @@ eco-check-lef: $(ECO_TILE)/idu_tile.lef
 
 eco-top: $(ECO_TOP)/final.gds $(foreach corner,slow typical fast,$(ECO_TOP)/idu_top_$(corner).lib)
 
-$(ECO_TOP)/final.odb: $(TOP_BUILD)/final.odb flow/eco/top_eco.tcl $(ECO_SCRIPTS) $(TOP_SCRIPTS) \
+$(ECO_TOP)/final.odb: $(TOP_BUILD)/final.def flow/eco/top_eco.tcl $(ECO_SCRIPTS) $(TOP_SCRIPTS) \
                       $(foreach corner,slow typical fast,$(ECO_TILE)/idu_tile_$(corner).lib) | eco-check-lef
 	$(call eco_stage,$(ECO_TOP),eco,TOP_BUILD=$(ECO_TOP) TILE_VIEWS=$(ECO_TILE)/idu_tile ECO_START=$(TOP_BUILD)/final \
 	  $(PNR_RUN) flow/eco/top_eco.tcl)
