@@ -21,7 +21,7 @@ release 1.2 specification and run records, found DR-27 to DR-30 (section
 4). Each finding has its failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Section 5 says which
 of those tests and runs have been carried out on the design as it stands
-and what they showed. Those of DR-27 to DR-30 have not been run yet.
+and what they showed.
 
 1 Findings
 ==========
@@ -335,11 +335,11 @@ The findings are listed in the table below.
        and crack runs compare every bit of every valid rename slot with
        the model on rows that differ, and the mutant check covers the
        decoder. The gap is listed in Specification section 9.6. Release
-       1.3's patched bench is planned to close it with rows whose
-       consecutive entries differ (Specification, section 9.9).
+       1.3's patched bench closes it with sequences in which cand1 leaves
+       while cand0 holds another micro-op (Specification, section 9.9).
      - The sign-off bench, coverage and mutant checks of the revision 4
-       RTL, and, planned, the release 1.3 bench with a planted swap of
-       cand0 and cand1.
+       RTL, and the release 1.3 bench with a planted swap of cand0 and
+       cand1, which its stall run catches (run release-5).
    * - DR-22
      - The top's candidate budget of 791 ps is 1,176 - 350 - 35 and leaves
        out the setup time and the 5% derate, which bring it to about
@@ -380,10 +380,11 @@ The findings are listed in the table below.
      - low
      - None in the testbench, which is locked. The line and toggle coverage
        of the sign-off command is the measure. Release 1.3's patched bench
-       is planned to close it with a window state that reaches the missing
-       combination (Specification, section 9.9).
-     - The sign-off coverage check of the revision 4 RTL, and, planned, the
-       release 1.3 bench with that decode term planted as a fault.
+       closes it with a window state that reaches the missing combination,
+       rename slot 3, tile 7, code 6 (Specification, section 9.9).
+     - The sign-off coverage check of the revision 4 RTL, and the release
+       1.3 bench with that decode term planted as a fault, which its stall
+       run catches (run release-5).
 
 2 Review of the admission rule
 ==============================
@@ -556,8 +557,9 @@ of E1 held. Every prefetch form carries its type in instr[4:3], a prefetch
 of type 11 is a no-operation in the architecture, and a PRFM (opc 10)
 cannot match the LDR of the ADRP and LDR pattern (opc 01). No change adds
 a flop, so the chain balance holds, and E2 needs only the adder's carry
-out. The findings are listed in the table below. None of the tests and
-runs that cover them has been run yet.
+out. The findings are listed in the table below. The implementation
+formed that carry from the register outputs instead (Specification,
+section 11.2).
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +583,8 @@ runs that cover them has been run yet.
        of clears and reads, and lists saturation as not covered
        (Specification, sections 9.7 and 9.9).
      - The unit bench's saturation test (``make eco-unit-config``) and its
-       planted fault, a saturation decision off by one. Not yet run.
+       two planted faults, a saturation decision one count early and one
+       late, both caught (runs eco-1 and release-5).
    * - DR-28
      - The tile is at 61.9% placed and 63.9% routed, hold buffers included
        (run tile-5). The ECO starts from the routed database and adds
@@ -594,7 +597,9 @@ runs that cover them has been run yet.
        cells, which is one of the ECO's targets (Specification, section
        11.3).
      - The floorplan checks in ``make signoff`` on both databases, and the
-       ECO targets in the release 1.3 sign-off configurations. Not yet run.
+       ECO targets in the release 1.3 sign-off configurations: the ECO
+       tile at 64.05%, the start's 63.92% plus 0.13 points of listed ECO
+       cells (runs eco-1 and release-5).
    * - DR-29
      - The worst flat path of release 1.2 runs from ``u_tile5/d1_pc[5]``
        to ``u_tile5/d2_uop_a[96]`` (imm[48]) at +31.7 ps. Forcing the
@@ -606,7 +611,8 @@ runs that cover them has been run yet.
        that D2 forms for the encoding, and the interface states it
        (Specification, section 11.2, and Interface, section 2.10).
      - Flat timing of release 1.3 and the tile's sign-off, with the worst
-       paths in the ECO run record. Not yet run.
+       paths in the ECO run record: the flat path at +31.4 ps, the tile at
+       +17.4 ps (run eco-1).
    * - DR-30
      - Sign-off's equivalence check left ``u_flow.ready_if_kept`` and
        ``u_flow.ready_if_taken`` to 20,000 random cycles in release 1.2,
@@ -617,8 +623,8 @@ runs that cover them has been run yet.
      - The two registers are proved on the release 1.3 top netlist itself,
        or listed as resting on random cycles (Specification, section
        11.5).
-     - The project's top equivalence run on the release 1.3 netlist,
-       recorded in the ECO run record. Not yet run.
+     - The project's top equivalence run on the release 1.3 netlist
+       (``make eco-top-equiv``), which proved it whole (run eco-1).
 
 5 Status
 ========
@@ -654,6 +660,9 @@ setup and +6.5 ps hold (run tile-4). The capture-edge stall of B-1 has
 left the pending list, since the bench and the drain search both show it
 closed.
 
-The tests and runs that cover DR-27 to DR-30 have not been run on release
-1.3, and the closing of DR-21 and DR-26 by the patched bench of release
-1.3 is planned with them.
+For release 1.3, the tests and runs that cover DR-27 to DR-30 were run on
+the ECO layouts (runs eco-1 and release-5) and showed what their rows
+give. The patched bench took all 336 (rename slot, tile, code)
+combinations of the select network, and the planted DR-21 swap and DR-26
+term both failed its stall run, while each passes the release 1.2 bench,
+so DR-21 and DR-26 are closed (Specification, section 9.9).

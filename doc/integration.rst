@@ -379,11 +379,12 @@ take 0.44 points of utilization, so release 1.2's placed 61.9% would
 become about 62.3%, still within one point of 62%.
 
 The set in a tile covers a change of E1's size, whose 21 register gates
-would take 21 of the tile's 36 AO22 cells and whose detector of about 12
-gates would come from its 72 NAND2, NOR2 and inverters. The north band's
-96 AO22 cells and 32 buffers cover E2 and E3 (66 register gates and two
-fan-outs of 32), although the two counters would draw on the groups nearest
-to them, and the wires to the farther groups are long.
+would take 21 of the tile's 36 AO22 cells and whose detector of 14 gates
+would come from its 72 NAND2, NOR2 and inverters. The north band's 96
+AO22 cells and 32 buffers cover E2 and E3 (66 register gates and two
+fan-outs of 32), and its 192 NAND2, NOR2 and inverters the 34 gates of
+E2's carry, although the two counters would draw on the groups nearest to
+them, and the wires to the farther groups are long.
 
 Every input of a spare cell, the flop's clock, scan enable and scan input
 included, is tied low through the group's TIELOx1, so no input floats and

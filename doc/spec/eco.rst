@@ -281,5 +281,36 @@ The top bench does not bring a counter to saturation, which takes about
 2\ :sup:`30` cycles, and lists saturation as not covered (section 9.7). It
 is tested in the unit bench, where the count can be preset.
 
-None of the checks of this section has been run on release 1.3 at this
-revision of the specification.
+11.6 Results
+------------
+
+The ECO of each level was run on release 1.2's rebuilt databases, which
+came out byte-identical to those of run release-4, and signed off by its
+own configuration (runs eco-1 and release-5). The figures are given in the
+following table.
+
+================================ ================== ==================
+Item                             Tile               Top
+================================ ================== ==================
+cells_added, target              35, at most 50     102, at most 130
+cells_removed, resized, moved    0, 0, 0            0, 0, 0
+nets_rerouted, target            73, at most 200    249, at most 400
+Route violations at the end      0                  0
+Setup / hold, release 1.2 (ps)   +15.7 / +8.6       +46.7 / +15.7
+Setup / hold, release 1.3 (ps)   +17.4 / +8.6       +46.6 / +15.7
+Power, release 1.2 / 1.3 (mW)    2.921 / 2.924      36.553 / 36.584
+Cell area, release 1.2 / 1.3     1,625.8 / 1,629.2  6,245.8 / 6,255.5
+(um2)
+Utilization, start and ECO       63.92% and 64.05%  --
+================================ ================== ==================
+
+Flat timing of release 1.3 gives +31.4 ps of setup on the same path as in
+release 1.2 (+31.7 ps) and +8.7 ps of hold, with a global skew of 22.7 ps
+at the slow corner and 17.5 ps at the fast one. The tile's abstract equals
+release 1.2's, the ECO tile passes the floorplan check on the frozen
+outline, pins and grid, and every ECO cell is listed. Both ECO netlists are
+equal to the resynthesized patched RTL by the sign-off command's equiv
+check, and ``make eco-top-equiv`` proved the routed top ECO netlist whole
+(DR-30). The tests of section 9.9 passed, and each planted fault failed its
+test. The top's branch coverage is 376 of 377, the missed branch being
+saturation, which section 9.7 lists.

@@ -502,8 +502,9 @@ instruction, so a wrong code between cand0 and cand1 can give the same
 micro-op bits there. Only the decode, random and crack runs, whose rows
 differ, can show such a fault. Random window states also reached 335 of
 the 336 possible (rename slot, tile, code) combinations, so one decode
-term may go unexercised. The patched bench of release 1.3 is planned to
-close both gaps (section 9.9).
+term may go unexercised. The patched bench of release 1.3 closes both
+gaps: it takes all 336 combinations, and a planted swap and a planted
+decode term fail its stall run (section 9.9).
 
 9.7 Not covered
 ---------------
@@ -545,49 +546,97 @@ the classifier follow them.
 ---------------------
 
 The bench and the model of release 1.3 are those of release 1.2 with the
-patches of ``eco/`` applied (section 11). The patched bench is planned to
-add the cases below within the twelve runs of section 9.5, with the checks
-of section 9.3 in every run, and the sign-off command runs it on the
-release 1.3 RTL and netlists. None of these tests has been run yet.
+patches of ``eco/`` applied (section 11). The patched bench adds the cases
+below within the twelve runs of section 9.5, with the checks of section
+9.3 in every run. The sign-off command runs it on the release 1.3 RTL and,
+in its gatesim check, on the resynthesized and the ECO netlists.
 
-================================================== =====================================================
-Case                                               Expected
-================================================== =====================================================
-every prefetch form with type 11 (PRFM with an     the HINT micro-op of Interface, section 2.10
-unsigned offset, PRFUM, PRFM literal, PRFM with a
-register offset) in every slot and under each
-CRACK_MODE
-a prefetch of type 11 right after an ADRP to the   no fusion, the ADR micro-op and then the HINT
-same register
-a prefetch of type 11 between a compare and a      no fusion, three micro-ops
-B.cond
-prefetches of types 00, 01 and 10 in every form    LOAD micro-ops of kind PRFM, as in release 1.2
-ID read                                            0x49445502
-counter clears and reads around these rows         counts as in release 1.2 below saturation
-rows whose consecutive entries in a tile hold      every bit of ``rename_uop`` equal to the model, so
-different instructions (DR-21)                     that a wrong code between cand0 and cand1 shows
-a window state that reaches the one (rename slot,  every bit of ``rename_uop`` equal to the model
-tile, code) combination that random states missed
-(DR-26)
-================================================== =====================================================
+================================================== ===================== =====================================
+Case                                               Run                   Expected
+================================================== ===================== =====================================
+every prefetch form (PRFM with an unsigned         decode                types 00 to 10: LOAD micro-ops of
+offset, PRFUM, PRFM literal, PRFM with a register                        kind PRFM; type 11: the HINT
+offset with each of its four options) of every                           micro-op of Interface, section 2.10;
+type in every slot, under CRACK_MODE 3, 0, 1, 2                          unallocated neighbours with type 11:
+and a random setting                                                     UNDEF
+a prefetch right after an ADRP to the same         fusion                no fusion
+register, of type 11 and of types 00 to 10
+a prefetch of type 11 between a compare and its    fusion                no fusion
+B.cond, and in front of a B.cond
+prefetches of type 11 between cracked forms        crack                 the cracked sequences unchanged
+under each crack mode
+ID read, writes to the read-only registers,        config                0x49445502
+reads after an APB reset and in test mode
+clears written with all ones, rows of four fused   config                exact counts, saturating in the
+pairs and of eight cracks with reads between, one                        bench's own totals; rows of type 11
+counter cleared while the other counts, rows of                          prefetches count as neither
+type 11 prefetches
+56 three-row sequences in which a tile's cand1     stall                 every bit of ``rename_uop`` equal
+leaves into rename slots 1 to 7 while cand0 holds                        to the model (DR-21, DR-26)
+another micro-op
+every register-branch opcode with every Rn, in     decode                the micro-ops of section 4.1.3
+every slot
+================================================== ===================== =====================================
 
-The top bench cannot bring a counter to saturation (section 9.7). The
-patched configuration unit bench (``make eco-unit-config``) presets the
-count and is planned to test every increment size from 1 to the largest
-that one cycle gives (4 for FUSED_PAIRS, 8 for CRACKED) across 0xFFFFFFFF,
-a clear at saturation and in the cycle before it, a core reset at
-saturation, and a read captured at saturation.
+Over the sweep of the stall run every one of the 336 (rename slot, tile,
+code) combinations of the select network is taken, where the release 1.2
+bench took 275 (a coverage probe in a scratch copy, not in the project).
+The combination that random window states reach least is rename slot 3,
+tile 7, code 6 (cand1 micro-op 2), found by analysis and by sampling
+2 x 10\ :sup:`8` random window states, and the sweep takes it with the rows
+``A-------``, ``-------A``, ``-------W`` while rename is low. The
+register-branch sweep was added after the tile's first mutant draw left
+two survivors in that decode (Rn bit 1 stuck at 1 in the test for Rn = 31
+of ERET and DRPS, and the ERET opcode compare stuck at 1).
 
-The faults below are planned for the sign-off command's faults check. Each
-is planted in a copy of the project and must fail the test named, which
-passes without it.
+The top bench cannot bring a counter to saturation (section 9.7), and the
+config run prints a note that saturation is not reached. Its one uncovered
+branch is the saturating choice of ``idu_config_counter``, so the top's
+branch coverage is 376 of 377 (lines 579 of 579), and the tile's 237 of
+237 (lines 239 of 239). The patched configuration unit bench (``make
+eco-unit-config``) presets the count between clock edges and checks both
+counters in 1,162 checks a run, at every clock pair and random start of
+``unit-config``:
 
-=================================== ======= ===============================================
-Fault                               Level   Test that must fail
-=================================== ======= ===============================================
-a prefetch type bit inverted        tile    patched bench, prefetches of every type
-a wrong ID bit                      top     patched bench, ID read
-saturation decision off by one      top     unit bench, saturation test
-DR-21 swap of cand0 and cand1       top     patched bench, DR-21 rows
-DR-26 decode term                   top     patched bench, DR-26 window state
-=================================== ======= ===============================================
+* every increment that the registered input holds (0 to 7 for FUSED_PAIRS,
+  0 to 15 for CRACKED) from each start within 16 of 0xFFFFFFFF, 544 sums
+  below, on and above all ones
+* runs that reach all ones and hold it, and 200 cycles of random
+  increments at all ones
+* 38 clears at saturation, on the edge after a carry, and on the edge
+  before a count saturates, each followed by the clear cycle's increment
+* 30 reads whose snapshot meets a count that just carried, landed on or
+  held all ones, or stands one below
+* a core reset at all ones, with the increments stopped and running
+
+The faults below are planted by the sign-off command's faults check, each
+in a copy of the project, and each fails the test named, which passes
+without it (runs eco-1 and release-5). Faults (c) and (d) pass every run of
+the release 1.2 bench, so only the new sweep catches them.
+
+===================================== ======= ==========================================================
+Fault                                 Level   Test that fails, and its first failing line
+===================================== ======= ==========================================================
+(a) prefetch type test for 01, not 11 tile,   patched bench, 10 of 12 runs ("micro-op stream differs
+                                      top     from the model at bundle 2617" in the latency run)
+(b) ID 0x49445503                     top     patched bench, config run ("APB 000 read 49445503,
+                                              expected 49445502")
+(c) tile 6's cand1 micro-op 2 taken   top     patched bench, stall run ("micro-op stream differs from
+from cand0 (DR-21)                            the model at bundle 810")
+(d) code 6 of tile 7 selects nothing  top     patched bench, stall run (bundle 831, micro-op 2 of slot
+in rename slot 3 (DR-26)                      7 all zeros)
+(e) saturation one count early        top     unit bench ("saturation: FAIL, 144 errors")
+(f) wrap at a sum of 0x100000000      top     unit bench ("saturation: FAIL, 2152 errors")
+===================================== ======= ==========================================================
+
+The mutant checks of release 1.3 caught 29 of 30 and 17 of 20 at the top,
+and 28 of 30 and 20 of 20 in the tile, one mutant at each level being
+proved to change no output. Two top mutants fell in changed code (the
+saturating choice of the counter, bit 10 stuck at 1, and ``select_id``
+inverted) and both were caught. No mutant was drawn in the prefetch
+detector, whose logic fault (a) and the decode cases test. The survivors
+are those of release 1.2 with their reasons in section 9.6.
+
+The bench reads ``tb/idu_tb_registers.svh`` by its path from the
+project's root, so it takes the frozen copy of that file, and a patch of it
+in ``eco/`` would not take effect. No patch of release 1.3 touches it.
