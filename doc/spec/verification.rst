@@ -629,9 +629,12 @@ in rename slot 3 (DR-26)                      7 all zeros)
 (f) wrap at a sum of 0x100000000      top     unit bench ("saturation: FAIL, 2152 errors")
 ===================================== ======= ==========================================================
 
-The mutant checks of release 1.3 caught 29 of 30 and 17 of 20 at the top,
-and 28 of 30 and 20 of 20 in the tile, one mutant at each level being
-proved to change no output. Two top mutants fell in changed code (the
+The mutant checks of release 1.3 caught 29 of 30 and 16 of 20 at the top,
+and 28 of 30 and 20 of 20 in the tile, where one more mutant was proved to
+change no output (run release-5). The top's five survivors are those of
+release 1.2. In an earlier run on main the proof also settled the top's
+head-copy reset mutant (17 of 20), which in run release-5 stayed
+undecided and counts as a survivor. Two top mutants fell in changed code (the
 saturating choice of the counter, bit 10 stuck at 1, and ``select_id``
 inverted) and both were caught. No mutant was drawn in the prefetch
 detector, whose logic fault (a) and the decode cases test. The survivors
