@@ -138,7 +138,7 @@ top-ir-map:
 	printf 'u_tile%s\n' 0 1 2 3 4 5 6 7 | xargs -P $(IR_MAP_JOBS) -I@ sh -c \
 	  'signoff run $(IR_MAP_DIR)/idu_tile_@.toml --only power,ir -j 1 --out $(IR_MAP_DIR)/@ > $(IR_MAP_DIR)/@.log 2>&1 || true'
 	scripts/ir_map map --top-run $(SIGNOFF_TOP) --tile-run $(SIGNOFF_TILE) --tile-runs $(IR_MAP_DIR) \
-	  --top-def $(TOP_FINAL_DEF) --tile-lef $(TILE_FINAL_LEF) --bumps $(TOP_BUMPS) --sources $(TOP_POWER) \
+	  --top-def $(TOP_FINAL_DEF) --tile-def $(TILE_FINAL_DEF) --tile-lef $(TILE_FINAL_LEF) --bumps $(TOP_BUMPS) --sources $(TOP_POWER) \
 	  --count 8 --scale 1.25 --limit 3.0 --out $(IR_MAP_DIR) --images $(IR_MAP_IMAGES) --label "$(IR_MAP_LABEL)"
 
 # ----------------------------------------------------------------------------
