@@ -102,8 +102,15 @@ per-instance runs of the make run in the same clone, with exit 0::
 
 Given the start DEF of the tile in place of its ECO DEF, the fixed script
 fails (``the run did not read build/tile/idu_tile.def``). The make run's
-exit status was 2 on this check alone, every other own check passed, and a
-make run of the release commit with the fixed script has not been made.
+exit status was 2 on this check alone, and every other own check passed.
+
+The clone was then moved to commit 9c9d8c9, which differs from the release
+commit only in that script, its make rule and documents, and ``make
+signoff-checks`` ran every own check again on the release databases, the
+eight per-instance tile runs of the drop map included. It ended with
+``own checks failed: none`` and exit 0, the drop map at a worst of 1.025%
+(u_tile3 VDD, 1.25 times the workload, limit 3%). A whole ``make
+signoff`` of the fixed commit has not been run.
 
 Hand-off
 --------

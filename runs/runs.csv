@@ -42,5 +42,5 @@ ci-2,both,7b7c892,continuous integration entry point in a fresh clone (10 of 10 
 eco-1,tile,07daf28,release 1.3 ECO of the tile on release 1.2's routed tile: 35 cells added; 73 nets rerouted; layout and logic checks PASS,+0.0174,0,+0.0086,0,0,7102 + 35 ECO cells,2682.8,eco-1.rst
 eco-1,top,07daf28,release 1.3 ECO of the top on release 1.2's routed top: 102 cells added; 249 nets rerouted; layout and logic checks PASS; full proof of the routed netlist,+0.0466,0,+0.0157,0,0,31980 + 102 ECO cells,47597,eco-1.rst
 drc-3,top,07daf28,DRC of the release 1.3 top: release draw and --seed 1 to 5 with release 1.2's draws for unchanged windows (252 of 496 windows; 10 of the 20 changed windows; pass),--,--,--,--,0,--,--,drc-3.rst
-release-5,both,07daf28,make signoff --release from a clean clone: tile PASS; top PASS; tile ECO PASS; top ECO PASS; own scripts PASS but the drop map (script fault; PASS after the fix at 1.025%); make handoff and handoff-1.2 PASS,+0.0174 / +0.0466,0,+0.0086 / +0.0157,0,0,7102 + 35 / 31980 + 102,2682.8 / 47597,release-5.rst
+release-5,both,07daf28,make signoff --release from a clean clone: tile PASS; top PASS; tile ECO PASS; top ECO PASS; own scripts PASS but the drop map (script fault; all own checks PASS at 9c9d8c9 with the fix; 1.025%); make handoff and handoff-1.2 PASS,+0.0174 / +0.0466,0,+0.0086 / +0.0157,0,0,7102 + 35 / 31980 + 102,2682.8 / 47597,release-5.rst
 ci-3,both,c084d42,continuous integration entry point in a fresh clone (12 of 12 steps in 1581 s beside the release run),--,--,--,--,--,--,--,release-5.rst
