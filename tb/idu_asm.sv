@@ -274,6 +274,24 @@ package idu_asm_pkg;
     return {2'(opc), 3'b011, v, 2'b00, 19'(imm19), 5'(rt)};
   endfunction
 
+  // prefetches: prfop is the Rt field, its type in bits 4:3 (11 is unallocated)
+  function automatic word_t prfm_imm(input int prfop, input int rn, input int imm12);
+    return ldst_uimm(3, 1'b0, 2, imm12, rn, prfop);
+  endfunction
+
+  function automatic word_t prfum(input int prfop, input int rn, input int imm9);
+    return ldst_imm9(3, 1'b0, 2, 0, imm9, rn, prfop);
+  endfunction
+
+  function automatic word_t prfm_literal(input int prfop, input int imm19);
+    return ldr_literal(3, 1'b0, imm19, prfop);
+  endfunction
+
+  function automatic word_t prfm_reg(input int prfop, input int rn, input int rm, input int option,
+                                     input bit s);
+    return ldst_reg(3, 1'b0, 2, rm, option, s, rn, prfop);
+  endfunction
+
   // pair: opc 00 W or S, 01 LDPSW or D, 10 X or Q; idx 000 no-allocate, 001 post, 010 offset,
   // 011 pre
   function automatic word_t ldst_pair(input int opc, input bit v, input int idx, input bit l,

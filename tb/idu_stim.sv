@@ -253,6 +253,42 @@ package idu_stim_pkg;
     endcase
   endfunction
 
+  // Prefetch forms: 0 unsigned offset, 1 PRFUM, 2 literal, 3 to 6 register offset with option
+  // UXTW, LSL, SXTW and SXTX
+  function automatic word_t prefetch_form(input int form, input int prfop, input int rn);
+    /* verilator no_inline_task */
+    int option [4];
+    option = '{3'b010, 3'b011, 3'b110, 3'b111};
+    case (form)
+      0: return prfm_imm(prfop, rn, rnd(0, 4095));
+      1: return prfum(prfop, rn, rnd(-256, 255));
+      2: return prfm_literal(prfop, rnd(-(1 << 18), (1 << 18) - 1));
+      default: return prfm_reg(prfop, rn, rnd(0, 31), option[(form - 3) % 4], rnd(0, 1));
+    endcase
+  endfunction
+
+  // a prefetch of one form and one type (00 to 11)
+  function automatic word_t gen_prefetch(input int form, input int kind);
+    /* verilator no_inline_task */
+    return prefetch_form(form, 8 * kind + rnd(0, 7), rnd(0, 31));
+  endfunction
+
+  // Encodings beside the prefetch forms that are unallocated whatever the type: PRFUM with
+  // post-index, unprivileged or pre-index bits, the register offset with option bit 1 clear, and
+  // the vector encodings of the unsigned offset and literal forms
+  function automatic word_t gen_prefetch_unallocated(input int variant, input int prfop);
+    /* verilator no_inline_task */
+    int option [4];
+    option = '{3'b000, 3'b001, 3'b100, 3'b101};
+    case (variant)
+      0, 1, 2: return ldst_imm9(3, 1'b0, 2, variant + 1, rnd(-256, 255), rnd(0, 31), prfop);
+      3, 4, 5, 6: return ldst_reg(3, 1'b0, 2, rnd(0, 31), option[variant - 3], rnd(0, 1), rnd(0, 31),
+                                  prfop);
+      7: return ldst_uimm(3, 1'b1, 2, rnd(0, 4095), rnd(0, 31), prfop);
+      default: return ldr_literal(3, 1'b1, rnd(-(1 << 18), (1 << 18) - 1), prfop);
+    endcase
+  endfunction
+
   // logical immediates with every field at random, allocated or not
   function automatic word_t gen_bitmask_space();
     /* verilator no_inline_task */

@@ -22,7 +22,7 @@ module idu_tb;
   localparam real TP_NS             = 10.0;
   localparam int  COUNTER_WAITS     = 6;
   localparam int  REGISTER_WAITS    = 0;
-  localparam logic [31:0] ID_VALUE  = 32'h49445501;
+  localparam logic [31:0] ID_VALUE  = 32'h49445502;
 
   // ==========================================================================
   // Bench limits
@@ -1339,9 +1339,14 @@ module idu_tb;
     #(6.0 * TP_NS);
   endtask
 
+  // a count that would pass 0xFFFFFFFF reads as 0xFFFFFFFF until a clear
+  function automatic logic [31:0] counter_value(input longint unsigned count);
+    return (count > 64'hffff_ffff) ? 32'hffff_ffff : 32'(count);
+  endfunction
+
   task automatic check_counters();
-    apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
-    apb_expect(REG_CRACKED, 32'(model_cracked));
+    apb_expect(REG_FUSED_PAIRS, counter_value(model_fused));
+    apb_expect(REG_CRACKED, counter_value(model_cracked));
   endtask
 
   task automatic clear_counters();
@@ -1362,7 +1367,7 @@ module idu_tb;
     high = (addr == REG_FUSED_PAIRS) ? model_fused + open_fused : model_cracked + open_cracked;
     if (result.slverr || result.aborted) begin
       fail($sformatf("counter read of %03h in traffic ended in error", addr));
-    end else if (result.rdata < 32'(low) || result.rdata > 32'(high)) begin
+    end else if (result.rdata < counter_value(low) || result.rdata > counter_value(high)) begin
       fail($sformatf("counter %03h read %0d in traffic, expected %0d to %0d", addr,
                      result.rdata, low, high));
     end
@@ -2021,6 +2026,51 @@ module idu_tb;
     drain();
   endtask
 
+  // every opcode of the register branches with every Rn, each in every slot, so that the
+  // unallocated opcodes and ERET and DRPS with Rn other than 31 are seen as UNDEF
+  task automatic branch_register_sweep();
+    word_t words [$];
+    /* verilator unroll_disable */
+    for (int op = 0; op < 16; op++) begin
+      /* verilator unroll_disable */
+      for (int rn = 0; rn < 32; rn++)
+        words.push_back({7'b1101011, 4'(op), 5'b11111, 6'b000000, 5'(rn), 5'b00000});
+    end
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 8; pass++) begin
+      /* verilator unroll_disable */
+      for (int row = 0; row < words.size() / 8; row++) begin
+        word_t slot [8];
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) slot[n] = words[8 * row + (n + pass) % 8];
+        send(bundle_of(slot, 8'hff));
+      end
+    end
+    drain();
+  endtask
+
+  // Every prefetch form of every type in every slot, then the unallocated encodings beside them
+  // with type 11. Each row holds every form once or twice, rotated one slot a row.
+  task automatic prefetch_sweep();
+    /* verilator unroll_disable */
+    for (int kind = 0; kind < 4; kind++) begin
+      /* verilator unroll_disable */
+      for (int turn = 0; turn < 8; turn++) begin
+        word_t slot [8];
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++) slot[n] = gen_prefetch((n + turn) % 7, kind);
+        send(bundle_of(slot, 8'hff));
+      end
+    end
+    /* verilator unroll_disable */
+    for (int turn = 0; turn < 9; turn++) begin
+      word_t slot [8];
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++) slot[n] = gen_prefetch_unallocated((n + turn) % 9, rnd(24, 31));
+      send(bundle_of(slot, 8'hff));
+    end
+  endtask
+
   task automatic run_decode();
     logic [3:0] fuse_values [5];
     logic [1:0] crack_values [5];
@@ -2033,6 +2083,7 @@ module idu_tb;
       ready_mode = READY_RANDOM;
       ready_percent = 40 + 15 * k;
       class_rows(120);
+      prefetch_sweep();
       /* verilator unroll_disable */
       repeat (12) begin
         word_t slot [8];
@@ -2049,6 +2100,7 @@ module idu_tb;
       check_counters();
     end
     bitmask_sweep();
+    branch_register_sweep();
     /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) $display("rename slot %0d carried %0d micro-ops", i, slot_uops[i]);
   endtask
@@ -2131,6 +2183,31 @@ module idu_tb;
     endcase
   endfunction
 
+  // Prefetches beside the pair patterns. A prefetch of type 11 after an ADRP to the same register,
+  // of any form, must not fuse as ADRP and LDR, nor must one of types 00 to 10 on X0 to X23. A
+  // prefetch of type 11 between a compare and its B.cond, or in front of a B.cond, fuses nothing.
+  task automatic prefetch_near_misses();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 7; n++) begin
+      word_t first;
+      word_t second;
+      idu_bundle_t bundle;
+      int xd;
+      xd = rnd(24, 30);
+      send(pair_row(n, adrp(xd, rnd(-1000, 1000)), prefetch_form(rnd(0, 6), xd, xd)), 0, SC_FUSED);
+      xd = rnd(0, 23);
+      send(pair_row(n, adrp(xd, rnd(-1000, 1000)), prefetch_form(rnd(0, 6), xd, xd)), 0, SC_FUSED);
+      send(pair_row(n, gen_prefetch(rnd(0, 6), 3), b_cond(4'(rnd(0, 13)), rnd(-100, 100))), 0,
+           SC_FUSED);
+      if (n < 6) begin
+        gen_pair(rnd(0, 1), first, second);
+        bundle = pair_row(n, first, gen_prefetch(rnd(0, 6), 3));
+        bundle.instr[n + 2] = second;
+        send(bundle, 0, SC_FUSED);
+      end
+    end
+  endtask
+
   task automatic run_fusion();
     logic [3:0] enables [10];
     word_t first;
@@ -2167,6 +2244,7 @@ module idu_tb;
 
       // near misses and invalid partners
       if (e < 2 || e == 9) begin
+        prefetch_near_misses();
         /* verilator unroll_disable */
         for (int kind = 0; kind < 14; kind++) begin
           near_miss(kind, first, second);
@@ -2267,6 +2345,16 @@ module idu_tb;
           endcase
         end
         send(bundle_of(slot, (i % 5 == 0) ? 8'($urandom) : 8'hff));
+      end
+
+      // prefetches of type 11 between cracked forms, in every slot
+      /* verilator unroll_disable */
+      for (int i = 0; i < 8; i++) begin
+        word_t slot [8];
+        /* verilator unroll_disable */
+        for (int n = 0; n < 8; n++)
+          slot[n] = ((n + i) % 2 == 0) ? gen_prefetch((n + i) % 7, 3) : crack_case(rnd(0, 23));
+        send(bundle_of(slot, 8'hff));
       end
       drain();
       check_counters();
@@ -2402,6 +2490,52 @@ module idu_tb;
     end
   endtask
 
+  // The micro-ops of a tile's newer entry reach rename as that tile's cand1 only while its older
+  // entry has micro-ops left, so in most traffic cand1 reaches few rename slots. Here one ADD
+  // fills the output register while rename is low, and rows O and O + 1 wait in the queues. Row O
+  // holds an ADD in slot s and the micro-ops after it, row O + 1 a writeback pair in slot s behind
+  // the micro-ops before it, so the take at the end of the stall puts the pair's three micro-ops
+  // into rename slots first to first + 2 from cand1 while cand0 holds the ADD. Over every slot and
+  // every first rename slot, each code of cand1 reaches every rename slot that it can reach, and
+  // a decode that takes cand0 for cand1 gives different bits. With s = 7 and first = 1, cand1
+  // uop2 of tile 7 reaches rename slot 3, which random window states reach least often.
+  task automatic candidate_sweep();
+    string letters;
+    letters = "-ALW";
+    /* verilator unroll_disable */
+    for (int s = 0; s < 8; s++) begin
+      /* verilator unroll_disable */
+      for (int first = 1; first < 8; first++) begin
+        string older;
+        string newer;
+        int ahead;
+        int after;
+        older = "--------";
+        newer = "--------";
+        ahead = (first - 1 < 3 * s) ? first - 1 : 3 * s;
+        after = first - 1 - ahead;
+        older[s] = "A";
+        /* verilator unroll_disable */
+        for (int n = s + 1; n < 8 && after > 0; n++) begin
+          older[n] = "A";
+          after--;
+        end
+        /* verilator unroll_disable */
+        for (int n = 0; n < s && ahead > 0; n++) begin
+          int count;
+          count = (ahead < 3) ? ahead : 3;
+          newer[n] = letters[count];
+          ahead -= count;
+        end
+        newer[s] = "W";
+        /* verilator unroll_disable */
+        for (int n = s + 1; n < 8; n++) newer[n] = letters[rnd(0, 3)];
+        offer_rows('{"A-------", older, newer}, SC_STALL, 1, 2, 10);
+      end
+    end
+    $display("sequence cand1 sweep: 56 row pairs, a writeback pair from cand1 into rename slots 1 to 7");
+  endtask
+
   task automatic run_stall();
     int percents [4];
     string fill_rows [4];
@@ -2488,6 +2622,9 @@ module idu_tb;
                     '{"WWWWWWWW", "WWWWWWWW", "AAAAAAAA", "LLLLLLLL", "WWWWWWWW", "AAAAAAAA"}, SC_STALL, 1,
                     2, release_edge - 1);
     end
+
+    // cand1 into every rename slot it can reach
+    candidate_sweep();
 
     // random back-pressure
     /* verilator unroll_disable */
@@ -2696,6 +2833,46 @@ module idu_tb;
     apb_write(REG_CRACKED, 0);
     apb_expect(REG_CRACKED, 32'h0);
     apb_expect(REG_FUSED_PAIRS, 32'(model_fused));
+    counter_steps();
+  endtask
+
+  // Clears with every pwdata bit set, so that a clear that loaded the bus would read as a
+  // saturated count, then the largest increments of one cycle (four fused pairs a row, eight
+  // cracks a row) with exact reads between, one counter cleared while the other keeps counting,
+  // and rows of type 11 prefetches, which count as neither.
+  task automatic counter_steps();
+    set_config(4'hf, 2'h3);
+    apb_write(REG_FUSED_PAIRS, 32'hffff_ffff);
+    apb_write(REG_CRACKED, 32'hffff_ffff);
+    check_counters();
+    /* verilator unroll_disable */
+    repeat (40) send(fused_row());
+    drain();
+    check_counters();
+    /* verilator unroll_disable */
+    repeat (40) send(ldp8_row());
+    drain();
+    check_counters();
+    apb_write(REG_CRACKED, 32'hffff_ffff);
+    check_counters();
+    /* verilator unroll_disable */
+    for (int i = 0; i < 24; i++) begin
+      word_t slot [8];
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++) slot[n] = gen_prefetch((n + i) % 7, 3);
+      if (i % 3 == 1) gen_pair(rnd(0, 3), slot[i % 7], slot[i % 7 + 1]);
+      if (i % 3 == 2) slot[i % 8] = ldp_x_post(rnd(0, 14), rnd(15, 29), 30, rnd(-64, 63));
+      send(bundle_of(slot, 8'hff));
+    end
+    drain();
+    check_counters();
+    apb_write(REG_FUSED_PAIRS, 32'hffff_ffff);
+    check_counters();
+    /* verilator unroll_disable */
+    repeat (30) send(peak_row());
+    drain();
+    check_counters();
+    $display("note: counter saturation at 0xFFFFFFFF needs about 2^30 cycles and is not reached by this bench");
   endtask
 
   // ==========================================================================
