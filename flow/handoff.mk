@@ -152,3 +152,14 @@ handoff-views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	$(check_handoff)
 	cd $(HANDOFF_DIR) && find idu_tile idu_top -type f | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF_DIR) && find idu_tile idu_top -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# ----------------------------------------------------------------------------
+# Release 1.4
+# ----------------------------------------------------------------------------
+
+# The views, and the list of spare cells of both levels for the integrator
+.PHONY: handoff
+handoff: tile top
+	$(MAKE) --no-print-directory handoff-views
+	scripts/spare_list --def idu_tile=$(TILE_FINAL).def --def idu_top=$(TOP_FINAL).def --out $(HANDOFF_DIR)/spares.tsv
+	cd $(HANDOFF_DIR) && sha256sum spares.tsv >> SHA256SUMS

@@ -34,7 +34,7 @@ reason = "the tile holds no reset synchronizer or test clock mux, so test_mode h
 
 # release 1.2's routed tile
 [frozen]
-start  = "build/tile/idu_tile.def"
+start  = "build/release-1.2/tile/idu_tile.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "E1 is an all-layer ECO on the frozen tile: new cells go into free sites and no cell of release 1.2 moves"
 

@@ -65,7 +65,7 @@ reason = "in test mode both reset synchronizers pass their pins straight through
 
 # release 1.2's routed top
 [frozen]
-start  = "build/top/final.def"
+start  = "build/release-1.2/top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "E2 and E3 are an all-layer ECO on the frozen top: new cells go into free sites and no cell of release 1.2 moves"
 

@@ -8,28 +8,57 @@ ECO_SRC     := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # ----------------------------------------------------------------------------
-# Patched sources
+# Release 1.2 sources
 # ----------------------------------------------------------------------------
-# The frozen RTL, bench, model and unit tests are copied and every patch is
-# applied in name order. The copy is made again whenever a patch or a frozen
-# source changes.
+# The sources hold release 1.3's function. Release 1.2's are made from a
+# copy of them by taking the release 1.3 patches out again, last patch
+# first, and release 1.2 is built from that copy in a folder of its own.
+R12_DIR     := build/release-1.2
+R12_SRC     := $(R12_DIR)/src
 ECO_FROZEN_SOURCES := $(wildcard rtl/*.sv tb/*.sv tb/*.svh model/*.sv tests/unit/*/*.sv)
 
-.PHONY: eco-src
+.PHONY: release-1.2-src eco-src eco-src-check
 
+release-1.2-src: $(R12_SRC)/reverted.txt
+
+$(R12_SRC)/reverted.txt: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
+	rm -rf $(R12_SRC)
+	mkdir -p $(R12_SRC)/tests
+	cp -r rtl tb model $(R12_SRC)/
+	cp -r tests/unit $(R12_SRC)/tests/
+	for patch in $$(printf '%s\n' $(ECO_PATCHES) | sort -r); do \
+	  patch -R -d $(R12_SRC) -p1 -s --no-backup-if-mismatch < $$patch \
+	    || { echo "release-1.2-src: $$patch does not come out"; exit 1; }; \
+	  echo "$$patch" >> $@.part; \
+	done
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+# Release 1.2's sources are copied and every patch is applied in name order.
+# The result must equal the sources of the checkout, which eco-src-check
+# confirms.
 eco-src: $(ECO_SRC)/applied.txt
 
-$(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
+$(ECO_SRC)/applied.txt: $(R12_SRC)/reverted.txt
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/unit $(ECO_SRC)/tests/
+	cp -r $(R12_SRC)/rtl $(R12_SRC)/tb $(R12_SRC)/model $(ECO_SRC)/
+	cp -r $(R12_SRC)/tests/unit $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch \
 	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
 	  echo "$$patch" >> $@.part; \
 	done
 	mv $@.part $@
+
+eco-src-check: $(ECO_SRC)/applied.txt
+	@for folder in rtl tb model tests/unit; do \
+	  diff -r $(ECO_SRC)/$$folder $$folder > /dev/null \
+	    || { diff -r $(ECO_SRC)/$$folder $$folder | head -n 20; echo "eco-src-check: FAIL in $$folder"; exit 1; }; \
+	done
+	@echo "eco-src-check: PASS, release 1.2's sources with the release 1.3 patches equal the checkout's"
 
 # ----------------------------------------------------------------------------
 # Resynthesized patched RTL, the reference of the ECO netlists
@@ -38,20 +67,20 @@ $(ECO_SRC)/applied.txt: $(ECO_PATCHES) $(ECO_FROZEN_SOURCES)
 ECO_SYNTH    := $(ECO_BUILD)/synth
 ECO_TILE     := $(ECO_BUILD)/tile
 ECO_TOP      := $(ECO_BUILD)/top
-ECO_TILE_RTL  = $(addprefix $(ECO_SRC)/,$(TILE_RTL_FILES))
-ECO_TOP_RTL   = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_TILE_RTL  = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(TILE_RTL_FILES)))
+ECO_TOP_RTL   = $(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))
 
 .PHONY: eco-synth eco-tile eco-top eco
 
 eco-synth: $(ECO_SYNTH)/idu_tile/synth.v $(ECO_SYNTH)/idu_top/synth.v
 
-$(ECO_SYNTH)/idu_tile/synth.v: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_SYNTH)/idu_tile/synth.v: override SYNTH_DIR := $(ECO_SYNTH)
 $(ECO_SYNTH)/idu_tile/synth.v: $(ECO_SRC)/applied.txt $(TILE_SDC_FILES) tools/synth.tcl
 	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(ECO_TILE_RTL),idu_tile)
 
 # The top is synthesized against the ECO tile's slow view, as release 1.2's
 # was against its routed tile's.
-$(ECO_SYNTH)/idu_top/synth.v: SYNTH_DIR := $(ECO_SYNTH)
+$(ECO_SYNTH)/idu_top/synth.v: override SYNTH_DIR := $(ECO_SYNTH)
 $(ECO_SYNTH)/idu_top/synth.v: $(ECO_SRC)/applied.txt $(TOP_SDC_FILES) tools/synth.tcl $(ECO_TILE)/idu_tile_slow.lib
 	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(ECO_TILE)/idu_tile_slow.lib,$(ECO_TOP_RTL),idu_top)
 
@@ -145,20 +174,22 @@ eco-top-equiv: $(ECO_TOP)/final.odb $(ECO_SRC)/applied.txt
 	  EQUIV_TOP_NETLIST=$(ECO_TOP)/final.v EQUIV_TOP_RTL="$(ECO_TOP_RTL)" EQUIV_TOP_TILE_SCAN_TIED=1
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Hand-off views of releases 1.3 and 1.2
 # ----------------------------------------------------------------------------
-# make handoff writes release 1.3's views from the ECO databases, and
+# make handoff-1.3 writes release 1.3's views from the ECO databases, and
 # make handoff-1.2 writes release 1.2's from its own, each into a folder of
 # its own. Only the final databases are named, so that no layout stage of
 # the top runs again.
-.PHONY: handoff handoff-1.2
+.PHONY: handoff-1.3 handoff-1.2
 
-handoff: eco-tile eco-top
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff TILE_FINAL=$(ECO_TILE)/idu_tile \
+handoff-1.3: $(R12_SRC)/reverted.txt
+	$(MAKE) --no-print-directory $(R12_VARS) eco-tile eco-top
+	$(MAKE) --no-print-directory $(R12_VARS) handoff-views HANDOFF_DIR=build/handoff-1.3 TILE_FINAL=$(ECO_TILE)/idu_tile \
 	  TOP_FINAL=$(ECO_TOP)/final TILE_LEF=$(ECO_TILE)/idu_tile.lef TILE_VIEWS=$(ECO_TILE)/idu_tile
 
-handoff-1.2: tile top
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff-1.2
+handoff-1.2: $(R12_SRC)/reverted.txt
+	$(MAKE) --no-print-directory $(R12_VARS) tile top
+	$(MAKE) --no-print-directory $(R12_VARS) handoff-views HANDOFF_DIR=build/handoff-1.2
 
 # the tile's ECO cells, highlighted on its placed cells
 .PHONY: eco-picture-tile
