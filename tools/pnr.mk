@@ -7,7 +7,17 @@ PNR_TOOL    ?= laypnr
 PNR_RUN     ?= $(PNR_TOOL) -exit
 TILE_BUILD  ?= build/tile
 FLOW_HOME   ?= /opt/orfs/flow
-export FLOW_HOME
+export FLOW_HOME TILE_BUILD
+
+# the release that the layout settings follow; release 1.2 is rebuilt as
+# it was released
+FLOW_RELEASE ?= 1.4
+export FLOW_RELEASE
+
+# the synthesized tile that the floorplan reads
+SYNTH_DIR    ?= build/synth
+TILE_NETLIST ?= $(SYNTH_DIR)/idu_tile/synth.v
+export TILE_NETLIST
 
 # Repair settings of the router, read by each layout stage
 LAYOUT_TOOL_SETTINGS ?= tools/pnr_settings.tcl
@@ -29,8 +39,9 @@ define tile_stage
 	grep -E '^(outline|utilization|scan|checks|worst slack|tns|Design area)' $(TILE_BUILD)/$(2).log || true
 endef
 
-$(TILE_BUILD)/1_floorplan.odb: build/synth/idu_tile/synth.v flow/tile/floorplan.tcl flow/tile/pins.tcl \
-                               flow/tile/pdn.tcl flow/common/scan_swap.tcl $(TILE_COMMON) $(TILE_TOOL_SETTINGS)
+$(TILE_BUILD)/1_floorplan.odb: $(TILE_NETLIST) flow/tile/floorplan.tcl flow/tile/pins.tcl \
+                               flow/tile/pdn.tcl flow/common/scan_swap.tcl flow/common/spares.tcl $(TILE_COMMON) \
+                               $(TILE_TOOL_SETTINGS)
 	$(call tile_stage,floorplan,1_floorplan)
 	cp $(TILE_BUILD)/idu_tile_floorplan.lef $(TILE_BUILD)/idu_tile.lef
 
@@ -38,7 +49,7 @@ $(TILE_BUILD)/2_place.odb: $(TILE_BUILD)/1_floorplan.odb flow/tile/place.tcl flo
                            flow/common/checks.tcl $(TILE_COMMON)
 	$(call tile_stage,place,2_place)
 
-$(TILE_BUILD)/3_cts.odb: $(TILE_BUILD)/2_place.odb flow/tile/cts.tcl $(TILE_COMMON)
+$(TILE_BUILD)/3_cts.odb: $(TILE_BUILD)/2_place.odb flow/tile/cts.tcl flow/common/spares.tcl $(TILE_COMMON)
 	$(call tile_stage,cts,3_cts)
 
 $(TILE_BUILD)/4_route.odb: $(TILE_BUILD)/3_cts.odb flow/tile/route.tcl $(TILE_COMMON)

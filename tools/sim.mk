@@ -37,66 +37,48 @@ xprop:
 UNIT_CONFIG_RUNS := 1176:10000:1 1176:10000:2 1176:9990:3 500:10000:4 3300:10000:5 \
                     1000:7300:6 9100:10000:7 13000:10000:8 25000:10000:9
 
-UNIT_CONFIG_FILES := rtl/idu_sync.sv rtl/idu_reset_sync.sv rtl/idu_clock_mux.sv rtl/idu_clock_reset.sv \
-                     rtl/idu_clock_gate.sv rtl/idu_config_counter.sv rtl/idu_config_core.sv \
-                     rtl/idu_apb_slave.sv rtl/idu_config.sv $(SIM_CELLS) tests/unit/config/idu_config_tb.sv
-
 # random two-state start of the block, at the specified clocks
 UNIT_CONFIG_RANDOM_SEEDS := 11 12 13
 UNIT_CONFIG_RANDOM       = --two-state=random:$$seed --two-state-module idu_config --two-state-module idu_clock_reset
 
-unit-config:
-	@mkdir -p $(SIM_BUILD)
-	@for run in $(UNIT_CONFIG_RUNS); do \
-	  clk=$${run%%:*}; rest=$${run#*:}; pclk=$${rest%%:*}; seed=$${rest#*:}; \
-	  log=$(SIM_BUILD)/unit_$${clk}_$${pclk}_$${seed}.log; \
-	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $(UNIT_CONFIG_FILES) \
-	    +clk_ps=$$clk +pclk_ps=$$pclk +seed=$$seed > $$log 2>&1 \
-	    && grep -q '^UNIT PASS' $$log \
-	    || { tail -n 20 $$log; echo "unit-config: FAIL at clk $$clk ps, pclk $$pclk ps"; exit 1; }; \
-	  echo "unit-config: clk $$clk ps, pclk $$pclk ps: $$(grep 'longest wait' $$log)"; \
-	done
-	@for seed in $(UNIT_CONFIG_RANDOM_SEEDS); do \
-	  log=$(SIM_BUILD)/unit_random_$$seed.log; \
-	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $(UNIT_CONFIG_RANDOM) $(UNIT_CONFIG_FILES) +seed=$$seed > $$log 2>&1 \
-	    && grep -q '^UNIT PASS' $$log \
-	    || { tail -n 20 $$log; echo "unit-config: FAIL from random start $$seed"; exit 1; }; \
-	  echo "unit-config: random start $$seed: $$(grep 'longest wait' $$log)"; \
-	done
-	@echo "unit-config: PASS"
+# sources under a root: the checkout, or release 1.3's patched copy
+UNIT_CONFIG_FILES = $(addprefix $(1)/,rtl/idu_sync.sv rtl/idu_reset_sync.sv rtl/idu_clock_mux.sv \
+                      rtl/idu_clock_reset.sv rtl/idu_clock_gate.sv rtl/idu_config_counter.sv \
+                      rtl/idu_config_core.sv rtl/idu_apb_slave.sv rtl/idu_config.sv) \
+                    $(SIM_CELLS) $(1)/tests/unit/config/idu_config_tb.sv
 
-# ============================================================================
-# Unit test of the configuration block on the release 1.3 sources
-# ============================================================================
-
-# Same clock pairs and random starts as unit-config. The patched bench adds
-# the counter saturation test, whose own pass line is checked as well.
-ECO_UNIT_SRC   ?= build/eco/src
-ECO_UNIT_BUILD ?= build/eco/unit
-
-ECO_UNIT_CONFIG_FILES = $(addprefix $(ECO_UNIT_SRC)/,rtl/idu_sync.sv rtl/idu_reset_sync.sv rtl/idu_clock_mux.sv \
-                          rtl/idu_clock_reset.sv rtl/idu_clock_gate.sv rtl/idu_config_counter.sv \
-                          rtl/idu_config_core.sv rtl/idu_apb_slave.sv rtl/idu_config.sv) \
-                        $(SIM_CELLS) $(ECO_UNIT_SRC)/tests/unit/config/idu_config_tb.sv
-
-eco-unit-config: $(ECO_UNIT_SRC)/applied.txt
-	@mkdir -p $(ECO_UNIT_BUILD)
+# Every clock pair and random start must pass, and so must the counter
+# saturation test, whose own pass line is checked as well.
+# $(1) source root, $(2) log folder, $(3) target name
+define unit_config_runs
+	@mkdir -p $(2)
 	@for run in $(UNIT_CONFIG_RUNS) $(foreach seed,$(UNIT_CONFIG_RANDOM_SEEDS),random:$(seed)); do \
 	  clk=$${run%%:*}; rest=$${run#*:}; pclk=$${rest%%:*}; seed=$${rest#*:}; \
 	  if [ $$clk = random ]; then \
-	    name="random start $$seed"; log=$(ECO_UNIT_BUILD)/unit_random_$$seed.log; \
+	    name="random start $$seed"; log=$(2)/unit_random_$$seed.log; \
 	    options="$(UNIT_CONFIG_RANDOM)"; \
 	  else \
-	    name="clk $$clk ps, pclk $$pclk ps"; log=$(ECO_UNIT_BUILD)/unit_$${clk}_$${pclk}_$${seed}.log; \
+	    name="clk $$clk ps, pclk $$pclk ps"; log=$(2)/unit_$${clk}_$${pclk}_$${seed}.log; \
 	    options="+clk_ps=$$clk +pclk_ps=$$pclk"; \
 	  fi; \
-	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $$options $(ECO_UNIT_CONFIG_FILES) +seed=$$seed > $$log 2>&1 \
+	  $(POPPY_SIM) --top idu_config_tb --seed $$seed $$options $(call UNIT_CONFIG_FILES,$(1)) +seed=$$seed > $$log 2>&1 \
 	    && grep -q '^UNIT PASS' $$log && grep -q '^saturation: PASS' $$log \
 	    || { grep -m 10 '^FAIL' $$log; grep '^saturation:' $$log; tail -n 5 $$log; \
-	         echo "eco-unit-config: FAIL at $$name, log $$log"; exit 1; }; \
-	  echo "eco-unit-config: $$name: $$(grep '^saturation:' $$log), $$(grep 'longest wait' $$log)"; \
+	         echo "$(3): FAIL at $$name, log $$log"; exit 1; }; \
+	  echo "$(3): $$name: $$(grep '^saturation:' $$log), $$(grep 'longest wait' $$log)"; \
 	done
-	@echo "eco-unit-config: PASS"
+	@echo "$(3): PASS"
+endef
+
+unit-config:
+	$(call unit_config_runs,.,$(SIM_BUILD),unit-config)
+
+# Release 1.3's patched sources, for its sign-off faults
+ECO_UNIT_SRC   ?= build/eco/src
+ECO_UNIT_BUILD ?= build/eco/unit
+
+eco-unit-config: $(ECO_UNIT_SRC)/applied.txt
+	$(call unit_config_runs,$(ECO_UNIT_SRC),$(ECO_UNIT_BUILD),eco-unit-config)
 
 # ============================================================================
 # Unit test of the decode tile against the reference model
