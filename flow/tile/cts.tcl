@@ -30,6 +30,13 @@ detailed_placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
 detailed_placement
 
+# The spare flops would stop the tree builder, so they go into their
+# reserved sites only now.
+if {$spare_cells} {
+    source flow/common/spares.tcl
+    spare_insert_flops $spare_flop
+}
+
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc constraints/idu_tile_func.sdc

@@ -90,6 +90,29 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/tile/pdn.tcl
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each group stands at the centre of its region, so no gate of the tile is
+# more than about 15 um from one, and the west column's groups stay clear of
+# the pin edge's buffers.
+if {$spare_cells} {
+    source flow/common/spares.tcl
+    set core [$block getCoreArea]
+    set region_width  [expr {double([$core dx]) / $spare_columns / $dbu}]
+    set region_height [expr {double([$core dy]) / $spare_rows / $dbu}]
+    for {set row 0} {$row < $spare_rows} {incr row} {
+        for {set column 0} {$column < $spare_columns} {incr column} {
+            set x [expr {[$core xMin] / double($dbu) + ($column + 0.5) * $region_width}]
+            set y [expr {[$core yMin] / double($dbu) + ($row + 0.5) * $region_height}]
+            spare_group_at region[expr {$row * $spare_columns + $column}] $spare_group $spare_flops $spare_flop \
+                $x $y $spare_row_width
+        }
+    }
+    global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Outline report and views
 # ----------------------------------------------------------------------------
 

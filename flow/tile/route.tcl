@@ -21,7 +21,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/4_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,11 @@
 # ============================================================================
 
 set tile_top     idu_tile
-set build_dir    build/tile
+
+# Release 1.2 is rebuilt as it was released (FLOW_RELEASE=1.2). Later
+# releases add spare cells and repair setup to the sign-off margin.
+set flow_release [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1.4"}]
+set build_dir    [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/tile"}]
 set synth_dir    build/synth/idu_tile
 set netlist      $synth_dir/synth.v
 if {[info exists ::env(TILE_NETLIST)]} {
@@ -48,6 +52,10 @@ set m6_strap_offset     2.7
 
 set place_density       0.70
 set setup_margin        0
+# The last setup repair, on global routes, aims at the +10 ps sign-off
+# margin with 2 ps for extraction. A margin in the earlier repairs resizes
+# and swaps across the whole queue and ends lower.
+set route_setup_margin  [expr {$flow_release eq "1.2" ? 0 : 12}]
 set hold_margin         10
 
 # Fill comes in every threshold, so that each gap matches its neighbours' implant.
@@ -67,3 +75,21 @@ set clock_buffers       {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 
 set max_fanout          24
 set scan_chains         4
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group in each of six regions of the core, two columns by three rows.
+set spare_cells         [expr {$flow_release ne "1.2"}]
+set spare_group {
+                        {nand2  NAND2xp5_ASAP7_75t_R  4}
+                        {nor2   NOR2xp33_ASAP7_75t_R  4}
+                        {inv    INVx1_ASAP7_75t_R     4}
+                        {ao22   AO22x1_ASAP7_75t_R    6}
+}
+set spare_flops         1
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_columns       2
+set spare_rows          3
+set spare_row_width     3.6

@@ -147,4 +147,62 @@ place_pins -hor_layers $pin_layers_we -ver_layers $pin_layers_ns \
 
 source [file join $flow_dir pdn.tcl]
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Each group is put where a late change is most likely to need gates. The
+# places come from the pins, the tile array and the bands set above.
+proc pin_centre {patterns} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach name [port_names $patterns] {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+               [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+}
+
+if {$spare_cells} {
+  source [file join $common_dir spares.tcl]
+  set place [list $spare_group $spare_flops $spare_flop]
+  set half_group [expr {$spare_row_width / 2.0}]
+
+  # north band: APB block at the west end, the counters east of it, fetch
+  set north_y [expr {($array_top + $keepout_y + $die_height - $core_margin) / 2.0}]
+  set apb_x   [expr {$core_margin + 1.0 + $half_group}]
+  for {set index 0} {$index < $spare_counter_groups} {incr index} {
+    spare_group_at north$index {*}$place [expr {$apb_x + ($index + 1) * $spare_north_pitch}] $north_y $spare_row_width
+  }
+  spare_group_at north$spare_counter_groups {*}$place $apb_x $north_y $spare_row_width
+  lassign [pin_centre fetch_*] low high
+  spare_group_at north[expr {$spare_counter_groups + 1}] {*}$place [expr {($low + $high) / 2.0}] $north_y \
+    $spare_row_width
+
+  # spine: inside each tile row's select strips, towards the flow control
+  foreach inst [tile_instances] {
+    regexp {u_tile([0-9]+)$} [$inst getName] -> slot
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$slot % 2 == 0} {
+      set x [expr {[$box xMax] / double($dbu) + $keepout_x + $row_terms_strip + $spare_strip_gap + $half_group}]
+    } else {
+      set x [expr {[$box xMin] / double($dbu) - $keepout_x - $row_terms_strip - $spare_strip_gap - $half_group}]
+    }
+    spare_group_at spine$slot {*}$place $x $row_y $spare_row_width
+  }
+
+  # south band: spread over the rename pins
+  lassign [pin_centre rename_*] low high
+  set south_y [expr {($core_margin + $south_band - $keepout_y) / 2.0}]
+  for {set index 0} {$index < $spare_south_groups} {incr index} {
+    set x [expr {$low + ($index + 0.5) * ($high - $low) / $spare_south_groups}]
+    spare_group_at south$index {*}$place $x $south_y $spare_row_width
+  }
+  global_connect
+}
+
 write_stage floorplan

@@ -3,6 +3,10 @@
 # Top floorplan, grid and routing settings
 # ============================================================================
 
+# Release 1.2 is rebuilt as it was released (FLOW_RELEASE=1.2). Later
+# releases add spare cells.
+set flow_release       [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1.4"}]
+
 # ----------------------------------------------------------------------------
 # Kit
 # ----------------------------------------------------------------------------
@@ -143,3 +147,25 @@ set fill_cells {
                        DECAPx2_ASAP7_75t_SL  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL
                        FILLERxp5_ASAP7_75t_SL
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Six groups in the north band (four by the counters east of the APB block,
+# one at the APB block, one at the fetch pins), eight in the spine beside the
+# tile rows' select strips, four in the south band over the rename pins.
+set spare_cells         [expr {$flow_release ne "1.2"}]
+set spare_group {
+                        {nand2  NAND2xp5_ASAP7_75t_R  8}
+                        {nor2   NOR2xp33_ASAP7_75t_R  8}
+                        {inv    INVx1_ASAP7_75t_R     8}
+                        {ao22   AO22x1_ASAP7_75t_R    12}
+                        {buf    BUFx2_ASAP7_75t_R     4}
+}
+set spare_flops         2
+set spare_flop          SDFHx1_ASAP7_75t_R
+set spare_row_width     6.0
+set spare_counter_groups 4
+set spare_north_pitch   8.0
+set spare_south_groups  4
+set spare_strip_gap     3.5

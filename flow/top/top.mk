@@ -33,7 +33,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
 top-groute:    $(TOP_BUILD)/groute.def
 
-$(TOP_BUILD)/floorplan.def: flow/top/floorplan.tcl flow/top/pdn.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TILE_LEF)
+$(TOP_BUILD)/floorplan.def: flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/spares.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TILE_LEF)
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/placed.def: flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorplan.def
@@ -51,7 +51,7 @@ top-gds:   $(TOP_BUILD)/final.gds
 # every result that the top's sign-off and hand-off read
 top: $(TOP_BUILD)/final.gds $(foreach corner,slow typical fast,$(TOP_BUILD)/idu_top_$(corner).lib)
 
-$(TOP_BUILD)/cts.def: flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
+$(TOP_BUILD)/cts.def: flow/top/cts.tcl flow/common/spares.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/placed.def
 	$(call top_stage,cts)
 
 $(TOP_BUILD)/route.def: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/cts.def
@@ -151,7 +151,7 @@ top-check-floorplan: $(TOP_CHECK_DEF)
 	  --settings flow/top/settings.tcl --limits signoff/idu_top.limits.toml --chains 32 --pending signoff/pending
 
 # The tile is held to the same check, against its own settings and limits.
-TILE_CHECK_DEF ?= build/tile/2_place.def
+TILE_CHECK_DEF ?= $(TILE_BUILD)/2_place.def
 
 tile-check-floorplan: $(TILE_CHECK_DEF)
 	scripts/check_floorplan --level tile --def $(TILE_CHECK_DEF) $(addprefix --lef ,$(filter-out $(TILE_LEF),$(TOP_LEFS))) \
