@@ -159,3 +159,52 @@ top-breakdown:
 	  --cell-lef $(CHECKS_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  --power $(TOP_BREAKDOWN_SIGNOFF)/power/instances.tsv --report $(TOP_BREAKDOWN_SIGNOFF)/report.json \
 	  --tile-runs $(IR_MAP_DIR) --out $(CHECKS_DIR)/breakdown
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+.PHONY: tile-check-spares tile-check-spares-placed top-check-spares
+
+SPARES_DIR            ?= $(CHECKS_DIR)/spares
+TILE_SPARES_DEF       ?= $(TILE_FINAL_DEF)
+TILE_SPARES_PLACED    ?= $(TILE_BUILD)/2_place.def
+TOP_SPARES_DEF        ?= $(TOP_FINAL_DEF)
+SPARE_METAL_ONLY_TILE ?=
+SPARE_METAL_ONLY_TOP  ?=
+SPARE_CELL_LEFS        = $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef \
+                         $(foreach vt,R L SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The bound's slowest spare gate, its wire delay and the reach for which
+# that figure holds (Specification, section 12.4)
+SPARE_GATE_PS         ?= 50.1
+SPARE_WIRE_PS_PER_UM  ?= 2.15
+SPARE_BOUND_LIMIT_UM  ?= 40
+SPARE_BOUND            = --gate-ps $(SPARE_GATE_PS) --wire-ps-per-um $(SPARE_WIRE_PS_PER_UM) --margin-ps 10 \
+                         --bound-limit-um $(SPARE_BOUND_LIMIT_UM)
+
+tile-check-spares:
+	@mkdir -p $(SPARES_DIR)
+	rm -f $(SPARES_DIR)/tile.tsv
+	SPARE_LEVEL=tile SPARE_TOP=idu_tile SPARE_NETLISTS="$(TILE_FINAL_NETLIST)" SPARE_SDC=constraints/idu_tile_func.sdc \
+	  SPARE_TOP_SPEF=$(SIGNOFF_TILE)/parasitics/SS.spef \
+	  SPARE_OUT=$(SPARES_DIR)/tile.tsv $(call spare_time,$(SPARES_DIR)/tile)
+	scripts/check_spares --level tile --def $(TILE_SPARES_DEF) $(addprefix --lef ,$(SPARE_CELL_LEFS)) \
+	  --settings flow/tile/settings.tcl --timing $(SPARES_DIR)/tile.tsv $(SPARE_BOUND) \
+	  $(addprefix --metal-only ,$(SPARE_METAL_ONLY_TILE))
+
+# Before the clock tree, without timing, for CI
+tile-check-spares-placed:
+	scripts/check_spares --level tile --stage placed --def $(TILE_SPARES_PLACED) \
+	  $(addprefix --lef ,$(SPARE_CELL_LEFS)) --settings flow/tile/settings.tcl
+
+top-check-spares:
+	@mkdir -p $(SPARES_DIR)
+	rm -f $(SPARES_DIR)/top.tsv
+	SPARE_LEVEL=top SPARE_TOP=idu_top SPARE_NETLISTS="$(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
+	  SPARE_SDC=constraints/idu_top_func.sdc SPARE_BLOCK=idu_tile SPARE_BLOCK_SPEF=$(SIGNOFF_TILE)/parasitics/SS.spef \
+	  SPARE_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef \
+	  SPARE_OUT=$(SPARES_DIR)/top.tsv $(call spare_time,$(SPARES_DIR)/top)
+	scripts/check_spares --level top --def $(TOP_SPARES_DEF) $(addprefix --lef ,$(SPARE_CELL_LEFS) $(TILE_FINAL_LEF)) \
+	  --settings flow/top/settings.tcl --timing $(SPARES_DIR)/top.tsv $(SPARE_BOUND) \
+	  $(addprefix --metal-only ,$(SPARE_METAL_ONLY_TOP))
