@@ -52,6 +52,27 @@ if {$::env(PICTURE_KIND) eq "eco"} {
   save_image -area $area -resolution $scale $image
 }
 
+# The spare-cell groups on the placed cells without wires. Each group is
+# marked by a placement blockage made in this session only, which shows at
+# a small scale where the cells themselves do not.
+if {$::env(PICTURE_KIND) eq "spares"} {
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/Placement" visible true
+  set frame [expr {round([lindex $area 3] / 80.0 * $dbu)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_tielo_0 [$inst getName]]} {
+      set box [$inst getBBox]
+      odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] - $frame}] [expr {[$box yMin] - $frame}] \
+        [expr {[$box xMin] + $frame}] [expr {[$box yMin] + $frame}]
+    }
+  }
+  select -type Inst -name spare_* -highlight 0
+  save_image -area $area -resolution $scale $image
+}
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------

@@ -27,7 +27,7 @@ endef
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-.PHONY: tile-picture-routed top-picture-tile top top-paths top-fetch-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
+.PHONY: top-picture-spares tile-picture-spares top-picture-tile-spares tile-picture-routed top-picture-tile top top-paths top-fetch-paths top-floorplan top-place top-groute top-cts top-route top-eco top-final top-gds top-picture-routed top-grid-ir top-pictures top-check-floorplan tile-check-floorplan
 
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
@@ -136,6 +136,16 @@ tile-picture-routed: build/tile/idu_tile.def
 
 top-picture-tile:
 	$(call top_picture,routed,$(TOP_BUILD)/idu_tile.def,tile_layout,400)
+
+# the spare-cell groups of both levels, on the routed layouts
+top-picture-spares: $(TOP_BUILD)/final.def
+	$(call top_picture,spares,$(TOP_BUILD)/final.def,top_spares,600)
+
+tile-picture-spares: $(TILE_BUILD)/idu_tile.def
+	$(MAKE) --no-print-directory top-picture-tile-spares TOP_BUILD=$(TILE_BUILD)
+
+top-picture-tile-spares:
+	$(call top_picture,spares,$(TOP_BUILD)/idu_tile.def,tile_spares,400)
 
 top-picture-tile-eco:
 	$(call top_picture,eco,$(TOP_BUILD)/idu_tile.def,tile_eco_cells,600)
