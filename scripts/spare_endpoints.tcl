@@ -22,6 +22,7 @@ set block_spef [expr {[info exists ::env(SPARE_BLOCK_SPEF)] ? $::env(SPARE_BLOCK
 set classes [dict get {
     tile {
         d1            {d1_*}
+        d1_e1_fields  {d1_class* d1_opcode* d1_size* d1_rd* d1_rn* d1_rm*}
     }
     top {
         counters      {u_config.u_core.u_fused_pairs.count* u_config.u_core.u_cracked.count*}
