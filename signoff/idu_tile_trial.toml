@@ -1,0 +1,39 @@
+# ============================================================================
+# idu_tile_trial.toml
+# Sign-off configuration of the metal-only spare-cell trial
+# ============================================================================
+
+include = ["signoff/idu_tile.limits.toml", "signoff/idu_tile_ports.toml"]
+design  = "designs/idu_tile_trial.json"
+
+[files]
+synth = "build/trial/synth/idu_tile/synth.v"
+def   = "build/trial/tile/idu_tile.def"
+gds   = "build/trial/tile/idu_tile.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/idu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/idu_tile_shift.sdc"]
+
+# scan insertion
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# test port
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the tile holds no reset synchronizer or test clock mux, so test_mode has no load in it; the port keeps the tile's test interface the same as the top's"
+
+# release 1.4's routed tile
+[frozen]
+start  = "build/tile/idu_tile.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "the trial rewires spare cells that stand in release 1.4's routed tile, so every cell and fill keeps its master and place and only the metal changes"
