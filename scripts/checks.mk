@@ -171,7 +171,7 @@ TILE_SPARES_DEF       ?= $(TILE_FINAL_DEF)
 TILE_SPARES_PLACED    ?= $(TILE_BUILD)/2_place.def
 TOP_SPARES_DEF        ?= $(TOP_FINAL_DEF)
 SPARE_METAL_ONLY_TILE ?= d1_e1_fields
-SPARE_METAL_ONLY_TOP  ?=
+SPARE_METAL_ONLY_TOP  ?= counters apb_read_data
 SPARE_CELL_LEFS        = $(CHECKS_KIT)/lef/asap7_tech_1x_201209.lef \
                          $(foreach vt,R L SL,$(CHECKS_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 

@@ -32,9 +32,16 @@ proc clock_level {pin_name instances} {
 set handle [open $out_stem.clock_sinks.tsv w]
 puts $handle [join {clock level pin insertion_ps early_ps late_ps} \t]
 set sinks 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name   [get_full_name $pin]
     set clocks [get_property $pin clocks]
+    # Spare flops have their clock tied low until a change uses them
+    # (Specification, section 12.3).
+    if {[llength $clocks] == 0 && [regexp {(^|/)spare_[a-z0-9]+_flop_[0-9]+/CLK$} $name]} {
+        incr spare_flops
+        continue
+    }
     if {[llength $clocks] != 1} {
         error "clock tree: [llength $clocks] clocks reach $name"
     }
@@ -48,7 +55,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     incr sinks
 }
 close $handle
-puts "clock tree: $sinks register clock pins"
+puts "clock tree: $sinks register clock pins, $spare_flops spare flops without a clock left out"
 
 # ----------------------------------------------------------------------------
 # Slew limits of the constraints
