@@ -39,6 +39,20 @@ if {$spare_cells} {
   spare_insert_flops $spare_flop
 }
 
+# tile clock leaves, one size down
+if {$tile_clock_leaf ne ""} {
+  set master [[ord::get_db] findMaster $tile_clock_leaf]
+  foreach inst [tile_instances] {
+    set net [[$inst findITerm clk] getNet]
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2} {
+      error "the clock pin of [$inst getName] is not on a leaf of its own"
+    }
+    [lindex $drivers 0] swapMaster $master
+  }
+  detailed_placement
+}
+
 # Port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_constraints

@@ -134,6 +134,12 @@ set scan_exclusions    {u_clock_reset.u_core_reset_sync.release_*
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_max_skew     15
+# The tree builder balances the top's flops against each tile's insertion as
+# the tile's timing view gives it. On the release 1.4 layouts that left the
+# tiles about 15 ps (SS) and 6 ps (FF) ahead of the top's flops in the flat
+# design, over the skew limits. The leaf buffer that drives each tile's
+# clock pin alone is therefore taken one size down, from 24.8 to 35.5 ps.
+set tile_clock_leaf    [expr {$flow_release eq "1.2" ? "" : "BUFx8_ASAP7_75t_R"}]
 set setup_margin       0
 set hold_margin        10
 set fill_cells {
