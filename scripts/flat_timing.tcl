@@ -155,6 +155,12 @@ proc warned_names {options} {
     return $names
 }
 set unclocked     [warned_names -no_clock]
+# Spare flops have their clock tied low until a change uses them
+# (Specification, section 12.3), so they are left out and counted apart.
+set spare_pattern {(^|/)spare_[a-z0-9]+_flop_[0-9]+/CLK$}
+set spare_flops   [lsearch -all -inline -regexp $unclocked $spare_pattern]
+set unclocked     [lsearch -all -inline -not -regexp $unclocked $spare_pattern]
+puts "flat timing: [llength $spare_flops] spare flop clock pins without a clock, left out"
 set unconstrained [lsearch -all -inline -glob [warned_names -unconstrained_endpoints] */*]
 
 set setup_wns [picoseconds [sta::worst_slack_cmd max]]
