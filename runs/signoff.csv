@@ -39,6 +39,26 @@ idu_tile_eco,setup_slack_ns,0.017445
 idu_tile_eco,synth_cells,7130
 idu_tile_eco,timed_endpoints,13982
 idu_tile_eco,wire_length_um,56564.3
+idu_tile_r12,bench_copy_latency_cycles,8
+idu_tile_r12,bench_copy_uops_per_kilocycle,8000
+idu_tile_r12,bench_instructions_per_kilocycle,8000
+idu_tile_r12,bench_latency_cycles,8
+idu_tile_r12,bench_uops_per_kilocycle,8000
+idu_tile_r12,bench_workload_end_ns,1496
+idu_tile_r12,bench_workload_latency_cycles,6
+idu_tile_r12,bench_workload_start_ns,320
+idu_tile_r12,cell_area_um2,1625.82
+idu_tile_r12,core_area_um2,2569.77
+idu_tile_r12,die_area_um2,2682.79
+idu_tile_r12,excepted_endpoints,0
+idu_tile_r12,exceptions,3
+idu_tile_r12,hold_slack_ns,0.008626
+idu_tile_r12,period_ns,1.176
+idu_tile_r12,power_mw,2.92125
+idu_tile_r12,setup_slack_ns,0.0157
+idu_tile_r12,synth_cells,7102
+idu_tile_r12,timed_endpoints,13982
+idu_tile_r12,wire_length_um,56413.8
 idu_top,bench_copy_latency_cycles,8
 idu_top,bench_copy_uops_per_kilocycle,8000
 idu_top,bench_instructions_per_kilocycle,8000
@@ -47,17 +67,17 @@ idu_top,bench_uops_per_kilocycle,8000
 idu_top,bench_workload_end_ns,1496
 idu_top,bench_workload_latency_cycles,6
 idu_top,bench_workload_start_ns,320
-idu_top,cell_area_um2,6245.82
+idu_top,cell_area_um2,6466.45
 idu_top,core_area_um2,47102.1
 idu_top,die_area_um2,47597.3
-idu_top,excepted_endpoints,166
+idu_top,excepted_endpoints,142
 idu_top,exceptions,9
 idu_top,hold_slack_ns,0.015656
 idu_top,max_delays_ns,1.176
 idu_top,period_ns,1.176
 idu_top,power_mw,36.5532
 idu_top,setup_slack_ns,0.046694
-idu_top,synth_cells,31980
+idu_top,synth_cells,31825
 idu_top,timed_endpoints,13856
 idu_top,wire_length_um,930701
 idu_top_eco,bench_copy_latency_cycles,8
@@ -81,3 +101,24 @@ idu_top_eco,setup_slack_ns,0.046616
 idu_top_eco,synth_cells,31960
 idu_top_eco,timed_endpoints,13856
 idu_top_eco,wire_length_um,931396
+idu_top_r12,bench_copy_latency_cycles,8
+idu_top_r12,bench_copy_uops_per_kilocycle,8000
+idu_top_r12,bench_instructions_per_kilocycle,8000
+idu_top_r12,bench_latency_cycles,8
+idu_top_r12,bench_uops_per_kilocycle,8000
+idu_top_r12,bench_workload_end_ns,1496
+idu_top_r12,bench_workload_latency_cycles,6
+idu_top_r12,bench_workload_start_ns,320
+idu_top_r12,cell_area_um2,6245.82
+idu_top_r12,core_area_um2,47102.1
+idu_top_r12,die_area_um2,47597.3
+idu_top_r12,excepted_endpoints,166
+idu_top_r12,exceptions,9
+idu_top_r12,hold_slack_ns,0.015656
+idu_top_r12,max_delays_ns,1.176
+idu_top_r12,period_ns,1.176
+idu_top_r12,power_mw,36.5532
+idu_top_r12,setup_slack_ns,0.046694
+idu_top_r12,synth_cells,31980
+idu_top_r12,timed_endpoints,13856
+idu_top_r12,wire_length_um,930701
