@@ -111,39 +111,61 @@ proc on_track {layer_name x} {
   return [expr {($origin + round(double($x_dbu - $origin) / $pitch) * $pitch) / double($dbu)}]
 }
 
-# The clock enters over the spine, where the root buffer and trunk stand.
+# Pins are frozen from release 1.2 on: a later release puts each pin where
+# release 1.2's routed top has it, from the list written by make
+# top-frozen-pins. Release 1.2 itself places them as below.
 set spine_centre [expr {$die_width / 2.0}]
-place_pin -pin_name clk -layer $clock_pin_layer \
-  -location [list [on_track $clock_pin_layer $spine_centre] $die_height] -force_to_die_boundary
-
 set north_low  [expr {$pin_corner_gap}]
 set north_high [expr {$die_width - $pin_corner_gap}]
-set west_low   [expr {$array_top + $keepout_y}]
-set west_high  [expr {$die_height - $pin_corner_gap}]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $north_ports] clk] \
-  -region top:$north_low-$north_high
-set_io_pin_constraint -pin_names [port_names $south_ports] \
-  -region bottom:$north_low-$north_high
-set_io_pin_constraint -pin_names [port_names $west_ports] \
-  -region left:$west_low-$west_high
-
-# The M7 straps run the full height and reach the north and south edges, so
-# no port may sit under one. Both nets share the pitch evenly.
-set strap_exclusions {}
-foreach {layer width spacing pitch offset} $grid_straps {
-  if {$layer ne "M7"} {
-    continue
+proc frozen_pin {name layer x0 y0 x1 y1 status} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "frozen pin $name is not a port of the top"
   }
-  set half [expr {$width / 2.0 + 0.2}]
-  for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch / 2.0}]} {
-    set low  [expr {max(0.0, $x - $half)}]
-    set high [expr {min($die_width, $x + $half)}]
-    lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
-  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  $pin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
 }
+if {$frozen_pins ne ""} {
+  source [require_file [file join $flow_dir $frozen_pins] "frozen pin places"]
+  set missing [lmap bterm [[ord::get_db_block] getBTerms] {
+    expr {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND} ? [$bterm getName] : [continue]}
+  }]
+  if {[llength $missing]} {
+    error "[llength $missing] ports have no frozen place, first [lindex $missing 0]"
+  }
+} else {
+  # The clock enters over the spine, where the root buffer and trunk stand.
+  place_pin -pin_name clk -layer $clock_pin_layer \
+    -location [list [on_track $clock_pin_layer $spine_centre] $die_height] -force_to_die_boundary
 
-place_pins -hor_layers $pin_layers_we -ver_layers $pin_layers_ns \
-  -corner_avoidance $pin_corner_gap {*}$strap_exclusions
+  set west_low   [expr {$array_top + $keepout_y}]
+  set west_high  [expr {$die_height - $pin_corner_gap}]
+  set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $north_ports] clk] \
+    -region top:$north_low-$north_high
+  set_io_pin_constraint -pin_names [port_names $south_ports] \
+    -region bottom:$north_low-$north_high
+  set_io_pin_constraint -pin_names [port_names $west_ports] \
+    -region left:$west_low-$west_high
+
+  # The M7 straps run the full height and reach the north and south edges, so
+  # no port may sit under one. Both nets share the pitch evenly.
+  set strap_exclusions {}
+  foreach {layer width spacing pitch offset} $grid_straps {
+    if {$layer ne "M7"} {
+      continue
+    }
+    set half [expr {$width / 2.0 + 0.2}]
+    for {set x $offset} {$x < $die_width} {set x [expr {$x + $pitch / 2.0}]} {
+      set low  [expr {max(0.0, $x - $half)}]
+      set high [expr {min($die_width, $x + $half)}]
+      lappend strap_exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+    }
+  }
+
+  place_pins -hor_layers $pin_layers_we -ver_layers $pin_layers_ns \
+    -corner_avoidance $pin_corner_gap {*}$strap_exclusions
+}
 
 source [file join $flow_dir pdn.tcl]
 

@@ -54,6 +54,8 @@ set north_ports        {clk rst_n fetch_* scan_in* scan_en test_mode}
 set south_ports        {rename_* scan_out*}
 set west_ports         {pclk presetn apb_*}
 set pin_corner_gap     2.0
+# From release 1.4 on every pin stays where release 1.2 put it.
+set frozen_pins        [expr {$flow_release eq "1.2" ? "" : "pins_release_1_2.tcl"}]
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -33,7 +33,7 @@ top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/placed.def
 top-groute:    $(TOP_BUILD)/groute.def
 
-$(TOP_BUILD)/floorplan.def: flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/spares.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TILE_LEF)
+$(TOP_BUILD)/floorplan.def: flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/spares.tcl flow/top/pins_release_1_2.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TILE_LEF)
 	$(call top_stage,floorplan)
 
 $(TOP_BUILD)/placed.def: flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_SCRIPTS) $(TOP_BUILD)/floorplan.def
@@ -110,6 +110,16 @@ top-fetch-paths:
 # The drop estimate sizes the grid before the workload's power is known.
 top-grid-ir: $(TOP_BUILD)/placed.def
 	$(call top_stage,grid_ir)
+
+# ----------------------------------------------------------------------------
+# Frozen pins
+# ----------------------------------------------------------------------------
+# Writes the signal pin places of release 1.2's routed top, which later
+# releases keep. The supply pins come from the grid. The file is committed,
+# and is only written again on purpose.
+.PHONY: top-frozen-pins
+top-frozen-pins:
+	flow/top/write_pins.py --def $(R12_DIR)/top/final.def --out flow/top/pins_release_1_2.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures and checks
