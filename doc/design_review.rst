@@ -18,10 +18,12 @@ requirements and the changed plan section, found DR-20 to DR-26. The
 review of plan section 16 (release 1.3, a functional ECO on the release
 1.2 layouts), by a reader who had the requirements, the plan and the
 release 1.2 specification and run records, found DR-27 to DR-30 (section
-4). Each finding has its failing case, its severity, the fix now in the
-specification, and the test or run that covers it. Section 5 says which
-of those tests and runs have been carried out on the design as it stands
-and what they showed.
+4). The review of plan section 17 (release 1.4, a new base with spare
+cells), from the requirements and the changed plan section, found DR-31 to
+DR-34 (section 5). Each finding has its failing case, its severity, the
+fix now in the specification, and the test or run that covers it.
+Section 6 says which of those tests and runs have been carried out on the
+design as it stands and what they showed.
 
 1 Findings
 ==========
@@ -626,7 +628,90 @@ section 11.2).
      - The project's top equivalence run on the release 1.3 netlist
        (``make eco-top-equiv``), which proved it whole (run eco-1).
 
-5 Status
+5 Review of release 1.4
+=======================
+
+Plan section 17 makes release 1.4 a new full build of both levels with
+spare cells (Specification, section 12). It was reviewed from the
+requirements and the changed plan section, and a late change was worked
+through the planned spare set at both levels. The fold of the release 1.3 patches into
+the sources, the reverse patch that gives release 1.2's, and the group
+contents held. The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-31
+     - A spare gate in front of a register adds a detour from the
+       register's driver to the group and back, up to 2 x 21 um in the
+       tile and 2 x 40 um at the top. At 0.8 to 1.4 ps/um with an xp5 or
+       x1 driver that costs 34 to 57 ps in the tile and about 65 ps at the
+       top, against 7.4 ps of headroom above +10 ps on the tile's worst
+       path and 36.6 ps at the top. A bound set from geometry alone would
+       claim endpoints that no metal-only change can reach.
+     - high
+     - The distance bound is derived from the worst setup slack of each
+       class of endpoints that a late change is expected to touch (D1
+       registers in the tile, and the counters, APB read data, flow control
+       and rename output register at the top), with the spare gate and
+       twice the bound's wire at the slow corner. NAND2xp5 and NOR2xp33
+       drive no detour. The spare-cell check reports each class's worst
+       slack and distance to its nearest group, and the specification
+       states which classes can take a metal-only change (Specification,
+       sections 12.4 and 12.5).
+     - The spare-cell check on both routed DEFs (``make tile-check-spares``
+       and ``make top-check-spares``), and the timing of the metal-only
+       trial (run trial-1).
+   * - DR-32
+     - The plan kept every spare cell untouchable from the floorplan on. A
+       dont_touch flop stops the clock tree builder, so both levels would
+       stop at clock tree synthesis (6 flops a tile, 36 at the top). Left
+       free, a flop with tied inputs and no load is removed as unloaded,
+       and the group check fails.
+     - high
+     - Each flop site is reserved at the floorplan by a hard placement
+       blockage the size of an SDFHx1. After the clock tree is built the
+       flops are put into their sites, fixed, tied and made untouchable,
+       and each blockage is made soft as the record of its site
+       (Specification, section 12.3).
+     - The clock tree stages of both levels, and the spare-cell check's
+       count of groups and flops on both routed DEFs.
+   * - DR-33
+     - E2 needed 98 gates (64 non-inverting gates in front of the counter
+       bits and 34 carry gates) and two fan-outs of 32 at the counters.
+       With four north-band groups over three sites, the counters get two
+       groups of at most 36 gates each, 72 in all, and the mix gives at
+       most 20 non-inverting ORs a group, against 64.
+     - medium
+     - Six groups in the north band, four of them within 40 um of the
+       counters, so that 48 AO22, 32 each of NAND2, NOR2 and INV, and 16
+       BUFx2 stand there. The top's spare cells are about 1.1% of its cell
+       area (Specification, sections 12.2, 12.6 and 12.7).
+     - The spare-cell check's count of groups and their positions on the
+       routed top, and the arithmetic of a change of E2's size
+       (Specification, section 12.7).
+   * - DR-34
+     - A trial that connects one AO22 and runs only the frozen check with
+       ``base_layers`` compares cells and fill, not wires or timing.
+       Rerouting moves neighbouring nets, while the tile holds 3.6 ps of
+       hold and 7.4 ps of setup above its margins, and a change of E1's
+       size needs about 35 gates from all six groups and a net of about 21
+       loads driven by an x1 spare.
+     - medium
+     - The trial is a change of E1's size on a scratch copy of the routed
+       tile, routed with every base layer kept, and signed off by
+       ``idu_tile_trial`` for the frozen check with ``base_layers``, setup
+       and hold at both corners in both modes against the margins,
+       routing, antennas, DRC and LVS (Specification, section 12.8).
+     - The trial's run record (run trial-1).
+
+6 Status
 ========
 
 The tests and runs named in sections 1 to 3 were carried out on the
@@ -666,3 +751,20 @@ give. The patched bench took all 336 (rename slot, tile, code)
 combinations of the select network, and the planted DR-21 swap and DR-26
 term both failed its stall run, while each passes the release 1.2 bench,
 so DR-21 and DR-26 are closed (Specification, section 9.9).
+
+For release 1.4, the tests and runs that cover DR-31 to DR-34 were run on
+the release 1.4 layouts (run release-6) and on the trial (run trial-1).
+Both clock tree stages ran with the spare flops put in after the tree, and
+the spare-cell check passed on both routed layouts with 6 and 18 groups
+and 6 and 36 flops in their reserved sites (DR-32). By its figures the D1
+fields that a change of E1's size writes, the counters and the APB read
+data can take a metal-only change, while the D1 registers as a whole, the
+flow control and the rename output register cannot (Specification,
+section 12.5, DR-31). The counter groups stand at most 9.13 um from the
+counter registers, and their gates hold a change of E2's size counted in
+spare gates, although a carry built as in release 1.3 also needs north4
+and north5 (Specification, section 12.7, DR-33). The trial of E1's size
+used 37 spare gates from all six groups and passed the frozen check with
+base_layers, setup and hold at both corners and modes against the
+margins, routing, DRC, LVS and equivalence, and failed the electrical
+check on the detector net's transition of 408.2 ps (DR-34).

@@ -314,6 +314,9 @@ the top's views refer to the tile's by name (section 1).
 7.3 Spare cells for the next full build
 ---------------------------------------
 
+This plan is superseded by the spare cells of release 1.4, which section 8
+and Specification, section 12 describe.
+
 Release 1.2 has no spare cells, so every gate of release 1.3 is a new cell
 on all layers, and release 1.3 adds no spare cells. The next full build is
 planned to carry spare cells, so that a later change of similar size can
@@ -395,3 +398,91 @@ that the logic is placed around it. The spare flops are on no scan chain
 and are listed with the scan exclusions of Specification, section 5.4.2.
 A spare flop that is put to use needs a connection to a leaf of its
 clock's tree and a place in the shortest chain.
+
+8 Release 1.4
+=============
+
+Release 1.4 is a full build of both levels with the function of release
+1.3 and spare cells in both floorplans (Specification, section 12). It is
+delivered as the same two hard blocks with the same views, which
+``make handoff`` writes into ``build/handoff/``. The views of releases 1.3
+and 1.2 are written by ``make handoff-1.3`` and ``make handoff-1.2`` into
+folders of their own.
+
+8.1 Changes seen by the integrator
+----------------------------------
+
+Nothing changes at the pins. The outline, pins, supply pins, bumps,
+clocks, resets, test pins and port budgets are those of releases 1.2 and
+1.3 (sections 2 to 5), and software sees the registers of release 1.3,
+ID.REV 0x02 included (section 7.1). Both levels are new layouts, so every
+view of section 1.1 is new. The views of release 1.4 replace those of
+release 1.3 as one set, because the top's views refer to the tile's by
+name, and a tile view of one release must not be used with a top view of
+another.
+
+The netlists hold the spare cells and their tie cells. Every input of a
+spare is tied and its output has no net, so the spares take no part in
+simulation or timing and add only their leakage to the power. The spare
+flops are on no scan chain (Specification, section 12.3), so the chains
+and their balance are as in section 5.
+
+The hand-off adds ``spares.tsv``, the list of the spare instances of both
+levels, one row each, with the instance's level, group, master and
+location (its origin on its level, in micrometres, and its orientation).
+The tile's spares are listed once, on the tile, and their place in each
+tile instance follows from that instance's origin and orientation in the
+top (section 2.3).
+
+8.2 Metal-only changes
+----------------------
+
+A metal-only change rewires spare cells that already stand in the base
+layers. Every cell keeps its master and place, the spares and the fill
+included, and the clock tree, pins and outline stay as they are. Only
+wires and vias change. A spare gate's inputs are moved from its group's
+tie nets to the signals of the change, and its output is connected where
+the change needs it. The groups serve the logic given in the following
+table.
+
+=======  ====================  ======================================================
+Level    Groups                Logic served
+=======  ====================  ======================================================
+Tile     region0 to region5    the logic of each sixth of the core (two columns by
+                               three rows), region4 also the input register beside
+                               the broadcast pins
+Top      north0 to north3      the FUSED_PAIRS and CRACKED counters
+Top      north4                the APB block and its read data register
+Top      north5                the first stage of the fetch broadcast
+Top      spine0 to spine7      the flow control and the select strips of each tile
+                               row and side
+Top      south0 to south3      the rename output register
+=======  ====================  ======================================================
+
+A spare gate in front of a register adds its own delay and a detour to
+its group and back, so a register can take one only within the distance
+bound of its slack (Specification, section 12.4). Specification, section
+12.5 states which classes of registers can take a metal-only change in
+release 1.4. The D1 fields that a change of E1's size writes, the counters
+and the APB read data can. The D1 registers as a whole (whose worst is
+``d1_pc``), the flow control and the rename output register cannot. Paths
+whose slack is below the bound's
+gate delay and margin take no spare gate at any distance, among them the
+tile's take loop and D2 immediate paths. A change on such a path, in a
+class that cannot take a metal-only change, or larger than the groups
+near it hold, needs an all-layer ECO like release 1.3's (section 7).
+
+The counter groups hold a change of E2's size counted in spare gates, and
+a tile's six groups one of E1's size (Specification, section 12.7). A
+carry built as E2's was in release 1.3 needs more two-input gates than
+the counter groups hold, and draws on north4 and north5 as well.
+
+A spare flop that is put to use needs its clock pin joined to a leaf net
+of its clock's tree, which adds a load to that leaf, and its scan pins
+joined into the shortest chain, which keeps the chains within one flop of
+each other.
+
+A level changed in metal is signed off with a configuration whose
+``[frozen]`` table keeps ``base_layers``, as the trial of Specification,
+section 12.8 was, and its views are written again and replace the
+earlier ones as a set. The tile's abstract keeps its pins and outline.

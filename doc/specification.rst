@@ -18,3 +18,4 @@ Plecotus-IDU specification
 .. include:: spec/verification.rst
 .. include:: spec/timing.rst
 .. include:: spec/eco.rst
+.. include:: spec/release_1_4.rst

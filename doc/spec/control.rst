@@ -303,6 +303,11 @@ u_clock_reset.u_apb_reset_sync.release_first     asynchronous clear, no scan cel
 u_clock_reset.u_apb_reset_sync.release_second    asynchronous clear, no scan cell has one
 ================================================ ==========================================
 
+From release 1.4 the spare flops of both levels (``spare_*_flop_*``, 6 in
+each tile and 36 at the top) are scan exclusions too. They are put in after
+the chains are stitched and hold their clock and scan pins tied low
+(section 12.3).
+
 5.4.3 Synchronizer first stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
