@@ -529,5 +529,14 @@ Hold buffers, tile / top              540 / 705         421 / 1,291
 Repair buffers, tile / top            448 / 19,735      413 / 19,677
 ====================================  ================  ================
 
+Two flow settings differ from release 1.2, which is rebuilt with its own
+(run spares-1). The tile's last setup repair, on global routes, aims at
++12 ps, the +10 ps margin and 2 ps for extraction, because with no margin
+the tile signed off at +9.8 ps. At the top, the leaf buffer that drives
+each tile's clock pin alone is taken from BUFx12f to BUFx8 after the tree
+is built, 10.7 ps later at the slow corner, because the tree builder had
+left the tiles about 15 ps ahead of the top's flops and the global skew
+at 36.7 ps.
+
 Setup is read at the slow corner and hold at the fast corner, in ``func``,
 from the sign-off command at each level and from the flat timing run.
