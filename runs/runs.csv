@@ -44,3 +44,8 @@ eco-1,top,07daf28,release 1.3 ECO of the top on release 1.2's routed top: 102 ce
 drc-3,top,07daf28,DRC of the release 1.3 top: release draw and --seed 1 to 5 with release 1.2's draws for unchanged windows (252 of 496 windows; 10 of the 20 changed windows; pass),--,--,--,--,0,--,--,drc-3.rst
 release-5,both,07daf28,make signoff --release from a clean clone: tile PASS; top PASS; tile ECO PASS; top ECO PASS; own scripts PASS but the drop map (script fault; all own checks PASS at 9c9d8c9 with the fix; 1.025%); make handoff and handoff-1.2 PASS,+0.0174 / +0.0466,0,+0.0086 / +0.0157,0,0,7102 + 35 / 31980 + 102,2682.8 / 47597,release-5.rst
 ci-3,both,c084d42,continuous integration entry point in a fresh clone (12 of 12 steps in 1581 s beside the release run),--,--,--,--,--,--,--,release-5.rst
+spares-1,tile,881e524,release 1.4 tile with 6 spare groups: first build +0.0098 at sign-off (under the +10 ps margin); route-stage repair to +12 ps then SIGNOFF PASS,+0.0133,0,+0.0090,0,0,7125 + 126 spares,2682.8,spares-1.rst
+spares-1,top,2ffb5bf,release 1.4 top with 18 spare groups: global skew 36.7/27.6 ps (tile clock leaves then one size down) and moved pins (then frozen at release 1.2's); rebuilt top 27.4/22.5 ps on the flow's parasitics,+0.0187 (flow),0,+0.0132 (flow),0,--,31790 + 792 spares,47597,spares-1.rst
+trial-1,tile,881e524,metal-only trial of E1's size on the routed release 1.4 tile: 37 spare gates; frozen base_layers PASS; slack PASS; routing DRC LVS equiv PASS; electrical FAIL (408 ps on the detector net),+0.0133,0,+0.0089,0,0,0 added,2682.8,trial-1.rst
+drc-4,top,2ffb5bf,DRC of the release 1.4 top: release draw and --seed 1 (155 of 496 windows; pass),--,--,--,--,0,--,--,drc-4.rst
+ci-4,both,f9ec517,continuous integration entry point in a fresh clone (11 of 11 steps in 1122 s beside the sign-off runs),--,--,--,--,--,--,--,release-6.rst

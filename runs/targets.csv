@@ -1,15 +1,16 @@
 Target,Requirement,Measured,Run,Commit
-Core clock at SS 0.63 V 100 C,1.176 ns with 35 ps setup and 8 ps hold uncertainty and 5% OCV,release 1.3: tile setup +17.4 ps hold +8.6 ps; top setup +46.6 ps hold +15.7 ps; both modes at SS and FF; flat +31.4 / +8.7 ps,release-5,07daf28
-Throughput out,8 micro-ops per cycle in the peak workload,8000 per kilocycle (copy loop of writeback pairs 8000),release-5,07daf28
-Throughput in,8 instructions per cycle with no crack,8000 per kilocycle,release-5,07daf28
-Latency,at most 8 cycles while rename is ready,8 over every micro-op of every run (4 from empty queues); a stall at the capture edge included; drain search 8 over 11.9 million rows,release-5 / drain-3,07daf28 / 61cd30e
-Cells,about 210000 (tile about 24000 and top about 18000),88960 in all (release 1.3 resynthesized); tile 7125; top 31960; not met (no padding),release-5,07daf28
-SLVT share,at most 28% of cells,tile 5.4%; top 11.6%; design 8.0%,release-5,07daf28
-Tile outline,1.5:1 at 62% utilization,42.282 x 63.450 um (1.501:1) at 61.9% placed (release 1.2) and 64.05% in the ECO database (63.92% routed plus 0.13 points of ECO cells),release-5,07daf28
+Core clock at SS 0.63 V 100 C,1.176 ns with 35 ps setup and 8 ps hold uncertainty and 5% OCV,release 1.4: tile setup +13.3 ps hold +9.0 ps; top setup +25.7 ps hold +12.9 ps; both modes at SS and FF; flat +24.3 / +9.0 ps,release-6,2ffb5bf
+Throughput out,8 micro-ops per cycle in the peak workload,8000 per kilocycle (copy loop of writeback pairs 8000),release-6,2ffb5bf
+Throughput in,8 instructions per cycle with no crack,8000 per kilocycle,release-6,2ffb5bf
+Latency,at most 8 cycles while rename is ready,8 over every micro-op of every run (4 from empty queues); a stall at the capture edge included; drain search 8 over 11.9 million rows,release-6 / drain-3,2ffb5bf / 61cd30e
+Cells,about 210000 (tile about 24000 and top about 18000),88790 in all (release 1.4; 1800 spare cells not counted); tile 7125; top 31790; not met (no padding),release-6,2ffb5bf
+SLVT share,at most 28% of cells,tile 3.4%; top 12.8%; design 7.4% (spare cells not counted),release-6,2ffb5bf
+Tile outline,1.5:1 at 62% utilization,42.282 x 63.450 um (1.501:1) at 62.2% placed with the spare cells (64.0% routed),release-6,2ffb5bf
 Channels,at most 10 um,5.094 um between tile rows,top-6,0fbb85b
-Clock transition,80 ps at every tree pin (Specification 6.1),worst 72.5 ps (clk at SS),release-5,07daf28
-Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),22.7 ps at SS; 17.5 ps at FF,release-5,07daf28
-Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.26%; top 0.56%; worst instance 1.025% (u_tile3 VDD) at 1.25 x peak (own checks after a script fix; 9c9d8c9),release-5,07daf28
-DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.3 top DRC windows 252 of 496 checked (others pending),release-5 / drc-3,07daf28
-ECO targets (Specification 11.3),tile at most 50 cells added and 200 nets rerouted; top at most 130 and 400; none removed,tile 35 and 73; top 102 and 249; none removed,release-5,07daf28
-Sign-off,SIGNOFF PASS at every level,release 1.3: tile ECO PASS; top ECO PASS; release 1.2 tile and top PASS; all with the release bars from a clean clone,release-5,07daf28
+Clock transition,80 ps at every tree pin (Specification 6.1),worst 70.6 ps (clk at SS),release-6,2ffb5bf
+Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),29.0 ps at SS; 24.2 ps at FF,release-6,2ffb5bf
+Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.25%; top 0.56%; worst instance 0.998% (u_tile3 VDD) at 1.25 x peak,release-6,2ffb5bf
+DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.4 top DRC windows 155 of 496 checked (others pending),release-6 / drc-4,2ffb5bf
+Sign-off,SIGNOFF PASS at every level,release 1.4: tile PASS; top PASS; with the release bars from a clean clone,release-6,2ffb5bf
+Spare cells (Specification 12.2),6 groups of 21 in each tile and 18 of 44 at the top; every input tied; no output loaded; all fixed; flops in reserved sites,"tile 126 and top 792 cells as planned; spare-cell check PASS on both routed layouts; D1 fields of E1, counters and APB read data within the distance bound",release-6,2ffb5bf
+Metal-only trial (Specification 12.8),a change of E1's size in metal alone: frozen base_layers; setup and hold against +10 / +5 ps; routing; DRC; LVS,"37 spare gates; frozen, slack, routing, DRC, LVS and equiv PASS; electrical FAIL (detector net 408 ps against 320 ps)",trial-1,881e524
