@@ -49,3 +49,4 @@ spares-1,top,2ffb5bf,release 1.4 top with 18 spare groups: global skew 36.7/27.6
 trial-1,tile,881e524,metal-only trial of E1's size on the routed release 1.4 tile: 37 spare gates; frozen base_layers PASS; slack PASS; routing DRC LVS equiv PASS; electrical FAIL (408 ps on the detector net),+0.0133,0,+0.0089,0,0,0 added,2682.8,trial-1.rst
 drc-4,top,2ffb5bf,DRC of the release 1.4 top: release draw and --seed 1 (155 of 496 windows; pass),--,--,--,--,0,--,--,drc-4.rst
 ci-4,both,f9ec517,continuous integration entry point in a fresh clone (11 of 11 steps in 1122 s beside the sign-off runs),--,--,--,--,--,--,--,release-6.rst
+release-6,both,2ffb5bf,make signoff --release from a clean clone: tile PASS; top PASS; own scripts PASS (drop map 0.998%); make signoff-1.3 in the same clone: release 1.2 byte-identical; idu_tile_r12 idu_top_r12 idu_tile_eco idu_top_eco PASS (one OOM kill; remaining steps by hand); own scripts of 1.3 PASS; make handoff and handoff-1.3 PASS,+0.0133 / +0.0257,0,+0.0090 / +0.0129,0,0,7125 + 126 spares / 31790 + 792 spares,2682.8 / 47597,release-6.rst

@@ -11,6 +11,6 @@ Clock transition,80 ps at every tree pin (Specification 6.1),worst 70.6 ps (clk 
 Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),29.0 ps at SS; 24.2 ps at FF,release-6,2ffb5bf
 Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.25%; top 0.56%; worst instance 0.998% (u_tile3 VDD) at 1.25 x peak,release-6,2ffb5bf
 DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.4 top DRC windows 155 of 496 checked (others pending),release-6 / drc-4,2ffb5bf
-Sign-off,SIGNOFF PASS at every level,release 1.4: tile PASS; top PASS; with the release bars from a clean clone,release-6,2ffb5bf
+Sign-off,SIGNOFF PASS at every level,release 1.4: tile PASS; top PASS; release 1.3 in the same clone: release 1.2 tile and top and both ECOs PASS; all with the release bars from a clean clone,release-6,2ffb5bf
 Spare cells (Specification 12.2),6 groups of 21 in each tile and 18 of 44 at the top; every input tied; no output loaded; all fixed; flops in reserved sites,"tile 126 and top 792 cells as planned; spare-cell check PASS on both routed layouts; D1 fields of E1, counters and APB read data within the distance bound",release-6,2ffb5bf
 Metal-only trial (Specification 12.8),a change of E1's size in metal alone: frozen base_layers; setup and hold against +10 / +5 ps; routing; DRC; LVS,"37 spare gates; frozen, slack, routing, DRC, LVS and equiv PASS; electrical FAIL (detector net 408 ps against 320 ps)",trial-1,881e524
