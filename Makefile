@@ -13,6 +13,7 @@ include flow/handoff.mk
 -include tests/unit/drain/drain.mk
 -include flow/eco/eco.mk
 -include flow/trial/trial.mk
+-include flow/metal/metal.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
