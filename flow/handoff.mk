@@ -157,9 +157,17 @@ handoff-views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 # Release 1.4
 # ----------------------------------------------------------------------------
 
-# The views, and the list of spare cells of both levels for the integrator
+# The views, and the list of spare cells of both levels for the integrator.
+# After a metal-only change the list holds the spares that its allocation
+# tables leave.
+HANDOFF_TILE_ALLOCATION ?=
+HANDOFF_TOP_ALLOCATION  ?=
+HANDOFF_ALLOCATIONS      = $(if $(HANDOFF_TILE_ALLOCATION),--allocation idu_tile=$(HANDOFF_TILE_ALLOCATION)) \
+                           $(if $(HANDOFF_TOP_ALLOCATION),--allocation idu_top=$(HANDOFF_TOP_ALLOCATION))
+
 .PHONY: handoff
 handoff: tile top
 	$(MAKE) --no-print-directory handoff-views
-	scripts/spare_list --def idu_tile=$(TILE_FINAL).def --def idu_top=$(TOP_FINAL).def --out $(HANDOFF_DIR)/spares.tsv
+	scripts/spare_list --def idu_tile=$(TILE_FINAL).def --def idu_top=$(TOP_FINAL).def $(HANDOFF_ALLOCATIONS) \
+	  --out $(HANDOFF_DIR)/spares.tsv
 	cd $(HANDOFF_DIR) && sha256sum spares.tsv >> SHA256SUMS

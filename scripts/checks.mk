@@ -183,15 +183,29 @@ SPARE_BOUND_LIMIT_UM  ?= 40
 SPARE_BOUND            = --gate-ps $(SPARE_GATE_PS) --wire-ps-per-um $(SPARE_WIRE_PS_PER_UM) --margin-ps 10 \
                          --bound-limit-um $(SPARE_BOUND_LIMIT_UM)
 
+# After a metal-only change, the allocation and the routed DEF that the
+# change started from are given, and the spares that it used are written.
+TILE_SPARES_ALLOCATION ?=
+TILE_SPARES_START      ?=
+TILE_SPARES_CHANGES    ?= E4
+TOP_SPARES_ALLOCATION  ?=
+TOP_SPARES_START       ?=
+TOP_SPARES_CHANGES     ?= E5
+
+# $(1) allocation, $(2) start DEF, $(3) changes, $(4) table of used spares
+spare_allocation = $(if $(1),--allocation $(1) --start-def $(2) $(addprefix --change ,$(3)) --used-table $(4))
+
 tile-check-spares:
 	@mkdir -p $(SPARES_DIR)
-	rm -f $(SPARES_DIR)/tile.tsv
+	rm -f $(SPARES_DIR)/tile.tsv $(SPARES_DIR)/tile_used.tsv
 	SPARE_LEVEL=tile SPARE_TOP=idu_tile SPARE_NETLISTS="$(TILE_FINAL_NETLIST)" SPARE_SDC=constraints/idu_tile_func.sdc \
 	  SPARE_TOP_SPEF=$(SIGNOFF_TILE)/parasitics/SS.spef \
 	  SPARE_OUT=$(SPARES_DIR)/tile.tsv $(call spare_time,$(SPARES_DIR)/tile)
 	scripts/check_spares --level tile --def $(TILE_SPARES_DEF) $(addprefix --lef ,$(SPARE_CELL_LEFS)) \
 	  --settings flow/tile/settings.tcl --timing $(SPARES_DIR)/tile.tsv $(SPARE_BOUND) \
-	  $(addprefix --metal-only ,$(SPARE_METAL_ONLY_TILE))
+	  $(addprefix --metal-only ,$(SPARE_METAL_ONLY_TILE)) \
+	  $(call spare_allocation,$(TILE_SPARES_ALLOCATION),$(TILE_SPARES_START),$(TILE_SPARES_CHANGES),\
+	    $(SPARES_DIR)/tile_used.tsv)
 
 # Before the clock tree, without timing, for CI
 tile-check-spares-placed:
@@ -200,11 +214,95 @@ tile-check-spares-placed:
 
 top-check-spares:
 	@mkdir -p $(SPARES_DIR)
-	rm -f $(SPARES_DIR)/top.tsv
+	rm -f $(SPARES_DIR)/top.tsv $(SPARES_DIR)/top_used.tsv
 	SPARE_LEVEL=top SPARE_TOP=idu_top SPARE_NETLISTS="$(TILE_FINAL_NETLIST) $(TOP_FINAL_NETLIST)" \
 	  SPARE_SDC=constraints/idu_top_func.sdc SPARE_BLOCK=idu_tile SPARE_BLOCK_SPEF=$(SIGNOFF_TILE)/parasitics/SS.spef \
 	  SPARE_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/SS.spef \
 	  SPARE_OUT=$(SPARES_DIR)/top.tsv $(call spare_time,$(SPARES_DIR)/top)
 	scripts/check_spares --level top --def $(TOP_SPARES_DEF) $(addprefix --lef ,$(SPARE_CELL_LEFS) $(TILE_FINAL_LEF)) \
 	  --settings flow/top/settings.tcl --timing $(SPARES_DIR)/top.tsv $(SPARE_BOUND) \
-	  $(addprefix --metal-only ,$(SPARE_METAL_ONLY_TOP))
+	  $(addprefix --metal-only ,$(SPARE_METAL_ONLY_TOP)) \
+	  $(call spare_allocation,$(TOP_SPARES_ALLOCATION),$(TOP_SPARES_START),$(TOP_SPARES_CHANGES),\
+	    $(SPARES_DIR)/top_used.tsv)
+
+# ----------------------------------------------------------------------------
+# Release 1.4 checksums
+# ----------------------------------------------------------------------------
+
+.PHONY: release-1.4-checksums release-1.4-check
+
+# The release 1.5 stages start from these files, which must stay as
+# released. GDS files carry their date, so they are left out.
+RELEASE_14_LIST         ?= flow/release_1_4.sha256
+RELEASE_14_TILE_BUILD   ?= build/tile
+RELEASE_14_TOP_BUILD    ?= build/top
+RELEASE_14_SYNTH        ?= build/synth
+RELEASE_14_TILE_DEF     ?= $(RELEASE_14_TILE_BUILD)/idu_tile.def
+RELEASE_14_TILE_NETLIST ?= $(RELEASE_14_TILE_BUILD)/idu_tile.v
+RELEASE_14_TILE_SYNTH   ?= $(RELEASE_14_SYNTH)/idu_tile/synth.v
+RELEASE_14_TOP_DEF      ?= $(RELEASE_14_TOP_BUILD)/final.def
+RELEASE_14_TOP_NETLIST  ?= $(RELEASE_14_TOP_BUILD)/final.v
+RELEASE_14_TOP_SYNTH    ?= $(RELEASE_14_SYNTH)/idu_top/synth.v
+RELEASE_14_FILES         = tile_def=$(RELEASE_14_TILE_DEF) tile_netlist=$(RELEASE_14_TILE_NETLIST) \
+                           tile_synth=$(RELEASE_14_TILE_SYNTH) top_def=$(RELEASE_14_TOP_DEF) \
+                           top_netlist=$(RELEASE_14_TOP_NETLIST) top_synth=$(RELEASE_14_TOP_SYNTH)
+
+# The list is written only from a build that make holds up to date.
+release-1.4-checksums:
+	@$(MAKE) --no-print-directory -q tile top \
+	  || { echo "$@: the release 1.4 build is not up to date, run make tile top first"; exit 1; }
+	scripts/release_checksums write --list $(RELEASE_14_LIST) --release 1.4 --target $@ $(RELEASE_14_FILES)
+
+release-1.4-check:
+	scripts/release_checksums check --list $(RELEASE_14_LIST) $(RELEASE_14_FILES)
+
+# ----------------------------------------------------------------------------
+# Release 1.5 against release 1.4
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-gds-compare-tile metal-gds-compare-top metal-tile-check-spares metal-top-check-spares
+
+METAL_BUILD            ?= build/metal
+METAL_COMPARE_DIR      ?= $(METAL_BUILD)/compare
+METAL_CHECKS_DIR       ?= build/checks-1.5
+RELEASE_14_TILE_GDS    ?= $(RELEASE_14_TILE_BUILD)/idu_tile.gds
+RELEASE_14_TOP_GDS     ?= $(RELEASE_14_TOP_BUILD)/final.gds
+METAL_TILE_GDS         ?= $(METAL_BUILD)/tile/idu_tile.gds
+METAL_TOP_GDS          ?= $(METAL_BUILD)/top/final.gds
+METAL_TOP_DEF          ?= $(METAL_BUILD)/top/final.def
+METAL_COMPARE_TILE_LEF ?= $(TILE_FINAL_LEF)
+COMPARE_LAYER_NAMES     = --layer-properties $(CHECKS_KIT)/KLayout/asap7.lyp --tech $(CHECKS_KIT)/KLayout/asap7.lyt
+
+# Masks that may change: the tile routes on M1 to M6, the top's signals
+# on M2 to M7, and M8, V8 and M9 carry only the top's supply.
+COMPARE_TILE_EXPECT    ?= M1-M6 V1-V5
+COMPARE_TOP_EXPECT     ?= M1-M7 V1-V7
+
+# The window grid of the top's sign-off DRC draws (run drc-4)
+TOP_DRC_DIE            ?= 157.680 301.860
+TOP_DRC_GRID           ?= 16 31
+
+metal-gds-compare-tile:
+	scripts/gds_compare --old $(RELEASE_14_TILE_GDS) --new $(METAL_TILE_GDS) --top idu_tile $(COMPARE_LAYER_NAMES) \
+	  $(if $(COMPARE_TILE_EXPECT),--expect-only $(COMPARE_TILE_EXPECT)) --out $(METAL_COMPARE_DIR)/tile
+
+metal-gds-compare-top:
+	scripts/gds_compare --old $(RELEASE_14_TOP_GDS) --new $(METAL_TOP_GDS) --top idu_top $(COMPARE_LAYER_NAMES) \
+	  --die $(TOP_DRC_DIE) --grid $(TOP_DRC_GRID) --def $(METAL_TOP_DEF) --tile-lef $(METAL_COMPARE_TILE_LEF) \
+	  $(if $(COMPARE_TOP_EXPECT),--expect-only $(COMPARE_TOP_EXPECT)) --out $(METAL_COMPARE_DIR)/top
+
+# The spare-cell check of each release 1.5 level, against its allocation
+# and release 1.4's routed DEF, with the parasitics of its own sign-off run
+METAL_SPARES_VARS = CHECKS_DIR=$(METAL_CHECKS_DIR) \
+                    TILE_FINAL_NETLIST=$(METAL_BUILD)/tile/idu_tile.v TILE_FINAL_DEF=$(METAL_BUILD)/tile/idu_tile.def \
+                    TILE_FINAL_LEF=$(METAL_BUILD)/tile/idu_tile.lef \
+                    TOP_FINAL_NETLIST=$(METAL_BUILD)/top/final.v TOP_FINAL_DEF=$(METAL_TOP_DEF) \
+                    SIGNOFF_TILE=$(SIGNOFF_OUT)/idu_tile_metal SIGNOFF_TOP=$(SIGNOFF_OUT)/idu_top_metal \
+                    TILE_SPARES_ALLOCATION=$(METAL_BUILD)/tile/allocation.tsv TILE_SPARES_START=$(RELEASE_14_TILE_DEF) \
+                    TOP_SPARES_ALLOCATION=$(METAL_BUILD)/top/allocation.tsv TOP_SPARES_START=$(RELEASE_14_TOP_DEF)
+
+metal-tile-check-spares:
+	$(MAKE) --no-print-directory tile-check-spares $(METAL_SPARES_VARS)
+
+metal-top-check-spares:
+	$(MAKE) --no-print-directory top-check-spares $(METAL_SPARES_VARS)
