@@ -15,7 +15,7 @@ SIM_CELLS      := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 
 POPPY_SIM      := $(POPPY) sim --threads $(POPPY_THREADS) --timescale 1ps/1ps
 
-.PHONY: xprop unit-config unit-tile eco-unit-config
+.PHONY: xprop unit-config unit-tile eco-unit-config metal-unit-config metal-unit-tile
 
 # ============================================================================
 # Four-state reset simulation of idu_top
@@ -80,6 +80,13 @@ ECO_UNIT_BUILD ?= build/eco/unit
 eco-unit-config: $(ECO_UNIT_SRC)/applied.txt
 	$(call unit_config_runs,$(ECO_UNIT_SRC),$(ECO_UNIT_BUILD),eco-unit-config)
 
+# Release 1.5's patched sources, for its sign-off faults
+METAL_UNIT_SRC   ?= build/metal/src
+METAL_UNIT_BUILD ?= build/metal/unit
+
+metal-unit-config: $(METAL_UNIT_SRC)/applied.txt
+	$(call unit_config_runs,$(METAL_UNIT_SRC),$(METAL_UNIT_BUILD),metal-unit-config)
+
 # ============================================================================
 # Unit test of the decode tile against the reference model
 # ============================================================================
@@ -88,18 +95,26 @@ UNIT_TILE_SEEDS := 1 2 3
 UNIT_TILE_ROWS  ?= 3000
 UNIT_TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/idu_tile.json"))["files"]))')
 
-unit-tile:
-	@mkdir -p build/unit
+# $(1) source root, $(2) log folder, $(3) target name
+define unit_tile_runs
+	@mkdir -p $(2)
 	@for seed in $(UNIT_TILE_SEEDS); do \
-	  log=build/unit/tile_$$seed.log; \
-	  $(POPPY_SIM) --top idu_tile_unit_tb --seed $$seed model/idu_model.sv tests/unit/decode/idu_tile_unit_tb.sv \
-	    $(wildcard $(UNIT_TILE_RTL)) $(SIM_CELLS) +seed=$$seed +rows=$(UNIT_TILE_ROWS) > $$log 2>&1 \
+	  log=$(2)/tile_$$seed.log; \
+	  $(POPPY_SIM) --top idu_tile_unit_tb --seed $$seed $(1)/model/idu_model.sv $(1)/tests/unit/decode/idu_tile_unit_tb.sv \
+	    $(wildcard $(addprefix $(1)/,$(UNIT_TILE_RTL))) $(SIM_CELLS) +seed=$$seed +rows=$(UNIT_TILE_ROWS) > $$log 2>&1 \
 	    && grep -q '^UNIT PASS' $$log \
-	    || { tail -n 20 $$log; echo "unit-tile: FAIL at seed $$seed"; exit 1; }; \
+	    || { tail -n 20 $$log; echo "$(3): FAIL at seed $$seed"; exit 1; }; \
 	done
-	@log=build/unit/bitmask.log; \
-	  $(POPPY_SIM) --top idu_bitmask_unit_tb --seed 1 model/idu_model.sv tests/unit/decode/idu_bitmask_unit_tb.sv \
-	    rtl/idu_dec_bitmask.sv > $$log 2>&1 \
+	@log=$(2)/bitmask.log; \
+	  $(POPPY_SIM) --top idu_bitmask_unit_tb --seed 1 $(1)/model/idu_model.sv $(1)/tests/unit/decode/idu_bitmask_unit_tb.sv \
+	    $(1)/rtl/idu_dec_bitmask.sv > $$log 2>&1 \
 	    && grep -q '^UNIT PASS' $$log \
-	    || { tail -n 20 $$log; echo "unit-tile: FAIL in the bitmask test"; exit 1; }
-	@echo "unit-tile: PASS"
+	    || { tail -n 20 $$log; echo "$(3): FAIL in the bitmask test"; exit 1; }
+	@echo "$(3): PASS"
+endef
+
+unit-tile:
+	$(call unit_tile_runs,.,build/unit,unit-tile)
+
+metal-unit-tile: $(METAL_UNIT_SRC)/applied.txt
+	$(call unit_tile_runs,$(METAL_UNIT_SRC),$(METAL_UNIT_BUILD),metal-unit-tile)
