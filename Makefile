@@ -56,19 +56,20 @@ tile: $(TILE_BUILD)/idu_tile.gds $(foreach corner,slow typical fast,$(TILE_BUILD
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The bench, coverage, mutants and the lock through the sign-off command, the
-# unit tests, the release 1.2 sources and their release 1.3 patches against
-# the checkout's, the tile through global placement with the flow's own
-# checks, the placed netlist against the RTL, early sign-off of both levels,
-# and the floorplan and spare-cell checks on the placed tile.
+# The bench, coverage, mutants and the lock through the sign-off command on
+# the release 1.5 function, its unit tests and four-state reset simulation,
+# the release 1.2 sources and their release 1.3 patches against the
+# checkout's, and release 1.4's tile through global placement with the flow's
+# own checks, the placed netlist against the RTL, early sign-off of both
+# levels, and the floorplan and spare-cell checks on the placed tile.
 
 CI_DIR       ?= build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-top-early ci-floorplan
 
-ci-function:
-	signoff run signoff/idu_top.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
+ci-function: $(METAL_SRC)/applied.txt
+	signoff run signoff/idu_top_metal.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
 
 ci-top-early: build/synth/idu_top_boxed/synth.v
 	signoff run signoff/idu_top.toml --early build/synth/idu_top_boxed/synth.v --out $(CI_DIR)/top-early
@@ -79,8 +80,8 @@ ci-floorplan: $(TILE_BUILD)/2_place.odb
 
 ci:
 	@passed=0; failed=0; missed=""; \
-	for step in ci-function eco-src-check unit-tile unit-config xprop drain-check tile-place tile-equiv tile-early \
-	            ci-top-early ci-floorplan; do \
+	for step in ci-function eco-src-check metal-unit-tile metal-unit-config metal-xprop drain-check tile-place \
+	            tile-equiv tile-early ci-top-early ci-floorplan; do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
@@ -92,15 +93,32 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
-# Release 1.4 is built and signed off at both levels. A level's tile run must
-# pass before its top's, which reads its report. The own checks run on the
-# release 1.4 design, and each runs even when an earlier one fails; the
-# target fails if any did.
+# make signoff signs off release 1.5: release 1.4 is rebuilt and held to its
+# checksum list, both metal-only stages are made on its routed databases,
+# the clock tree script runs on the stages' own extraction, and both release
+# 1.5 levels are signed off. The tile's run must pass before the top's, which
+# reads its report. The own checks then run on the release 1.5 design, each
+# even when an earlier one fails; the target fails if any did. make
+# signoff-1.4 signs off release 1.4 with its own checks. Run it after make
+# signoff, never beside it: two sign-offs at once can run out of memory.
 
 SIGNOFF_CHECKS ?= scan-sim flat-timing clock-tree check-targets tile-check-floorplan top-check-floorplan \
                   tile-check-spares top-check-spares top-ir-map
 
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+SIGNOFF_CHECKS_15 ?= release-1.4-check metal-xprop scan-sim flat-timing clock-tree check-targets \
+                     tile-check-floorplan top-check-floorplan metal-tile-check-spares metal-top-check-spares \
+                     metal-check-lef metal-gds-compare-tile metal-gds-compare-top top-ir-map
+
+# the release 1.5 design in the own checks
+METAL_CHECK_VARS = TILE_FINAL_NETLIST=$(METAL_TILE)/idu_tile.v TILE_FINAL_DEF=$(METAL_TILE)/idu_tile.def \
+                   TILE_FINAL_LEF=$(METAL_TILE)/idu_tile.lef TILE_CONFIG=signoff/idu_tile_metal.toml \
+                   TOP_FINAL_NETLIST=$(METAL_TOP)/final.v TOP_FINAL_DEF=$(METAL_TOP)/final.def \
+                   TOP_BUMPS=$(TOP_BUILD)/bumps.tsv TOP_CONFIG=signoff/idu_top_metal.toml \
+                   SIGNOFF_TILE=build/signoff/idu_tile_metal SIGNOFF_TOP=build/signoff/idu_top_metal \
+                   TOP_CHECK_DEF=$(METAL_TOP)/final.def CHECKS_DIR=build/checks-1.5
+
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-1.4 signoff-metal-tile signoff-metal-top \
+        signoff-checks-1.5
 
 # --release for a release, whose bars leave nothing open
 SIGNOFF_ARGS ?=
@@ -119,8 +137,25 @@ signoff-checks:
 	echo "own checks failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-signoff: signoff-top
+signoff-1.4: signoff-top
 	$(MAKE) --no-print-directory signoff-checks
+
+signoff-metal-tile: metal-tile metal-check-lef metal-clock-tree-stage $(METAL_SYNTH)/idu_tile/synth.v
+	signoff run signoff/idu_tile_metal.toml $(SIGNOFF_ARGS)
+
+signoff-metal-top: metal-top metal-clock-tree-stage $(METAL_SYNTH)/idu_top/synth.v signoff-metal-tile
+	signoff run signoff/idu_top_metal.toml $(SIGNOFF_ARGS)
+
+signoff-checks-1.5:
+	@failed=""; \
+	for check in $(SIGNOFF_CHECKS_15); do \
+	  $(MAKE) --no-print-directory $(METAL_CHECK_VARS) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own checks of release 1.5 failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff: release-1.4-check signoff-metal-top
+	$(MAKE) --no-print-directory signoff-checks-1.5
 
 # ----------------------------------------------------------------------------
 # Release 1.3: release 1.2 rebuilt, its ECO, sign-off and own checks

@@ -126,12 +126,17 @@ $(TOP_HANDOFF)/idu_top_%.sdc: $(TOP_FINAL).def $(TILE_HANDOFF)/idu_tile_slow.lib
 # Check and checksums
 # ----------------------------------------------------------------------------
 
-# Both levels are checked even when the first fails.
+# Both levels are checked even when the first fails. The tile's views are
+# held equal to those that the top was built from, named apart from
+# TILE_LEF and TILE_VIEWS, which would make the release 1.4 top out of date.
+HANDOFF_TILE_LEF   ?= $(TILE_LEF)
+HANDOFF_TILE_VIEWS ?= $(TILE_VIEWS)
+
 define check_handoff
 	@status=0; \
 	scripts/check_views --level idu_tile --dir $(TILE_HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-	  --pin-edge west --pin-layers M4 M6 --same $(TILE_HANDOFF)/idu_tile.lef $(TILE_LEF) \
-	  $(foreach corner,$(HANDOFF_CORNERS),--same $(TILE_HANDOFF)/idu_tile_$(corner).lib $(TILE_VIEWS)_$(corner).lib) \
+	  --pin-edge west --pin-layers M4 M6 --same $(TILE_HANDOFF)/idu_tile.lef $(HANDOFF_TILE_LEF) \
+	  $(foreach corner,$(HANDOFF_CORNERS),--same $(TILE_HANDOFF)/idu_tile_$(corner).lib $(HANDOFF_TILE_VIEWS)_$(corner).lib) \
 	  || status=1; \
 	scripts/check_views --level idu_top --dir $(TOP_HANDOFF) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
 	  || status=1; \
@@ -154,20 +159,36 @@ handoff-views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && find idu_tile idu_top -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
 # ----------------------------------------------------------------------------
-# Release 1.4
+# Releases 1.5 and 1.4
 # ----------------------------------------------------------------------------
 
-# The views, and the list of spare cells of both levels for the integrator.
-# After a metal-only change the list holds the spares that its allocation
-# tables leave.
+# make handoff writes release 1.5's views from the metal-only databases, and
+# the list of spare cells that their allocation tables leave at both levels.
+# make handoff-1.4 writes release 1.4's views and its whole spare list into a
+# folder of its own. Each starts from an empty folder, so that no view of
+# the other release is taken for up to date.
 HANDOFF_TILE_ALLOCATION ?=
 HANDOFF_TOP_ALLOCATION  ?=
 HANDOFF_ALLOCATIONS      = $(if $(HANDOFF_TILE_ALLOCATION),--allocation idu_tile=$(HANDOFF_TILE_ALLOCATION)) \
                            $(if $(HANDOFF_TOP_ALLOCATION),--allocation idu_top=$(HANDOFF_TOP_ALLOCATION))
 
-.PHONY: handoff
-handoff: tile top
-	$(MAKE) --no-print-directory handoff-views
+.PHONY: handoff handoff-1.4 handoff-spares
+
+handoff-spares:
 	scripts/spare_list --def idu_tile=$(TILE_FINAL).def --def idu_top=$(TOP_FINAL).def $(HANDOFF_ALLOCATIONS) \
 	  --out $(HANDOFF_DIR)/spares.tsv
 	cd $(HANDOFF_DIR) && sha256sum spares.tsv >> SHA256SUMS
+
+HANDOFF_METAL_VARS = TILE_FINAL=$(METAL_TILE)/idu_tile TOP_FINAL=$(METAL_TOP)/final \
+                     HANDOFF_TILE_LEF=$(METAL_TILE)/idu_tile.lef HANDOFF_TILE_VIEWS=$(METAL_TILE)/idu_tile \
+                     HANDOFF_TILE_ALLOCATION=$(METAL_TILE)/allocation.tsv HANDOFF_TOP_ALLOCATION=$(METAL_TOP)/allocation.tsv
+
+handoff: metal-tile metal-top
+	rm -rf $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_METAL_VARS)
+	$(MAKE) --no-print-directory handoff-spares $(HANDOFF_METAL_VARS)
+
+handoff-1.4: tile top
+	rm -rf build/handoff-1.4
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=build/handoff-1.4
+	$(MAKE) --no-print-directory handoff-spares HANDOFF_DIR=build/handoff-1.4

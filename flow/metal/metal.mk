@@ -160,3 +160,49 @@ $(METAL_TOP)/final.gds: $(METAL_TOP)/final.odb $(METAL_TILE)/idu_tile.gds flow/c
 metal-top: $(METAL_TOP)/final.gds $(foreach corner,slow typical fast,$(METAL_TOP)/idu_top_$(corner).lib)
 
 metal: metal-tile metal-top
+
+# ----------------------------------------------------------------------------
+# Clock tree on the stages' own extraction
+# ----------------------------------------------------------------------------
+# Release 1.4's global skew stands within a picosecond of its limits and a
+# metal-only change cannot rebalance the tree, so the clock tree script runs
+# on the stages' own parasitics before sign-off. Each level's extraction
+# stands in for both of its RC corners, as the stage has one rule set.
+METAL_EXTRACTION := $(METAL_BUILD)/extraction
+
+.PHONY: metal-clock-tree-stage
+metal-clock-tree-stage: $(METAL_TILE)/idu_tile.odb $(METAL_TOP)/final.odb
+	rm -rf $(METAL_EXTRACTION)
+	for level in tile top; do \
+	  mkdir -p $(METAL_EXTRACTION)/$$level/parasitics; \
+	  spef=$$(test $$level = tile && echo $(METAL_TILE)/idu_tile.spef || echo $(METAL_TOP)/final.spef); \
+	  for rc in SS FF; do cp $$spef $(METAL_EXTRACTION)/$$level/parasitics/$$rc.spef; done; \
+	done
+	$(MAKE) --no-print-directory clock-tree CHECKS_DIR=$(METAL_EXTRACTION)/checks \
+	  TILE_FINAL_NETLIST=$(METAL_TILE)/idu_tile.v TOP_FINAL_NETLIST=$(METAL_TOP)/final.v \
+	  SIGNOFF_TILE=$(METAL_EXTRACTION)/tile SIGNOFF_TOP=$(METAL_EXTRACTION)/top
+
+# ----------------------------------------------------------------------------
+# Pictures: the used spares and changed nets on each level
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-pictures
+METAL_PICTURE = QT_QPA_PLATFORM=offscreen TILE_LEF=$(METAL_TILE)/idu_tile.lef PICTURE_KIND=metal \
+                timeout 900 openroad -no_init -threads $(TOP_THREADS) -gui flow/top/picture.tcl
+
+metal-pictures: $(METAL_TILE)/idu_tile.odb $(METAL_TOP)/final.odb
+	TOP_BUILD=$(METAL_TILE) PICTURE_DEF=$(METAL_TILE)/idu_tile.def PICTURE_NAME=tile_metal PICTURE_HEIGHT=400 \
+	  PICTURE_ALLOCATION=$(METAL_TILE)/allocation.tsv $(METAL_PICTURE) > $(METAL_TILE)/tile_metal.log 2>&1 \
+	  || { tail -n 30 $(METAL_TILE)/tile_metal.log; exit 1; }
+	TOP_BUILD=$(METAL_TOP) PICTURE_DEF=$(METAL_TOP)/final.def PICTURE_NAME=top_metal PICTURE_HEIGHT=600 \
+	  PICTURE_ALLOCATION=$(METAL_TOP)/allocation.tsv $(METAL_PICTURE) > $(METAL_TOP)/top_metal.log 2>&1 \
+	  || { tail -n 30 $(METAL_TOP)/top_metal.log; exit 1; }
+	test -s $(METAL_TILE)/tile_metal.png && test -s $(METAL_TOP)/top_metal.png
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation on the release 1.5 sources
+# ----------------------------------------------------------------------------
+
+.PHONY: metal-xprop
+metal-xprop: $(METAL_SRC)/applied.txt
+	$(MAKE) --no-print-directory xprop SIM_RTL="$(METAL_TOP_RTL)" SIM_BUILD=$(METAL_BUILD)/sim

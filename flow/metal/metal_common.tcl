@@ -193,13 +193,20 @@ proc metal_write_changed {path} {
   close $out
 }
 
-proc metal_destroy_wires {} {
+# The changed nets lose their wires, whose lengths are kept for the record
+proc metal_destroy_wires {path} {
   global metal_touched
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set out [open $path w]
+  puts $out "net\tstart_wire_um"
   dict for {name net} $metal_touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set wire [$net getWire]
+    puts $out [format "%s\t%.2f" $name [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
   }
+  close $out
 }
 
 # Manhattan distance in um between two instances' origins

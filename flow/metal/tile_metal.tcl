@@ -134,7 +134,7 @@ close $table
 # ----------------------------------------------------------------------------
 # Every net whose pins changed loses its wires and is routed again in a
 # session of its own, with every other net held.
-metal_destroy_wires
+metal_destroy_wires [file join $stage_dir nets_start.tsv]
 metal_remark
 
 set changed [metal_compare_cells $cells_before [metal_cells]]

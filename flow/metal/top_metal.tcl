@@ -123,7 +123,7 @@ close $table
 # Patched database
 # ----------------------------------------------------------------------------
 
-metal_destroy_wires
+metal_destroy_wires [file join $stage_dir nets_start.tsv]
 metal_remark
 
 set changed [metal_compare_cells $cells_before [metal_cells]]

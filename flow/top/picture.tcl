@@ -73,6 +73,50 @@ if {$::env(PICTURE_KIND) eq "spares"} {
   save_image -area $area -resolution $scale $image
 }
 
+# After a metal-only change: the spares left in one colour, the spares that
+# the allocation table names in another, and the changed nets in a third.
+if {$::env(PICTURE_KIND) eq "metal"} {
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -type Inst -name spare_* -highlight 0
+  set file [open $::env(PICTURE_ALLOCATION)]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string match "cell\t*" $line]} {
+      continue
+    }
+    set name [lindex [split $line "\t"] 0]
+    select -type Inst -name $name -highlight 4
+    lappend boxes [[[ord::get_db_block] findInst $name] getBBox]
+    foreach pin [split [lindex [split $line "\t"] 6] " "] {
+      set net [lindex [split $pin =] 1]
+      if {$net ne "-" && ![string match spare_* $net]} {
+        select -type Net -name $net -highlight 2
+        foreach iterm [[[ord::get_db_block] findNet $net] getITerms] {
+          lappend boxes [[$iterm getInst] getBBox]
+        }
+      }
+    }
+  }
+  close $file
+  save_image -area $area -resolution $scale $image
+
+  # the changed region alone, 3 um around every used spare and every cell
+  # on a changed net
+  set margin 3.0
+  set zoom [list 1e9 1e9 -1e9 -1e9]
+  foreach box $boxes {
+    lassign $zoom x1 y1 x2 y2
+    set zoom [list [expr {min($x1, [$box xMin] / double($dbu) - $margin)}] \
+                   [expr {min($y1, [$box yMin] / double($dbu) - $margin)}] \
+                   [expr {max($x2, [$box xMax] / double($dbu) + $margin)}] \
+                   [expr {max($y2, [$box yMax] / double($dbu) + $margin)}]]
+  }
+  save_image -area $zoom -resolution [expr {([lindex $zoom 3] - [lindex $zoom 1]) / 800.0}] \
+    [file join $::env(TOP_BUILD) $::env(PICTURE_NAME)_zoom.png]
+}
+
 # ----------------------------------------------------------------------------
 # Congestion
 # ----------------------------------------------------------------------------
