@@ -185,7 +185,7 @@ eco-top-equiv: $(ECO_TOP)/final.odb $(ECO_SRC)/applied.txt
 handoff-1.3: $(R12_SRC)/reverted.txt
 	$(MAKE) --no-print-directory $(R12_VARS) eco-tile eco-top
 	$(MAKE) --no-print-directory $(R12_VARS) handoff-views HANDOFF_DIR=build/handoff-1.3 TILE_FINAL=$(ECO_TILE)/idu_tile \
-	  TOP_FINAL=$(ECO_TOP)/final TILE_LEF=$(ECO_TILE)/idu_tile.lef TILE_VIEWS=$(ECO_TILE)/idu_tile
+	  TOP_FINAL=$(ECO_TOP)/final HANDOFF_TILE_LEF=$(ECO_TILE)/idu_tile.lef HANDOFF_TILE_VIEWS=$(ECO_TILE)/idu_tile
 
 handoff-1.2: $(R12_SRC)/reverted.txt
 	$(MAKE) --no-print-directory $(R12_VARS) tile top
