@@ -140,10 +140,10 @@ signoff-checks:
 signoff-1.4: signoff-top
 	$(MAKE) --no-print-directory signoff-checks
 
-signoff-metal-tile: metal-tile metal-check-lef metal-clock-tree-stage $(METAL_SYNTH)/idu_tile/synth.v
+signoff-metal-tile: release-1.4-check metal-tile metal-check-lef metal-clock-tree-stage $(METAL_SYNTH)/idu_tile/synth.v
 	signoff run signoff/idu_tile_metal.toml $(SIGNOFF_ARGS)
 
-signoff-metal-top: metal-top metal-clock-tree-stage $(METAL_SYNTH)/idu_top/synth.v signoff-metal-tile
+signoff-metal-top: release-1.4-check metal-top metal-clock-tree-stage $(METAL_SYNTH)/idu_top/synth.v signoff-metal-tile
 	signoff run signoff/idu_top_metal.toml $(SIGNOFF_ARGS)
 
 signoff-checks-1.5:
@@ -154,7 +154,7 @@ signoff-checks-1.5:
 	echo "own checks of release 1.5 failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-signoff: release-1.4-check signoff-metal-top
+signoff: signoff-metal-top
 	$(MAKE) --no-print-directory signoff-checks-1.5
 
 # ----------------------------------------------------------------------------

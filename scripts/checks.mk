@@ -253,7 +253,7 @@ release-1.4-checksums:
 	  || { echo "$@: the release 1.4 build is not up to date, run make tile top first"; exit 1; }
 	scripts/release_checksums write --list $(RELEASE_14_LIST) --release 1.4 --target $@ $(RELEASE_14_FILES)
 
-release-1.4-check:
+release-1.4-check: tile top
 	scripts/release_checksums check --list $(RELEASE_14_LIST) $(RELEASE_14_FILES)
 
 # ----------------------------------------------------------------------------
