@@ -39,6 +39,26 @@ idu_tile_eco,setup_slack_ns,0.017445
 idu_tile_eco,synth_cells,7130
 idu_tile_eco,timed_endpoints,13982
 idu_tile_eco,wire_length_um,56564.3
+idu_tile_metal,bench_copy_latency_cycles,8
+idu_tile_metal,bench_copy_uops_per_kilocycle,8000
+idu_tile_metal,bench_instructions_per_kilocycle,8000
+idu_tile_metal,bench_latency_cycles,8
+idu_tile_metal,bench_uops_per_kilocycle,8000
+idu_tile_metal,bench_workload_end_ns,1496
+idu_tile_metal,bench_workload_latency_cycles,6
+idu_tile_metal,bench_workload_start_ns,320
+idu_tile_metal,cell_area_um2,1626.92
+idu_tile_metal,core_area_um2,2569.77
+idu_tile_metal,die_area_um2,2682.79
+idu_tile_metal,excepted_endpoints,0
+idu_tile_metal,exceptions,3
+idu_tile_metal,hold_slack_ns,0.008962
+idu_tile_metal,period_ns,1.176
+idu_tile_metal,power_mw,2.90054
+idu_tile_metal,setup_slack_ns,0.013474
+idu_tile_metal,synth_cells,7123
+idu_tile_metal,timed_endpoints,13982
+idu_tile_metal,wire_length_um,57098.6
 idu_tile_r12,bench_copy_latency_cycles,8
 idu_tile_r12,bench_copy_uops_per_kilocycle,8000
 idu_tile_r12,bench_instructions_per_kilocycle,8000
@@ -101,6 +121,27 @@ idu_top_eco,setup_slack_ns,0.046616
 idu_top_eco,synth_cells,31960
 idu_top_eco,timed_endpoints,13856
 idu_top_eco,wire_length_um,931396
+idu_top_metal,bench_copy_latency_cycles,8
+idu_top_metal,bench_copy_uops_per_kilocycle,8000
+idu_top_metal,bench_instructions_per_kilocycle,8000
+idu_top_metal,bench_latency_cycles,8
+idu_top_metal,bench_uops_per_kilocycle,8000
+idu_top_metal,bench_workload_end_ns,1496
+idu_top_metal,bench_workload_latency_cycles,6
+idu_top_metal,bench_workload_start_ns,320
+idu_top_metal,cell_area_um2,6341.53
+idu_top_metal,core_area_um2,47102.1
+idu_top_metal,die_area_um2,47597.3
+idu_top_metal,excepted_endpoints,142
+idu_top_metal,exceptions,9
+idu_top_metal,hold_slack_ns,0.01292
+idu_top_metal,max_delays_ns,1.176
+idu_top_metal,period_ns,1.176
+idu_top_metal,power_mw,36.5188
+idu_top_metal,setup_slack_ns,0.029059
+idu_top_metal,synth_cells,31965
+idu_top_metal,timed_endpoints,13856
+idu_top_metal,wire_length_um,918518
 idu_top_r12,bench_copy_latency_cycles,8
 idu_top_r12,bench_copy_uops_per_kilocycle,8000
 idu_top_r12,bench_instructions_per_kilocycle,8000
