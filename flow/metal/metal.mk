@@ -72,7 +72,7 @@ define metal_session
 	grep -E '^metal' $(1)/$(2).log | tail -n 24
 endef
 
-$(METAL_TILE)/patched.def: $(TILE_BUILD)/idu_tile.odb $(TILE_BUILD)/idu_tile.spef flow/metal/tile_metal.tcl \
+$(METAL_TILE)/patched.def: $(TILE_BUILD)/idu_tile.odb flow/metal/tile_metal.tcl \
                            $(METAL_SCRIPTS) $(TILE_COMMON)
 	rm -f $(METAL_TILE)/*
 	$(call metal_session,$(METAL_TILE),1_edit,METAL_START=$(TILE_BUILD)/idu_tile METAL_DIR=$(METAL_TILE) \
@@ -125,7 +125,7 @@ metal-tile: $(METAL_TILE)/idu_tile.gds $(METAL_TILE)/idu_tile.lef
 METAL_TOP_ENV = TOP_BUILD=$(METAL_TOP) TILE_LEF=$(METAL_TILE)/idu_tile.lef TILE_VIEWS=$(METAL_TILE)/idu_tile
 METAL_TILE_VIEWS = $(foreach corner,slow typical fast,$(METAL_TILE)/idu_tile_$(corner).lib) $(METAL_TILE)/idu_tile.lef
 
-$(METAL_TOP)/patched.def: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef flow/metal/top_metal.tcl \
+$(METAL_TOP)/patched.def: $(TOP_BUILD)/final.def flow/metal/top_metal.tcl \
                           $(METAL_SCRIPTS) $(TOP_SCRIPTS) $(METAL_TILE_VIEWS) | metal-check-lef
 	rm -f $(METAL_TOP)/*
 	$(call metal_session,$(METAL_TOP),1_edit,$(METAL_TOP_ENV) METAL_START=$(TOP_BUILD)/final \
