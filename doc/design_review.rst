@@ -20,10 +20,12 @@ review of plan section 16 (release 1.3, a functional ECO on the release
 release 1.2 specification and run records, found DR-27 to DR-30 (section
 4). The review of plan section 17 (release 1.4, a new base with spare
 cells), from the requirements and the changed plan section, found DR-31 to
-DR-34 (section 5). Each finding has its failing case, its severity, the
-fix now in the specification, and the test or run that covers it.
-Section 6 says which of those tests and runs have been carried out on the
-design as it stands and what they showed.
+DR-34 (section 5). The review of plan section 18 (release 1.5, a
+metal-only ECO on the release 1.4 layouts) found DR-35 to DR-39 (section
+6). Each finding has its failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Section 7 says which
+of those tests and runs have been carried out on the design as it stands
+and what they showed.
 
 1 Findings
 ==========
@@ -711,7 +713,115 @@ contents held. The findings are listed in the table below.
        routing, antennas, DRC and LVS (Specification, section 12.8).
      - The trial's run record (run trial-1).
 
-6 Status
+6 Review of release 1.5
+=======================
+
+Plan section 18 makes release 1.5 as a metal-only ECO on the routed
+release 1.4 layouts, E4 in the tile and E5 at the top (Specification,
+section 13). It was reviewed from the requirements and the plan, with the
+release 1.4 specification, the record of the metal-only trial, the
+interface, the integration notes and the sign-off command's notes on the
+frozen check and ECOs. Both changes were worked through the stage, the
+frozen check and the budgets. The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 28 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-35
+     - A spare output has no net in release 1.4. Once it drives a new net
+       it needs a via on its M1 pin, a new M1 shape, and every new M2
+       segment is a new M2 shape. The tile's grid uses M1, M2, M5 and M6
+       and its signals M2 to M6, so a frozen ``layers`` list that holds
+       M1 or a grid layer fails at both levels on every run.
+     - high
+     - The tile keeps ``base_layers`` and lists no layers. The top's
+       ``layers`` holds M8, V8 and M9, which carry no signal. A
+       layer-by-layer GDS comparison lists the masks that changed
+       (Specification, sections 13.5 and 13.6).
+     - The frozen check of ``idu_tile_metal`` and ``idu_top_metal`` (run
+       release-7), and the GDS comparison, ``make metal-gds-compare-tile``
+       and ``make metal-gds-compare-top`` (run gds-1).
+   * - DR-36
+     - Make derives release 1.2 by taking every patch of ``eco/`` out of
+       the sources. A release 1.5 patch there that changes 0x49445502 to
+       0x49445503 cannot be taken out of sources that hold 0x49445502, so
+       the derivation stops, and with it ``make eco-src-check`` in CI and
+       ``make signoff-1.3``.
+     - high
+     - The release 1.5 patches stand in ``eco/metal/``, and
+       ``make metal-src`` applies them to a copy of the release 1.4
+       sources in a folder of its own. ``make release-1.4-check`` holds
+       the release 1.4 DEFs and netlists to a committed checksum list
+       (Specification, section 13).
+     - ``make eco-src-check`` in CI and ``make signoff-1.3`` beside the
+       release 1.5 patches, and ``make release-1.4-check`` in
+       ``make signoff`` (run release-7).
+   * - DR-37
+     - D2 forms the immediate. For a literal prefetch at 0x1904, whose
+       immediate reads as SEV, a marker in any immediate bit puts a spare
+       AO22 (about 49 ps before any detour) behind the PC-relative adder,
+       where release 1.3's AND2 in front of imm[63:16] already left about
+       +2 ps against the +10 ps margin.
+     - high
+     - The marker is a value of a register field formed in D1, rm =
+       0b111111, which sets ``d1_rm[5]`` alone, and the immediate is never
+       changed. The interface names the field and value for the execution
+       units (Specification, section 13.1, and Interface, section 2.10).
+     - The bench's rm checks against the model and the field tables, the
+       faults that plant a missing or misplaced marker (run release-7),
+       and the stage's extracted slack on ``d1_rm[5]`` (run metal-1).
+   * - DR-38
+     - Release 1.4's global skew is 29.0 ps against 30 ps at SS and 24.2
+       ps against 25 ps at FF. The router moves neighbouring nets (run
+       trial-1 rerouted a net it was not given), and the frozen check's
+       clock tree item compares cells and places, not wires. A metal-only
+       change can resize nothing, and the smallest balancing step seen
+       was 10.7 ps, so a clock wire moved by the route could fail skew
+       with no remedy.
+     - high
+     - Only the changed nets are routed, with every other net, the clock
+       nets included, held as special wiring. The stage fails unless
+       every clock net's wiring equals release 1.4's, and the clock tree
+       script runs on the stage's own extraction before sign-off
+       (Specification, section 13.4).
+     - The stages' splice of the clock wiring, ``make metal-tile`` and
+       ``make metal-top`` (run metal-1), and the clock tree script on
+       both release 1.5 levels (run release-7).
+   * - DR-39
+     - In run trial-1 ``d1_rm[3]`` had 168.8 ps of slack, a bound of about
+       25 um, and its group stood 25 um away. Its old driver (a NAND2x1
+       at 13.7 fF) drove the first half of the detour and slowed the AO22
+       to 109.5 ps against the 48.7 ps assumed, which left +4.2 ps.
+       ``d1_rd[0]`` took a gate 61 um away, because nearer AO22 cells were
+       used up, and kept +8.3 ps at best after the slew split.
+     - medium
+     - A register gate is taken only from a group that has the gate free
+       within the bound of its register's own slack, (S - 12 - 50.1 ps -
+       t\ :sub:`drive`) / 4.30 ps/um up to 40 um, with the old driver's
+       added delay counted. An allocation is kept only when the stage's
+       own extraction, after any split, gives every patched register at
+       least +12 ps (Specification, section 13.3).
+     - The stages' allocation tables and the extracted slack of every
+       patched register (run metal-1), the spare-cell checks
+       ``make metal-tile-check-spares`` and ``make metal-top-check-spares``,
+       and the sign-off slack check (run release-7).
+
+Minor findings were taken into the plan as well. The top's DRC draws
+continue until every window outside the tiles that a change touches is
+checked (Specification, section 13.6, run drc-5). The checksum list
+covers the DEFs and netlists of release 1.4 and leaves out the GDS files,
+which carry their date. The release 1.4 sign-off runs after release
+1.5's and never beside it. E5's read term is taken after the APB reset
+gating (Specification, section 13.2). The fault that planted ID
+0x49445503 as wrong plants another value.
+
+7 Status
 ========
 
 The tests and runs named in sections 1 to 3 were carried out on the
@@ -768,3 +878,24 @@ used 37 spare gates from all six groups and passed the frozen check with
 base_layers, setup and hold at both corners and modes against the
 margins, routing, DRC, LVS and equivalence, and failed the electrical
 check on the detector net's transition of 408.2 ps (DR-34).
+
+For release 1.5, the stages of both levels ran on the release 1.4
+layouts (run metal-1). The tile took 16 spare gates and the top one, no
+instance was added, removed, moved or resized, and every net that was not
+changed, 86 and 169 clock nets among them, stayed byte for byte as in
+release 1.4 (DR-38). ``d1_rm[5]`` stands 2.32 um from its gate against a
+bound of 40 um and kept +205.6 ps of setup on the stage's extraction, and
+``apb_prdata[0]`` 12.85 um against 40 um with +880.8 ps (DR-39). The
+release run (run release-7) gave SIGNOFF PASS to both levels with the
+release bars, with the frozen check of both configurations passing
+(DR-35), ``make release-1.4-check`` passing on the rebuilt release 1.4
+(DR-36), every marker fault caught by the bench (DR-37) and a global skew
+of 28.6 ps at SS and 24.0 ps at FF (DR-38). ``make eco-src-check`` passed
+beside the release 1.5 patches in CI (run ci-5). ``make signoff-1.3`` was
+not run again for release 1.5, so the release 1.3 derivation is held by
+that check alone. The GDS comparison found M2 to M6 and V1 to V5 changed in
+the tile and M2 to M7 and V1 to V6 at the top (run gds-1), and the DRC
+draws checked 4 of the
+5 windows outside the tiles that the comparison marks as changed, all
+clean, with window 0,29 still to be drawn (run
+drc-5).

@@ -291,13 +291,14 @@ clear, and a write to the counter clears it as before (Interface, section
 every other register are unchanged.
 
 The HINT of a prefetch carries the prefetch's immediate, not a hint
-number, and no field of the micro-op tells it from a HINT instruction
-(Interface, section 2.10). An execution unit that decodes a HINT from the
+number. In releases 1.3 and 1.4 no other field of the micro-op tells it
+from a HINT instruction. An execution unit that decodes a HINT from the
 whole of imm[63:0] finds the imm of a HINT instruction only in a literal
 prefetch whose address lies from 0x1900 to 0x197C, and of those only the
 address 0x1904 reads as an Armv8.0 hint other than NOP (SEV). A unit that
 reads only CRm and op2 (imm[6:0]) would execute some prefetches of type 11
-as YIELD, WFE, WFI, SEV or SEVL.
+as YIELD, WFE, WFI, SEV or SEVL. Release 1.5 resolves this with a marker
+in rm (section 9.1 and Interface, section 2.10).
 
 7.2 Views, pins and outline
 ---------------------------
@@ -486,3 +487,65 @@ A level changed in metal is signed off with a configuration whose
 ``[frozen]`` table keeps ``base_layers``, as the trial of Specification,
 section 12.8 was, and its views are written again and replace the
 earlier ones as a set. The tile's abstract keeps its pins and outline.
+
+9 Release 1.5
+=============
+
+Release 1.5 is a metal-only change on the routed layouts of release 1.4
+(Specification, section 13). Spare cells of release 1.4 are rewired, and
+every cell keeps its master and place, so only wires and vias change. It
+is delivered as the same two hard blocks with the same views, written
+again from the release 1.5 layouts.
+
+9.1 Changes seen by software and the core
+-----------------------------------------
+
+The changes that software and the units around the decoder see are given
+in the following table.
+
+=============================== ================================ ==============================================
+Item                            Release 1.4                      Release 1.5
+=============================== ================================ ==============================================
+ID (APB offset 0x000)           0x49445502, REV 0x02             0x49445503, REV 0x03
+Prefetch of type 11             SYSTEM micro-op of opcode HINT   the same micro-op with rm = 0b111111
+(instr[4:3])                    with rd, rn, rm and ra 0b011111
+=============================== ================================ ==============================================
+
+Software tells release 1.5 from release 1.4 by ID.REV. An execution unit
+that takes micro-ops of class SYSTEM and opcode HINT reads rm[5], bit 25
+of the micro-op. When it is 1, the micro-op is a prefetch of type 11,
+whose imm is not a hint number, and the unit ignores it or executes it
+as a no-operation. When it is 0, the micro-op is a HINT instruction, with
+CRm and op2 in imm[6:0]. Every HINT instruction holds rm = 0b011111, and
+every prefetch of type 11 carries the marker whatever its form and
+registers (Interface, section 2.10). The marker names no register, so
+rename must not take it as a read of SIMD register 31.
+
+9.2 Views, pins and outline
+---------------------------
+
+Nothing changes at the pins. The outline, pins, supply pins, bumps,
+clocks, resets, test pins and port budgets are those of release 1.4
+(section 8.1), and no flop is added, so the scan chains and their
+balance stay as in section 5. The tile's LEF holds release 1.4's outline,
+pins and obstructions, and ``make metal-check-lef`` fails if it does not,
+so the tile's abstract is the same and the top's routing over and beside
+the tiles stays legal. The tile's Liberty views change in timing only.
+The GDS, netlists and SPEF of both levels hold the new wiring. The views
+of release 1.5 replace those of release 1.4 as one set, because the top's
+views refer to the tile's by name.
+
+9.3 Spare cells left
+--------------------
+
+Release 1.5 uses 16 of the tile's 126 spare cells, 14 gates of region4
+and 2 NOR2 of region5, and one AO22 of the top's north4 (Specification,
+section 13.3). The hand-off's ``spares.tsv`` lists only the spares that
+are left, 110 of the tile and 791 of the top, with a note of how many
+each level used. Every spare left keeps its ties, its unloaded output and
+its place, which the spare-cell check holds. region4, the group beside
+the tile's input register, keeps 3 INV and 1 AO22 of its 18 gates, so a
+later change there draws mostly on region5 and the groups farther away.
+A later metal-only change takes a register gate only within the bound of
+Specification, section 13.3, which counts the old driver's drive of the
+detour.

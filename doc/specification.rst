@@ -19,3 +19,4 @@ Plecotus-IDU specification
 .. include:: spec/timing.rst
 .. include:: spec/eco.rst
 .. include:: spec/release_1_4.rst
+.. include:: spec/release_1_5.rst

@@ -65,7 +65,9 @@ Offset  Register     Access           Reset             Fields
 0x000   ID           RO               0x49445501 in     31:8 NAME, 7:0 REV
                                       release 1.2,
                                       0x49445502 in
-                                      release 1.3
+                                      releases 1.3 and
+                                      1.4, 0x49445503
+                                      in release 1.5
 0x004   FUSE_EN      RW               0x0000000F        0 CMP_BCOND, 1 TST_BCOND, 2 ADRP_ADD,
                                                         3 ADRP_LDR
 0x008   CRACK_MODE   RW               0x00000003        0 PAIR, 1 WRITEBACK
@@ -89,15 +91,19 @@ by the APB reset.
 ~~~~~~~~
 
 ID holds a fixed value that identifies the design and its register map.
-REV is 0x01 in release 1.2 and 0x02 in release 1.3, whose counters
-saturate (section 3.3.5). The map is otherwise the same in both.
+It reads 0x49445503 in release 1.5. REV is 0x01 in release 1.2, 0x02 in
+releases 1.3 and 1.4, whose counters saturate (section 3.3.5), and 0x03
+in release 1.5, the metal revision of release 1.4 whose prefetch hint
+carries a marker (section 2.10). The map is otherwise the same in all of
+them.
 
-====== ======= =============== ==========================================
-Bits   Field   Value           Meaning
-====== ======= =============== ==========================================
-31:8   NAME    0x494455        the characters "IDU"
-7:0    REV     0x01 or 0x02    register map revision, by release
-====== ======= =============== ==========================================
+====== ======= ================ ==========================================
+Bits   Field   Value            Meaning
+====== ======= ================ ==========================================
+31:8   NAME    0x494455         the characters "IDU"
+7:0    REV     0x01, 0x02 or    register map revision, by release
+               0x03
+====== ======= ================ ==========================================
 
 3.3.2 FUSE_EN
 ~~~~~~~~~~~~~

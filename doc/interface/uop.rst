@@ -374,7 +374,9 @@ Case                                    Roles
 ======================================= =============================================================
 LOAD, FPLOAD                            ra is written (second register of a pair); rd is not a
                                         register for PRFM
-HINT of a prefetch, release 1.3         no field names a register (section 2.10)
+HINT of a prefetch, release 1.3         no field names a register (section 2.10). From release 1.5
+                                        rm holds the marker 0b111111, which is not a read of a SIMD
+                                        register
 STORE, FPSTORE                          rd and ra are read (the data registers)
 STXR, STLXR, STXP, STLXP                rm is written (the status register Ws)
 W set                                   rn is also written
@@ -433,8 +435,9 @@ structure, register post-index (Rm not 31)          Rt      Rn      Rm      --
 =================================================== ======= ======= ======= =======
 
 A prefetch fills its fields as a single register in release 1.2 for every
-type, and in release 1.3 for types 00, 01 and 10. A prefetch of type 11 in
-release 1.3 fills none of them (section 2.10).
+type, and from release 1.3 for types 00, 01 and 10. A prefetch of type 11
+from release 1.3 fills none of them with a register, and from release 1.5
+its rm holds the marker of section 2.10.
 
 For classes FP and SIMD the fields are Rd, Rn, Rm and Ra of the instruction
 in the SIMD file, with the exceptions listed below.
@@ -528,23 +531,29 @@ imm = {32'b0, instruction}. It is never fused or cracked.
 2.10 Prefetch hint micro-op
 ---------------------------
 
-In release 1.3 a prefetch whose type field instr[4:3] is 11 (Specification,
-section 4.1.4) gives one micro-op with the fields listed below. Release
-1.2 gives a LOAD micro-op of kind PRFM for it (section 2.3.3). The
-micro-op is never fused or cracked and requests no memory access.
+From release 1.3 a prefetch whose type field instr[4:3] is 11
+(Specification, section 4.1.4) gives one micro-op with the fields listed
+below. Release 1.2 gives a LOAD micro-op of kind PRFM for it (section
+2.3.3). The micro-op is never fused or cracked and requests no memory
+access.
 
 ================ ==================================================
 Field            Value
 ================ ==================================================
 class            0x5, SYSTEM
 opcode           0x00, HINT
-rd, rn, rm, ra   0b011111 each
+rd, rn, ra       0b011111 each
+rm               0b111111, the prefetch marker
 cond             0
 size             0
 W, P, S          clear
 index, count     0 and 1
 imm              by form, as listed below
 ================ ==================================================
+
+In releases 1.3 and 1.4 rm holds 0b011111, as rd, rn and ra do, so only
+the imm tells the micro-op from a HINT instruction there, and not for
+every literal address (Integration notes, section 7.1).
 
 The imm field holds the value that the decoder forms for the prefetch's
 encoding with a size of 0, as listed below. Every bit not named is 0. The
@@ -560,11 +569,22 @@ PRFM, register offset            imm[3:0] = {option, S}
 PRFM literal                     PC + SignExtend(imm19) * 4
 ================================ ==========================================
 
-The imm field is not a hint number, and no other field tells this
-micro-op from a HINT instruction. A HINT instruction has imm[63:16] zero
-and imm[15:0] from 0x1900 to 0x197F, with CRm and op2 in imm[6:0]. This
-micro-op has the same imm only for a literal prefetch whose address lies
-from 0x1900 to 0x197C, which reads as NOP (0x1900), SEV (0x1904) or a hint
-that Armv8.0 does not allocate. Its imm[6:0] alone can take any value, so
-an execution unit that takes the hint from CRm and op2 alone would read
-some prefetches of type 11 as YIELD, WFE, WFI, SEV or SEVL.
+The imm field is not a hint number. Every HINT instruction holds
+rm = 0b011111 (section 2.5), so an execution unit tells the two micro-ops
+of class SYSTEM and opcode HINT apart by rm[5], bit 25 of the micro-op,
+as listed below.
+
+====== ======================================== ==========================================
+rm[5]  Micro-op                                 Execution
+====== ======================================== ==========================================
+1      HINT of a prefetch of type 11, with the  a no-operation, and imm is ignored
+       imm listed above
+0      HINT instruction, with imm[15:0] =       the hint given by CRm and op2 in imm[6:0]
+       instr[20:5]
+====== ======================================== ==========================================
+
+The marker names no register and must not be read as SIMD register 31.
+Within class SYSTEM and opcode HINT the marker is set for every prefetch
+of type 11, whatever its form, Rt[2:0], Rn (SP included) and Rm, and for
+no HINT instruction. Other classes use rm[5] as the register file bit of
+section 2.5.

@@ -643,3 +643,89 @@ are those of release 1.2 with their reasons in section 9.6.
 The bench reads ``tb/idu_tb_registers.svh`` by its path from the
 project's root, so it takes the frozen copy of that file, and a patch of it
 in ``eco/`` would not take effect. No patch of release 1.3 touches it.
+
+9.10 Release 1.5 tests
+----------------------
+
+The bench and the model of release 1.5 are those of release 1.4 with the
+patches of ``eco/metal/`` applied (section 13). The patched bench adds the
+cases below within the twelve runs of section 9.5, with the checks of
+section 9.3 in every run, and reads ID 0x49445503 wherever the release 1.3
+cases of section 9.9 read 0x49445502. The sign-off command runs it on the
+release 1.5 RTL and, in its gatesim check, on the resynthesized and the
+metal-only netlists.
+
+================================================== ===================== =====================================
+Case                                               Run                   Expected
+================================================== ===================== =====================================
+prefetches of type 11 in each of seven forms       decode                the HINT micro-op of Interface,
+(unsigned offset, PRFUM, literal, register offset                        section 2.10, with rm = 0b111111
+with UXTW, LSL, SXTW and SXTX, S toggled), 32
+rows each, so that every slot sees every Rt[2:0],
+every Rn from 0 to 31 (SP included) and every Rm
+prefetches of types 00, 01 and 10 in every form    decode                LOAD micro-ops of kind PRFM, as in
+and slot, and HINT instructions                                          release 1.4; HINT with rm = 0b011111
+literal prefetches of type 11 whose address lies   decode                rm = 0b111111, the only field that
+from 0x1900 to 0x197C                                                    tells them from a HINT instruction
+ID read                                            config                0x49445503
+================================================== ===================== =====================================
+
+Beside the model, the bench forms the fields of every prefetch and HINT
+micro-op of all twelve runs again from the interface's field tables: rm =
+0b111111 for a prefetch of type 11, rm = 0b011111 for a HINT instruction,
+and every field of release 1.4's PRFM micro-op for types 00 to 10. A
+completeness check fails the decode run if a form and slot pair misses a
+value of Rt[2:0], Rn or Rm. The decode run prints the count of micro-ops
+checked, 2,198 of type 11, 1,371 of types 00 to 10 and 185 HINT
+instructions (run metal-1). The tile's unit test (``make
+metal-unit-tile``) takes the patched model, and its prefetch words carry
+random register fields, not a sweep.
+
+The faults below are planted by the sign-off command's faults check on
+the release 1.5 sources, each in a copy of the project, and each fails the
+test named, which passes without it (run metal-1). Faults (c) to (h) are
+those of sections 9.9 and 11 carried to release 1.5, with (d) planting
+0x49445507 where release 1.4's fault planted 0x49445503.
+
+======================================= ======= ==========================================================
+Fault                                   Level   Test that fails
+======================================= ======= ==========================================================
+(a) no marker on the literal form       tile,   patched bench, 8 of 12 runs, the first the latency run
+                                        top
+(b) the marker on prefetches of type 10 tile,   patched bench, 9 of 12 runs, the first the latency run
+                                        top
+(c) the marker on HINT instructions     tile,   patched bench, 7 of 12 runs, the first the latency run
+                                        top
+(d) ID 0x49445507                       top     patched bench, config run ("read 49445507")
+(e) the release 1.4 ID, 0x49445502      top     patched bench, config run ("read 49445502, expected
+                                                49445503")
+(f) prefetch type test for 01, not 11   tile,   patched bench, 10 of 12 runs
+                                        top
+(g) tile 6's cand1 micro-op 2 taken     top     patched bench, stall run (bundle 810)
+from cand0 (DR-21)
+(h) code 6 of tile 7 selects nothing in top     patched bench, stall run (bundle 831)
+rename slot 3 (DR-26)
+(i) saturation one count early          top     ``make metal-unit-config`` ("saturation: FAIL")
+(j) wrap at a sum of 0x100000000        top     ``make metal-unit-config`` ("saturation: FAIL")
+======================================= ======= ==========================================================
+
+The bench's own interface check was also seen to fail on scratch copies in
+which the marker was planted in both the RTL and the model, on HINT
+instructions and on type 10, where the model comparison alone passes.
+
+The mutant checks of release 1.5 caught 28 of 30 and 20 of 20 in the
+tile, and 29 of 30 and 17 of 20 at the top, where one more mutant of each
+draw was proved to change no output (run metal-1). The survivors are
+those of section 9.6 with their reasons: in the tile the clock-gate input
+of queue entry 7 inverted and an address bit of the head copy's reset
+write, at the top the three mutants of tile 7's pair detector, which has
+no partner slot, and bit 1 of the bitmask decoder's ``run_end`` stuck at
+0, which no allocated immediate reaches. No mutant was drawn in the lines
+of E4 or E5, so faults (a) to (e) test them. The top's one uncovered
+branch is still the saturating choice of ``idu_config_counter`` (branches
+378 of 379, lines 579 of 579), and the tile covers 239 of 239 lines and
+branches.
+
+As in release 1.3, the bench reads ``tb/idu_tb_registers.svh`` by its path
+from the project's root. Its reads name ``ID_VALUE``, which the patched
+``tb/idu_tb.sv`` sets, so no patch of that file is needed.
