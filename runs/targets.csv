@@ -1,16 +1,18 @@
 Target,Requirement,Measured,Run,Commit
-Core clock at SS 0.63 V 100 C,1.176 ns with 35 ps setup and 8 ps hold uncertainty and 5% OCV,release 1.4: tile setup +13.3 ps hold +9.0 ps; top setup +25.7 ps hold +12.9 ps; both modes at SS and FF; flat +24.3 / +9.0 ps,release-6,2ffb5bf
-Throughput out,8 micro-ops per cycle in the peak workload,8000 per kilocycle (copy loop of writeback pairs 8000),release-6,2ffb5bf
-Throughput in,8 instructions per cycle with no crack,8000 per kilocycle,release-6,2ffb5bf
+Core clock at SS 0.63 V 100 C,1.176 ns with 35 ps setup and 8 ps hold uncertainty and 5% OCV,release 1.5: tile setup +13.5 ps hold +9.0 ps; top setup +29.1 ps hold +12.9 ps; both modes at SS and FF; flat +24.4 / +9.0 ps,release-7,9665005
+Throughput out,8 micro-ops per cycle in the peak workload,8000 per kilocycle (copy loop of writeback pairs 8000),release-7,9665005
+Throughput in,8 instructions per cycle with no crack,8000 per kilocycle,release-7,9665005
 Latency,at most 8 cycles while rename is ready,8 over every micro-op of every run (4 from empty queues); a stall at the capture edge included; drain search 8 over 11.9 million rows,release-6 / drain-3,2ffb5bf / 61cd30e
-Cells,about 210000 (tile about 24000 and top about 18000),88790 in all (release 1.4; 1800 spare cells not counted); tile 7125; top 31790; not met (no padding),release-6,2ffb5bf
+Cells,about 210000 (tile about 24000 and top about 18000),"88790 in all (releases 1.4 and 1.5; 1800 spare cells not counted, 17 of them used by release 1.5); tile 7125; top 31790; not met (no padding)",release-6 / release-7,2ffb5bf / 9665005
 SLVT share,at most 28% of cells,tile 3.4%; top 12.8%; design 7.4% (spare cells not counted),release-6,2ffb5bf
 Tile outline,1.5:1 at 62% utilization,42.282 x 63.450 um (1.501:1) at 62.2% placed with the spare cells (64.0% routed),release-6,2ffb5bf
 Channels,at most 10 um,5.094 um between tile rows,top-6,0fbb85b
-Clock transition,80 ps at every tree pin (Specification 6.1),worst 70.6 ps (clk at SS),release-6,2ffb5bf
-Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),29.0 ps at SS; 24.2 ps at FF,release-6,2ffb5bf
-Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.25%; top 0.56%; worst instance 0.998% (u_tile3 VDD) at 1.25 x peak,release-6,2ffb5bf
-DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.4 top DRC windows 155 of 496 checked (others pending),release-6 / drc-4,2ffb5bf
-Sign-off,SIGNOFF PASS at every level,release 1.4: tile PASS; top PASS; release 1.3 in the same clone: release 1.2 tile and top and both ECOs PASS; all with the release bars from a clean clone,release-6,2ffb5bf
-Spare cells (Specification 12.2),6 groups of 21 in each tile and 18 of 44 at the top; every input tied; no output loaded; all fixed; flops in reserved sites,"tile 126 and top 792 cells as planned; spare-cell check PASS on both routed layouts; D1 fields of E1, counters and APB read data within the distance bound",release-6,2ffb5bf
+Clock transition,80 ps at every tree pin (Specification 6.1),worst 70.6 ps (clk at SS),release-7,9665005
+Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),28.6 ps at SS; 24.0 ps at FF (release 1.4: 29.0 and 24.2),release-7,9665005
+Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.25%; top 0.56%; worst instance 1.004% (u_tile3 VDD) at 1.25 x peak,release-7,9665005
+DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.5 top DRC windows 4 of the 5 changed windows outside the tiles checked (0,29 pending); 266 of 496 in all,release-7 / drc-5,9665005
+Sign-off,SIGNOFF PASS at every level,release 1.5: tile PASS; top PASS; with the release bars from a clean clone (release 1.4: PASS in run release-6),release-7,9665005
+Spare cells (Specification 12.2),6 groups of 21 in each tile and 18 of 44 at the top; every input tied; no output loaded; all fixed; flops in reserved sites,"tile 126 and top 792 cells as planned; release 1.5 uses 16 and 1; spare-cell check PASS on both release 1.5 layouts against the allocations (every spare left tied, unloaded and in place)",release-7,9665005
 Metal-only trial (Specification 12.8),a change of E1's size in metal alone: frozen base_layers; setup and hold against +10 / +5 ps; routing; DRC; LVS,"37 spare gates; frozen, slack, routing, DRC, LVS and equiv PASS; electrical FAIL (detector net 408 ps against 320 ps)",trial-1,881e524
+Metal-only release 1.5 (Specification 13),"E4 and E5 in metal alone: no cell added, removed, resized or moved; base layers and clock wiring kept",tile 0 / 0 / 0 / 0 and 36 nets rerouted or new; top 0 / 0 / 0 / 0 and 6; frozen base_layers PASS; clock nets byte for byte as release 1.4,release-7 / metal-1,9665005
+Masks changed (Specification 13.6),metal and via masks only; M8 V8 M9 unchanged at the top,tile M2-M6 and V1-V5 (M1 merged shape unchanged); top M2-M7 and V1-V6; no base layer,gds-1,9665005
