@@ -125,7 +125,8 @@ Continuous integration
 steps in 14 min 30 s (run ci-5), the function checks, unit tests and
 four-state simulation on the release 1.5 sources. 9665005 differs from it
 only in the sign-off record and a prerequisite of the metal-only stages.
-A second CI run on 9665005 itself was started beside the release 1.4 sign-off.
+A second run on a fresh clone of 9665005 itself, beside the release 1.4
+sign-off, passed 11 of 11 steps in 14 min 51 s.
 
 Not run here
 ------------
