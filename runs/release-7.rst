@@ -115,8 +115,13 @@ stage's) and the list of the spares left, in 78 s::
     spare_list: 110 spare cells left in idu_tile, 791 spare cells left in idu_top
 
 ``make signoff-1.4 SIGNOFF_ARGS=--release`` was started after it, at
-01:56, in the same clone and alone beside the DRC draws.
-It was still running when this record was written.
+01:56, in the same clone and alone beside the DRC draws and a CI run.
+Both release 1.4 levels passed with the release bars again::
+
+    SIGNOFF PASS idu_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    SIGNOFF PASS idu_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its own scripts were still running when this record was written.
 
 Continuous integration
 ----------------------
