@@ -121,7 +121,13 @@ Both release 1.4 levels passed with the release bars again::
     SIGNOFF PASS idu_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
     SIGNOFF PASS idu_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Its own scripts were still running when this record was written.
+Its own scripts then passed on release 1.4 with the figures of run
+release-6, and make ended with exit 0 after 84 minutes::
+
+    flat_timing: top: PASS (4 of 4 runs read, times in ps)      (+24.3 / +9.0 ps)
+    clock_tree: PASS (4 runs)                                   (global skew 29.0 and 24.2 ps)
+    ir_map: PASS (worst 0.998 % at u_tile3 on VDD, 1.25 times the workload, limit 3 %)
+    own checks failed: none
 
 Continuous integration
 ----------------------
