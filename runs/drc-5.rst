@@ -33,18 +33,17 @@ shape of it::
       --def build/metal/top/final.def --tile-lef build/metal/tile/idu_tile.lef \
       --changed-from build/top/final.def --earlier RELEASE_6_TOP build/drc14/seed1 -- build/drc15/seed*
 
-The release run's draw (run release-7) and fifteen seeded draws, 1 to
-15, checked 100 windows each, all clean::
+The release run's draw (run release-7) and seventeen seeded draws, 1 to
+17, checked 100 windows each, all clean::
 
     changed windows checked on the new layout: 5 of 6
-    286 of 496 windows checked by 18 runs, 210 not checked
+    292 of 496 windows checked by 20 runs, 204 not checked
 
 Of the five windows that the GDS comparison marks, 0,30, 1,29, 1,30 and
 2,30 were checked, and 2,29, which only the DEF marks, by draw 12 or 13.
-0,29, partly over a tile, was in none of the sixteen draws. The draws are
+0,29, partly over a tile, was in none of the eighteen draws. The draws are
 not even: over the north band's top three rows some windows came up in
-eight or nine of the first twelve draws and others in none. Draws 16 and
-17 were running when this record was written. The table of windows by
+eight or nine of the first twelve draws and others in none. No further draw was started. The table of windows by
 run is ``runs/drc-5_windows.tsv``.
 
 Coverage by region, release 1.4's draws counted where the window is
@@ -53,14 +52,14 @@ unchanged:
 ==========  =======  =======  ===========
 Region      Windows  Checked  Not checked
 ==========  =======  =======  ===========
-over tiles  192      39       153
+over tiles  192      44       148
 spine       216      204      12
 channels    24       6        18
 south band  32       21       11
-north band  32       16       16
+north band  32       17       15
 ==========  =======  =======  ===========
 
 The windows over the tiles stay to the tile's own DRC, which checks its
-whole die on every run. 57 windows of the spine, bands and channels and
+whole die on every run. 56 windows of the spine, bands and channels and
 the changed window 0,29 are not checked, and stay listed in
 ``signoff/pending``.

@@ -52,6 +52,6 @@ ci-4,both,f9ec517,continuous integration entry point in a fresh clone (11 of 11 
 release-6,both,2ffb5bf,make signoff --release from a clean clone: tile PASS; top PASS; own scripts PASS (drop map 0.998%); make signoff-1.3 in the same clone: release 1.2 byte-identical; idu_tile_r12 idu_top_r12 idu_tile_eco idu_top_eco PASS (one OOM kill; remaining steps by hand); own scripts of 1.3 PASS; make handoff and handoff-1.3 PASS,+0.0133 / +0.0257,0,+0.0090 / +0.0129,0,0,7125 + 126 spares / 31790 + 792 spares,2682.8 / 47597,release-6.rst
 metal-1,both,df5ef9e,release 1.5 metal-only stages on the release 1.4 layouts: tile 16 spare gates and top 1; 0 cells added removed moved or resized; every other net and 86 + 169 clock nets byte for byte; d1_rm[5] +205.6 ps and apb_prdata[0] +880.8 ps on the stage extraction; equiv against the release 1.4 netlists fails as it must,+0.0113 / +0.0185 (flow),0,+0.0094 / +0.0132 (flow),0,0 (router),0 added,2682.8 / 47597,metal-1.rst
 gds-1,both,9665005,"GDS of release 1.5 against release 1.4 by layer: tile M2-M6 V1-V5; top M2-M7 V1-V6; M1 merged shape M8 V8 M9 and base layers unchanged; 61 top windows touched, 5 by top shapes",--,--,--,--,--,--,--,gds-1.rst
-drc-5,top,9665005,DRC of the release 1.5 top: release draw and --seed 1 to 15 (4 of the 5 changed windows outside the tiles; 286 of 496 windows with release 1.4 draws of unchanged windows; all pass),--,--,--,--,0,--,--,drc-5.rst
+drc-5,top,9665005,DRC of the release 1.5 top: release draw and --seed 1 to 17 (4 of the 5 changed windows outside the tiles; 292 of 496 windows with release 1.4 draws of unchanged windows; all pass),--,--,--,--,0,--,--,drc-5.rst
 ci-5,both,8b44797 / 9665005,continuous integration entry point in fresh clones on the release 1.5 function (11 of 11 steps in 870 s; on the release commit 11 of 11 in 891 s),--,--,--,--,--,--,--,release-7.rst
 release-7,both,9665005,make signoff --release from a clean clone: release 1.4 held to its checksums; tile and top metal-only stages; idu_tile_metal PASS; idu_top_metal PASS; own scripts of 1.5 PASS (drop map 1.004%); exit 0 in 111 min; then make handoff PASS and make signoff-1.4 --release in the same clone: release 1.4 tile and top PASS; own scripts PASS; exit 0 in 85 min,+0.0135 / +0.0291,0,+0.0090 / +0.0129,0,0,7125 + 126 spares / 31790 + 792 spares (0 added),2682.8 / 47597,release-7.rst

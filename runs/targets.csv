@@ -10,7 +10,7 @@ Channels,at most 10 um,5.094 um between tile rows,top-6,0fbb85b
 Clock transition,80 ps at every tree pin (Specification 6.1),worst 70.6 ps (clk at SS),release-7,9665005
 Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),28.6 ps at SS; 24.0 ps at FF (release 1.4: 29.0 and 24.2),release-7,9665005
 Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),tile 0.25%; top 0.56%; worst instance 1.004% (u_tile3 VDD) at 1.25 x peak,release-7,9665005
-DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.5 top DRC windows 4 of the 5 changed windows outside the tiles checked (0,29 pending); 286 of 496 in all,release-7 / drc-5,9665005
+DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.5 top DRC windows 4 of the 5 changed windows outside the tiles checked (0,29 pending); 292 of 496 in all,release-7 / drc-5,9665005
 Sign-off,SIGNOFF PASS at every level,release 1.5: tile PASS; top PASS; with the release bars from a clean clone (release 1.4: PASS in run release-6),release-7,9665005
 Spare cells (Specification 12.2),6 groups of 21 in each tile and 18 of 44 at the top; every input tied; no output loaded; all fixed; flops in reserved sites,"tile 126 and top 792 cells as planned; release 1.5 uses 16 and 1; spare-cell check PASS on both release 1.5 layouts against the allocations (every spare left tied, unloaded and in place)",release-7,9665005
 Metal-only trial (Specification 12.8),a change of E1's size in metal alone: frozen base_layers; setup and hold against +10 / +5 ps; routing; DRC; LVS,"37 spare gates; frozen, slack, routing, DRC, LVS and equiv PASS; electrical FAIL (detector net 408 ps against 320 ps)",trial-1,881e524

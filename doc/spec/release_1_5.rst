@@ -448,7 +448,7 @@ The tile's own DRC covers its whole die, so its changed metal is checked
 in every instance. The top's DRC deck runs on 100 windows drawn by a seed,
 so windows of the release 1.5 top are drawn again until every window
 outside the tiles that the comparison marks as changed has been checked.
-The draws favour some windows, and after the release draw and 15 more
+The draws favour some windows, and after the release draw and 17 more
 (run drc-5) 4 of the 5 were checked, all clean, and so was 2,29, which a
 rerouted net's path crosses in the DEF but where the GDS holds no changed
 shape. Window 0,29 was not yet drawn and stays listed in
