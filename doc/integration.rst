@@ -150,8 +150,9 @@ next bundle 24, so after a transfer `fetch_ready` stays high only while the
 predicted backlog is at most 16 (Specification, section 3.3). Bundles of
 eight plain instructions are accepted in every cycle while rename is
 ready. No internal hold stops the pipeline, so `fetch_ready` falls only on
-the admission, a core reset, the reload after it, or a change of the core
-copies of the APB registers.
+the admission, a core reset, the reload after it, or a load of the core
+copies of the APB registers, even with the values they held; an APB reset
+alone lowers it only in the cycle after its reload lands.
 
 3 Supply and bumps
 ==================
@@ -203,7 +204,8 @@ Reset       Domain     Minimum low time  Notes
 ``rst_n``   core       40 ns             ``fetch_ready`` stays low until the
                                          core copies of the APB registers
                                          are reloaded
-``presetn`` APB        40 ns             does not lower ``fetch_ready``
+``presetn`` APB        40 ns             lowers ``fetch_ready`` only in the
+                                         cycle after its reload lands
 =========== ========== ================= ==================================
 
 The time from ``rst_n`` high to ``fetch_ready`` high is given in

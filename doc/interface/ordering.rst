@@ -38,18 +38,24 @@ Writes to FUSE_EN and CRACK_MODE back to back      both copies end with the writ
                                                    for STATUS.PENDING to read 0 between the writes
 Write and the rows in flight                       each row takes the copies at its capture edge and keeps them in
                                                    every slot; rows already captured are not changed
-First row that uses a write, channel idle          the copies change at the third `clk` edge after the completing
-                                                   edge of the write; rows captured at the first three edges use
-                                                   the old value, `fetch_ready` is low in the cycle after the
-                                                   copies change, so no row is captured at the fourth, and every
-                                                   row from the fifth edge on (4Tc to 5Tc after the completing
-                                                   edge) uses the new value; a late synchronizer adds one Tc
-First row that uses a write behind a transfer in   the copies change within 5Tp + 3Tc of the completing edge,
+First row that uses a write, channel idle          the channel is idle when STATUS has read 0 since the last
+                                                   configuration write and the end of the last reset, or when the
+                                                   last write found it idle and completed at least 6Tp earlier;
+                                                   the copies are then loaded at the third `clk` edge after the
+                                                   completing edge of the write; rows captured at the first three
+                                                   edges use the old value, `fetch_ready` is low in the cycle after
+                                                   the copies are loaded, so no row is captured at the fourth, and
+                                                   every row from the fifth edge on (4Tc to 5Tc after the
+                                                   completing edge) uses the new value; a late synchronizer adds
+                                                   one Tc
+First row that uses a write behind a transfer in   the copies are loaded within 5Tp + 3Tc of the completing edge,
 flight                                             and every row captured from the second `clk` edge after that
                                                    uses the new value
 STATUS read after a write                          PENDING reads 1 from the next transfer on, until the copies
                                                    hold the register values
-Write of the value already held                    starts a transfer like any other write
+Write of the value already held                    starts a transfer like any other write, and `fetch_ready` is
+                                                   low in the cycle after it loads the copies, even with the values
+                                                   they held
 Write of bits above the field                      ignored; they read 0
 Write to ID or STATUS                              no wait state, no error, read data 0; no register changes and
                                                    no transfer starts
@@ -163,9 +169,10 @@ Configuration transfer in progress at reset entry  may or may not load the copie
 Transfer whose setup phase ends on the first,      answered normally after 3, 2 or 1 more wait states than usual
 second or third `pclk` edge after `presetn` rises  (Interface, section 3.1); a STATUS read then returns 0x2
                                                    (PENDING) until the reload of the reset values has landed
-Decode during and after the APB reset              not interrupted; `config_loaded` and `fetch_ready` stay high,
-                                                   and the copies change to 0xF and 0x3 at a row boundary when the
-                                                   reload lands
+Decode during and after the APB reset              not interrupted; `config_loaded` stays high, the copies are
+                                                   reloaded with 0xF and 0x3 at a row boundary within 4Tp + 3Tc of
+                                                   `presetn` rising (Specification, section 5.3.5), and
+                                                   `fetch_ready` is low only in the cycle after the reload lands
 Counters                                           keep counting; a read after the reset returns every event since
                                                    the last clear
 ================================================== ================================================================
@@ -181,8 +188,8 @@ Case                                               Outcome
 ================================================== ================================================================
 Both resets overlap                                every register takes its reset value, the counters are 0, and
                                                    the copies are reloaded with 0xF and 0x3 after both have ended
-Release order                                      free; `config_loaded` follows the later release by the time in
-                                                   Specification, section 5.3.5
+Release order                                      free; `config_loaded` is set within the bounds of Specification,
+                                                   section 5.3.5, which count from both pins
 Access in the first cycle after both end           as for an APB reset alone, and a counter access ends with an
                                                    error until the core is seen running
 ================================================== ================================================================

@@ -57,10 +57,10 @@ the predecoded charge of the bundle on the pins (Specification, section
 `fetch_ready` leaves from flops and is decided in the cycle before it is
 seen. It is low in core reset and until the core copies of the APB
 registers are reloaded after it (Specification, section 5.3.5), low in the
-cycle after the core copies change, and otherwise high exactly when the
-admission bounds of Specification, section 3.3 hold. With rename always
-ready, bundles of eight plain instructions are accepted in every cycle.
-Nothing inside the block stops an accepted bundle.
+cycle after the core copies are loaded, even with the values they held, and
+otherwise high exactly when the admission bounds of Specification, section
+3.3 hold. With rename always ready, bundles of eight plain instructions are
+accepted in every cycle. Nothing inside the block stops an accepted bundle.
 
 A bundle transferred at edge e reaches the rename output register at edge
 e + 4 at the earliest, so with the queues empty its first micro-ops are

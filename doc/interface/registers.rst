@@ -19,8 +19,9 @@ the core domain and are read through a holding register.
 The slave samples `apb_psel`, `apb_pwrite`, `apb_paddr` and `apb_pwdata`
 at the end of the setup phase and drives `apb_prdata`, `apb_pready` and
 `apb_pslverr` from flops. `apb_pready` is high only in the last cycle of
-the access phase, and `apb_prdata` is 0 outside that cycle and in every
-write or error response. A transfer starts when `apb_psel` is high and the
+the access phase, and `apb_prdata` is 0 outside that cycle, but for the
+first `pclk` edge of an APB reset (below), and in every write or error
+response. A transfer starts when `apb_psel` is high and the
 slave is idle, so `apb_penable` is not decoded.
 
 The number of wait states (access phase cycles with `apb_pready` low) is
@@ -31,9 +32,14 @@ derived in Specification, section 5.2.4.
 Transfer                                         Wait states          Note
 ================================================ ==================== =============================
 ID, FUSE_EN, CRACK_MODE, STATUS, unmapped offset 0
-FUSED_PAIRS or CRACKED, core running             3 or 4, at most 6    4 right after a counter access
+FUSED_PAIRS or CRACKED, core running             3 or 4, at most 6    4 right after a counter access\ :sup:`1`
 FUSED_PAIRS or CRACKED, core in reset            0 to 6               error response
 ================================================ ==================== =============================
+
+:sup:`1` At the rated clocks, its setup phase ends on the first `pclk`
+edge after the previous counter access completes; at other periods, within
+ceil(3Tc/Tp) `pclk` periods of it, with Tc and Tp the `clk` and `pclk`
+periods (Specification, section 5.2.4).
 
 The APB reset ends on the second rising edge of `pclk` after `presetn`
 rises, and the slave takes its first transfer on the fourth. A transfer
@@ -45,12 +51,16 @@ edges may come one later.
 The slave answers with `apb_pslverr` high at any offset that is not in
 the map below, including offsets that are not multiples of four, and for a
 counter access while the core domain is in reset. Such a transfer takes no
-wait state, returns read data 0 and has no other effect. While the APB
-reset is active `apb_pready` is low and no transfer is taken.
+wait state, returns read data 0 and has no other effect. `apb_pready` is
+low from the fall of `presetn`, and no transfer is taken while the APB
+reset is active. `apb_prdata` and `apb_pslverr` are low from the first
+`pclk` edge after the fall, and at that edge may still hold the response of
+a transfer that the reset cut off.
 
 With `test_mode` high the slave runs on `clk` (Specification, section
 5.4.1), and a register or unmapped transfer then takes no wait state
-counted in `clk` cycles.
+counted in `clk` cycles. The outcomes of section 4 hold with `test_mode`
+high, and counter and configuration transfer times are not specified.
 
 3.2 Register map
 ----------------

@@ -16,7 +16,9 @@ The registers are described in Interface, section 3, and every collision of
 requests in Interface, section 4.
 
 In this section Tc is the `clk` period (1.176 ns) and Tp the `pclk` period
-(10 ns). Figures are given for these periods.
+(10 ns). Figures are given for these periods. The landing and reload
+bounds hold at the rated periods; at others they can be longer, and only
+the wait-state bounds of section 5.2.4 are kept.
 
 5.1 Structure
 -------------
@@ -137,7 +139,15 @@ the APB state machine and three `clk` edges on the core side (two to
 synchronize the request, one to act, plus one more to capture the counter
 command). They assume that every synchronizer first stage resolves to the
 new value. Each first stage that resolves late adds one period of its
-receiving clock.
+receiving clock. The configuration channel is idle when STATUS has read 0
+since the last configuration write and the end of the last reset, or when
+the last write found it idle and completed at least 6Tp earlier; a write
+completed 2Tp to 5Tp after one that found it idle is behind a transfer in
+flight. A counter access waits until the acknowledge of the previous one
+is seen low, and it comes right after another counter access when its
+setup phase ends on the first `pclk` edge after the previous counter
+access completes; at other periods, within ceil(3Tc/Tp) `pclk` periods of
+it.
 
 =================================================== ====================================== ==========
 Event                                               Bound                                  At Tc, Tp
@@ -195,16 +205,18 @@ no bundle is decoded with the reset values of the copies.
 5.3.3 APB reset alone
 ~~~~~~~~~~~~~~~~~~~~~
 
-While `apb_reset_n` is low the APB registers take their reset values,
-`apb_pready`, `apb_pslverr` and `apb_prdata` are held low, and both
-requests fall, which abandons any transfer in progress. The core side sees
+While `apb_reset_n` is low the APB registers take their reset values and
+both requests fall, which abandons any transfer in progress. The core side sees
 the request fall and drops its acknowledge. A configuration transfer cut
 off this way may or may not have loaded the copies. The held data has no
 reset, so it does not change under a transfer that the core is still
-taking. After release the pending flag is set, so the copies are reloaded
-with the reset values once the acknowledge has been seen low.
-`config_loaded` stays high and decode goes on with the old copies until the
-reload lands at a row boundary.
+taking. `apb_pready` is low from the fall of `presetn`; `apb_prdata` and
+`apb_pslverr` are low from the first `pclk` edge after it, and at that edge
+may still hold the response of a transfer that the reset cut off. After
+release the pending flag is set, so the copies are reloaded with the reset
+values once the acknowledge has been seen low, within the time of section
+5.3.5. `config_loaded` stays high and decode goes on with the old copies
+until the reload lands at a row boundary.
 
 5.3.4 Minimum lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -242,20 +254,30 @@ after `rst_n` rises. The APB side sees it after two `pclk` edges and raises
 the reload request on the next. The core loads the copies and sets
 `config_loaded` on the third `clk` edge after that, and the `fetch_ready`
 flop rises one `clk` period later at the earliest. The times are given
-below, measured from `rst_n` rising, or for both resets from the later of
-the two pins rising. The unit testbench measured `config_loaded` at 25.9 to
-35.9 ns after a core reset alone and 33.5 to 41.7 ns after both, over its
-clock phases.
+below, measured from `rst_n` rising for a core reset alone and from
+`presetn` rising for an APB reset alone. After both resets, `config_loaded`
+is set no earlier than 3Tp + 2Tc after `presetn` rises and 4Tc + 2Tp after
+`rst_n` rises, and no later than the later of 4Tp + 3Tc after `presetn`
+rises and 6Tc + 3Tp after `rst_n` rises. The unit testbench measured
+`config_loaded` at 25.9 to 35.9 ns after a core reset alone and 33.5 to
+41.7 ns after both, over its clock phases.
 
 ======================== ======================= ==================== ==================
-Case                     config_loaded           fetch_ready          At Tc, Tp
+Case                     config_loaded           fetch_ready          fetch_ready at
+                                                                      Tc, Tp
 ======================== ======================= ==================== ==================
-Core reset alone         5Tc + 2Tp to 6Tc + 3Tp  one Tc later         27.1 to 38.2 ns
-Both resets              3Tp + 2Tc to 4Tp + 3Tc  one Tc later         33.5 to 44.7 ns
+Core reset alone         4Tc + 2Tp to 6Tc + 3Tp  one Tc later         25.9 to 38.2 ns
+Both resets              as given above          one Tc later         33.5 to 44.7 ns
+                                                                      after `presetn`
+                                                                      when it rises last
+APB reset alone          stays high; the copies  low only in the      reload within
+                         are reloaded within     cycle after the      43.5 ns
+                         4Tp + 3Tc               reload lands
 ======================== ======================= ==================== ==================
 
 A late first stage in the two crossings of this path adds at most Tp + Tc.
-An APB reset alone does not lower `fetch_ready`.
+An APB reset alone lowers `fetch_ready` only in the cycle after its reload
+lands (section 3.3).
 
 5.4 Test
 --------
@@ -273,6 +295,9 @@ consensus term through which the unselected input would reach the output.
 The AND-OR is glitch-free because its select never changes while the
 clocks run. Every clock gate takes `scan_en` on its test enable, which
 opens it during shift.
+
+With `test_mode` high the outcomes of Interface, section 4 hold, and
+counter and configuration transfer times are not specified.
 
 With `test_mode` low no port shows the select of
 u_clock_reset.u_apb_clock_mux, because every transfer then runs on `pclk`

@@ -146,10 +146,11 @@ first leave from e + 1 is also the bound on every row present, and s1 needs
 no bound of its own.
 
 `fetch_ready` is high in cycle t + 1 exactly when core reset is inactive,
-`config_loaded` is high, the configuration copies do not change at edge
-t + 1, and the bounds hold. The third condition keeps a refused bundle's
-charge, computed under the CRACK_MODE of cycle t, equal to the charge of
-the row it becomes, which is captured with the copies of cycle t + 1.
+`config_loaded` is high, the configuration copies are not loaded at
+edge t + 1, even with the values they held, and the bounds hold. The third
+condition keeps a refused bundle's charge, computed under the CRACK_MODE of
+cycle t, equal to the charge of the row it becomes, which is captured with
+the copies of cycle t + 1.
 
 The pins meet the rule only through their charge. Q, A, B and the
 configuration come from registers, C is the sum of the slot-count
@@ -234,8 +235,9 @@ writeback pairs
 
 The drain figures of repeated patterns at `QUEUE_DEPTH` 8, with rename
 always ready, are listed below (``make drain-check`` at commit 61cd30e).
-The worst latency is over every micro-op in the steady state. L is an LDP,
-A an ADD, S an LDR with writeback and a dot an invalid slot.
+The worst latency is over every micro-op of the run, which starts from
+empty queues. L is an LDP, A an ADD, S an LDR with writeback and a dot an
+invalid slot.
 
 =================================== ============ ============== ===============
 Pattern, repeated                   Micro-ops    Instructions   Worst latency
