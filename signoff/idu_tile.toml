@@ -3,7 +3,7 @@
 # Sign-off configuration of the decode tile
 # ============================================================================
 
-include = ["signoff/idu_tile.limits.toml", "signoff/idu_tile_ports.toml", "signoff/idu_tile_faults.toml"]
+include = ["signoff/idu_tile.limits.toml", "signoff/idu_power_window.toml", "signoff/idu_tile_ports.toml", "signoff/idu_tile_faults.toml"]
 design  = "designs/idu_tile.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.5 tile
 # ============================================================================
 
-include = ["signoff/idu_tile.limits.toml", "signoff/idu_tile_ports.toml", "signoff/idu_tile_metal_faults.toml"]
+include = ["signoff/idu_tile.limits.toml", "signoff/idu_power_window.toml", "signoff/idu_tile_ports.toml", "signoff/idu_tile_metal_faults.toml"]
 design  = "designs/idu_tile_metal.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.2 decode tile
 # ============================================================================
 
-include = ["signoff/idu_tile.limits.toml", "signoff/idu_tile_ports.toml"]
+include = ["signoff/idu_tile.limits.toml", "signoff/idu_power_window.toml", "signoff/idu_tile_ports.toml"]
 design  = "designs/idu_tile_r12.json"
 
 [files]

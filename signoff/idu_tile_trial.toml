@@ -3,7 +3,7 @@
 # Sign-off configuration of the metal-only spare-cell trial
 # ============================================================================
 
-include = ["signoff/idu_tile.limits.toml", "signoff/idu_tile_ports.toml"]
+include = ["signoff/idu_tile.limits.toml", "signoff/idu_power_window.toml", "signoff/idu_tile_ports.toml"]
 design  = "designs/idu_tile_trial.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_top_faults.toml"]
+include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_power_window.toml", "signoff/idu_top_faults.toml"]
 design  = "design.json"
 
 [files]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.3 top ECO
 # ============================================================================
 
-include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_top_eco_faults.toml", "signoff/idu_top_eco_counter.toml"]
+include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_power_window.toml", "signoff/idu_top_eco_faults.toml", "signoff/idu_top_eco_counter.toml"]
 design  = "designs/idu_top_eco.json"
 
 [files]

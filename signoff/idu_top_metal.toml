@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.5 top
 # ============================================================================
 
-include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_top_metal_faults.toml"]
+include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_power_window.toml", "signoff/idu_top_metal_faults.toml"]
 design  = "designs/idu_top_metal.json"
 
 [files]

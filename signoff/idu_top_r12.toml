@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.2 top level
 # ============================================================================
 
-include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml"]
+include = ["signoff/idu_top.limits.toml", "signoff/idu_top_ports.toml", "signoff/idu_top_power.toml", "signoff/idu_power_window.toml"]
 design  = "designs/idu_top_r12.json"
 
 [files]
