@@ -15,7 +15,7 @@ SIM_CELLS      := $(wildcard tests/xprop/*_ASAP7_75t_L.sv)
 
 POPPY_SIM      := $(POPPY) sim --threads $(POPPY_THREADS) --timescale 1ps/1ps
 
-.PHONY: xprop unit-config unit-tile eco-unit-config metal-unit-config metal-unit-tile
+.PHONY: xprop unit-config unit-tile metal-unit-config metal-unit-tile r16-unit-config r16-unit-tile
 
 # ============================================================================
 # Four-state reset simulation of idu_top
@@ -73,19 +73,19 @@ endef
 unit-config:
 	$(call unit_config_runs,.,$(SIM_BUILD),unit-config)
 
-# Release 1.3's patched sources, for its sign-off faults
-ECO_UNIT_SRC   ?= build/eco/src
-ECO_UNIT_BUILD ?= build/eco/unit
-
-eco-unit-config: $(ECO_UNIT_SRC)/applied.txt
-	$(call unit_config_runs,$(ECO_UNIT_SRC),$(ECO_UNIT_BUILD),eco-unit-config)
-
 # Release 1.5's patched sources, for its sign-off faults
 METAL_UNIT_SRC   ?= build/metal/src
 METAL_UNIT_BUILD ?= build/metal/unit
 
 metal-unit-config: $(METAL_UNIT_SRC)/applied.txt
 	$(call unit_config_runs,$(METAL_UNIT_SRC),$(METAL_UNIT_BUILD),metal-unit-config)
+
+# Release 1.6's patched sources, for CI and its sign-off faults
+R16_UNIT_SRC   ?= build/r16/src
+R16_UNIT_BUILD ?= build/r16/unit
+
+r16-unit-config: $(R16_UNIT_SRC)/applied.txt
+	$(call unit_config_runs,$(R16_UNIT_SRC),$(R16_UNIT_BUILD),r16-unit-config)
 
 # ============================================================================
 # Unit test of the decode tile against the reference model
@@ -118,3 +118,6 @@ unit-tile:
 
 metal-unit-tile: $(METAL_UNIT_SRC)/applied.txt
 	$(call unit_tile_runs,$(METAL_UNIT_SRC),$(METAL_UNIT_BUILD),metal-unit-tile)
+
+r16-unit-tile: $(R16_UNIT_SRC)/applied.txt
+	$(call unit_tile_runs,$(R16_UNIT_SRC),$(R16_UNIT_BUILD),r16-unit-tile)
