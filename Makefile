@@ -11,9 +11,8 @@ include flow/handoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include tests/unit/drain/drain.mk
--include flow/eco/eco.mk
--include flow/trial/trial.mk
 -include flow/metal/metal.mk
+-include flow/release_1_6/r16.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -57,9 +56,9 @@ tile: $(TILE_BUILD)/idu_tile.gds $(foreach corner,slow typical fast,$(TILE_BUILD
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The bench, coverage, mutants and the lock through the sign-off command on
-# the release 1.5 function, its unit tests and four-state reset simulation,
-# the release 1.2 sources and their release 1.3 patches against the
-# checkout's, and release 1.4's tile through global placement with the flow's
+# the release 1.6 function, its unit tests, four-state reset simulation and
+# drain check, and release 1.4's tile, which release 1.6 keeps through
+# release 1.5's metal-only change, through global placement with the flow's
 # own checks, the placed netlist against the RTL, early sign-off of both
 # levels, and the floorplan and spare-cell checks on the placed tile.
 
@@ -68,11 +67,11 @@ CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-top-early ci-floorplan
 
-ci-function: $(METAL_SRC)/applied.txt
-	signoff run signoff/idu_top_metal.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
+ci-function: $(R16_SRC)/applied.txt
+	signoff run signoff/idu_top_r16.toml --only $(CI_FUNCTION) --out $(CI_DIR)/function
 
-ci-top-early: build/synth/idu_top_boxed/synth.v
-	signoff run signoff/idu_top.toml --early build/synth/idu_top_boxed/synth.v --out $(CI_DIR)/top-early
+ci-top-early: $(R16_SYNTH)/idu_top_boxed/synth.v
+	signoff run signoff/idu_top_r16.toml --early $(R16_SYNTH)/idu_top_boxed/synth.v --out $(CI_DIR)/top-early
 
 ci-floorplan: $(TILE_BUILD)/2_place.odb
 	$(MAKE) --no-print-directory tile-check-floorplan TILE_CHECK_DEF=$(TILE_BUILD)/2_place.def
@@ -80,7 +79,7 @@ ci-floorplan: $(TILE_BUILD)/2_place.odb
 
 ci:
 	@passed=0; failed=0; missed=""; \
-	for step in ci-function eco-src-check metal-unit-tile metal-unit-config metal-xprop drain-check tile-place \
+	for step in ci-function r16-unit-tile r16-unit-config r16-xprop r16-drain-check tile-place \
 	            tile-equiv tile-early ci-top-early ci-floorplan; do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
@@ -93,32 +92,19 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
-# make signoff signs off release 1.5: release 1.4 is rebuilt and held to its
-# checksum list, both metal-only stages are made on its routed databases,
-# the clock tree script runs on the stages' own extraction, and both release
-# 1.5 levels are signed off. The tile's run must pass before the top's, which
-# reads its report. The own checks then run on the release 1.5 design, each
-# even when an earlier one fails; the target fails if any did. make
-# signoff-1.4 signs off release 1.4 with its own checks. Run it after make
-# signoff, never beside it: two sign-offs at once can run out of memory.
+# make signoff signs off release 1.6: release 1.4's tile is rebuilt and held
+# to its checksums, release 1.5's metal-only tile stage is made on it and
+# held to its own, the release 1.6 top is synthesized and laid out, both
+# levels are signed off (flow/release_1_6/r16.mk), and the own checks run on
+# the release 1.6 design, each even when an earlier one fails; the target
+# fails if any did. make signoff-1.4 signs off release 1.4 with its own
+# checks. Run it after make signoff, never beside it: two sign-offs at once
+# can run out of memory.
 
 SIGNOFF_CHECKS ?= scan-sim flat-timing clock-tree check-targets tile-check-floorplan top-check-floorplan \
                   tile-check-spares top-check-spares top-ir-map
 
-SIGNOFF_CHECKS_15 ?= release-1.4-check metal-xprop scan-sim flat-timing clock-tree check-targets \
-                     tile-check-floorplan top-check-floorplan metal-tile-check-spares metal-top-check-spares \
-                     metal-check-lef metal-gds-compare-tile metal-gds-compare-top top-ir-map
-
-# the release 1.5 design in the own checks
-METAL_CHECK_VARS = TILE_FINAL_NETLIST=$(METAL_TILE)/idu_tile.v TILE_FINAL_DEF=$(METAL_TILE)/idu_tile.def \
-                   TILE_FINAL_LEF=$(METAL_TILE)/idu_tile.lef TILE_CONFIG=signoff/idu_tile_metal.toml \
-                   TOP_FINAL_NETLIST=$(METAL_TOP)/final.v TOP_FINAL_DEF=$(METAL_TOP)/final.def \
-                   TOP_BUMPS=$(TOP_BUILD)/bumps.tsv TOP_CONFIG=signoff/idu_top_metal.toml \
-                   SIGNOFF_TILE=build/signoff/idu_tile_metal SIGNOFF_TOP=build/signoff/idu_top_metal \
-                   TOP_CHECK_DEF=$(METAL_TOP)/final.def CHECKS_DIR=build/checks-1.5
-
-.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-1.4 signoff-metal-tile signoff-metal-top \
-        signoff-checks-1.5
+.PHONY: signoff signoff-tile signoff-top signoff-checks signoff-1.4
 
 # --release for a release, whose bars leave nothing open
 SIGNOFF_ARGS ?=
@@ -140,84 +126,5 @@ signoff-checks:
 signoff-1.4: signoff-top
 	$(MAKE) --no-print-directory signoff-checks
 
-signoff-metal-tile: release-1.4-check metal-tile metal-check-lef metal-clock-tree-stage $(METAL_SYNTH)/idu_tile/synth.v
-	signoff run signoff/idu_tile_metal.toml $(SIGNOFF_ARGS)
-
-signoff-metal-top: release-1.4-check metal-top metal-clock-tree-stage $(METAL_SYNTH)/idu_top/synth.v signoff-metal-tile
-	signoff run signoff/idu_top_metal.toml $(SIGNOFF_ARGS)
-
-signoff-checks-1.5:
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS_15); do \
-	  $(MAKE) --no-print-directory $(METAL_CHECK_VARS) $$check || failed="$$failed $$check"; \
-	done; \
-	echo "own checks of release 1.5 failed:$${failed:- none}"; \
-	test -z "$$failed"
-
-signoff: signoff-metal-top
-	$(MAKE) --no-print-directory signoff-checks-1.5
-
-# ----------------------------------------------------------------------------
-# Release 1.3: release 1.2 rebuilt, its ECO, sign-off and own checks
-# ----------------------------------------------------------------------------
-# Release 1.2 is built from its derived sources in a folder of its own,
-# without spare cells, and the release 1.3 ECO of each level is made on its
-# routed database. Release 1.2 is signed off by the configurations idu_tile_r12
-# and idu_top_r12, the ECO by its own, and the own checks run on the release
-# 1.3 design. The targets below the first two run inside make signoff-1.3,
-# which sets the release 1.2 folders.
-
-R12_RTL_FILES      = $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(RTL_FILES))
-R12_TILE_RTL_FILES = $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(TILE_RTL_FILES))
-R12_VARS = FLOW_RELEASE=1.2 SYNTH_DIR=$(R12_DIR)/synth TILE_BUILD=$(R12_DIR)/tile TOP_BUILD=$(R12_DIR)/top \
-           RTL_FILES="$(R12_RTL_FILES)" TILE_RTL_FILES="$(R12_TILE_RTL_FILES)" \
-           TILE_NETLIST=$(R12_DIR)/synth/idu_tile/synth.v TILE_VIEW_SLOW=$(R12_DIR)/tile/idu_tile_slow.lib \
-           TOP_NETLIST=$(R12_DIR)/synth/idu_top/synth.v TILE_LEF=$(R12_DIR)/tile/idu_tile.lef \
-           TILE_VIEWS=$(R12_DIR)/tile/idu_tile TILE_GDS=$(R12_DIR)/tile/idu_tile.gds
-
-SIGNOFF_CHECKS_13 ?= scan-sim flat-timing clock-tree check-targets tile-check-floorplan eco-tile-check-floorplan \
-                     top-check-floorplan top-ir-map eco-check-lef
-
-# the release 1.3 design in the own checks
-ECO_CHECK_VARS = TILE_FINAL_NETLIST=$(ECO_TILE)/idu_tile.v TILE_FINAL_DEF=$(ECO_TILE)/idu_tile.def \
-                 TILE_FINAL_LEF=$(ECO_TILE)/idu_tile.lef TILE_CONFIG=signoff/idu_tile_eco.toml \
-                 TOP_FINAL_NETLIST=$(ECO_TOP)/final.v TOP_FINAL_DEF=$(ECO_TOP)/final.def \
-                 TOP_BUMPS=$(TOP_BUILD)/bumps.tsv TOP_CONFIG=signoff/idu_top_eco.toml \
-                 SIGNOFF_TILE=build/signoff/idu_tile_eco SIGNOFF_TOP=build/signoff/idu_top_eco \
-                 TOP_CHECK_DEF=$(ECO_TOP)/final.def CHECKS_DIR=build/checks-1.3
-
-.PHONY: release-1.3 signoff-1.3 signoff-r12-tile signoff-r12-top signoff-eco-tile signoff-eco-top \
-        signoff-1.3-levels signoff-checks-1.3 release-1.2-only
-
-release-1.3: $(R12_SRC)/reverted.txt
-	$(MAKE) --no-print-directory $(R12_VARS) tile top eco-tile eco-top eco-synth
-
-signoff-1.3: $(R12_SRC)/reverted.txt
-	$(MAKE) --no-print-directory $(R12_VARS) signoff-1.3-levels
-	$(MAKE) --no-print-directory $(R12_VARS) signoff-checks-1.3
-
-release-1.2-only:
-	@test "$(FLOW_RELEASE)" = 1.2 && test "$(TILE_BUILD)" = $(R12_DIR)/tile \
-	  || { echo "$(MAKECMDGOALS): release 1.2 targets run only inside make signoff-1.3"; exit 1; }
-
-signoff-r12-tile: release-1.2-only tile
-	signoff run signoff/idu_tile_r12.toml $(SIGNOFF_ARGS)
-
-signoff-r12-top: release-1.2-only top signoff-r12-tile
-	signoff run signoff/idu_top_r12.toml $(SIGNOFF_ARGS)
-
-signoff-eco-tile: release-1.2-only eco-tile eco-check-lef $(ECO_SYNTH)/idu_tile/synth.v signoff-r12-tile
-	signoff run signoff/idu_tile_eco.toml $(SIGNOFF_ARGS)
-
-signoff-eco-top: release-1.2-only eco-top $(ECO_SYNTH)/idu_top/synth.v signoff-r12-top signoff-eco-tile
-	signoff run signoff/idu_top_eco.toml $(SIGNOFF_ARGS)
-
-signoff-1.3-levels: signoff-eco-top
-
-signoff-checks-1.3: release-1.2-only
-	@failed=""; \
-	for check in $(SIGNOFF_CHECKS_13); do \
-	  $(MAKE) --no-print-directory $(ECO_CHECK_VARS) $$check || failed="$$failed $$check"; \
-	done; \
-	echo "own checks of release 1.3 failed:$${failed:- none}"; \
-	test -z "$$failed"
+signoff: signoff-r16-top
+	$(MAKE) --no-print-directory signoff-checks-1.6

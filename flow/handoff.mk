@@ -159,14 +159,15 @@ handoff-views: $(TILE_HANDOFF_FILES) $(TOP_HANDOFF_FILES)
 	cd $(HANDOFF_DIR) && find idu_tile idu_top -type f | sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
 # ----------------------------------------------------------------------------
-# Releases 1.5 and 1.4
+# Releases 1.6 and 1.4
 # ----------------------------------------------------------------------------
 
-# make handoff writes release 1.5's views from the metal-only databases, and
-# the list of spare cells that their allocation tables leave at both levels.
-# make handoff-1.4 writes release 1.4's views and its whole spare list into a
-# folder of its own. Each starts from an empty folder, so that no view of
-# the other release is taken for up to date.
+# make handoff writes release 1.6's views, release 1.5's tile with the
+# release 1.6 top, and the list of spare cells that are left at both levels:
+# the tile's after release 1.5's allocation, the top's all. make handoff-1.4
+# writes release 1.4's views and its whole spare list into a folder of its
+# own. Each starts from an empty folder, so that no view of the other
+# release is taken for up to date.
 HANDOFF_TILE_ALLOCATION ?=
 HANDOFF_TOP_ALLOCATION  ?=
 HANDOFF_ALLOCATIONS      = $(if $(HANDOFF_TILE_ALLOCATION),--allocation idu_tile=$(HANDOFF_TILE_ALLOCATION)) \
@@ -179,14 +180,10 @@ handoff-spares:
 	  --out $(HANDOFF_DIR)/spares.tsv
 	cd $(HANDOFF_DIR) && sha256sum spares.tsv >> SHA256SUMS
 
-HANDOFF_METAL_VARS = TILE_FINAL=$(METAL_TILE)/idu_tile TOP_FINAL=$(METAL_TOP)/final \
-                     HANDOFF_TILE_LEF=$(METAL_TILE)/idu_tile.lef HANDOFF_TILE_VIEWS=$(METAL_TILE)/idu_tile \
-                     HANDOFF_TILE_ALLOCATION=$(METAL_TILE)/allocation.tsv HANDOFF_TOP_ALLOCATION=$(METAL_TOP)/allocation.tsv
-
-handoff: metal-tile metal-top
+handoff: metal-tile r16-top
 	rm -rf $(HANDOFF_DIR)
-	$(MAKE) --no-print-directory handoff-views $(HANDOFF_METAL_VARS)
-	$(MAKE) --no-print-directory handoff-spares $(HANDOFF_METAL_VARS)
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_R16_VARS)
+	$(MAKE) --no-print-directory handoff-spares $(HANDOFF_R16_VARS)
 
 handoff-1.4: tile top
 	rm -rf build/handoff-1.4
