@@ -62,3 +62,39 @@ says    = "saturation: FAIL"
 patch   = "eco/release_1_6/faults/counter_saturation_late_by_one.patch"
 command = "make -o build/r16/src/applied.txt r16-unit-config"
 says    = "saturation: FAIL"
+
+# D1: PENDING not qualified by the core status
+[[fault]]
+name  = "pending_unqualified"
+patch = "eco/release_1_6/faults/pending_unqualified.patch"
+fails = "bench"
+
+# D2: rename_valid without the core reset gate
+[[fault]]
+name  = "rename_valid_ungated"
+patch = "eco/release_1_6/faults/rename_valid_ungated.patch"
+fails = "bench"
+
+# D2: rename_slot_valid without the core reset gate
+[[fault]]
+name  = "rename_slot_valid_ungated"
+patch = "eco/release_1_6/faults/rename_slot_valid_ungated.patch"
+fails = "bench"
+
+# D3: sure pairs only in slots 2k and 2k + 1
+[[fault]]
+name  = "pairs_even_slots"
+patch = "eco/release_1_6/faults/pairs_even_slots.patch"
+fails = "bench"
+
+# D3: TST (immediate) pairs not counted
+[[fault]]
+name  = "tst_immediate_uncounted"
+patch = "eco/release_1_6/faults/tst_immediate_uncounted.patch"
+fails = "bench"
+
+# D3: TST (immediate) counted with a reserved bitmask immediate
+[[fault]]
+name  = "tst_reserved_counted"
+patch = "eco/release_1_6/faults/tst_reserved_counted.patch"
+fails = "bench"

@@ -160,3 +160,9 @@ signoff-checks-1.6:
 HANDOFF_R16_VARS = $(R16_TOP_VARS) TILE_FINAL=$(METAL_TILE)/idu_tile TOP_FINAL=$(R16_TOP)/final \
                    HANDOFF_TILE_LEF=$(METAL_TILE)/idu_tile.lef HANDOFF_TILE_VIEWS=$(METAL_TILE)/idu_tile \
                    HANDOFF_TILE_ALLOCATION=$(METAL_TILE)/allocation.tsv
+
+# The full searches of the release 1.6 drain model, outside CI
+.PHONY: r16-drain-search
+r16-drain-search: $(R16_SRC)/applied.txt
+	$(MAKE) --no-print-directory drain-search DRAIN_DIR=$(R16_BUILD)/drain-search \
+	  DRAIN_CHECK="python3 $(R16_SRC)/tests/unit/drain/check_drain.py --jobs $(DRAIN_JOBS)"

@@ -1,0 +1,15 @@
+deliberate test bug: rename_valid leaves the flop without the core reset gate,
+so it stays high until the first clk edge of a core reset. Applies with
+patch -p1 from the project root to the sources that make r16-src builds.
+
+--- a/build/r16/src/rtl/idu_top.sv
++++ b/build/r16/src/rtl/idu_top.sv
+@@ -548,7 +548,7 @@
+     .rename_uop        (rename_uop)
+   );
+ 
+-  assign rename_valid      = rename_valid_flop & core_reset_n;
++  assign rename_valid      = rename_valid_flop;
+   assign rename_slot_valid = rename_slot_valid_flop & {8{core_reset_n}};
+ 
+   assign scan_out = 32'h0;
