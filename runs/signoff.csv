@@ -79,6 +79,26 @@ idu_tile_r12,setup_slack_ns,0.0157
 idu_tile_r12,synth_cells,7102
 idu_tile_r12,timed_endpoints,13982
 idu_tile_r12,wire_length_um,56413.8
+idu_tile_r16,bench_copy_latency_cycles,8
+idu_tile_r16,bench_copy_uops_per_kilocycle,8000
+idu_tile_r16,bench_instructions_per_kilocycle,8000
+idu_tile_r16,bench_latency_cycles,8
+idu_tile_r16,bench_uops_per_kilocycle,8000
+idu_tile_r16,bench_workload_end_ns,1496
+idu_tile_r16,bench_workload_latency_cycles,6
+idu_tile_r16,bench_workload_start_ns,320
+idu_tile_r16,cell_area_um2,1626.92
+idu_tile_r16,core_area_um2,2569.77
+idu_tile_r16,die_area_um2,2682.79
+idu_tile_r16,excepted_endpoints,0
+idu_tile_r16,exceptions,3
+idu_tile_r16,hold_slack_ns,0.008962
+idu_tile_r16,period_ns,1.176
+idu_tile_r16,power_mw,3.00703
+idu_tile_r16,setup_slack_ns,0.013474
+idu_tile_r16,synth_cells,7123
+idu_tile_r16,timed_endpoints,13982
+idu_tile_r16,wire_length_um,57098.6
 idu_top,bench_copy_latency_cycles,8
 idu_top,bench_copy_uops_per_kilocycle,8000
 idu_top,bench_instructions_per_kilocycle,8000
@@ -163,3 +183,24 @@ idu_top_r12,setup_slack_ns,0.046694
 idu_top_r12,synth_cells,31980
 idu_top_r12,timed_endpoints,13856
 idu_top_r12,wire_length_um,930701
+idu_top_r16,bench_copy_latency_cycles,8
+idu_top_r16,bench_copy_uops_per_kilocycle,8000
+idu_top_r16,bench_instructions_per_kilocycle,8000
+idu_top_r16,bench_latency_cycles,8
+idu_top_r16,bench_uops_per_kilocycle,8000
+idu_top_r16,bench_workload_end_ns,1496
+idu_top_r16,bench_workload_latency_cycles,6
+idu_top_r16,bench_workload_start_ns,320
+idu_top_r16,cell_area_um2,6295.94
+idu_top_r16,core_area_um2,47102.1
+idu_top_r16,die_area_um2,47597.3
+idu_top_r16,excepted_endpoints,150
+idu_top_r16,exceptions,9
+idu_top_r16,hold_slack_ns,0.01328
+idu_top_r16,max_delays_ns,1.176
+idu_top_r16,period_ns,1.176
+idu_top_r16,power_mw,38.4318
+idu_top_r16,setup_slack_ns,0.044693
+idu_top_r16,synth_cells,32097
+idu_top_r16,timed_endpoints,13856
+idu_top_r16,wire_length_um,940723
