@@ -408,9 +408,9 @@ clock's tree and a place in the shortest chain.
 Release 1.4 is a full build of both levels with the function of release
 1.3 and spare cells in both floorplans (Specification, section 12). It is
 delivered as the same two hard blocks with the same views, which
-``make handoff`` writes into ``build/handoff/``. The views of releases 1.3
-and 1.2 are written by ``make handoff-1.3`` and ``make handoff-1.2`` into
-folders of their own.
+``make handoff`` wrote into ``build/handoff/`` at the commit of release
+1.4. The views of releases 1.3 and 1.2 are written by ``make handoff-1.3``
+and ``make handoff-1.2`` at the commit of release 1.5 (section 10).
 
 8.1 Changes seen by the integrator
 ----------------------------------
@@ -551,3 +551,55 @@ later change there draws mostly on region5 and the groups farther away.
 A later metal-only change takes a register gate only within the bound of
 Specification, section 13.3, which counts the old driver's drive of the
 detour.
+
+10 Release 1.6
+==============
+
+Release 1.6 mends three faults of release 1.5 at the top (Specification,
+section 14). The tile is release 1.5's, and the top is a new layout of the
+same outline, pins, bumps and grid. It is delivered as the same two hard
+blocks with the same views, written by ``make handoff``. The views of
+release 1.5 are written by ``make handoff`` at its commit, 9665005, and
+those of release 1.4 by ``make handoff-1.4``.
+
+10.1 Changes seen by software and the core
+------------------------------------------
+
+=============================== ================================ ==============================================
+Item                            Release 1.5                      Release 1.6
+=============================== ================================ ==============================================
+STATUS during a core reset      the first read after the APB     0x1 in every read while CORE_RESET reads 1
+                                side sees the reset can return
+                                0x3 when a configuration
+                                request was just raised
+`rename_valid` and              fall at the first `clk` edge     fall with `rst_n`, so rename takes nothing at
+`rename_slot_valid` at a core   after `rst_n` falls, so rename   the first edge of the reset
+reset                           can take the slots at that edge
+Rows with a compare or test     charged as if unfused on the     charged as fused wherever the pair lies, so
+and branch pair in slots        fetch pins, so rows of ten       rows of eight or more micro-ops leave at
+2k + 1 and 2k + 2, or with      micro-ops leave at 7.50 per      eight per cycle
+TST immediate                   cycle
+=============================== ================================ ==============================================
+
+ID still reads 0x49445503, so software cannot tell release 1.6 from
+release 1.5 by ID. A core that relied on rename taking the slots at the
+first edge of a core reset must not: those micro-ops are lost with the
+reset, as every micro-op still inside the block is.
+
+10.2 Views, pins and outline
+----------------------------
+
+Nothing changes at the pins. The outline, pins, supply pins, bumps,
+clocks, resets, test pins and port budgets are those of release 1.4
+(section 8.1), and the scan chains keep their ports and balance (section
+5). The tile's views are release 1.5's. The top's views are new, and those
+of release 1.6 replace those of release 1.5 as one set. `rename_valid` and
+`rename_slot_valid` now leave their flops through an AND with the core
+reset, as `fetch_ready` does, within the same output budget.
+
+10.3 Spare cells left
+---------------------
+
+The tile keeps release 1.5's allocation: 110 of its 126 spare cells are
+left (section 9.3). The top's 792 spare cells are all unused, in the 18
+groups of release 1.4. The hand-off's ``spares.tsv`` lists both.

@@ -20,3 +20,4 @@ Plecotus-IDU specification
 .. include:: spec/eco.rst
 .. include:: spec/release_1_4.rst
 .. include:: spec/release_1_5.rst
+.. include:: spec/release_1_6.rst

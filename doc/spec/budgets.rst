@@ -115,8 +115,9 @@ and 1141 − 910 = 231 ps to the tile with its setup (section 6.4). That row
 keeps 8 ps of the top's share, so the valid bits pass no gate other than the
 one AND, and no OR of the eight valid bits lies on the pin path.
 
-Outputs leave from flops, so 551 ps remain for clock-to-output and the wire
-to the pin. The rename output register is placed in the south band and the
+Outputs leave from flops, `fetch_ready`, `rename_valid` and
+`rename_slot_valid` through one AND with the core reset, so 551 ps remain
+for clock-to-output, that gate and the wire to the pin. The rename output register is placed in the south band and the
 southern end of the spine (about half of its 905 flops in each, section
 8.2).
 

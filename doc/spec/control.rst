@@ -188,12 +188,15 @@ only through the handshakes.
 ~~~~~~~~~~~~~~~~~~~~~~
 
 While `core_reset_n` is low the pipeline and queues are emptied
-(Specification, section 2), `fetch_ready` and `rename_valid` are held low,
-both counters are cleared, the copies take FUSE_EN 0xF and CRACK_MODE 0x3,
+(Specification, section 2), `fetch_ready`, `rename_valid` and
+`rename_slot_valid` are held low, both counters are cleared, the copies take FUSE_EN 0xF and CRACK_MODE 0x3,
 `config_loaded` is cleared and both core acknowledges fall. The APB
 registers keep their values and the APB port keeps working. STATUS bit 0
 reads 1 from at most 2Tc + 2Tp after `rst_n` falls until at most
-3Tc + 3Tp after it rises. Counter accesses in that time end with an
+3Tc + 3Tp after it rises, and PENDING reads 0 while it does. Each of the
+three valid outputs leaves its flop through an AND with `core_reset_n`, so
+it falls with the pin and no transfer takes place at the first `clk` edge
+of the reset, while the flops clear at that edge. Counter accesses in that time end with an
 error, and a counter access in flight at reset entry ends either with its
 acknowledged data or with an error (Interface, section 4).
 

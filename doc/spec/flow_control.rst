@@ -45,20 +45,21 @@ window is visible (section 2.6).
 In F0 the count-only predecode forms each slot's micro-op count from the
 fetch pins, using the same crack classes as the tile (Specification,
 section 4.3) and the core copy of CRACK_MODE that the tiles capture with
-the row. It also finds the pairs that surely fuse: a compare or test with
-a zero destination (CMP or CMN immediate, shifted or extended register, TST
-shifted register) followed by B.cond, and ADRP followed by ADD or LDR of
-the same register, each under its FUSE_EN bit, with both slots valid, in
-slots 2k and 2k + 1. Each pattern uses the encoding masks of the tile's
-pair detector (Specification, section 4.2), register 31 included, so a
-pair counted here is always a pair candidate of the tile. Each such pair
-lowers the count by one, since its first slot either fuses or is the
-second slot of a pair that does. Logical-immediate TST is not counted,
-because its encoding check needs the bitmask decoder. The F0 count is
-therefore never below the count after fusion. The top's slot-count
-register keeps the eight slot counts of the row in F0, and that row's
-charge is formed from them in the next cycle. In D1 the row keeps that
-charge. When the row enters the R register its charge is formed again
+the row. It also finds the pairs that surely fuse: a compare or test with a
+zero destination (CMP or CMN immediate, shifted or extended register, TST
+shifted register, and TST immediate whose bitmask immediate is not
+reserved) followed by B.cond, and ADRP followed by ADD or LDR of the same
+register, each under its FUSE_EN bit, with both slots valid, in slots n and
+n + 1 for n = 0 to 6. Each pattern uses the encoding masks of the tile's
+pair detector (Specification, section 4.2), register 31 and the reserved
+encodings of the first instruction included, so a pair counted here is
+always a pair candidate of the tile. No instruction is both the first and
+the second of a pattern, so such candidates never overlap and the
+resolver's greedy pairing fuses each one: each lowers the count by one. The
+F0 count is therefore never below the count after fusion. The top's
+slot-count register keeps the eight slot counts of the row in F0, and that
+row's charge is formed from them in the next cycle. In D1 the row keeps
+that charge. When the row enters the R register its charge is formed again
 from the counts after fusion, so it can only fall. The largest charge is
 24.
 
@@ -213,16 +214,18 @@ cycle, one row of eight plain instructions enters per cycle, and a row of
 24 micro-ops (eight writeback pair forms under CRACK_MODE 0x3) enters every
 third cycle. In the peak workload (CMP, B.cond, LDP, LDP, twice) each row
 has ten micro-ops after fusion, and four rows enter in five cycles. Both
-compare and branch pairs lie in slots 2k and 2k + 1 and surely fuse, so
-the pins' charge is also 10 and eight micro-ops leave per cycle. Without
-the pairs that surely fuse the pins' charge would be 12, and only three
-peak rows would enter in four cycles (7.50 micro-ops per cycle). A row of
-fewer than eight micro-ops is charged a whole rename cycle, so at most one
-such row enters per cycle.
+compare and branch pairs surely fuse wherever they lie in the row, so the
+pins' charge is also 10 and eight micro-ops leave per cycle, with the
+pairs in slots 0 and 1 and 4 and 5, one slot later, or with TST immediate
+for CMP. Without the pairs that surely fuse the pins' charge would be 12,
+and only three peak rows would enter in four cycles (7.50 micro-ops per
+cycle), as with pairs counted only in slots 2k and 2k + 1 when they lie
+one slot later. A row of fewer than eight micro-ops is charged a whole
+rename cycle, so at most one such row enters per cycle.
 
 The requirement's rates are compared below with the drain model at the
-built `QUEUE_DEPTH` and one entry less, from ``make drain-search`` at
-commit 61cd30e.
+built `QUEUE_DEPTH` and one entry less, from ``make r16-drain-search`` on
+the release 1.6 drain model (run drain-4).
 
 ======================================== ======= ============ ============
 Rate                                     Target  Depth 7      Depth 8
@@ -234,7 +237,7 @@ writeback pairs
 ======================================== ======= ============ ============
 
 The drain figures of repeated patterns at `QUEUE_DEPTH` 8, with rename
-always ready, are listed below (``make drain-check`` at commit 61cd30e).
+always ready, are listed below (``make r16-drain-check``, run drain-4).
 The worst latency is over every micro-op of the run, which starts from
 empty queues. L is an LDP, A an ADD, S an LDR with writeback and a dot an
 invalid slot.
@@ -245,6 +248,7 @@ Pattern, repeated                   Micro-ops    Instructions   Worst latency
 =================================== ============ ============== ===============
 eight ADD                           8.00         8.00           4
 peak workload                       8.00         6.40           6
+peak workload, pairs one slot later 8.00         6.40           6
 eight LDP                           8.00         4.00           7
 seven ADD and an LDP                8.00         7.11           6
 16, 16, 9, 16 micro-ops             8.00         4.49           7
@@ -297,7 +301,7 @@ entries are in row order. The charged backlog of the queues is at most
 64, the last bound of section 3.3, and fits 7 bits.
 
 The drain check reaches these maxima and no run exceeds them. At depth 8
-(``make drain-check`` at commit 61cd30e) it saw eight rows present, at one
+(``make r16-drain-check``, run drain-4) it saw eight rows present, at one
 point all eight in the queues, a backlog of 64 and eight entries in a
 slot.
 
@@ -320,8 +324,8 @@ the searches in full at depth 8, where they must pass, and at depth 7,
 where an entry must be written into a full queue.
 
 The named sequences, run once from empty queues, are listed below with
-their worst latency in scope at depths 7 and 8 (``make drain-check`` at
-commit 61cd30e). The sequence "stall at the capture edge of a row of 24"
+their worst latency in scope at depths 7 and 8 (``make r16-drain-check``,
+run drain-4). The sequence "stall at the capture edge of a row of 24"
 (rows AAAAAAAA WWWWWWWW WWWWWWWW AAAAAAAA WWWWWWWW L....... WWWWWWWW
 AAAAAAAA with `rename_ready` low in cycle 6 only) took 9 cycles in
 release 1.0.
@@ -350,8 +354,8 @@ released in each cycle of a 24-micro-op row (104 runs, 458 rows in scope)
 the worst latency was 8 at depth 8, and 8 at depth 7 in the search below.
 
 Each planted rule below changes one specified property, and the drain
-check fails unless every one of them fails (``make drain-check`` at commit
-61cd30e).
+check fails unless every one of them fails (``make r16-drain-check``, run
+drain-4).
 
 =============================================== ===================================================
 Planted rule                                    First failure seen
@@ -367,10 +371,12 @@ take at the capture edge counted (last bound    stall at the capture edge of a r
 72)
 pins' charge without the pairs that surely      peak workload: 7.50 micro-ops per cycle
 fuse
+sure pairs counted only in slots 2k and 2k + 1  peak workload with its pairs one slot later: 7.50
+                                                micro-ops per cycle
 completing row keeps its unused charge          A A S S S S A A: 20 of 960 rows left untaken
 =============================================== ===================================================
 
-The searches below were run with ``make drain-search`` at commit 61cd30e.
+The searches below were run with ``make r16-drain-search`` (run drain-4).
 Half of the random sequences have a rename stall of 1 to 16 cycles and
 fetch idle cycles between bundles. Hill climbing maximizes the worst
 latency in scope, then the entries written into a full queue, then the
@@ -381,19 +387,19 @@ Search                                          Depth Rows in scope Worst   Abov
 =============================================== ===== ============= ======= =======
 Every ordered pair of rows of LDPs and invalid  8     1,566,720     7       0
 slots, alternated twelve times (65,536 pairs)
-200,000 random sequences of 12 rows, integer    8     2,067,042     8       0
-with compare and branch pairs
+200,000 random sequences of 12 rows, integer    8     2,066,946     8       0
+with compare and branch pairs in any slots
 the same, LDP-heavy                             8     2,066,591     8       0
 the same, sparse (60% invalid slots)            8     2,047,413     7       0
-the same, with LDR with writeback               8     2,076,337     8       0
+the same, with LDR with writeback               8     2,076,305     8       0
 the same, with writeback pairs                  8     2,066,228     8       0
 Hill climbing, 213 starts of 400 steps          8     \-            8       0
-All of the above, with the patterns and named   8     11,903,735    8       0
+All of the above, with the patterns and named   8     11,904,584    8       0
 sequences
 =============================================== ===== ============= ======= =======
 
 The search at depth 8 wrote no entry into a full queue. The same search at
-depth 7 found the same latencies and 10,705 entries written into a full
+depth 7 found the same latencies and 10,781 entries written into a full
 queue, and ended DRAIN FAIL as it must. The searches are not exhaustive
 beyond pairs of rows. The queue depth and the latency bound rest on the
 arguments of sections 3.4 and 3.6, which the searches only confirm.

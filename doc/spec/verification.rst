@@ -118,14 +118,15 @@ Section 3.3        capture edges of rows W W W X X X with rename low from edge 7
 Section 3.6        eight entries in a queue after eight rows of eight, and after each of the four
                    rows of one or two slots, behind a stall, in the stall run
 Section 3.5        eight micro-ops per cycle in the steady copy loops, in the latency and crack runs
-Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` low from the
-                   second `clk` edge of a core reset
+Section 5.3.2      no bundle taken at a `clk` edge with `rst_n` low, and `rename_valid` and
+                   `rename_slot_valid` low at every `clk` edge from the fall of `rst_n`
 Section 5.3.5      `fetch_ready` rises 25.9 to 49.4 ns after a core reset alone and 32.4 to 55.9 ns
                    after both resets (the table's times, one Tc on each side and the late resolution)
 Interface, 3.1     `apb_pready` low at every `pclk` edge with `presetn` low, high only in the access
                    phase, and `apb_prdata` 0 outside its last cycle and in every write or error
 Interface, 3.1     `apb_pslverr` at every unmapped or unaligned offset, never at a mapped one except
                    a counter in core reset
+Interface, 3.3.4   STATUS never reads 0x3, PENDING with CORE_RESET
 Interface, 4.3     wait states at most 0 for ID, FUSE_EN, CRACK_MODE, STATUS and unmapped offsets and
                    6 for the counters, plus 3, 2 or 1 when the setup phase ends on the first, second
                    or third edge after an APB reset
@@ -230,15 +231,16 @@ X + Y <= 32. The stall run checks both in the cycle after each capture for
 or 7, and pairs of rows on either side of the limit.
 
 The same probe checks the pairs that surely fuse (section 3.1). A pair is
-placed at slots 2k and 2k + 1, for each k, among three writeback LDPs and
-three LDPs, so that the row has 17 micro-ops before fusion, and the row is
-offered behind a row of eight LDPs (charge 16). A counted pair brings the
-pins' charge to 16 and `fetch_ready` must stay high, any other pair leaves
-17 and it must fall. The pairs are CMP and CMN (immediate,
-shifted and extended register) and TST (shifted register) with B.cond, and
-ADRP with ADD and with LDR, which are counted, TST with a logical
-immediate, which fuses but is not counted, and the thirteen near misses of
-the fusion run, which do not fuse. The 176 probes run with FUSE_EN 0xF and
+placed at slots n and n + 1, for each n from 0 to 6, among three writeback
+LDPs and three LDPs, so that the row has 17 micro-ops before fusion, and
+the row is offered behind a row of eight LDPs (charge 16). A counted pair
+brings the pins' charge to 16 and `fetch_ready` must stay high, any other
+pair leaves 17 and it must fall. The pairs are CMP and CMN (immediate,
+shifted and extended register) and TST (shifted register and immediate)
+with B.cond, and ADRP with ADD and with LDR, which are counted, TST with a
+reserved bitmask immediate (N set with sf clear, an element of all ones,
+or no element size), which does not fuse, and the thirteen near misses of
+the fusion run, which do not fuse. The 322 probes run with FUSE_EN 0xF and
 again with FUSE_EN 0, under which no pair is counted.
 
 One sequence checks the admission of a refused bundle on its own charge
@@ -309,14 +311,14 @@ Run                         Covers
                             pair starting in slot 7, near misses (Rd not 31, BICS, unallocated first or
                             second, SUB to ZR, registers that differ, 32-bit ADD, ADDS, LDR of another
                             register or of W, ADRP to register 31, ADR, post-index LDR) and invalid partner
-                            slots; counters
+                            slots; counters; then the pair_rows test of section 9.11
 `+test=crack +seed=13`      CRACK_MODE 3, 2, 1 and 0 over the cases of Specification, section 4.5 (LDP X0, X1,
                             [X0] included) at rotating slots, LDNP, STNP, SIMD pairs of every size, LDPSW and
                             writeback singles of every size, and random rows of pair and writeback forms;
                             then the copy loops of eight and of four writeback pairs and one writeback pair
                             per row under CRACK_MODE 3, each failing under 8 micro-ops per cycle
 `+test=stall +seed=14`      `fetch_ready` after one and two rows on an empty pipeline (section 9.4, 29
-                            cases), the 176 pair probes, the capture edges of W W W X X X, one refused take
+                            cases), the 322 pair probes, the capture edges of W W W X X X, one refused take
                             swept over rows AAAA---- ---W----, the R0 to R5 sequence, twelve rows of eight
                             behind a stall and the release sweep of section 9.4, rename ready
                             50%, 15%, 90% and 70% with random and peak rows, two stalls of 200 cycles with
@@ -333,7 +335,8 @@ Run                         Covers
                             and CRACK_MODE 0, with fusible and crackable rows offered at release; in traffic
                             at 40, 55 and 100 ns; asserted 0.1 ns to 53 ns after the setup of a configuration
                             write and of a counter read, in steps of 4Tc plus a random fraction of 1 ns,
-                            which puts two or more points in every cycle of both transfers
+                            which puts two or more points in every cycle of both transfers; then the
+                            status_reset and rename_reset tests of section 9.11
 `+test=reset_apb +seed=17`  APB reset idle with `fetch_ready` watched through it, a transfer held during it,
                             register values and counters after it; in traffic at 40, 60 and 80 ns; in each
                             cycle of a configuration write and of a counter read, as for the core reset;
@@ -729,3 +732,34 @@ branches.
 As in release 1.3, the bench reads ``tb/idu_tb_registers.svh`` by its path
 from the project's root. Its reads name ``ID_VALUE``, which the patched
 ``tb/idu_tb.sv`` sets, so no patch of that file is needed.
+
+9.11 Release 1.6 tests
+----------------------
+
+The bench and the model of release 1.6 are those of release 1.5 with the
+patches of ``eco/release_1_6/`` applied (section 14). The bench holds
+twelve runs at most, so each new test runs inside an existing run after
+that run's own cases, and alone by its own ``+test`` name. The checks of
+section 9.3 run in every run, with STATUS never reading 0x3 and both valid
+outputs low at every `clk` edge from the fall of `rst_n`, and the
+admission model and the pair probes of section 9.4 count the sure pairs
+of section 3.1.
+
+=========================== ==================================================== ===========================
+Test, run                   Cases                                                Expected
+=========================== ==================================================== ===========================
+status_reset, inside        six FUSE_EN writes in traffic; `rst_n` falls 2, 4    0x2 until the reset is
+reset_core                  or 6 ns after each write's setup edge and stays low  seen, then 0x1, and 0x1
+                            150 ns; six STATUS reads back to back, starting at   from 2Tc + 2Tp after the
+                            two points one `pclk` apart (36 reads, 33 with       fall; never 0x3
+                            CORE_RESET 1)
+rename_reset, inside        rows of eight ADD X1, X1, #1 every cycle, rename     `rename_valid` and
+reset_core                  always ready; eight core resets, one in each 75 ps   `rename_slot_valid` low
+                            band from 200 to 800 ps after an edge that loaded    1 ps after the fall and
+                            the rename register                                  20 ps before the next edge
+pair_rows, inside fusion    FUSE_EN 0xF, CRACK_MODE 0x3, every slot valid, one   8,000 micro-ops per 1,000
+                            row offered every cycle for 2,000 cycles: the peak   cycles for each row; each
+                            workload with its pairs one slot later, with TST     row 12 micro-ops before
+                            immediate for CMP, and LDPs with ADRP and ADD in     fusion and 10 after
+                            slots 3 and 4 and ADRP and LDR in slots 5 and 6
+=========================== ==================================================== ===========================
