@@ -43,11 +43,11 @@ METAL_TOP_RTL   = $(addprefix $(METAL_SRC)/rtl/,$(notdir $(RTL_FILES)))
 
 metal-synth: $(METAL_SYNTH)/idu_tile/synth.v $(METAL_SYNTH)/idu_top/synth.v
 
-$(METAL_SYNTH)/idu_tile/synth.v: override SYNTH_DIR := $(METAL_SYNTH)
+$(METAL_SYNTH)/idu_tile/synth.v: private override SYNTH_DIR := $(METAL_SYNTH)
 $(METAL_SYNTH)/idu_tile/synth.v: $(METAL_SRC)/applied.txt $(TILE_SDC_FILES) tools/synth.tcl
 	$(call synthesize,idu_tile,constraints/idu_tile_func.sdc,,,$(METAL_TILE_RTL),idu_tile)
 
-$(METAL_SYNTH)/idu_top/synth.v: override SYNTH_DIR := $(METAL_SYNTH)
+$(METAL_SYNTH)/idu_top/synth.v: private override SYNTH_DIR := $(METAL_SYNTH)
 $(METAL_SYNTH)/idu_top/synth.v: $(METAL_SRC)/applied.txt $(TOP_SDC_FILES) tools/synth.tcl $(METAL_TILE)/idu_tile_slow.lib
 	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(METAL_TILE)/idu_tile_slow.lib,$(METAL_TOP_RTL),idu_top)
 

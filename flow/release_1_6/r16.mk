@@ -48,14 +48,14 @@ $(R16_SRC)/rtl.sha256: $(R16_SRC)/applied.txt
 
 r16-synth: $(R16_SYNTH)/idu_top/synth.v
 
-$(R16_SYNTH)/idu_top/synth.v: override SYNTH_DIR := $(R16_SYNTH)
+$(R16_SYNTH)/idu_top/synth.v: private override SYNTH_DIR := $(R16_SYNTH)
 $(R16_SYNTH)/idu_top/synth.v: $(R16_SRC)/rtl.sha256 $(TOP_SDC_FILES) tools/synth.tcl $(METAL_TILE)/idu_tile_slow.lib
 	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,$(METAL_TILE)/idu_tile_slow.lib,$(R16_TOP_RTL),idu_top)
 
 # the top with the tiles as boxes of guessed timing, for the early check
 r16-top-boxed: $(R16_SYNTH)/idu_top_boxed/synth.v
 
-$(R16_SYNTH)/idu_top_boxed/synth.v: override SYNTH_DIR := $(R16_SYNTH)
+$(R16_SYNTH)/idu_top_boxed/synth.v: private override SYNTH_DIR := $(R16_SYNTH)
 $(R16_SYNTH)/idu_top_boxed/synth.v: $(R16_SRC)/rtl.sha256 $(TOP_SDC_FILES) tools/synth.tcl
 	$(call synthesize,idu_top,constraints/idu_top_func.sdc,idu_tile,,$(R16_TOP_RTL),idu_top_boxed)
 
