@@ -244,13 +244,14 @@ and what was run.
 
 * Fetch must hold an offered bundle, with `fetch_valid`, unchanged until it
   is accepted (Interface, section 1.1).
-* The block is about 42% of the requirements' cell estimate (88,796 cells
-  in release 1.2 against 210,000), with nothing padded (Specification,
+* The block is about 42% of the requirements' cell estimate (89,005 cells
+  in release 1.6 against 210,000), with nothing padded (Specification,
   section 1).
-* Release 1.2 misses three of its own aims, the top's repair buffers, cell
-  area and power (Specification, section 1.5). Its top draws 13.18 mW of
-  its own at the peak workload, and each tile 2.921 mW (runs top-6 and
-  tile-5).
+* Releases 1.2 to 1.6 miss three aims of release 1.2, the top's repair
+  buffers, cell area and power (Specification, section 1.5). Over the
+  sustained part of the peak workload the release 1.6 top draws 14.38 mW
+  of its own, each tile 3.007 mW, and the block 38.43 mW in all (run
+  release-8).
 * The fetch inputs carried 858 hold buffers at the top in release 1.0,
   because their earliest change is the mean clock arrival (Specification,
   section 8). They now drive the tile input registers, and the top's nets

@@ -55,3 +55,10 @@ gds-1,both,9665005,"GDS of release 1.5 against release 1.4 by layer: tile M2-M6 
 drc-5,top,9665005,DRC of the release 1.5 top: release draw and --seed 1 to 17 (4 of the 5 changed windows outside the tiles; 292 of 496 windows with release 1.4 draws of unchanged windows; all pass),--,--,--,--,0,--,--,drc-5.rst
 ci-5,both,8b44797 / 9665005,continuous integration entry point in fresh clones on the release 1.5 function (11 of 11 steps in 870 s; on the release commit 11 of 11 in 891 s),--,--,--,--,--,--,--,release-7.rst
 release-7,both,9665005,make signoff --release from a clean clone: release 1.4 held to its checksums; tile and top metal-only stages; idu_tile_metal PASS; idu_top_metal PASS; own scripts of 1.5 PASS (drop map 1.004%); exit 0 in 111 min; then make handoff PASS and make signoff-1.4 --release in the same clone: release 1.4 tile and top PASS; own scripts PASS; exit 0 in 85 min,+0.0135 / +0.0291,0,+0.0090 / +0.0129,0,0,7125 + 126 spares / 31790 + 792 spares (0 added),2682.8 / 47597,release-7.rst
+top-7,top,4a4d167,release 1.6 top synthesized again and laid out by the release 1.4 flow with the release 1.5 tile; physical and timing sign-off checks PASS (power and drop waiting for the tile's report),+0.0447 (flow +0.0333),0,+0.0133 (flow +0.0137),0,0,32097 + 8 tiles,47597,top-7.rst
+drain-4,top,4a4d167,drain model of release 1.6: sure pairs in slots n and n + 1 (depth 8 PASS; depth 7 full-queue writes as required; planted rule even-pairs fails at 7.50 micro-ops per cycle),--,--,--,--,--,--,--,drain-4.rst
+r16-bench-1,top,fe5187f,release 1.6 tests on the release 1.5 and release 1.6 RTL (each fails on release 1.5 and passes on release 1.6; 12 of 12 runs pass on release 1.6),--,--,--,--,--,--,--,r16-bench-1.rst
+power-2,both,e9d605f / 32173fe,power and drop over the workload run's sustained window (tile 2.901 to 3.007 mW; release 1.5 top's own 13.31 to 14.54 mW; release 1.6 top 38.43 mW in all),--,--,--,--,--,--,--,power-2.rst
+release-8,both,16b0e49,make signoff --release from a clean clone: release 1.4 tile and release 1.5 tile held to their checksums; release 1.6 top laid out; idu_tile_r16 PASS; idu_top_r16 PASS; own scripts of 1.6 PASS (drop map 1.021%); exit 0 in 95 min; then make handoff PASS (902 spares left),+0.0135 / +0.0447,0,+0.0090 / +0.0133,0,0,7118 + 126 spares / 32061 + 792 spares,2682.8 / 47597,release-8.rst
+drc-6,top,16b0e49,DRC of the release 1.6 top: release draw and --seed 1 to 7 (253 of 496 windows; all pass),--,--,--,--,0,--,--,drc-6.rst
+ci-6,both,16b0e49,continuous integration entry point in a fresh clone of the release commit on the release 1.6 function (10 of 10 steps in 803 s),--,--,--,--,--,--,--,release-8.rst

@@ -54,8 +54,11 @@ one or more for each change (section 9.11).
 D3 adds terms to the predecode's sums on the path from the fetch pins into
 the `fetch_ready` flop, the top's longest (section 6). Synthesis merges
 those sums into the admission compare, so a gate-level change would have
-added a correction stage behind that compare on a path with 29.1 ps of
-setup slack in release 1.5. The top is therefore synthesized again
+added a correction stage behind that compare on a path with 18.5 ps of
+setup slack in release 1.5 by the flow's extraction (the whole top had
++29.1 ps in sign-off), and synthesis of the whole release 1.6 top
+estimated that path at -16.6 ps before repair (run top-7). The top is
+therefore synthesized again
 against the release 1.5 tile's slow view and laid out by the release 1.4
 flow (sections 7 and 8) with the release 1.5 tile's abstract, timing views
 and GDS (``make r16-top``, in ``build/r16/top``). Its 18 spare-cell groups
@@ -99,3 +102,46 @@ the tree, and the make targets that sections 11 to 13 name run at the
 commit of release 1.5, 9665005: ``make signoff`` and ``make handoff`` of
 release 1.5, and ``make signoff-1.3``, ``make handoff-1.3``, ``make
 handoff-1.2`` and ``make trial-signoff``.
+
+14.5 Results
+------------
+
+The results of release 1.6 beside release 1.5's are given in the
+following table. The release 1.5 figures are those of run release-7, over
+the whole workload run, and the release 1.6 figures those of run
+release-8, over its sustained part.
+
+====================================  ===================  ===================================
+Item                                  Release 1.5          Release 1.6
+====================================  ===================  ===================================
+Sign-off, tile                        SIGNOFF PASS         SIGNOFF PASS (30 passed)
+Sign-off, top                         SIGNOFF PASS         SIGNOFF PASS (31 passed)
+Setup / hold, tile (ps)               +13.5 / +9.0         +13.5 / +9.0
+Setup / hold, top (ps)                +29.1 / +12.9        +44.7 / +13.3
+Setup / hold, flat (ps)               +24.4 / +9.0         +29.3 / +9.0
+Global skew, SS / FF (ps)             28.6 / 24.0          25.1 / 18.5
+Worst clock transition (ps)           70.6                 75.4
+Cells of the top, cell area (um2)     31,790, 6,341.5      32,061, 6,295.9
+Power, tile (mW)                      2.901                3.007
+Power, top with eight tiles (mW)      36.519               38.432
+Drop at workload power, top           0.56%                0.58%
+Worst drop, 1.25 times peak           1.004% (u_tile3)     1.021% (u_tile3)
+Spare cells left, tile / top          110 / 791            110 / 792
+Own checks                            every one passed     every one passed
+====================================  ===================  ===================================
+
+Setup is read at the slow corner and hold at the fast corner, in
+``func``, from the sign-off command at each level and from the flat
+timing script. The power rows differ by the window as well as by the
+layout: release 1.5's tile over the sustained part draws 3.007 mW, and
+its top's own logic 14.54 mW against 13.31 mW over the whole run (run
+power-2).
+
+The sign-off command's RTL check compares 2 of the top's 7,965 points,
+the inputs of the two `fetch_ready` flops behind the predecode, by 20,000
+random cycles and not by proof. The equivalence checker proved the
+synthesized release 1.6 top equal to its RTL (``make top-equiv`` with
+``EQUIV_TOP_NETLIST=build/r16/synth/idu_top/synth.v``, the release 1.6
+RTL and ``EQUIV_TOP_DIR=build/equiv/idu_top_r16``, run release-8), and the
+sign-off command's equivalence check proves the routed netlist equal to
+the synthesized one, so those points are proved as well.

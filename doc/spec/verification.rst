@@ -362,8 +362,8 @@ where every other step reads one of them in turn and the steps between read
 FUSED_PAIRS across the reset itself.
 
 The results of the twelve runs are listed below, from the sign-off
-command's bench check with the testbench of commit 5570389 on the RTL of
-commit 2747315 (build/bench-r3, every run BENCH PASS). Held micro-ops are
+command's bench check of the release 1.6 top (configuration idu_top_r16,
+run release-8, every run BENCH PASS). Held micro-ops are
 those of section 9.4, and the last column gives the most entries that the
 admission model counted in one queue. The admission model checks few
 cycles in the reset runs, because it stops at every reset and
@@ -374,14 +374,14 @@ Run                         Cycles   Held        Worst    Cycles checked   Most
                                      micro-ops   latency  by the model     entries
 =========================== ======== =========== ======== ================ ===========
 `+test=workload`            1,856    13,000      6        1,735 (93%)      2
-`+test=latency`             5,478    33,561      8        5,357 (98%)      3
+`+test=latency`             5,546    33,778      8        5,425 (98%)      3
 `+test=nocrack`             1,907    12,000      4        1,621 (85%)      1
-`+test=decode +seed=11`     4,381    4,375       7        3,594 (82%)      8
-`+test=fusion +seed=12`     4,113    3,084       5        2,495 (61%)      2
-`+test=crack +seed=13`      2,985    9,793       8        2,202 (74%)      2
-`+test=stall +seed=14`      8,064    12,341      8        7,610 (94%)      8
-`+test=config +seed=15`     5,507    17,369      8        1,631 (30%)      2
-`+test=reset_core +seed=16` 6,107    603         5        819 (13%)        7
+`+test=decode +seed=11`     5,539    11,117      6        4,753 (86%)      8
+`+test=fusion +seed=12`     11,307   58,013      6        9,525 (84%)      2
+`+test=crack +seed=13`      3,019    10,119      8        2,236 (74%)      2
+`+test=stall +seed=14`      11,950   17,227      8        11,496 (96%)     8
+`+test=config +seed=15`     6,782    18,669      8        2,740 (40%)      2
+`+test=reset_core +seed=16` 10,595   3,768       6        2,193 (21%)      7
 `+test=reset_apb +seed=17`  6,456    1,870       6        896 (14%)        2
 `+test=reset_both +seed=18` 8,032    526         6        1,205 (15%)      3
 `+test=random +seed=19`     12,031   25,680      6        6,022 (50%)      8
@@ -763,3 +763,57 @@ pair_rows, inside fusion    FUSE_EN 0xF, CRACK_MODE 0x3, every slot valid, one  
                             immediate for CMP, and LDPs with ADRP and ADD in     fusion and 10 after
                             slots 3 and 4 and ADRP and LDR in slots 5 and 6
 =========================== ==================================================== ===========================
+
+Each test fails on release 1.5's RTL and passes on release 1.6's (run
+r16-bench-1). The faults below are planted by the sign-off command's
+faults check on the release 1.6 sources, each in a copy of the project,
+and each fails the run named, which passes without it (run release-8).
+Faults (a) to (j) of section 9.10 are carried to the release 1.6 sources
+and are caught by the same runs.
+
+======================================= ======= ==========================================================
+Fault                                   Level   Run that fails
+======================================= ======= ==========================================================
+(k) PENDING not qualified by the core   top     reset_core, in its status_reset part ("STATUS read
+status, as in release 1.5                       00000003: PENDING high while CORE_RESET reads 1")
+(l) `rename_valid` without the core     top     reset_core ("rename_valid 1, rename_slot_valid 00000000 at
+reset gate                                      clk edge 1 of the core reset")
+(m) `rename_slot_valid` without the     top     reset_core ("rename_valid 0, rename_slot_valid 11111111
+core reset gate                                 at clk edge 1 of the core reset")
+(n) sure pairs only in slots 2k and     top     fusion, in its pair_rows part (`fetch_ready` against the
+2k + 1, as in release 1.5                       admission model)
+(o) TST immediate pairs not counted     top     fusion, in its pair_rows part (`fetch_ready` against the
+                                                admission model)
+(p) TST immediate counted with a        top     stall (`fetch_ready` high after a reserved-immediate
+reserved bitmask immediate                      probe)
+======================================= ======= ==========================================================
+
+The mutant checks of release 1.6 caught 28 of 30 and 20 of 20 in the
+tile, and 29 of 30 and 17 of 20 at the top, with one more mutant of each
+level proved to change no output (run release-8). The survivors are those
+of section 9.10 with their reasons. The top's proved mutant writes tile
+1's head copies with the core reset inverted: the copies keep their old
+value through a reset instead of 0b00000001, and the first write after
+it, which comes before any entry can be read, replaces it. The proof of
+that mutant ends within its time only on a quiet machine: in the run that
+recorded the release 1.6 figures, beside three DRC runs, it did not end,
+and the mutant stood as a fifth survivor (16 of 20).
+The top's one uncovered branch is still the saturating choice of
+``idu_config_counter`` (branches 378 of 379, lines 579 of 579), and the
+tile covers 239 of 239 lines and branches.
+
+The tests have limits of their own. The status_reset test reads STATUS at
+`pclk` edges 2 to 13 after the write's setup edge, with the bench's own
+APB driver and at the rated clocks only; the every-run STATUS check
+judges only the reads that the runs make, and the window it guards is one
+`pclk` cycle. The rename_reset test infers a transfer from the pin values
+20 ps before the edge, with no rename unit modelled. The pair_rows test
+has three row kinds; CMN, the extended and shifted register forms and TST
+(shifted register) in odd slots are reached by the pair probes, not by a
+rate. The admission model takes its pair rules from the reference model's
+decode, so a fault shared by the model and the RTL would not show, and
+the drain model's compare kind stands for every compare, test and ADRP
+first instruction (run drain-4). The configuration unit test does not
+reach the cycle in which PENDING met CORE_RESET. A test that runs after
+another in the same run is not reached when the first stops at its fifth
+error.
