@@ -101,7 +101,7 @@ the release 1.3 ECO (``flow/eco/``) and the trial of section 12.8
 the tree, and the make targets that sections 11 to 13 name run at the
 commit of release 1.5, 9665005: ``make signoff`` and ``make handoff`` of
 release 1.5, and ``make signoff-1.3``, ``make handoff-1.3``, ``make
-handoff-1.2`` and ``make trial-signoff``.
+handoff-1.2``, ``make eco-src-check`` and ``make trial-signoff``.
 
 14.5 Results
 ------------

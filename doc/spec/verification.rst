@@ -769,7 +769,7 @@ r16-bench-1). The faults below are planted by the sign-off command's
 faults check on the release 1.6 sources, each in a copy of the project,
 and each fails the run named, which passes without it (run release-8).
 Faults (a) to (j) of section 9.10 are carried to the release 1.6 sources
-and are caught by the same runs.
+and are caught by the same runs, (i) and (j) by ``make r16-unit-config``.
 
 ======================================= ======= ==========================================================
 Fault                                   Level   Run that fails
