@@ -49,3 +49,15 @@ from its Liberty view only), so only its own part is given. The release
 11.3 mW of Specification, section 1.5, which stays in the pending list.
 Every drop limit holds at the window's power, and the per-instance drop
 map at 1.25 times it is given in run release-8.
+
+Release 1.4's configurations
+----------------------------
+
+``signoff run signoff/idu_tile.toml --only power,ir --record`` on release
+1.4's tile (this machine's rebuild, which matches its checksums) gave
+3.005 mW over the window (2.898 mW over the whole run in run release-6),
+and renewed the tile's power in ``runs/signoff.csv``. The same run of
+``signoff/idu_top.toml`` read no power for the tiles, whose configuration
+names no tile report, and gave the top's own 14.54 mW, so the top's
+recorded power stays release-6's 36.55 mW over the whole run until a whole
+run of ``make signoff-1.4`` renews it.

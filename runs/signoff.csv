@@ -14,7 +14,7 @@ idu_tile,excepted_endpoints,0
 idu_tile,exceptions,3
 idu_tile,hold_slack_ns,0.008626
 idu_tile,period_ns,1.176
-idu_tile,power_mw,2.92125
+idu_tile,power_mw,3.00486
 idu_tile,setup_slack_ns,0.0157
 idu_tile,synth_cells,7102
 idu_tile,timed_endpoints,13982
