@@ -56,13 +56,12 @@ the `fetch_ready` flop, the top's longest (section 6). Synthesis merges
 those sums into the admission compare, so a gate-level change would have
 added a correction stage behind that compare on a path with 18.5 ps of
 setup slack in release 1.5 by the flow's extraction (the whole top had
-+29.1 ps in sign-off), and synthesis of the whole release 1.6 top
-estimated that path at -16.6 ps before repair (run top-7). The top is
-therefore synthesized again
-against the release 1.5 tile's slow view and laid out by the release 1.4
-flow (sections 7 and 8) with the release 1.5 tile's abstract, timing views
-and GDS (``make r16-top``, in ``build/r16/top``). Its 18 spare-cell groups
-are all unused again.
++29.1 ps in sign-off), and synthesis of the whole release 1.6 top estimated
+that path at -16.6 ps before repair (run top-7). The top is therefore
+synthesized again against the release 1.5 tile's slow view and laid out by
+the release 1.4 flow (sections 7 and 8) with the release 1.5 tile's
+abstract, timing views and GDS (``make r16-top``, in ``build/r16/top``).
+Its 18 spare-cell groups are all unused again.
 
 The tile is the release 1.5 metal-only stage on the routed release 1.4
 tile. ``make release-1.5-tile-check`` holds release 1.4's routed and
