@@ -19,23 +19,23 @@ The tally counts the windows of every draw by region::
 
     scripts/drc_windows --die 157.680 301.860 --grid 16 31 --table build/drc16/windows.tsv \
       --def build/r16/top/final.def --tile-lef build/metal/tile/idu_tile.lef \
-      RELEASE_8_TOP build/drc16/seed1 ... build/drc16/seed10
+      RELEASE_8_TOP build/drc16/seed1 ... build/drc16/seed13
 
-The release run's draw and ten seeded draws, 1 to 10, checked 100 windows
-each, all clean (``PASS drc 3 of 3 items passed`` in each)::
+The release run's draw and thirteen seeded draws, 1 to 13, checked 100
+windows each, all clean (``PASS drc 3 of 3 items passed`` in each)::
 
-    265 of 496 windows checked by 11 runs, 231 not checked
+    279 of 496 windows checked by 14 runs, 217 not checked
 
     region        windows  checked  not checked  status
-    over tiles        192       31          161  required
-    spine             216      198           18  required
-    channels           24        3           21  required
+    over tiles        192       35          157  required
+    spine             216      203           13  required
+    channels           24        4           20  required
     south band         32       20           12  required
-    north band         32       13           19  required
+    north band         32       17           15  required
 
-The table of windows by run is ``drc-6_windows.tsv``. A draw took 42 to 60
-minutes. The draw favours the spine: after eleven draws it has reached 198
-of its 216 windows and 3 of the 24 channel windows. The windows over the
+The table of windows by run is ``drc-6_windows.tsv``. A draw took 41 to 60
+minutes. The draw favours the spine: after fourteen draws it has reached
+203 of its 216 windows and 4 of the 24 channel windows. The windows over the
 tiles hold the top's routing over the tiles' obstructions, and the tile's
 own DRC covers each tile's die. The windows not yet checked stay in the
 pending list.
