@@ -40,14 +40,14 @@ Write and the rows in flight                       each row takes the copies at 
                                                    every slot; rows already captured are not changed
 First row that uses a write, channel idle          the channel is idle when STATUS has read 0 since the last
                                                    configuration write and the end of the last reset, or when the
-                                                   last write found it idle and completed at least 6Tp earlier;
-                                                   the copies are then loaded at the third `clk` edge after the
-                                                   completing edge of the write; rows captured at the first three
-                                                   edges use the old value, `fetch_ready` is low in the cycle after
-                                                   the copies are loaded, so no row is captured at the fourth, and
-                                                   every row from the fifth edge on (4Tc to 5Tc after the
-                                                   completing edge) uses the new value; a late synchronizer adds
-                                                   one Tc
+                                                   last write came after the end of the last reset, found the
+                                                   channel idle and completed at least 6Tp earlier; the copies are
+                                                   then loaded at the third `clk` edge after the completing edge of
+                                                   the write; rows captured at the first three edges use the old
+                                                   value, `fetch_ready` is low in the cycle after the copies are
+                                                   loaded, so no row is captured at the fourth, and every row from
+                                                   the fifth edge on (4Tc to 5Tc after the completing edge) uses
+                                                   the new value; a late synchronizer adds one Tc
 First row that uses a write behind a transfer in   the copies are loaded within 5Tp + 3Tc of the completing edge,
 flight                                             and every row captured from the second `clk` edge after that
                                                    uses the new value

@@ -141,13 +141,13 @@ command). They assume that every synchronizer first stage resolves to the
 new value. Each first stage that resolves late adds one period of its
 receiving clock. The configuration channel is idle when STATUS has read 0
 since the last configuration write and the end of the last reset, or when
-the last write found it idle and completed at least 6Tp earlier; a write
-completed 2Tp to 5Tp after one that found it idle is behind a transfer in
-flight. A counter access waits until the acknowledge of the previous one
-is seen low, and it comes right after another counter access when its
-setup phase ends on the first `pclk` edge after the previous counter
-access completes; at other periods, within ceil(3Tc/Tp) `pclk` periods of
-it.
+the last write came after the end of the last reset, found the channel
+idle and completed at least 6Tp earlier; a write completed 2Tp to 5Tp
+after one that found it idle is behind a transfer in flight. A counter
+access waits until the acknowledge of the previous one is seen low, and it
+comes right after another counter access when its setup phase ends on the
+first `pclk` edge after the previous counter access completes; at other
+periods, within ceil(3Tc/Tp) `pclk` periods of it.
 
 =================================================== ====================================== ==========
 Event                                               Bound                                  At Tc, Tp
