@@ -60,5 +60,5 @@ drain-4,top,4a4d167,drain model of release 1.6: sure pairs in slots n and n + 1 
 r16-bench-1,top,fe5187f,release 1.6 tests on the release 1.5 and release 1.6 RTL (each fails on release 1.5 and passes on release 1.6; 12 of 12 runs pass on release 1.6),--,--,--,--,--,--,--,r16-bench-1.rst
 power-2,both,e9d605f / 32173fe,power and drop over the workload run's sustained window (tile 2.901 to 3.007 mW; release 1.5 top's own 13.31 to 14.54 mW; release 1.6 top 38.43 mW in all),--,--,--,--,--,--,--,power-2.rst
 release-8,both,16b0e49,make signoff --release from a clean clone: release 1.4 tile and release 1.5 tile held to their checksums; release 1.6 top laid out; idu_tile_r16 PASS; idu_top_r16 PASS; own scripts of 1.6 PASS (drop map 1.021%); exit 0 in 95 min; then make handoff PASS (902 spares left),+0.0135 / +0.0447,0,+0.0090 / +0.0133,0,0,7118 + 126 spares / 32061 + 792 spares,2682.8 / 47597,release-8.rst
-drc-6,top,16b0e49,DRC of the release 1.6 top: release draw and --seed 1 to 13 (279 of 496 windows; all pass),--,--,--,--,0,--,--,drc-6.rst
+drc-6,top,16b0e49,DRC of the release 1.6 top: release draw and --seed 1 to 43 (358 of 496 windows; all pass),--,--,--,--,0,--,--,drc-6.rst
 ci-6,both,16b0e49,continuous integration entry point in a fresh clone of the release commit on the release 1.6 function (10 of 10 steps in 803 s),--,--,--,--,--,--,--,release-8.rst

@@ -10,7 +10,7 @@ Channels,at most 10 um,5.094 um between tile rows,top-6,0fbb85b
 Clock transition,80 ps at every tree pin (Specification 6.1),worst 75.4 ps (clk at SS),release-8,16b0e49
 Global clock skew,30 ps at SS and 25 ps at FF over every register (Specification 8.6),25.1 ps at SS; 18.5 ps at FF,release-8,16b0e49
 Static IR drop,3% per rail at 1.25 x peak (tile 0.8% and top 1.6% at workload power),"tile 0.25%; top 0.58%; worst instance 1.021% (u_tile3 VDD) at 1.25 x peak; power over the workload run's sustained window: 38.43 mW in all, 3.007 mW a tile",release-8,16b0e49
-DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.6 top DRC windows 279 of 496 checked by the release draw and --seed 1 to 13, all clean,release-8 / drc-6,16b0e49
+DRC and LVS,no class of error beyond a stock block's,both levels pass; release 1.6 top DRC windows 358 of 496 checked by the release draw and --seed 1 to 43, all clean,release-8 / drc-6,16b0e49
 Sign-off,SIGNOFF PASS at every level,release 1.6: tile PASS; top PASS; with the release bars from a clean clone (release 1.5: PASS in run release-7),release-8,16b0e49
 Spare cells (Specification 12.2),6 groups of 21 in each tile and 18 of 44 at the top; every input tied; no output loaded; all fixed; flops in reserved sites,"tile 126 and top 792 cells as planned; the tile keeps release 1.5's allocation of 16; the release 1.6 top uses none; spare-cell check PASS on both release 1.6 layouts (every spare left tied, unloaded and in place)",release-8,16b0e49
 Metal-only trial (Specification 12.8),a change of E1's size in metal alone: frozen base_layers; setup and hold against +10 / +5 ps; routing; DRC; LVS,"37 spare gates; frozen, slack, routing, DRC, LVS and equiv PASS; electrical FAIL (detector net 408 ps against 320 ps)",trial-1,881e524
